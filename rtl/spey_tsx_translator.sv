@@ -52,11 +52,24 @@ module spey_tsx_translator #(
   logic [63:0] reference_out;
   logic [31:0] ratio;
   logic        finishing;
+  logic [3:0]  time_select;
+  logic        ratio_t2l;
+  logic        output_t2l;
 
-  assign time_in       = request_time[requester];
+  // A one-hot copy of requester picks the time operand, to keep the 64-bit time
+  // select off the fanout tree of the reference selects.
+  always_comb begin
+    time_in = '0;
+    for (int i = 0; i < 4; i++) begin
+      time_in = time_in | (request_time[i] & {64{time_select[i]}});
+    end
+  end
+
+  // The ratio and the output reference are selected by copies of requester[1], taken
+  // in the first two steps and first used in steps 2 and 12, to split its fanout
   assign reference_in  = requester[1] ? t2l_reference_in  : l2t_reference_in;
-  assign reference_out = requester[1] ? t2l_reference_out : l2t_reference_out;
-  assign ratio         = requester[1] ? t2l_ratio         : l2t_ratio;
+  assign reference_out = output_t2l   ? t2l_reference_out : l2t_reference_out;
+  assign ratio         = ratio_t2l    ? t2l_ratio         : l2t_ratio;
   assign finishing     = busy & (step == STEP_RESULT);
 
   // Difference operands
@@ -140,10 +153,25 @@ module spey_tsx_translator #(
     .carry_out (add_carry_out)
   );
 
-  // Difference bits 63 to 39 all equal: the 40-bit difference is exact
-  logic in_range;
+  // Difference bits 63 to 39 all equal: the 40-bit difference is exact. The test reads
+  // the adder's operands rather than its sum, to stay off the carry chain. Sum bits 39
+  // and up are all k when each bit's propagate term, taken with k, equals the carry that
+  // the bit below gives with sum k. Only the carry into bit 39 is added up.
+  logic [31:0] high_sum;
+  logic [31:0] high_carry;
+  logic [31:0] high_propagate;
+  logic [7:0]  range_low;
+  logic [24:0] carry_if_ones;
+  logic [24:0] carry_if_zeros;
+  logic        in_range;
 
-  assign in_range = (&add_sum[31:7]) | ~(|add_sum[31:7]);
+  assign high_sum       = difference_sum[63:32];
+  assign high_carry     = difference_carry[63:32];
+  assign high_propagate = high_sum ^ high_carry;
+  assign range_low      = {1'b0, high_sum[6:0]} + {1'b0, high_carry[6:0]} + 8'(carry);
+  assign carry_if_ones  = {high_sum[30:7] & high_carry[30:7], range_low[7]};
+  assign carry_if_zeros = {high_sum[30:7] | high_carry[30:7], range_low[7]};
+  assign in_range       = (~high_propagate[31:7] == carry_if_ones) | (high_propagate[31:7] == carry_if_zeros);
 
   // ==========================================================================
   // Serial difference digits
@@ -226,14 +254,24 @@ module spey_tsx_translator #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy      <= 1'b0;
-      step      <= '0;
-      requester <= '0;
+      busy        <= 1'b0;
+      step        <= '0;
+      requester   <= '0;
+      time_select <= 4'b0001;
+      ratio_t2l   <= 1'b0;
+      output_t2l  <= 1'b0;
     end else begin
+      if (busy && step == STEP_RANGE_LOW) begin
+        ratio_t2l <= requester[1];
+      end
+      if (busy && step == STEP_RANGE_HIGH) begin
+        output_t2l <= requester[1];
+      end
       if (grant) begin
-        busy      <= 1'b1;
-        step      <= STEP_RANGE_LOW;
-        requester <= granted;
+        busy        <= 1'b1;
+        step        <= STEP_RANGE_LOW;
+        requester   <= granted;
+        time_select <= 4'b0001 << granted;
       end else if (finishing || (busy && !request_valid[requester])) begin
         busy <= 1'b0;
       end else if (busy) begin
@@ -284,5 +322,17 @@ module spey_tsx_translator #(
   end
 
   assign result = {add_sum, product_high[25:0], product_low};
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (time_select == 4'b0001 << requester);
+      assert (!busy || step < STEP_MULTIPLY || ratio_t2l == requester[1]);
+      assert (!busy || step < STEP_OFFSET_LOW || output_t2l == requester[1]);
+    end
+  end
 
 endmodule
