@@ -392,6 +392,7 @@ module spey_frer #(
 
   logic [15:0] control_interval;
   logic [15:0] threshold;
+  logic        interval_on;
   logic [16:0] now;
 
   // Coarse time in units of 1,024 ns, registered to keep the input off the compute path
@@ -428,7 +429,7 @@ module spey_frer #(
     .seq             (compute_seq),
     .now             (now),
     .threshold       (threshold),
-    .interval_on     (control_interval != 16'd0),
+    .interval_on     (interval_on),
     .duplicate       (duplicate),
     .rogue           (rogue),
     .kept_entry      (kept_entry),
@@ -742,14 +743,20 @@ module spey_frer #(
     endcase
   end
 
-  // Configuration
+  // Configuration. The threshold and the interval switch follow the interval register
+  // one cycle later, so that the scaling multiply starts from a core flop rather than
+  // from the ctrl write data.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       control_interval <= '0;
       threshold        <= '0;
-    end else if (reg_sel && reg_write && reg_addr == ADDR_CONTROL) begin
-      control_interval <= reg_wdata[15:0];
-      threshold        <= 16'((23'(reg_wdata[15:0]) * 23'd125) >> 7);
+      interval_on      <= 1'b0;
+    end else begin
+      if (reg_sel && reg_write && reg_addr == ADDR_CONTROL) begin
+        control_interval <= reg_wdata[15:0];
+      end
+      threshold   <= 16'((23'(control_interval) * 23'd125) >> 7);
+      interval_on <= control_interval != 16'd0;
     end
   end
 
