@@ -12,12 +12,28 @@ module spey_conv_crc32 (
   // Reflected form of polynomial 0x04C11DB7, bit 0 of each byte first
   localparam logic [31:0] POLYNOMIAL = 32'hEDB88320;
 
+  // Bit i of 32 shifts of the register, as a mask of the register bits that reach it
+  function automatic logic [31:0] shift_row (input int row);
+    logic [31:0] column;
+    logic [31:0] mask;
+    mask = '0;
+    for (int j = 0; j < 32; j++) begin
+      column = 32'd1 << j;
+      for (int step = 0; step < 32; step++) begin
+        column = column[0] ? (column >> 1) ^ POLYNOMIAL : column >> 1;
+      end
+      mask[j] = column[row];
+    end
+    return mask;
+  endfunction
+
   // data holds the first byte in bits 7 to 0. A word of n < 4 bytes (last_bytes = n, 0 means
   // four) is moved to the top of the register, so the same 32 shifts serve every length, and
   // the state bits that no data reached are added back shifted by 8n.
   logic [31:0] mixed;
   logic [31:0] register;
   logic [31:0] passed;
+  logic [31:0] shifted;
 
   always_comb begin
     mixed = crc_in ^ data;
@@ -39,14 +55,15 @@ module spey_conv_crc32 (
         passed   = 32'd0;
       end
     endcase
-    for (int i = 0; i < 32; i++) begin
-      if (register[0]) begin
-        register = (register >> 1) ^ POLYNOMIAL;
-      end else begin
-        register = register >> 1;
-      end
-    end
-    crc_out = register ^ passed;
   end
+
+  // The 32 shifts are linear, so each result bit is one balanced XOR over the register
+  for (genvar i = 0; i < 32; i++) begin : g_row
+    localparam logic [31:0] ROW = shift_row(i);
+
+    assign shifted[i] = ^(register & ROW);
+  end
+
+  assign crc_out = shifted ^ passed;
 
 endmodule
