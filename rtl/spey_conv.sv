@@ -208,19 +208,30 @@ module spey_conv (
   // Framers
   // ==========================================================================
 
-  // Framer a works on even cycles and framer b on odd ones, so they share the header lookup
+  // Framer a works on even cycles and framer b on odd ones, so they share the header lookup.
+  // Its port, VC and word index (both one-hot) are registered a cycle ahead from the framer
+  // whose turn comes next, so that the wide lookup selects start from flops.
   logic        turn_b;
   logic [2:0]  header_vc_a;
   logic [2:0]  header_vc_b;
   logic [2:0]  header_index_a;
   logic [2:0]  header_index_b;
+  logic        header_port;
+  logic [7:0]  header_vc_select;
+  logic [7:0]  header_index_select;
   logic [31:0] header_word;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      turn_b <= 1'b0;
+      turn_b              <= 1'b0;
+      header_port         <= 1'b0;
+      header_vc_select    <= 8'd1;
+      header_index_select <= 8'd1;
     end else begin
-      turn_b <= ~turn_b;
+      turn_b              <= ~turn_b;
+      header_port         <= ~turn_b;
+      header_vc_select    <= 8'd1 << (turn_b ? header_vc_a : header_vc_b);
+      header_index_select <= 8'd1 << (turn_b ? header_index_a : header_index_b);
     end
   end
 
@@ -359,25 +370,25 @@ module spey_conv (
   // ==========================================================================
 
   spey_conv_registers u_registers (
-    .clk              (clk_core),
-    .rst_n            (rst_core_n),
-    .reg_sel          (reg_sel),
-    .reg_write        (reg_write),
-    .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata),
-    .reg_ready        (reg_ready),
-    .reg_rdata        (reg_rdata),
-    .reg_error        (reg_error),
-    .cfg_vc_pcp       (cfg_vc_pcp),
-    .header_port      (turn_b),
-    .header_vc        (turn_b ? header_vc_b : header_vc_a),
-    .header_index     (turn_b ? header_index_b : header_index_a),
-    .header_word      (header_word),
-    .discarded_a      (discarded_a),
-    .discarded_b      (discarded_b),
-    .lost_a           (lost_a),
-    .lost_b           (lost_b),
-    .packet_committed (packet_committed)
+    .clk                 (clk_core),
+    .rst_n               (rst_core_n),
+    .reg_sel             (reg_sel),
+    .reg_write           (reg_write),
+    .reg_addr            (reg_addr),
+    .reg_wdata           (reg_wdata),
+    .reg_ready           (reg_ready),
+    .reg_rdata           (reg_rdata),
+    .reg_error           (reg_error),
+    .cfg_vc_pcp          (cfg_vc_pcp),
+    .header_port         (header_port),
+    .header_vc_select    (header_vc_select),
+    .header_index_select (header_index_select),
+    .header_word         (header_word),
+    .discarded_a         (discarded_a),
+    .discarded_b         (discarded_b),
+    .lost_a              (lost_a),
+    .lost_b              (lost_b),
+    .packet_committed    (packet_committed)
   );
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin

@@ -77,8 +77,10 @@ module spey_conv_framer (
   assign start             = (state == IDLE) & frame_valid & frame_first & enable;
   assign descriptor_length = frame_data[DESCRIPTOR_LENGTH +: 11];
 
-  assign header_vc    = vc;
-  assign header_index = position[4:2];
+  // Header word for the next turn. Between turns only a frame start moves the VC and
+  // the position.
+  assign header_vc    = start ? frame_data[DESCRIPTOR_VC +: 3] : vc;
+  assign header_index = start ? 3'd0 : position[4:2];
   assign stamp_time   = frame_data;
 
   // ==========================================================================

@@ -16,8 +16,8 @@ module spey_conv_registers (
 
   output logic [7:0][2:0] cfg_vc_pcp,
   input  logic            header_port,
-  input  logic [2:0]      header_vc,
-  input  logic [2:0]      header_index,
+  input  logic [7:0]      header_vc_select,
+  input  logic [7:0]      header_index_select,
   output logic [31:0]     header_word,
 
   input  logic            discarded_a,
@@ -186,23 +186,33 @@ module spey_conv_registers (
   // Header words 0 to 5 for the framers (the framer puts the sequence number in word 5)
   // ==========================================================================
 
+  // VC and word index come one-hot, so that each select line drives one AND-OR term
+  // per bit
   logic [47:0] header_destination;
   logic [47:0] header_source;
   logic [15:0] header_tci;
+  logic [15:0] header_ethertype;
 
-  assign header_destination = destination[header_vc];
-  assign header_source      = source[header_port];
-  assign header_tci         = {pcp[header_vc], 1'b0, vid[header_vc]};
+  assign header_source = source[header_port];
 
   always_comb begin
-    case (header_index)
-      3'd0:    header_word = header_destination[47:16];
-      3'd1:    header_word = {header_destination[15:0], header_source[47:32]};
-      3'd2:    header_word = header_source[31:0];
-      3'd3:    header_word = {16'h8100, header_tci};
-      3'd4:    header_word = 32'hF1C1_0000;
-      default: header_word = {16'h0000, ethertype[header_vc]};
-    endcase
+    header_destination = '0;
+    header_tci         = '0;
+    header_ethertype   = '0;
+    for (int c = 0; c < 8; c++) begin
+      header_destination = header_destination | (destination[c] & {48{header_vc_select[c]}});
+      header_tci         = header_tci | ({pcp[c], 1'b0, vid[c]} & {16{header_vc_select[c]}});
+      header_ethertype   = header_ethertype | (ethertype[c] & {16{header_vc_select[c]}});
+    end
+  end
+
+  always_comb begin
+    header_word = ({32{header_index_select[0]}} & header_destination[47:16])
+                | ({32{header_index_select[1]}} & {header_destination[15:0], header_source[47:32]})
+                | ({32{header_index_select[2]}} & header_source[31:0])
+                | ({32{header_index_select[3]}} & {16'h8100, header_tci})
+                | ({32{header_index_select[4]}} & 32'hF1C1_0000)
+                | ({32{|header_index_select[7:5]}} & {16'h0000, header_ethertype});
   end
 
 endmodule
