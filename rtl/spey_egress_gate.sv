@@ -67,8 +67,10 @@ module spey_egress_gate (
   // step one cycle late, from a flop, to keep the time base wires out of their paths.
   logic [7:0]  tsn_previous;
   logic [7:0]  elapsed;
+  logic [7:0]  elapsed_next;
 
-  assign tick = tsn_time[6] != tsn_previous[6];
+  assign tick         = tsn_time[6] != tsn_previous[6];
+  assign elapsed_next = tsn_time[7:0] - tsn_previous;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,7 +78,7 @@ module spey_egress_gate (
       elapsed      <= '0;
     end else begin
       tsn_previous <= tsn_time[7:0];
-      elapsed      <= tsn_time[7:0] - tsn_previous;
+      elapsed      <= elapsed_next;
     end
   end
 
@@ -152,23 +154,115 @@ module spey_egress_gate (
   logic               cycle_end;
   logic               entry_end;
   logic signed [32:0] cycle_next;
-  logic signed [32:0] wrap_sum;
-  logic signed [32:0] wrap_carry;
   logic signed [32:0] cycle_restart;
   logic signed [25:0] entry_next;
   logic               cycle_wrap;
   logic               entry_advance;
   logic               swap;
 
+  // Countdown sums, split at bits 8 and 20. The carry out of the low byte (-1, 0 or +1)
+  // is registered a cycle ahead from the low byte and elapsed value loaded at that edge,
+  // and the carry into bit 20 comes from flags kept for bits 19 to 8, so no carry chain
+  // waits for elapsed or runs through all 25 upper bits.
+  // A restart begins from a count at or below elapsed, whose upper bits are zero, or
+  // from a negative count. A count only goes negative with a cycle time below 256 ns,
+  // whose upper bits are zero, and a list change reloads it. The OR of the two upper
+  // parts therefore equals their sum.
+  logic [8:0]  cycle_low_next;
+  logic [9:0]  cycle_low_restart;
+  logic [11:0] cycle_middle;
+  logic [12:0] cycle_top;
+  logic [11:0] restart_middle;
+  logic [12:0] restart_top;
+  logic        restart_middle_ones;
+  logic        restart_middle_zero;
+  logic        restart_up;
+  logic        restart_down;
+  logic [11:0] cycle_middle_next;
+  logic [12:0] cycle_top_next;
+  logic [11:0] restart_middle_sum;
+  logic [12:0] restart_top_sum;
+  logic [7:0]  cycle_low_load;
+  logic [11:0] cycle_middle_load;
+  logic [7:0]  oper_low_load;
+  logic [8:0]  borrow_ahead;
+  logic [9:0]  carry_ahead;
+  logic        cycle_borrow;
+  logic [1:0]  cycle_carry;
+  logic        cycle_middle_zero;
+  logic        cycle_middle_ones;
+
+  always_comb begin
+    cycle_middle = cycle_left[19:8];
+    cycle_top = cycle_left[32:20];
+    cycle_low_next = {1'b0, cycle_left[7:0]} - {1'b0, elapsed};
+    cycle_low_restart = {2'b00, cycle_left[7:0]} - {2'b00, elapsed} + {2'b00, oper_cycle[7:0]};
+
+    // cycle_left - elapsed, above the low byte
+    cycle_middle_next = cycle_middle - 12'(cycle_borrow);
+    cycle_top_next = cycle_top - 13'(cycle_borrow && cycle_middle_zero);
+
+    // cycle_left - elapsed + oper_cycle, above the low byte
+    restart_up = cycle_carry == 2'b01;
+    restart_down = cycle_carry == 2'b11;
+    restart_middle = cycle_middle | oper_cycle[19:8];
+    restart_top = cycle_top | {1'b0, oper_cycle[31:20]};
+    restart_middle_zero = cycle_middle_zero && oper_cycle[19:8] == 12'd0;
+    restart_middle_ones = cycle_left[32] ? cycle_middle_ones : &oper_cycle[19:8];
+    if (restart_up) begin
+      restart_middle_sum = restart_middle + 12'd1;
+      restart_top_sum = restart_top + 13'(restart_middle_ones);
+    end else if (restart_down) begin
+      restart_middle_sum = restart_middle - 12'd1;
+      restart_top_sum = restart_top - 13'(restart_middle_zero);
+    end else begin
+      restart_middle_sum = restart_middle;
+      restart_top_sum = restart_top;
+    end
+  end
+
+  // Low and middle bits loaded at this edge, in the order of the updates below
+  always_comb begin
+    if (swap) begin
+      cycle_low_load = admin_cycle[7:0];
+      cycle_middle_load = admin_cycle[19:8];
+      oper_low_load = admin_cycle[7:0];
+    end else if (cycle_wrap) begin
+      cycle_low_load = cycle_low_restart[7:0];
+      cycle_middle_load = restart_middle_sum;
+      oper_low_load = oper_cycle[7:0];
+    end else if (oper_valid) begin
+      cycle_low_load = cycle_low_next[7:0];
+      cycle_middle_load = cycle_middle_next;
+      oper_low_load = oper_cycle[7:0];
+    end else begin
+      cycle_low_load = cycle_left[7:0];
+      cycle_middle_load = cycle_middle;
+      oper_low_load = oper_cycle[7:0];
+    end
+    borrow_ahead = {1'b0, cycle_low_load} - {1'b0, elapsed_next};
+    carry_ahead = {2'b00, cycle_low_load} - {2'b00, elapsed_next} + {2'b00, oper_low_load};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_borrow      <= 1'b0;
+      cycle_carry       <= '0;
+      cycle_middle_zero <= 1'b1;
+      cycle_middle_ones <= 1'b0;
+    end else begin
+      cycle_borrow      <= borrow_ahead[8];
+      cycle_carry       <= carry_ahead[9:8];
+      cycle_middle_zero <= cycle_middle_load == 12'd0;
+      cycle_middle_ones <= &cycle_middle_load;
+    end
+  end
+
   always_comb begin
     list_active = gate_enable && oper_valid;
-    cycle_next = cycle_left - 33'(elapsed);
+    cycle_next = {cycle_top_next, cycle_middle_next, cycle_low_next[7:0]};
+    cycle_restart = {restart_top_sum, restart_middle_sum, cycle_low_restart[7:0]};
     entry_next = entry_left - 26'(elapsed);
-
-    // cycle_left - elapsed + oper_cycle with one carry chain
-    wrap_sum = cycle_left ^ ~33'(elapsed) ^ 33'(oper_cycle);
-    wrap_carry = ((cycle_left & ~33'(elapsed)) | (cycle_left & 33'(oper_cycle)) | (~33'(elapsed) & 33'(oper_cycle))) <<< 1;
-    cycle_restart = wrap_sum + wrap_carry + 33'sd1;
     cycle_end = cycle_left[32] || (cycle_left[31:8] == 24'd0 && cycle_left[7:0] <= elapsed);
     entry_end = entry_left[25] || (entry_left[24:8] == 17'd0 && entry_left[7:0] <= elapsed);
     swap = change_due;
@@ -749,6 +843,12 @@ module spey_egress_gate (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((window_fits & ~gate_open) == 8'd0);
+      assert (cycle_borrow == cycle_low_next[8]);
+      assert (cycle_carry == cycle_low_restart[9:8]);
+      assert (cycle_middle_zero == (cycle_middle == 12'd0));
+      assert (cycle_middle_ones == &cycle_middle);
+      assert (cycle_next == cycle_left - 33'(elapsed));
+      assert (!cycle_wrap || cycle_restart == cycle_left - 33'(elapsed) + 33'(oper_cycle));
     end
   end
 

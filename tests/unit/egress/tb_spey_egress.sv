@@ -526,6 +526,14 @@ module tb_spey_egress;
     repeat (40) @(posedge clk);
     check(tokens_taken == 18, $sformatf("tokens after link reset: %0d granted in all", tokens_taken));
 
+    // 6. a cycle time shorter than the time step drives the cycle countdown below zero,
+    // where the gate's assertions check its restart sums every cycle
+    base_low = 32'(tsn_time) + 32'd20000;
+    program_list(1, {8'hFF, 24'd2}, {8'h01, 24'd2}, 32'd5, base_low);
+    while (32'(tsn_time) < base_low + 32'd40000) @(posedge clk);
+    reg_access(1, 1'b0, 12'h024, '0, value);
+    check(value == 32'd5, "operational cycle time below the step");
+
     check(live_blocks == 0, "scoreboard empty at the end");
     if (errors == 0) begin
       $display("PASS tb_spey_egress");
