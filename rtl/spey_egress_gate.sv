@@ -722,6 +722,18 @@ module spey_egress_gate (
     search_short = 1'((lead_sum + lead_carry) >> 65);
   end
 
+  // Base updates. A register write replaces its half even in a cycle in which the search
+  // takes a candidate. The take decision, which comes last, reaches only the enables.
+  logic base_take;
+  logic base_write_high;
+  logic base_write_low;
+
+  always_comb begin
+    base_take = searching ? search_short : search_fix && lead_short;
+    base_write_high = reg_sel && reg_write && reg_addr == 12'h010;
+    base_write_low = reg_sel && reg_write && reg_addr == 12'h014;
+  end
+
   // Replies are formed when reg_ready is given, from the offset kept below
   logic       list_reply;
   logic       reply_list;
@@ -774,21 +786,24 @@ module spey_egress_gate (
       drop_count <= drop_count + 16'(frame_lost);
 
       // Change time: the first base + k * cycle at least CHANGE_LEAD ahead,
-      // found by adding cycle << step for step 31 down to 0.
+      // found by adding cycle << step for step 31 down to 0. The step holds at 0 for
+      // the final correction, so one adder serves both and its operand does not wait
+      // for the compare.
       if (searching) begin
-        if (search_short) begin
-          admin_base <= search_candidate;
-        end
-        search_step <= search_step - 5'd1;
         if (search_step == 5'd0) begin
           searching <= 1'b0;
           search_fix <= 1'b1;
+        end else begin
+          search_step <= search_step - 5'd1;
         end
       end else if (search_fix) begin
         search_fix <= 1'b0;
-        if (lead_short) begin
-          admin_base <= admin_base + {32'd0, admin_cycle};
-        end
+      end
+      if (base_write_high || base_take) begin
+        admin_base[63:32] <= base_write_high ? reg_wdata : search_candidate[63:32];
+      end
+      if (base_write_low || base_take) begin
+        admin_base[31:0] <= base_write_low ? reg_wdata : search_candidate[31:0];
       end
 
       if (swap) begin
@@ -813,8 +828,6 @@ module spey_egress_gate (
             12'h000: gate_enable <= reg_wdata[0];
             12'h004: admin_length <= reg_wdata[7:0];
             12'h008: admin_cycle <= reg_wdata;
-            12'h010: admin_base[63:32] <= reg_wdata;
-            12'h014: admin_base[31:0] <= reg_wdata;
             12'h018: begin
               if (reg_wdata[0] && admin_valid && !searching && !search_fix) begin
                 pending <= 1'b1;
@@ -843,6 +856,7 @@ module spey_egress_gate (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((window_fits & ~gate_open) == 8'd0);
+      assert (!search_fix || search_step == 5'd0);
       assert (cycle_borrow == cycle_low_next[8]);
       assert (cycle_carry == cycle_low_restart[9:8]);
       assert (cycle_middle_zero == (cycle_middle == 12'd0));
