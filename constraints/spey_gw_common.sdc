@@ -41,13 +41,26 @@ set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports -to [all_reg
 set_false_path -hold -from $reset_ports -comment "asynchronous resets have no hold relation to any clock"
 
 # ----------------------------------------------------------------------------
+# Register requests
+# ----------------------------------------------------------------------------
+
+# The ctrl-side request flops are loaded with the request toggle, and the core
+# side uses them no earlier than two core cycles later: one cycle to see the
+# toggle, one to start the access (assertion in spey_regs). The units register
+# their select and write strobe, so the address decode and write data into the
+# units have these two cycles.
+set request_fields [get_cells {u_regs.request_addr* u_regs.request_wdata* u_regs.request_strobe_full* u_regs.busy_write*}]
+set_multicycle_path -setup 2 -from $request_fields -to [get_clocks core_clk] -comment "request held from two core cycles before its first use"
+set_multicycle_path -hold 1 -from $request_fields -to [get_clocks core_clk] -comment "hold of the two-cycle request paths stays at the launch edge"
+
+# ----------------------------------------------------------------------------
 # Register reads
 # ----------------------------------------------------------------------------
 
 # The register block takes a unit's read data one cycle after its reg_ready, and
 # the registered read offsets and the request stay fixed until then (assertions
 # in spey_regs and in each unit prove it), so these paths have two cycles
-set read_offsets [get_cells {u_regs.request_addr* u_regs.window* u_frer.access_addr* u_frer.access_read* u_conv.u_registers.read_offset* u_tsx.read_index* u_tsx.read_outside* u_tsx.read_pending* u_lane_txq.u_core.read_lost* u_lane_txq.u_core.read_standby_dropped*}]
+set read_offsets [get_cells {u_regs.request_addr* u_regs.window* u_frer.access_addr* u_frer.access_read* u_conv.u_registers.read_offset* u_tsx.read_index* u_tsx.read_outside* u_tsx.read_pending* u_lane_txq.u_core.read_lost* u_lane_txq.u_core.read_standby_dropped* u_egress_*.u_gate.reply_offset* u_egress_*.u_gate.reply_list*}]
 set_multicycle_path -setup 2 -from $read_offsets -to [get_cells u_regs.answer_rdata*] -comment "read offsets held one cycle past reg_ready"
 set_multicycle_path -hold 1 -from $read_offsets -to [get_cells u_regs.answer_rdata*] -comment "hold of the two-cycle register read stays at the launch edge"
 

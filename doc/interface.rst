@@ -99,6 +99,26 @@ s_axi_rready      in     1
 irq               out    1      Level interrupt, ctrl_clk domain
 ================  =====  =====  ==========================================
 
+The slave passes each accepted request to the core side as a toggle, and the core
+side answers with a toggle of its own. The core side sees the request at a rising
+edge of core_clk and starts the access at the next one. Each unit registers its
+select and write strobe, so a unit that holds configuration registers acts one
+cycle after the access starts. The following table gives the core_clk cycles from
+the edge that sees the request to the edge that changes the answer toggle. The
+response follows at the next rising edge of ctrl_clk, one or two core_clk cycles
+later. A write has reached its register when it is answered. The figures hold once the
+64 quiet cycles after a reset (section 3) have passed.
+
+==========================================  ======  ======
+Access                                      Read    Write
+==========================================  ======  ======
+Global registers, window 0x0000             4       4
+Lane, RMII and lane-bound queue windows     4       4
+Converter, time, elimination and egress     5       5
+Egress gate list, offsets 0x400 to 0x5FC    6       5
+Unused window, or write strobe not 0xF      4       4
+==========================================  ======  ======
+
 1.5 Test
 --------
 

@@ -35,6 +35,27 @@ module spey_conv_registers (
   localparam logic [2:0] FIELD_DA_LOW  = 3'd1;
   localparam logic [2:0] FIELD_TAG     = 3'd4;
 
+  // ==========================================================================
+  // Register select
+  // ==========================================================================
+
+  // The select and write strobe are registered here, next to the registers they
+  // enable, so that the decode below starts from local flops. Address and write data
+  // come from the request flops, which hold from two core cycles before the select
+  // until the answer (multicycle paths in the constraints).
+  logic access_select;
+  logic access_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_select <= 1'b0;
+      access_write  <= 1'b0;
+    end else begin
+      access_select <= reg_sel;
+      access_write  <= reg_sel & reg_write;
+    end
+  end
+
   logic [47:0]      destination [8];
   logic [47:0]      source      [2];
   logic [7:0][15:0] ethertype;
@@ -63,7 +84,7 @@ module spey_conv_registers (
   assign field          = reg_addr[4:2];
 
   // Counters are read only: a write to them is refused like an unmapped offset
-  assign valid_offset = vc_block | source_offset | (counter_offset & ~reg_write);
+  assign valid_offset = vc_block | source_offset | (counter_offset & ~access_write);
 
   // ==========================================================================
   // VC registers
@@ -79,7 +100,7 @@ module spey_conv_registers (
       ethertype   <= '0;
       pcp         <= '0;
       vid         <= '0;
-    end else if (reg_sel && reg_write && source_offset) begin
+    end else if (access_write && source_offset) begin
       for (int port = 0; port < 2; port++) begin
         if (reg_addr[3] == 1'(port)) begin
           if (reg_addr[2]) begin
@@ -89,7 +110,7 @@ module spey_conv_registers (
           end
         end
       end
-    end else if (reg_sel && reg_write && vc_block) begin
+    end else if (access_write && vc_block) begin
       for (int channel = 0; channel < 8; channel++) begin
         if (vc == 3'(channel)) begin
           case (field)
@@ -134,9 +155,9 @@ module spey_conv_registers (
       reg_error   <= 1'b0;
       read_offset <= '0;
     end else begin
-      reg_ready <= reg_sel;
-      reg_error <= reg_sel & ~valid_offset;
-      if (reg_sel) begin
+      reg_ready <= access_select;
+      reg_error <= access_select & ~valid_offset;
+      if (access_select) begin
         read_offset <= reg_addr[8:2];
       end
     end
@@ -146,7 +167,7 @@ module spey_conv_registers (
   // path from read_offset, so the offset must hold until then
   always @(posedge clk) begin
     if (rst_n && reg_ready) begin
-      assert (!reg_sel);
+      assert (!access_select);
     end
   end
 

@@ -116,6 +116,27 @@ module spey_egress_gate (
   end
 
   // ==========================================================================
+  // ==========================================================================
+  // Register select
+  // ==========================================================================
+
+  // The select and write strobe are registered here, next to the registers they
+  // enable, so that the decode below starts from local flops. Address and write data
+  // come from the request flops, which hold from two core cycles before the select
+  // until the answer (multicycle paths in the constraints).
+  logic access_select;
+  logic access_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_select <= 1'b0;
+      access_write  <= 1'b0;
+    end else begin
+      access_select <= reg_sel;
+      access_write  <= reg_sel & reg_write;
+    end
+  end
+
   // Register access decode
   // ==========================================================================
 
@@ -414,7 +435,7 @@ module spey_egress_gate (
   // ==========================================================================
 
   logic reg_list_access;
-  assign reg_list_access = reg_sel && reg_list;
+  assign reg_list_access = access_select && reg_list;
 
   always_comb begin
     list_enable = 1'b0;
@@ -425,9 +446,9 @@ module spey_egress_gate (
     scan_issue = 1'b0;
     if (reg_list_access) begin
       list_enable = 1'b1;
-      list_write = reg_write;
+      list_write = access_write;
       list_address = {!bank, reg_addr[8:2]};
-      issue_valid = !reg_write;
+      issue_valid = !access_write;
       issue_tag = TAG_REG;
     end else if (fetch_request) begin
       list_enable = 1'b1;
@@ -730,8 +751,8 @@ module spey_egress_gate (
 
   always_comb begin
     base_take = searching ? search_short : search_fix && lead_short;
-    base_write_high = reg_sel && reg_write && reg_addr == 12'h010;
-    base_write_low = reg_sel && reg_write && reg_addr == 12'h014;
+    base_write_high = access_write && reg_addr == 12'h010;
+    base_write_low = access_write && reg_addr == 12'h014;
   end
 
   // Replies are formed when reg_ready is given, from the offset kept below
@@ -816,14 +837,14 @@ module spey_egress_gate (
 
       // register access: list reads answer two cycles later, the rest one
       reg_ready <= 1'b0;
-      if (reg_sel) begin
-        reply_list <= reg_list && !reg_write;
+      if (access_select) begin
+        reply_list <= reg_list && !access_write;
         reply_offset <= reg_addr[6:2];
-        if (!(reg_list && !reg_write)) begin
+        if (!(reg_list && !access_write)) begin
           reg_ready <= 1'b1;
           reg_error <= !reg_known;
         end
-        if (reg_write) begin
+        if (access_write) begin
           case (reg_addr)
             12'h000: gate_enable <= reg_wdata[0];
             12'h004: admin_length <= reg_wdata[7:0];
@@ -841,7 +862,7 @@ module spey_egress_gate (
           endcase
         end
       end
-      list_reply <= reg_sel && reg_list && !reg_write;
+      list_reply <= access_select && reg_list && !access_write;
       if (list_reply) begin
         reg_ready <= 1'b1;
         reg_error <= 1'b0;
@@ -852,6 +873,13 @@ module spey_egress_gate (
   // ==========================================================================
   // Checks
   // ==========================================================================
+
+  // Reply offset held while the answer is collected (two-cycle path to the register block)
+  always_ff @(posedge clk) begin
+    if (rst_n && reg_ready) begin
+      assert (!access_select);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

@@ -149,6 +149,27 @@ module spey_frer #(
   end
 
   // ==========================================================================
+  // ==========================================================================
+  // Register select
+  // ==========================================================================
+
+  // The select and write strobe are registered here, next to the registers they
+  // enable, so that the decode below starts from local flops. Address and write data
+  // come from the request flops, which hold from two core cycles before the select
+  // until the answer (multicycle paths in the constraints).
+  logic access_select;
+  logic access_write;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      access_select <= 1'b0;
+      access_write  <= 1'b0;
+    end else begin
+      access_select <= reg_sel;
+      access_write  <= reg_sel & reg_write;
+    end
+  end
+
   // Stream identification CAM
   // ==========================================================================
 
@@ -720,11 +741,11 @@ module spey_frer #(
   logic        table_capture;
 
   assign cam_select = (reg_addr[11:9] == 3'b010) && (32'(reg_addr[8:3]) < STREAM_COUNT);
-  assign cam_write  = reg_sel && reg_write && cam_select;
+  assign cam_write  = access_write && cam_select;
 
-  assign command_start    = reg_sel && reg_write && (reg_addr == ADDR_TABLE_CMD) && reg_wdata[31]
+  assign command_start    = access_write && (reg_addr == ADDR_TABLE_CMD) && reg_wdata[31]
                          && !table_busy && (reg_wdata[9:8] <= 2'd1);
-  assign table_data_write = reg_sel && reg_write && !table_busy
+  assign table_data_write = access_write && !table_busy
                          && (reg_addr == ADDR_TABLE_DATA_HI || reg_addr == ADDR_TABLE_DATA_LO);
 
   always_comb begin
@@ -752,7 +773,7 @@ module spey_frer #(
       threshold        <= '0;
       interval_on      <= 1'b0;
     end else begin
-      if (reg_sel && reg_write && reg_addr == ADDR_CONTROL) begin
+      if (access_write && reg_addr == ADDR_CONTROL) begin
         control_interval <= reg_wdata[15:0];
       end
       threshold   <= 16'((23'(control_interval) * 23'd125) >> 7);
@@ -814,10 +835,10 @@ module spey_frer #(
       access_read <= 1'b0;
       access_addr <= '0;
     end else begin
-      reg_ready   <= reg_sel;
-      reg_error   <= reg_sel && (reg_write ? write_error : read_error);
-      if (reg_sel) begin
-        access_read <= !reg_write && !read_error;
+      reg_ready   <= access_select;
+      reg_error   <= access_select && (access_write ? write_error : read_error);
+      if (access_select) begin
+        access_read <= !access_write && !read_error;
         access_addr <= reg_addr;
       end
     end
@@ -844,7 +865,7 @@ module spey_frer #(
   // Read offset held while the answer is collected (two-cycle path to the register block)
   always @(posedge clk_core) begin
     if (rst_core_n && reg_ready) begin
-      assert (!reg_sel);
+      assert (!access_select);
     end
   end
 

@@ -181,6 +181,7 @@ module spey_regs (
   logic [6:0]                  quiet_count;
   logic                        pending;
   logic                        active;
+  logic                        start_access;
   logic [3:0]                  window;
   logic [6:0]                  wait_count;
   logic                        own_access;
@@ -234,7 +235,7 @@ module spey_regs (
         pending             <= 1'b1;
       end
 
-      if (pending & quiet_done & ~active) begin
+      if (start_access) begin
         pending    <= 1'b0;
         active     <= 1'b1;
         window     <= request_addr[15:12];
@@ -264,6 +265,7 @@ module spey_regs (
   end
 
   assign answer_toggle_ctrl = answer_toggle_core;
+  assign start_access       = pending & quiet_done & ~active;
 
   // Address and data come straight from the ctrl flops, which hold them until the answer
   assign reg_addr  = {request_addr[11:2], 2'b00};
@@ -371,6 +373,10 @@ module spey_regs (
   // Configuration registers are written only in a selected write cycle, and a unit is
   // selected only in the first cycle of an access, so the configuration read paths
   // into answer_rdata are timed over two cycles as well.
+  // The request flops change only with request_toggle. While a new toggle is not yet
+  // seen, no access is pending, active or starting, so the core side first uses a new
+  // address or write data two core cycles after it was loaded, and the units one
+  // cycle later.
   always @(posedge clk_core) begin
     if (toggle_reset_core_n) begin
       if (collect) begin
@@ -381,6 +387,9 @@ module spey_regs (
       end
       if (active) begin
         assert (request_toggle == request_toggle_seen);
+      end
+      if (request_toggle != request_toggle_seen) begin
+        assert (!pending && !active && !start_access && reg_sel == '0);
       end
     end
   end

@@ -58,9 +58,26 @@ module spey_tsx #(
   localparam logic [11:0] T2L_REF_OUT_LO  = 12'h04C;
   localparam logic [11:0] T2L_RATIO       = 12'h050;
 
-  logic        reg_write_access;
+  // ==========================================================================
+  // Register select
+  // ==========================================================================
 
-  assign reg_write_access = reg_sel & reg_write;
+  // The select and write strobe are registered here, next to the registers they
+  // enable, so that the decode below starts from local flops. Address and write data
+  // come from the request flops, which hold from two core cycles before the select
+  // until the answer (multicycle paths in the constraints).
+  logic access_select;
+  logic access_write;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      access_select <= 1'b0;
+      access_write  <= 1'b0;
+    end else begin
+      access_select <= reg_sel;
+      access_write  <= reg_sel & reg_write;
+    end
+  end
 
   // ==========================================================================
   // Time bases
@@ -142,13 +159,13 @@ module spey_tsx #(
       lane_time     <= '0;
       lane_fraction <= '0;
     end else begin
-      if (reg_write_access && reg_addr == TSN_TIME_LO) begin
+      if (access_write && reg_addr == TSN_TIME_LO) begin
         tsn_time     <= {high_written, reg_wdata};
         tsn_fraction <= '0;
       end else begin
         {tsn_time, tsn_fraction} <= tsn_next;
       end
-      if (reg_write_access && reg_addr == LANE_TIME_LO) begin
+      if (access_write && reg_addr == LANE_TIME_LO) begin
         lane_time     <= {high_written, reg_wdata};
         lane_fraction <= '0;
       end else begin
@@ -179,7 +196,7 @@ module spey_tsx #(
       t2l_reference_in  <= '0;
       t2l_reference_out <= '0;
       t2l_ratio         <= RATIO_RESET;
-    end else if (reg_write_access) begin
+    end else if (access_write) begin
       case (reg_addr)
         TSN_TIME_HI:    high_written              <= reg_wdata;
         LANE_TIME_HI:   high_written              <= reg_wdata;
@@ -259,10 +276,10 @@ module spey_tsx #(
       read_outside <= 1'b0;
       low_snapshot <= '0;
     end else begin
-      reg_ready    <= reg_sel;
+      reg_ready    <= access_select;
       read_taken   <= reg_ready;
-      if (reg_sel) begin
-        read_pending <= ~reg_write;
+      if (access_select) begin
+        read_pending <= ~access_write;
         read_index   <= reg_addr[6:2];
         read_outside <= offset_error;
       end
@@ -279,7 +296,7 @@ module spey_tsx #(
   // Read offset held while the answer is collected (two-cycle path to the register block)
   always @(posedge clk_core) begin
     if (rst_core_n && reg_ready) begin
-      assert (!reg_sel);
+      assert (!access_select);
     end
   end
 
