@@ -35,6 +35,7 @@
     "rtl/spey_lane_txq_lane.sv",
     "rtl/spey_occ.sv",
     "rtl/spey_regs.sv",
+    "rtl/spey_reg_select.sv",
     "rtl/spey_rmii_mac.sv",
     "rtl/spey_rmii_rx.sv",
     "rtl/spey_rmii_tx.sv",

@@ -39,22 +39,17 @@ module spey_conv_registers (
   // Register select
   // ==========================================================================
 
-  // The select and write strobe are registered here, next to the registers they
-  // enable, so that the decode below starts from local flops. Address and write data
-  // come from the request flops, which hold from two core cycles before the select
-  // until the answer (multicycle paths in the constraints).
   logic access_select;
   logic access_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_select <= 1'b0;
-      access_write  <= 1'b0;
-    end else begin
-      access_select <= reg_sel;
-      access_write  <= reg_sel & reg_write;
-    end
-  end
+  spey_reg_select u_select (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_sel       (reg_sel),
+    .reg_write     (reg_write),
+    .access_select (access_select),
+    .access_write  (access_write)
+  );
 
   logic [47:0]      destination [8];
   logic [47:0]      source      [2];

@@ -118,3 +118,5 @@ fast for hold) rather than the flow's own.
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
 clock_tree.rst, routing.rst, signoff.rst, and the protocol models in models.rst.
+The RTL changes made after the first full sign-off, with their checks, are in
+rtl_timing.rst.

@@ -13,7 +13,7 @@ mkdir -p "$build"
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
   --top-module spey_conv_tb -Mdir "$build" -o spey_conv_tb \
   rtl/spey_conv_crc32.sv rtl/spey_conv_framer.sv rtl/spey_conv_lane_to_eth.sv \
-  rtl/spey_conv_eth_to_lane.sv rtl/spey_conv_registers.sv rtl/spey_conv.sv \
+  rtl/spey_conv_eth_to_lane.sv rtl/spey_conv_registers.sv rtl/spey_reg_select.sv rtl/spey_conv.sv \
   "$token_alloc" tests/unit/conv/spey_conv_tb.sv > "$build/build.log"
 
 "$build/spey_conv_tb" "$@"

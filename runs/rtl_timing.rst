@@ -1,0 +1,138 @@
+.. ============================================================================
+.. rtl_timing.rst  RTL changes after the first full sign-off
+.. ============================================================================
+
+====================================
+Change note: RTL timing rework
+====================================
+
+1 Reason
+========
+
+The RTL was frozen for the first full sign-off (runs/signoff.rst), which misses
+setup by 3.58 ns in func and 2.74 ns in capture at the slow corner. Its worst
+paths start in the register block and cross the die in one core cycle into
+logic that each unit decoded from the shared register bus. The sign-off timing
+report of that run gives, among others::
+
+    Startpoint: u_regs.request_addr[7]$_DFFE_PN0P_
+    Endpoint: _228901_ (rising clock gating-check end-point clocked by core_clk)
+         5  332.1681    1.6063    1.3026    7.8694 v _130343_/Y (sg13g2_nand2_2)
+         1  261.2373    4.9974    4.1768   13.1251 ^ _224574_/Y (sg13g2_nor3_1)
+                                           -3.5813   slack (VIOLATED)
+
+The same report has u_tsx.tsn_time from u_regs.request_addr at -2.12 ns,
+u_frer.u_cam.entry_da from u_regs.request_wdata at -0.73 ns, u_frer.table_capture
+from u_regs.reg_write at -1.45 ns and u_regs.answer_rdata from
+u_egress_b.u_gate.reply_offset at -2.74 ns. The frozen RTL is changed for these
+paths and for the path families of the earlier trial rework.
+
+2 Changes
+=========
+
+The table lists the changes on this branch in the order in which they were made.
+
+=====================================  ============================================  =======
+Change                                 Unit and paths                                Flops
+=====================================  ============================================  =======
+Translator range test                  u_tsx.u_translator.saturate                   +6
+Recovery threshold from the interval   u_frer.threshold                              +1
+Framer checksum as XOR rows            u_conv.u_framer_a/b.crc                       0
+Header lookup selects a cycle ahead    u_conv header selects into the framers        +17
+Gate cycle countdown split             u_egress_a/b.u_gate.cycle_left                +10
+Change search adder shared             u_egress_a/b.u_gate.admin_base                0
+Unit select and write strobe           time, elimination, egress gates, converter    +10
+=====================================  ============================================  =======
+
+The first six are the trial rework, applied as it was written against an earlier
+main. Their flop counts are those that each change states for itself. Together they
+add 34 flops in the RTL, and the synthesized netlist holds 33 more than main's.
+
+The register bus now works as follows. The register block still drives reg_sel,
+reg_write, reg_addr and reg_wdata to every unit. The four units that hold
+configuration registers (time, elimination, both egress gates, converter) register
+reg_sel and reg_sel & reg_write in two flops of their own, and decode the address
+and write their registers from those flops one cycle later. The lane, RMII and
+lane-bound queue units already took the select into their reg_ready flop. reg_addr
+and reg_wdata come from the ctrl-side request flops, which are loaded with the
+request toggle and are first used by the core side two core cycles later. An
+assertion in spey_regs states that no access is pending, active or starting while a
+new toggle is unseen, and the constraints time the request flops into core_clk over
+two cycles. The egress gates' reply offset and list flag join the held read offsets
+of the two-cycle read paths into u_regs.answer_rdata.
+
+Accesses to the four windows are answered one core cycle later than before. The
+interface document gives the latencies, measured by a probe on the bench's register
+transfers (section 3).
+
+3 Checks
+========
+
+The table gives the checks run on this branch and their results.
+
+====================================  ===============================================
+Check                                 Result
+====================================  ===============================================
+make lint                             no warning in rtl/
+make bench                            12 of 12 runs pass
+Unit testbenches                      tsx, egress, frer, rmii (Verilator, --assert),
+                                      conv (run.sh), txq (make test): all pass
+Assertion, bad input                  a variant of spey_regs that starts the access in
+                                      the cycle that sees the toggle stops
+                                      +test=registers at the new assertion
+Bench with assertions on              all 12 runs pass with Verilator --assert
+Synthesis domain report               see the table below
+Constraints on the scan netlist       no STA warning in func, shift and capture; a
+                                      request path into u_tsx.tsn_time is captured at
+                                      16.67 ns in func
+====================================  ===============================================
+
+The tsx, egress, frer and rmii testbenches have no run script of their own. They
+were built with every file of rtl/ and the kit's SRAM models.
+
+The latencies of the interface document come from a probe that counted core cycles
+from the edge at which u_regs.request_toggle_seen changes to the edge at which
+u_regs.answer_toggle_core changes, over the register transfers of five bench runs.
+It gave 4 cycles for windows 0, 1, 7, 8 and 9 and for refused accesses, 5 for
+windows 2 to 6 and gate list writes, and 6 for gate list reads. The first access of
+each run took 7 cycles because it waited for the end of the quiet period after reset.
+
+The following table gives the synthesis domain reports (``make synth``) on main, after
+the trial rework and after the unit selects.
+
+==============================  ==========  ==========  ==========  ===========
+Netlist                         Core flops  Lane flops  Slow flops  Chains min
+==============================  ==========  ==========  ==========  ===========
+main (first full sign-off)      7,745       1,166       382         16 of 16
+trial rework                    7,778       1,166       382         16 of 16
+trial rework and unit selects   7,788       1,166       382         16 of 16
+==============================  ==========  ==========  ==========  ===========
+
+The figures of main are those of the sign-off run's database
+(flow2/reports/synth_domains.rpt). With 7,788 core flops the chain plan of
+flow/scan.tcl stitches 13 core chains of at most 600 (ceil(7,788 / 13) = 600), 2
+lane chains of 583 and one slow chain of 382, 16 in all and none spanning domains.
+Only 12 core flops remain before a 14th core chain would be needed, and 17 chains
+exceed the 16 that the specification allows.
+
+4 Not done and not checked
+==========================
+
+Read data is not registered in each unit, and the register block has no stage
+ahead of answer_rdata beyond the one it had. A 32-bit register in each of the nine
+units needs 288 core flops against the 12 left, so the read side keeps the
+two-cycle paths from held offsets and configuration. Reads of live values (the time
+base's high word, the counters, the elimination table data) remain one-cycle paths
+into u_regs.answer_rdata, among them u_tsx.tsn_time into answer_rdata (-2.74 ns in
+the sign-off run).
+
+The time base (tsn_time) and the gate list arithmetic (admin_base from tsn_time) are
+unchanged. The time base already adds its high part beside the low sum and selects
+it by the carry. Breaking either path with registers needs a local copy of
+tsn_time in each egress gate (64 flops each) or a registered step complement (32
+flops), more than the spare.
+
+No placement, routing or sign-off timing was run on this RTL, so no slack figure of
+this branch exists. The placed figures quoted in the trial commits were measured on
+an earlier main. Equivalence (the sign-off command's equiv and rtl checks) compares
+the final routed netlist, which this RTL does not have yet.
