@@ -249,3 +249,9 @@ RTL, and are not fixed.
 - The top-level bench does not probe the recovery window's edge (plus or minus 24);
   the u_frer unit testbench does.
 - The lane hold-off assumes a lane round trip under 250 words.
+- Register reads of live values (the time base's high word, the counters, the
+  elimination table data) are one-cycle paths from the unit across the die into
+  u_regs.answer_rdata. The read data are not registered in the units, because 32
+  flops in each of nine units exceed the core scan domain's spare flops.
+- The registered unit select and the two-cycle request paths change the register
+  access timing after this review, and have not been reviewed in the same way.

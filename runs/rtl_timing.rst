@@ -49,10 +49,11 @@ main. Their flop counts are those that each change states for itself. Together t
 add 34 flops in the RTL, and the synthesized netlist holds 33 more than main's.
 
 The register bus now works as follows. The register block still drives reg_sel,
-reg_write, reg_addr and reg_wdata to every unit. The four units that hold
-configuration registers (time, elimination, both egress gates, converter) register
-reg_sel and reg_sel & reg_write in two flops of their own, and decode the address
-and write their registers from those flops one cycle later. The lane, RMII and
+reg_write, reg_addr and reg_wdata to every unit. The five units that hold
+configuration registers (time, elimination, both egress gates and the converter)
+each register reg_sel and reg_sel & reg_write in two flops of their own
+(spey_reg_select), and decode the address and write their registers from those
+flops one cycle later. The lane, RMII and
 lane-bound queue units already took the select into their reg_ready flop. reg_addr
 and reg_wdata come from the ctrl-side request flops, which are loaded with the
 request toggle and are first used by the core side two core cycles later. An
@@ -61,7 +62,7 @@ new toggle is unseen, and the constraints time the request flops into core_clk o
 two cycles. The egress gates' reply offset and list flag join the held read offsets
 of the two-cycle read paths into u_regs.answer_rdata.
 
-Accesses to the four windows are answered one core cycle later than before. The
+Accesses to windows 2 to 6 are answered one core cycle later than before. The
 interface document gives the latencies, measured by a probe on the bench's register
 transfers (section 3).
 
@@ -81,6 +82,9 @@ Assertion, bad input                  a variant of spey_regs that starts the acc
                                       the cycle that sees the toggle stops
                                       +test=registers at the new assertion
 Bench with assertions on              all 12 runs pass with Verilator --assert
+signoff --only design,bench           PASS, design 14 of 14 items, bench 20 of 20
+make xprop                            XPROP PASS
+signoff --only equiv,rtl              ERROR, no final netlist of this RTL (section 4)
 Synthesis domain report               see the table below
 Constraints on the scan netlist       no STA warning in func, shift and capture; a
                                       request path into u_tsx.tsn_time is captured at
@@ -92,10 +96,13 @@ were built with every file of rtl/ and the kit's SRAM models.
 
 The latencies of the interface document come from a probe that counted core cycles
 from the edge at which u_regs.request_toggle_seen changes to the edge at which
-u_regs.answer_toggle_core changes, over the register transfers of five bench runs.
+u_regs.answer_toggle_core changes, over the register transfers of the 12 bench runs.
 It gave 4 cycles for windows 0, 1, 7, 8 and 9 and for refused accesses, 5 for
 windows 2 to 6 and gate list writes, and 6 for gate list reads. The first access of
 each run took 7 cycles because it waited for the end of the quiet period after reset.
+The probe does not follow a reset, so the accesses cut by the resets of the
+registers, reset_core and reset_ctrl runs gave figures from 1 to 4,807 that were
+not used.
 
 The following table gives the synthesis domain reports (``make synth``) on main, after
 the trial rework and after the unit selects.
@@ -131,6 +138,9 @@ unchanged. The time base already adds its high part beside the low sum and selec
 it by the carry. Breaking either path with registers needs a local copy of
 tsn_time in each egress gate (64 flops each) or a registered step complement (32
 flops), more than the spare.
+
+The changed register access timing has not been reviewed the way the plan was, and
+the design review document lists it as open.
 
 No placement, routing or sign-off timing was run on this RTL, so no slack figure of
 this branch exists. The placed figures quoted in the trial commits were measured on
