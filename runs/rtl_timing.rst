@@ -116,11 +116,45 @@ trial rework and unit selects   7,788       1,166       382         16 of 16
 ==============================  ==========  ==========  ==========  ===========
 
 The figures of main are those of the sign-off run's database
-(flow2/reports/synth_domains.rpt). With 7,788 core flops the chain plan of
-flow/scan.tcl stitches 13 core chains of at most 600 (ceil(7,788 / 13) = 600), 2
-lane chains of 583 and one slow chain of 382, 16 in all and none spanning domains.
-Only 12 core flops remain before a 14th core chain would be needed, and 17 chains
-exceed the 16 that the specification allows.
+(flow2/reports/synth_domains.rpt). With 7,788 core flops the stitching at global
+placement gives 16 chains, none spanning domains: 12 core chains of 600 and one of
+588, two lane chains of 583 and one slow chain of 382 (reports/scan_chains.rpt of
+the placement below). Only 12 core flops remain before a 14th core chain would be
+needed, and 17 chains exceed the 16 that the specification allows.
+
+``make timing`` ran on this RTL through detailed placement with repair, on the
+fixed outline (2,169.60 x 1,666.98 um core, 51.7% utilization), at the slow corner
+with ideal clocks and placement parasitics. Repair ended at::
+
+    final |       1 |     113 |      211 |      0 |   105 |    +0.1% |   -0.408 |      -32.4 |      -11.2 |     56 | u_conv.u_framer_a.stamp\[62\]$_DFFE_PP_/D
+
+The table gives the flow's timing report of that placement.
+
+=========  ==========  =========  =========
+Mode       WNS (ns)    TNS (ns)   Hold (ns)
+=========  ==========  =========  =========
+func       -0.68       -13.58     -0.53
+capture    -0.68       -13.58     -0.53
+=========  ==========  =========  =========
+
+The worst endpoints are the framers' stamp registers (u_conv.u_framer_b.stamp[32]
+at -0.68 ns), fed by the translator result, which the translator rework changes.
+Placement F gave -0.418 ns, so this placement is 0.26 ns worse at its worst
+endpoint, and that path needs work before the next routed run. No register bus path
+is among the violators. A separate report on the same placed database gives the worst slack of
+the register bus paths, in func:
+
+======================================================  ==========
+Paths                                                   Slack (ns)
+======================================================  ==========
+from the request flops into core_clk (two cycles)       +7.87
+from u_regs.reg_sel and u_regs.reg_write               +5.73
+unit select flops into their registers                  +2.01
+into u_regs.answer_rdata (u_tsx.tsn_time, live read)    +1.61
+======================================================  ==========
+
+These placed figures say nothing of the routed wires and clock trees, where the
+sign-off run found the misses.
 
 4 Not done and not checked
 ==========================
@@ -142,7 +176,7 @@ flops), more than the spare.
 The changed register access timing has not been reviewed the way the plan was, and
 the design review document lists it as open.
 
-No placement, routing or sign-off timing was run on this RTL, so no slack figure of
-this branch exists. The placed figures quoted in the trial commits were measured on
-an earlier main. Equivalence (the sign-off command's equiv and rtl checks) compares
+No clock tree, routing or sign-off timing was run on this RTL, so its placed
+figures are the only slack of this branch. The placed figures quoted in the trial
+commits were measured on an earlier main. Equivalence (the sign-off command's equiv and rtl checks) compares
 the final routed netlist, which this RTL does not have yet.

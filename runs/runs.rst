@@ -112,6 +112,18 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
+   * - placed, RTL rework
+     - trial rework of the gate, framers, translator and threshold, with the unit
+       register selects registered and the request paths over two cycles, 43 flops
+       added
+     - detailed placement with repair
+     - -0.68
+     - -13.58
+     - -0.53
+     - -
+     - -
+     - 3,616,680
+
 The two routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own.
 
