@@ -140,8 +140,15 @@ capture    -0.68       -13.58     -0.53
 The worst endpoints are the framers' stamp registers (u_conv.u_framer_b.stamp[32]
 at -0.68 ns), fed by the translator result, which the translator rework changes.
 Placement F gave -0.418 ns, so this placement is 0.26 ns worse at its worst
-endpoint, and that path needs work before the next routed run. No register bus path
-is among the violators. A separate report on the same placed database gives the worst slack of
+endpoint. That path holds 33 single-fanout buf_1 cells in series (rebuffer32361 to
+rebuffer32389), which add 3.4 ns after timing repair::
+
+     1    0.006    0.050    0.111    5.020 ^ rebuffer32371/X (sg13g2_buf_1)
+     1    0.006    0.050    0.117    5.137 ^ rebuffer32370/X (sg13g2_buf_1)
+     1    0.003    0.038    0.107    5.244 ^ rebuffer32369/X (sg13g2_buf_1)
+
+The loss is thus the repair's buffer chains, not the depth of the logic. No
+register bus path is among the violators. A separate report on the same placed database gives the worst slack of
 the register bus paths, in func:
 
 ======================================================  ==========
