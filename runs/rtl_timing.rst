@@ -178,7 +178,15 @@ The time base (tsn_time) and the gate list arithmetic (admin_base from tsn_time)
 unchanged. The time base already adds its high part beside the low sum and selects
 it by the carry. Breaking either path with registers needs a local copy of
 tsn_time in each egress gate (64 flops each) or a registered step complement (32
-flops), more than the spare.
+flops), more than the spare. In the sign-off run the time base's worst path is
+mostly load, not depth: u_tsx.tsn_time[31] (a sg13g2_sdfrbpq_1) drives 288 fF of
+wire to the units and its own increment, and the first gates behind it drive 233,
+256 and 168 fF. These four stages take 6.1 ns of the path, ahead of ten gates of
+carry logic::
+
+     5  287.7084    1.8071    1.5531    4.8560 ^ u_tsx.tsn_time[31]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+     5  255.7307    1.3122    1.2815    7.5027 v place27725/X (sg13g2_buf_1)
+     1  168.0395    2.1412    1.9055   10.7707 ^ _154585_/Y (sg13g2_nor2b_1)
 
 The changed register access timing has not been reviewed the way the plan was, and
 the design review document lists it as open.
