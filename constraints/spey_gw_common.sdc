@@ -33,11 +33,10 @@ set_load 0.010 [all_outputs]
 # Resets
 # ----------------------------------------------------------------------------
 
-# The four reset ports are asynchronous to every clock: assertion reaches the
-# registers directly, and each release is synchronized in its domain, so they
-# carry no input delay, only a bound on the way to the registers
+# The four reset ports are asynchronous to every clock, so they carry no input
+# delay, only a bound on the way to the registers that each mode names
 set reset_ports [get_ports {core_rst_n ctrl_rst_n lane_rst_n rmii_rst_n}]
-set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports -to [all_registers] -comment "asynchronous resets, released through synchronizers"
+set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports -to $reset_targets -comment "asynchronous resets, bounded to the registers that they reach in this mode"
 set_false_path -hold -from $reset_ports -comment "asynchronous resets have no hold relation to any clock"
 
 # ----------------------------------------------------------------------------

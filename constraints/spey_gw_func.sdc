@@ -49,9 +49,10 @@ create_generated_clock -name lane_tx_fwd_clk -source [get_ports lane_tx_clk] -di
 create_clock -name rmii_clk -period 20.0 [get_ports rmii_clk]
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
-# Resets reach only their synchronizers here: one core period
-set reset_reference core_clk
-set reset_bound     8.0
+# Resets reach only the reset pins of their two-flop synchronizers here, within
+# one core period
+set reset_targets [get_pins {u_rst_*.stage*/RESET_B u_*_down_*.stage*/RESET_B}]
+set reset_bound   8.0
 
 source $constraint_dir/spey_gw_common.sdc
 

@@ -44,8 +44,8 @@ create_clock -name rmii_clk -period 20.0 [get_ports rmii_clk]
 
 # The tester holds the resets still while it shifts and captures. Through
 # the synchronizer bypass they reach every register, within half a scan period.
-set reset_reference scan_clk
-set reset_bound     20.0
+set reset_targets [all_registers]
+set reset_bound   20.0
 
 source $constraint_dir/spey_gw_common.sdc
 
