@@ -115,6 +115,28 @@ if {[llength $scan_data_pins]} {
 set_false_path -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
+# Register reads
+# ----------------------------------------------------------------------------
+
+set read_data_pins [get_pins {u_regs.answer_rdata*/D}]
+
+# The register block takes a unit's read data one cycle after its reg_ready, and
+# the registered read offsets and the request stay fixed until then (assertions
+# in spey_regs and in each unit prove it), so these paths have two cycles. In
+# capture the scanned state does not follow the access protocol, so the paths
+# are timed in one cycle there.
+set read_offsets [get_cells {u_regs.request_addr* u_regs.window* u_frer.access_addr* u_frer.access_read* u_conv.u_registers.read_offset* u_tsx.read_index* u_tsx.read_outside* u_tsx.read_pending* u_lane_txq.u_core.read_lost* u_lane_txq.u_core.read_standby_dropped*}]
+set_multicycle_path -setup 2 -from $read_offsets -to $read_data_pins -comment "read offsets held one cycle past reg_ready"
+set_multicycle_path -hold 1 -from $read_offsets -to $read_data_pins -comment "hold of the two-cycle register read stays at the launch edge"
+
+# Configuration registers change only in a selected register write, and a unit is
+# selected only in the first cycle of an access (assertion in spey_regs), so they
+# hold through a read as the offsets do
+set read_configuration [get_cells {u_frer.u_cam.entry_valid* u_frer.u_cam.entry_da* u_frer.control_interval* u_conv.u_registers.destination* u_conv.u_registers.source* u_conv.u_registers.ethertype* u_conv.u_registers.pcp* u_conv.u_registers.vid* u_tsx.tsn_step* u_tsx.lane_step* u_tsx.l2t_reference_in* u_tsx.l2t_reference_out* u_tsx.l2t_ratio* u_tsx.t2l_reference_in* u_tsx.t2l_reference_out* u_tsx.t2l_ratio* u_egress_*.u_gate.gate_enable* u_egress_*.u_gate.admin_length* u_egress_*.u_gate.admin_cycle*}]
+set_multicycle_path -setup 2 -from $read_configuration -to $read_data_pins -comment "configuration written only by a register write, one access at a time"
+set_multicycle_path -hold 1 -from $read_configuration -to $read_data_pins -comment "hold of the two-cycle configuration read stays at the launch edge"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
