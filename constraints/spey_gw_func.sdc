@@ -100,13 +100,60 @@ set_output_delay -clock rmii_clk -min 0.0 $rmii_outputs
 set_input_delay  -clock scan_clk 0.0 [get_ports scan_in*]
 set_output_delay -clock scan_clk 0.0 [get_ports scan_out*]
 
-# With scan_en low the scan data pins are deselected. A chain joins registers
-# of clocks that are unrelated in this mode (ctrl with RMII, lane transmit with
-# receive), so the pins are bounded without a clock relation, and their hold
-# is checked in shift mode. Before scan insertion there are no such pins.
+# The register or input port that feeds a scan data pin, through buffers
+proc chain_source {pin launch_clock} {
+  for {set step 0} {$step < 32} {incr step} {
+    set net [get_nets -of_objects $pin]
+    set port [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $port]} {
+      return $port
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [dict exists $launch_clock [get_full_name $driver]]} {
+      return $driver
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_(buf|dlygate|inv)} [get_property [get_lib_cells -of_objects $cell] name]]} {
+      return $driver
+    }
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return {}
+}
+
+# Chain links between unrelated clocks
+set launch_clock [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -output_pins] {
+    dict lappend launch_clock [get_full_name $pin] [get_name $clock]
+  }
+}
 set scan_data_pins [get_pins -quiet {*/SCD}]
+set scan_links_between_clocks {}
+foreach clock [all_clocks] {
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {![string match */SCD [get_full_name $pin]]} continue
+    set source [chain_source $pin $launch_clock]
+    if {[llength $source]} {
+      set source [get_full_name $source]
+    }
+    if {![dict exists $launch_clock $source] || [get_name $clock] ni [dict get $launch_clock $source]} {
+      lappend scan_links_between_clocks $pin
+    }
+  }
+}
+
+# With scan_en low the scan data pins are deselected. Where a chain joins
+# registers of clocks that are unrelated in this mode (ctrl with RMII, lane
+# transmit with receive, scan_in into the first flop), the link is bounded
+# without a clock relation. Links inside one clock keep their setup check.
+if {[llength $scan_links_between_clocks]} {
+  set_max_delay 8.333 -ignore_clock_latency -to $scan_links_between_clocks -comment "scan chain links between unrelated clocks, deselected while scan_en is 0"
+}
+
+# Hold on a scan data pin is checked in shift mode. Before scan insertion
+# there are no such pins.
 if {[llength $scan_data_pins]} {
-  set_max_delay 8.333 -ignore_clock_latency -to $scan_data_pins -comment "scan data pins, deselected while scan_en is 0"
   set_false_path -hold -to $scan_data_pins -comment "scan_en is held at 0 in this mode, so no scan data pin reaches a register output"
 }
 
