@@ -53,17 +53,19 @@ source $constraint_dir/spey_gw_common.sdc
 # Functional data inputs
 # ----------------------------------------------------------------------------
 
+# Scan flops and their D pins
+set scan_flop_functional_d_pins {}
+foreach cell [get_cells -hierarchical *] {
+  if {[string match sg13g2_sdf* [get_property [get_lib_cells -of_objects $cell] name]]} {
+    lappend scan_flop_functional_d_pins [get_pins [get_full_name $cell]/D]
+  }
+}
+
 # With scan_en high every scan flop takes SCD, so its D input is never
 # captured in shift (the scan shift simulation of every chain shows it). The
 # kit's Liberty gives the D checks no scan-enable condition, so they are cut
-# here; the flops that are not scanned keep theirs.
-set scan_data_pins {}
-foreach cell [get_cells -hierarchical *] {
-  if {[string match sg13g2_sdf* [get_property [get_lib_cells -of_objects $cell] name]]} {
-    lappend scan_data_pins [get_pins [get_full_name $cell]/D]
-  }
-}
-set_false_path -to $scan_data_pins
+# here, and the flops that are not scanned keep theirs.
+set_false_path -to $scan_flop_functional_d_pins -comment "scan_en is held at 1 in this mode, so every scan flop takes SCD and never D"
 
 # ----------------------------------------------------------------------------
 # Ports
