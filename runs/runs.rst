@@ -112,9 +112,21 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
-The two routed rows give the sign-off command's figures (slow corner for setup,
+   * - routed, narrowed exceptions
+     - as routed, with the constraints of runs/constraints.rst. Capture setup
+       is -4.88 ns (was -2.74), since the register reads take one cycle there
+     - sign-off timing only
+     - -3.58
+     - -316.2
+     - -0.22
+     - -
+     - -
+     - 3,616,680
+
+The three routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff.rst, and the protocol models in models.rst.
+clock_tree.rst, routing.rst, signoff.rst, constraints.rst, and the protocol
+models in models.rst.

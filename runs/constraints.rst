@@ -1,0 +1,257 @@
+.. ============================================================================
+.. constraints.rst  Reach of the timing exceptions
+.. ============================================================================
+
+======================================
+Run record: reach of timing exceptions
+======================================
+
+1 Exceptions and their count
+============================
+
+The mode constraints (spey_gw_func.sdc, spey_gw_shift.sdc, spey_gw_capture.sdc)
+share the resets and electrical settings of spey_gw_common.sdc and the crossing
+bounds of spey_gw_crossings.sdc. The sign-off command records, at the slow
+corner of each mode, how many endpoints every exception reaches, and reports
+the sum as excepted_endpoints. An endpoint is counted once for each exception
+and each mode that reaches it. A bound and its hold cut therefore count the
+same endpoint twice, and the figure is no share of the timed endpoints. The
+first full sign-off (runs/signoff.rst) gave these figures:
+
+.. code-block:: text
+
+   timed_endpoints 73520
+   exceptions 30
+   excepted_endpoints 72398
+
+The counts below are the command's own lines (``covers`` in
+timing/MODE/slow_1p08V_125C/audit.tsv). They were checked in a separate
+OpenSTA session on the routed views of the same run: the netlist
+final/spey_gw.v, the slow-corner SPEF that sign-off extracted, and the slow
+Liberty of the cells and SRAMs from the kit. In that session every exception
+was recorded instead of applied, and its -from, -through and -to were searched
+with ``find_timing_paths -unconstrained``. Both counts agree for every
+exception but the reset hold cut in func, where the search also reaches five
+input pins that hold no timing check (33 against 28). That session was a
+scratch script outside the repository.
+
+2 Count before the change
+=========================
+
+The table gives the endpoints that each exception reached in the first full
+sign-off, by mode. Lines are those of that run's files.
+
+=========================================  ==========================  ======  ======  =======
+Exception                                  Site                        func    shift   capture
+=========================================  ==========================  ======  ======  =======
+Reset bound, set_max_delay                 common.sdc:40                   28   8,487    8,487
+Reset hold cut                             common.sdc:41                   28   8,487    8,487
+Read offsets, multicycle setup             common.sdc:51                   32      32       32
+Read offsets, multicycle hold              common.sdc:52                   32      32       32
+Configuration reads, multicycle setup      common.sdc:58                   36      36       36
+Configuration reads, multicycle hold       common.sdc:59                   36      36       36
+Scan data pins, set_max_delay              func.sdc:108                 9,293       -        -
+Scan data pins, hold cut                   func.sdc:109                 9,293       -        -
+scan_out false path                        func.sdc:114                    16       -        -
+Scan flops' D pins, false path             shift.sdc:66                     -   9,276        -
+Synchronizer first stages, bound           crossings.sdc:43                62       -       36
+Synchronizer first stages, hold cut        crossings.sdc:44                62       -       36
+FIFO words, bound                          crossings.sdc:47               498       -      456
+FIFO words, hold cut                       crossings.sdc:48               498       -      456
+Test clock pairs, bound                    crossings.sdc:51                 -       -    4,002
+Test clock pairs, hold cut                 crossings.sdc:52                 -       -    4,002
+Total                                                                  19,914  26,386   26,098
+=========================================  ==========================  ======  ======  =======
+
+Three groups make 61,810 of the 72,398. The reset bound and its hold cut in
+the two test modes reach 8,487 endpoints each (7,871 reset pins and 616 D pins
+behind the synchronizer bypass), the bound and hold cut on the scan data pins
+in func 9,293 each, and the cut on the D pins of the scan flops in shift 9,276.
+
+3 Changes
+=========
+
+Reset bound in func
+   The bound named every register (9,319) while its comment says that the
+   resets reach only their synchronizers. It now names the reset pins of the
+   14 two-flop reset synchronizers by leaf-pin pattern
+   (``u_rst_*.stage*/RESET_B`` and ``u_*_down_*.stage*/RESET_B``, 28 pins).
+   The count stays at 28, because in func the ports reach nothing else. The
+   test modes keep every register, as their comment states, through the
+   bypass.
+
+Register reads
+   The two-cycle reads into u_regs.answer_rdata moved from the common file to
+   func, and end at the D pins of answer_rdata instead of its cells. In func
+   they also reached four scan data pins of answer_rdata, which the scan data
+   cut already holds. In shift those D pins are cut already. In capture the
+   scanned state does not follow the access protocol that holds the offsets,
+   so these paths are timed over one cycle there.
+
+Scan data bound in func
+   The bound covered all 9,293 scan data pins, while its reason is that chains
+   join registers of clocks that are unrelated in func. It now covers the 150
+   links that do: 67 from lane_rx_clk into lane_tx_clk, 66 the other way, 1
+   from rmii_clk into ctrl_clk and the 16 scan_in ports. The SDC finds them by
+   walking from each scan data pin back through buffers, delay cells and
+   inverters to a register output or an input port. The other 9,143 links
+   keep their setup check, with a worst slack of +4.79 ns at the slow corner
+   (u_tsx.lane_step[14] into u_frer.data_stream_vid[4]/SCD). The hold cut on
+   every scan data pin stays.
+
+Shift mode D pins
+   The list scan_data_pins was renamed scan_flop_functional_d_pins, and its
+   false path carries its reason as a -comment as well.
+
+4 Count after the change
+========================
+
+The sign-off command ran again on the same routed views with the changed
+constraints (``signoff run signoff/spey_gw.toml -j 2 --only
+sdc,exceptions,constrained,slack``, commit b063bf1):
+
+.. code-block:: text
+
+   figures: period_ns=8.333 setup_slack_ns=-4.8783 hold_slack_ns=-0.21669
+   timed_endpoints=73520 exceptions=30 excepted_endpoints=62975
+   max_delays_ns=76.333 multicycles=3
+
+The table compares the endpoints of each exception, summed over the modes.
+
+=========================================  ==========================  =======  =======
+Exception                                  Site after                  Before   After
+=========================================  ==========================  =======  =======
+Reset bound, set_max_delay                 common.sdc:39                17,002   17,002
+Reset hold cut                             common.sdc:40                17,002   17,002
+Read offsets, multicycle setup and hold    func.sdc:176, 177               192       64
+Configuration reads, multicycle            func.sdc:183, 184               216       64
+Scan data pins, set_max_delay              func.sdc:151                  9,293      150
+Scan data pins, hold cut                   func.sdc:157                  9,293    9,293
+scan_out false path                        func.sdc:162                     16       16
+Scan flops' D pins, false path             shift.sdc:68                  9,276    9,276
+Synchronizer first stages                  crossings.sdc:43, 44            196      196
+FIFO words                                 crossings.sdc:47, 48          1,908    1,908
+Test clock pairs                           crossings.sdc:51, 52          8,004    8,004
+Total                                                                   72,398   62,975
+=========================================  ==========================  =======  =======
+
+By mode the total went from 19,914 to 10,763 in func, from 26,386 to 26,250
+in shift and from 26,098 to 25,962 in capture.
+
+5 Exposed paths
+===============
+
+Every slack item of func and shift is unchanged at every corner, as is every
+hold item: func setup stays at -3.5813 ns with 547 of 19,652 endpoints
+missing. In capture the register reads are now timed over one core cycle, and
+setup moved as the table shows.
+
+======================================  ===========  ===========
+Capture setup                           Before       After
+======================================  ===========  ===========
+Worst slack, slow corner (ns)           -2.7409      -4.8783
+Endpoints missing, slow corner          446          447
+Total negative slack, slow corner (ns)  -263.8       -333.7
+answer_rdata D pins missing             31 of 32     32 of 32
+Their total negative slack (ns)         -32.1        -102.0
+Worst slack, typical corner (ns)        1.8984       0.6947
+Worst slack, fast corner (ns)           4.4072       3.6470
+======================================  ===========  ===========
+
+The worst paths are reads of the stream table and the translator:
+
+.. code-block:: text
+
+   Startpoint: u_frer.access_addr[2]$_DFFE_PN0P_
+   Endpoint: u_regs.answer_rdata[25]$_DFFE_PN0P_
+   Path Group: core_clk
+                                          15.6821   data arrival time
+                                          10.8038   data required time
+                                          -4.8783   slack (VIOLATED)
+
+   -4.341197  u_regs.answer_rdata[19]/D  from u_frer.access_addr[3]
+   -4.007074  u_regs.answer_rdata[14]/D  from u_frer.access_addr[2]
+   -3.588233  u_regs.answer_rdata[30]/D  from u_tsx.read_index[1]
+
+These are real paths of an at-speed capture. The launch pulse moves the
+scanned read offsets, and the capture pulse samples answer_rdata one period
+later. They close only with registered read stages, which make the reads
+single-cycle paths in every mode, or if the capture patterns mask
+answer_rdata. The project has no pattern generator that could do the masking.
+The pending row for slack now gives the capture figure of this run.
+
+6 Exceptions inside one clock
+=============================
+
+Sign-off does not prove multicycle paths or false paths inside one clock, and
+lists them:
+
+.. code-block:: text
+
+   note: not proved here, and so in need of the project's proof or assertion:
+   the multicycle paths, or false paths inside one clock, at
+   constraints/spey_gw_func.sdc:157, constraints/spey_gw_func.sdc:176,
+   constraints/spey_gw_func.sdc:177, constraints/spey_gw_func.sdc:183,
+   constraints/spey_gw_func.sdc:184 and 1 more
+
+The note does not name the sixth. Of the exceptions that stay inside one clock,
+only the cut at shift.sdc:68 is left, so it is taken to be that one. The table
+gives the evidence for each.
+
+=================  ================================================================
+Site               Evidence
+=================  ================================================================
+func.sdc:157       OpenSTA, with the case analysis of func on the final netlist,
+                   gives SCE = 0 on all 9,293 scan flops (9,230 sg13g2_sdfrbpq_1,
+                   63 sg13g2_sdfrbpq_2), so no scan data pin is selected.
+func.sdc:176, 177  Immediate assertions in spey_regs (collection only while no
+                   unit is selected, a selection only in the first cycle of an
+                   access, no new request while one is served) and in each unit
+                   that registers a read offset: spey_conv_registers, spey_frer,
+                   spey_lane_txq_core and spey_tsx (no selection while
+                   reg_ready is high).
+func.sdc:183, 184  The selection assertion in spey_regs. That a configuration
+                   register changes only in a selected write is the structure of
+                   the RTL (for example gate_enable, admin_length and admin_cycle
+                   in spey_egress_gate), and no assertion checks it.
+shift.sdc:68       OpenSTA, with the case analysis of shift, gives SCE = 1 on all
+                   9,293 scan flops. The scan shift simulation through all 16
+                   chains of the final netlist passed in runs/signoff.rst.
+=================  ================================================================
+
+The bench runs the assertions. Verilator 5.046 evaluates immediate assertions
+without --assert (a failing one stops the run with ``%Error: ... 'assert'
+failed``, which was tried on a small case), and the sign-off bench passed all
+20 items on the RTL in runs/signoff.rst. The false path to scan_out at
+func.sdc:162 is not inside one clock, because scan_clk reaches no register in
+func.
+
+7 Check results
+===============
+
+The table gives the checks of this run.
+
+============  ======  ==================================================================
+Check         Result  Detail
+============  ======  ==================================================================
+sdc           PASS    34 of 34 items
+exceptions    PASS    3 of 3 items, 0 of 30 exceptions without a reason or a path
+constrained   PASS    26 of 26 items
+slack         OPEN    46 of 57 items, on the pending list
+============  ======  ==================================================================
+
+8 Not done
+==========
+
+- Only the slow corner was counted. The command records exception reach
+  there alone.
+- The flow reads spey_gw_func.sdc from placement on, and was not run again
+  with it. The link search took about 4 s in OpenSTA on the final netlist.
+- A chain link through any cell other than a buffer, delay cell or inverter
+  is taken to join two clocks and stays bounded.
+- In the test modes the reset bound still reaches 616 D pins and the hold cut
+  36 clock gate enables through logic behind the bypass. Their comment
+  covers every register, and the tester holds the resets still, so they were
+  left as they are.
+- The two-cycle configuration reads rest partly on the RTL's structure
+  rather than on an assertion (section 6).
