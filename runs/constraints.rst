@@ -246,7 +246,9 @@ slack         OPEN    46 of 57 items, on the pending list
 - Only the slow corner was counted. The command records exception reach
   there alone.
 - The flow reads spey_gw_func.sdc from placement on, and was not run again
-  with it. The link search took about 4 s in OpenSTA on the final netlist.
+  with it. Read by OpenROAD on the placed database of the same run, before the
+  clock tree, the file gave the same 28 reset pins and 150 links, and took
+  8.9 s.
 - A chain link through any cell other than a buffer, delay cell or inverter
   is taken to join two clocks and stays bounded.
 - In the test modes the reset bound still reaches 616 D pins and the hold cut
