@@ -136,7 +136,10 @@ Total                                                                   72,398  
 =========================================  ==========================  =======  =======
 
 By mode the total went from 19,914 to 10,763 in func, from 26,386 to 26,250
-in shift and from 26,098 to 25,962 in capture.
+in shift and from 26,098 to 25,962 in capture. These counts were measured on
+the trial of section 5, with the register reads in func only. Capture now
+carries the same register read exceptions as func, which this table does not
+count.
 
 5 Exposed paths
 ===============
