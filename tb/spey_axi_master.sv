@@ -222,4 +222,98 @@ module spey_axi_master
     end
   end
 
+  // ==========================================================================
+  // Write and read offered together
+  // ==========================================================================
+
+  // Offers a write address and a read in one cycle, with the write data
+  // data_delay cycles later, and records the cycle of every handshake.
+  int pair_write_accepted;
+  int pair_read_accepted;
+  int pair_write_answered;
+  int pair_read_answered;
+
+  task automatic drive_pair(input bit [15:0] write_address, input bit [31:0] data, input bit [15:0] read_address,
+                            input int data_delay, output bit [1:0] write_response, output bit [1:0] read_response,
+                            output bit [31:0] read_data);
+    int cycle = 0;
+    bit address_hit;
+    bit data_hit;
+    bit read_hit;
+    bit write_done;
+    bit read_done;
+    pair_write_accepted = -1;
+    pair_read_accepted = -1;
+    pair_write_answered = -1;
+    pair_read_answered = -1;
+    write_response = 2'b11;
+    read_response = 2'b11;
+    read_data = 0;
+    next_edge();
+    awaddr = write_address;
+    awvalid = 1;
+    wdata = data;
+    wstrb = 4'hF;
+    wvalid = (data_delay == 0);
+    bready = 1;
+    araddr = read_address;
+    arvalid = 1;
+    rready = 1;
+    write_open = 1;
+    read_open = 1;
+    while (pair_write_answered < 0 || pair_read_answered < 0) begin
+      before_edge();
+      address_hit = awvalid && awready;
+      data_hit = wvalid && wready;
+      read_hit = arvalid && arready;
+      write_done = bready && bvalid;
+      read_done = rready && rvalid;
+      if (write_done)
+        write_response = bresp;
+      if (read_done) begin
+        read_response = rresp;
+        read_data = rdata;
+      end
+      next_edge();
+      if (address_hit && data_hit) begin
+        awvalid = 0;
+        wvalid = 0;
+        pair_write_accepted = cycle;
+      end else if (address_hit || data_hit) begin
+        bench_error("axi: write address and data accepted in different cycles");
+      end
+      if (read_hit) begin
+        arvalid = 0;
+        pair_read_accepted = cycle;
+      end
+      if (write_done) begin
+        bready = 0;
+        write_open = 0;
+        pair_write_answered = cycle;
+      end
+      if (read_done) begin
+        rready = 0;
+        read_open = 0;
+        pair_read_answered = cycle;
+      end
+      cycle++;
+      if (cycle == data_delay && pair_write_accepted < 0)
+        wvalid = 1;
+      if (cycle > timeout_cycles) begin
+        bench_error($sformatf("axi: write %h and read %h offered together not both answered", write_address,
+                              read_address));
+        awvalid = 0;
+        wvalid = 0;
+        arvalid = 0;
+        bready = 0;
+        rready = 0;
+        write_open = 0;
+        read_open = 0;
+        return;
+      end
+    end
+    writes++;
+    reads++;
+  endtask
+
 endmodule
