@@ -246,6 +246,10 @@ RTL, and are not fixed.
   list read register or unwritten list words); not yet traced.
 - While a change search runs, a base time far in the past (beyond 2^32 cycles of
   the administrative cycle) is not caught up and the change takes effect at once.
+- With any base time in the past, the change search stops at the last cycle start
+  before the request instead of the first one after it, so the lists change at
+  once and the new cycle is out of phase with the programmed grid. Bench run
+  ``gates`` prints it as BENCH MISS.
 - The top-level bench does not probe the recovery window's edge (plus or minus 24);
   the u_frer unit testbench does.
 - The lane hold-off assumes a lane round trip under 250 words.

@@ -54,18 +54,18 @@ Both ports share rmii_clk. Inputs have 2.0 ns to 10.0 ns of input delay and outp
 11.0 ns of output delay, both at the pin. The first dibit of each byte carries its
 two least significant bits.
 
-=====================  =====  =====  ======================================
-Port                   Dir    Width  Function
-=====================  =====  =====  ======================================
-rmii_a_rxd, rmii_b_rxd in     2      Receive dibit
-rmii_a_crs_dv,         in     1      Carrier sense and data valid
+=======================  =====  =====  ======================================
+Port                     Dir    Width  Function
+=======================  =====  =====  ======================================
+rmii_a_rxd, rmii_b_rxd   in     2      Receive dibit
+rmii_a_crs_dv,           in     1      Carrier sense and data valid
 rmii_b_crs_dv
-rmii_a_rx_er,          in     1      Receive error, marks the frame bad
+rmii_a_rx_er,            in     1      Receive error, marks the frame bad
 rmii_b_rx_er
-rmii_a_txd, rmii_b_txd out    2      Transmit dibit
-rmii_a_tx_en,          out    1      Transmit enable
+rmii_a_txd, rmii_b_txd   out    2      Transmit dibit
+rmii_a_tx_en,            out    1      Transmit enable
 rmii_b_tx_en
-=====================  =====  =====  ======================================
+=======================  =====  =====  ======================================
 
 1.4 AXI4-Lite
 -------------
@@ -75,6 +75,10 @@ are 6.7 ns each way from the mean clock arrival at the registers. Only full-word
 accesses are supported: a write with any write strobe low is answered with SLVERR
 and changes nothing. Address bits 1 and 0 are not decoded, so an access reaches
 the word that contains its byte address.
+
+The time from a request to its response is not specified. It differs between units
+and is a few core cycles, so a master must rely on the handshake alone. Section 3.1
+gives the order in which transactions are served.
 
 ================  =====  =====  ==========================================
 Port              Dir    Width  Function
@@ -125,6 +129,18 @@ The address space is divided into windows of 4 KB, one for each unit. An access 
 an unused window or offset is answered with SLVERR. Registers are 32 bits wide and
 reset to 0 unless stated.
 
+Counters (RO) count events from reset and wrap. RMII RX_GOOD and TX_FRAMES have 24
+bits and every other counter 16 bits, read as the low bits of the register. No
+counter can be written or cleared. A write to a counter leaves it unchanged and is
+answered as the table below gives.
+
+==================================  ========
+Window                              Answer
+==================================  ========
+Lane, egress, lane-bound queue      OKAY
+Converter, elimination, RMII        SLVERR
+==================================  ========
+
 2.1 Global, window 0x0000
 -------------------------
 
@@ -174,8 +190,12 @@ VC + 0x10      TAG           RW      Bits 31-16 EtherType, 14-12 PCP, 11-0 VID
 2.4 Time, window 0x3000
 -----------------------
 
-A read of a HI register takes a snapshot of the matching LO register. A write of a
-LO register loads the 64-bit value formed with the last HI written.
+The two time bases are read and loaded as 64-bit values. A read of TSN_TIME_HI or
+LANE_TIME_HI takes a snapshot of the matching low word, and a read of either LO
+register returns the snapshot of the last HI read. A write of TSN_TIME_LO or
+LANE_TIME_LO loads the time formed with the last word written to either HI register
+and clears the fraction. The reference registers take each word as it is written,
+so a 64-bit reference changes in two steps (section 3.5).
 
 =======  ==============  ======  ====================================================
 Offset   Name            Access  Fields
@@ -259,6 +279,15 @@ A cycle starts at the base time plus a whole number of cycle times. The entries 
 in order from the cycle start, each for its interval, and after the last entry its
 gate states hold until the cycle ends.
 
+A write of 1 to CONFIG_CHANGE starts a search, 33 core cycles long, for the first
+cycle start (base time plus a whole number of cycle times) at least 512 ns ahead of
+the TSN time. From the end of the search ADMIN_BASE reads back that time. The write
+is answered with SLVERR and ignored when ADMIN_LENGTH is 0 or above 128, or
+ADMIN_CYCLE_TIME is 0.
+The gate list macro holds two banks, and a list change swaps them. After a change
+the administrative list therefore holds the former operational list, and software
+writes every entry of the next list before it requests the next change.
+
 2.7 RMII, windows 0x7000 (A) and 0x8000 (B)
 -------------------------------------------
 
@@ -283,42 +312,260 @@ Offset   Name              Access  Fields
 3 Where requests meet
 =====================
 
-The cases below are the ones in which two requests reach one address or resource
-in the same cycle or in an overlapping window. Each gives the outcome.
+The cases below are those in which two requests reach one address or resource in
+the same cycle or in overlapping windows. Each table gives the outcome, or states
+that the order is free, and names the bench run (its ``+test`` argument) that
+checks it. Where no run reaches a case, the table says so, and the outcome is the
+one that the RTL gives. Where the RTL differs from this document, the table says
+so, and the bench run prints the difference as a line starting BENCH MISS without
+failing.
 
-================================  ==================================================
-Case                              Outcome
-================================  ==================================================
-Both copies of one frame arrive   Port A's tag takes the even compare slot and port
-in the same cycle                 B's the odd one, so A is decided first: A passes
-                                  and B becomes standby. Both decisions leave at E8
-                                  of their own tags.
-AXI access to a stream's history  The access waits for a cycle in which neither port
-while its tag is in flight        has a read or write-back pending. A write takes
-                                  effect after the tag's write-back, so the tag's
-                                  update is overwritten.
-Gate list write while a list      Writes reach only the administrative list. The
-runs                              operational list changes only at the cycle start
-                                  at or after the programmed base time after
-                                  CONFIG_CHANGE.
-Register write during a frame     The framer reads the VC and source address
-                                  registers as it sends the header. A write to them
-                                  while a frame of that VC is sent can give the frame
-                                  a header of old and new values with an FCS that
-                                  does not match, which every receiver discards.
-                                  Software changes these registers only while the VC
-                                  is idle.
-Two AXI transactions at once      The slave accepts one transaction at a time; a
-                                  write and a read offered together are served write
-                                  first.
-Access in the first cycle after   AXI ready outputs stay low while ctrl or core is in
-a reset                           reset. After a ctrl or core reset ends, the first
-                                  access is accepted and answered; the core side
-                                  starts it after 64 quiet cycles.
-Frame or word in the first cycle  The lane accepts no data until link
-after a reset                     initialization completes. An RMII frame whose
-                                  preamble starts in the first cycle after
-                                  rmii_rst_n is released is received normally. A
-                                  frame that was in progress when the reset ended
-                                  fails the preamble or FCS check and is dropped.
-================================  ==================================================
+3.1 AXI transactions
+--------------------
+
+The slave serves one transaction at a time, and every register access reaches the
+units in the order in which the slave accepted it. A write is accepted only with
+its address and data together. The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - A write (address and data) and a read offered in the same cycle, to the
+       same register or to any other
+     - The write is accepted first, because arready stays low while awvalid is
+       high. The read is accepted after the write response has been taken, so a
+       read of the same register returns the value that the write left (for
+       IRQ_STATUS, the status after the clear).
+     - ``registers``
+   * - A read offered in the cycle in which a write address is offered alone,
+       its data following later
+     - Neither is accepted until the write data are valid. The write is then
+       served first, as above.
+     - ``registers``
+   * - A request offered while a transaction is open
+     - It is accepted after the open transaction's response has been taken
+       (bvalid or rvalid low).
+     - ``registers``
+
+3.2 Register writes that meet hardware updates
+----------------------------------------------
+
+A register that both software and hardware change is listed below with the
+outcome when the two meet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - IRQ_STATUS written while no event arrives
+     - Each bit written with 1 is cleared, and every other bit keeps its value.
+       An event after the write sets its bit again.
+     - ``registers``
+   * - IRQ_STATUS written in the core cycle in which a link change or a lost
+       frame sets a bit
+     - The write takes both bits. The event of that cycle is lost, also on a bit
+       written with 0. Software that must not miss an event reads the unit
+       counters after it clears the status.
+     - Not reached by the bench. Outcome from the RTL (spey_regs).
+   * - A counter written or read while it counts
+     - The count is never changed by a write (section 2). A read returns the
+       count of one cycle within the access, so an event in that cycle may or
+       may not be included. The order is free.
+     - ``registers``
+   * - A stream table entry written through TABLE_CMD while frames of its
+       stream are decided
+     - The table access waits for a cycle in which no tag and no FCS result is
+       in flight, so it never falls between a read and its write-back. The passed
+       count is updated by a good FCS result and the discarded count by a discard
+       decision. An update before the access is overwritten, and an update after
+       it counts on from the written value.
+     - ``frer`` (writes from 2 us to 10 us after a frame starts, on both sides
+       of its FCS result)
+   * - A history entry written while a passed copy of its stream waits for its
+       FCS result
+     - The pending mark is held in registers, not in the entry. The FCS result
+       is applied to the written entry, so a good FCS commits the sequence number
+       into it, and a later copy of that frame is discarded.
+     - ``frer``
+   * - TABLE_CMD, TABLE_DATA_HI or TABLE_DATA_LO written while TABLE_STATUS
+       bit 0 is set
+     - SLVERR, and nothing changes.
+     - Not reached by the bench. Outcome from the RTL (spey_frer).
+   * - TSN_TIME_LO or LANE_TIME_LO written while the time counts
+     - The time is loaded in that cycle without the step, and counting goes on
+       from the loaded value in the next cycle.
+     - ``registers``
+   * - ADMIN_BASE after CONFIG_CHANGE
+     - The search writes the change time into ADMIN_BASE step by step, and a read
+       during the search returns an intermediate value. A software write of
+       ADMIN_BASE during the search is taken in its cycle, and the search goes on
+       from the written value, so software writes ADMIN_BASE only while STATUS
+       bit 0 is clear.
+     - ``gates`` (read-back 1 us after the request). The write during the search
+       is not reached.
+   * - CONFIG_CHANGE written while a change is pending
+     - During the search the write is answered with SLVERR and changes nothing.
+       After the search it is accepted and starts a new search from the present
+       ADMIN_BASE, which already holds the change time found, so the change stays
+       at that time.
+     - ``gates`` (write after the search). The write during the search is not
+       reached, because its timing depends on the access latency.
+
+3.3 Copies of one stream on both ports
+--------------------------------------
+
+Both RMII ports can pass copies of one frame at once. The elimination pipeline
+serves port A in even and port B in odd core cycles (specification, section 5.1),
+and the outcome depends only on the order of the two compare slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - Both tags reach the core in the same cycle
+     - The copy whose port owns that cycle's slot is compared first and passes.
+       The other copy meets its pending mark and is held as a standby copy, which
+       is dropped when the first copy's FCS proves good. Exactly one lane packet
+       leaves, and both decisions leave at E8 of their own tags. The copies are
+       equal, so the ports do not show which one passed.
+     - ``frer``
+   * - Tags up to 8 cycles apart, in either order
+     - The later tag reads the entry before the earlier one's write-back, and the
+       write-back register supplies it. The earlier copy passes, and the later is
+       held as standby or discarded. Exactly one lane packet leaves.
+     - ``frer`` (sweep of 0 to 200 ns between the ports, both orders)
+   * - Tags further apart, the first copy still waiting for its FCS
+     - The later copy is held as standby and dropped when the first commits.
+     - ``frer`` (same sweep)
+   * - A copy that arrives after the first copy has committed
+     - Discarded as a duplicate.
+     - ``frer``
+   * - The first copy's FCS is bad
+     - Its mark is cleared, its lane packet ends with EEP or is freed unsent, and
+       the standby copy is released in its place.
+     - ``frer``
+
+3.4 Gate list changes
+---------------------
+
+Software writes the administrative list while the operational list runs. The list
+change swaps the two banks of the gate list macro in one core cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - Administrative entry written while no change is pending
+     - The operational list does not change.
+     - ``gates``
+   * - Administrative entry, ADMIN_LENGTH or ADMIN_CYCLE written while a change
+       is pending
+     - The write becomes part of the pending change. The entries as they stand
+       in the change cycle become operational, and ADMIN_LENGTH and ADMIN_CYCLE
+       are copied in that cycle.
+     - ``gates``
+   * - Administrative entry written in the change cycle itself
+     - The entry is written into the bank that becomes operational in that cycle,
+       so it is part of the new list. A write of ADMIN_LENGTH or ADMIN_CYCLE in
+       that cycle is not.
+     - Not reached by the bench. Outcome from the RTL (spey_egress_gate).
+   * - Administrative list read after a change
+     - The administrative list holds the former operational list.
+     - ``gates``
+   * - CONFIG_CHANGE with ADMIN_BASE in the past
+     - The change takes place at the first cycle start of the programmed grid
+       (base time plus a whole number of cycle times) at least 512 ns after the
+       request. The RTL differs: the search stops at the last cycle start before
+       the request, so the lists change at once, and the new cycle starts at the
+       change, out of phase with the grid by up to one cycle time.
+     - ``gates`` (BENCH MISS for the read-back and for STATUS bit 0, 1 us after
+       the request)
+   * - GATE_CONTROL written while frames are sent
+     - A frame that has started is not cut. The next selection uses the new
+       setting.
+     - ``gates`` (gates enabled during a 1,492-byte frame)
+
+3.5 Configuration writes under traffic
+--------------------------------------
+
+Configuration registers can be written at any time, and no write stops the unit
+that it configures. The outcome for a frame in progress is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - Registers of one VC (DA_HI, DA_LO, TAG) written while frames of another
+       VC are sent
+     - The other VC's frames do not change. The order is free.
+     - ``registers``
+   * - Registers of a VC, or SA_A or SA_B, written while a frame that uses them
+       is sent
+     - The framer reads the header registers one 4-byte group at a time as it
+       sends the header, and computes the FCS over each group as it starts it. A
+       write between two groups gives a header of old and new values with a good
+       FCS, and a write within a group gives a bad FCS. Software changes these
+       registers only while no frame of the VC is queued or sent. A frame queued
+       after the write carries the new values.
+     - ``registers`` (new values on the next frame). A write during a header is
+       not reached.
+   * - CAM entry written while frames of its stream arrive
+     - Each word is written on its own. A frame compared between the two writes
+       is matched against the half-written entry, so software clears the valid
+       bit first, then writes CAM_LO, then CAM_HI with the valid bit.
+     - Not reached by the bench. Outcome from the RTL (spey_frer).
+   * - Reference or ratio of a translator written while frames cross
+     - A translation reads ref_in at its start, the ratio during its multiply
+       steps and ref_out at its end, and a 64-bit reference changes one word per
+       write. A translation that overlaps a write can combine old and new values,
+       so software changes these only while no frame crosses in that direction.
+       A frame that reaches the translator after the last write uses the new
+       values.
+     - ``timestamps`` (values written while idle). A write during a translation
+       is not reached.
+   * - TSN_STEP or LANE_STEP written
+     - The new step is added from the next core cycle.
+     - ``registers``
+   * - CONTROL (recovery reset interval) written while frames are decided
+     - Each decision uses the interval in force in its compute cycle.
+     - ``frer`` (written while idle). A write during a decision is not reached.
+
+3.6 Accesses and frames after a reset
+-------------------------------------
+
+The outcomes in the first cycles after a reset are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - Access in the first cycle after a reset
+     - AXI ready outputs stay low while ctrl or core is in reset. After a ctrl or
+       core reset ends, the first access is accepted and answered, and the core
+       side starts it after 64 quiet cycles.
+     - ``reset_ctrl``, ``reset_core``, ``registers``
+   * - Frame or word in the first cycle after a reset
+     - The lane accepts no data until link initialization completes. An RMII
+       frame whose preamble starts in the first cycle after rmii_rst_n is
+       released is received normally. A frame that was in progress when the
+       reset ended fails the preamble or FCS check and is dropped.
+     - ``reset_lane``, ``reset_rmii``
