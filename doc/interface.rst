@@ -520,7 +520,7 @@ that it configures. The outcome for a frame in progress is listed below.
      - The framer reads the header registers one 4-byte group at a time as it
        sends the header, and computes the FCS over each group as it starts it. A
        write between two groups gives a header of old and new values with a good
-       FCS, and a write within a group gives a bad FCS. Software changes these
+       FCS, and a write within a group can give a bad FCS. Software changes these
        registers only while no frame of the VC is queued or sent. A frame queued
        after the write carries the new values.
      - ``registers`` (new values on the next frame). A write during a header is

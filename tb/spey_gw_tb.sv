@@ -1562,11 +1562,22 @@ module spey_gw_tb;
     Bench::expect_delta(FRER_DISCARDED, discarded, 1, 1, "DISCARDED for a copy committed into a written history");
   endtask
 
+  // Port A list, its length and base, then the change request
+  task automatic request_list_change(bit [31:0] entries[$], longint base);
+    foreach (entries[i])
+      Bench::write_ok(EGRESS_A + 16'h400 + 16'(4 * i), entries[i]);
+    if (entries.size() != 0)
+      Bench::write_ok(EGRESS_A + 16'h004, 32'(entries.size()));
+    Bench::write_ok(EGRESS_A + 16'h010, 32'(base >> 32));
+    Bench::write_ok(EGRESS_A + 16'h014, 32'(base));
+    Bench::write_ok(EGRESS_A + 16'h018, 32'h1);
+  endtask
+
   // Writes while a list change is pending, the banks swapped by a change, the
   // change time read back, and GATE_CONTROL written during a frame
   task automatic check_meeting_gates();
-    bit [31:0] list_one [3] = '{{8'h11, 24'd10_000}, {8'h22, 24'd20_000}, {8'h33, 24'd30_000}};
-    bit [31:0] list_two [2] = '{{8'h44, 24'd15_000}, {8'h55, 24'd45_000}};
+    bit [31:0] list_one [$] = '{{8'h11, 24'd10_000}, {8'h22, 24'd20_000}, {8'h33, 24'd30_000}};
+    bit [31:0] list_two [$] = '{{8'h44, 24'd15_000}, {8'h55, 24'd45_000}};
     bit [31:0] late_entry = {8'h66, 24'd45_000};
     longint base;
     longint found;
@@ -1579,15 +1590,10 @@ module spey_gw_tb;
 
     // base in the past: the change waits for the first cycle start of the
     // programmed grid at least 512 ns ahead, here 30 us after the request
-    foreach (list_one[i])
-      Bench::write_ok(EGRESS_A + 16'h400 + 16'(4 * i), list_one[i]);
-    Bench::write_ok(EGRESS_A + 16'h004, 32'd3);
     Bench::write_ok(EGRESS_A + 16'h008, 32'd60_000);
     change = Bench::align_up(Bench::tsn_now() + 30_000, 1_000);
     base = change - 17 * 60_000;
-    Bench::write_ok(EGRESS_A + 16'h010, 32'(base >> 32));
-    Bench::write_ok(EGRESS_A + 16'h014, 32'(base));
-    Bench::write_ok(EGRESS_A + 16'h018, 32'h1);
+    request_list_change(list_one, base);
     #1us;
     Bench::read_ok(EGRESS_A + 16'h010, high);
     Bench::read_ok(EGRESS_A + 16'h014, low);
@@ -1607,13 +1613,8 @@ module spey_gw_tb;
     Bench::read_expect(EGRESS_A + 16'h020, 32'd3);
 
     // second list, one entry rewritten while its change is pending
-    foreach (list_two[i])
-      Bench::write_ok(EGRESS_A + 16'h400 + 16'(4 * i), list_two[i]);
-    Bench::write_ok(EGRESS_A + 16'h004, 32'd2);
     change = Bench::align_up(Bench::tsn_now() + 40_000, 1_000);
-    Bench::write_ok(EGRESS_A + 16'h010, 32'(change >> 32));
-    Bench::write_ok(EGRESS_A + 16'h014, 32'(change));
-    Bench::write_ok(EGRESS_A + 16'h018, 32'h1);
+    request_list_change(list_two, change);
     #2us;
     Bench::write_ok(EGRESS_A + 16'h404, late_entry);
     Bench::write(EGRESS_A + 16'h018, 32'h1, response);
@@ -1638,9 +1639,7 @@ module spey_gw_tb;
 
     // a change with no new writes swaps the banks back
     change = Bench::align_up(Bench::tsn_now() + 20_000, 1_000);
-    Bench::write_ok(EGRESS_A + 16'h010, 32'(change >> 32));
-    Bench::write_ok(EGRESS_A + 16'h014, 32'(change));
-    Bench::write_ok(EGRESS_A + 16'h018, 32'h1);
+    request_list_change('{}, change);
     Bench::wait_tsn(change + 2_000);
     Bench::read_expect(EGRESS_A + 16'h01C, 32'h0);
     Bench::read_expect(EGRESS_A + 16'h400, list_two[0]);
