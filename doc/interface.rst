@@ -529,7 +529,7 @@ that it configures. The outcome for a frame in progress is listed below.
      - Each word is written on its own. A frame compared between the two writes
        is matched against the half-written entry, so software clears the valid
        bit first, then writes CAM_LO, then CAM_HI with the valid bit.
-     - Not reached by the bench. Outcome from the RTL (spey_frer).
+     - ``frer`` (frames to the old and to the half-written address)
    * - Reference or ratio of a translator written while frames cross
      - A translation reads ref_in at its start, the ratio during its multiply
        steps and ref_out at its end, and a 64-bit reference changes one word per

@@ -1491,6 +1491,9 @@ module spey_gw_tb;
     bit [31:0] value;
     int frames = 0;
     bit [15:0] sequence_number = 16'd200;
+    bit [31:0] no_stream;
+    bit [47:0] old_da;
+    bit [47:0] half_da;
     int counted_before = 0;
     int counted_after = 0;
     time delays [7] = '{2000ns, 2500ns, 3000ns, 7000ns, 8000ns, 9000ns, 10000ns};
@@ -1560,6 +1563,22 @@ module spey_gw_tb;
     Bench::send_stream(7, 16'd20, 60, 0, 1);
     Bench::wait_delivered(100us, "copy of a frame committed into a written history");
     Bench::expect_delta(FRER_DISCARDED, discarded, 1, 1, "DISCARDED for a copy committed into a written history");
+
+    // CAM entry of stream 6 with only its low word rewritten: frames are
+    // matched against the half-written entry
+    old_da = stream_da[6];
+    half_da = {old_da[47:32], 32'h5A5A_0006};
+    Bench::read_ok(FRER_NO_STREAM, no_stream);
+    Bench::write_ok(FRER_CAM + 16'(8 * 6) + 16'h4, half_da[31:0]);
+    e = Bench::new_stream_frame(6, sequence_number, 50, frame);
+    void'(Bench::queue_copy(e, frame, 0));
+    Bench::wait_delivered(100us, "frame to the old address of a half-written CAM entry");
+    Bench::expect_delta(FRER_NO_STREAM, no_stream, 1, 1, "NO_STREAM for the old address of a half-written CAM entry");
+    stream_da[6] = half_da;
+    Bench::send_stream(6, sequence_number + 16'd1, 50, 1, 0);
+    Bench::wait_delivered(100us, "frame to the address of a half-written CAM entry");
+    stream_da[6] = old_da;
+    Bench::write_ok(FRER_CAM + 16'(8 * 6) + 16'h4, old_da[31:0]);
   endtask
 
   // Port A list, its length and base, then the change request
