@@ -370,15 +370,15 @@ outcome when the two meet.
      - ``registers``
    * - IRQ_STATUS written in the core cycle in which a link change or a lost
        frame sets a bit
-     - The write takes both bits. The event of that cycle is lost, also on a bit
-       written with 0. Software that must not miss an event reads the unit
+     - The write alone decides both bits in that cycle, so the event is lost,
+       also on a bit written with 0. Software that must not miss an event reads the unit
        counters after it clears the status.
      - Not reached by the bench. Outcome from the RTL (spey_regs).
    * - A counter written or read while it counts
      - The count is never changed by a write (section 2). A read returns the
        count of one cycle within the access, so an event in that cycle may or
        may not be included. The order is free.
-     - ``registers``
+     - ``registers`` (writes while no frame passes)
    * - A stream table entry written through TABLE_CMD while frames of its
        stream are decided
      - The table access waits for a cycle in which no tag and no FCS result is
@@ -401,7 +401,7 @@ outcome when the two meet.
    * - TSN_TIME_LO or LANE_TIME_LO written while the time counts
      - The time is loaded in that cycle without the step, and counting goes on
        from the loaded value in the next cycle.
-     - ``registers``
+     - ``registers`` (time read back within 2 us of the load)
    * - ADMIN_BASE after CONFIG_CHANGE
      - The search writes the change time into ADMIN_BASE step by step, and a read
        during the search returns an intermediate value. A software write of
@@ -439,14 +439,12 @@ and the outcome depends only on the order of the two compare slots.
        leaves, and both decisions leave at E8 of their own tags. The copies are
        equal, so the ports do not show which one passed.
      - ``frer``
-   * - Tags up to 8 cycles apart, in either order
-     - The later tag reads the entry before the earlier one's write-back, and the
-       write-back register supplies it. The earlier copy passes, and the later is
-       held as standby or discarded. Exactly one lane packet leaves.
+   * - Tags a few cycles apart, in either order, the first copy still waiting
+       for its FCS
+     - The earlier copy passes. Its pending mark, held in registers, is compared
+       at the later decision, so the later copy is held as standby and dropped
+       when the first commits. Exactly one lane packet leaves.
      - ``frer`` (sweep of 0 to 200 ns between the ports, both orders)
-   * - Tags further apart, the first copy still waiting for its FCS
-     - The later copy is held as standby and dropped when the first commits.
-     - ``frer`` (same sweep)
    * - A copy that arrives after the first copy has committed
      - Discarded as a duplicate.
      - ``frer``
@@ -476,7 +474,7 @@ change swaps the two banks of the gate list macro in one core cycle.
      - The write becomes part of the pending change. The entries as they stand
        in the change cycle become operational, and ADMIN_LENGTH and ADMIN_CYCLE
        are copied in that cycle.
-     - ``gates``
+     - ``gates`` (an entry written while the change is pending)
    * - Administrative entry written in the change cycle itself
      - The entry is written into the bank that becomes operational in that cycle,
        so it is part of the new list. A write of ADMIN_LENGTH or ADMIN_CYCLE in
@@ -496,7 +494,8 @@ change swaps the two banks of the gate list macro in one core cycle.
    * - GATE_CONTROL written while frames are sent
      - A frame that has started is not cut. The next selection uses the new
        setting.
-     - ``gates`` (gates enabled during a 1,492-byte frame)
+     - ``gates`` (gates enabled during a 1,492-byte frame, which must arrive
+       whole)
 
 3.5 Configuration writes under traffic
 --------------------------------------
@@ -565,7 +564,9 @@ The outcomes in the first cycles after a reset are listed below.
      - ``reset_ctrl``, ``reset_core``, ``registers``
    * - Frame or word in the first cycle after a reset
      - The lane accepts no data until link initialization completes. An RMII
-       frame whose preamble starts in the first cycle after rmii_rst_n is
-       released is received normally. A frame that was in progress when the
-       reset ended fails the preamble or FCS check and is dropped.
-     - ``reset_lane``, ``reset_rmii``
+       frame whose SFD arrives in the first cycle after rmii_rst_n is released
+       is received normally, even when its preamble began during the reset. A
+       frame whose SFD came before the release fails the preamble or FCS check
+       and is dropped.
+     - ``reset_lane``, ``reset_rmii``. A frame cut by the reset is checked only
+       for not arriving damaged.
