@@ -415,8 +415,9 @@ outcome when the two meet.
        After the search it is accepted and starts a new search from the present
        ADMIN_BASE, which already holds the change time found, so the change stays
        at that time.
-     - ``gates`` (write after the search). The write during the search is not
-       reached, because its timing depends on the access latency.
+     - ``gates`` (a request right behind another and one after the search).
+       Whether the first meets the search depends on the access latency, so the
+       run accepts either answer and checks that the change time holds.
 
 3.3 Copies of one stream on both ports
 --------------------------------------

@@ -1634,6 +1634,11 @@ module spey_gw_tb;
     // second list, one entry rewritten while its change is pending
     change = Bench::align_up(Bench::tsn_now() + 40_000, 1_000);
     request_list_change(list_two, change);
+    Bench::write(EGRESS_A + 16'h018, 32'h1, response);
+    if (response != OKAY && response != SLVERR)
+      bench_error($sformatf("gates: CONFIG_CHANGE right after another answered %0d", response));
+    $display("[%0t] gates: CONFIG_CHANGE right after another answered %s", $time,
+             response == SLVERR ? "SLVERR (search running)" : "OKAY (search done)");
     #2us;
     Bench::write_ok(EGRESS_A + 16'h404, late_entry);
     Bench::write(EGRESS_A + 16'h018, 32'h1, response);
