@@ -249,7 +249,7 @@ RTL, and are not fixed.
 - With any base time in the past, the change search stops at the last cycle start
   before the request instead of the first one after it, so the lists change at
   once and the new cycle is out of phase with the programmed grid. Bench run
-  ``gates`` prints it as BENCH MISS.
+  ``gates`` fails on it.
 - The top-level bench does not probe the recovery window's edge (plus or minus 24);
   the u_frer unit testbench does.
 - The lane hold-off assumes a lane round trip under 250 words.

@@ -317,8 +317,7 @@ the same cycle or in overlapping windows. Each table gives the outcome, or state
 that the order is free, and names the bench run (its ``+test`` argument) that
 checks it. Where no run reaches a case, the table says so, and the outcome is the
 one that the RTL gives. Where the RTL differs from this document, the table says
-so, and the bench run prints the difference as a line starting BENCH MISS without
-failing.
+so, and the bench run that checks the case fails until the RTL is corrected.
 
 3.1 AXI transactions
 --------------------
@@ -490,8 +489,8 @@ change swaps the two banks of the gate list macro in one core cycle.
        request. The RTL differs: the search stops at the last cycle start before
        the request, so the lists change at once, and the new cycle starts at the
        change, out of phase with the grid by up to one cycle time.
-     - ``gates`` (BENCH MISS for the read-back and for STATUS bit 0, 1 us after
-       the request)
+     - ``gates`` (read-back and STATUS bit 0, 1 us after the request). The run
+       fails on the present RTL.
    * - GATE_CONTROL written while frames are sent
      - A frame that has started is not cut. The next selection uses the new
        setting.

@@ -845,7 +845,7 @@ module spey_gw_tb;
     #1us;
     Bench::read_ok(EGRESS_A + 16'h01C, status);
     if (status != 32'h1)
-      listed_miss("gates: list change with a base 550 us in the past not pending 1 us after the request");
+      bench_error("gates: list change with a base 550 us in the past not pending 1 us after the request");
     Bench::wait_tsn(base + 600_000 + 5_000);
     Bench::read_expect(EGRESS_A + 16'h01C, 32'h0);
     Bench::read_expect(EGRESS_A + 16'h020, 32'd2);
@@ -1403,12 +1403,6 @@ module spey_gw_tb;
   // Requests that meet on one register or resource
   // ==========================================================================
 
-  // A disagreement with the specification that stays open: printed and
-  // listed, without failing the run
-  function automatic void listed_miss(string text);
-    $display("[%0t] BENCH MISS %s", $time, text);
-  endfunction
-
   // Write and read offered in one cycle: the write is served first, and the
   // read is taken only after the write response.
   task automatic check_pair(bit [15:0] address, bit [31:0] data, int data_delay, bit [31:0] expected,
@@ -1621,11 +1615,11 @@ module spey_gw_tb;
       bench_error($sformatf("gates: ADMIN_BASE %0d after the search is not base %0d plus whole cycles", found,
                             base));
     if (found != change)
-      listed_miss($sformatf("gates: ADMIN_BASE %0d after the search, expected the cycle start %0d", found,
+      bench_error($sformatf("gates: ADMIN_BASE %0d after the search, expected the cycle start %0d", found,
                             change));
     Bench::read_ok(EGRESS_A + 16'h01C, low);
     if (low != 32'h1)
-      listed_miss($sformatf("gates: list change with a past base done at TSN %0d, before the cycle start %0d",
+      bench_error($sformatf("gates: list change with a past base done at TSN %0d, before the cycle start %0d",
                             Bench::tsn_now(), change));
     Bench::wait_tsn(change + 2_000);
     Bench::read_expect(EGRESS_A + 16'h01C, 32'h0);
