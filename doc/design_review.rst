@@ -11,7 +11,7 @@ spey_gw design review
 
 The plan was read against the requirements before design work, case by case.
 A second reading of the plan raised six more cases (C1 to C6), and the protocol
-models raised further ones (M1 to M9). Each row below gives the failing case, its
+models raised further ones (M1 to M9). B1 came from the bench checks of requests that meet. Each row below gives the failing case, its
 severity, the fix taken or the reason for none, and the test or run that covers it.
 Bench runs are named by their ``+test`` argument. Model runs are targets of
 ``make model``.
@@ -227,6 +227,14 @@ Bench runs are named by their ``+test`` argument. Model runs are targets of
      - Read data are taken one cycle after reg_ready; read offsets hold, proved by
        assertions.
      - Run record placement_c; bench run ``registers`` with assertions.
+   * - B1
+     - Gate list change with ADMIN_BASE in the past: the change search stopped at
+       the last cycle start before the request, so the lists changed at once, out
+       of phase with the programmed grid.
+     - Medium
+     - After the search, one cycle time is added whenever the found time is less
+       than 512 ns ahead of the TSN time, in the past included.
+     - Bench run ``gates`` (read-back and STATUS 1 us after the request).
 
 2 Weaknesses left open
 ======================
@@ -246,10 +254,6 @@ RTL, and are not fixed.
   list read register or unwritten list words); not yet traced.
 - While a change search runs, a base time far in the past (beyond 2^32 cycles of
   the administrative cycle) is not caught up and the change takes effect at once.
-- With any base time in the past, the change search stops at the last cycle start
-  before the request instead of the first one after it, so the lists change at
-  once and the new cycle is out of phase with the programmed grid. Bench run
-  ``gates`` fails on it.
 - The top-level bench does not probe the recovery window's edge (plus or minus 24);
   the u_frer unit testbench does.
 - The lane hold-off assumes a lane round trip under 250 words.

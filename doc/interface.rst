@@ -506,11 +506,8 @@ change swaps the two banks of the gate list macro in one core cycle.
    * - CONFIG_CHANGE with ADMIN_BASE in the past
      - The change takes place at the first cycle start of the programmed grid
        (base time plus a whole number of cycle times) at least 512 ns after the
-       request. The RTL differs: the search stops at the last cycle start before
-       the request, so the lists change at once, and the new cycle starts at the
-       change, out of phase with the grid by up to one cycle time.
-     - ``gates`` (read-back and STATUS bit 0, 1 us after the request). The run
-       fails on the present RTL.
+       request.
+     - ``gates`` (read-back and STATUS bit 0, 1 us after the request)
    * - GATE_CONTROL written while frames are sent
      - A frame that has started is not cut. The next selection uses the new
        setting.

@@ -331,7 +331,7 @@ module spey_egress_gate (
     change_far = admin_base[63:17] > tsn_time[63:17] && !(change_low[17] && change_next);
     lead_low = {1'b0, admin_base[8:0]} - {1'b0, tsn_time[8:0]};
     lead_next = &((admin_base[63:9] ^ ~tsn_time[63:9]) ~^ {admin_base[62:9] | ~tsn_time[62:9], 1'b0});
-    lead_short = admin_base >= tsn_time && (!(admin_base[63:9] > tsn_time[63:9]) || (lead_low[9] && lead_next));
+    lead_short = change_reached || (admin_base >= tsn_time && (!(admin_base[63:9] > tsn_time[63:9]) || (lead_low[9] && lead_next)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
