@@ -6,7 +6,7 @@ set design_name   spey_gw
 set project_root  [file normalize [file join [file dirname [info script]] ..]]
 set build_dir     [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "$project_root/build/flow"}]
 set report_dir    $build_dir/reports
-set thread_count  8
+set thread_count  [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -18,7 +18,7 @@ set sram_dir      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef      $platform_dir/lef/sg13g2_tech.lef
 set cell_lef      $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib_slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set rc_script     $platform_dir/setRC.tcl
+set rc_script     $project_root/flow/layer_rc.tcl
 
 set sram_masters {
   RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -119,6 +119,13 @@ set place_timing_driven 1
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_repair_margin 0.05
 set setup_repair_passes 6
+
+# Electrical repair holds slew and load this far (percent) inside the limits
+# at the slow corner, and buffers any net longer than max_wire_length (um);
+# rebuffer chains whose cells sit within chain_distance (um) are removed
+set electrical_margin  20
+set max_wire_length    800
+set chain_distance     20
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] repair_procs.tcl]
 
 read_db $build_dir/5_1_global.odb
 read_liberty $cell_lib_slow
@@ -30,7 +31,11 @@ estimate_parasitics -placement
 # nets alone, so their fanout trees are built with the constants lifted
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-repair_design
+
+# Every switching port gets its own buffer, so the chip sees one known
+# driver or load there; the clock ports are left to the clock tree
+buffer_ports -inputs -outputs
+repair_electrical
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
@@ -40,6 +45,11 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_repair_margin -max_passes $setup_repair_passes
+if {[remove_buffer_chains]} {
+  detailed_placement
+  estimate_parasitics -placement
+  repair_electrical
+}
 
 # ----------------------------------------------------------------------------
 # Legalization

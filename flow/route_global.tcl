@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] repair_procs.tcl]
 
 read_db $build_dir/6_cts.odb
 set_thread_count $thread_count
@@ -59,8 +60,9 @@ report_worst_slack -min >> $report
 # repair runs in rounds.
 set_dont_use $dont_use_cells
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
-  repair_design
+  repair_electrical
   repair_timing -setup -setup_margin $setup_repair_margin -max_passes $route_setup_passes
+  remove_buffer_chains
   repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $setup_repair_margin
   detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair.rpt
