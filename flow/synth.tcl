@@ -57,8 +57,20 @@ puts $channel "set_driving_cell $abc_driver"
 puts $channel "set_load $abc_load_ff"
 close $channel
 
+# Yosys fills {D} only in its own scripts, so the period goes into a copy.
+# Sizing runs without the Liberty wire loads: their 100k table put ABC's
+# critical path at 1,735 ns, which made every delay target unreachable and
+# left the sizing to area alone (runs/synthesis.rst).
+set channel [open [file join [file dirname [info script]] abc_delay.script]]
+set abc_script [string map [list "{D}" $clock_period_ps] [read $channel]]
+close $channel
+set abc_script_file $build_dir/abc_delay.script
+set channel [open $abc_script_file w]
+puts -nonewline $channel $abc_script
+close $channel
+
 abc -liberty $cell_lib_slow {*}$dont_use_args -D $clock_period_ps \
-  -constr $constraint_file -script [file join [file dirname [info script]] abc_delay.script]
+  -constr $constraint_file -script $abc_script_file
 
 splitnets
 opt_clean -purge
