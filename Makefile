@@ -76,7 +76,7 @@ ci:
 
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) occ xprop xprop_fails
+	$(MAKE) occ xprop xprop_fails adder_depth adder_depth_fails
 
 ci_layout:
 	$(MAKE) $(FLOW_BUILD)/5_1_global.odb

@@ -1,0 +1,83 @@
+.. ============================================================================
+.. synthesis.rst  ABC mapping for delay
+.. ============================================================================
+
+==============================
+Run record: mapping for delay
+==============================
+
+1 Run
+=====
+
+Synthesis builds adders as Han-Carlson prefix networks (flow/synth.tcl) and
+then maps the whole flat netlist with one ABC script (flow/abc_delay.script).
+The first full sign-off left the time base, the gate list arithmetic, the
+translator and the framer checksums among the worst paths, and the placement
+record of the RTL rework found ripple chains where the prefix networks should
+have been. This record gives the cause and the script now in the flow.
+
+The small case tests/cases/adder_depth.sv holds a registered 33-bit sum beside
+a registered 64 x 64 product, so that the sum is not the deepest logic of the
+module. ``make adder_depth`` maps it as synthesis does and counts the cells
+between the launching flops and the sum's top bit at the slow corner; it
+fails above 20 cells. ``make adder_depth_fails`` shows that it rejects the same
+sum written as a ripple chain (tests/cases/adder_ripple.sv, 65 cells) and a
+missing source. The full-design figures come from flow/synth.tcl on the frozen
+RTL with each script in turn.
+
+2 Cause
+=======
+
+The script was the usual area script: strash, dch, map, then buffer, upsize
+and dnsize with Liberty wire loads (-c). Three things went wrong together.
+
+- Yosys fills the delay target {D} only into its own scripts, so the script
+  file never saw the core period.
+- With wire loads, ABC chose the library's 100k table and put the critical
+  path of the netlist at 1,735 ns, so no target could have been met and sizing
+  worked for area alone:
+
+  ::
+
+     ABC: WireLoad = "100k"  Gates =  49461 ( 13.9 %)   Cap =103.7 ff (  0.0 %)   Area =   444629.44 (100.0 %)   Delay =1735242.25 ps  (  3.7 %)
+
+- The mapper's area recovery relaxes every path towards the deepest one, and
+  the structural choices that dch computes let it rebuild the prefix network
+  as a chain of a21oi cells. In the adder case the sum's top bit lay 29 cells
+  and 4.76 ns behind its flops, 16 of them a21oi in series.
+
+3 Fix
+=====
+
+The script now maps without structural choices, sizes without wire loads,
+and sizes against the core period (upsize and dnsize -D 8333, filled in by
+flow/synth.tcl into a run-time copy). The table gives the adder case and the
+full design for each script tried.
+
+=============================  ==========  ==========  ===========  ============  =========
+Script                         Sum depth   Sum         ABC delay    ABC area      Chip area
+                               (cells)     (ns)        (ns)         (um2)         (um2)
+=============================  ==========  ==========  ===========  ============  =========
+first pass (dch, wire loads)   29          4.76        1,735        444,629       2,310,143
+dch, no wire loads, -D sizing  29          4.76        6.84         461,489       1,757,295
+&nf -D, no wire loads          26          4.80        7.65         439,890       1,735,697
+map -D, no wire loads          32          5.29        -            -             -
+dch, no area recovery          12          1.68        -            -             3,036,674
+no dch, no wire loads (used)   8           1.84        8.02         584,674       1,882,763
+=============================  ==========  ==========  ===========  ============  =========
+
+ABC delay and area are ABC's own figures after sizing, for the whole design.
+Chip area is Yosys's, with the macros and with the buffers that ABC adds and
+the floorplan step removes again. The first-pass figures of the first and the
+no-area-recovery rows are with wire loads. The script used maps with 27% more
+logic area than the one before it, since it keeps the prefix networks and
+other structure that Yosys built, and ABC's own longest path is 1.2 ns longer
+than with choices. Its chip area is still 19% below the first pass, because
+sizing no longer chases the 100k wire loads.
+
+4 Not checked
+=============
+
+The depth check runs on the small case, not on the design's own adders. The
+scripts were compared at placement only for the first pass and the one used
+(runs/runs.rst); the others were judged by ABC's figures and the adder case.
