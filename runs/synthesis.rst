@@ -67,13 +67,17 @@ no dch, no wire loads (used)   8           1.84        8.02         584,674     
 =============================  ==========  ==========  ===========  ============  =========
 
 ABC delay and area are ABC's own figures after sizing, for the whole design.
+The last row was synthesized from the reworked RTL (runs/rtl_timing.rst), the
+others from the frozen RTL, which has 43 fewer flops and otherwise the same
+units.
 Chip area is Yosys's, with the macros and with the buffers that ABC adds and
 the floorplan step removes again. The first-pass figures of the first and the
-no-area-recovery rows are with wire loads. The script used maps with 27% more
-logic area than the one before it, since it keeps the prefix networks and
+no-area-recovery rows are with wire loads. The script used maps with about a quarter
+more logic area than the one before it, since it keeps the prefix networks and
 other structure that Yosys built, and ABC's own longest path is 1.2 ns longer
-than with choices. Its chip area is still 19% below the first pass, because
-sizing no longer chases the 100k wire loads.
+than with choices. After the floorplan step removes ABC's buffers, the cells
+take 1,186,801 um2 against 1,077,186 um2 in the first pass, so the fixed core
+starts at 55.0% utilization instead of 51.9%.
 
 4 Not checked
 =============
