@@ -133,6 +133,10 @@ set scan_links_between_clocks {}
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -data_pins] {
     if {![string match */SCD [get_full_name $pin]]} continue
+
+    # Before stitching a scan data pin is on no net (the timer names it NULL)
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
     set source [chain_source $pin $launch_clock]
     if {[llength $source]} {
       set source [get_full_name $source]
