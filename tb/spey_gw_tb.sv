@@ -408,6 +408,197 @@ module spey_gw_tb;
 
 
   // ==========================================================================
+  // Directed checks: counters, error answers, time arithmetic, resets
+  // ==========================================================================
+
+  // Frames sent by each MAC and egress port against the frames that each PHY
+  // model saw. Only for runs in which no core reset clears the counters.
+  task automatic check_sent_counts();
+    bit [31:0] value;
+    int seen;
+    #3us;
+    for (int p = 0; p < 2; p++) begin
+      seen = p ? phy_b.frames_received + phy_b.bad_frames : phy_a.frames_received + phy_a.bad_frames;
+      Bench::read_ok((p ? RMII_B : RMII_A) + 16'h008, value);
+      if (value != 32'(seen))
+        bench_error($sformatf("rmii %0d: TX_FRAMES %0d, the PHY saw %0d frames", p, value, seen));
+      Bench::read_ok((p ? EGRESS_B : EGRESS_A) + 16'h040, value);
+      if (value != 32'(seen))
+        bench_error($sformatf("egress %0d: TX_FRAMES %0d, the PHY saw %0d frames", p, value, seen));
+    end
+  endtask
+
+  // Unused offsets and windows answer SLVERR
+  task automatic check_error_answers();
+    bit [15:0] unused [$] = '{16'h0010, 16'h1010, 16'h1800, 16'h200C, 16'h3018, 16'h3080, 16'h4030,
+                              16'h5030, 16'h6030, 16'h700C, 16'h7FFC, 16'h800C, 16'h8010, 16'h8FFC,
+                              16'h9008, 16'hA000, 16'hF004};
+    bit [31:0] value;
+    bit [1:0] response;
+    foreach (unused[i]) begin
+      Bench::read(unused[i], value, response);
+      if (response != SLVERR)
+        bench_error($sformatf("axi: read of unused %h gave response %0d, expected SLVERR", unused[i], response));
+    end
+  endtask
+
+  // Advance of a time base over a span, against bounds from the access times
+  task automatic check_time_advance(bit lane, bit [63:0] load, bit [31:0] step, time span, string name);
+    bit [15:0] high = lane ? 16'h3008 : TSX_TSN_HI;
+    bit [63:0] value;
+    longint elapsed;
+    time write_start;
+    time write_end;
+    time read_start;
+    time read_end;
+    real rate = real'(step) / 16777216.0;
+    real low;
+    real top;
+
+    Bench::write_ok(lane ? 16'h3014 : 16'h3010, step);
+    Bench::write_ok(high, load[63:32]);
+    write_start = $time;
+    Bench::write_ok(high + 16'h4, load[31:0]);
+    write_end = $time;
+    #(span);
+    read_start = $time;
+    Bench::read_ok(high, value[63:32]);
+    Bench::read_ok(high + 16'h4, value[31:0]);
+    read_end = $time;
+    elapsed = longint'(value - load);
+    low = real'(read_start - write_end) / core_period * rate - 2.0;
+    top = real'(read_end - write_start) / core_period * rate + 2.0;
+    if (real'(elapsed) < low || real'(elapsed) > top)
+      bench_error($sformatf("time: %s %s advanced %0d ns from %h, expected %0.1f to %0.1f",
+                            lane ? "LANE_TIME" : "TSN_TIME", name, elapsed, load, low, top));
+  endtask
+
+  // Steps of 1/256 and 1/1024 ns carry from the fraction into the
+  // nanoseconds, and loads below 2^32, 2^56 and 2^64 carry across the count
+  task automatic check_time_carries();
+    bit [63:0] loads [$] = '{64'h0000_0000_FFFF_F800, 64'h00FF_FFFF_FFFF_F800, 64'hFFFF_FFFF_FFFF_F800};
+    for (int lane = 0; lane < 2; lane++) begin
+      check_time_advance(lane, 64'h0000_0042_0000_0000, 32'h0001_0000, 60us, "at 1/256 ns a cycle");
+      check_time_advance(lane, 64'h0000_0042_0000_0000, 32'h0000_4000, 60us, "at 1/1024 ns a cycle");
+      check_time_advance(lane, 64'h0000_0042_0000_0000, 32'hFFFF_FFFF, 5us, "at the largest step");
+      foreach (loads[i])
+        check_time_advance(lane, loads[i], 32'h0100_0000, 30us, "at 1 ns a cycle");
+    end
+  endtask
+
+  // Reference pairs and timestamps that set every bit of the translator's
+  // difference both ways, and differences at the ends of the 40-bit range
+  // and just outside it
+  task automatic restate_extremes();
+    bit [63:0] below = 64'h7FFF_FFFF_FFFF_F555;
+    bit [63:0] above = 64'h8000_0000_0000_0AAA;
+    bit [63:0] middle = 64'h0123_4567_89AB_CDEF;
+
+    Bench::wait_delivered(100us, "before the restatement extremes");
+    l2t_ref_in = below;
+    l2t_ref_out = 64'h0000_0100_0000_0000;
+    l2t_ratio = 32'h4000_0000;
+    Bench::write_time(TSX_L2T_REF_IN, l2t_ref_in);
+    Bench::write_time(TSX_L2T_REF_OUT, l2t_ref_out);
+    Bench::write_ok(TSX_L2T_RATIO, l2t_ratio);
+    void'(Bench::send_lane_packet(0, 40, above));
+    void'(Bench::send_lane_packet(1, 40, below));
+    Bench::wait_delivered(100us, "difference of every bit, positive");
+
+    l2t_ref_in = above;
+    l2t_ref_out = 64'hFFFF_FF00_0000_0000;
+    l2t_ratio = 32'h7FFF_FFFF;
+    Bench::write_time(TSX_L2T_REF_IN, l2t_ref_in);
+    Bench::write_time(TSX_L2T_REF_OUT, l2t_ref_out);
+    Bench::write_ok(TSX_L2T_RATIO, l2t_ratio);
+    void'(Bench::send_lane_packet(2, 40, below));
+    void'(Bench::send_lane_packet(3, 40, above));
+    Bench::wait_delivered(100us, "difference of every bit, negative");
+
+    l2t_ref_in = middle;
+    l2t_ref_out = 64'h0000_1000_0000_0000;
+    l2t_ratio = 32'h2AAA_AAAB;
+    Bench::write_time(TSX_L2T_REF_IN, l2t_ref_in);
+    Bench::write_time(TSX_L2T_REF_OUT, l2t_ref_out);
+    Bench::write_ok(TSX_L2T_RATIO, l2t_ratio);
+    void'(Bench::send_lane_packet(4, 40, middle + 64'h7F_FFFF_FFFF));
+    void'(Bench::send_lane_packet(5, 40, middle - 64'h80_0000_0000));
+    void'(Bench::send_lane_packet(6, 40, middle + 64'h80_0000_0000));
+    void'(Bench::send_lane_packet(7, 40, middle - 64'h80_0000_0001));
+    Bench::wait_delivered(100us, "differences at the ends of the range");
+  endtask
+
+  // RMII receive error held high through a reset and dropped at its release;
+  // a frame whose preamble starts in the first cycle after the release is
+  // received good on both ports
+  task automatic rx_error_at_reset();
+    E2lExpect e;
+    bytes_t frame;
+    bit [31:0] good [2];
+    bit [31:0] bad [2];
+    time edge_time;
+
+    Bench::wait_phys_idle();
+    Bench::wait_delivered(200us, "before a receive error at reset");
+    for (int p = 0; p < 2; p++) begin
+      Bench::read_ok((p ? RMII_B : RMII_A) + 16'h000, good[p]);
+      Bench::read_ok((p ? RMII_B : RMII_A) + 16'h004, bad[p]);
+    end
+    @(posedge rmii_clk);
+    edge_time = $time;
+    #5;
+    force rmii_a_rx_er = 1'b1;
+    force rmii_b_rx_er = 1'b1;
+    #60;
+    rmii_rst_n = 0;
+    e = Bench::new_stream_frame(7, 16'd1, 80, frame);
+    void'(Bench::queue_copy(e, frame, 0, edge_time + 807 - $time));
+    void'(Bench::queue_copy(e, frame, 1, edge_time + 807 - $time));
+    Bench::decide(e);
+    #(edge_time + 807 - $time);
+    rmii_rst_n = 1;
+    release rmii_a_rx_er;
+    release rmii_b_rx_er;
+    Bench::send_stream(7, 16'd2, 60);
+    Bench::wait_delivered(200us, "receive error at reset");
+    for (int p = 0; p < 2; p++) begin
+      Bench::expect_delta((p ? RMII_B : RMII_A) + 16'h000, good[p], 2, 2, p ? "RMII B RX_GOOD" : "RMII A RX_GOOD");
+      Bench::expect_delta((p ? RMII_B : RMII_A) + 16'h004, bad[p], 0, 0, p ? "RMII B RX_BAD" : "RMII A RX_BAD");
+    end
+  endtask
+
+  // Lane resets with no traffic after packets of four lengths: the link
+  // re-initializes, and no data frame, error or packet is counted while it
+  // is down
+  task automatic quiet_lane_resets();
+    bit [31:0] frames;
+    bit [31:0] errors;
+    bit [31:0] packets;
+    int ups;
+    for (int n = 0; n < 4; n++) begin
+      void'(Bench::send_lane_packet(n, 4 + 4 * n));
+      Bench::wait_delivered(100us, "before a quiet lane reset");
+      #2us;
+      Bench::read_ok(LANE_RX_FRAMES, frames);
+      Bench::read_ok(LANE_RX_ERRORS, errors);
+      Bench::read_ok(CONV_L2E_PACKETS, packets);
+      ups = peer.link_ups;
+      peer.strict = 0;
+      lane_rst_n = 0;
+      #(300 + 10 * n);
+      lane_rst_n = 1;
+      wait_link_up(ups);
+      peer.strict = 1;
+      #3us;
+      Bench::expect_delta(LANE_RX_FRAMES, frames, 0, 0, "RX_FRAMES across a quiet lane reset");
+      Bench::expect_delta(LANE_RX_ERRORS, errors, 0, 0, "RX_ERRORS across a quiet lane reset");
+      Bench::expect_delta(CONV_L2E_PACKETS, packets, 0, 0, "L2E_PACKETS across a quiet lane reset");
+    end
+    void'(Bench::send_lane_packet(5, 300));
+    Bench::wait_delivered(100us, "after quiet lane resets");
+  endtask
+
+  // ==========================================================================
   // Run: sustained workload and throughput figures
   // ==========================================================================
 
@@ -509,6 +700,7 @@ module spey_gw_tb;
     Bench::expect_counter(TXQ_LOST, 0, 0, "lane-bound LOST");
     Bench::expect_counter(LANE_TX_REPLAYS, 0, 0, "TX_REPLAYS on a clean lane");
     Bench::expect_counter(LANE_RX_ERRORS, 0, 0, "RX_ERRORS on a clean lane");
+    check_sent_counts();
   endtask
 
   // ==========================================================================
@@ -894,6 +1086,8 @@ module spey_gw_tb;
     for (int n = 0; n < 3; n++)
       Bench::send_stream(6, 16'(n), 40, n != 1, n != 2);
     Bench::wait_delivered(300us, "timestamps");
+    restate_extremes();
+    check_sent_counts();
   endtask
 
   // ==========================================================================
@@ -1030,6 +1224,8 @@ module spey_gw_tb;
     Bench::write_ok(REG_IRQ_ENABLE, 32'h1);
     Bench::register_sweep();
     Bench::time_registers();
+    check_error_answers();
+    check_time_carries();
   endtask
 
 
@@ -1277,9 +1473,14 @@ module spey_gw_tb;
         peer.strict = 0;
         phy_a.allow_bad = 1;
         phy_b.allow_bad = 1;
+        force rmii_a_rx_er = 1'b1;
+        force rmii_b_rx_er = 1'b1;
+        #40;
         core_rst_n = 0;
         #500;
         core_rst_n = 1;
+        release rmii_a_rx_er;
+        release rmii_b_rx_er;
         Bench::read_expect(REG_ID, 32'h5350_4757);
         Bench::read_expect(16'h2100 + 16'h10, 32'h0);
         Bench::wait_phys_idle();
@@ -1386,6 +1587,10 @@ module spey_gw_tb;
       Bench::send_stream(3 + n, 16'(1000 + n), 60 + 20 * n);
     end
     Bench::wait_delivered(400us, {"reset of ", which});
+    if (which == "rmii")
+      rx_error_at_reset();
+    if (which == "lane")
+      quiet_lane_resets();
     if (which == "ctrl") begin
       Bench::expect_counter(CONV_E2L_LOST, 0, 0, "E2L_LOST");
       if (l2e_skipped[0] != 0 || l2e_skipped[1] != 0)
