@@ -486,6 +486,15 @@ module spey_gw_tb;
     end
   endtask
 
+  task automatic set_lane_to_tsn(bit [63:0] reference_in, bit [63:0] reference_out, bit [31:0] ratio);
+    l2t_ref_in = reference_in;
+    l2t_ref_out = reference_out;
+    l2t_ratio = ratio;
+    Bench::write_time(TSX_L2T_REF_IN, l2t_ref_in);
+    Bench::write_time(TSX_L2T_REF_OUT, l2t_ref_out);
+    Bench::write_ok(TSX_L2T_RATIO, l2t_ratio);
+  endtask
+
   // Reference pairs and timestamps that set every bit of the translator's
   // difference both ways, and differences at the ends of the 40-bit range
   // and just outside it
@@ -495,32 +504,17 @@ module spey_gw_tb;
     bit [63:0] middle = 64'h0123_4567_89AB_CDEF;
 
     Bench::wait_delivered(100us, "before the restatement extremes");
-    l2t_ref_in = below;
-    l2t_ref_out = 64'h0000_0100_0000_0000;
-    l2t_ratio = 32'h4000_0000;
-    Bench::write_time(TSX_L2T_REF_IN, l2t_ref_in);
-    Bench::write_time(TSX_L2T_REF_OUT, l2t_ref_out);
-    Bench::write_ok(TSX_L2T_RATIO, l2t_ratio);
+    set_lane_to_tsn(below, 64'h0000_0100_0000_0000, 32'h4000_0000);
     void'(Bench::send_lane_packet(0, 40, above));
     void'(Bench::send_lane_packet(1, 40, below));
     Bench::wait_delivered(100us, "difference of every bit, positive");
 
-    l2t_ref_in = above;
-    l2t_ref_out = 64'hFFFF_FF00_0000_0000;
-    l2t_ratio = 32'h7FFF_FFFF;
-    Bench::write_time(TSX_L2T_REF_IN, l2t_ref_in);
-    Bench::write_time(TSX_L2T_REF_OUT, l2t_ref_out);
-    Bench::write_ok(TSX_L2T_RATIO, l2t_ratio);
+    set_lane_to_tsn(above, 64'hFFFF_FF00_0000_0000, 32'h7FFF_FFFF);
     void'(Bench::send_lane_packet(2, 40, below));
     void'(Bench::send_lane_packet(3, 40, above));
     Bench::wait_delivered(100us, "difference of every bit, negative");
 
-    l2t_ref_in = middle;
-    l2t_ref_out = 64'h0000_1000_0000_0000;
-    l2t_ratio = 32'h2AAA_AAAB;
-    Bench::write_time(TSX_L2T_REF_IN, l2t_ref_in);
-    Bench::write_time(TSX_L2T_REF_OUT, l2t_ref_out);
-    Bench::write_ok(TSX_L2T_RATIO, l2t_ratio);
+    set_lane_to_tsn(middle, 64'h0000_1000_0000_0000, 32'h2AAA_AAAB);
     void'(Bench::send_lane_packet(4, 40, middle + 64'h7F_FFFF_FFFF));
     void'(Bench::send_lane_packet(5, 40, middle - 64'h80_0000_0000));
     void'(Bench::send_lane_packet(6, 40, middle + 64'h80_0000_0000));
