@@ -112,9 +112,23 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
+   * - mutants
+     - frozen RTL, bench of commit 463c04e with the directed checks of mutants.rst
+     - sign-off mutation check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
 The two routed rows give the sign-off command's figures (slow corner for setup,
-fast for hold) rather than the flow's own.
+fast for hold) rather than the flow's own. The mutants row is a run of the
+sign-off mutation check on the RTL and bench alone, so it has no layout figures;
+its result is 25 of 30 drawn mutants caught against the bar of 26, and 16 of 20
+in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff.rst, and the protocol models in models.rst.
+clock_tree.rst, routing.rst, signoff.rst, the mutation check in mutants.rst, and
+the protocol models in models.rst.

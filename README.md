@@ -32,7 +32,7 @@ in runs/signoff.rst, on the final GDS of runs/routing.rst.
 | RMII ports at line rate both ways, no loss, no duplicate | yes | 97 Mb/s each way, no loss | sign-off bench |
 | Bench runs, RTL and both netlists | all pass | 12 of 12; gate simulation 24 of 24 | sign-off bench, gatesim |
 | Line and branch coverage | 90% | 97.2% lines, 95.3% branches | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 control | 22 of 30 (miss), 16 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30 (miss), 16 of 20 | sign-off mutants, runs/mutants.rst |
 | Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,745 flops), 2 lane (1,166), 1 slow (382); longest 596 | scan_chains.rpt, `make check_floorplan_final` |
 | Instances | about 32,000 (plan) | 80,034 placed cells, among them 8 macros and 490 antenna diodes (fill left out) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 51.8% at placement | floorplan.rpt |
