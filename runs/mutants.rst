@@ -80,7 +80,8 @@ and 95.3% before), and ``make bench`` passed 12 of 12.
 ========
 
 The table compares the run of the first full sign-off with the run of this
-record (``signoff run signoff/spey_gw.toml --only mutants`` on commit 463c04e).
+record (``signoff run signoff/spey_gw.toml --only mutants`` on commit 463c04e,
+repeated on edb535a with the same verdict for every mutant).
 
 =====================  ==============  ==============  ======
 Draw                   First sign-off  This record     Bar
@@ -100,8 +101,8 @@ The command's own lines:
    23,all,caught,test=reset_lane,rtl/spey_reset_sync.sv:26: u_rst_lane_rx.rst_n_out stuck at 1
 
 The bar over every module is still missed by one. The control draw kept its
-four survivors (94, 102, 109 and 110) and one equivalent, and passes. The run
-took 31 minutes on three cores.
+four survivors (94, 102, 109 and 110) and one equivalent, and passes. The runs
+took 31 and 22 minutes on three cores.
 
 4 Survivors left
 ================
