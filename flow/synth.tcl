@@ -60,9 +60,9 @@ close $channel
 # Yosys fills {D} only in its own scripts, so the period goes into a copy.
 # Sizing runs without the Liberty wire loads: their 100k table put ABC's
 # critical path at 1,735 ns, which made every delay target unreachable and
-# left the sizing to area alone. The script computes no structural choices
-# (dch), because with them area recovery turned the parallel-prefix adders
-# into ripple chains (runs/synthesis.rst, tests/adder).
+# left the sizing to area alone. The mapper runs without the delay bias of
+# the area script, under which area recovery turned the parallel-prefix
+# adders into ripple chains (runs/synthesis.rst, tests/adder).
 set channel [open [file join [file dirname [info script]] abc_delay.script]]
 set abc_script [string map [list "{D}" $clock_period_ps] [read $channel]]
 close $channel

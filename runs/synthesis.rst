@@ -49,39 +49,60 @@ and dnsize with Liberty wire loads (-c). Three things went wrong together.
 3 Fix
 =====
 
-The script now maps without structural choices, sizes without wire loads,
-and sizes against the core period (upsize and dnsize -D 8333, filled in by
-flow/synth.tcl into a run-time copy). The table gives the adder case and the
-full design for each script tried.
+The script now maps with structural choices but without the area script's
+delay bias (map instead of map -B 0.9), sizes without wire loads, and sizes
+against the core period (upsize and dnsize -D 8333, filled in by
+flow/synth.tcl into a run-time copy). The table gives the adder case, the token
+allocator of the converter alone (the deepest logic of the design, mapped and
+timed without wires), and the full design for each script tried.
 
-=============================  ==========  ==========  ===========  ============  =========
-Script                         Sum depth   Sum         ABC delay    ABC area      Chip area
-                               (cells)     (ns)        (ns)         (um2)         (um2)
-=============================  ==========  ==========  ===========  ============  =========
-first pass (dch, wire loads)   29          4.76        1,735        444,629       2,310,143
-dch, no wire loads, -D sizing  29          4.76        6.84         461,489       1,757,295
-&nf -D, no wire loads          26          4.80        7.65         439,890       1,735,697
-map -D, no wire loads          32          5.29        -            -             -
-dch, no area recovery          12          1.68        -            -             3,036,674
-no dch, no wire loads (used)   8           1.84        8.02         584,674       1,882,763
-=============================  ==========  ==========  ===========  ============  =========
+=============================  =======  =======  =======  ========  ========  ==========  ==========
+Script                         Sum      Sum      Token    Token     ABC       ABC area    Chip area
+                               cells    (ns)     levels   (ns)      delay                 (um2)
+                                                                    (ns)      (um2)
+=============================  =======  =======  =======  ========  ========  ==========  ==========
+first pass (dch, map -B 0.9,   29       4.76     -        -         1,735     444,629     2,310,143
+wire loads)
+dch, map -B 0.9, no wire       29       4.76     52       6.59      6.84      461,489     1,757,295
+loads, -D sizing
+&nf -D, no wire loads          26       4.80     -        -         7.65      439,890     1,735,697
+map -D, no wire loads          32       5.29     -        -         -         -           -
+dch, no area recovery          12       1.68     -        -         -         -           3,036,674
+no dch, no wire loads          8        1.84     66       8.28      8.02      584,674     1,882,763
+dch, balance, map -B 0.9       35       4.75     52       6.71      -         -           -
+dch, map, no wire loads        19       3.32     37       7.13      -         -           1,759,053
+(used)
+=============================  =======  =======  =======  ========  ========  ==========  ==========
 
 ABC delay and area are ABC's own figures after sizing, for the whole design.
-The last row was synthesized from the reworked RTL (runs/rtl_timing.rst), the
-others from the frozen RTL, which has 43 fewer flops and otherwise the same
-units.
 Chip area is Yosys's, with the macros and with the buffers that ABC adds and
-the floorplan step removes again. The first-pass figures of the first and the
-no-area-recovery rows are with wire loads. The script used maps with about a quarter
-more logic area than the one before it, since it keeps the prefix networks and
-other structure that Yosys built, and ABC's own longest path is 1.2 ns longer
-than with choices. After the floorplan step removes ABC's buffers, the cells
-take 1,186,801 um2 against 1,077,186 um2 in the first pass, so the fixed core
-starts at 55.0% utilization instead of 51.9%.
+the floorplan step removes again. The first row is with wire loads, as are the
+ABC figures of the no-area-recovery row. The rows from "no dch" down were
+synthesized from the reworked RTL (runs/rtl_timing.rst), the others from the
+frozen RTL, which has 43 fewer flops and otherwise the same units.
+
+Without structural choices the sum kept its prefix network (8 cells), but the
+rest of the logic mapped almost as Yosys left it: the token allocator grew
+from 52 to 66 levels, and a placement of the whole design with that script
+started timing repair at -9.74 ns. Two placements of the reworked RTL, with
+the flow of runs/parasitics.rst, then compared the first-pass script with the
+one used, at the start of setup repair (func, ideal clocks, slow corner):
+
+==========================  ===========  ===========  =============  ==========
+Script                      WNS (ns)     TNS (ns)     Worst endpoint Cell area
+                                                                     (um2)
+==========================  ===========  ===========  =============  ==========
+first pass                  -7.40        -1,252.8     framer stamp   1,068,883
+dch, map, no wire loads     -4.52        -712.0       token count    1,072,668
+==========================  ===========  ===========  =============  ==========
+
+Cell area is at the floorplan, after the floorplan step removed ABC's buffers.
 
 4 Not checked
 =============
 
-The depth check runs on the small case, not on the design's own adders. The
-scripts were compared at placement only for the first pass and the one used
-(runs/runs.rst); the others were judged by ABC's figures and the adder case.
+The depth check runs on the small case, not on the design's own adders, and
+its bar of 20 cells is met with one cell to spare. The scripts were compared
+at placement only as the second table gives; the others were judged by ABC's
+figures and the two small cases. The token allocator's figures come from a
+scratch synthesis of that module alone, which is not committed.
