@@ -61,23 +61,21 @@ Script                         Sum      Sum      Token    Token     ABC       AB
                                cells    (ns)     levels   (ns)      delay                 (um2)
                                                                     (ns)      (um2)
 =============================  =======  =======  =======  ========  ========  ==========  ==========
-first pass (dch, map -B 0.9,   29       4.76     -        -         1,735     444,629     2,310,143
-wire loads)
-dch, map -B 0.9, no wire       29       4.76     52       6.59      6.84      461,489     1,757,295
-loads, -D sizing
-&nf -D, no wire loads          26       4.80     -        -         7.65      439,890     1,735,697
-map -D, no wire loads          32       5.29     -        -         -         -           -
-dch, no area recovery          12       1.68     -        -         -         -           3,036,674
-no dch, no wire loads          8        1.84     66       8.28      8.02      584,674     1,882,763
-dch, balance, map -B 0.9       35       4.75     52       6.71      -         -           -
-dch, map, no wire loads        19       3.32     37       7.13      -         -           1,759,053
-(used)
+first pass, wire loads         29       4.76     -        -         1,735     444,629     2,310,143
+map -B 0.9, -D sizing          29       4.76     52       6.59      6.84      461,489     1,757,295
+&nf -D, -D sizing              26       4.80     -        -         7.65      439,890     1,735,697
+map -D, -D sizing              32       5.29     -        -         -         -           -
+map -r (no recovery)           12       1.68     -        -         -         -           3,036,674
+no dch, -D sizing              8        1.84     66       8.28      8.02      584,674     1,882,763
+balance, map -B 0.9            35       4.75     52       6.71      -         -           -
+map, -D sizing (used)          19       3.32     37       7.13      -         -           1,759,053
 =============================  =======  =======  =======  ========  ========  ==========  ==========
 
-ABC delay and area are ABC's own figures after sizing, for the whole design.
+Every script but "no dch" computes structural choices (dch) before mapping,
+and every one but the first pass sizes without wire loads. ABC delay and area
+are ABC's own figures after sizing, for the whole design.
 Chip area is Yosys's, with the macros and with the buffers that ABC adds and
-the floorplan step removes again. The first row is with wire loads, as are the
-ABC figures of the no-area-recovery row. The rows from "no dch" down were
+the floorplan step removes again. The map -r row was run with wire loads. The rows from "no dch" down were
 synthesized from the reworked RTL (runs/rtl_timing.rst), the others from the
 frozen RTL, which has 43 fewer flops and otherwise the same units.
 
@@ -88,13 +86,12 @@ started timing repair at -9.74 ns. Two placements of the reworked RTL, with
 the flow of runs/parasitics.rst, then compared the first-pass script with the
 one used, at the start of setup repair (func, ideal clocks, slow corner):
 
-==========================  ===========  ===========  =============  ==========
-Script                      WNS (ns)     TNS (ns)     Worst endpoint Cell area
-                                                                     (um2)
-==========================  ===========  ===========  =============  ==========
-first pass                  -7.40        -1,252.8     framer stamp   1,068,883
-dch, map, no wire loads     -4.52        -712.0       token count    1,072,668
-==========================  ===========  ===========  =============  ==========
+==========================  ===========  ===========  ===============  ==========
+Script                      WNS (ns)     TNS (ns)     Worst endpoint   Cell (um2)
+==========================  ===========  ===========  ===============  ==========
+first pass                  -7.40        -1,252.8     framer stamp     1,068,883
+map, -D sizing (used)       -4.52        -712.0       token count      1,072,668
+==========================  ===========  ===========  ===============  ==========
 
 Cell area is at the floorplan, after the floorplan step removed ABC's buffers.
 
