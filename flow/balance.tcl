@@ -66,6 +66,18 @@ foreach {clock root} $balance_roots {
   lassign [dict get [subtree_spans [sink_arrivals $clock] $root] ""] earliest latest sink_count
   puts $channel [format "%-12s %7d %10.3f %10.3f %10.3f" $clock $sink_count [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {($latest - $earliest) * 1e9}]]
 }
+
+# Latest core sink, cell by cell from the port
+puts $channel [format "\n%-48s %-18s %-11s %8s %8s" "latest core_clk sink path" cell part at_ns step_ns]
+set previous 0.0
+foreach row [latest_sink_path core_clk] {
+  lassign $row name master part time
+  if {$time eq ""} {
+    set time $previous
+  }
+  puts $channel [format "%-48s %-18s %-11s %8.3f %8.3f" $name $master $part $time [expr {$time - $previous}]]
+  set previous $time
+}
 close $channel
 puts [exec cat $report]
 

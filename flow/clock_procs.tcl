@@ -43,6 +43,88 @@ proc centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
 }
 
+# Points at equal steps along an L-shaped path, first along x, then y; the
+# start point is left out unless asked for
+proc path_points {start_x start_y end_x end_y spacing {with_start 1}} {
+  set east   [expr {abs($end_x - $start_x)}]
+  set length [expr {$east + abs($end_y - $start_y)}]
+  set segments [expr {max(1, int(ceil($length / $spacing)))}]
+  set points {}
+  for {set k [expr {$with_start ? 0 : 1}]} {$k <= $segments} {incr k} {
+    set distance [expr {$length * $k / $segments}]
+    if {$distance <= $east} {
+      lappend points [list [expr {$start_x + ($end_x > $start_x ? 1 : -1) * $distance}] $start_y]
+    } else {
+      lappend points [list $end_x [expr {$start_y + ($end_y > $start_y ? 1 : -1) * ($distance - $east)}]]
+    }
+  }
+  return $points
+}
+
+# Mean centre of a list of pins
+proc group_centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [centre $iterm] pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $iterms]}]
+    set y [expr {$y + $pin_y / [llength $iterms]}]
+  }
+  list $x $y
+}
+
+# Pins split into groups of at most size, each within span (um, half
+# perimeter), by halving along the wider side
+proc location_groups {iterms size span} {
+  set points [lmap iterm $iterms { list $iterm {*}[centre $iterm] }]
+  set xs [lmap point $points { lindex $point 1 }]
+  set ys [lmap point $points { lindex $point 2 }]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $iterms]
+  if {$count <= 1 || ($count <= $size && $width + $height <= $span)} {
+    return [list $iterms]
+  }
+  set sorted [lmap point [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points] { lindex $point 0 }]
+  set parts [expr {max(2, int(ceil($count / double($size))))}]
+  set first [expr {max(1, int(round($count * ceil($parts / 2.0) / $parts)))}]
+  concat [location_groups [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+    [location_groups [lrange $sorted $first end] $size $span]
+}
+
+# Loads of a signal net beyond the fanout limit go behind buffers, one for
+# each group of nearby loads
+proc split_signal_net {net master limit prefix} {
+  global block database dbu
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= $limit} {
+    return 0
+  }
+  set size [expr {max($limit, int(ceil([llength $loads] / double($limit))))}]
+  set groups [location_groups $loads $size 1e9]
+  set index 0
+  foreach group $groups {
+    lassign [group_centre $group] x y
+    set buffer [odb::dbInst_create $block [$database findMaster $master] ${prefix}_$index]
+    [$buffer findITerm A] connect $net
+    set output [odb::dbNet_create $block ${prefix}_net_$index]
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr index
+  }
+  return $index
+}
+
 proc output_net {instance pin} {
   global block
   set inst [$block findInst $instance]
@@ -166,4 +248,69 @@ proc balance_domain {clock root window step step_max pass} {
   puts [format "cts: %s pass %s, %d sinks from %.3f to %.3f ns, %d chains of %d buffers" $clock $pass \
     $sink_count [expr {$earliest * 1e9}] [expr {$latest * 1e9}] $chains $added]
   return $added
+}
+
+# ----------------------------------------------------------------------------
+# Path of the latest sink
+# ----------------------------------------------------------------------------
+
+# Late rising arrival (ns) at a pin of the tree, slow corner
+proc pin_arrival {inst pin clock} {
+  set found ""
+  set sta_pin [sta::find_pin "[$inst getName]/$pin"]
+  if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+    return ""
+  }
+  dict for {key time} [::clock_arrival::edges [lindex [$sta_pin vertices] 0] rise max] {
+    if {[lindex $key 0] eq $clock && [lindex $key 1] eq "slow"} {
+      set found [expr {$time * 1e9}]
+    }
+  }
+  return $found
+}
+
+# Each cell from the port to the domain's latest sink, with the arrival at
+# its clock output and the part of the tree that it belongs to
+proc latest_sink_path {clock} {
+  set arrivals [sink_arrivals $clock]
+  set latest_time -1
+  dict for {iterm time} $arrivals {
+    if {$time > $latest_time} {
+      set latest_time $time
+      set latest $iterm
+    }
+  }
+  set rows [list [list [[$latest getInst] getName] [[[$latest getInst] getMaster] getName] sink [expr {$latest_time * 1e9}]]]
+  set net [$latest getNet]
+  set behind_gate 0
+  for {set hop 0} {$hop < 64} {incr hop} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      sg13g2_mux2_* { set input A0 }
+      sg13g2_*lgcp_* { set input CLK }
+      default { set input A }
+    }
+    set name [$inst getName]
+    switch -glob $name {
+      u_occ_* - *_controller_* { set part controller }
+      clock_trunk_* { set part trunk }
+      clock_balance_* { set part balance }
+      default {
+        if {[string match sg13g2_*lgcp_* $master]} {
+          set part gate
+          set behind_gate 1
+        } elseif {[llength [lsearch -all -index 2 $rows gate]]} {
+          set part to_gate
+        } else {
+          set part tree
+        }
+      }
+    }
+    lappend rows [list $name $master $part [pin_arrival $inst [[$driver getMTerm] getName] $clock]]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return [lreverse $rows]
 }

@@ -58,6 +58,71 @@ foreach port {core_clk lane_tx_clk} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# A gate of drive 1 with up to 95 registers needed two buffer levels behind
+# it, which made the gated registers the latest of the core domain. Each
+# gate is cloned so that every copy drives one compact group of registers
+# without a buffer, and each copy is placed at the centre of its group. The
+# controllers' pulse gates stay as they are.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && ![string match u_occ_* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+set clone_count 0
+set enable_nets {}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} continue
+  set groups [location_groups $loads $gate_group_size $gate_group_span]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  set index 0
+  foreach group $groups {
+    set copy $gate
+    if {$index} {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$gated getName]_clone_$index]
+      $copy_net setSigType [$gated getSigType]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr clone_count
+    }
+    lassign [group_centre $group] x y
+    $copy setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu - $height / 2)}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  foreach pin {GATE SCE} {
+    set net [[$gate findITerm $pin] getNet]
+    if {[lsearch -exact $enable_nets $net] < 0} {
+      lappend enable_nets $net
+    }
+  }
+}
+
+set enable_buffers 0
+foreach net $enable_nets {
+  incr enable_buffers [split_signal_net $net $enable_buffer $fanout_limit gate_enable_[$net getId]]
+}
+puts "cts: [llength $gates] clock gates, $clone_count clones, $enable_buffers enable buffers for the fanout limit"
+
+# ----------------------------------------------------------------------------
 # Core trunk
 # ----------------------------------------------------------------------------
 
@@ -82,27 +147,39 @@ foreach iterm [$core_root getITerms] {
 set tap_x [expr {$sink_x / $sink_count}]
 set tap_y [expr {$sink_y / $sink_count}]
 
-set east   [expr {abs($tap_x - $start_x)}]
-set length [expr {$east + abs($tap_y - $start_y)}]
-set segments [expr {max(1, int(ceil($length / $trunk_spacing)))}]
-set trunk_points {}
-for {set k 0} {$k <= $segments} {incr k} {
-  set distance [expr {$length * $k / $segments}]
-  if {$distance <= $east} {
-    lappend trunk_points [list [expr {$start_x + ($tap_x > $start_x ? 1 : -1) * $distance}] $start_y]
-  } else {
-    lappend trunk_points [list $tap_x [expr {$start_y + ($tap_y > $start_y ? 1 : -1) * ($distance - $east)}]]
-  }
-}
+set trunk_points [path_points $start_x $start_y $tap_x $tap_y $trunk_spacing]
 set core_tap [insert_chain $core_root $trunk_buffer $trunk_points clock_trunk]
 puts [format "cts: core trunk of %d %s from (%.0f, %.0f) to (%.0f, %.0f) um, %d sinks at the tap" \
   [llength $trunk_points] $trunk_buffer $start_x $start_y $tap_x $tap_y $sink_count]
+
+# Quadrant taps
+# The tap's loads are split by quadrant around it, and a branch of buffers
+# runs from the tap to the centre of each quadrant's loads, below which the
+# tree builder works.
+set tap_nets {}
+if {$core_tap_count == 4} {
+  set quadrants [dict create]
+  foreach iterm [$core_tap getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [centre $iterm] x y
+    dict lappend quadrants [expr {($x >= $tap_x) + 2 * ($y >= $tap_y)}] $iterm
+  }
+  dict for {quadrant loads} $quadrants {
+    set points [path_points $tap_x $tap_y {*}[group_centre $loads] $tap_spacing 0]
+    lappend tap_nets [insert_chain $core_tap $tap_buffer $points clock_quadrant_$quadrant $loads]
+    for {set k 0} {$k < [llength $points] - 1} {incr k} {
+      lappend tap_nets [$block findNet clock_quadrant_${quadrant}_net_$k]
+    }
+    puts [format "cts: quadrant %d tap at (%.0f, %.0f) um, %d sinks" $quadrant {*}[group_centre $loads] [llength $loads]]
+  }
+}
 
 create_ndr -name clock_trunk {*}$trunk_ndr
 set trunk_nets [list $core_root]
 for {set k 0} {$k < [llength $trunk_points]} {incr k} {
   lappend trunk_nets [$block findNet clock_trunk_net_$k]
 }
+lappend trunk_nets {*}$tap_nets
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -129,6 +206,11 @@ set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getIoType }] INPUT] >= 0} continue
+
+  # Each gate copy drives its group directly
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]] && ![string match u_occ_* [[$driver getInst] getName]]} continue
+
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_clock_sink $iterm]} {
       lappend clock_nets [$net getName]
