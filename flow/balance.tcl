@@ -59,6 +59,19 @@ foreach {clock root} $balance_roots {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Lane scan clock
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk reaches the lane registers through the lane
+# controller 1.2 ns before it reaches the mean of the core registers, and
+# sign-off holds the port registers of both domains to one mean. A chain of
+# buffers ahead of the lane controller's shift input delays the lane tree
+# in shift mode alone.
+set lane_shift_input [[$block findInst u_occ_lane.u_shift_mux.u_cell] findITerm A1]
+insert_chain [$lane_shift_input getNet] $balance_buffer [lrepeat $lane_scan_delay_buffers [centre $lane_shift_input]] lane_scan_delay [list $lane_shift_input]
+detailed_placement
+
 set report $report_dir/balance.rpt
 set channel [open $report w]
 puts $channel [format "%-12s %7s %10s %10s %10s" clock sinks min_ns max_ns skew_ns]

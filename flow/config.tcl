@@ -166,6 +166,10 @@ set balance_window {
   lane_rx_clk  0.40
 }
 
+# Buffers on scan_clk ahead of the lane controller, for the shift mode's
+# port register window
+set lane_scan_delay_buffers 3
+
 # ctrl_clk is delayed to the mean core insertion within this tolerance
 set ctrl_delay_buffer   sg13g2_buf_2
 set ctrl_balance_ns     0.10

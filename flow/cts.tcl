@@ -73,6 +73,7 @@ foreach inst [$block getInsts] {
   }
 }
 set clone_count 0
+set gate_copies {}
 set enable_nets {}
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
@@ -103,6 +104,7 @@ foreach gate $gates {
       }
       incr clone_count
     }
+    lappend gate_copies $copy
     lassign [group_centre $group] x y
     $copy setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu - $height / 2)}]
     $copy setPlacementStatus PLACED
@@ -237,6 +239,28 @@ clock_tree_synthesis -clk_nets $clock_nets \
   -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
+
+# The tree builder can leave a gate copy's clock pin unconnected (one of
+# 2,655 in a trial). Each such copy joins the clock net of the nearest copy
+# that has one, and split_fanout below keeps that net within the limit.
+set orphans 0
+foreach copy $gate_copies {
+  if {[[$copy findITerm CLK] getNet] ne "NULL"} continue
+  lassign [centre [$copy findITerm CLK]] x y
+  set nearest ""
+  foreach other $gate_copies {
+    if {[[$other findITerm CLK] getNet] eq "NULL"} continue
+    lassign [centre [$other findITerm CLK]] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  [$copy findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  incr orphans
+}
+puts "cts: $orphans gate copies reconnected after the tree builder"
 
 set scan_enable_nets {}
 set frontier [list [[$block findBTerm scan_en] getNet]]
