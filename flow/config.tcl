@@ -134,15 +134,9 @@ set trunk_ndr           {-width {*2} -spacing {*2}}
 
 set controller_buffer   sg13g2_buf_4
 
-# Buffers at the centres of the core quadrants below the trunk (4), or the
-# tree builder from the trunk's end alone (1)
-set core_tap_count      4
-set tap_buffer          sg13g2_buf_16
-set tap_spacing         500
-
 # Clock gates are cloned until each copy drives a group of registers this
 # large at most, within this half perimeter (um)
-set gate_group_size     8
+set gate_group_size     5
 set gate_group_span     80
 set enable_buffer       sg13g2_buf_2
 set fanout_limit        8

@@ -154,34 +154,11 @@ set core_tap [insert_chain $core_root $trunk_buffer $trunk_points clock_trunk]
 puts [format "cts: core trunk of %d %s from (%.0f, %.0f) to (%.0f, %.0f) um, %d sinks at the tap" \
   [llength $trunk_points] $trunk_buffer $start_x $start_y $tap_x $tap_y $sink_count]
 
-# Quadrant taps
-# The tap's loads are split by quadrant around it, and a branch of buffers
-# runs from the tap to the centre of each quadrant's loads, below which the
-# tree builder works.
-set tap_nets {}
-if {$core_tap_count == 4} {
-  set quadrants [dict create]
-  foreach iterm [$core_tap getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [centre $iterm] x y
-    dict lappend quadrants [expr {($x >= $tap_x) + 2 * ($y >= $tap_y)}] $iterm
-  }
-  dict for {quadrant loads} $quadrants {
-    set points [path_points $tap_x $tap_y {*}[group_centre $loads] $tap_spacing 0]
-    lappend tap_nets [insert_chain $core_tap $tap_buffer $points clock_quadrant_$quadrant $loads]
-    for {set k 0} {$k < [llength $points] - 1} {incr k} {
-      lappend tap_nets [$block findNet clock_quadrant_${quadrant}_net_$k]
-    }
-    puts [format "cts: quadrant %d tap at (%.0f, %.0f) um, %d sinks" $quadrant {*}[group_centre $loads] [llength $loads]]
-  }
-}
-
 create_ndr -name clock_trunk {*}$trunk_ndr
 set trunk_nets [list $core_root]
 for {set k 0} {$k < [llength $trunk_points]} {incr k} {
   lappend trunk_nets [$block findNet clock_trunk_net_$k]
 }
-lappend trunk_nets {*}$tap_nets
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
