@@ -47,14 +47,7 @@ foreach port {core_clk lane_tx_clk} {
       lappend registers $iterm
     }
   }
-  set x 0.0
-  set y 0.0
-  foreach iterm $registers {
-    lassign [centre $iterm] register_x register_y
-    set x [expr {$x + $register_x / [llength $registers]}]
-    set y [expr {$y + $register_y / [llength $registers]}]
-  }
-  insert_chain $net $controller_buffer [list [list $x $y]] ${port}_controller $registers
+  insert_chain $net $controller_buffer [list [group_centre $registers]] ${port}_controller $registers
 }
 
 # ----------------------------------------------------------------------------

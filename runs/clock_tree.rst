@@ -2,9 +2,9 @@
 .. clock_tree.rst  Clock tree structure and branch balance
 .. ============================================================================
 
-=======================================
+=========================================
 Run record: clock tree and branch balance
-=======================================
+=========================================
 
 1 Question
 ==========
@@ -69,3 +69,227 @@ latest sinks are gated registers in the east half, reached through the port
 controller (0.48 ns), the trunk (0.68 ns), the tree levels down to the clock
 gate, the gate and the levels behind it (read on run C's tree). The figures above come from global routes; the
 routed figures are in the sign-off record.
+
+5 Latest core sink on the routed database
+=========================================
+
+The first full pass missed the core insertion target on its routed database
+(3.435 ns against 3.0 ns, skew 0.589 ns). Its latest core sink is
+u_conv.u_eth_to_lane_b.translated, a gated register at (582, 1015) um. The
+table gives each cell on its clock path with the late arrival at its output,
+read by latest_sink_path (flow/clock_procs.tcl) at the slow corner on the
+extraction that clock_report_final wrote for that database.
+
+==================  ===========================================  ==========  ===========
+Part                Cells on the path                            Delay (ns)  Arrival (ns)
+==================  ===========================================  ==========  ===========
+Controller          capture mux, shift mux (sg13g2_mux2_2)       0.472       0.472
+Trunk               clock_trunk_0, repair buffer, clock_trunk_1  0.593       1.065
+Levels to the gate  four tree levels (sg13g2_buf_16)             0.997       2.062
+Balance on the way  two chains of one sg13g2_buf_2               0.498       2.560
+Gate                _228934_ (sg13g2_slgcp_1)                    0.401       2.961
+Levels behind       two tree levels (sg13g2_buf_16) and wire     0.474       3.435
+==================  ===========================================  ==========  ===========
+
+Three things stand out. The gate stands 700 um west of the leaf buffer that
+drives it, so its delay includes that wire. The gate then needs two buffer
+levels behind it, since its registers exceed the kit's fanout limit of 8,
+which binds clock nets too. And the balance passes
+put two delay chains on what became the latest path once the routed wires
+replaced the global-route estimate.
+
+The two muxes of the controller are the kit's strongest two-input mux
+(sg13g2_mux2_2) and sit 28 um and 69 um from the pin, so that part was not
+changed. Metal5 has the same sheet resistance as Metal2 to Metal4 in this kit
+(0.103 ohm per square), so a Metal5 trunk brings no more than the trunk's
+double-width rule already does, and was not tried.
+
+6 Structures tried
+==================
+
+Each run starts from the placed database of the first full pass (a copy of
+5_2_placed.odb) and runs flow/cts.tcl, then flow/balance.tcl and the two hold
+stages. The first structure clones every functional clock gate, so that each
+copy drives one group of registers placed within 80 um (half perimeter) with
+no buffer behind it, and places the copy at the centre of its group. The tree
+builder then sees the copies as sinks at the leaf level. The second adds four
+quadrant taps below the trunk, each at the centre of its quadrant's sinks with
+the tree builder below each.
+
+The table gives the core_clk sinks' insertion delay from the port at the slow
+corner. "Tree" is flow/cts.tcl's figure after its balance passes on placement
+parasitics, "balance" is flow/balance.tcl's on global-route parasitics.
+
+====  ===============================================  ========  ========  ========  =========
+Run   Structure                                        Stage     Min (ns)  Max (ns)  Skew (ns)
+====  ===============================================  ========  ========  ========  =========
+base  flow of main: gated nets with their own trees    tree      2.637     3.083     0.446
+base                                                   balance   2.834     3.284     0.449
+s1    gate copies of 8 at most, one tap                tree      2.407     2.853     0.446
+s2    as s1, four quadrant buffers fed from the tap    tree      2.442     2.908     0.466
+s3    as s1, quadrant branches, a buffer each 500 um   tree      2.434     2.882     0.448
+s4    gate copies of 5 at most, one tap                tree      2.360     2.798     0.438
+s4                                                     balance   2.401     2.830     0.428
+s5    as s4, orphaned gate copy reconnected            tree      2.360     2.798     0.438
+s5                                                     balance   2.401     2.830     0.428
+s6    s5, balance takes back overshooting chains       balance   2.161     2.706     0.545
+====  ===============================================  ========  ========  ========  =========
+
+The gate copies cut the latest arrival by 0.23 ns at the tree stage (s1). The
+quadrant taps did not beat the tree builder's own H-tree from one tap (s2,
+s3), so they were dropped. Through a quadrant tap the latest sinks lie as far
+from the pin as through the tree builder's upper levels. Groups of 8 left 823
+register clock pins over 150 ps of slew at the typical corner on placement
+parasitics (slgcp_1 with 7 or 8 loads reached 191 ps), so the groups were cut
+to 5 (s4). In s4 the tree builder left the clock pin of one gate copy
+unconnected (_228793__clone_4, two registers without a clock). flow/cts.tcl
+now joins such a copy to the clock net of the nearest copy and reports the
+count (s5: one copy).
+
+The balance on global routes raised the latest arrival in s4 and s5 from 2.720
+ns to 2.873 ns in its first pass, because a chain of sg13g2_buf_2 ahead of a
+large tree buffer slows its edge, and one such buffer on a latest path took
+0.27 to 0.32 ns against the 0.13 ns step that the balance allows for. Run s6
+took out again every chain of a pass that lay on the path of a sink later than
+the latest before the pass, and stopped there. That brought the latest to
+2.706 ns but left 0.545 ns of skew, against 0.428 ns in s5. That leaves 0.055
+ns to the skew target, where routing moved the first full pass's skew by up to
+0.14 ns from its global-route readings, so s6's change was not kept.
+
+The latest path of s1 at the tree stage shows what is left: controller
+0.489 ns, trunk 0.674 ns, five tree levels 1.042 ns and one balance chain
+0.322 ns, then the gate 0.325 ns right by its registers.
+
+7 Chosen structure
+==================
+
+The committed flow builds s5: the two-buffer trunk, gate copies of 5
+registers at most within 80 um, and the tree builder from one tap with the
+gated nets left out of its net list. The copies add 2,222 slgcp_1 cells, and
+the enable and scan enable nets that now exceed the fanout limit get 826
+sg13g2_buf_2 behind their drivers. flow/cts.tcl took 1,117 s with 2 threads
+while other runs shared the same four cores (the flow of main took 1,758 s
+there).
+
+The table compares the clock report on global-route parasitics
+(scripts/clock_report.tcl on 6_cts.odb) for the flow of main and for s5, in ns.
+
+===========  =========  =========  ==========  =========  =========  ==========
+Clock        Main min   Main max   Main skew   s5 min     s5 max     s5 skew
+===========  =========  =========  ==========  =========  =========  ==========
+core_clk     2.881      3.562      0.681       2.375      2.831      0.456
+lane_tx_clk  1.819      2.175      0.356       1.740      2.063      0.323
+lane_rx_clk  1.436      1.711      0.275       1.219      1.563      0.344
+ctrl_clk     2.650      3.130      0.480       2.557      2.863      0.307
+rmii_clk     1.329      1.818      0.490       1.176      1.512      0.336
+===========  =========  =========  ==========  =========  =========  ==========
+
+The report's own lines for s5::
+
+  core     core_clk        7752      2.375      2.595      2.831      0.456     pass
+  lane     lane_tx_clk      699      1.740      1.952      2.063      0.323     pass
+  lane     lane_rx_clk      470      1.219      1.460      1.563      0.344     pass
+
+Core insertion falls by 0.73 ns on this reading and by 0.45 ns on the
+balance stage's, and core skew stays within 0.6 ns on both. Lane insertion and
+skew stay within 2.7 ns and 0.5 ns. On the flow of main the extraction of the
+routed database (3.435 ns, 0.589 ns) lay between the balance stage's reading
+(3.284 ns, 0.449 ns) and this report's (3.562 ns, 0.681 ns). s5 reads
+2.830 ns and 0.428 ns on the first and 2.831 ns and 0.456 ns on the second, so
+both core targets are expected to hold after routing, which was not run.
+
+8 Lane clock slew and the shift-mode port window
+================================================
+
+Sign-off read 265 ps of clock slew at the typical corner on the 20 u_tsx
+registers behind one gate (u_tsx.lane_step[22] the worst). With the copies,
+no slgcp_1 drives more than 5 registers. On s5's 6_cts.odb with placement
+parasitics no register clock pin behind a gate copy exceeds 150 ps at the
+typical corner. One pin, u_rmii_b.u_tx_fifo.rd_gray[2], reads 530 ps there,
+as it read 536 ps on the tree of the flow of main, whose routed database
+sign-off found within the limit.
+
+In shift mode scan_clk enters at the south edge and reaches the lane
+controller about 0.8 mm of wire before the core controller, so the lane
+transmit registers (u_lane.u_tx.lane_tx_data) were 1.215 ns before the mean of
+the 93 port registers against the window of 1.2 ns (3% of 40 ns). Delaying
+those registers in functional mode would not help, because they already sit
+within 0.13 ns of the latest lane_tx_clk arrival. flow/balance.tcl therefore
+puts a chain of three sg13g2_buf_2 on scan_clk ahead of the lane controller's
+shift input (u_occ_lane.u_shift_mux A1), which moves the lane tree in shift
+mode alone. The table gives the shift-mode arrivals at the slow corner on
+placement parasitics, read in a separate session. The mean is over all 9,293
+scan_clk sinks, not over the port registers alone.
+
+==========================  ===================  ===================
+Figure (ns)                 Flow of main         s5
+==========================  ===================  ===================
+Mean scan_clk arrival       3.499                3.236
+lane_tx_data registers      2.487 to 2.604       2.625 to 2.742
+Earliest below the mean     1.012                0.611
+==========================  ===================  ===================
+
+The flow of main's figure is read on its 6_3_balance.odb, s5's on 6_cts.odb.
+The sign-off figure needs a routed run.
+
+9 Setup and hold at the tree stage
+==================================
+
+The table gives the flow's own worst slack after each tree stage in ns, for
+the flow of main and for s5 from the same placed database: functional from
+flow/cts.tcl's report, shift and capture from flow/hold.tcl's after repair.
+
+================  ========  ==============  ==============
+Mode and figure   Corner    Flow of main    s5
+================  ========  ==============  ==============
+func setup WNS    slow      -0.804          -0.850
+func setup TNS    slow      -17.90          -8.93
+func hold WNS     slow      0.058           0.109
+func hold WNS     fast      0.062           0.052
+shift setup WNS   slow      6.990           6.990
+shift hold WNS    slow      0.105           0.114
+shift hold WNS    fast      0.034           0.100
+capture setup     slow      -0.940          -0.967
+capture hold WNS  slow      0.105           0.114
+capture hold WNS  fast      0.100           0.094
+================  ========  ==============  ==============
+
+Hold slack is 52 ps or more in every mode. Three worst slacks are slightly worse
+than on the flow of main: functional setup by 46 ps, capture setup by 27 ps
+and functional hold at the fast corner by 10 ps. The functional worst path is
+the same in both (u_egress_b.u_gate.cycle_left[32]), and both its clocks
+arrive about 0.25 ns earlier. On global routes (the clock report's last line)
+the worst setup slack is -2.549 ns against -2.704 ns and the worst hold
+slack 0.012 ns against -0.286 ns, but the total negative setup slack is
+-302.3 ns against -227.6 ns.
+
+10 What was not run
+===================
+
+- No run of the new structure was routed or extracted, so the routed
+  insertion delay and skew, and sign-off's clocks check (typical slew, port
+  register window), are not measured. Section 7 gives what the two
+  global-route readings lead to expect.
+- Every run uses the constraints and flow of commit 425aa54. The constraints,
+  the wire estimate and the repair settings have changed on main since, and
+  the structure was not run with them.
+- Runs s1 to s3 stopped after the tree stage, and s6 after its balance.
+- The typical slew and the shift-mode arrivals come from separate sessions on
+  placement parasitics, not from sign-off.
+- Equivalence, the scan shift simulation, the controller simulations and the
+  floorplan and scan check were not run on a netlist with the gate copies.
+  Every copy takes the enable and test enable of its original and a clock
+  from the same tree.
+- At the end of flow/cts.tcl in s5 the driver of one gate enable
+  (_225718_, into _228753_ and its six copies) is 0.09 ns over its slew limit
+  of 2.51 ns on placement parasitics. repair_design right after the cloning
+  found nothing to repair in a trial session, so the cause lies later in the
+  stage and was not analysed.
+- The setup figures of the flow of main and s5 differ at the worst endpoint
+  (u_egress_b.u_gate.cycle_left[32], -0.804 and -0.850 ns), where both launch
+  and capture clocks moved about 0.25 ns earlier. That path is a logic miss
+  of its own.
+- The copies add 2,222 sg13g2_slgcp_1 (68,500 um2) and 826 sg13g2_buf_2
+  (7,500 um2) of cell area, and the clock power that they bring was not
+  estimated.
+

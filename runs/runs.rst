@@ -112,6 +112,16 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
+   * - clock tree s5
+     - routed run's placement, gate copies of five registers, one tap
+     - clock tree and hold repair
+     - -0.850
+     - -8.93
+     - 0.052
+     - -
+     - -
+     - 3,616,680
+
 The two routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own.
 
