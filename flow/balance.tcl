@@ -59,12 +59,37 @@ foreach {clock root} $balance_roots {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Lane scan clock
+# ----------------------------------------------------------------------------
+
+# In shift mode scan_clk reaches the lane registers through the lane
+# controller 1.2 ns before it reaches the mean of the core registers, and
+# sign-off holds the port registers of both domains to one mean. A chain of
+# buffers ahead of the lane controller's shift input delays the lane tree
+# in shift mode alone.
+set lane_shift_input [[$block findInst u_occ_lane.u_shift_mux.u_cell] findITerm A1]
+insert_chain [$lane_shift_input getNet] $balance_buffer [lrepeat $lane_scan_delay_buffers [centre $lane_shift_input]] lane_scan_delay [list $lane_shift_input]
+detailed_placement
+
 set report $report_dir/balance.rpt
 set channel [open $report w]
 puts $channel [format "%-12s %7s %10s %10s %10s" clock sinks min_ns max_ns skew_ns]
 foreach {clock root} $balance_roots {
   lassign [dict get [subtree_spans [sink_arrivals $clock] $root] ""] earliest latest sink_count
   puts $channel [format "%-12s %7d %10.3f %10.3f %10.3f" $clock $sink_count [expr {$earliest * 1e9}] [expr {$latest * 1e9}] [expr {($latest - $earliest) * 1e9}]]
+}
+
+# Latest core sink, cell by cell from the port
+puts $channel [format "\n%-48s %-18s %-11s %8s %8s" "latest core_clk sink path" cell part at_ns step_ns]
+set previous 0.0
+foreach row [latest_sink_path core_clk] {
+  lassign $row name master part time
+  if {$time eq ""} {
+    set time $previous
+  }
+  puts $channel [format "%-48s %-18s %-11s %8.3f %8.3f" $name $master $part $time [expr {$time - $previous}]]
+  set previous $time
 }
 close $channel
 puts [exec cat $report]

@@ -141,6 +141,13 @@ set trunk_ndr           {-width {*2} -spacing {*2}}
 
 set controller_buffer   sg13g2_buf_4
 
+# Clock gates are cloned until each copy drives a group of registers this
+# large at most, within this half perimeter (um)
+set gate_group_size     5
+set gate_group_span     80
+set enable_buffer       sg13g2_buf_2
+set fanout_limit        8
+
 # Tree builder; the kit's fanout limit of 8 binds clock nets too
 set cts_buffers         {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer     sg13g2_buf_16
@@ -159,6 +166,10 @@ set balance_window {
   lane_tx_clk  0.40
   lane_rx_clk  0.40
 }
+
+# Buffers on scan_clk ahead of the lane controller, for the shift mode's
+# port register window
+set lane_scan_delay_buffers 3
 
 # ctrl_clk is delayed to the mean core insertion within this tolerance
 set ctrl_delay_buffer   sg13g2_buf_2

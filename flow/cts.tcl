@@ -47,15 +47,75 @@ foreach port {core_clk lane_tx_clk} {
       lappend registers $iterm
     }
   }
-  set x 0.0
-  set y 0.0
-  foreach iterm $registers {
-    lassign [centre $iterm] register_x register_y
-    set x [expr {$x + $register_x / [llength $registers]}]
-    set y [expr {$y + $register_y / [llength $registers]}]
-  }
-  insert_chain $net $controller_buffer [list [list $x $y]] ${port}_controller $registers
+  insert_chain $net $controller_buffer [list [group_centre $registers]] ${port}_controller $registers
 }
+
+# ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# A gate of drive 1 with up to 95 registers needed two buffer levels behind
+# it, which made the gated registers the latest of the core domain. Each
+# gate is cloned so that every copy drives one compact group of registers
+# without a buffer, and each copy is placed at the centre of its group. The
+# controllers' pulse gates stay as they are.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] && ![string match u_occ_* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+set clone_count 0
+set gate_copies {}
+set enable_nets {}
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} continue
+  set groups [location_groups $loads $gate_group_size $gate_group_span]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  set index 0
+  foreach group $groups {
+    set copy $gate
+    if {$index} {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+      foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$gated getName]_clone_$index]
+      $copy_net setSigType [$gated getSigType]
+      [$copy findITerm GCLK] connect $copy_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr clone_count
+    }
+    lappend gate_copies $copy
+    lassign [group_centre $group] x y
+    $copy setLocation [expr {round($x * $dbu - $width / 2)}] [expr {round($y * $dbu - $height / 2)}]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  foreach pin {GATE SCE} {
+    set net [[$gate findITerm $pin] getNet]
+    if {[lsearch -exact $enable_nets $net] < 0} {
+      lappend enable_nets $net
+    }
+  }
+}
+
+set enable_buffers 0
+foreach net $enable_nets {
+  incr enable_buffers [split_signal_net $net $enable_buffer $fanout_limit gate_enable_[$net getId]]
+}
+puts "cts: [llength $gates] clock gates, $clone_count clones, $enable_buffers enable buffers for the fanout limit"
 
 # ----------------------------------------------------------------------------
 # Core trunk
@@ -82,18 +142,7 @@ foreach iterm [$core_root getITerms] {
 set tap_x [expr {$sink_x / $sink_count}]
 set tap_y [expr {$sink_y / $sink_count}]
 
-set east   [expr {abs($tap_x - $start_x)}]
-set length [expr {$east + abs($tap_y - $start_y)}]
-set segments [expr {max(1, int(ceil($length / $trunk_spacing)))}]
-set trunk_points {}
-for {set k 0} {$k <= $segments} {incr k} {
-  set distance [expr {$length * $k / $segments}]
-  if {$distance <= $east} {
-    lappend trunk_points [list [expr {$start_x + ($tap_x > $start_x ? 1 : -1) * $distance}] $start_y]
-  } else {
-    lappend trunk_points [list $tap_x [expr {$start_y + ($tap_y > $start_y ? 1 : -1) * ($distance - $east)}]]
-  }
-}
+set trunk_points [path_points $start_x $start_y $tap_x $tap_y $trunk_spacing]
 set core_tap [insert_chain $core_root $trunk_buffer $trunk_points clock_trunk]
 puts [format "cts: core trunk of %d %s from (%.0f, %.0f) to (%.0f, %.0f) um, %d sinks at the tap" \
   [llength $trunk_points] $trunk_buffer $start_x $start_y $tap_x $tap_y $sink_count]
@@ -129,6 +178,11 @@ set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getIoType }] INPUT] >= 0} continue
+
+  # Each gate copy drives its group directly
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]] && ![string match u_occ_* [[$driver getInst] getName]]} continue
+
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [is_clock_sink $iterm]} {
       lappend clock_nets [$net getName]
@@ -155,6 +209,28 @@ clock_tree_synthesis -clk_nets $clock_nets \
   -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
+
+# The tree builder can leave a gate copy's clock pin unconnected (one of
+# 2,655 in a trial). Each such copy joins the clock net of the nearest copy
+# that has one, and split_fanout below keeps that net within the limit.
+set orphans 0
+foreach copy $gate_copies {
+  if {[[$copy findITerm CLK] getNet] ne "NULL"} continue
+  lassign [centre [$copy findITerm CLK]] x y
+  set nearest ""
+  foreach other $gate_copies {
+    if {[[$other findITerm CLK] getNet] eq "NULL"} continue
+    lassign [centre [$other findITerm CLK]] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  [$copy findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  incr orphans
+}
+puts "cts: $orphans gate copies reconnected after the tree builder"
 
 set scan_enable_nets {}
 set frontier [list [[$block findBTerm scan_en] getNet]]

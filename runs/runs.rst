@@ -124,6 +124,16 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 3,616,680
 
+   * - clock tree s5
+     - routed run's placement, gate copies of five registers, one tap
+     - clock tree and hold repair
+     - -0.850
+     - -8.93
+     - 0.052
+     - -
+     - -
+     - 3,616,680
+
    * - mutants
      - frozen RTL, bench of commit 463c04e with the directed checks of mutants.rst
      - sign-off mutation check
@@ -134,6 +144,8 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - -
 
+The two routed rows give the sign-off command's figures (slow corner for setup,
+fast for hold) rather than the flow's own.
    * - routed, narrowed exceptions
      - as routed, with the narrowed exceptions of runs/constraints.rst (func
        figures unchanged)
