@@ -21,6 +21,7 @@ all: lint bench
 
 include flow/Makefile.flow
 include flow/Makefile.checks
+include flow/Makefile.handoff
 
 # ============================================================================
 # RTL checks

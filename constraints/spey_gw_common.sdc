@@ -26,7 +26,12 @@ set_timing_derate -late  1.05 -net_delay
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The hand-off timing models are written without port drivers, because
+# write_timing_model counts a driver's delay into every arc of the model and
+# the chip times its own driver again
+if {![info exists ::timing_model_session] || !$::timing_model_session} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # ----------------------------------------------------------------------------

@@ -1,58 +1,79 @@
 # ============================================================================
-# handoff.tcl  Abstract, netlist, parasitics and timing views
+# handoff.tcl  Abstract, netlists and parasitics of the final block
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
 
-set corner   $::env(HANDOFF_CORNER)
-set view_dir $build_dir/handoff
+set database $::env(HANDOFF_DB)
+set view_dir $::env(HANDOFF_DIR)
 file mkdir $view_dir
 
-read_db $build_dir/final/$design_name.odb
+read_db $database
+set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Abstract, netlist and parasitics
+# Netlists
 # ----------------------------------------------------------------------------
 
-# These do not depend on the corner and are written by the slow session
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
-  write_verilog $view_dir/$design_name.v
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $view_dir/$design_name.spef
-  foreach mode {func shift capture} {
-    file copy -force $project_root/constraints/spey_gw_$mode.sdc $view_dir/
-  }
-  foreach common {common crossings test_ports} {
-    if {[file exists $project_root/constraints/spey_gw_$common.sdc]} {
-      file copy -force $project_root/constraints/spey_gw_$common.sdc $view_dir/
+# Fill, decap, tap and antenna cells carry no logic and stay out of the
+# timing netlist; the netlist with supply pins keeps every instance of the GDS
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[$master isFiller] || [regexp {fill|decap|antenna|tap} $name]} {
+      lappend physical_masters $name
     }
   }
 }
+write_verilog -remove_cells $physical_masters $view_dir/$design_name.v
+write_verilog -include_pwr_gnd $view_dir/$design_name.pg.v
 
 # ----------------------------------------------------------------------------
-# Timing model
+# Parasitics
 # ----------------------------------------------------------------------------
 
-# One corner for each session, because with several loaded the fast model
-# takes the slow clock-to-output
-switch $corner {
-  slow { set cell_lib $cell_lib_slow }
-  typ  { set cell_lib $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib }
-  fast { set cell_lib $cell_lib_fast }
+# Cut resistances as the technology LEF gives them, since the platform's
+# setRC.tcl values are per-square estimates for placement
+set lef_channel [open $tech_lef]
+set layer ""
+foreach line [split [read $lef_channel] \n] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer $name
+  } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+    set cut_layers($layer) 1
+  } elseif {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [info exists cut_layers($layer)]} {
+    set cut_resistance($layer) $ohms
+  }
 }
-read_liberty $cell_lib
-foreach master $sram_masters {
-  read_liberty $sram_dir/lib/${master}_$suffix.lib
+close $lef_channel
+if {![array size cut_resistance]} {
+  error "handoff: no cut resistance found in $tech_lef"
+}
+foreach layer [lsort [array names cut_resistance]] {
+  [[ord::get_db_tech] findLayer $layer] setResistance $cut_resistance($layer)
 }
 
-set ::clock_tree_built 1
-read_sdc $project_root/constraints/spey_gw_func.sdc
-source $rc_script
-if {![file exists $view_dir/$design_name.spef]} {
-  error "handoff: the slow session writes the parasitics first"
+# The platform's rules hold one nominal model. The slow and fast files scale
+# every capacitance by the same factors as the sign-off parasitics.
+set corner_capacitance {typ 1.00 slow 1.12 fast 0.88}
+
+set_thread_count 1
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+
+# adjust_rc scales the extracted values from their nominal, not from the
+# previous call
+dict for {corner factor} $corner_capacitance {
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  write_spef $view_dir/${design_name}_$corner.spef
+  puts "handoff: $view_dir/${design_name}_$corner.spef"
 }
-read_spef $view_dir/$design_name.spef
-write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $view_dir/${design_name}_$corner.lib
-puts "handoff: $view_dir/${design_name}_$corner.lib"
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+# Written last, since make takes it as the sign that this session ended
+write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+puts "handoff: [llength [$block getBTerms]] block pins, [llength [$block getInsts]] instances"
