@@ -188,6 +188,6 @@ foreach port [lsort -dictionary [lsort -unique [concat [dict keys $flat] [dict k
 }
 
 set verdict [expr {$failures ? "FAIL" : "PASS"}]
-puts [format "check_model %s %s: %d figures of %d ports compared, %d not carried by a model, %d output hold figures optimistic, shared clock credit up to %.4f ns, closest to its tolerance %s, %d failures: %s" \
+puts [format "check_model %s %s: %d figures of %d ports compared, %d not carried by a model, %d output hold figures optimistic, shared clock credit up to %.4f ns, worst against its tolerance %s, %d failures: %s" \
   $mode $corner $compared [dict size $flat] $not_carried $optimistic $largest_credit $worst_port $failures $verdict]
 exit [expr {$failures ? 1 : 0}]
