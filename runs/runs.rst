@@ -112,9 +112,21 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
+   * - hand-off
+     - routed run's final database, views and check of commit 2f673ff
+     - hand-off views, ``make handoff_check`` passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,616,680
+
 The two routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff.rst, and the protocol models in models.rst.
+clock_tree.rst, routing.rst, signoff.rst, handoff.rst, and the protocol models
+in models.rst. The hand-off row builds no layout; its figures are in
+handoff.rst.

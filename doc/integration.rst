@@ -1,0 +1,528 @@
+.. ============================================================================
+.. integration.rst  Integration notes of spey_gw for chip assembly
+.. ============================================================================
+
+================================
+spey_gw integration notes
+================================
+
+1 Block
+=======
+
+spey_gw is one flat hardened block of 2,189.76 x 1,691.76 um in IHP SG13G2,
+with eight SRAM macros of the kit. Its signals are routed on Metal1 to Metal5,
+its supply grid ends on TopMetal1, and TopMetal2 is left to the chip. The
+functions, clocks and registers are specified in the specification and the
+interface description of this repository.
+
+The figures in these notes come from the final database of the routed run
+(runs/routing.rst) and from its first full sign-off (runs/signoff.rst), which
+is the last sign-off record. The closing sign-off run will produce a new final
+database, and ``make handoff`` then rebuilds every view from it. Until that run
+is recorded, the figures below are those of the first full sign-off.
+
+1.1 Views
+---------
+
+``make handoff`` writes the views below into build/handoff from the final
+database of the flow (build/flow/final, or the files named by HANDOFF_DB and
+HANDOFF_GDS). Each timing session loads one corner, and at most two sessions
+run at a time.
+
+==================================  ==============================================================
+File                                Contents
+==================================  ==============================================================
+spey_gw.gds                         Layout as signed off, a copy of the final GDS
+spey_gw.lef                         Abstract: size, pins, TopMetal1 supply pins, obstructions
+spey_gw_MODE_CORNER.lib             Timing model for func, shift and capture at slow, typ and fast
+spey_gw.v                           Final netlist without supply pins and without physical cells
+spey_gw.pg.v                        Final netlist with supply pins and every instance of the GDS
+spey_gw_CORNER.spef                 Parasitics at the slow, typ and fast extraction corners
+spey_gw_MODE.sdc                    Constraints as applied to the final netlist, with the reason of
+                                    each exception as its comment; identical at the three corners
+sdc/spey_gw_MODE_CORNER.sdc         The same, as each corner's session applied it
+constraints/\*.sdc                  Source constraints, with the reason beside each exception
+reference/                          Flat port figures and port constraints for the model check
+==================================  ==============================================================
+
+``make handoff_check`` reads the views back (section 9.3), and
+``make handoff_check_fails`` shows that the check rejects bad views.
+
+2 Pins
+======
+
+2.1 Placement
+-------------
+
+Every signal pin lies on the block edge, on Metal2 on the north and south edges
+(0.20 x 0.72 um) and on Metal3 on the west and east edges (0.72 x 0.20 um). The
+table gives each interface with its side and the span of its pins along that
+edge, measured from the west end of a horizontal edge or the south end of a
+vertical one.
+
+======================================  ======  =======  ===================
+Ports                                   Side    Layer    Span (um)
+======================================  ======  =======  ===================
+core_clk                                north   Metal2   59.52
+core_rst_n                              north   Metal2   129.60
+ctrl_clk, ctrl_rst_n, irq, s_axi_*      north   Metal2   1,034.88 to 1,334.40
+lane_tx_clk                             west    Metal3   783.72
+lane_rst_n, lane_rx_clk, lane_rx_*,     west    Metal3   829.92 to 861.00
+lane_tx_data, lane_tx_k
+lane_tx_fwd_clk                         west    Metal3   1,277.64
+rmii_clk, rmii_rst_n, rmii_a_*,         east    Metal3   839.16 to 851.76
+rmii_b_*
+scan_clk, scan_en, scan_in, test_mode   south   Metal2   756.48 to 773.76
+scan_out                                south   Metal2   1,087.68 to 1,102.08
+======================================  ======  =======  ===================
+
+core_clk enters at the northwest corner, 59.5 um from the west edge, next to
+the core clock controller. lane_tx_fwd_clk leaves about 420 um north of the
+lane transmit data, so the chip's wires to the SerDes must be matched from
+those pins (section 4.3). Exact positions are in spey_gw.lef.
+
+2.2 Loads and drivers
+---------------------
+
+The block was signed off with every input driven by sg13g2_buf_4 and every
+output loaded with 10 fF. The models give each pin's capacitance, which
+includes the block's own wire to its first cell.
+
+The ready outputs s_axi_awready, s_axi_wready and s_axi_arready depend
+combinationally on s_axi_awvalid and s_axi_wvalid within the same ctrl_clk
+cycle, and the models carry these arcs. Such a path takes the AXI budget of
+6.7 ns at each end, and the flat run meets it with 1.44 ns to spare in func
+at the slow corner.
+
+3 Supply
+========
+
+3.1 Hookup
+----------
+
+VDD and VSS are pins of the block on TopMetal1: upright straps 2.2 um wide,
+28 of VDD and 29 of VSS, each net at a pitch of 75.6 um and the two nets
+37.8 um apart, from y = 11.1 um to y = 1,678.5 um. The block has no TopMetal2. The chip must cover the block
+with horizontal TopMetal2 straps, one of each net every 150 um, VDD and VSS
+75 um apart, and join them to the block's straps where the same nets cross
+(TopVia2 arrays). The block's grid joins TopMetal1 to the Metal5 straps, which
+also cross the SRAMs' Metal4 supply pins, and Metal1 rails carry the cells.
+
+3.2 Drop
+--------
+
+The static IR drop of the block was analysed with the supply fed at the
+crossings of 3.1, at the TopMetal1 strap centre lines: 308 points on VDD at
+y = 48.84 + 150 k um and 319 points on VSS at y = 123.84 + 150 k um, for
+k = 0 to 10. signoff/spey_gw.sources.toml lists them, written by
+scripts/power_sources.tcl (``make power_sources``). The workload run of the
+first full sign-off gave 34.8 mW at the typical corner and a drop of 0.11% on
+VDD (1.33 mV) and 0.10% on VSS (1.26 mV).
+
+The specification's limit of 2.5% per rail is the block's share of the drop:
+it is counted from these feed points to the cells. The drop of the chip's grid
+from its pads to the feed points adds to it, and the chip's own budget must
+hold that part. A chip grid with fewer or other crossings than 3.1 changes the
+block's figure, and the analysis must then be run again with those points.
+The analysis sees the SRAMs only at their supply pins, so the drop inside a
+macro is not counted.
+
+4 Clocks
+========
+
+4.1 Clocks by mode
+------------------
+
+Each clock enters on the port of its name. The table gives the source the
+block expects and the modes in which the clock is timed.
+
+============  ===========  ===================================================  =====================
+Clock         Period (ns)  Source                                               Timed in modes
+============  ===========  ===================================================  =====================
+core_clk      8.333        Chip clock pad                                       func, capture
+ctrl_clk      16.667       Chip divider from core_clk, 2:1, in phase            func
+lane_tx_clk   10.0         SerDes reference, asynchronous, forwarded with data  func, capture
+lane_rx_clk   10.0         SerDes recovered clock, asynchronous                 func
+rmii_clk      20.0         Board oscillator of both PHYs, asynchronous          func
+scan_clk      40.0         Tester                                               shift, capture
+============  ===========  ===================================================  =====================
+
+core_clk and lane_tx_clk run in every mode, because the clock controllers and
+their reset synchronizers stay on them in shift. In shift every scanned
+register runs on scan_clk, and the functional clocks reach no register.
+
+The insertion delays from the port at the slow corner, from the extracted
+routed database (``make clock_report_final`` in the run of
+runs/signoff.rst), are given below. The chip's tree must allow for them.
+
+============  =======  ==========  ==========  ==========  ==========
+Clock         Sinks    Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
+============  =======  ==========  ==========  ==========  ==========
+core_clk      7,752    2.846       3.113       3.435       0.589
+ctrl_clk      92       2.570       2.965       3.032       0.463
+lane_tx_clk   699      1.541       1.807       1.918       0.377
+lane_rx_clk   470      1.296       1.493       1.584       0.288
+rmii_clk      290      1.763       2.032       2.287       0.523
+============  =======  ==========  ==========  ==========  ==========
+
+4.2 ctrl_clk
+------------
+
+The block times paths between core_clk and ctrl_clk as synchronous, with
+ctrl_clk a generated clock of core_clk divided by two, so every rising edge of
+ctrl_clk must meet a rising edge of core_clk at the block pins. Inside the
+block ctrl_clk is delayed to the core tree's mean insertion (3.113 against
+2.965 ns above).
+
+The skew that the chip may allow between the two pins follows from the worst
+slack of the paths between the two clocks, given below for func mode from
+the flat sessions of ``make handoff`` (build/handoff/reference/clock_pairs_*).
+The slacks already hold the constraints' clock uncertainty (0.25 ns setup,
+0.05 ns hold).
+
+==================  ==================  ==============  ==============  ==============
+Launch              Capture             Slow (ns)       Typical (ns)    Fast (ns)
+==================  ==================  ==============  ==============  ==============
+core_clk            ctrl_clk, setup     5.449           6.323           6.875
+core_clk            ctrl_clk, hold      0.365           0.339           0.275
+ctrl_clk            core_clk, setup     -3.581          1.641           4.409
+ctrl_clk            core_clk, hold      0.901           0.342           0.094
+==================  ==================  ==============  ==============  ==============
+
+A ctrl_clk edge that reaches its pin s later than the matching core_clk edge
+adds s to the core-to-ctrl setup and ctrl-to-core hold slacks and takes s
+from the other two. The allowed window is therefore::
+
+    -min(5.449, 0.094) = -0.094 ns  <=  s  <=  min(0.275, -3.581)
+
+With the setup miss of this database on a ctrl-to-core path the window is
+empty: even edges that meet exactly leave that path 3.581 ns short at the
+slow corner. Once the path meets setup with at least 0.275 ns to spare, the
+window is -0.094 ns to +0.275 ns, bounded by the two hold slacks at the fast
+corner.
+
+4.3 Forwarded lane clock
+------------------------
+
+lane_tx_clk leaves again as lane_tx_fwd_clk, and the lane transmit data leave
+on its rising edge. The block's constraints declare lane_tx_fwd_clk a
+generated clock on its output pin, and the output delay of 4.5 ns on
+lane_tx_data and lane_tx_k counts from that pin. The models carry the
+forwarded clock as a combinational arc from lane_tx_clk (section 9.1), so the
+chip declares the generated clock on the block pin or at its pad.
+
+The forwarded clock is the output of the lane clock controller u_occ_lane.
+It therefore carries scan_clk in shift and the controller's two pulses in
+capture, and the models of those modes give its arc from scan_clk and from
+lane_tx_clk.
+
+4.4 Asynchronous clocks
+-----------------------
+
+lane_rx_clk, lane_tx_clk and rmii_clk have no phase relation to core_clk or to
+each other. Every crossing between them is a two-flop synchronizer or a
+Gray-coded FIFO, bounded inside the block (constraints/spey_gw_crossings.sdc),
+so the chip needs no relation between them. Receive data are sampled on
+lane_rx_clk and rmii_clk at the pins with the input delays of the interface
+description.
+
+5 Resets
+========
+
+The four resets are asynchronous, active low, and released through a
+synchronizer in every domain that each one resets. They can be asserted and
+released in any order, and each one alone has the effect given below. A
+release takes effect in a domain two edges of its clock later, since it
+passes a two-flop synchronizer, so a domain whose clock does not run stays in
+reset. The block's bound from each reset pin to its registers is 8 ns in func
+and 20 ns in the test modes, and the flat figures meet it at every corner, so
+the chip gives the reset pins no timing relation to any clock.
+
+===========  ================================================================================
+Reset        Effect of this reset alone
+===========  ================================================================================
+core_rst_n   Core logic and the core halves of every crossing return to reset, as do the far
+             halves of the lane, RMII and ctrl crossings. The link goes down and
+             re-initializes, an AXI transaction in progress is answered with SLVERR, and
+             the AXI ready outputs stay low until the core is out of reset. Configuration is
+             lost.
+ctrl_rst_n   The AXI slave and both ends of its request toggles return to reset. No register
+             changes. The core selects no unit for 64 cycles after the release.
+lane_rst_n   The lane logic and the lane-bound queue return to reset and the link
+             re-initializes. The lane packet being received is abandoned and its egress
+             space freed; an Ethernet frame being written to the lane-bound buffer is lost.
+rmii_rst_n   Both MACs and the core halves of their FIFOs return to reset. A frame being
+             received is abandoned, a frame being sent is cut, and frames arriving during the
+             reset are ignored.
+===========  ================================================================================
+
+While a domain is in reset no port accepts a transfer into the logic behind it.
+After a ctrl or core reset ends the first AXI access is accepted and answered.
+In the test modes test_mode bypasses the reset synchronizers, and the tester
+holds every reset still through shift and capture.
+
+6 Test
+======
+
+6.1 Modes
+---------
+
+The block has three modes, set by test_mode and scan_en. The tester must hold
+scan_clk low while scan_en changes.
+
+=========  =========  =======  ==================================================================
+Mode       test_mode  scan_en  Clocks at the registers
+=========  =========  =======  ==================================================================
+func       0          0        Functional clocks; the clock controllers pass their clock through
+shift      1          1        scan_clk at every scanned register
+capture    1          0        core and lane registers: one launch and one capture pulse from
+                               their controller; ctrl and RMII registers: scan_clk
+=========  =========  =======  ==================================================================
+
+6.2 Chains
+----------
+
+The block has 16 scan chains, chain i from scan_in[i] to scan_out[i], each
+within one test clock domain: core (core_clk), lane (lane_tx_clk and
+lane_rx_clk, both on lane_tx_clk in capture) and slow (ctrl_clk and rmii_clk,
+both on scan_clk in capture). The table gives the chains of the final
+netlist (build/flow/reports/scan_chains.rpt).
+
+=========  ======  ======================
+Chains     Domain  Flops per chain
+=========  ======  ======================
+0 to 11    core    596
+12         core    593
+13, 14     lane    583
+15         slow    382
+=========  ======  ======================
+
+``make scan_shift`` shifted 1,320 bits through every chain of the final
+netlist (runs/signoff.rst).
+
+6.3 Capture
+-----------
+
+u_occ_core and u_occ_lane each see the fall of scan_en through a two-flop
+synchronizer on their functional clock, and then give exactly one launch and
+one capture pulse at the functional period (8.333 ns on core_clk, 10.0 ns on
+lane_tx_clk), and no pulse shorter than half a period, as ``make occ``
+simulates. core_clk and lane_tx_clk must therefore run during capture. The
+test clocks are pulsed one domain at a time: scan_clk stays low while a
+controller gives its pulses, and the tester pulses scan_clk, which captures
+the slow domain, only after both controllers have ended
+(constraints/spey_gw_capture.sdc). The two controllers start from the same
+fall of scan_en, so the core and lane pulses can overlap. Paths between the
+core and lane domains are synchronizer and FIFO crossings only, bounded as
+asynchronous in capture.
+
+In shift and capture the tester drives scan_in and every functional input
+5 ns to 10 ns after the rising edge of scan_clk at its pin, and strobes every
+output 10 ns before the next rising edge.
+
+7 Keep-outs and blockages
+=========================
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block, so
+the chip routes no signal across it. TopMetal2 over the block carries only the
+chip's supply straps of section 3.1. The block has no halo of its own beyond
+its outline. Its core rows start 10.08 um inside the west and east edges and
+11.34 um inside the south and north edges, and the pins reach the outline, so
+the chip must leave routing space outside the block at each pin group.
+
+The abstract carries no antenna values (OpenROAD's write_abstract_lef writes
+none), so an antenna check at the chip does not see the gate area behind the
+block's inputs. The chip must protect each net that reaches a block input with
+its own diode, or check those nets against the block's netlist.
+
+8 Fill and density
+==================
+
+The block carries standard filler cells (sg13g2_fill_1 to sg13g2_fill_8) in
+every free site of its rows and no decap cells, because the kit's decap cells
+broke Metal1 spacing next to some neighbours. It has no metal or active fill.
+Density was not checked at block level: the sign-off DRC reports that it did
+not check density. The chip's fill and density check must cover the block.
+
+9 Timing models
+===============
+
+9.1 How they are written
+------------------------
+
+Each model is written by write_timing_model of OpenSTA (in OpenROAD) in a
+session of its own with one corner loaded, from the final database, the
+parasitics of that corner and the mode's constraints. With several corners
+loaded, every model would take the slow corner's clock-to-output. The session
+sets ``timing_model_session``, and spey_gw_common.sdc then leaves out the port
+drivers, because write_timing_model counts a driver's delay into every arc and
+the chip times its own driver again. The arcs are scalar in the input slew, so
+each input is given the slew that sg13g2_buf_4 produces at its pin, taken from
+the flat session of the same mode and corner.
+
+write_timing_model sets the block's derates aside, so the models carry no
+on-chip variation: a check arc at an input holds the nominal data delay and
+clock latency inside the block. The chip's derates act on the models' delay
+arcs, but an input's setup or hold figure read from a model stays optimistic
+by the derate on the path inside the block (5% of its data delay and clock
+latency, up to 0.28 ns, section 9.3).
+
+Four further properties of the models follow from how write_timing_model
+works, and the chip's timing must allow for them.
+
+- A clock-to-output or input-to-output arc holds only the latest arrival at
+  the output. Hold at an output, taken from a model, is optimistic by the
+  spread between the latest and earliest path to it. The largest case is the
+  combinational path from s_axi_awvalid and s_axi_wvalid to the three AXI
+  ready outputs.
+- A check arc always counts from the clock at the block pin. The block's
+  bounds set with ``set_max_delay -ignore_clock_latency`` are therefore not
+  carried: those from the reset pins, the bound on the scan data pins in
+  func, and in capture the bounds between scan_clk and the controllers'
+  clocks on the tester ports. The flat figures meet these bounds, and the
+  check lists the figures that they set.
+- Each port net is lumped into the pin's capacitance, so a driver at either
+  end of it sees its whole capacitance, where the flat run sees the
+  effective capacitance of the routed net.
+- lane_tx_fwd_clk leaves the block as a generated clock on an output pin,
+  which write_timing_model turns into an arc from the pin to itself. The
+  model session therefore drops that generated clock, and
+  flow/handoff_model.tcl joins the two resulting edge arcs from the clock
+  that reaches the pin (lane_tx_clk, or scan_clk in shift) into one
+  positive-unate combinational arc, through which the chip's generated clock
+  is traced.
+
+9.2 SRAM views
+--------------
+
+The models rest on the kit's SRAM views. Each of the four SRAM masters has a
+Liberty view at the slow, typical and fast corners, so no timing figure rests
+on a typical-only view. Their layout enters as the kit's abstract and GDS: the
+sign-off DRC and LVS treat the macros as black boxes, and the drop analysis
+sees only their supply pins. The drop figure of section 3.2 is therefore an
+estimate for the macro interiors.
+
+9.3 Check
+---------
+
+``make handoff_check`` reads the views back. OpenROAD reads spey_gw.lef
+beside the routed database, and scripts/check_abstract.tcl compares the size
+with the die, every pin's layer, side and box with the placed pin, the supply
+shapes (all on TopMetal1) and the obstructions (Metal1 to Metal5 and TopMetal1
+over the whole block). For each mode and corner, scripts/check_model.tcl then
+reads the model in OpenSTA, builds a wrapper that instantiates it with the
+block's ports (from the final netlist), applies the block's port constraints
+as the flat session applied them (build/handoff/reference/ports_*.sdc), and
+compares every port's worst setup and hold slack with the flat routed run's.
+A missing file, header or figure, or a line that does not parse, fails the
+check.
+
+Each figure must lie within the tolerance::
+
+    T = A + C + (d / (1 - d)) x S      for an input
+    T = A + C                          for an output
+
+where
+
+- d = 0.05 is the derate of the block's constraints, which
+  write_timing_model sets aside. S is the span of the flat path inside the
+  block, its data delay from the pin and the capture clock's latency, both
+  derated; S / (1 - d) bounds their nominal sum, and d times that is what the
+  model leaves out. S is up to 5.32 ns here (s_axi_wstrb[2] in capture at the
+  slow corner), so this term reaches 0.28 ns.
+- C is the flat run's credit for a clock path that an output's launch and
+  the forwarded clock share inside the block, taken as the difference
+  between the flat figures with and without that credit. It is up to
+  0.093 ns, on the lane transmit outputs in func at the slow corner.
+- A = 0.07 ns is the allowance for the port nets, which a model lumps into
+  its pin capacitances. It was set from the residuals of this block rather
+  than bounded independently: after the two terms above, the largest
+  remaining difference of any compared figure was 0.062 ns, on the setup
+  figures of the RMII outputs in func at the slow corner. Two mechanisms can
+  contribute and were not separated. At each end of a port net a driver
+  sees the lumped capacitance where the flat run sees the routed net's
+  effective capacitance (report_dcalc gave 0.150 of 0.154 pF on
+  rmii_a_txd[0] and 0.147 of 0.153 pF on lane_tx_fwd_clk), and the model
+  session drives each pin with an ideal ramp of the flat slew instead of the
+  driver's waveform. A is therefore an estimate for other databases, and the
+  check must be run again on each.
+
+Output hold figures that come out optimistic by more than T are listed as
+optimistic and not failed, because the model keeps only the latest arrival at
+an output (section 9.1). Figures whose flat path ends in a path delay
+exception are listed as not carried.
+
+The check gave the results below on the views of runs/handoff.rst, one row
+a model. The compared figures are setup and hold slacks of the 204 ports,
+and the closest figure is the one nearest its tolerance T, with its
+difference from the flat figure.
+
+=======  ======  ========  ===========  ==========  ===========  ====================  =========  ======  ======
+Mode     Corner  Compared  Not carried  Optimistic  Credit (ns)  Closest figure        Diff (ns)  T (ns)  Result
+=======  ======  ========  ===========  ==========  ===========  ====================  =========  ======  ======
+func     slow    316       20           1           0.093        rmii_a_tx_en setup    -0.062     0.070   pass
+func     typ     316       20           1           0.055        rmii_a_tx_en setup    -0.051     0.070   pass
+func     fast    316       20           1           0.032        rmii_a_tx_en setup    -0.034     0.070   pass
+shift    slow    198       4            3           0            s_axi_rdata[14] hold  +0.063     0.070   pass
+shift    typ     198       4            3           0            s_axi_rdata[14] hold  +0.048     0.070   pass
+shift    fast    198       4            3           0            s_axi_rdata[14] hold  +0.033     0.070   pass
+capture  slow    250       70           3           0            s_axi_rdata[14] hold  +0.063     0.070   pass
+capture  typ     250       70           3           0            s_axi_rdata[14] hold  +0.048     0.070   pass
+capture  fast    250       70           3           0            s_axi_rdata[14] hold  +0.033     0.070   pass
+=======  ======  ========  ===========  ==========  ===========  ====================  =========  ======  ======
+
+The abstract check passed: 2,189.76 x 1,691.76 um, 210 signal pins with
+layer, side and box as placed, 57 supply shapes on TopMetal1, obstructions
+on Metal1 to Metal5 and TopMetal1. The figures not carried are the four
+reset pins in every mode, scan_in in func (its bound on the scan data pins)
+and in capture the tester ports timed between scan_clk and the controllers'
+clocks. The optimistic output hold figures are those of the three AXI ready
+outputs in shift and capture (0.65 ns at the slow corner) and of
+s_axi_arready in func (0.41 ns).
+
+``make handoff_check_fails`` gives the check three bad inputs and passes only
+if each is rejected for its own reason: an abstract with core_clk moved
+100 um along the north edge (tests/cases/handoff_move_pin.tcl), the shift
+model checked as the functional one at the slow corner, and a missing model.
+In the run of runs/handoff.rst it rejected all three: the moved pin as
+``FAIL core_clk`` with the placed and the abstract box, the shift model with
+267 failing figures, and the missing model as a missing file.
+
+10 Sign-off status
+==================
+
+The block is not signed off. The last sign-off record is the first full
+sign-off (runs/signoff.rst), which ran the sign-off command on the final GDS
+of runs/routing.rst in func, shift and capture at the slow, typical and fast
+corners and gave SIGNOFF FAIL. The views of section 1.1 were built from that
+same final database (the GDS and the database match the sign-off run's
+inputs byte for byte). The closing sign-off run comes later, and its record
+will replace the figures below.
+
+The table gives what was signed off and what was not in that run.
+
+==============================================  ======  ==================================================
+Item                                            Result  Figure or note
+==============================================  ======  ==================================================
+DRC, kit deck and extra rules                   pass    0 markers; SRAM interiors and density not checked
+LVS                                             pass    SRAMs as black boxes
+Routing, antennas, power grid, IR drop          pass    IR drop 0.11% VDD, 0.10% VSS
+Equivalence, crossings, bench, gate simulation  pass
+Setup slack                                     fail    -3.58 ns func, -2.74 ns capture, slow corner;
+                                                        shift meets
+Hold slack                                      fail    -0.22 ns shift and capture, fast corner;
+                                                        -0.05 ns func
+Slew and load                                   fail    up to 5.00 ns and 545 fF, slow corner
+Clocks                                          fail    clock pin slew 265 ps at typical on 20 registers;
+                                                        lane port register skew 1.215 ns in shift
+Constraints (sdc)                               pass    after the window change recorded in signoff.rst
+Mutants                                         open    22 of 30 caught, bar 26
+Scan shift, clock controllers, four-state       pass    project checks of the same run
+Core insertion delay from the port              fail    3.435 ns against 3.0 ns
+==============================================  ======  ==================================================
+
+The models hold only the paths through the block's pins, so timing the chip
+with them does not show the block's own register-to-register misses. One of
+them bears on the chip directly: the worst functional path is a ctrl_clk to
+core_clk path, which leaves no room for ctrl_clk to arrive late at its pin
+(section 4.2).

@@ -1,0 +1,138 @@
+.. ============================================================================
+.. handoff.rst  Hand-off views of the routed run and their check
+.. ============================================================================
+
+====================================
+Run record: hand-off views and check
+====================================
+
+1 Run
+=====
+
+``make handoff`` built the views of doc/integration.rst, section 1.1, from a
+copy of the final database of runs/routing.rst (HANDOFF_DB and HANDOFF_GDS
+pointing at it), the database that the first full sign-off (runs/signoff.rst)
+read. The GDS and the database are byte for byte the sign-off run's inputs.
+Sessions ran two at a time with one thread each. ``make handoff_check`` then
+read the views back, and ``make handoff_check_fails`` fed the check three bad
+inputs.
+
+The table gives the runtime of each step on this machine. The views were
+built from scratch with the scripts of commit 745f849 and the check's
+summary line of commit 2f673ff.
+
+===============================  =========================================
+Step                             Wall time
+===============================  =========================================
+``make handoff``, from scratch   857 s: one views session (about 60 s),
+                                 nine flat sessions (about 2 to 2.5 min
+                                 each) and nine model sessions (about 1 min
+                                 each), two at a time
+``make handoff_check``           4 s
+``make handoff_check_fails``     3 s
+===============================  =========================================
+
+2 How the models came to match
+==============================
+
+The first wrapper timing of the functional model at the slow corner, against
+the flat figures, failed 334 of 336 figures. Five causes were found, each in
+OpenSTA's write_timing_model or in the way the wrapper was constrained, and
+fixed in this order.
+
+- The model session had the sign-off drivers on every input, and
+  write_timing_model counts a driver's delay into every arc, so the wrapper
+  counted it twice. spey_gw_common.sdc now leaves the drivers out when
+  ``timing_model_session`` is set, and the session gives each input the slew
+  that the driver produced in the flat run, because the model's check arcs
+  are scalar in the input slew.
+- write_timing_model sets the derates aside (MakeTimingModel swaps them out
+  with the port delays), so an input's check arc holds the nominal data delay
+  and clock latency. An input figure read from the model is optimistic by 5%
+  of that span, 0.02 to 0.28 ns here. The check now allows that derate, from
+  the span of the flat path, and the wrapper derates the model's delay arcs
+  as the constraints do.
+- The AXI budgets count from the mean clock arrival with a reference pin
+  inside the block. The wrapper's port constraints take that pin's clock
+  arrival into the delay value, late for -max and early for -min, on inputs
+  and outputs alike. The first attempt subtracted the early arrival from
+  output delays for -max and left the AXI outputs 0.31 ns off.
+- lane_tx_fwd_clk is a generated clock on an output pin, which the model
+  turned into an arc from the pin to itself. Without that clock, the model
+  gave two clock-to-output arcs whose opposite edges lie half a period late,
+  and the wrapper traced the forwarded clock through the wrong edge (setup
+  off by 5.47 ns). The session now joins them into one combinational arc.
+- The flat run credits the clock path that the lane transmit registers and
+  the forwarded clock share (clock reconvergence pessimism), which a model
+  cannot hold: the lane transmit hold figures were 0.10 ns pessimistic at the
+  slow corner. The flat session now also writes the figures without that
+  credit, and the check allows the difference.
+
+Figures that the block sets with ``set_max_delay -ignore_clock_latency`` (the
+reset pins, the scan data bound in func, and the tester ports between test
+clocks in capture) cannot be carried: a model's check arc always counts from
+the clock at its pin. The check lists them as not carried. Output hold figures
+can only come out optimistic in a model, which keeps the latest arrival at
+each output, and the check lists those beyond its allowance.
+
+3 Results
+=========
+
+Every view of doc/integration.rst, section 1.1, was written. The SDC as
+applied came out identical at the three corners of each mode, and the
+slow and fast SPEF scale every capacitance of the typical one by 1.12 and
+0.88, as the sign-off parasitics do; the typical SPEF equals the sign-off
+run's apart from its date line.
+
+The check passed on every view. Its lines for the abstract and the
+functional model at the slow corner were::
+
+    check_abstract: 2189.76 x 1691.76 um, 210 signal pins, 57 supply shapes on TopMetal1,
+      obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1, 0 failures: PASS
+    check_model func slow: 316 figures of 204 ports compared, 20 not carried by a model,
+      1 output hold figures optimistic, shared clock credit up to 0.0932 ns, worst against
+      its tolerance rmii_a_tx_en setup, -0.0617 ns against 0.0700 ns, 0 failures: PASS
+
+The table compares the functional model at the slow corner before and after
+the fixes of section 2.
+
+=====================================  ==========  ==========
+Figure                                 First try   Final
+=====================================  ==========  ==========
+Failing figures (of 336)               334         0
+lane_rx_data[0] hold, model - flat     +0.247 ns   +0.073 ns
+rmii_a_txd[0] setup, model - flat      +0.209 ns   -0.061 ns
+lane_tx_data[0] setup, model - flat    -0.762 ns   -0.045 ns
+=====================================  ==========  ==========
+
+The final lane_rx_data[0] hold difference lies within its derate term
+(0.117 ns), and the lane_tx_data[0] one within its shared clock credit
+(0.093 ns).
+
+The three bad inputs of ``make handoff_check_fails`` were each rejected for
+their own reason::
+
+    FAIL core_clk: placed Metal2 north 59420 1691040 59620 1691760, abstract Metal2 north 159420 1691040 159620 1691760
+    check_abstract rejected the moved pin
+    267 failing figures
+    check_model rejected the shift model
+    FAIL build/handoff/check/bad/missing.lib is missing
+    check_model rejected the missing model
+
+4 Not checked and open
+======================
+
+- The allowance A of 0.07 ns for lumped port nets was set from this
+  database's residuals (largest 0.062 ns), not bounded independently. It
+  must be confirmed on the closing run's database.
+- Figures set by ``set_max_delay -ignore_clock_latency`` are not carried by
+  any model: 20 in func, 4 in shift and 70 in capture. The block meets them
+  itself, and the chip cannot time them with the models.
+- Output hold from a model is optimistic by up to 0.65 ns (the AXI ready
+  outputs), because write_timing_model keeps only the latest arrival.
+- The abstract carries no antenna values, and the chip must protect the nets
+  into the block's inputs itself.
+- The views rest on the database of the first full sign-off, which is not
+  signed off (runs/signoff.rst). They must be built again from the closing
+  run's database, with the check.
+- Density and the SRAM interiors were not checked at block level.
