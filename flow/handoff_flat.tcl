@@ -2,25 +2,8 @@
 # handoff_flat.tcl  Constraints as applied and port figures, flat
 # ============================================================================
 
-source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] handoff_read.tcl]
 source $project_root/scripts/port_figures.tcl
-
-set database $::env(HANDOFF_DB)
-set view_dir $::env(HANDOFF_DIR)
-set mode     $::env(HANDOFF_MODE)
-set corner   $::env(HANDOFF_CORNER)
-
-read_db $database
-
-set corner_suffix {
-  slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
-  typ  {stdcell typ_1p20V_25C   sram typ_1p20V_25C}
-  fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
-}
-read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $corner_suffix $corner stdcell].lib
-foreach master $sram_masters {
-  read_liberty $sram_dir/lib/${master}_[dict get $corner_suffix $corner sram].lib
-}
 
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/spey_gw_$mode.sdc
@@ -34,6 +17,12 @@ file mkdir $view_dir/reference
 file mkdir $view_dir/sdc
 write_sdc -no_timestamp $view_dir/sdc/${design_name}_${mode}_$corner.sdc.new
 write_port_figures $view_dir/reference/ports_${mode}_$corner.txt [concat [all_inputs -no_clocks] [all_outputs]]
+
+# The same figures without credit for a clock path that launch and capture
+# share inside the block, which no model can hold
+set ::sta_crpr_enabled 0
+write_port_figures $view_dir/reference/ports_shared_${mode}_$corner.txt [concat [all_inputs -no_clocks] [all_outputs]]
+set ::sta_crpr_enabled 1
 
 # Worst slack between core_clk and ctrl_clk, which are timed together, for
 # the skew that the chip may allow between their pins

@@ -2,26 +2,7 @@
 # handoff_model.tcl  Timing model of one mode at one corner
 # ============================================================================
 
-source [file join [file dirname [info script]] config.tcl]
-
-set database $::env(HANDOFF_DB)
-set view_dir $::env(HANDOFF_DIR)
-set mode     $::env(HANDOFF_MODE)
-set corner   $::env(HANDOFF_CORNER)
-
-read_db $database
-
-# One corner a session, because with several loaded every model takes the
-# slow corner's clock-to-output
-set corner_suffix {
-  slow {stdcell slow_1p08V_125C sram slow_1p08V_125C}
-  typ  {stdcell typ_1p20V_25C   sram typ_1p20V_25C}
-  fast {stdcell fast_1p32V_m40C sram fast_1p32V_m55C}
-}
-read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $corner_suffix $corner stdcell].lib
-foreach master $sram_masters {
-  read_liberty $sram_dir/lib/${master}_[dict get $corner_suffix $corner sram].lib
-}
+source [file join [file dirname [info script]] handoff_read.tcl]
 
 # Without port drivers (see spey_gw_common.sdc). The arcs are scalar, so each
 # input takes the slew that the sign-off driver gives at its pin.
@@ -32,7 +13,8 @@ source $view_dir/reference/slews_${mode}_$corner.tcl
 
 # write_timing_model turns a generated clock on an output port into an arc
 # from the port to itself. Without lane_tx_fwd_clk the port gets its arcs
-# from lane_tx_clk, and the chip declares the forwarded clock on that pin.
+# from the clock that reaches it, and the chip declares the forwarded clock
+# on that pin.
 if {[llength [get_clocks -quiet lane_tx_fwd_clk]]} {
   delete_generated_clock [get_clocks lane_tx_fwd_clk]
 }

@@ -57,24 +57,11 @@ proc side_of {x_min y_min x_max y_max width height} {
 }
 
 # Each shape as layer, side and box, in the block's coordinates
-proc block_shapes {bterm width height} {
+proc shapes_of {boxes width height} {
   set shapes {}
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      lappend shapes [list [[$box getTechLayer] getName] [side_of {*}$coordinates $width $height] {*}$coordinates]
-    }
-  }
-  return [lsort $shapes]
-}
-
-proc master_shapes {mterm width height} {
-  set shapes {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      lappend shapes [list [[$box getTechLayer] getName] [side_of {*}$coordinates $width $height] {*}$coordinates]
-    }
+  foreach box $boxes {
+    set coordinates [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend shapes [list [[$box getTechLayer] getName] [side_of {*}$coordinates $width $height] {*}$coordinates]
   }
   return [lsort $shapes]
 }
@@ -90,8 +77,8 @@ foreach bterm [$block getBTerms] {
     fail "$name has no pin in the abstract"
     continue
   }
-  set placed   [block_shapes $bterm $width $height]
-  set abstract_shapes [master_shapes $mterm $width $height]
+  set placed [shapes_of [concat {*}[lmap bpin [$bterm getBPins] { $bpin getBoxes }]] $width $height]
+  set abstract_shapes [shapes_of [concat {*}[lmap mpin [$mterm getMPins] { $mpin getGeometry }]] $width $height]
   if {$placed ne $abstract_shapes} {
     fail "$name: placed [lrange [lindex $placed 0] 0 1] [lrange [lindex $placed 0] 2 end], abstract [lrange [lindex $abstract_shapes 0] 0 1] [lrange [lindex $abstract_shapes 0] 2 end]"
   }
