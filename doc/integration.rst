@@ -148,8 +148,10 @@ scan_clk      40.0         Tester                                               
 ============  ===========  ===================================================  =====================
 
 core_clk and lane_tx_clk run in every mode, because the clock controllers and
-their reset synchronizers stay on them in shift. In shift every scanned
-register runs on scan_clk, and the functional clocks reach no register.
+their reset synchronizers stay on them in shift. scan_clk is the shift clock:
+in shift every scanned register runs on it and the functional clocks reach no
+register, and in capture it gives only the slow domain's capture pulse, at
+shift speed.
 
 The insertion delays from the port at the slow corner, from the extracted
 routed database (``make clock_report_final`` in the run of

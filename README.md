@@ -83,6 +83,11 @@ controller and four-state simulations, the insertion delay and skew report on
 the extracted routed database, and the floorplan and scan check. It fails if
 any of them fails.
 
+`make handoff` builds the views for chip assembly from the final database into
+build/handoff (GDS, LEF abstract, timing models per mode and corner, netlists,
+SPEF and SDC), and `make handoff_check` reads them back; doc/integration.rst
+describes them for the chip team, and runs/handoff.rst records their last build.
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off:
@@ -102,7 +107,7 @@ Debian's packages.
 | model/ | Murphi models of the lane retry protocol, the elimination pipeline and the egress allocator |
 | constraints/ | SDC for the modes func, shift and capture |
 | flow/ | Yosys and OpenROAD scripts, one per stage, with their settings |
-| scripts/ | floorplan and scan check, clock insertion and skew report, supply feed points, layout pictures |
+| scripts/ | floorplan and scan check, clock insertion and skew report, supply feed points, layout pictures, hand-off check |
 | signoff/ | sign-off configuration, locked limits and open items |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs, records of the runs that decided something, and the sign-off figures (signoff.csv) |
