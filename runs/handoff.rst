@@ -17,14 +17,14 @@ Sessions ran two at a time with one thread each. ``make handoff_check`` then
 read the views back, and ``make handoff_check_fails`` fed the check three bad
 inputs.
 
-The table gives the runtime of each step on this machine. The views were
-built from scratch with the scripts of commit 745f849 and the check's
-summary line of commit 2f673ff.
+The table gives the runtime of each step on this machine, for the views
+built from scratch with the scripts of commit 32961a6. An earlier build with
+the scripts of commit 2f673ff took 857 s and gave the same check figures.
 
 ===============================  =========================================
 Step                             Wall time
 ===============================  =========================================
-``make handoff``, from scratch   857 s: one views session (about 60 s),
+``make handoff``, from scratch   928 s: one views session (about 60 s),
                                  nine flat sessions (about 2 to 2.5 min
                                  each) and nine model sessions (about 1 min
                                  each), two at a time

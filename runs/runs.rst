@@ -113,7 +113,7 @@ named. Area is the core area. A dash means the figure was not measured.
      - 3,616,680
 
    * - hand-off
-     - routed run's final database, views and check of commit 2f673ff
+     - routed run's final database, views and check of commit 32961a6
      - hand-off views, ``make handoff_check`` passes
      - -
      - -
