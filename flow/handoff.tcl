@@ -33,8 +33,8 @@ write_verilog -include_pwr_gnd $view_dir/$design_name.pg.v
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# Cut resistances as the technology LEF gives them, since the platform's
-# setRC.tcl values are per-square estimates for placement
+# Cut resistances as the technology LEF gives them, as the sign-off
+# parasitics take them, so that the typical SPEF equals the sign-off one
 set lef_channel [open $tech_lef]
 set layer ""
 foreach line [split [read $lef_channel] \n] {
