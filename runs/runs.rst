@@ -124,6 +124,16 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 3,616,680
 
+   * - hand-off
+     - routed run's final database, views and check of commit 32961a6
+     - hand-off views, ``make handoff_check`` passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,616,680
+
    * - clock tree s5
      - routed run's placement, gate copies of five registers, one tap
      - clock tree and hold repair
@@ -144,8 +154,6 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - -
 
-The two routed rows give the sign-off command's figures (slow corner for setup,
-fast for hold) rather than the flow's own.
    * - routed, narrowed exceptions
      - as routed, with the narrowed exceptions of runs/constraints.rst (func
        figures unchanged)
@@ -166,6 +174,7 @@ in control logic.
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
 clock_tree.rst, routing.rst, signoff.rst, constraints.rst, the mutation check
-in mutants.rst, and the protocol
-models in models.rst. The RTL changes made after the first full sign-off, with
-their checks, are in rtl_timing.rst.
+in mutants.rst, the hand-off views in handoff.rst, and the protocol models in
+models.rst. The RTL changes made after the first full sign-off, with their
+checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures
+are in handoff.rst.
