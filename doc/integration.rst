@@ -322,6 +322,16 @@ In shift and capture the tester drives scan_in and every functional input
 5 ns to 10 ns after the rising edge of scan_clk at its pin, and strobes every
 output 10 ns before the next rising edge.
 
+Two groups of core paths are timed over two core cycles in func and capture,
+because the register access protocol holds their launching flops for two
+cycles (constraints/spey_gw_common.sdc, register requests and register reads).
+In capture a scanned state need not follow that protocol, so at-speed patterns
+must not observe the endpoints of these paths one period after launch. The
+chip's pattern generation must read these exceptions from the block's SDC and
+mask the captures that they reach, in particular the D pins of
+u_regs.answer_rdata. This masking was not checked here, since the project has
+no pattern generator.
+
 7 Keep-outs and blockages
 =========================
 
