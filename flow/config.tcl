@@ -178,13 +178,35 @@ set route_adjustment   {Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.05}
 set route_setup_passes 10
 set route_repair_rounds 2
 
-# Margins of the timing ECO against the nominal extraction (percent, ns)
-set eco_electrical_margin 20
-set eco_setup_margin      0.3
-
 set antenna_diode      sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin     10
 set route_threads      7
 set route_end_iteration 64
 set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+set eco_threads         4
+set eco_modes           {func capture shift}
+
+# Registers, latches and macros, whose masters the ECO leaves as they are
+set eco_sequential_masters {sg13g2_df* sg13g2_sdf* sg13g2_dl* RM_IHPSG13_*}
+
+# Sign-off keeps the nominal wire resistance and scales capacitance by 1.12
+# at the slow corner and 0.88 at the fast one (its wire capacitance figures
+# of the routed run: 1,181, 1,055 and 928 pF)
+set eco_rc_rules        $platform_dir/IHP_rcx_patterns.rules
+set eco_cap_factor      {slow 1.12 fast 0.88}
+
+# Margins against the extracted corners (percent, ns)
+set eco_electrical_margin 10
+set eco_setup_margin      0.1
+set eco_hold_margin       0.05
+set eco_setup_passes      10
+
+# With all six scenes loaded, repair of every failing endpoint (717) had not
+# ended its first pass after 15 minutes, so only the worst paths are taken
+set eco_setup_tns_percent 0

@@ -1,67 +1,248 @@
 # ============================================================================
-# eco.tcl  Timing repair on the routed database
+# eco.tcl  Timing ECO on the routed, extracted database
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
 
-read_db $build_dir/8_route.odb
-define_corners slow fast
-read_liberty -corner slow $cell_lib_slow
-foreach lib $sram_libs_slow {
-  read_liberty -corner slow $lib
-}
-read_liberty -corner fast $cell_lib_fast
-foreach lib $sram_libs_fast {
-  read_liberty -corner fast $lib
-}
-set_thread_count $route_threads
+set step   $::env(ECO_STEP)
+set input  $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set prefix $::env(ECO_PARASITICS)
 
-set ::clock_tree_built 1
-tee -variable sdc_log [list read_sdc $project_root/constraints/spey_gw_func.sdc]
-if {[regexp {WARNING STA-(?!1062)} $sdc_log]} {
-  error "eco: the functional constraints name objects that do not exist"
+read_db [expr {$step eq "repair" ? $input : $output}]
+set block [ord::get_db_block]
+set_thread_count $eco_threads
+foreach lib [concat $cell_lib_slow $sram_libs_slow $cell_lib_fast $sram_libs_fast] {
+  read_liberty $lib
 }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# Every mode is timed at both corners in this one session, a scene each
+set ::clock_tree_built 1
+foreach mode $eco_modes {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty [concat $cell_lib_slow $sram_libs_slow]
+  define_scene ${mode}_fast -mode $mode -liberty [concat $cell_lib_fast $sram_libs_fast]
+}
+
+# Nets that the repair changes are timed on placement estimates until they
+# are routed again. Estimating sets every net, so the extracted parasitics
+# are read after it, into each scene.
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
+if {$step eq "repair"} {
+  estimate_parasitics -placement
+}
+foreach mode $eco_modes {
+  foreach corner {slow fast} {
+    read_spef -corner ${mode}_$corner ${prefix}_$corner.spef
+  }
 }
 
-set block [ord::get_db_block]
+# Queries in the constraints follow the command scene, which is set to the
+# mode's own (set_scene calls a command that this build lacks). The
+# port-budget helper that the constraints source keeps one record of the
+# ports that it referenced, which is cleared before each mode, since each
+# mode has constraints of its own.
+foreach mode $eco_modes {
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  tee -variable sdc_log [list read_sdc -mode $mode $project_root/constraints/spey_gw_$mode.sdc]
+  if {[regexp {WARNING STA-(?!1062)} $sdc_log]} {
+    error "eco: the $mode constraints name objects that do not exist"
+  }
+}
 
-# Parasitics come from flow/extract.tcl, in a session of its own, because
-# extraction drops the router's patches from the database that it reads
-read_spef $build_dir/8_route.spef
+proc slack_lines {channel label} {
+  global eco_modes
+  foreach mode $eco_modes {
+    foreach corner {slow fast} {
+      set scene [sta::find_scene ${mode}_$corner]
+      puts $channel [format "%-10s %-8s %-6s %10.3f %10.3f" $label $mode $corner \
+        [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+    }
+  }
+  flush $channel
+}
+
+set summary $report_dir/eco_summary.rpt
+set clock_record $report_dir/eco_clock_cells.txt
+
+# ----------------------------------------------------------------------------
+# Read-back check
+# ----------------------------------------------------------------------------
+
+if {$step eq "check"} {
+  set failures {}
+  set clock_nets [dict create]
+
+  # Clock cells
+  set channel [open $clock_record]
+  while {[gets $channel line] >= 0} {
+    lassign $line kind name master x y orient
+    if {$kind eq "cell"} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend failures "clock cell $name is gone"
+      } elseif {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [list $master $x $y $orient]} {
+        lappend failures "clock cell $name moved or changed"
+      }
+    } else {
+      set net [$block findNet $name]
+      set pins [lrange $line 2 end]
+      if {$net eq "NULL"} {
+        lappend failures "clock net $name is gone"
+      } elseif {[$net getWire] eq "NULL"} {
+        lappend failures "clock net $name has no wires"
+      } elseif {[lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]] ne $pins} {
+        lappend failures "clock net $name has other pins"
+      } else {
+        dict set clock_nets $name 1
+      }
+    }
+  }
+  close $channel
+
+  # Extraction leaves an open net partly annotated
+  tee -variable annotation {report_parasitic_annotation -report_unannotated}
+  if {![regexp {Found (\d+) partially unannotated drivers} $annotation]} {
+    error "eco: report_parasitic_annotation printed no count"
+  }
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> pin]} continue
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+    if {$net ne "" && [dict exists $clock_nets [get_full_name $net]]} {
+      lappend failures "clock net [get_full_name $net] is not fully annotated"
+    }
+  }
+
+  set channel [open $summary a]
+  slack_lines $channel after
+  puts $channel [format "%-24s %8d" clock_failures [llength $failures]]
+  close $channel
+  puts [exec cat $summary]
+  foreach failure $failures {
+    puts "eco: FAIL $failure"
+  }
+  if {[llength $failures]} {
+    error "eco: [llength $failures] clock nets or cells changed"
+  }
+  return
+}
+
+# ----------------------------------------------------------------------------
+# Clock network
+# ----------------------------------------------------------------------------
+
+# Every clock net of any mode, and every cell on one, is held as it is.
+# Registers and macros are held by their masters rather than by dont_touch,
+# because the resizer stops (RSZ-3006) where a buffer would go before a
+# dont_touch load pin.
+set summary_channel [open $summary w]
+puts $summary_channel [format "%-10s %-8s %-6s %10s %10s" stage mode corner setup_ns hold_ns]
+slack_lines $summary_channel before
+
+set clock_nets [dict create]
+foreach mode $eco_modes {
+  set_mode $mode
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getName] $net
+  }
+}
+
+set clock_cells [dict create]
+set channel [open $clock_record w]
+foreach {name net} $clock_nets {
+  $net setDoNotTouch 1
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set clock_cells [$inst getName] $inst
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+  }
+  puts $channel [list net $name {*}[lsort $pins]]
+}
+foreach {name inst} $clock_cells {
+  set master [[$inst getMaster] getName]
+  set sequential 0
+  foreach pattern $eco_sequential_masters {
+    if {[string match $pattern $master]} {
+      set sequential 1
+    }
+  }
+  if {!$sequential} {
+    $inst setDoNotTouch 1
+  }
+  puts $channel [list cell $name $master {*}[$inst getLocation] [$inst getOrient]]
+}
+close $channel
+puts "eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock cells held"
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-# Every cell's place and master before the repair, so that the nets of the
-# cells that it adds, sizes or moves can be routed again
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# The platform's rules are nominal, and sign-off times the slow corner with
-# 12% more capacitance, so the repair keeps margins for it
 global_route -start_incremental
-set_dont_use $dont_use_cells
-repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $route_setup_passes
-repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $eco_setup_margin
-detailed_placement
+set_dont_use [concat $dont_use_cells $eco_sequential_masters]
 
+# Electrical limits and setup at the slow corner, then hold at both corners
+# keeping the setup margin, in every mode at once
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -repair_tns $eco_setup_tns_percent
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+slack_lines $summary_channel estimate
+
+# ----------------------------------------------------------------------------
+# Placement of new and resized cells
+# ----------------------------------------------------------------------------
+
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    dict set changed $name $inst
+  }
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+
+# Wires go only on nets whose pins changed or moved; clock nets keep theirs
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $clock_nets [$net getName]]} {
+      error "eco: [$inst getName] changed on clock net [$net getName]"
     }
+    dict set touched [$net getName] $net
   }
 }
 foreach net [dict values $touched] {
@@ -69,30 +250,62 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+puts "eco: [dict size $changed] cells new or resized, [dict size $touched] nets routed again"
 
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 detailed_route \
   -droute_end_iter $route_end_iteration \
   -output_drc $report_dir/eco_drc.rpt \
   -verbose 1
 
-# ----------------------------------------------------------------------------
-# Checks
-# ----------------------------------------------------------------------------
-
 global_connect
-check_placement -verbose
 tee -variable antenna_log {check_antennas -report_file $report_dir/eco_antennas.rpt -report_violating_nets}
 if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
   error "eco: check_antennas printed no count"
 }
 
-set channel [open $report_dir/eco_summary.rpt w]
-puts $channel [format "%-22s %8d" router_violations [drt::detailed_route_num_drvs]]
-puts $channel [format "%-22s %8d" antenna_nets $antenna_nets]
-puts $channel [format "%-22s %8d" nets_routed_again [dict size $touched]]
-close $channel
-puts [exec cat $report_dir/eco_summary.rpt]
+# Diodes go only on signal nets, and the touched nets are routed again
+if {$antenna_nets > 0} {
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  check_placement -verbose
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/eco_drc.rpt \
+    -verbose 1
+  tee -variable antenna_log {check_antennas -report_file $report_dir/eco_antennas.rpt -report_violating_nets}
+  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    error "eco: check_antennas printed no count"
+  }
+}
 
-write_db $build_dir/8_eco.odb
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+foreach net [dict values $clock_nets] {
+  $net setDoNotTouch 0
+}
+foreach inst [dict values $clock_cells] {
+  $inst setDoNotTouch 0
+}
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+
+puts $summary_channel [format "%-24s %8d" cells_new_or_resized [dict size $changed]]
+puts $summary_channel [format "%-24s %8d" nets_routed_again [dict size $touched]]
+puts $summary_channel [format "%-24s %8d" router_violations [drt::detailed_route_num_drvs]]
+puts $summary_channel [format "%-24s %8d" antenna_nets $antenna_nets]
+puts $summary_channel [format "%-24s %8d" unrouted_nets $unrouted]
+close $summary_channel
+puts [exec cat $summary]
+
+write_db $output
+if {$unrouted || [drt::detailed_route_num_drvs]} {
+  error "eco: $unrouted nets unrouted, [drt::detailed_route_num_drvs] router violations"
+}
