@@ -205,8 +205,10 @@ set eco_cap_factor      {slow 1.12 fast 0.88}
 set eco_electrical_margin 10
 set eco_setup_margin      0.1
 set eco_hold_margin       0.05
-set eco_setup_passes      10
 
 # With all six scenes loaded, repair of every failing endpoint (717) had not
-# ended its first pass after 15 minutes, so only the worst paths are taken
+# ended its first pass after 15 minutes. On the worst endpoint alone the
+# first 10 iterations gained 0.83 ns in two minutes, and the next ones
+# nothing in six, so the repair stops there.
 set eco_setup_tns_percent 0
+set eco_setup_iterations  10

@@ -198,7 +198,7 @@ set_dont_use [concat $dont_use_cells $eco_sequential_masters]
 # Electrical limits and setup at the slow corner, then hold at both corners
 # keeping the setup margin, in every mode at once
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_setup_passes -repair_tns $eco_setup_tns_percent
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns_percent -max_iterations $eco_setup_iterations
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 slack_lines $summary_channel estimate
 
