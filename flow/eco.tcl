@@ -132,7 +132,7 @@ if {$step eq "check"} {
   if {[llength $failures]} {
     error "eco: [llength $failures] clock nets or cells changed"
   }
-  return
+  exit 0
 }
 
 # ----------------------------------------------------------------------------

@@ -112,9 +112,21 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
-The two routed rows give the sign-off command's figures (slow corner for setup,
-fast for hold) rather than the flow's own.
+   * - routed, ECO stage
+     - as routed, ECO in func, capture and shift on slow and fast extraction, clock network held
+     - ECO, read-back check failed (two core trunk nets open)
+     - -2.926
+     - -
+     - -0.024
+     - -
+     - 0
+     - 3,616,680
+
+The first two routed rows give the sign-off command's figures (slow corner for
+setup, fast for hold) rather than the flow's own. The ECO stage row gives the
+stage's read-back figures on an extraction scaled to sign-off's corners, since
+the sign-off command was not run on its views (runs/eco.rst).
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff.rst, and the protocol models in models.rst.
+clock_tree.rst, routing.rst, signoff.rst, eco.rst, and the protocol models in models.rst.
