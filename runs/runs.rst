@@ -154,6 +154,16 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - -
 
+   * - routed, ECO stage
+     - as routed, ECO in func, capture and shift on slow and fast extraction, clock network held
+     - ECO, read-back check failed (two core trunk nets open)
+     - -2.926
+     - -
+     - -0.024
+     - -
+     - 0
+     - 3,616,680
+
    * - routed, narrowed exceptions
      - as routed, with the narrowed exceptions of runs/constraints.rst (func
        figures unchanged)
@@ -165,15 +175,17 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 3,616,680
 
-The three routed rows give the sign-off command's figures (slow corner for setup,
-fast for hold) rather than the flow's own. The mutants row is a run of the
+The routed rows give the sign-off command's figures (slow corner for setup,
+fast for hold) rather than the flow's own, except the ECO stage row, which gives
+the stage's read-back figures on an extraction scaled to sign-off's corners,
+since the sign-off command was not run on its views (runs/eco.rst). The mutants row is a run of the
 sign-off mutation check on the RTL and bench alone, so it has no layout figures;
 its result is 25 of 30 drawn mutants caught against the bar of 26, and 16 of 20
 in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff.rst, constraints.rst, the mutation check
+clock_tree.rst, routing.rst, signoff.rst, constraints.rst, eco.rst, the mutation check
 in mutants.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures
