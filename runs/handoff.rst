@@ -78,6 +78,11 @@ each output, and the check lists those beyond its allowance.
 3 Results
 =========
 
+spey_gw_common.sdc now sets the port drivers inside a condition. To show
+that the sign-off constraints are unchanged, ``signoff run --only sdc -j 2``
+ran on the same database with it and gave ``PASS sdc 34 of 34 items passed,
+933 s``.
+
 Every view of doc/integration.rst, section 1.1, was written. The SDC as
 applied came out identical at the three corners of each mode, and the
 slow and fast SPEF scale every capacitance of the typical one by 1.12 and
