@@ -35,13 +35,7 @@ unset_case_analysis [get_ports test_mode]
 # Every switching port gets its own buffer, so the chip sees one known
 # driver or load there; the clock ports are left to the clock tree
 buffer_ports -inputs -outputs
-
-# The clock ports' nets wait for the clock trees, which would otherwise start
-# behind repair's long-wire buffers (scan_clk gained 2.2 ns from two of them)
-set clock_port_nets [get_nets -of_objects [get_ports {core_clk ctrl_clk lane_tx_clk lane_rx_clk rmii_clk scan_clk}]]
-set_dont_touch $clock_port_nets
 repair_electrical
-unset_dont_touch $clock_port_nets
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO

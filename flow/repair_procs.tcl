@@ -2,10 +2,18 @@
 # repair_procs.tcl  Shared repair steps
 # ============================================================================
 
-# Electrical repair at the slow corner with the margins of config.tcl
+# Electrical repair at the slow corner with the margins of config.tcl. The
+# clock ports' nets are left to the clock trees, which would otherwise start
+# behind long-wire buffers (scan_clk gained 2.2 ns from two of them).
 proc repair_electrical {} {
+  set clock_port_nets {}
+  foreach port {core_clk ctrl_clk lane_tx_clk lane_rx_clk rmii_clk scan_clk} {
+    lappend clock_port_nets [get_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]]
+  }
+  set_dont_touch $clock_port_nets
   repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin \
     -max_wire_length $::max_wire_length
+  unset_dont_touch $clock_port_nets
 }
 
 # Setup repair strings single-load buffers in series on short nets, where
