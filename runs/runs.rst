@@ -124,6 +124,27 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 3,616,680
 
+   * - placed, fitted RC
+     - frozen RTL and first-pass synthesis, with the fitted layer RC, 20%
+       electrical margins, port buffers and chain removal of parasitics.rst
+     - detailed placement with repair
+     - -2.80
+     - -614.2
+     - -0.35
+     - -
+     - -
+     - 3,616,680
+
+   * - placed, reworked RTL
+     - RTL rework, mapping of synthesis.rst, fitted RC and repair as above
+     - detailed placement with repair
+     - -3.26
+     - -236.3
+     - -0.52
+     - -
+     - -
+     - 3,616,680
+
    * - hand-off
      - routed run's final database, views and check of commit 32961a6
      - hand-off views, ``make handoff_check`` passes
