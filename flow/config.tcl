@@ -197,12 +197,14 @@ set clock_targets {
 set route_adjustment   {Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.05}
 
 set route_setup_passes 10
-set route_repair_rounds 2
+# remove_buffers crashes in the global router's net removal once global
+# routes exist, so the rebuffer chains are removed after placement only
+set route_repair_rounds 1
 
 set antenna_diode      sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin     10
-set route_threads      7
+set route_threads      14
 set route_end_iteration 64
 set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
