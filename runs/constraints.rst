@@ -16,7 +16,7 @@ corner of each mode, how many endpoints every exception reaches, and reports
 the sum as excepted_endpoints. An endpoint is counted once for each exception
 and each mode that reaches it. A bound and its hold cut therefore count the
 same endpoint twice, and the figure is no share of the timed endpoints. The
-first full sign-off (runs/signoff.rst) gave these figures:
+first full sign-off (runs/signoff_first.rst) gave these figures:
 
 .. code-block:: text
 
@@ -197,13 +197,13 @@ func.sdc:183, 184  The selection assertion in spey_regs. That a configuration
                    in spey_egress_gate), and no assertion checks it.
 shift.sdc:68       OpenSTA, with the case analysis of shift, gives SCE = 1 on all
                    9,293 scan flops. The scan shift simulation through all 16
-                   chains of the final netlist passed in runs/signoff.rst.
+                   chains of the final netlist passed in runs/signoff_first.rst.
 =================  ================================================================
 
 The bench runs the assertions. Verilator 5.046 evaluates immediate assertions
 without --assert (a failing one stops the run with ``%Error: ... 'assert'
 failed``, which was tried on a small case), and the sign-off bench passed all
-20 items on the RTL in runs/signoff.rst. The false path to scan_out at
+20 items on the RTL in runs/signoff_first.rst. The false path to scan_out at
 func.sdc:162 is not inside one clock, because scan_clk reaches no register in
 func.
 

@@ -95,7 +95,7 @@ database is renamed to 8_eco.odb only if none changed.
 
 The repair session read the routed database with its own extraction and
 timed it before any change. Its figures equal the sign-off command's on the
-routed views (runs/signoff.rst) in every mode and corner, to the picosecond.
+routed views (runs/signoff_first.rst) in every mode and corner, to the picosecond.
 
 ``repair_design`` inserted 101 buffers and resized 37 cells on 276 nets (129
 slew, 34 fanout and 153 capacitance violations found with the margin). The

@@ -11,7 +11,7 @@ Run record: hand-off views and check
 
 ``make handoff`` built the views of doc/integration.rst, section 1.1, from a
 copy of the final database of runs/routing.rst (HANDOFF_DB and HANDOFF_GDS
-pointing at it), the database that the first full sign-off (runs/signoff.rst)
+pointing at it), the database that the first full sign-off (runs/signoff_first.rst)
 read. The GDS and the database are byte for byte the sign-off run's inputs.
 Sessions ran two at a time with one thread each. ``make handoff_check`` then
 read the views back, and ``make handoff_check_fails`` fed the check three bad
@@ -138,6 +138,6 @@ their own reason::
 - The abstract carries no antenna values, and the chip must protect the nets
   into the block's inputs itself.
 - The views rest on the database of the first full sign-off, which is not
-  signed off (runs/signoff.rst). They must be built again from the closing
+  signed off (runs/signoff_first.rst). They must be built again from the closing
   run's database, with the check.
 - Density and the SRAM interiors were not checked at block level.

@@ -12,7 +12,7 @@ Run record: mutation check
 The sign-off command draws 30 mutants over every module, which the bench must
 catch 26 of, and 20 in control logic, which it must catch 14 of. A mutant is
 caught when a bench run fails or hangs with it applied. The first full sign-off
-(runs/signoff.rst) caught 22 of 30 and 16 of 20, so the first bar was missed.
+(runs/signoff_first.rst) caught 22 of 30 and 16 of 20, so the first bar was missed.
 
 The draw follows the text of each expression, so the same mutants came back
 in the run of this record. Each test below was first run against a scratch

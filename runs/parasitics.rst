@@ -9,7 +9,7 @@ Run record: wire estimates, extraction
 1 Run
 =====
 
-The first full sign-off (runs/signoff.rst) found 264 pins over the slew limit
+The first full sign-off (runs/signoff_first.rst) found 264 pins over the slew limit
 (up to 5.00 ns against 2.507 ns) and 123 over the load limit (up to 545 fF
 against 300 fF) at the slow corner, although the flow's last report on global
 routes listed only 17 slew and 3 load violators, none worse than 2.59 ns and

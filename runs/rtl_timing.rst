@@ -9,7 +9,7 @@ Change note: RTL timing rework
 1 Reason
 ========
 
-The RTL was frozen for the first full sign-off (runs/signoff.rst), which misses
+The RTL was frozen for the first full sign-off (runs/signoff_first.rst), which misses
 setup by 3.58 ns in func and 2.74 ns in capture at the slow corner. Its worst
 paths start in the register block and cross the die in one core cycle into
 logic that each unit decoded from the shared register bus. The sign-off timing

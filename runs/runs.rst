@@ -206,7 +206,7 @@ in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff.rst, constraints.rst, eco.rst, the mutation check
+clock_tree.rst, routing.rst, signoff_first.rst, signoff.rst, constraints.rst, eco.rst, the mutation check
 in mutants.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures

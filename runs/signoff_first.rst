@@ -1,5 +1,5 @@
 .. ============================================================================
-.. signoff.rst  First full sign-off of spey_gw
+.. signoff_first.rst  First full sign-off of spey_gw
 .. ============================================================================
 
 =================================
