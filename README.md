@@ -88,6 +88,23 @@ build/handoff (GDS, LEF abstract, timing models per mode and corner, netlists,
 SPEF and SDC), and `make handoff_check` reads them back; doc/integration.rst
 describes them for the chip team, and runs/handoff.rst records their last build.
 
+## From a fresh clone
+
+The steps below take a new checkout to the hand-off views. The tools of the
+next section must be on PATH, with `PDK_ROOT` and `FLOW_HOME` set as the
+machine sets them.
+
+    git clone <repository> spey_gw && cd spey_gw
+    make bench                 # 12 bench runs on the RTL, about a minute
+    make signoff               # synthesis to GDS, the sign-off command, own checks
+    make handoff               # views for chip assembly into build/handoff
+    make handoff_check         # reads the views back against the routed block
+
+Every output goes to build/, which make creates. `make signoff` takes four to
+five hours on this machine with 15 cores. `make handoff` reads the final
+database that `make signoff` left in build/flow/final and takes about 15
+minutes. `make picture` draws the layout picture from the final GDS.
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off:
