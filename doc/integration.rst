@@ -38,9 +38,10 @@ spey_gw_MODE_CORNER.lib             Timing model for func, shift and capture at 
 spey_gw.v                           Final netlist without supply pins and without physical cells
 spey_gw.pg.v                        Final netlist with supply pins and every instance of the GDS
 spey_gw_CORNER.spef                 Parasitics at the slow, typ and fast extraction corners
-spey_gw_MODE.sdc                    Constraints as applied to the final netlist, with the reason of
-                                    each exception as its comment; identical at the three corners
-sdc/spey_gw_MODE_CORNER.sdc         The same, as each corner's session applied it
+spey_gw_MODE_CORNER.sdc             Constraints as applied to the final netlist at each corner, with
+                                    the reason of each exception as its comment; the port delays
+                                    name the register at the mean clock arrival, which differs
+                                    between corners
 constraints/\*.sdc                  Source constraints, with the reason beside each exception
 reference/                          Flat port figures and port constraints for the model check
 ==================================  ==============================================================

@@ -147,18 +147,15 @@ reason = "a FIFO word is read only while the synchronized write pointer shows it
 # ============================================================================
 
 # Byte FIFO pointers and transmit done
+# The top bit of a Gray pointer equals that of its binary count, and
+# synthesis keeps one flop for both. The first full sign-off's netlist kept
+# the binary name (u_tx_fifo.wr_binary) and needed an entry of its own; the
+# closing run's netlist keeps the Gray name, which this entry covers
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_rmii_*.u_*_fifo.wr_gray", "u_rmii_*.u_*_fifo.rd_gray", "u_rmii_*.u_tx_done_sync.src_toggle"]
 reason = "Gray-coded FIFO pointers and the transmit-done toggle, each into a two-flop synchronizer"
 
-# The top bit of a Gray pointer equals that of its binary count, and
-# synthesis may keep one flop for both
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rmii_*.u_tx_fifo.wr_binary"]
-to     = ["u_rmii_*.u_tx_fifo.u_wr_pointer_sync.stage1"]
-reason = "top bit of the write pointer, shared by its Gray and binary forms, into a two-flop synchronizer"
 
 # FIFO words
 [[crossing]]
