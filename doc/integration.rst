@@ -15,11 +15,14 @@ its supply grid ends on TopMetal1, and TopMetal2 is left to the chip. The
 functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
-The figures in these notes come from the final database of the routed run
-(runs/routing.rst) and from its first full sign-off (runs/signoff.rst), which
-is the last sign-off record. The closing sign-off run will produce a new final
-database, and ``make handoff`` then rebuilds every view from it. Until that run
-is recorded, the figures below are those of the first full sign-off.
+The views were built by ``make handoff`` from the final database of the
+closing sign-off run (runs/signoff.rst) and read back by ``make
+handoff_check``, which passed on the abstract and on all nine timing models.
+Section 10 gives that run's sign-off status. The figures of sections 2 to 9
+(pin budgets, drop, clock latencies, model tolerances) were measured on the
+database of the first full sign-off (runs/signoff_first.rst) and have not been
+restated from the closing run; the closing run's own figures are in
+runs/signoff.rst and runs/handoff.rst.
 
 1.1 Views
 ---------
@@ -504,38 +507,39 @@ In the run of runs/handoff.rst it rejected all three: the moved pin as
 10 Sign-off status
 ==================
 
-The block is not signed off. The last sign-off record is the first full
-sign-off (runs/signoff.rst), which ran the sign-off command on the final GDS
-of runs/routing.rst in func, shift and capture at the slow, typical and fast
-corners and gave SIGNOFF FAIL. The views of section 1.1 were built from that
-same final database (the GDS and the database match the sign-off run's
-inputs byte for byte). The closing sign-off run comes later, and its record
-will replace the figures below.
+The block is not signed off. The closing sign-off run (runs/signoff.rst) ran
+the sign-off command on the final GDS in func, shift and capture at the slow,
+typical and fast corners and gave SIGNOFF FAIL. The views of section 1.1 were
+built from that run's final database.
 
 The table gives what was signed off and what was not in that run.
 
 ==============================================  ======  ==================================================
 Item                                            Result  Figure or note
 ==============================================  ======  ==================================================
-DRC, kit deck and extra rules                   pass    0 markers; SRAM interiors and density not checked
+DRC, kit deck and extra rules                   pass    SRAM interiors and density not checked
 LVS                                             pass    SRAMs as black boxes
-Routing, antennas, power grid, IR drop          pass    IR drop 0.11% VDD, 0.10% VSS
-Equivalence, crossings, bench, gate simulation  pass
-Setup slack                                     fail    -3.58 ns func, -2.74 ns capture, slow corner;
-                                                        shift meets
-Hold slack                                      fail    -0.22 ns shift and capture, fast corner;
-                                                        -0.05 ns func
-Slew and load                                   fail    up to 5.00 ns and 545 fF, slow corner
-Clocks                                          fail    clock pin slew 265 ps at typical on 20 registers;
-                                                        lane port register skew 1.215 ns in shift
-Constraints (sdc)                               pass    after the window change recorded in signoff.rst
-Mutants                                         open    22 of 30 caught, bar 26
+Routing, antennas, power grid, IR drop          pass    IR drop 0.11% VDD, 0.09% VSS
+Equivalence, bench, gate simulation             pass
+Crossings                                       pass    after one configuration entry was corrected
+Setup slack                                     fail    -1.96 ns func and capture, slow corner;
+                                                        -0.92 ns s_axi_awvalid to s_axi_wready; shift meets
+Hold slack                                      fail    -0.24 ns func (slow), -0.13 ns (fast);
+                                                        -0.10 to -0.17 ns shift and capture
+Slew and load                                   pass    worst 2.34 ns and 281 fF, slow corner
+Fanout                                          fail    55 on one copy of the RMII clock mux
+Clocks                                          fail    clock pin slew 730 ps at typical on 49 registers;
+                                                        scan_clk port register skew 1.75 ns shift,
+                                                        2.59 ns capture
+Constraints (sdc, constrained, exceptions)      pass
+Mutants                                         open    24 of 30 caught and one equivalent, bar 85%
 Scan shift, clock controllers, four-state       pass    project checks of the same run
-Core insertion delay from the port              fail    3.435 ns against 3.0 ns
+Core insertion delay from the port              fail    3.380 ns against 3.0 ns, skew 0.566 ns
+Placed utilization                              fail    62.3% against 50 to 62%
 ==============================================  ======  ==================================================
 
 The models hold only the paths through the block's pins, so timing the chip
 with them does not show the block's own register-to-register misses. One of
-them bears on the chip directly: the worst functional path is a ctrl_clk to
-core_clk path, which leaves no room for ctrl_clk to arrive late at its pin
-(section 4.2).
+them bears on the chip directly: in the closing run ctrl_clk reaches its
+registers 1.07 ns after the core clock's mean, which sets the ctrl-side hold
+misses, so ctrl_clk must not arrive later at its pin than section 4.2 allows.

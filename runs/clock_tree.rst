@@ -293,3 +293,20 @@ slack 0.012 ns against -0.286 ns, but the total negative setup slack is
   (7,500 um2) of cell area, and the clock power that they bring was not
   estimated.
 
+11 Closing run
+==============
+
+The closing run (runs/signoff.rst) built the chosen structure with the fitted
+wire RC of runs/parasitics.rst. On the extracted routed database (``make
+clock_report_final``) the core clock reaches its sinks between 2.814 and
+3.380 ns with 0.566 ns of skew, against 3.435 ns and 0.589 ns in the first full
+sign-off, so the insertion still misses 3.0 ns by 0.38 ns. On global routes
+the balance passes estimated 3.2 to 4.3 ns and put chains on the latest
+branch, so the structure's gain of section 7 did not carry over whole. The
+lane clocks meet both targets (1.618 / 0.325 ns and 1.423 / 0.147 ns). ctrl_clk,
+balanced with five delay cells on placement parasitics, arrives 1.07 ns after
+the core mean once routed. One copy of the RMII clock mux that the cloning
+made was left out of the tree builder's nets and drives 55 registers directly,
+which the sign-off command fails on fanout, typical-corner clock pin slew (730
+ps) and scan_clk port register skew.
+

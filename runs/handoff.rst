@@ -137,7 +137,14 @@ their own reason::
   outputs), because write_timing_model keeps only the latest arrival.
 - The abstract carries no antenna values, and the chip must protect the nets
   into the block's inputs itself.
-- The views rest on the database of the first full sign-off, which is not
-  signed off (runs/signoff_first.rst). They must be built again from the closing
-  run's database, with the check.
+- The views were built again from the closing run's database (runs/signoff.rst,
+  not signed off) with ``make handoff`` (37 minutes, two sessions at a time,
+  reniced beside the sign-off run) and ``make handoff_check`` passed: the
+  abstract (2,189.76 x 1,691.76 um, 210 signal pins, 57 TopMetal1 supply
+  shapes) and all nine models within the same allowance A of 0.07 ns, which
+  therefore held on a second database; ``make handoff_check_fails`` rejected the
+  moved pin, the wrong-mode model and the missing model again. That build
+  first stopped because the constraints applied at the three corners named
+  different registers for the mean clock arrival, so the views now carry one
+  applied SDC a mode and corner.
 - Density and the SRAM interiors were not checked at block level.

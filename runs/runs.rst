@@ -196,6 +196,17 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 3,616,680
 
+   * - closing run
+     - reworked RTL, mapping, fitted RC and repair, gate copies, delay-cell
+       ctrl balance; commit 6999b17, resumed at global routing on 06fd1dd
+     - GDS, sign-off (runs/signoff.rst)
+     - -1.96
+     - -176.4
+     - -0.24
+     - 0
+     - 0
+     - 3,616,680
+
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage row, which gives
 the stage's read-back figures on an extraction scaled to sign-off's corners,
