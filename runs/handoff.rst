@@ -138,8 +138,8 @@ their own reason::
 - The abstract carries no antenna values, and the chip must protect the nets
   into the block's inputs itself.
 - The views were built again from the closing run's database (runs/signoff.rst,
-  not signed off) with ``make handoff`` (37 minutes, two sessions at a time,
-  reniced beside the sign-off run) and ``make handoff_check`` passed: the
+  not signed off) with ``make handoff`` (two sessions at a time, reniced beside the
+  sign-off run: 37 minutes to the stop described below, 4 minutes after it) and ``make handoff_check`` passed: the
   abstract (2,189.76 x 1,691.76 um, 210 signal pins, 57 TopMetal1 supply
   shapes) and all nine models within the same allowance A of 0.07 ns, which
   therefore held on a second database; ``make handoff_check_fails`` rejected the

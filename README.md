@@ -11,8 +11,9 @@ one flat design in IHP SG13G2 with eight SRAM macros and a 120 MHz core clock.
 
 ![spey_gw routed: Metal2 to TopMetal1 of the final GDS](doc/figures/spey_gw_routed.png)
 
-*The routed block (runs/routing.rst): 2,189.76 x 1,691.76 um die, eight SRAM
-macros, Metal1 to Metal5 for signals and TopMetal1 straps for the supplies.*
+*The routed block of the closing run (runs/signoff.rst): 2,189.76 x 1,691.76 um
+die, eight SRAM macros, Metal1 to Metal5 for signals and TopMetal1 straps for
+the supplies.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -97,7 +98,7 @@ or an unconnected supply), the floorplan and scan check and its failing case,
 `signoff run --early` on the placed database, the clock controller simulations
 and the four-state simulation with its failing case.
 
-`make signoff` (outside CI, three to four hours on this machine) builds from synthesis to GDS and
+`make signoff` (outside CI, about four hours on this machine) builds from synthesis to GDS and
 runs `signoff run signoff/spey_gw.toml` in every mode and corner, then the
 project's own checks: the scan shift simulation of the final netlist, the clock
 controller and four-state simulations, the insertion delay and skew report on
@@ -121,8 +122,8 @@ machine sets them.
     make handoff               # views for chip assembly into build/handoff
     make handoff_check         # reads the views back against the routed block
 
-Every output goes to build/, which make creates. `make signoff` takes four to
-five hours on this machine with 15 cores. `make handoff` reads the final
+Every output goes to build/, which make creates. `make signoff` takes about four
+hours on this machine with 15 cores. `make handoff` reads the final
 database that `make signoff` left in build/flow/final and takes about 15
 minutes. `make picture` draws the layout picture from the final GDS.
 
