@@ -138,7 +138,7 @@ cells from an open flag through the idle and token counts, the threshold
 multiply and compare, the round-robin choice and the count update, all in one
 cycle (runs/synthesis.rst gives 37 levels for the allocator alone). The
 translator and write-back paths cross the die between their units. None of
-these was touched by the RTL changes of this milestone, and the core scan
+these was touched by the RTL changes after the first full sign-off, and the core scan
 domain has 12 flops to spare, so a registered stage in each needs a new chain
 plan. The output path s_axi_awvalid to s_axi_wready is combinational through
 the register block (its ready terms), and misses its 6.7 ns budget by 0.92 ns
