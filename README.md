@@ -83,9 +83,8 @@ paths repaired on placement parasitics only, the fanout, slew and skew of one
 copied RMII clock mux, the core clock's insertion delay (3.38 ns against 3.0 ns), the placed utilization (62.3% against 62%) and the mutant bar. Each was attempted in one
 closing run, not in three different ones, so none of them
 is declared beyond reach. runs/signoff.rst says what each comes from and what is
-next. `.ci/run` passed on a clean clone of 6999b17 with an empty HOME in 12
-minutes; the commits after it change no file that CI reads but the sign-off
-configuration, whose lock check CI runs.
+next. `.ci/run` passed on a clean clone of 7c32a65 with an empty HOME in 13
+minutes; the commits after it change only this README.
 
 ## Test command
 
