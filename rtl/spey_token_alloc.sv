@@ -42,36 +42,31 @@ module spey_token_alloc (
   // ==========================================================================
 
   logic [7:0] idle;
-  logic [4:0] token_count;
-  logic [3:0] idle_count;
+  logic [1:0] need_of [8];
+  logic [4:0] need;
 
   always_comb begin
-    token_count = '0;
-    idle_count = '0;
+    need = '0;
     for (int v = 0; v < 8; v++) begin
       idle[v] = (outstanding[v] == 2'd0) && !open[v];
-      token_count = token_count + 5'(outstanding[v]);
-      idle_count = idle_count + 4'(idle[v]);
+      need_of[v] = outstanding[v] | {1'b0, idle[v]};
+      need = need + 5'(need_of[v]);
     end
   end
 
   // An idle VC draws on its own standing reserve, so it must leave the others'
   // reserves intact: free >= 5 * (tokens + idle VCs). The owner also keeps its
-  // own reserve aside, which is one more frame.
-  logic [5:0] idle_need;
-  logic [5:0] owner_need;
-  logic [8:0] idle_threshold;
-  logic [8:0] owner_threshold;
+  // own reserve aside, which is one more frame. The free count is divided by
+  // the frame size instead of multiplying the need, so that the division runs
+  // beside the count and not after it.
+  logic [4:0] free_frames;
   logic       idle_fits;
   logic       owner_fits;
 
   always_comb begin
-    idle_need = 6'(token_count) + 6'(idle_count);
-    owner_need = idle_need + 6'd1;
-    idle_threshold = 9'(idle_need) * 9'(FRAME_BLOCKS);
-    owner_threshold = 9'(owner_need) * 9'(FRAME_BLOCKS);
-    idle_fits = 9'(free_min) >= idle_threshold;
-    owner_fits = 9'(free_min) >= owner_threshold;
+    free_frames = 5'(free_min / 7'(FRAME_BLOCKS));
+    idle_fits = need <= free_frames;
+    owner_fits = need < free_frames;
   end
 
   // ==========================================================================
@@ -79,21 +74,25 @@ module spey_token_alloc (
   // ==========================================================================
 
   logic [7:0] candidate;
+  logic [7:0] from_pointer;
+  logic [7:0] ahead;
+  logic [7:0] grant;
   logic       offer;
   logic [2:0] offer_vc;
 
+  // The first candidate at or after the pointer wins, else the first one
   always_comb begin
     for (int v = 0; v < 8; v++) begin
       candidate[v] = (idle[v] && idle_fits)
                    || (owner_valid && owner == 3'(v) && outstanding[v] < 2'(OWNER_TOKENS) && owner_fits);
+      from_pointer[v] = 3'(v) >= grant_pointer;
     end
-    offer = 1'b0;
+    ahead = candidate & from_pointer;
+    grant = (|ahead) ? (ahead & -ahead) : (candidate & -candidate);
+    offer = |candidate;
     offer_vc = '0;
-    for (int k = 7; k >= 0; k--) begin
-      if (candidate[3'(grant_pointer + 3'(k))]) begin
-        offer = 1'b1;
-        offer_vc = grant_pointer + 3'(k);
-      end
+    for (int v = 0; v < 8; v++) begin
+      offer_vc = offer_vc | ({3{grant[v]}} & 3'(v));
     end
   end
 
@@ -172,7 +171,11 @@ module spey_token_alloc (
         if (take_offer) begin
           token_valid <= 1'b1;
           token_vc <= offer_vc;
-          outstanding[offer_vc] <= outstanding[offer_vc] + 2'd1;
+          for (int v = 0; v < 8; v++) begin
+            if (grant[v]) begin
+              outstanding[v] <= outstanding[v] + 2'd1;
+            end
+          end
           grant_pointer <= offer_vc + 3'd1;
         end
       end
