@@ -111,7 +111,37 @@ module spey_tsx_translator #(
   // Shared 32-bit adder
   // ==========================================================================
 
-  // Range check in two halves of t_in - ref_in, then ref_out + product in two halves
+  // The range check has an adder of its own, so that the time operand never
+  // reaches the product and result registers through the shared one
+  logic [31:0] range_a;
+  logic [31:0] range_b;
+  logic        range_carry_in;
+  logic [31:0] range_sum;
+  logic        range_carry_out;
+
+  always_comb begin
+    if (step == STEP_RANGE_LOW) begin
+      range_a        = difference_sum[31:0];
+      range_b        = difference_carry[31:0];
+      range_carry_in = 1'b1;
+    end else begin
+      range_a        = difference_sum[63:32];
+      range_b        = difference_carry[63:32];
+      range_carry_in = carry;
+    end
+  end
+
+  spey_tsx_adder #(
+    .WIDTH (32)
+  ) u_range (
+    .a         (range_a),
+    .b         (range_b),
+    .carry_in  (range_carry_in),
+    .sum       (range_sum),
+    .carry_out (range_carry_out)
+  );
+
+  // ref_out + product in two halves
   logic [31:0] add_a;
   logic [31:0] add_b;
   logic        add_carry_in;
@@ -119,28 +149,15 @@ module spey_tsx_translator #(
   logic        add_carry_out;
 
   always_comb begin
-    case (step)
-      STEP_RANGE_LOW: begin
-        add_a        = difference_sum[31:0];
-        add_b        = difference_carry[31:0];
-        add_carry_in = 1'b1;
-      end
-      STEP_RANGE_HIGH: begin
-        add_a        = difference_sum[63:32];
-        add_b        = difference_carry[63:32];
-        add_carry_in = carry;
-      end
-      STEP_OFFSET_LOW: begin
-        add_a        = reference_out[31:0];
-        add_b        = {product_high[25:0], product_low};
-        add_carry_in = 1'b0;
-      end
-      default: begin
-        add_a        = reference_out[63:32];
-        add_b        = {{21{product_high[36]}}, product_high[36:26]};
-        add_carry_in = carry;
-      end
-    endcase
+    if (step == STEP_OFFSET_LOW) begin
+      add_a        = reference_out[31:0];
+      add_b        = {product_high[25:0], product_low};
+      add_carry_in = 1'b0;
+    end else begin
+      add_a        = reference_out[63:32];
+      add_b        = {{21{product_high[36]}}, product_high[36:26]};
+      add_carry_in = carry;
+    end
   end
 
   spey_tsx_adder #(
@@ -287,11 +304,11 @@ module spey_tsx_translator #(
     end else begin
       case (step)
         STEP_RANGE_LOW: begin
-          carry <= add_carry_out;
+          carry <= range_carry_out;
         end
         STEP_RANGE_HIGH: begin
           saturate  <= ~in_range;
-          negative  <= add_sum[31];
+          negative  <= range_sum[31];
           digit_raw <= digit_next;
           carry     <= digit_carry_out;
         end
