@@ -420,7 +420,6 @@ module spey_frer #(
     end
   end
 
-  logic [57:0] entry_history;
   logic [15:0] entry_passed;
   logic [15:0] entry_discarded;
   logic [5:0]  compute_handle;
@@ -431,26 +430,56 @@ module spey_frer #(
   logic [57:0] kept_entry;
   logic [57:0] committed_entry;
 
-  assign entry_history   = compute_bypass ? wb_history : data_history;
   assign entry_passed    = compute_bypass ? wb_counts[31:16] : data_counts[31:16];
   assign entry_discarded = compute_bypass ? wb_counts[15:0] : data_counts[15:0];
   assign compute_handle  = mark_handle[compute_port];
   assign compute_seq     = mark_seq[compute_port];
 
-  spey_frer_recovery u_recovery (
-    .armed           (entry_history[57]),
-    .last_seen       (entry_history[56:40]),
-    .recovery_seq    (entry_history[39:24]),
-    .history         (entry_history[23:0]),
+  // Recovery runs on both sources of the entry and the bypass selects its
+  // results, which keeps the bypass flag's fanout off the window arithmetic
+  logic        duplicate_wb;
+  logic        rogue_wb;
+  logic [57:0] kept_entry_wb;
+  logic [57:0] committed_entry_wb;
+  logic        duplicate_data;
+  logic        rogue_data;
+  logic [57:0] kept_entry_data;
+  logic [57:0] committed_entry_data;
+
+  spey_frer_recovery u_recovery_wb (
+    .armed           (wb_history[57]),
+    .last_seen       (wb_history[56:40]),
+    .recovery_seq    (wb_history[39:24]),
+    .history         (wb_history[23:0]),
     .seq             (compute_seq),
     .now             (now),
     .threshold       (threshold),
     .interval_on     (interval_on),
-    .duplicate       (duplicate),
-    .rogue           (rogue),
-    .kept_entry      (kept_entry),
-    .committed_entry (committed_entry)
+    .duplicate       (duplicate_wb),
+    .rogue           (rogue_wb),
+    .kept_entry      (kept_entry_wb),
+    .committed_entry (committed_entry_wb)
   );
+
+  spey_frer_recovery u_recovery (
+    .armed           (data_history[57]),
+    .last_seen       (data_history[56:40]),
+    .recovery_seq    (data_history[39:24]),
+    .history         (data_history[23:0]),
+    .seq             (compute_seq),
+    .now             (now),
+    .threshold       (threshold),
+    .interval_on     (interval_on),
+    .duplicate       (duplicate_data),
+    .rogue           (rogue_data),
+    .kept_entry      (kept_entry_data),
+    .committed_entry (committed_entry_data)
+  );
+
+  assign duplicate       = compute_bypass ? duplicate_wb : duplicate_data;
+  assign rogue           = compute_bypass ? rogue_wb : rogue_data;
+  assign kept_entry      = compute_bypass ? kept_entry_wb : kept_entry_data;
+  assign committed_entry = compute_bypass ? committed_entry_wb : committed_entry_data;
 
   logic        other_same_frame;
   logic        other_passed_same;
