@@ -333,7 +333,10 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
 # ----------------------------------------------------------------------------
 
 # ctrl_clk and core_clk are timed as synchronous, so the small ctrl tree is
-# delayed by a buffer chain at its mux to the mean insertion of the core tree
+# delayed to the mean insertion of the core tree. The delay cells sit on the
+# mux's functional input. In shift and capture scan_clk then reaches the ctrl
+# registers as early as the RMII registers, which share the port register
+# skew window with them.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
@@ -341,8 +344,9 @@ proc mean_insertion {clock} {
   dict get [lindex [::clock_arrival::measure $clock] 2] slow
 }
 
-set ctrl_root [output_net u_ctrl_clock_mux.u_cell X]
-lassign [centre [$ctrl_root getFirstOutput]] ctrl_x ctrl_y
+set ctrl_mux [$block findInst u_ctrl_clock_mux.u_cell]
+set ctrl_input [$ctrl_mux findITerm A0]
+lassign [centre $ctrl_input] ctrl_x ctrl_y
 set core_mean [mean_insertion core_clk]
 set ctrl_mean [mean_insertion ctrl_clk]
 puts [format "cts: mean insertion core %.3f ns, ctrl %.3f ns" [expr {$core_mean * 1e9}] [expr {$ctrl_mean * 1e9}]]
@@ -350,7 +354,7 @@ puts [format "cts: mean insertion core %.3f ns, ctrl %.3f ns" [expr {$core_mean 
 set chain_length 0
 set step_count 1
 while {$core_mean - $ctrl_mean > $ctrl_balance_ns * 1e-9 && $chain_length < 80} {
-  insert_chain $ctrl_root $ctrl_delay_buffer [lrepeat $step_count [list $ctrl_x $ctrl_y]] ctrl_balance_[incr chain_length]
+  insert_chain [$ctrl_input getNet] $ctrl_delay_buffer [lrepeat $step_count [list $ctrl_x $ctrl_y]] ctrl_balance_[incr chain_length] [list $ctrl_input]
   estimate_parasitics -placement
   set previous $ctrl_mean
   set ctrl_mean [mean_insertion ctrl_clk]
@@ -369,8 +373,10 @@ detailed_placement
 tee -variable sdc_log [list read_sdc $sdc_file]
 estimate_parasitics -placement
 
+# Gate cloning is off once the tree stands: it copied the RMII clock mux and
+# hung 55 registers on the copy with no tree behind it
 set_dont_use $dont_use_cells
-repair_timing -setup -setup_margin $setup_repair_margin -max_passes $cts_setup_passes
+repair_timing -setup -setup_margin $setup_repair_margin -max_passes $cts_setup_passes -skip_gate_cloning
 
 # Setup repair strings dozens of rebuffer cells in series on side paths
 # (one chain took a path from -2.0 to -4.7 ns). Each rebuffer that drives

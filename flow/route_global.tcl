@@ -61,7 +61,7 @@ report_worst_slack -min >> $report
 set_dont_use $dont_use_cells
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   repair_electrical
-  repair_timing -setup -setup_margin $setup_repair_margin -max_passes $route_setup_passes
+  repair_timing -setup -setup_margin $setup_repair_margin -max_passes $route_setup_passes -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $setup_repair_margin
   detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair.rpt
