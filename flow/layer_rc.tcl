@@ -24,4 +24,8 @@ set_layer_rc -via TopVia2 -resistance 2.2E-03
 
 # Placement estimates have no layers: means over the same nets, vias included
 set_wire_rc -signal -resistance 1.78E-03 -capacitance 3.40E-04
-set_wire_rc -clock  -resistance 2.50E-03 -capacitance 3.50E-04
+
+# Clock values are matched to the mean insertion of the extracted routed tree
+# (core 3.03 ns, ctrl 4.01 ns at the slow corner). The signal values put the
+# core tree 1.1 ns late, so the ctrl balance overshot by that much.
+set_wire_rc -clock  -resistance 0.75E-03 -capacitance 2.00E-04
