@@ -112,3 +112,38 @@ are removed (flow/repair_procs.tcl, remove_buffer_chains).
 The fit uses one routed run. The detour round the central SRAMs is a
 floorplan matter and stays: moving the two SRAMs out of the centre was not
 tried in this series.
+
+5 Clock wire estimate
+=====================
+
+The placement estimate gave the clock nets the signal values (2.50 ohm/um and
+0.350 fF/um before the fit above), and the tree stage balanced the ctrl clock
+against the core tree on it. On the closing run's routed database the ctrl
+clock arrived 1.07 ns after the core mean. A scratch session read that
+database (final/spey_gw.odb of the release 1.0 run) with the functional
+constraints at the slow corner, timed the clock trees on placement estimates
+for several clock values and then on the sign-off extraction, and took the
+mean insertion of every domain from the same procedure that the constraints
+use for port budgets. The table gives the means in ns.
+
+==============================  ========  ========  ===========  ========
+Clock wire (ohm/um, fF/um)      core      ctrl      lane_tx      rmii
+==============================  ========  ========  ===========  ========
+2.50, 0.350 (flow until now)    4.170     4.242     2.149        2.358
+1.25, 0.350                     3.738     4.237     2.038        2.058
+0.75, 0.350                     3.590     4.235     1.999        1.933
+1.25, 0.250                     3.333     4.095     1.793        1.834
+0.75, 0.250                     3.218     4.094     1.761        1.740
+1.00, 0.200                     3.076     4.023     1.655        1.679
+0.75, 0.200 (chosen)            3.029     4.022     1.641        1.640
+Extraction, slow corner         3.026     4.007     1.448        1.424
+==============================  ========  ========  ===========  ========
+
+The estimate overstated the core tree by 1.14 ns and the ctrl tree, which is
+mostly delay cells, by 0.24 ns, so the ctrl chain was sized 0.9 ns too long.
+With 0.75 ohm/um and 0.200 fF/um (flow/layer_rc.tcl) the core and ctrl means
+fall within 16 ps of extraction. The clock nets run on Metal3 to Metal5 and
+the trunk has double spacing, which is why they carry less capacitance per
+micron than the signal average. The small lane and RMII trees stay about
+0.2 ns high, which errs towards more hold margin. Global-route estimates use
+the per-layer values and were not compared for clock nets.
