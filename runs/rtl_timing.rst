@@ -195,3 +195,65 @@ No clock tree, routing or sign-off timing was run on this RTL, so its placed
 figures are the only slack of this branch. The placed figures quoted in the trial
 commits were measured on an earlier main. Equivalence (the sign-off command's equiv and rtl checks) compares
 the final routed netlist, which this RTL does not have yet.
+
+5 Paths of the closing run
+==========================
+
+The closing sign-off of release 1.0 (runs/signoff.rst) missed setup on three
+families that the rework above had left alone. The sign-off timing report
+gives, grouped by start and end register at the slow corner in func:
+
+=================================================================  =========  =========
+Start and end                                                      Endpoints  Worst (ns)
+=================================================================  =========  =========
+u_conv.u_token_alloc.outstanding and open to outstanding            16         -1.964
+u_tsx.u_translator.time_select to product_high and the stamps       65         -1.058
+u_frer.compute_bypass to wb_history, wb_counts and the history       131        -1.005
+=================================================================  =========  =========
+
+Each was changed without a register, because the core scan domain has 12
+flops to spare.
+
+- Token allocator. The space check multiplied the need (tokens plus idle VCs)
+  by the frame size and compared it with the free count, after the count.
+  The free count is now divided by the frame size beside the count, and the
+  need is compared with the quotient (free >= 5n is the same as
+  floor(free / 5) >= n). The round-robin choice takes the lowest candidate at
+  or after the pointer by a masked lowest-bit search instead of a rotated
+  priority chain, and the count update uses the one-hot grant.
+- Translator. The range check used the shared 32-bit adder in its two
+  steps, so the time select reached the product and result registers
+  through it, although they load the adder's sum only in later steps. The
+  range check now has an adder of its own (u_range), and the shared adder
+  sees only the reference and the product.
+- Elimination. The bypass flag selected the entry (write-back or read) ahead
+  of the vector recovery, and its fanout of about 150 led the window
+  arithmetic. The recovery now runs on both entries (u_recovery_wb and
+  u_recovery) and the flag selects its results.
+
+The table gives scratch syntheses of each unit alone (the flow's ABC script
+at the core period, slow corner, no wires, ideal clocks) before and after.
+
+==========================  ==================  ==================  ===============
+Unit                        Worst slack before  Worst slack after   Area (um2)
+==========================  ==================  ==================  ===============
+spey_token_alloc            +0.32 ns, 37 cells  +2.76 ns, 26 cells  9,671 to 8,164
+spey_tsx_translator         +0.96 ns            +1.58 ns            30,660 to 31,991
+spey_frer                   -1.62 ns            -1.18 ns            316,375 to 321,907
+==========================  ==================  ==================  ===============
+
+The allocator was proved equal to the previous RTL with Yosys (equiv_make,
+equiv_simple and equiv_induct on the same registers), and the proof was seen
+to fail once on a changed owner check. The translator's result output
+differs from before outside its result cycle, so it was not compared
+formally, and the elimination change moves a multiplexer behind a
+combinational function, which was reasoned and not proved. The unit
+testbenches of the converter, the translator and the elimination unit pass,
+and the bench passes 12 of 12 runs on the RTL. The core scan domain keeps
+7,788 flops.
+
+The elimination unit's remaining path runs from the read entry through the
+recovery's age and window arithmetic into the decision and the counts
+(-0.89 ns at placement in the run of runs/signoff.rst). Moving the age test
+into the read stage needs a flop and must follow the write-back bypass
+exactly, and was not done.
