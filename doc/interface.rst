@@ -146,8 +146,10 @@ registers, whose insertion delay is up to 3.5 ns.
 ===========
 
 The address space is divided into windows of 4 KB, one for each unit. An access to
-an unused window or offset is answered with SLVERR. Registers are 32 bits wide and
-reset to 0 unless stated.
+an unused window or offset is answered with SLVERR. A read answered with SLVERR
+returns 0 as its data, also when a core reset cuts it. Reads from an unused offset
+of the lane and converter windows are the exception, and their data are not defined.
+Registers are 32 bits wide and reset to 0 unless stated.
 
 Counters (RO) count events from reset and wrap. RMII RX_GOOD and TX_FRAMES have 24
 bits and every other counter 16 bits, read as the low bits of the register. No

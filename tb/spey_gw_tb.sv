@@ -428,17 +428,22 @@ module spey_gw_tb;
     end
   endtask
 
-  // Unused offsets and windows answer SLVERR
+  // Unused offsets and windows answer SLVERR, and with 0 as data outside
+  // the lane and converter windows. Run after frames have been sent, so
+  // that no counter of the unit reads 0.
   task automatic check_error_answers();
     bit [15:0] unused [$] = '{16'h0010, 16'h1010, 16'h1800, 16'h200C, 16'h3018, 16'h3080, 16'h4030,
-                              16'h5030, 16'h6030, 16'h700C, 16'h7FFC, 16'h800C, 16'h8010, 16'h8FFC,
-                              16'h9008, 16'hA000, 16'hF004};
+                              16'h4500, 16'h5030, 16'h5600, 16'h6030, 16'h6048, 16'h700C, 16'h7010,
+                              16'h7FFC, 16'h800C, 16'h8010, 16'h8FFC, 16'h9008, 16'h9FFC, 16'hA000,
+                              16'hF004};
     bit [31:0] value;
     bit [1:0] response;
     foreach (unused[i]) begin
       Bench::read(unused[i], value, response);
       if (response != SLVERR)
         bench_error($sformatf("axi: read of unused %h gave response %0d, expected SLVERR", unused[i], response));
+      if (!(unused[i][15:12] inside {4'h1, 4'h2}) && value != 32'h0)
+        bench_error($sformatf("axi: read of unused %h gave data %h with SLVERR, expected 0", unused[i], value));
     end
   endtask
 
@@ -1209,8 +1214,8 @@ module spey_gw_tb;
         core_rst_n = 1;
       end
     join
-    if (response != SLVERR)
-      bench_error($sformatf("axi: read cut by core reset gave %0d", response));
+    if (response != SLVERR || value != 32'h0)
+      bench_error($sformatf("axi: read cut by core reset gave %0d with data %h", response, value));
     wait (core_rst_n);
     Bench::read_expect(REG_ID, 32'h5350_4757);
     Bench::configure();
