@@ -147,3 +147,128 @@ and workload, 16: registers and workload, 22: reset_rmii and reset_core); the
 sign-off run tried all twelve. The interframe gap check of the PHY models was already in
 the bench and was not changed; it is suspended only while a reset may cut a
 frame.
+
+6 Closing draw
+==============
+
+The reworked RTL of the closing run (runs/signoff.rst) gave a new draw. That run
+caught 24 of 30 with one more proved equivalent (27, the converter's access
+select), and 17 of 20 in control logic with one equivalent (103). The RTL has not
+changed since, so the run of this section drew the same mutants.
+
+6.1 Survivors and the test added
+--------------------------------
+
+The table lists the survivors of the closing run with their verdict in the run of
+section 6.3. Mutants 17 and 18 change one MAC only (A and B in that order).
+
+======  ==========================================  ========  ========
+Number  Mutant                                      Closing   This run
+======  ==========================================  ========  ========
+4       u_lane.u_tx.slot_fct_q never reset          survived  survived
+14      u_conv.header_index_select never reset      survived  survived
+16      u_egress_space.vc_head never reset          survived  survived
+17      u_rmii_a.u_tx, bit 2 of the state after     survived  survived
+        the flush-to-gap transition stuck at 1
+18      u_rmii_b register index 3 read as the       survived  caught
+        transmit frame count                                  (registers)
+24      u_rmii_b.u_rx.rx_er_pin never reset         survived  survived
+94      u_lane_txq.u_core, drop command decode      survived  survived
+102     u_egress_a.u_gate, fetch discard            survived  survived
+110     u_conv.u_eth_to_lane_a, settle on a good    survived  survived
+        close
+======  ==========================================  ========  ========
+
+Every other mutant of both draws was caught in both runs, apart from the two
+proved equivalent. Mutants 19 and 106 were caught by another run than before
+(registers and corners).
+
+The interface now states the data of an SLVERR read (interface, section 2). It is
+0, also for a read cut by a core reset. The lane and converter windows select
+their read data from only part of the offset, so an unused offset there can
+return a register, and their data are not defined. The time, elimination,
+egress, RMII and lane-bound queue windows, the global window and the unused
+windows return 0 at every unused offset, as their read multiplexers show. The
+registers run now reads 22 unused offsets, at least one in each window, and
+checks the data where the rule holds. It does so after frames have been sent
+on both ports, so that no counter of a unit reads 0. The read cut by a core
+reset also checks its data. Mutant 18 returns RMII B TX_FRAMES at every unused
+offset of its window.
+
+6.2 Survivors that the ports do not show
+----------------------------------------
+
+Each survivor below was applied by hand to a scratch copy of the RTL outside the
+repository. The bench ran its twelve runs and one more that resets the lane in
+mid-traffic and then makes the far end reject a token and a frame, so that the
+gateway replays from its retry slots. A digest of every output port, taken at
+each edge of core_clk, rmii_clk and lane_tx_clk, was printed every 5 us and
+compared with the unmutated RTL. The digest covers every functional output.
+For each mutant all 13 runs passed, and every
+digest was equal. For the registers that lose their reset, the copy also started
+from a value other than 0, and the value at each reset was printed.
+
+- Mutant 4 (slot_fct_q) held 10111011 when the lane reset cut the traffic, and
+  all ones at the later resets. A token was replayed from slot 2 after the last
+  reset. The transmitter reads the slot only while it replays, and a replay
+  covers the sequence numbers from the oldest unacknowledged one up to the next
+  one. Both return to 0 at every link loss, so each slot that a replay reads was
+  written after the link came up. A reset leaves the link down.
+- Mutant 14 (header_index_select) held 0x40 when the core reset cut a frame. The
+  flop is loaded at every core_clk edge, also during the reset, and the framers
+  read it only in their header state, which starts cycles after the release.
+- Mutant 16 (vc_head) held non-zero heads for every open VC when the core reset
+  cut the traffic. A head is read only for a VC that is open, and a VC is opened
+  only by the start of a packet, which writes its head. The open flags are reset.
+- Mutant 24 (rx_er_pin) was 1 at the RMII reset of reset_rmii and at the core
+  reset of reset_core, with rx_er held high through both. The flop is loaded at
+  every rmii_clk edge and read only in the data state, which comes no earlier
+  than the third edge after the release.
+- Mutant 17 changes only the transition out of the flush state, which follows
+  an underrun of the transmit FIFO. No run entered that state. A scratch run
+  then swept the arrival of frames on both RMII ports against the start of a
+  frame on both, in steps of 3 ns over 90 ns and with 20 to 120 ns between the
+  ports, with and without a second lane packet being written to the egress
+  buffers. It reached the translator's longest wait of 56 core cycles (three
+  other requests ahead), and the transmit FIFO still held the next byte at
+  least two rmii_clk cycles before the line needed it. No underrun occurred. A
+  reset of either domain returns the transmitter and both halves of its FIFO to
+  reset together, so a cut frame leaves no partial frame behind it. This rests on
+  simulation and the rate argument, and was not proven.
+
+6.3 Result
+----------
+
+The table compares the closing run with the run of this record (``signoff run
+signoff/spey_gw.toml --only bench,mutants -j 4`` on commit 40b5222).
+
+=====================  ==============  ==============  ======
+Draw                   Closing run     This record     Bar
+=====================  ==============  ==============  ======
+Over every module      24 of 30        25 of 30        26
+Control logic          17 of 20        17 of 20        14
+=====================  ==============  ==============  ======
+
+The command's own lines:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 58 s
+   OPEN  mutants      1 of 2 items passed, 855 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   18,all,caught,test=registers,"rtl/spey_rmii_mac.sv:266: u_rmii_b.reg_index[0] stuck at 0 ..."
+
+The bar over every module is still missed by one, and the five survivors left
+are those of section 6.2. The twelve runs took 23.5 s of simulation together in
+that bench check, against 31.5 s in the closing run. Other runs shared the
+machine during this one.
+
+6.4 Not checked
+---------------
+
+The hand-applied copies of mutants 17 and 18 changed both MACs, and the sign-off
+applies each to one. The contention sweep is a scratch run and is not in the
+bench, because its 30 steps would add 1 to 2 ms of simulation to a run. The
+margin that it found, two rmii_clk cycles (40 ns) at the translator's longest
+wait, is the only guard against an underrun and is checked by no run. Control
+survivors 94, 102 and 110 were not worked on.
