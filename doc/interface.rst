@@ -473,7 +473,7 @@ and the outcome depends only on the order of the two compare slots.
    * - The first copy's FCS is bad
      - Its mark is cleared, its lane packet ends with EEP or is freed unsent, and
        the standby copy is released in its place.
-     - ``frer``
+     - ``frer`` (a bad first copy on each port)
 
 3.4 Gate list changes
 ---------------------
@@ -515,6 +515,13 @@ change swaps the two banks of the gate list macro in one core cycle.
        setting.
      - ``gates`` (gates enabled during a 1,492-byte frame, which must arrive
        whole)
+   * - An entry that starts shortly before a cycle start
+     - The entry runs until the cycle start, and the next cycle begins with the
+       first entry as section 2.6 gives. The RTL differs when the entry starts
+       in the core cycle before the cycle start. The next cycle's first entry
+       then runs for its own interval plus the late entry's interval.
+     - ``gates`` (entry 20 ns before the cycle start). The entry 10 ns before it
+       runs only with ``+late_entry`` and fails until the RTL is corrected.
 
 3.5 Configuration writes under traffic
 --------------------------------------
