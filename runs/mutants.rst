@@ -154,59 +154,110 @@ frame.
 The reworked RTL of the closing run (runs/signoff.rst) gave a new draw. That run
 caught 24 of 30 with one more proved equivalent (27, the converter's access
 select), and 17 of 20 in control logic with one equivalent (103). The RTL has not
-changed since, so the run of this section drew the same mutants.
+changed since, so the two runs of this section drew the same mutants. Run 1 is
+``signoff run signoff/spey_gw.toml --only bench,mutants -j 4`` on commit 40b5222,
+and run 2 the same on commit 23d28f2.
 
-6.1 Survivors and the test added
---------------------------------
+6.1 Survivors and the tests added
+---------------------------------
 
-The table lists the survivors of the closing run with their verdict in the run of
-section 6.3. Mutants 17 and 18 change one MAC only (A and B in that order).
+The table lists the survivors of the closing run with their verdicts in runs 1
+and 2. Mutants 17, 18, 102 and 110 change one instance only (RMII A, RMII B,
+egress A and converter port A), and mutant 94 changes one port of the
+lane-bound queue. Its survival before the new test matches port A, because the
+same change on port B failed the frer and corners runs in a scratch copy.
 
-======  ==========================================  ========  ========
-Number  Mutant                                      Closing   This run
-======  ==========================================  ========  ========
-4       u_lane.u_tx.slot_fct_q never reset          survived  survived
-14      u_conv.header_index_select never reset      survived  survived
-16      u_egress_space.vc_head never reset          survived  survived
-17      u_rmii_a.u_tx, bit 2 of the state after     survived  survived
+======  ==========================================  ========  ===========  ===========
+Number  Mutant                                      Closing   Run 1        Run 2
+======  ==========================================  ========  ===========  ===========
+4       u_lane.u_tx.slot_fct_q never reset          survived  survived     survived
+14      u_conv.header_index_select never reset      survived  survived     survived
+16      u_egress_space.vc_head never reset          survived  survived     survived
+17      u_rmii_a.u_tx, bit 2 of the state after     survived  survived     survived
         the flush-to-gap transition stuck at 1
-18      u_rmii_b register index 3 read as the       survived  caught
-        transmit frame count                                  (registers)
-24      u_rmii_b.u_rx.rx_er_pin never reset         survived  survived
-94      u_lane_txq.u_core, drop command decode      survived  survived
-102     u_egress_a.u_gate, fetch discard            survived  survived
-110     u_conv.u_eth_to_lane_a, settle on a good    survived  survived
-        close
-======  ==========================================  ========  ========
+18      u_rmii_b register index 3 read as the       survived  caught       caught
+        transmit frame count                                  (registers)  (registers)
+24      u_rmii_b.u_rx.rx_er_pin never reset         survived  survived     survived
+94      u_lane_txq.u_core, drop decode inverted,    survived  survived     caught
+        so a standby copy is dropped by any                                (frer)
+        command of its own
+102     u_egress_a.u_gate, a fetch overtaken by a   survived  survived     caught
+        cycle start is never discarded                                     (gates)
+110     u_conv.u_eth_to_lane_a, no settle time      survived  survived     survived
+        after a good close
+======  ==========================================  ========  ===========  ===========
 
-Every other mutant of both draws was caught in both runs, apart from the two
-proved equivalent. Mutants 19 and 106 were caught by another run than before
-(registers and corners).
+Every other mutant of both draws was caught in all three runs, apart from the
+two proved equivalent. Some were caught by another run than before (19 by
+registers, 106 by corners in run 1 and reset_lane in run 2).
 
-The interface now states the data of an SLVERR read (interface, section 2). It is
-0, also for a read cut by a core reset. The lane and converter windows select
-their read data from only part of the offset, so an unused offset there can
-return a register, and their data are not defined. The time, elimination,
-egress, RMII and lane-bound queue windows, the global window and the unused
-windows return 0 at every unused offset, as their read multiplexers show. The
-registers run now reads 22 unused offsets, at least one in each window, and
-checks the data where the rule holds. It does so after frames have been sent
-on both ports, so that no counter of a unit reads 0. The read cut by a core
-reset also checks its data. Mutant 18 returns RMII B TX_FRAMES at every unused
-offset of its window.
+The tests added are the following.
 
-6.2 Survivors that the ports do not show
+- The interface now states the data of an SLVERR read (interface, section 2).
+  It is 0, also for a read cut by a core reset. The lane and converter windows
+  select their read data from only part of the offset, so an unused offset there
+  can return a register, and their data are not defined. The time, elimination,
+  egress, RMII and lane-bound queue windows, the global window and the unused
+  windows return 0 at every unused offset, as their read multiplexers show. The
+  registers run now reads 22 unused offsets, at least one in each window, and
+  checks the data where the rule holds. It does so after frames have been sent
+  on both ports, so that no counter of a unit reads 0. The read cut by a core
+  reset also checks its data. Mutant 18 returns RMII B TX_FRAMES at every unused
+  offset of its window.
+- The frer run had a bad first copy only on port A. It now also sends one on
+  port B, 3 us ahead of a good copy on port A, which must be released in its
+  place (interface, section 3.3). Mutant 94 drops that standby copy on its
+  first word.
+- The gates run programs three entries in a 50 us cycle (class 7 for 20 us,
+  class 6, and class 5 from 20 ns before the cycle end) and queues eight class 7
+  frames and one class 6 frame. Class 7 must stay closed after its first 20 us in
+  every cycle (interface, section 2.6). Mutant 102 keeps the fetch of the late
+  entry across the cycle start, and the next cycle's first entry then also runs
+  for the late entry's interval.
+
+Each test was first run on a scratch copy of the RTL outside the repository,
+with the mutant applied by hand to both instances of its module. Each such copy
+failed the run named in the table, and the unmutated copy passed every run.
+
+6.2 Fault found in the egress gate
+----------------------------------
+
+The gates case was first written with the last entry 10 ns before the cycle
+start, and the unmutated RTL failed it:
+
+.. code-block:: text
+
+   BENCH ERROR rmii 0: class 7 frame on the wire from TSN 1617647 to 1623407 overlaps a closed gate
+
+That cycle started at TSN 1602000, so class 7 closes at 1622000. The port sent
+class 7 frames until about 40 us into the cycle. A probe in the scratch copy
+showed the cause. The entry advance and the cycle start fell in consecutive core
+cycles, so the fetch of the late entry was still a request when the cycle
+started, not yet in flight. The discard flag is set only for a fetch in flight,
+so the late entry was applied after the cycle start, and its interval was added
+to that of the first entry. With the entry 20, 30, 40 or 60 ns before the cycle
+start the fetch was in flight and discarded, and the run passed. By reasoning, a
+list change in the core cycle after an entry advance meets the same condition.
+That case was not run.
+
+The 10 ns case stays in the bench, and runs with ``+test=gates +late_entry``. It
+is not one of the sign-off runs, because the mutation check needs every run to
+pass on the unmutated RTL. It joins the gates run when the RTL is corrected.
+Interface section 3.4 and signoff/pending list the fault. The RTL was not
+changed here.
+
+6.3 Survivors that the ports do not show
 ----------------------------------------
 
-Each survivor below was applied by hand to a scratch copy of the RTL outside the
-repository. The bench ran its twelve runs and one more that resets the lane in
-mid-traffic and then makes the far end reject a token and a frame, so that the
-gateway replays from its retry slots. A digest of every output port, taken at
-each edge of core_clk, rmii_clk and lane_tx_clk, was printed every 5 us and
-compared with the unmutated RTL. The digest covers every functional output.
-For each mutant all 13 runs passed, and every
-digest was equal. For the registers that lose their reset, the copy also started
-from a value other than 0, and the value at each reset was printed.
+Each survivor below was applied by hand to a scratch copy of the RTL. The bench
+ran its twelve runs of commit 40b5222 and one more that resets the lane in
+mid-traffic (as reset_lane does) and then makes the far end reject a token and a
+frame, so that the gateway replays from its retry slots. A digest of every
+functional output, taken at each edge of core_clk, rmii_clk and lane_tx_clk, was
+printed every 5 us and compared with the unmutated RTL. For each mutant all 13
+runs passed, and every digest was equal. For the registers that lose their
+reset, the copy also started from a value other than 0, and the value at each
+reset was printed.
 
 - Mutant 4 (slot_fct_q) held 10111011 when the lane reset cut the traffic, and
   all ones at the later resets. A token was replayed from slot 2 after the last
@@ -236,39 +287,46 @@ from a value other than 0, and the value at each reset was printed.
   reset together, so a cut frame leaves no partial frame behind it. This rests on
   simulation and the rate argument, and was not proven.
 
-6.3 Result
+Mutant 110 removes the settle time after a good close on converter port A. It
+was not tried by hand.
+
+6.4 Result
 ----------
 
-The table compares the closing run with the run of this record (``signoff run
-signoff/spey_gw.toml --only bench,mutants -j 4`` on commit 40b5222).
+The table compares the closing run with runs 1 and 2.
 
-=====================  ==============  ==============  ======
-Draw                   Closing run     This record     Bar
-=====================  ==============  ==============  ======
-Over every module      24 of 30        25 of 30        26
-Control logic          17 of 20        17 of 20        14
-=====================  ==============  ==============  ======
+=====================  ===========  ===========  ===========  ======
+Draw                   Closing run  Run 1        Run 2        Bar
+=====================  ===========  ===========  ===========  ======
+Over every module      24 of 30     25 of 30     25 of 30     26
+Control logic          17 of 20     17 of 20     19 of 20     14
+=====================  ===========  ===========  ===========  ======
 
-The command's own lines:
+The command's own lines in run 2:
 
 .. code-block:: text
 
-   PASS  bench        20 of 20 items passed, 58 s
-   OPEN  mutants      1 of 2 items passed, 855 s
+   PASS  bench        20 of 20 items passed, 83 s
+           note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+   OPEN  mutants      1 of 2 items passed, 858 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
-   18,all,caught,test=registers,"rtl/spey_rmii_mac.sv:266: u_rmii_b.reg_index[0] stuck at 0 ..."
+   94,control,caught,test=frer,"rtl/spey_lane_txq_core.sv:147: 'cmd[p] == CMD_DROP' inverted ..."
+   102,control,caught,test=gates,"rtl/spey_egress_gate.sv:520: u_egress_a.u_gate.fetch_result stuck at 1 ..."
 
 The bar over every module is still missed by one, and the five survivors left
-are those of section 6.2. The twelve runs took 23.5 s of simulation together in
-that bench check, against 31.5 s in the closing run. Other runs shared the
-machine during this one.
+are those of section 6.3. The simulations of the twelve runs took 23.5 s
+together in run 1, 42.5 s in run 2 under a load average of about 12 from other
+work, and 27.1 s in a bench check alone on commit 23d28f2 at a load average of
+about 4 (``--only bench``, 30 s in all). The closing run's took 31.5 s. The two
+cases added lengthen the gates and frer runs by about 150 us and 36 us of
+simulated time.
 
-6.4 Not checked
+6.5 Not checked
 ---------------
 
-The hand-applied copies of mutants 17 and 18 changed both MACs, and the sign-off
-applies each to one. The contention sweep is a scratch run and is not in the
+The hand-applied copies changed every instance of a module, and the sign-off
+applies a mutant to one. The contention sweep is a scratch run and is not in the
 bench, because its 30 steps would add 1 to 2 ms of simulation to a run. The
 margin that it found, two rmii_clk cycles (40 ns) at the translator's longest
-wait, is the only guard against an underrun and is checked by no run. Control
-survivors 94, 102 and 110 were not worked on.
+wait, is the only guard against an underrun and is checked by no run. A list
+change in the core cycle after an entry advance was not run.
