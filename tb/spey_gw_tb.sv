@@ -841,9 +841,11 @@ module spey_gw_tb;
     bytes_t frame;
     bytes_t frame_10;
     bytes_t frame_11;
+    bytes_t frame_other;
     E2lExpect e;
     E2lExpect e_10;
     E2lExpect e_11;
+    E2lExpect e_other;
     bit [31:0] previous;
     bit [31:0] previous_bad;
     bit [31:0] previous_stream;
@@ -917,6 +919,22 @@ module spey_gw_tb;
     Bench::send_stream(5, 16'd7, 30);
     Bench::send_stream(5, 16'd6, 30);
     Bench::wait_delivered(200us, "sequence wrap");
+
+    // 9 after 10 on port A while a frame of stream 4 arrives on port B, then
+    // a copy of 9 on port B after the first has committed
+    Bench::send_stream(5, 16'd10, 30);
+    Bench::wait_phys_idle();
+    e = Bench::new_stream_frame(5, 16'd9, 30, frame);
+    void'(Bench::queue_copy(e, frame, 0));
+    Bench::decide(e);
+    e_other = Bench::new_stream_frame(4, 16'd12, 200, frame_other);
+    void'(Bench::queue_copy(e_other, frame_other, 1, 2us));
+    Bench::decide(e_other);
+    Bench::wait_phys_idle();
+    e = Bench::new_stream_frame(5, 16'd9, 30, frame);
+    void'(Bench::queue_copy(e, frame, 1));
+    Bench::decide(e);
+    Bench::wait_delivered(100us, "late copy of an out-of-order frame");
 
     // out of window, then recovery reset after the programmed interval
     Bench::read_ok(FRER_OUT_OF_WINDOW, previous);
