@@ -171,11 +171,13 @@ set balance_window {
 # port register window
 set lane_scan_delay_buffers 3
 
-# ctrl_clk is delayed to the mean core insertion within this tolerance. Delay
-# cells keep the chain short: 29 buffers stacked at the mux were spread by
-# legalization and gave scan_clk 7 ns in capture, which broke hold at the test
-# inputs
+# ctrl_clk is delayed to the mean core insertion within this tolerance, by
+# delay cells (about 0.56 ns each at the slow corner) and buffers for the
+# rest. Delay cells keep the chain short: 29 buffers stacked at the mux were
+# spread by legalization and broke hold at the test inputs.
 set ctrl_delay_buffer   sg13g2_dlygate4sd3_1
+set ctrl_delay_step_ns  0.60
+set ctrl_fine_buffer    sg13g2_buf_2
 set ctrl_balance_ns     0.10
 
 set hold_repair_margin  0.10

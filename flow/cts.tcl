@@ -351,16 +351,17 @@ set core_mean [mean_insertion core_clk]
 set ctrl_mean [mean_insertion ctrl_clk]
 puts [format "cts: mean insertion core %.3f ns, ctrl %.3f ns" [expr {$core_mean * 1e9}] [expr {$ctrl_mean * 1e9}]]
 
+# Delay cells while a whole one still fits, then buffers for the rest
 set chain_length 0
-set step_count 1
 while {$core_mean - $ctrl_mean > $ctrl_balance_ns * 1e-9 && $chain_length < 80} {
-  insert_chain [$ctrl_input getNet] $ctrl_delay_buffer [lrepeat $step_count [list $ctrl_x $ctrl_y]] ctrl_balance_[incr chain_length] [list $ctrl_input]
+  set master $ctrl_delay_buffer
+  if {$core_mean - $ctrl_mean < $ctrl_delay_step_ns * 1e-9} {
+    set master $ctrl_fine_buffer
+  }
+  insert_chain [$ctrl_input getNet] $master [list [list $ctrl_x $ctrl_y]] ctrl_balance_[incr chain_length] [list $ctrl_input]
   estimate_parasitics -placement
-  set previous $ctrl_mean
   set ctrl_mean [mean_insertion ctrl_clk]
-  set per_buffer [expr {($ctrl_mean - $previous) / $step_count}]
-  set step_count [expr {max(1, int(($core_mean - $ctrl_mean) / max($per_buffer, 1e-11) * 0.8))}]
-  puts [format "cts: ctrl chain %d, mean insertion %.3f ns" $chain_length [expr {$ctrl_mean * 1e9}]]
+  puts [format "cts: ctrl chain %d (%s), mean insertion %.3f ns" $chain_length $master [expr {$ctrl_mean * 1e9}]]
 }
 detailed_placement
 
