@@ -1,5 +1,5 @@
 # ============================================================================
-# balance.tcl  Branch balance against global-route parasitics
+# balance.tcl  Branch balance after the functional hold repair
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
@@ -22,21 +22,19 @@ if {[regexp {WARNING STA-(?!1062)} $sdc_log]} {
 }
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer adjustment} $route_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 set block    [ord::get_db_block]
 set database [ord::get_db]
 set dbu      [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] clock_procs.tcl]
 
-# The tree stage balances against placement parasitics, which put the
-# gated branches' long wires 0.2 ns too early. Global routes give wires
-# near the final ones, so the last passes run on them.
-proc route_estimate {} {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
+# The passes run on placement estimates with the clock wire values of
+# flow/layer_rc.tcl. On the routed database of the release 1.0 run these
+# gave every core sink within 0.06 ns rms of the extraction, while the
+# global-route estimate put the latest sinks up to 0.9 ns late, and balancing
+# against it delayed the early branches by as much.
+proc clock_estimate {} {
+  estimate_parasitics -placement
 }
 
 set trunk_index 0
@@ -48,14 +46,14 @@ set balance_roots [list \
   lane_tx_clk [output_net u_occ_lane.u_shift_mux.u_cell X] \
   lane_rx_clk [output_net u_lane_rx_clock_mux.u_cell X]]
 
-route_estimate
+clock_estimate
 foreach {clock root} $balance_roots {
   set window [expr {[dict get $balance_window $clock] * 1e-9}]
   for {set pass 1} {$pass <= $balance_passes} {incr pass} {
-    set added [balance_domain $clock $root $window [expr {$balance_step_ns * 1e-9}] [expr {$balance_step_max_ns * 1e-9}] routed_$pass]
+    set added [balance_domain $clock $root $window [expr {$balance_step_ns * 1e-9}] [expr {$balance_step_max_ns * 1e-9}] late_$pass]
     if {!$added} break
     detailed_placement
-    route_estimate
+    clock_estimate
   }
 }
 
