@@ -508,16 +508,18 @@ module spey_egress_gate (
         cycle_left <= cycle_next;
         entry_left <= entry_next;
       end
-      // A fetch overtaken by a cycle start or a list change is discarded
+      // A fetch overtaken by a cycle start or a list change is discarded, also
+      // one that issues in that same cycle. The fetch behind a discarded one
+      // keeps the in-flight flag until its own result.
       if (fetch_result) begin
-        fetch_inflight <= 1'b0;
+        fetch_inflight <= capture_valid && capture_tag == TAG_FETCH;
         fetch_discard <= 1'b0;
       end
       if (fetch_request && !reg_list_access) begin
         fetch_request <= 1'b0;
         fetch_inflight <= 1'b1;
       end
-      if ((swap || cycle_wrap) && fetch_inflight && !fetch_result) begin
+      if ((swap || cycle_wrap) && ((fetch_inflight && !fetch_result) || (fetch_request && !reg_list_access))) begin
         fetch_discard <= 1'b1;
       end
 
