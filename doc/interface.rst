@@ -517,11 +517,8 @@ change swaps the two banks of the gate list macro in one core cycle.
        whole)
    * - An entry that starts shortly before a cycle start
      - The entry runs until the cycle start, and the next cycle begins with the
-       first entry as section 2.6 gives. The RTL differs when the entry starts
-       in the core cycle before the cycle start. The next cycle's first entry
-       then runs for its own interval plus the late entry's interval.
-     - ``gates`` (entry 20 ns before the cycle start). The entry 10 ns before it
-       runs only with ``+late_entry`` and fails until the RTL is corrected.
+       first entry as section 2.6 gives.
+     - ``gates`` (last entry 20 ns and 10 ns before the cycle start)
 
 3.5 Configuration writes under traffic
 --------------------------------------

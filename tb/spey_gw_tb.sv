@@ -1062,10 +1062,8 @@ module spey_gw_tb;
         bench_error($sformatf("gates: rmii %0d held a short class 6 frame that fits before the list change", p));
     Bench::wait_delivered(300us, "short frame before a list change");
 
-    // The present RTL fails the 10 ns case, so it runs only with +late_entry
     late_entry(20);
-    if ($test$plusargs("late_entry"))
-      late_entry(10);
+    late_entry(10);
     Bench::gates_off();
 
     // a base time in the past takes the first cycle start after the request
