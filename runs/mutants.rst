@@ -148,15 +148,18 @@ sign-off run tried all twelve. The interframe gap check of the PHY models was al
 the bench and was not changed; it is suspended only while a reset may cut a
 frame.
 
-6 Closing draw
-==============
+6 Closing draw and the merged RTL
+=================================
 
 The reworked RTL of the closing run (runs/signoff.rst) gave a new draw. That run
 caught 24 of 30 with one more proved equivalent (27, the converter's access
-select), and 17 of 20 in control logic with one equivalent (103). The RTL has not
-changed since, so the two runs of this section drew the same mutants. Run 1 is
-``signoff run signoff/spey_gw.toml --only bench,mutants -j 4`` on commit 40b5222,
-and run 2 the same on commit 23d28f2.
+select), and 17 of 20 in control logic with one equivalent (103). Runs 1 and 2
+of this section are ``signoff run signoff/spey_gw.toml --only bench,mutants -j 4``
+on commits 40b5222 and 23d28f2, whose RTL is that of the closing run, so they
+drew the same mutants. Commit 9c33b67 then merged the main line, which had
+reworked the elimination unit, the translator and the token allocator and
+corrected the egress gate (section 6.2). Run 3 is the same command on commit
+d58c7bc, and section 6.3 gives its draw.
 
 6.1 Survivors and the tests added
 ---------------------------------
@@ -187,8 +190,8 @@ Number  Mutant                                      Closing   Run 1        Run 2
         after a good close
 ======  ==========================================  ========  ===========  ===========
 
-Every other mutant of both draws was caught in all three runs, apart from the
-two proved equivalent. Some were caught by another run than before (19 by
+Every other mutant of both draws was caught in the closing run and in runs 1
+and 2, apart from the two proved equivalent. Some were caught by another run than before (19 by
 registers, 106 by corners in run 1 and reset_lane in run 2).
 
 The tests added are the following.
@@ -216,8 +219,9 @@ The tests added are the following.
   for the late entry's interval.
 
 Each test was first run on a scratch copy of the RTL outside the repository,
-with the mutant applied by hand to both instances of its module. Each such copy
-failed the run named in the table, and the unmutated copy passed every run.
+with the mutant applied by hand to every instance of its module (for mutant 94,
+to port A alone). Each such copy failed the run named in the table, and the
+unmutated copy passed every run.
 
 6.2 Fault found in the egress gate
 ----------------------------------
@@ -240,19 +244,49 @@ start the fetch was in flight and discarded, and the run passed. By reasoning, a
 list change in the core cycle after an entry advance meets the same condition.
 That case was not run.
 
-The 10 ns case stays in the bench, and runs with ``+test=gates +late_entry``. It
-is not one of the sign-off runs, because the mutation check needs every run to
-pass on the unmutated RTL. It joins the gates run when the RTL is corrected.
-Interface section 3.4 and signoff/pending list the fault. The RTL was not
-changed here.
+The 10 ns case was first kept out of the sign-off runs, behind
+``+test=gates +late_entry``, because the mutation check needs every run to pass
+on the unmutated RTL. The main line then corrected the gate in commit e5b6c2e,
+which also discards a fetch issued in the cycle of a cycle start or a list
+change. After the merge the 10 ns case runs in the gates run beside the 20 ns
+case (commit d58c7bc), and both pass in run 3. This record changed no RTL.
 
-6.3 Survivors that the ports do not show
+6.3 Draw on the merged RTL
+--------------------------
+
+A scratch merge of the main line at 33aef6c with commit 094c3a8, outside the
+repository, drew mutant 3 in the reworked elimination unit, where the recovery
+now runs twice and the write-back bypass selects the result. The copy that works
+on the history read from the macro (u_frer.u_recovery) inverted bit 1 of the
+back-window distance, so an out-of-order frame marks the wrong history bit. It
+survived, and that run caught 24 of 30. The history from the macro is used only
+when another stream was written since, so the frer run now sends frame 9 of a
+stream on port A after frame 10, while a frame of another stream arrives on
+port B, and then a copy of 9 on port B after the first has committed. That copy
+must be discarded (interface, section 3.3). In a scratch copy of the merge with
+the mutant applied by hand, the frer run failed:
+
+.. code-block:: text
+
+   BENCH ERROR lane: frame 29 of stream 5 should have been discarded
+
+Run 3 caught the mutant with the frer run. The gate correction changed the line
+of control mutant 102, so its place in the control draw went to a new mutant in
+RMII B's transmitter (110, the end-of-gap compare inverted), and the settle
+mutant became 109. The new mutant 110 ends the gap state in its first cycle and
+reports the frame sent 47 rmii_clk cycles early. It survived. The egress port
+starts a frame only after the wire time of the one before it, gap included, has
+passed, so the line still shows a gap of at least 12 bytes, and the MAC's idle
+output is not connected. This was reasoned and not tried by hand.
+
+6.4 Survivors that the ports do not show
 ----------------------------------------
 
-Each survivor below was applied by hand to a scratch copy of the RTL. The bench
-ran its twelve runs of commit 40b5222 and one more that resets the lane in
-mid-traffic (as reset_lane does) and then makes the far end reject a token and a
-frame, so that the gateway replays from its retry slots. A digest of every
+Each survivor below was applied by hand to a scratch copy of the closing RTL.
+The merge changed none of their modules. The bench ran its twelve runs of
+commit 40b5222 and one more that resets the lane in mid-traffic (as reset_lane
+does) and then makes the far end reject a token and a frame, so that the
+gateway replays from its retry slots. A digest of every
 functional output, taken at each edge of core_clk, rmii_clk and lane_tx_clk, was
 printed every 5 us and compared with the unmutated RTL. For each mutant all 13
 runs passed, and every digest was equal. For the registers that lose their
@@ -285,43 +319,49 @@ reset was printed.
   least two rmii_clk cycles before the line needed it. No underrun occurred. A
   reset of either domain returns the transmitter and both halves of its FIFO to
   reset together, so a cut frame leaves no partial frame behind it. This rests on
-  simulation and the rate argument, and was not proven.
+  simulation and the rate argument, and was not proven. The merged translator
+  has its own adder for the range check and the same 14-cycle service, and the
+  sweep was not repeated on it.
 
-Mutant 110 removes the settle time after a good close on converter port A. It
-was not tried by hand.
+Control mutant 110 of the closing draw (109 in run 3) removes the settle time
+after a good close on converter port A. It was not tried by hand.
 
-6.4 Result
+6.5 Result
 ----------
 
-The table compares the closing run with runs 1 and 2.
+The table compares the closing run with runs 1 to 3 and the scratch merge of
+section 6.3. Runs 1 and 2 and the closing run share one draw, and run 3 and the
+scratch merge draw from the merged RTL.
 
-=====================  ===========  ===========  ===========  ======
-Draw                   Closing run  Run 1        Run 2        Bar
-=====================  ===========  ===========  ===========  ======
-Over every module      24 of 30     25 of 30     25 of 30     26
-Control logic          17 of 20     17 of 20     19 of 20     14
-=====================  ===========  ===========  ===========  ======
+=================  ========  ========  ========  =============  ========  ====
+Draw               Closing   Run 1     Run 2     Scratch merge  Run 3     Bar
+=================  ========  ========  ========  =============  ========  ====
+Over every module  24 of 30  25 of 30  25 of 30  24 of 30       25 of 30  26
+Control logic      17 of 20  17 of 20  19 of 20  19 of 20       18 of 20  14
+=================  ========  ========  ========  =============  ========  ====
 
-The command's own lines in run 2:
+The command's own lines in run 3:
 
 .. code-block:: text
 
-   PASS  bench        20 of 20 items passed, 83 s
-           note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
-   OPEN  mutants      1 of 2 items passed, 858 s
+   PASS  bench        20 of 20 items passed, 51 s
+   OPEN  mutants      1 of 2 items passed, 803 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
-   94,control,caught,test=frer,"rtl/spey_lane_txq_core.sv:147: 'cmd[p] == CMD_DROP' inverted ..."
-   102,control,caught,test=gates,"rtl/spey_egress_gate.sv:520: u_egress_a.u_gate.fetch_result stuck at 1 ..."
+   3,all,caught,test=frer,"rtl/spey_frer_recovery.sv:50: u_frer.u_recovery.back_delta[1] inverted ..."
+   94,control,hung,test=frer,"rtl/spey_lane_txq_core.sv:147: 'cmd[p] == CMD_DROP' inverted ..."
+   110,control,survived,,"rtl/spey_rmii_tx.sv:109: 'count == GAP_LAST' inverted ..."
 
-The bar over every module is still missed by one, and the five survivors left
-are those of section 6.3. The simulations of the twelve runs took 23.5 s
-together in run 1, 42.5 s in run 2 under a load average of about 12 from other
-work, and 27.1 s in a bench check alone on commit 23d28f2 at a load average of
-about 4 (``--only bench``, 30 s in all). The closing run's took 31.5 s. The two
-cases added lengthen the gates and frer runs by about 150 us and 36 us of
-simulated time.
+In run 2, mutant 102 of the closing draw was caught by the gates run and
+mutant 94 by the frer run. The bar over every module is still missed by one,
+and the five survivors left are those of section 6.4. The simulations of the
+twelve runs took 23.5 s together in run 1 and 23.5 s in run 3. Run 2 took
+42.5 s under a load average of about 12 from other work, and the command noted
+that the runs took 40 s in all. A bench check alone on commit 23d28f2 at a load
+average of about 4 took 27.1 s (``--only bench``). The closing run's took
+31.5 s. The cases added lengthen the gates run by about 410 us and the frer run
+by about 90 us of simulated time (2.29 ms and 1.25 ms in run 3).
 
-6.5 Not checked
+6.6 Not checked
 ---------------
 
 The hand-applied copies changed every instance of a module, and the sign-off
@@ -329,4 +369,5 @@ applies a mutant to one. The contention sweep is a scratch run and is not in the
 bench, because its 30 steps would add 1 to 2 ms of simulation to a run. The
 margin that it found, two rmii_clk cycles (40 ns) at the translator's longest
 wait, is the only guard against an underrun and is checked by no run. A list
-change in the core cycle after an entry advance was not run.
+change in the core cycle after an entry advance was not run. Control mutants
+109 and 110 of run 3 were not tried by hand.
