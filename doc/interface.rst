@@ -146,8 +146,10 @@ registers, whose insertion delay is up to 3.5 ns.
 ===========
 
 The address space is divided into windows of 4 KB, one for each unit. An access to
-an unused window or offset is answered with SLVERR. Registers are 32 bits wide and
-reset to 0 unless stated.
+an unused window or offset is answered with SLVERR. A read answered with SLVERR
+returns 0 as its data, also when a core reset cuts it. Reads from an unused offset
+of the lane and converter windows are the exception, and their data are not defined.
+Registers are 32 bits wide and reset to 0 unless stated.
 
 Counters (RO) count events from reset and wrap. RMII RX_GOOD and TX_FRAMES have 24
 bits and every other counter 16 bits, read as the low bits of the register. No
@@ -471,7 +473,7 @@ and the outcome depends only on the order of the two compare slots.
    * - The first copy's FCS is bad
      - Its mark is cleared, its lane packet ends with EEP or is freed unsent, and
        the standby copy is released in its place.
-     - ``frer``
+     - ``frer`` (a bad first copy on each port)
 
 3.4 Gate list changes
 ---------------------
@@ -513,6 +515,10 @@ change swaps the two banks of the gate list macro in one core cycle.
        setting.
      - ``gates`` (gates enabled during a 1,492-byte frame, which must arrive
        whole)
+   * - An entry that starts shortly before a cycle start
+     - The entry runs until the cycle start, and the next cycle begins with the
+       first entry as section 2.6 gives.
+     - ``gates`` (last entry 20 ns and 10 ns before the cycle start)
 
 3.5 Configuration writes under traffic
 --------------------------------------

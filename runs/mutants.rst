@@ -147,3 +147,227 @@ and workload, 16: registers and workload, 22: reset_rmii and reset_core); the
 sign-off run tried all twelve. The interframe gap check of the PHY models was already in
 the bench and was not changed; it is suspended only while a reset may cut a
 frame.
+
+6 Closing draw and the merged RTL
+=================================
+
+The reworked RTL of the closing run (runs/signoff.rst) gave a new draw. That run
+caught 24 of 30 with one more proved equivalent (27, the converter's access
+select), and 17 of 20 in control logic with one equivalent (103). Runs 1 and 2
+of this section are ``signoff run signoff/spey_gw.toml --only bench,mutants -j 4``
+on commits 40b5222 and 23d28f2, whose RTL is that of the closing run, so they
+drew the same mutants. Commit 9c33b67 then merged the main line, which had
+reworked the elimination unit, the translator and the token allocator and
+corrected the egress gate (section 6.2). Run 3 is the same command on commit
+d58c7bc, and section 6.3 gives its draw.
+
+6.1 Survivors and the tests added
+---------------------------------
+
+The table lists the survivors of the closing run with their verdicts in runs 1
+and 2. Mutants 17, 18, 102 and 110 change one instance only (RMII A, RMII B,
+egress A and converter port A), and mutant 94 changes one port of the
+lane-bound queue. Its survival before the new test matches port A, because the
+same change on port B failed the frer and corners runs in a scratch copy.
+
+======  ==========================================  ========  ===========  ===========
+Number  Mutant                                      Closing   Run 1        Run 2
+======  ==========================================  ========  ===========  ===========
+4       u_lane.u_tx.slot_fct_q never reset          survived  survived     survived
+14      u_conv.header_index_select never reset      survived  survived     survived
+16      u_egress_space.vc_head never reset          survived  survived     survived
+17      u_rmii_a.u_tx, bit 2 of the state after     survived  survived     survived
+        the flush-to-gap transition stuck at 1
+18      u_rmii_b register index 3 read as the       survived  caught       caught
+        transmit frame count                                  (registers)  (registers)
+24      u_rmii_b.u_rx.rx_er_pin never reset         survived  survived     survived
+94      u_lane_txq.u_core, drop decode inverted,    survived  survived     caught
+        so a standby copy is dropped by any                                (frer)
+        command of its own
+102     u_egress_a.u_gate, a fetch overtaken by a   survived  survived     caught
+        cycle start is never discarded                                     (gates)
+110     u_conv.u_eth_to_lane_a, no settle time      survived  survived     survived
+        after a good close
+======  ==========================================  ========  ===========  ===========
+
+Every other mutant of both draws was caught in the closing run and in runs 1
+and 2, apart from the two proved equivalent. Some were caught by another run than before (19 by
+registers, 106 by corners in run 1 and reset_lane in run 2).
+
+The tests added are the following.
+
+- The interface now states the data of an SLVERR read (interface, section 2).
+  It is 0, also for a read cut by a core reset. The lane and converter windows
+  select their read data from only part of the offset, so an unused offset there
+  can return a register, and their data are not defined. The time, elimination,
+  egress, RMII and lane-bound queue windows, the global window and the unused
+  windows return 0 at every unused offset, as their read multiplexers show. The
+  registers run now reads 22 unused offsets, at least one in each window, and
+  checks the data where the rule holds. It does so after frames have been sent
+  on both ports, so that no counter of a unit reads 0. The read cut by a core
+  reset also checks its data. Mutant 18 returns RMII B TX_FRAMES at every unused
+  offset of its window.
+- The frer run had a bad first copy only on port A. It now also sends one on
+  port B, 3 us ahead of a good copy on port A, which must be released in its
+  place (interface, section 3.3). Mutant 94 drops that standby copy on its
+  first word.
+- The gates run programs three entries in a 50 us cycle (class 7 for 20 us,
+  class 6, and class 5 from 20 ns before the cycle end) and queues eight class 7
+  frames and one class 6 frame. Class 7 must stay closed after its first 20 us in
+  every cycle (interface, section 2.6). Mutant 102 keeps the fetch of the late
+  entry across the cycle start, and the next cycle's first entry then also runs
+  for the late entry's interval.
+
+Each test was first run on a scratch copy of the RTL outside the repository,
+with the mutant applied by hand to every instance of its module (for mutant 94,
+to port A alone). Each such copy failed the run named in the table, and the
+unmutated copy passed every run.
+
+6.2 Fault found in the egress gate
+----------------------------------
+
+The gates case was first written with the last entry 10 ns before the cycle
+start, and the unmutated RTL failed it:
+
+.. code-block:: text
+
+   BENCH ERROR rmii 0: class 7 frame on the wire from TSN 1617647 to 1623407 overlaps a closed gate
+
+That cycle started at TSN 1602000, so class 7 closes at 1622000. The port sent
+class 7 frames until about 40 us into the cycle. A probe in the scratch copy
+showed the cause. The entry advance and the cycle start fell in consecutive core
+cycles, so the fetch of the late entry was still a request when the cycle
+started, not yet in flight. The discard flag is set only for a fetch in flight,
+so the late entry was applied after the cycle start, and its interval was added
+to that of the first entry. With the entry 20, 30, 40 or 60 ns before the cycle
+start the fetch was in flight and discarded, and the run passed. By reasoning, a
+list change in the core cycle after an entry advance meets the same condition.
+That case was not run.
+
+The 10 ns case was first kept out of the sign-off runs, behind
+``+test=gates +late_entry``, because the mutation check needs every run to pass
+on the unmutated RTL. The main line then corrected the gate in commit e5b6c2e,
+which also discards a fetch issued in the cycle of a cycle start or a list
+change. After the merge the 10 ns case runs in the gates run beside the 20 ns
+case (commit d58c7bc), and both pass in run 3. This record changed no RTL.
+
+6.3 Draw on the merged RTL
+--------------------------
+
+A scratch merge of the main line at 33aef6c with commit 094c3a8, outside the
+repository, drew mutant 3 in the reworked elimination unit, where the recovery
+now runs twice and the write-back bypass selects the result. The copy that works
+on the history read from the macro (u_frer.u_recovery) inverted bit 1 of the
+back-window distance, so an out-of-order frame marks the wrong history bit. It
+survived, and that run caught 24 of 30. The history from the macro is used only
+when another stream was written since, so the frer run now sends frame 9 of a
+stream on port A after frame 10, while a frame of another stream arrives on
+port B, and then a copy of 9 on port B after the first has committed. That copy
+must be discarded (interface, section 3.3). In a scratch copy of the merge with
+the mutant applied by hand, the frer run failed:
+
+.. code-block:: text
+
+   BENCH ERROR lane: frame 29 of stream 5 should have been discarded
+
+Run 3 caught the mutant with the frer run. The gate correction changed the line
+of control mutant 102, so its place in the control draw went to a new mutant in
+RMII B's transmitter (110, the end-of-gap compare inverted), and the settle
+mutant became 109. The new mutant 110 ends the gap state in its first cycle and
+reports the frame sent 47 rmii_clk cycles early. It survived. The egress port
+starts a frame only after the wire time of the one before it, gap included, has
+passed, so the line still shows a gap of at least 12 bytes, and the MAC's idle
+output is not connected. This was reasoned and not tried by hand.
+
+6.4 Survivors that the ports do not show
+----------------------------------------
+
+Each survivor below was applied by hand to a scratch copy of the closing RTL.
+The merge changed none of their modules. The bench ran its twelve runs of
+commit 40b5222 and one more that resets the lane in mid-traffic (as reset_lane
+does) and then makes the far end reject a token and a frame, so that the
+gateway replays from its retry slots. A digest of every
+functional output, taken at each edge of core_clk, rmii_clk and lane_tx_clk, was
+printed every 5 us and compared with the unmutated RTL. For each mutant all 13
+runs passed, and every digest was equal. For the registers that lose their
+reset, the copy also started from a value other than 0, and the value at each
+reset was printed.
+
+- Mutant 4 (slot_fct_q) held 10111011 when the lane reset cut the traffic, and
+  all ones at the later resets. A token was replayed from slot 2 after the last
+  reset. The transmitter reads the slot only while it replays, and a replay
+  covers the sequence numbers from the oldest unacknowledged one up to the next
+  one. Both return to 0 at every link loss, so each slot that a replay reads was
+  written after the link came up. A reset leaves the link down.
+- Mutant 14 (header_index_select) held 0x40 when the core reset cut a frame. The
+  flop is loaded at every core_clk edge, also during the reset, and the framers
+  read it only in their header state, which starts cycles after the release.
+- Mutant 16 (vc_head) held non-zero heads for every open VC when the core reset
+  cut the traffic. A head is read only for a VC that is open, and a VC is opened
+  only by the start of a packet, which writes its head. The open flags are reset.
+- Mutant 24 (rx_er_pin) was 1 at the RMII reset of reset_rmii and at the core
+  reset of reset_core, with rx_er held high through both. The flop is loaded at
+  every rmii_clk edge and read only in the data state, which comes no earlier
+  than the third edge after the release.
+- Mutant 17 changes only the transition out of the flush state, which follows
+  an underrun of the transmit FIFO. No run entered that state. A scratch run
+  then swept the arrival of frames on both RMII ports against the start of a
+  frame on both, in steps of 3 ns over 90 ns and with 20 to 120 ns between the
+  ports, with and without a second lane packet being written to the egress
+  buffers. It reached the translator's longest wait of 56 core cycles (three
+  other requests ahead), and the transmit FIFO still held the next byte at
+  least two rmii_clk cycles before the line needed it. No underrun occurred. A
+  reset of either domain returns the transmitter and both halves of its FIFO to
+  reset together, so a cut frame leaves no partial frame behind it. This rests on
+  simulation and the rate argument, and was not proven. The merged translator
+  has its own adder for the range check and the same 14-cycle service, and the
+  sweep was not repeated on it.
+
+Control mutant 110 of the closing draw (109 in run 3) removes the settle time
+after a good close on converter port A. It was not tried by hand.
+
+6.5 Result
+----------
+
+The table compares the closing run with runs 1 to 3 and the scratch merge of
+section 6.3. Runs 1 and 2 and the closing run share one draw, and run 3 and the
+scratch merge draw from the merged RTL.
+
+=================  ========  ========  ========  =============  ========  ====
+Draw               Closing   Run 1     Run 2     Scratch merge  Run 3     Bar
+=================  ========  ========  ========  =============  ========  ====
+Over every module  24 of 30  25 of 30  25 of 30  24 of 30       25 of 30  26
+Control logic      17 of 20  17 of 20  19 of 20  19 of 20       18 of 20  14
+=================  ========  ========  ========  =============  ========  ====
+
+The command's own lines in run 3:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 51 s
+   OPEN  mutants      1 of 2 items passed, 803 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   3,all,caught,test=frer,"rtl/spey_frer_recovery.sv:50: u_frer.u_recovery.back_delta[1] inverted ..."
+   94,control,hung,test=frer,"rtl/spey_lane_txq_core.sv:147: 'cmd[p] == CMD_DROP' inverted ..."
+   110,control,survived,,"rtl/spey_rmii_tx.sv:109: 'count == GAP_LAST' inverted ..."
+
+In run 2, mutant 102 of the closing draw was caught by the gates run and
+mutant 94 by the frer run. The bar over every module is still missed by one,
+and the five survivors left are those of section 6.4. The simulations of the
+twelve runs took 23.5 s together in run 1 and 23.5 s in run 3. Run 2 took
+42.5 s under a load average of about 12 from other work, and the command noted
+that the runs took 40 s in all. A bench check alone on commit 23d28f2 at a load
+average of about 4 took 27.1 s (``--only bench``). The closing run's took
+31.5 s. The cases added lengthen the gates run by about 410 us and the frer run
+by about 90 us of simulated time (2.29 ms and 1.25 ms in run 3).
+
+6.6 Not checked
+---------------
+
+The hand-applied copies changed every instance of a module, and the sign-off
+applies a mutant to one. The contention sweep is a scratch run and is not in the
+bench, because its 30 steps would add 1 to 2 ms of simulation to a run. The
+margin that it found, two rmii_clk cycles (40 ns) at the translator's longest
+wait, is the only guard against an underrun and is checked by no run. A list
+change in the core cycle after an entry advance was not run. Control mutants
+109 and 110 of run 3 were not tried by hand.

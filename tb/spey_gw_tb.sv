@@ -428,17 +428,22 @@ module spey_gw_tb;
     end
   endtask
 
-  // Unused offsets and windows answer SLVERR
+  // Unused offsets and windows answer SLVERR, and with 0 as data outside
+  // the lane and converter windows. Run after frames have been sent, so
+  // that no counter of the unit reads 0.
   task automatic check_error_answers();
     bit [15:0] unused [$] = '{16'h0010, 16'h1010, 16'h1800, 16'h200C, 16'h3018, 16'h3080, 16'h4030,
-                              16'h5030, 16'h6030, 16'h700C, 16'h7FFC, 16'h800C, 16'h8010, 16'h8FFC,
-                              16'h9008, 16'hA000, 16'hF004};
+                              16'h4500, 16'h5030, 16'h5600, 16'h6030, 16'h6048, 16'h700C, 16'h7010,
+                              16'h7FFC, 16'h800C, 16'h8010, 16'h8FFC, 16'h9008, 16'h9FFC, 16'hA000,
+                              16'hF004};
     bit [31:0] value;
     bit [1:0] response;
     foreach (unused[i]) begin
       Bench::read(unused[i], value, response);
       if (response != SLVERR)
         bench_error($sformatf("axi: read of unused %h gave response %0d, expected SLVERR", unused[i], response));
+      if (!(unused[i][15:12] inside {4'h1, 4'h2}) && value != 32'h0)
+        bench_error($sformatf("axi: read of unused %h gave data %h with SLVERR, expected 0", unused[i], value));
     end
   endtask
 
@@ -836,9 +841,11 @@ module spey_gw_tb;
     bytes_t frame;
     bytes_t frame_10;
     bytes_t frame_11;
+    bytes_t frame_other;
     E2lExpect e;
     E2lExpect e_10;
     E2lExpect e_11;
+    E2lExpect e_other;
     bit [31:0] previous;
     bit [31:0] previous_bad;
     bit [31:0] previous_stream;
@@ -854,6 +861,13 @@ module spey_gw_tb;
     Bench::read_ok(RMII_A + 16'h004, previous_bad);
     Bench::send_stream(1, 16'd50, 100, 1, 1, 0, 0, 3us, 40);
     Bench::wait_delivered(200us, "copy A corrupted");
+
+    // B corrupted and first, A good
+    e = Bench::new_stream_frame(1, 16'd51, 100, frame);
+    void'(Bench::queue_copy(e, frame, 1, 0, 0, 40));
+    void'(Bench::queue_copy(e, frame, 0, 3us));
+    Bench::decide(e);
+    Bench::wait_delivered(200us, "copy B corrupted");
 
     // A's sequence LSB flipped: n from B and n+1 both delivered
     Bench::send_stream(2, 16'd60, 80, 1, 1, 0, 0, 3us, 21);
@@ -906,6 +920,22 @@ module spey_gw_tb;
     Bench::send_stream(5, 16'd6, 30);
     Bench::wait_delivered(200us, "sequence wrap");
 
+    // 9 after 10 on port A while a frame of stream 4 arrives on port B, then
+    // a copy of 9 on port B after the first has committed
+    Bench::send_stream(5, 16'd10, 30);
+    Bench::wait_phys_idle();
+    e = Bench::new_stream_frame(5, 16'd9, 30, frame);
+    void'(Bench::queue_copy(e, frame, 0));
+    Bench::decide(e);
+    e_other = Bench::new_stream_frame(4, 16'd12, 200, frame_other);
+    void'(Bench::queue_copy(e_other, frame_other, 1, 2us));
+    Bench::decide(e_other);
+    Bench::wait_phys_idle();
+    e = Bench::new_stream_frame(5, 16'd9, 30, frame);
+    void'(Bench::queue_copy(e, frame, 1));
+    Bench::decide(e);
+    Bench::wait_delivered(100us, "late copy of an out-of-order frame");
+
     // out of window, then recovery reset after the programmed interval
     Bench::read_ok(FRER_OUT_OF_WINDOW, previous);
     Bench::send_stream(5, 16'd1000, 30);
@@ -925,6 +955,20 @@ module spey_gw_tb;
   // ==========================================================================
   // Run: gate control
   // ==========================================================================
+
+  // The last entry starts shortly before the cycle ends, and class 7 stays
+  // closed after its first 20 us in every cycle
+  task automatic late_entry(longint lead_ns);
+    bit [7:0] gates[$] = '{8'h80, 8'h40, 8'h20};
+    longint intervals[$] = '{20_000, 30_000 - lead_ns, 20_000};
+    longint base = Bench::align_up(Bench::tsn_now() + 20_000, 1000);
+    Bench::program_gates(gates, intervals, 50_000, base);
+    Bench::wait_tsn(base + 2_000);
+    for (int n = 0; n < 8; n++)
+      void'(Bench::send_lane_packet(7, 4));
+    void'(Bench::send_lane_packet(6, 4));
+    Bench::wait_delivered(400us, $sformatf("last entry %0d ns before the cycle end", lead_ns));
+  endtask
 
   task automatic run_gates();
     longint base;
@@ -1017,6 +1061,9 @@ module spey_gw_tb;
       if (l2e_matched[p] != matched[p] + 1)
         bench_error($sformatf("gates: rmii %0d held a short class 6 frame that fits before the list change", p));
     Bench::wait_delivered(300us, "short frame before a list change");
+
+    late_entry(20);
+    late_entry(10);
     Bench::gates_off();
 
     // a base time in the past takes the first cycle start after the request
@@ -1209,8 +1256,8 @@ module spey_gw_tb;
         core_rst_n = 1;
       end
     join
-    if (response != SLVERR)
-      bench_error($sformatf("axi: read cut by core reset gave %0d", response));
+    if (response != SLVERR || value != 32'h0)
+      bench_error($sformatf("axi: read cut by core reset gave %0d with data %h", response, value));
     wait (core_rst_n);
     Bench::read_expect(REG_ID, 32'h5350_4757);
     Bench::configure();
