@@ -310,3 +310,32 @@ made was left out of the tree builder's nets and drives 55 registers directly,
 which the sign-off command fails on fanout, typical-corner clock pin slew (730
 ps) and scan_clk port register skew.
 
+12 Clock estimate, balance and the ctrl chain
+=============================================
+
+Three causes of the closing run's clock misses were found on its routed
+database, and each was changed at its cause.
+
+- The clock wire estimate. Placement estimates used 2.50 ohm/um and
+  0.350 fF/um for clock nets, and put the core tree 1.14 ns later than the
+  extraction (4.170 against 3.026 ns mean). Matched values of 0.75 ohm/um and
+  0.200 fF/um (runs/parasitics.rst, section 5) give every one of the 7,804
+  core sinks within 0.056 ns rms of the extraction (mean difference 0.004 ns,
+  worst -0.23 and +0.15 ns, correlation 0.92), read in one session on that
+  database.
+- The balance on global routes. flow/balance.tcl ran its passes on global-route
+  parasitics, which use the per-layer values fitted to signal nets. In the first
+  pass of the run of runs/signoff.rst, with the matched placement values, the
+  tree stage left the core sinks between 2.186 and 2.631 ns. The global-route
+  reading then put them between 2.846 and 3.998 ns, and four passes added 228
+  buffers to bring them to 3.879 to 4.465 ns (build log
+  balance_on_global_routes.log). That run was stopped at global routing, and
+  the passes now run on the matched placement estimate.
+- The ctrl chain and the RMII mux copy. The ctrl delay cells sat behind the
+  ctrl mux, so scan_clk passed them too, and the capture-mode port register
+  window held ctrl registers 2.59 ns after the RMII ones. They now sit on the
+  mux's functional input. The chain takes delay cells while a whole one fits
+  and sg13g2_buf_2 for the rest. The copy of the RMII clock mux was made by
+  the setup repair's gate cloning after the tree (cts.log of the closing run,
+  CloneMove), not by the gate copies, and that repair and the one on global
+  routes now run with -skip_gate_cloning.
