@@ -157,6 +157,19 @@ foreach net $trunk_nets {
 }
 
 # ----------------------------------------------------------------------------
+# Mux roots
+# ----------------------------------------------------------------------------
+
+# The tree builder copies a clock mux that drives a spread net and leaves the
+# copy's net, which is not in its list, without a tree (52 to 55 RMII B
+# registers on one mux2 in three runs). Each mux-rooted net gets a root
+# buffer at the mux, so the tree starts from a buffer.
+foreach mux {u_rmii_clock_mux.u_cell u_lane_rx_clock_mux.u_cell u_ctrl_clock_mux.u_cell} {
+  set mux_output [[$block findInst $mux] findITerm X]
+  insert_chain [$mux_output getNet] $cts_root_buffer [list [centre $mux_output]] [lindex [split $mux .] 0]_root
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
 
