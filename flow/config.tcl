@@ -212,17 +212,25 @@ set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 # ----------------------------------------------------------------------------
 
-set eco_threads         4
+set eco_threads         6
 set eco_modes           {func capture shift}
 
 # Registers, latches and macros, whose masters the ECO leaves as they are
 set eco_sequential_masters {sg13g2_df* sg13g2_sdf* sg13g2_dl* RM_IHPSG13_*}
 
 # Sign-off keeps the nominal wire resistance and scales capacitance by 1.12
-# at the slow corner and 0.88 at the fast one (its wire capacitance figures
-# of the routed run: 1,181, 1,055 and 928 pF)
+# at the slow corner, 1.00 at the typical and 0.88 at the fast one (its wire
+# capacitance figures of the routed run: 1,181, 1,055 and 928 pF). Hold is
+# judged at all three.
 set eco_rc_rules        $platform_dir/IHP_rcx_patterns.rules
-set eco_cap_factor      {slow 1.12 fast 0.88}
+set eco_cap_factor      {slow 1.12 typ 1.00 fast 0.88}
+
+set cell_lib_typ        $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_libs_typ       [lmap master $sram_masters { string cat $sram_dir/lib/${master}_typ_1p20V_25C.lib }]
+set eco_corner_libs [dict create \
+  slow [concat $cell_lib_slow $sram_libs_slow] \
+  typ  [concat $cell_lib_typ $sram_libs_typ] \
+  fast [concat $cell_lib_fast $sram_libs_fast]]
 
 # Margins against the extracted corners (percent, ns)
 set eco_electrical_margin 10

@@ -12,7 +12,8 @@ set prefix $::env(ECO_PARASITICS)
 read_db [expr {$step eq "repair" ? $input : $output}]
 set block [ord::get_db_block]
 set_thread_count $eco_threads
-foreach lib [concat $cell_lib_slow $sram_libs_slow $cell_lib_fast $sram_libs_fast] {
+set corners [dict keys $eco_cap_factor]
+foreach lib [concat {*}[dict values $eco_corner_libs]] {
   read_liberty $lib
 }
 
@@ -20,12 +21,13 @@ foreach lib [concat $cell_lib_slow $sram_libs_slow $cell_lib_fast $sram_libs_fas
 # Modes
 # ----------------------------------------------------------------------------
 
-# Every mode is timed at both corners in this one session, a scene each
+# Every mode is timed at every corner in this one session, a scene each
 set ::clock_tree_built 1
 foreach mode $eco_modes {
   set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty [concat $cell_lib_slow $sram_libs_slow]
-  define_scene ${mode}_fast -mode $mode -liberty [concat $cell_lib_fast $sram_libs_fast]
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $eco_corner_libs $corner]
+  }
 }
 
 # Nets that the repair changes are timed on placement estimates until they
@@ -37,7 +39,7 @@ if {$step eq "repair"} {
   estimate_parasitics -placement
 }
 foreach mode $eco_modes {
-  foreach corner {slow fast} {
+  foreach corner $corners {
     read_spef -corner ${mode}_$corner ${prefix}_$corner.spef
   }
 }
@@ -59,9 +61,9 @@ foreach mode $eco_modes {
 }
 
 proc slack_lines {channel label} {
-  global eco_modes
+  global eco_modes corners
   foreach mode $eco_modes {
-    foreach corner {slow fast} {
+    foreach corner $corners {
       set scene [sta::find_scene ${mode}_$corner]
       puts $channel [format "%-10s %-8s %-6s %10.3f %10.3f" $label $mode $corner \
         [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
@@ -195,7 +197,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_dont_use [concat $dont_use_cells $eco_sequential_masters]
 
-# Electrical limits and setup at the slow corner, then hold at both corners
+# Electrical limits and setup at the slow corner, then hold at every corner
 # keeping the setup margin, in every mode at once
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns_percent -max_iterations $eco_setup_iterations

@@ -1,5 +1,5 @@
 # ============================================================================
-# extract.tcl  Slow and fast corner parasitics of a routed database
+# extract.tcl  Corner parasitics of a routed database
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
