@@ -243,3 +243,6 @@ set eco_hold_margin       0.05
 # nothing in six, so the repair stops there.
 set eco_setup_tns_percent 0
 set eco_setup_iterations  10
+
+# Clock nets that the incremental route leaves open are routed again alone
+set eco_reroute_rounds    3

@@ -186,6 +186,112 @@ close $channel
 puts "eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock cells held"
 
 # ----------------------------------------------------------------------------
+# Clock wires
+# ----------------------------------------------------------------------------
+
+# Shapes of a net's wire, each {layer xmin ymin xmax ymax}, with the top
+# layer as a sixth element on a via
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list [[$via getBottomLayer] getName] {*}$box [[$via getTopLayer] getName]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] {*}$box]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $shapes
+}
+
+# A net is open when its pins do not all touch one connected set of shapes,
+# which is what extraction reports as a partly annotated driver
+proc net_is_open {net} {
+  set nodes {}
+  foreach shape [wire_shapes $net] {
+    lappend nodes [list wire {*}[lrange $shape 0 4]]
+    if {[llength $shape] == 6} {
+      lappend nodes [list via [lindex $shape 5] {*}[lrange $shape 1 4]]
+    }
+  }
+  set pin_count 0
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend nodes [list pin$pin_count [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    incr pin_count
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend nodes [list pin$pin_count [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    incr pin_count
+  }
+  set count [llength $nodes]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  set last_kind ""
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $nodes $i] kind layer x0 y0 x1 y1
+    # The two layers of a via, and the shapes of one pin, are joined
+    if {$kind eq "via" || ($kind eq $last_kind && [string match pin* $kind])} {
+      set a [find_root parent [expr {$i - 1}]]
+      set parent($a) [find_root parent $i]
+    }
+    set last_kind $kind
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $nodes $j] - other u0 v0 u1 v1
+      if {$layer eq $other && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+        set a [find_root parent $i]
+        set parent($a) [find_root parent $j]
+      }
+    }
+  }
+  set roots {}
+  for {set i 0} {$i < $count} {incr i} {
+    if {[string match pin* [lindex $nodes $i 0]]} {
+      dict set roots [find_root parent $i] 1
+    }
+  }
+  return [expr {$pin_count > 1 && [dict size $roots] > 1}]
+}
+
+proc find_root {array_name i} {
+  upvar $array_name parent
+  while {$parent($i) != $i} {
+    set i $parent($i)
+  }
+  return $i
+}
+
+set clock_shapes [dict create]
+foreach {name net} $clock_nets {
+  dict set clock_shapes $name [wire_shapes $net]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -281,6 +387,59 @@ if {$antenna_nets > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Open clock nets
+# ----------------------------------------------------------------------------
+
+# The router rips up and reroutes clock wires near the changed cells too,
+# dont_touch and the trunk's non-default rule notwithstanding, and on the
+# release database it left both core trunk nets open. Every clock net that
+# is open now loses its wires and is routed again on its own, for a few
+# rounds at most.
+set rewired {}
+foreach {name net} $clock_nets {
+  if {[wire_shapes $net] ne [dict get $clock_shapes $name]} {
+    lappend rewired $name
+  }
+}
+puts "eco: the router rewired [llength $rewired] clock nets"
+
+set reroute_rounds 0
+while {1} {
+  set open_nets {}
+  foreach {name net} $clock_nets {
+    if {[net_is_open $net]} {
+      lappend open_nets $net
+    }
+  }
+  set open_names [lmap net $open_nets { $net getName }]
+  puts "eco: [llength $open_nets] clock nets open after $reroute_rounds reroute rounds: $open_names"
+  if {![llength $open_nets]} break
+  if {$reroute_rounds == $eco_reroute_rounds} {
+    error "eco: clock nets still open after $reroute_rounds reroute rounds: $open_names"
+  }
+  incr reroute_rounds
+
+  global_route -start_incremental
+  foreach net $open_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_clock.rpt
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/eco_drc.rpt \
+    -verbose 1
+}
+
+if {$reroute_rounds > 0} {
+  tee -variable antenna_log {check_antennas -report_file $report_dir/eco_antennas.rpt -report_violating_nets}
+  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    error "eco: check_antennas printed no count"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -303,6 +462,8 @@ puts $summary_channel [format "%-24s %8d" cells_new_or_resized [dict size $chang
 puts $summary_channel [format "%-24s %8d" nets_routed_again [dict size $touched]]
 puts $summary_channel [format "%-24s %8d" router_violations [drt::detailed_route_num_drvs]]
 puts $summary_channel [format "%-24s %8d" antenna_nets $antenna_nets]
+puts $summary_channel [format "%-24s %8d" clock_nets_rewired [llength $rewired]]
+puts $summary_channel [format "%-24s %8d" clock_reroute_rounds $reroute_rounds]
 puts $summary_channel [format "%-24s %8d" unrouted_nets $unrouted]
 close $summary_channel
 puts [exec cat $summary]
