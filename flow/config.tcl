@@ -232,10 +232,13 @@ set eco_corner_libs [dict create \
   typ  [concat $cell_lib_typ $sram_libs_typ] \
   fast [concat $cell_lib_fast $sram_libs_fast]]
 
-# Margins against the extracted corners (percent, ns)
+# Margins against the extracted corners (percent, ns). Hold is repaired on
+# placement estimates for the changed nets, before the router rewires the
+# trunk, and a margin of 0.05 ns came out at -0.107 ns once routed and
+# extracted, so the hold margin is 0.20 ns.
 set eco_electrical_margin 10
 set eco_setup_margin      0.1
-set eco_hold_margin       0.05
+set eco_hold_margin       0.20
 
 # With all six scenes loaded, repair of every failing endpoint (717) had not
 # ended its first pass after 15 minutes. On the worst endpoint alone the
