@@ -142,9 +142,9 @@ if {$step eq "check"} {
 # ----------------------------------------------------------------------------
 
 # Every clock net of any mode, and every cell on one, is held as it is.
-# Registers and macros are held by their masters rather than by dont_touch,
-# because the resizer stops (RSZ-3006) where a buffer would go before a
-# dont_touch load pin.
+# Registers, clock gates and macros are held by their masters rather than by
+# dont_touch, because the resizer stops where a buffer would go before a
+# dont_touch load pin (RSZ-3006, and RSZ-3009 at a clock gate's enable).
 set summary_channel [open $summary w]
 puts $summary_channel [format "%-10s %-8s %-6s %10s %10s" stage mode corner setup_ns hold_ns]
 slack_lines $summary_channel before
