@@ -236,11 +236,14 @@ set eco_corner_libs [dict create \
 # Margins against the extracted corners (percent, ns). Hold is repaired on
 # placement estimates for the changed nets, before the router rewires the
 # trunk, and a margin of 0.05 ns came out at -0.107 ns once routed and
-# extracted. At 0.20 ns the repair had 4,853 endpoints to mend, so the
-# margin is 0.15 ns.
+# extracted. Larger margins failed on the release database: at 0.20 ns the
+# repair stopped (RSZ-3009), and at 0.15 ns (1,394 cells changed) the router
+# rewired a leaf clock net into an antenna violation, on which the antenna
+# repair may not put a diode (ODB-0373). The margin stays at 0.05 ns until
+# clock nets with antenna violations are handled (runs/eco.rst).
 set eco_electrical_margin 10
 set eco_setup_margin      0.1
-set eco_hold_margin       0.15
+set eco_hold_margin       0.05
 
 # With all six scenes loaded, repair of every failing endpoint (717) had not
 # ended its first pass after 15 minutes. On the worst endpoint alone the
