@@ -10,9 +10,10 @@ Run record: timing ECO on the routing
 =====
 
 The timing ECO is the stage between detailed routing and finish:
-``make`` builds build/flow/8_eco.odb from 8_route.odb with flow/extract.tcl and
-flow/eco.tcl, and the final views are taken from it (FINISH_FROM defaults to
-8_eco). The run recorded here started from the routed database of
+``make eco`` builds build/flow/8_eco.odb from 8_route.odb with flow/extract.tcl
+and flow/eco.tcl, and FINISH_FROM=8_eco takes the final views from it
+(the default is 8_route until the stage passes, section 6.6). The first run
+recorded here started from the routed database of
 runs/routing.rst (frozen RTL of commit 6fcc22c), copied into a build folder of
 its own, with ``make -o build/flow/8_route.odb build/flow/8_eco.odb`` at four
 threads, on the scripts of commit df7e6ad. The stage took 43 minutes: 41 s to
@@ -183,3 +184,209 @@ spacing).
   rule as the last step and check them.
 - Hold needs a margin above 0.05 ns on the extracted wires, or a second
   round, since the routed wires of the hold buffers took 0.07 ns back.
+
+6 Run on the closing database
+=============================
+
+6.1 Run
+-------
+
+The stage was run on copies of the closing run's routed database
+(runs/signoff.rst) in a build folder of its own, at six threads pinned to six
+cores. The runs were:
+
+- the scripts of release 1.0 with a database written after each routing step,
+  which reproduced the failure (section 6.2) and took 29 min 22 s for the
+  repair session (two detailed routes of about 11 and 10 minutes);
+- the reroute of the open clock net alone on that run's result, followed by
+  extraction and the read-back check (section 6.3);
+- two runs of ``make -o build/flow/8_route.odb build/flow/8_eco.odb`` with
+  larger hold margins, which stopped in the repair session (section 6.4);
+- the same make command on commit 7ac19e0 (hold margin 0.05 ns with the fix),
+  started at the end of the work, whose outcome section 6.6 gives.
+
+6.2 Cause
+---------
+
+The first run's read-back check failed on one clock net:
+
+.. code-block:: text
+
+   after      func     slow       -1.893     -0.199
+   clock_failures                  1
+   eco: FAIL clock net net51397 is not fully annotated
+   Error: eco.tcl, 138 eco: 1 clock nets or cells changed
+
+net51397 is the core trunk net from the wire buffer wire51397 to the trunk
+buffer clock_trunk_1. It carries the tree's non-default rule (clock_trunk,
+double width and spacing), and is the net that the first ECO's database
+called net35025. Every clock net (4,313) was tested for an open (section 6.3)
+on the database written before the incremental global route and after each
+routing step:
+
+=============================  ====================
+Database                       Open clock nets
+=============================  ====================
+8_route.odb                    none
+before global routing          none
+after first detailed route     net51397
+after antenna repair           net51397
+after second detailed route    net51397
+=============================  ====================
+
+The first detailed route opened the net. The antenna repair (one net, four
+diodes) and the second detailed route left it as it was. clock_trunk_net_1
+stayed connected on this database. The net's wires (odb, coordinates in um)
+were:
+
+=========================  ===============================  ===============================
+Wire                       8_route.odb                      after first detailed route
+=========================  ===============================  ===============================
+Metal4 at x 631.68         y 932.40 to 1,123.20             y 932.40 to 1,159.20
+Metal4 jog to x 632.16     at y 1,123.20                    at y 1,159.20
+Metal4 at x 632.16         y 1,123.20 to 1,189.86           none
+=========================  ===============================  ===============================
+
+The router rerouted the part of the trunk that holds its jog, moved the jog
+36 um north, and did not put back the segment from the jog up to the wire
+buffer's Metal3 and Metal2 stub. The net was left in two parts, 30.66 um
+apart on Metal4: 14 shapes with clock_trunk_1/A and 11 with wire51397/X. The
+stage had destroyed no clock wire, and the net was dont_touch. The router
+rewires clock nets near the changed cells regardless.
+
+6.3 Fix
+-------
+
+After routing and antenna repair the stage tests every clock net for an open.
+It collects the net's wire shapes (each segment, and both metal layers of each
+via) and the pin shapes of its instance and port terminals, joins shapes that
+touch on one layer, and takes the net as open if its pins fall into more than
+one joined set. Every open clock net loses its wires and is routed again on
+its own (``global_route -start_incremental``, ``odb::dbWire_destroy``,
+``global_route -end_incremental``, ``detailed_route``), and the test is
+repeated, for three rounds at most. The stage fails if a clock net is still
+open after them. The read-back check is unchanged: the result is extracted in
+a fresh session, which fails on a changed or partly annotated clock net.
+
+The test agreed with the extraction check on every database that it was run
+on. It found no open clock net on the routed database of the first ECO, and
+exactly clock_trunk_net_1 and net35025 on that ECO's failed
+8_eco_unchecked.odb, the two nets of section 4. On the first run here it found
+exactly net51397. It takes about 5 s for the 4,313 clock nets.
+
+The reroute was tried alone on the first run's database. One round routed
+net51397 again in 696 s, most of it the detailed router's setup over the whole
+block, with no router or antenna violation. The read-back check then passed
+(clock_failures 0, no partly annotated driver).
+
+The router may also move a clock wire and keep it connected. The check allows
+that, since it compares each clock net's pins and the presence of its wires,
+not their shapes. The stage counts such nets (clock_nets_rewired in its
+report). A moved trunk wire changes the clock arrival, which only the new
+extraction shows.
+
+Hold came out short of the repair's estimate on that mended database. The
+repair had reached +0.050 ns at the fast and slow corners with a margin of
+0.05 ns, and the fresh session read -0.107 ns at the slow corner in func
+(u_regs.answer_error to u_regs.s_axi_rresp[1], core to control clock, one
+hold buffer on the path), -0.088 ns at the fast corner, and -0.042 and
+-0.080 ns in shift and capture (SRAM data pins). The typical corner, which the
+sign-off command judges too, read -0.087 ns in func. The stage therefore
+repairs and reports the typical corner as well, with the extraction at
+nominal capacitance, and the hold margin was raised.
+
+6.4 Hold margin
+---------------
+
+With a margin of 0.20 ns the hold repair found 4,853 endpoints under the
+margin in the nine scenes and stopped after about ten minutes:
+
+.. code-block:: text
+
+   [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+   [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_tsx.u_select.access_select$_DFF_PN0_/Q'.
+
+That register drives the enables (GATE) of clock gate _108145_ and its copy,
+whose hold slack at the fast corner is 0.16 ns, under the margin. Clock gates
+were held by dont_touch, so the resizer had no load left to buffer. They are
+now held by their masters (dont_use), as registers and macros were before,
+which leaves their enable nets open to repair while the gates keep their
+master and place.
+
+With a margin of 0.15 ns the repair passed (1,259 endpoints, 65 hold buffers
+and 12 resized cells, 1,394 cells new or resized, 2,618 nets routed again),
+and estimated hold at +0.150 ns or more in every scene. The first detailed
+route went from 7,276 violations to none in nine passes, and the antenna check
+then found 9 nets. One of them was a leaf clock net that the router had
+rewired, and the antenna repair stopped on it:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 9 antenna violations.
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clknet_leaf_543_clock_trunk_net_1
+   Error: eco.tcl, 387 ODB-0373
+
+A diode there would change the clock net's pins, which the read-back check
+rejects, so the stage has no repair for an antenna violation on a clock net
+yet. The margin is back at 0.05 ns, with which the first run changed 135
+cells and no clock net broke the antenna rule.
+
+6.5 Results
+-----------
+
+The table gives the worst slack of each mode and corner (ns) from the stage's
+report for the first run with its open net routed again: before repair, as the
+repair estimated it, and after, from the fresh session on the new extraction.
+That run timed the slow and fast corners only, so the typical corner has no
+estimate, and its figures before repair are those of the later run's session
+on the same database. The figures before repair equal the sign-off command's
+on the closing run (hold -0.241, -0.151 and -0.125 ns in func) to the
+picosecond.
+
+=======  ======  ============  ==========  ===========  ===========  =========  ==========
+Mode     Corner  Setup before  Setup est.  Setup after  Hold before  Hold est.  Hold after
+=======  ======  ============  ==========  ===========  ===========  =========  ==========
+func     slow    -1.964        -1.951      -1.893       -0.241       0.052      -0.107
+func     typ     0.665         -           0.668        -0.151       -          -0.087
+func     fast    1.537         1.537       1.538        -0.125       0.050      -0.088
+capture  slow    -1.964        -1.951      -1.893       -0.166       0.052      -0.042
+capture  typ     1.882         -           1.910        -0.126       -          -0.040
+capture  fast    4.049         4.042       4.062        -0.101       0.050      -0.080
+shift    slow    6.963         6.963       6.963        -0.166       0.051      -0.042
+shift    typ     7.390         -           7.390        -0.126       -          -0.040
+shift    fast    7.624         7.624       7.624        -0.101       0.050      -0.080
+=======  ======  ============  ==========  ===========  ===========  =========  ==========
+
+The clock check passed, and setup improved from -1.964 to -1.893 ns. Hold
+improved in every mode and corner but still misses, by up to 0.107 ns at the
+slow corner in func, 0.088 ns at the fast corner and 0.087 ns at the typical
+one. The repair changed 135 cells (11 buffers from repair_design, 5 from the
+setup repair, 3 resized cells, the rest hold buffers for 148 endpoints) and
+routed 265 nets again. The first
+detailed route went from 1,424 violations to none in four passes, the antenna
+repair put 4 diodes on one net, the second route ended with none, and one
+reroute round mended net51397.
+
+6.6 Unchecked and open
+----------------------
+
+- Hold is not met. The stage needs a margin well above 0.05 ns, which in turn
+  changes enough cells for the router to rewire clock nets into antenna
+  violations (section 6.4). Clock nets with an antenna violation must be
+  routed again like open ones, or the check must name the diodes that it
+  accepts on a clock net, before the margin can rise.
+- The last run (commit 7ac19e0, margin 0.05 ns with the typical corner and the
+  clock gates held by their masters) had not ended when this record was
+  written. The stage has therefore not yet passed in one make run, and
+  FINISH_FROM still defaults to 8_route. The pass in section 6.5 was made in
+  two sessions (the repair and routing, then the reroute of net51397 alone),
+  which the stage now does in one.
+- The sign-off command was not run on views from this database.
+- The open test is the stage's own. It agreed with the extraction check on
+  every database named in section 6.3, and the read-back check stays the
+  judge.
+- The clock check compares pins and the presence of wires, so a clock wire
+  that the router moves and keeps connected passes it. How many clock nets
+  the router rewired is counted in the stage's report, and was not measured
+  on a finished run.
+- DRC and LVS of a GDS from this database were not run.
