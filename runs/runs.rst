@@ -207,10 +207,42 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
+   * - closing run, ECO 0.05
+     - closing run's routed database, ECO at a hold margin of 0.05 ns, open
+       clock net routed again in a second session
+     - ECO, read-back check passed (runs/eco.rst, section 6)
+     - -1.893
+     - -
+     - -0.107
+     - -
+     - 0
+     - 3,616,680
+
+   * - closing run, ECO 0.20
+     - as ECO 0.05, typical corner added, hold margin 0.20 ns
+     - ECO, stopped in hold repair (RSZ-3009 at a clock gate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,616,680
+
+   * - closing run, ECO 0.15
+     - as ECO 0.20, clock gates held by their masters, hold margin 0.15 ns
+     - ECO, stopped in antenna repair on a rewired clock net (ODB-0373)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 3,616,680
+
 The routed rows give the sign-off command's figures (slow corner for setup,
-fast for hold) rather than the flow's own, except the ECO stage row, which gives
-the stage's read-back figures on an extraction scaled to sign-off's corners,
-since the sign-off command was not run on its views (runs/eco.rst). The mutants row is a run of the
+fast for hold) rather than the flow's own, except the ECO stage rows, which give
+the stage's read-back figures on an extraction scaled to sign-off's corners
+(hold at the worst corner), since the sign-off command was not run on their
+views (runs/eco.rst). The mutants row is a run of the
 sign-off mutation check on the RTL and bench alone, so it has no layout figures;
 its result is 25 of 30 drawn mutants caught against the bar of 26, and 16 of 20
 in control logic.
