@@ -377,7 +377,9 @@ reroute round mended net51397.
   accepts on a clock net, before the margin can rise.
 - The last run (commit 7ac19e0, margin 0.05 ns with the typical corner and the
   clock gates held by their masters) had not ended when this record was
-  written. The stage has therefore not yet passed in one make run, and
+  written. Its repair found the same 148 hold endpoints and changed the same
+  135 cells as the first run, so the typical corner added no endpoint at this
+  margin. The stage has therefore not yet passed in one make run, and
   FINISH_FROM still defaults to 8_route. The pass in section 6.5 was made in
   two sessions (the repair and routing, then the reroute of net51397 alone),
   which the stage now does in one.
