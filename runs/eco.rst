@@ -379,7 +379,9 @@ reroute round mended net51397.
   clock gates held by their masters) had not ended when this record was
   written. Its repair found the same 148 hold endpoints and changed the same
   135 cells as the first run, so the typical corner added no endpoint at this
-  margin. The stage has therefore not yet passed in one make run, and
+  margin. After its two detailed routes the stage reported that the router
+  had rewired 17 clock nets and left net51397 open again, and it started its
+  reroute round. The stage has therefore not yet passed in one make run, and
   FINISH_FROM still defaults to 8_route. The pass in section 6.5 was made in
   two sessions (the repair and routing, then the reroute of net51397 alone),
   which the stage now does in one.
@@ -388,7 +390,6 @@ reroute round mended net51397.
   every database named in section 6.3, and the read-back check stays the
   judge.
 - The clock check compares pins and the presence of wires, so a clock wire
-  that the router moves and keeps connected passes it. How many clock nets
-  the router rewired is counted in the stage's report, and was not measured
-  on a finished run.
+  that the router moves and keeps connected passes it (16 of the 17 rewired
+  clock nets of the last run, before its reroute round).
 - DRC and LVS of a GDS from this database were not run.
