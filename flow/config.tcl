@@ -214,19 +214,35 @@ set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 # ----------------------------------------------------------------------------
 
-set eco_threads         4
+set eco_threads         6
 set eco_modes           {func capture shift}
 
-# Registers, latches and macros, whose masters the ECO leaves as they are
-set eco_sequential_masters {sg13g2_df* sg13g2_sdf* sg13g2_dl* RM_IHPSG13_*}
+# Registers, latches, clock gates and macros, whose masters the ECO leaves
+# as they are
+set eco_sequential_masters {sg13g2_df* sg13g2_sdf* sg13g2_dl* sg13g2_lgcp* sg13g2_slgcp* RM_IHPSG13_*}
 
 # Sign-off keeps the nominal wire resistance and scales capacitance by 1.12
-# at the slow corner and 0.88 at the fast one (its wire capacitance figures
-# of the routed run: 1,181, 1,055 and 928 pF)
+# at the slow corner, 1.00 at the typical and 0.88 at the fast one (its wire
+# capacitance figures of the routed run: 1,181, 1,055 and 928 pF). Hold is
+# judged at all three.
 set eco_rc_rules        $platform_dir/IHP_rcx_patterns.rules
-set eco_cap_factor      {slow 1.12 fast 0.88}
+set eco_cap_factor      {slow 1.12 typ 1.00 fast 0.88}
 
-# Margins against the extracted corners (percent, ns)
+set cell_lib_typ        $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set sram_libs_typ       [lmap master $sram_masters { string cat $sram_dir/lib/${master}_typ_1p20V_25C.lib }]
+set eco_corner_libs [dict create \
+  slow [concat $cell_lib_slow $sram_libs_slow] \
+  typ  [concat $cell_lib_typ $sram_libs_typ] \
+  fast [concat $cell_lib_fast $sram_libs_fast]]
+
+# Margins against the extracted corners (percent, ns). Hold is repaired on
+# placement estimates for the changed nets, before the router rewires the
+# trunk, and a margin of 0.05 ns came out at -0.107 ns once routed and
+# extracted. Larger margins failed on the release database: at 0.20 ns the
+# repair stopped (RSZ-3009), and at 0.15 ns (1,394 cells changed) the router
+# rewired a leaf clock net into an antenna violation, on which the antenna
+# repair may not put a diode (ODB-0373). The margin stays at 0.05 ns until
+# clock nets with antenna violations are handled (runs/eco.rst).
 set eco_electrical_margin 10
 set eco_setup_margin      0.1
 set eco_hold_margin       0.05
@@ -237,3 +253,6 @@ set eco_hold_margin       0.05
 # nothing in six, so the repair stops there.
 set eco_setup_tns_percent 0
 set eco_setup_iterations  10
+
+# Clock nets that the incremental route leaves open are routed again alone
+set eco_reroute_rounds    3
