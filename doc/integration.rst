@@ -16,13 +16,13 @@ functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
 The views were built by ``make handoff`` from the final database of the
-closing sign-off run (runs/signoff.rst) and read back by ``make
+closing sign-off run (runs/signoff_release1.rst) and read back by ``make
 handoff_check``, which passed on the abstract and on all nine timing models.
 Section 10 gives that run's sign-off status. The figures of sections 2 to 9
 (pin budgets, drop, clock latencies, model tolerances) were measured on the
 database of the first full sign-off (runs/signoff_first.rst) and have not been
 restated from the closing run; the closing run's own figures are in
-runs/signoff.rst and runs/handoff.rst.
+runs/signoff_release1.rst and runs/handoff.rst.
 
 1.1 Views
 ---------
@@ -159,7 +159,7 @@ shift speed.
 
 The insertion delays from the port at the slow corner, from the extracted
 routed database (``make clock_report_final`` in the run of
-runs/signoff.rst), are given below. The chip's tree must allow for them.
+runs/signoff_release1.rst), are given below. The chip's tree must allow for them.
 
 ============  =======  ==========  ==========  ==========  ==========
 Clock         Sinks    Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
@@ -304,7 +304,7 @@ Chains     Domain  Flops per chain
 =========  ======  ======================
 
 ``make scan_shift`` shifted 1,320 bits through every chain of the final
-netlist (runs/signoff.rst).
+netlist (runs/signoff_release1.rst).
 
 6.3 Capture
 -----------
@@ -507,7 +507,7 @@ In the run of runs/handoff.rst it rejected all three: the moved pin as
 10 Sign-off status
 ==================
 
-The block is not signed off. The closing sign-off run (runs/signoff.rst) ran
+The block is not signed off. The closing sign-off run (runs/signoff_release1.rst) ran
 the sign-off command on the final GDS in func, shift and capture at the slow,
 typical and fast corners and gave SIGNOFF FAIL. The views of section 1.1 were
 built from that run's final database.

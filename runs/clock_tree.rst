@@ -296,7 +296,7 @@ slack 0.012 ns against -0.286 ns, but the total negative setup slack is
 11 Closing run
 ==============
 
-The closing run (runs/signoff.rst) built the chosen structure with the fitted
+The closing run of release 1.0 (runs/signoff_release1.rst) built the chosen structure with the fitted
 wire RC of runs/parasitics.rst. On the extracted routed database (``make
 clock_report_final``) the core clock reaches its sinks between 2.814 and
 3.380 ns with 0.566 ns of skew, against 3.435 ns and 0.589 ns in the first full
@@ -325,7 +325,7 @@ database, and each was changed at its cause.
   database.
 - The balance on global routes. flow/balance.tcl ran its passes on global-route
   parasitics, which use the per-layer values fitted to signal nets. In the first
-  pass of the run of runs/signoff.rst, with the matched placement values, the
+  pass of trial run A (runs/signoff.rst, section 1), with the matched placement values, the
   tree stage left the core sinks between 2.186 and 2.631 ns. The global-route
   reading then put them between 2.846 and 3.998 ns, and four passes added 228
   buffers to bring them to 3.879 to 4.465 ns (build log

@@ -137,7 +137,7 @@ their own reason::
   outputs), because write_timing_model keeps only the latest arrival.
 - The abstract carries no antenna values, and the chip must protect the nets
   into the block's inputs itself.
-- The views were built again from the closing run's database (runs/signoff.rst,
+- The views were built again from the closing run's database (runs/signoff_release1.rst,
   not signed off) with ``make handoff`` (two sessions at a time, reniced beside the
   sign-off run: 37 minutes to the stop described below, 4 minutes after it) and ``make handoff_check`` passed: the
   abstract (2,189.76 x 1,691.76 um, 210 signal pins, 57 TopMetal1 supply

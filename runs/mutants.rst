@@ -151,7 +151,7 @@ frame.
 6 Closing draw and the merged RTL
 =================================
 
-The reworked RTL of the closing run (runs/signoff.rst) gave a new draw. That run
+The reworked RTL of the closing run (runs/signoff_release1.rst) gave a new draw. That run
 caught 24 of 30 with one more proved equivalent (27, the converter's access
 select), and 17 of 20 in control logic with one equivalent (103). Runs 1 and 2
 of this section are ``signoff run signoff/spey_gw.toml --only bench,mutants -j 4``

@@ -199,7 +199,7 @@ the final routed netlist, which this RTL does not have yet.
 5 Paths of the closing run
 ==========================
 
-The closing sign-off of release 1.0 (runs/signoff.rst) missed setup on three
+The closing sign-off of release 1.0 (runs/signoff_release1.rst) missed setup on three
 families that the rework above had left alone. The sign-off timing report
 gives, grouped by start and end register at the slow corner in func:
 
@@ -254,6 +254,6 @@ and the bench passes 12 of 12 runs on the RTL. The core scan domain keeps
 
 The elimination unit's remaining path runs from the read entry through the
 recovery's age and window arithmetic into the decision and the counts
-(-0.89 ns at placement in the run of runs/signoff.rst). Moving the age test
+(-0.89 ns at placement in trial run A of runs/signoff.rst). Moving the age test
 into the read stage needs a flop and must follow the write-back bypass
 exactly, and was not done.

@@ -199,7 +199,7 @@ named. Area is the core area. A dash means the figure was not measured.
    * - closing run
      - reworked RTL, mapping, fitted RC and repair, gate copies, delay-cell
        ctrl balance; commit 6999b17, resumed at global routing on 06fd1dd
-     - GDS, sign-off (runs/signoff.rst)
+     - GDS, sign-off (runs/signoff_release1.rst)
      - -1.96
      - -176.4
      - -0.24
@@ -236,6 +236,29 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - -
      - 0
+     - 3,616,680
+
+   * - placement, GPL buffers dropped
+     - commit b570acf with global placement keeping none of its timing
+       repair (-keep_resize_below_overflow 0); not kept
+     - detailed placement with repair
+     - -5.18
+     - -464.6
+     - -
+     - -
+     - -
+     - 3,616,680
+
+   * - trial run A
+     - RTL of runs/rtl_timing.rst section 5, matched clock wire values, ctrl
+       cells on the mux input, no gate cloning after the tree, balance on
+       placement estimates (commits b570acf to 33aef6c)
+     - routed, sign-off timing, clocks and electrical (runs/signoff.rst)
+     - +0.161
+     - 0
+     - -0.222
+     - 0
+     - -
      - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
