@@ -16,13 +16,14 @@ functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
 The views were built by ``make handoff`` from the final database of the
-closing sign-off run (runs/signoff_release1.rst) and read back by ``make
-handoff_check``, which passed on the abstract and on all nine timing models.
-Section 10 gives that run's sign-off status. The figures of sections 2 to 9
-(pin budgets, drop, clock latencies, model tolerances) were measured on the
-database of the first full sign-off (runs/signoff_first.rst) and have not been
-restated from the closing run; the closing run's own figures are in
-runs/signoff_release1.rst and runs/handoff.rst.
+closing sign-off run (runs/signoff.rst, run B) and read back by ``make
+handoff_check``, @@I_HANDOFF@@. Section 10 gives that run's sign-off status.
+The figures of sections 2 to 9 (pin budgets, drop, clock latencies, model
+tolerances) were measured on the database of the first full sign-off
+(runs/signoff_first.rst) and have not been restated from the closing run; the
+closing run's own figures are in runs/signoff.rst, and the clock latencies
+fell by about 0.7 ns on the core and ctrl trees since (runs/clock_tree.rst,
+section 12).
 
 1.1 Views
 ---------
@@ -507,39 +508,38 @@ In the run of runs/handoff.rst it rejected all three: the moved pin as
 10 Sign-off status
 ==================
 
-The block is not signed off. The closing sign-off run (runs/signoff_release1.rst) ran
-the sign-off command on the final GDS in func, shift and capture at the slow,
-typical and fast corners and gave SIGNOFF FAIL. The views of section 1.1 were
-built from that run's final database.
+The block is not signed off. The closing sign-off run (runs/signoff.rst, run
+B) ran the sign-off command on the final GDS in func, shift and capture at the
+slow, typical and fast corners and gave @@VERDICT_SHORT@@. The views of section
+1.1 were built from that run's final database.
 
 The table gives what was signed off and what was not in that run.
 
 ==============================================  ======  ==================================================
 Item                                            Result  Figure or note
 ==============================================  ======  ==================================================
-DRC, kit deck and extra rules                   pass    SRAM interiors and density not checked
-LVS                                             pass    SRAMs as black boxes
-Routing, antennas, power grid, IR drop          pass    IR drop 0.11% VDD, 0.09% VSS
-Equivalence, bench, gate simulation             pass
-Crossings                                       pass    after one configuration entry was corrected
-Setup slack                                     fail    -1.96 ns func and capture, slow corner;
-                                                        -0.92 ns s_axi_awvalid to s_axi_wready; shift meets
-Hold slack                                      fail    -0.24 ns func (slow), -0.13 ns (fast);
-                                                        -0.10 to -0.17 ns shift and capture
-Slew and load                                   pass    worst 2.34 ns and 281 fF, slow corner
-Fanout                                          fail    55 on one copy of the RMII clock mux
-Clocks                                          fail    clock pin slew 730 ps at typical on 49 registers;
-                                                        scan_clk port register skew 1.75 ns shift,
-                                                        2.59 ns capture
+DRC, kit deck and extra rules                   @@I_DRC@@
+LVS                                             @@I_LVS@@
+Routing, antennas, power grid, IR drop          @@I_IR@@
+Equivalence, bench, gate simulation             @@I_EQ@@
+Crossings                                       @@I_CROSS@@
+Setup slack                                     pass    +0.837 ns func and capture, slow corner
+Hold slack                                      fail    -0.312 ns shift (fast) on SRAM data pins;
+                                                        -0.059 to -0.082 ns func and capture
+Slew, load and fanout                           pass
+Clocks                                          fail    clock pin slew 153.4 ps at typical on 15 registers;
+                                                        port register skew met in every mode
 Constraints (sdc, constrained, exceptions)      pass
-Mutants                                         open    24 of 30 caught and one equivalent, bar 85%
-Scan shift, clock controllers, four-state       pass    project checks of the same run
-Core insertion delay from the port              fail    3.380 ns against 3.0 ns, skew 0.566 ns
+Mutants                                         open    25 of 30 caught and one equivalent, bar 85%
+Scan shift, clock controllers, four-state       @@I_OWN@@
+Core insertion delay from the port              pass    2.666 ns against 3.0 ns, skew 0.514 ns
 Placed utilization                              fail    62.3% against 50 to 62%
 ==============================================  ======  ==================================================
 
 The models hold only the paths through the block's pins, so timing the chip
-with them does not show the block's own register-to-register misses. One of
-them bears on the chip directly: in the closing run ctrl_clk reaches its
-registers 1.07 ns after the core clock's mean, which sets the ctrl-side hold
-misses, so ctrl_clk must not arrive later at its pin than section 4.2 allows.
+with them does not show the block's own register-to-register misses. In the
+closing run ctrl_clk reaches its registers 7 ps before the core clock's mean,
+so ctrl_clk must arrive at its pin as section 4.2 allows. In shift, scan_clk
+reaches the ctrl registers through the ctrl mux without the ctrl delay
+cells, and the hold misses at the egress gate lists' data pins are inside
+the block.

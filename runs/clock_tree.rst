@@ -339,3 +339,25 @@ database, and each was changed at its cause.
   the setup repair's gate cloning after the tree (cts.log of the closing run,
   CloneMove), not by the gate copies, and that repair and the one on global
   routes now run with -skip_gate_cloning.
+
+The table gives the clock report on the extracted routed databases
+(``make clock_report_final``, slow corner, ns) of trial run A and closing
+run B of runs/signoff.rst, with the release 1.0 run beside them. Run B adds
+the root buffers behind the clock muxes to run A's tree.
+
+===========  =====================  =====================  =====================
+Clock        Release 1.0            Trial run A            Closing run B
+===========  =====================  =====================  =====================
+core_clk     2.814 to 3.380, 0.566  2.091 to 2.712, 0.621  2.152 to 2.666, 0.514
+lane_tx_clk  max 1.618, 0.325       1.155 to 1.548, 0.393  1.256 to 1.474, 0.218
+lane_rx_clk  max 1.423, 0.147       1.097 to 1.293, 0.196  1.282 to 1.459, 0.177
+ctrl_clk     mean 4.169             mean 2.383             mean 2.356
+core mean    3.096                  2.367                  2.363
+===========  =====================  =====================  =====================
+
+Core insertion from the port is 2.666 ns in run B, against the target of
+3.0 ns, and core skew 0.514 ns against 0.6 ns, so the clock report passes.
+The ctrl clock's mean lies 7 ps before the core mean. Run A's core skew
+missed by 21 ps, with its earliest sinks 0.07 ns before the placement
+estimate; run B's tree differs only at the mux roots and in placement.
+

@@ -261,6 +261,28 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 3,616,680
 
+   * - closing run B0
+     - run B's routed database finished without the ECO (FINISH_FROM=8_route)
+     - GDS, sign-off stopped in its DRC (runs/signoff.rst)
+     - +0.837
+     - 0
+     - -0.302
+     - 0
+     - -
+     - 3,616,680
+
+   * - closing run B
+     - as run A with the egress gate correction and root buffers behind the
+       clock muxes, timing ECO in the make run; commit e5b6c2e, from the tree
+       stage 563cfe9, ECO 2c2d251
+     - GDS, sign-off (runs/signoff.rst)
+     - +0.837
+     - 0
+     - -0.312
+     - 0
+     - @@BDRC@@
+     - 3,616,680
+
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
 the stage's read-back figures on an extraction scaled to sign-off's corners
