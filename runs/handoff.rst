@@ -147,4 +147,12 @@ their own reason::
   first stopped because the constraints applied at the three corners named
   different registers for the mean clock arrival, so the views now carry one
   applied SDC a mode and corner.
+- The views were built a third time from the final database of the closing
+  run B of runs/signoff.rst with ``make handoff`` (two sessions at a time,
+  beside that run's sign-off command), and ``make handoff_check`` passed: the
+  abstract (2,189.76 x 1,691.76 um, 210 signal pins, 57 TopMetal1 supply
+  shapes) and all nine models within the allowance A of 0.07 ns (worst
+  s_axi_wready hold, 0.067 ns off, in shift and capture at the typical
+  corner).
+  ``make handoff_check_fails`` was not run on these views.
 - Density and the SRAM interiors were not checked at block level.

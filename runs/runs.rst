@@ -280,7 +280,7 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - -0.312
      - 0
-     - @@BDRC@@
+     - 0
      - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
