@@ -510,7 +510,7 @@ In the run of runs/handoff.rst it rejected all three: the moved pin as
 
 The block is not signed off. The closing sign-off run (runs/signoff.rst, run
 B) ran the sign-off command on the final GDS in func, shift and capture at the
-slow, typical and fast corners and gave @@VERDICT_SHORT@@. The views of section
+slow, typical and fast corners and gave SIGNOFF OPEN. The views of section
 1.1 were built from that run's final database.
 
 The table gives what was signed off and what was not in that run.
@@ -518,11 +518,11 @@ The table gives what was signed off and what was not in that run.
 ==============================================  ======  ==================================================
 Item                                            Result  Figure or note
 ==============================================  ======  ==================================================
-DRC, kit deck and extra rules                   @@I_DRC@@
-LVS                                             @@I_LVS@@
-Routing, antennas, power grid, IR drop          @@I_IR@@
-Equivalence, bench, gate simulation             @@I_EQ@@
-Crossings                                       @@I_CROSS@@
+DRC, kit deck and extra rules                   pass    SRAM interiors and density not checked
+LVS                                             pass    SRAMs as black boxes
+Routing, antennas, power grid, IR drop          pass    IR drop 0.11% VDD, 0.12% VSS
+Equivalence, bench, gate simulation             pass
+Crossings                                       pass    18 of 18 items
 Setup slack                                     pass    +0.837 ns func and capture, slow corner
 Hold slack                                      fail    -0.312 ns shift (fast) on SRAM data pins;
                                                         -0.059 to -0.082 ns func and capture
@@ -531,7 +531,7 @@ Clocks                                          fail    clock pin slew 153.4 ps 
                                                         port register skew met in every mode
 Constraints (sdc, constrained, exceptions)      pass
 Mutants                                         open    25 of 30 caught and one equivalent, bar 85%
-Scan shift, clock controllers, four-state       @@I_OWN@@
+Scan shift, clock controllers, four-state       pass    project checks of the same run
 Core insertion delay from the port              pass    2.666 ns against 3.0 ns, skew 0.514 ns
 Placed utilization                              fail    62.3% against 50 to 62%
 ==============================================  ======  ==================================================
