@@ -87,7 +87,8 @@ survivors change nothing at the ports). Hold was attempted at placement, on
 global routes and in the ECO, and each of the others in one closing run, so
 none of them is declared beyond reach. `.ci/run` passed on a clean clone of
 de261ed with an empty HOME in 23 minutes while the closing run was using the
-machine.
+machine, and on a clean clone of e89f93f in 12 minutes; the commit after it
+changes only this paragraph.
 
 ## Test command
 
