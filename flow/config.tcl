@@ -142,9 +142,13 @@ set trunk_ndr           {-width {*2} -spacing {*2}}
 set controller_buffer   sg13g2_buf_4
 
 # Clock gates are cloned until each copy drives a group of registers this
-# large at most, within this half perimeter (um)
+# large at most, within this half perimeter (um). At 80 um the widest groups
+# of five reached 153.4 ps of clock pin slew at the typical corner behind
+# the kit's only clock gate drive (sg13g2_slgcp_1), against 150 ps. By the
+# clock wire estimate (0.2 fF/um) about 100 um of wire outweighs five clock
+# pins of 2.9 fF (Liberty, typical), so the span is cut to 60 um.
 set gate_group_size     5
-set gate_group_span     80
+set gate_group_span     60
 set enable_buffer       sg13g2_buf_2
 set fanout_limit        8
 
