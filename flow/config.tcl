@@ -242,14 +242,21 @@ set eco_corner_libs [dict create \
 # Margins against the extracted corners (percent, ns). Hold is repaired on
 # placement estimates for the changed nets, before the router rewires the
 # trunk, and a margin of 0.05 ns came out at -0.107 ns once routed and
-# extracted. Larger margins failed on the release database: at 0.20 ns the
-# repair stopped (RSZ-3009), and at 0.15 ns (1,394 cells changed) the router
-# rewired a leaf clock net into an antenna violation, on which the antenna
-# repair may not put a diode (ODB-0373). The margin stays at 0.05 ns until
-# clock nets with antenna violations are handled (runs/eco.rst).
+# extracted on the release database, and at -0.059 to -0.082 ns in func in
+# the closing run B (runs/signoff.rst). At 0.20 ns the repair stopped
+# (RSZ-3009, since mended by holding clock gates by their masters), and at
+# 0.15 ns (1,394 cells changed) the router rewired a leaf clock net into an
+# antenna violation, on which the antenna repair may not put a diode
+# (ODB-0373). Such clock nets are now routed again on their own before the
+# diode repair (flow/eco.tcl), and the margin is 0.15 ns.
+# Wire RC per micron for the nets that the repair changes, until they are
+# routed again, at the slow corner; the other corners' capacitance follows
+# eco_cap_factor. Calibrated in runs/eco.rst, section 8.
+set eco_wire_rc {resistance 1.78E-03 capacitance 3.40E-04}
+
 set eco_electrical_margin 10
 set eco_setup_margin      0.1
-set eco_hold_margin       0.05
+set eco_hold_margin       0.15
 
 # With all six scenes loaded, repair of every failing endpoint (717) had not
 # ended its first pass after 15 minutes. On the worst endpoint alone the

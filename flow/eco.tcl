@@ -36,6 +36,16 @@ foreach mode $eco_modes {
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$step eq "repair"} {
+  # The flow's signal estimate carries the slow corner's capacitance, which
+  # overstates a changed net's wire delay at the other corners, and the
+  # corner's own values are set for each scene (config.tcl, eco_wire_rc)
+  foreach mode $eco_modes {
+    foreach corner $corners {
+      set_wire_rc -signal -corner ${mode}_$corner \
+        -resistance [dict get $eco_wire_rc resistance] \
+        -capacitance [expr {[dict get $eco_wire_rc capacitance] * [dict get $eco_cap_factor $corner] / [dict get $eco_cap_factor slow]}]
+    }
+  }
   estimate_parasitics -placement
 }
 foreach mode $eco_modes {
@@ -372,6 +382,63 @@ if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
   error "eco: check_antennas printed no count"
 }
 
+# A clock net may not take a diode, since that changes its pins. Clock nets
+# that the router rewired into an antenna violation lose their wires and are
+# routed again on their own, for a few rounds at most, before the diodes go
+# on the signal nets. With a hold margin of 0.15 ns a rewired leaf clock net
+# broke the ratio and stopped the diode repair (ODB-0373, runs/eco.rst).
+proc antenna_clock_nets {names} {
+  global block
+  set violating {}
+  foreach name $names {
+    tee -quiet -variable net_log [list check_antennas -net $name]
+    if {![regexp {Found (\d+) net violations} $net_log -> count]} {
+      error "eco: check_antennas printed no count for $name"
+    }
+    if {$count > 0} {
+      lappend violating [$block findNet $name]
+    }
+  }
+  return $violating
+}
+
+proc rewired_clock_nets {} {
+  global clock_nets clock_shapes
+  set rewired {}
+  foreach {name net} $clock_nets {
+    if {[wire_shapes $net] ne [dict get $clock_shapes $name]} {
+      lappend rewired $name
+    }
+  }
+  return $rewired
+}
+
+set clock_antenna_rounds 0
+if {$antenna_nets > 0} {
+  while {1} {
+    set violating [antenna_clock_nets [rewired_clock_nets]]
+    puts "eco: [llength $violating] rewired clock nets break the antenna rule after $clock_antenna_rounds rounds"
+    if {![llength $violating]} break
+    if {$clock_antenna_rounds == $eco_reroute_rounds} {
+      error "eco: clock nets still break the antenna rule after $clock_antenna_rounds rounds: [lmap net $violating { $net getName }]"
+    }
+    incr clock_antenna_rounds
+    global_route -start_incremental
+    foreach net $violating {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_clock.rpt
+    detailed_route \
+      -droute_end_iter $route_end_iteration \
+      -output_drc $report_dir/eco_drc.rpt \
+      -verbose 1
+  }
+  tee -variable antenna_log {check_antennas -report_file $report_dir/eco_antennas.rpt -report_violating_nets}
+  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    error "eco: check_antennas printed no count"
+  }
+}
+
 # Diodes go only on signal nets, and the touched nets are routed again
 if {$antenna_nets > 0} {
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
@@ -395,12 +462,7 @@ if {$antenna_nets > 0} {
 # release database it left both core trunk nets open. Every clock net that
 # is open now loses its wires and is routed again on its own, for a few
 # rounds at most.
-set rewired {}
-foreach {name net} $clock_nets {
-  if {[wire_shapes $net] ne [dict get $clock_shapes $name]} {
-    lappend rewired $name
-  }
-}
+set rewired [rewired_clock_nets]
 puts "eco: the router rewired [llength $rewired] clock nets"
 
 set reroute_rounds 0
@@ -432,7 +494,7 @@ while {1} {
     -verbose 1
 }
 
-if {$reroute_rounds > 0} {
+if {$reroute_rounds > 0 || $clock_antenna_rounds > 0} {
   tee -variable antenna_log {check_antennas -report_file $report_dir/eco_antennas.rpt -report_violating_nets}
   if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
     error "eco: check_antennas printed no count"
@@ -464,6 +526,7 @@ puts $summary_channel [format "%-24s %8d" router_violations [drt::detailed_route
 puts $summary_channel [format "%-24s %8d" antenna_nets $antenna_nets]
 puts $summary_channel [format "%-24s %8d" clock_nets_rewired [llength $rewired]]
 puts $summary_channel [format "%-24s %8d" clock_reroute_rounds $reroute_rounds]
+puts $summary_channel [format "%-24s %8d" clock_antenna_rounds $clock_antenna_rounds]
 puts $summary_channel [format "%-24s %8d" unrouted_nets $unrouted]
 close $summary_channel
 puts [exec cat $summary]
