@@ -413,6 +413,22 @@ proc rewired_clock_nets {} {
   return $rewired
 }
 
+# The nets lose their wires and are routed again, with no other net
+proc route_alone {nets} {
+  global report_dir route_end_iteration
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_clock.rpt
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/eco_drc.rpt \
+    -verbose 1
+}
+
 set clock_antenna_rounds 0
 if {$antenna_nets > 0} {
   while {1} {
@@ -423,15 +439,7 @@ if {$antenna_nets > 0} {
       error "eco: clock nets still break the antenna rule after $clock_antenna_rounds rounds: [lmap net $violating { $net getName }]"
     }
     incr clock_antenna_rounds
-    global_route -start_incremental
-    foreach net $violating {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_clock.rpt
-    detailed_route \
-      -droute_end_iter $route_end_iteration \
-      -output_drc $report_dir/eco_drc.rpt \
-      -verbose 1
+    route_alone $violating
   }
   tee -variable antenna_log {check_antennas -report_file $report_dir/eco_antennas.rpt -report_violating_nets}
   if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
@@ -480,18 +488,7 @@ while {1} {
     error "eco: clock nets still open after $reroute_rounds reroute rounds: $open_names"
   }
   incr reroute_rounds
-
-  global_route -start_incremental
-  foreach net $open_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_clock.rpt
-  detailed_route \
-    -droute_end_iter $route_end_iteration \
-    -output_drc $report_dir/eco_drc.rpt \
-    -verbose 1
+  route_alone $open_nets
 }
 
 if {$reroute_rounds > 0 || $clock_antenna_rounds > 0} {

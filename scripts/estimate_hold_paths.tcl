@@ -22,10 +22,7 @@ set count  $::env(CAL_COUNT)
 set rcs    $::env(CAL_RC)
 set out    $::env(CAL_REPORT)
 
-set libs [dict create \
-  slow [concat $cell_lib_slow $sram_libs_slow] \
-  typ  [concat $cell_lib_typ $sram_libs_typ] \
-  fast [concat $cell_lib_fast $sram_libs_fast]]
+set libs $eco_corner_libs
 
 read_db $db
 set_thread_count $thread_count

@@ -23,10 +23,7 @@ set corners $::env(VIEW_CORNERS)
 set out     $::env(VIEW_REPORT)
 set spef    [expr {[info exists ::env(VIEW_SPEF_PREFIX)] ? $::env(VIEW_SPEF_PREFIX) : ""}]
 
-set libs [dict create \
-  slow [concat $cell_lib_slow $sram_libs_slow] \
-  typ  [concat $cell_lib_typ $sram_libs_typ] \
-  fast [concat $cell_lib_fast $sram_libs_fast]]
+set libs $eco_corner_libs
 
 read_db $db
 set_thread_count $thread_count
