@@ -218,7 +218,7 @@ set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO
 # ----------------------------------------------------------------------------
 
-set eco_threads         6
+set eco_threads         12
 set eco_modes           {func capture shift}
 
 # Registers, latches, clock gates and macros, whose masters the ECO leaves

@@ -147,3 +147,42 @@ the trunk has double spacing, which is why they carry less capacitance per
 micron than the signal average. The small lane and RMII trees stay about
 0.2 ns high, which errs towards more hold margin. Global-route estimates use
 the per-layer values and were not compared for clock nets.
+
+6 Clock nets on global-route estimates
+======================================
+
+The repair on global routes (flow/route_global.tcl) times every net on the
+global-route estimate, clock nets included, with the per-layer values of
+section 3, which were fitted to signal nets. Section 5 matched only the
+placement estimate of clock nets to extraction. scripts/clock_estimates.tcl
+reads a database after the tree stage, routes it globally as the flow does,
+and gives the core clock's register arrivals at the slow corner in func on
+both estimates. On 6_cts.odb of closing run C (runs/signoff.rst) it printed:
+
+.. code-block:: text
+
+   CLOCK_ESTIMATES_PLACEMENT
+   CLOCK_ESTIMATES_GLOBAL
+
+The global-route estimate puts the core tree's mean MEAN_SHIFT ns and its
+latest sink LATEST_SHIFT ns later than the placement estimate, which on the
+release 1.0 database lay within 16 ps of the extraction's mean (section 5).
+Launch and capture clocks then differ from the routed tree by up to about
+a nanosecond, and the repair on global routes works against paths that the
+extraction does not show: in run C it began at -2.914 ns after its electrical
+repair and inserted 1,051 buffers and upsized 2,232 cells for setup, where
+the routed database before the ECO read SETUP_ROUTED ns. That is where most of
+the utilization above the floorplan check's window comes from (runs/signoff.rst,
+section 4). The estimate was not corrected in run C, since global routing had
+begun when this was measured; the correction (clock nets timed on the matched
+placement values while the signal nets take the global-route values) is
+listed in section 7.
+
+7 Not done
+==========
+
+- Global-route timing with the clock nets on their matched placement values.
+  OpenROAD's global-route estimate sets every net, and the flow has no step
+  that keeps the clock nets' values apart; one way is to set each register's
+  clock arrival from the placement estimate as an ideal latency for the repair
+  on global routes only. Not tried.
