@@ -251,8 +251,14 @@ set eco_corner_libs [dict create \
 # diode repair (flow/eco.tcl), and the margin is 0.15 ns.
 # Wire RC per micron for the nets that the repair changes, until they are
 # routed again, at the slow corner; the other corners' capacitance follows
-# eco_cap_factor. Calibrated in runs/eco.rst, section 8.
-set eco_wire_rc {resistance 1.78E-03 capacitance 3.40E-04}
+# eco_cap_factor. On the worst hold paths of closing run C's routed database
+# the flow's placement values (3.40E-04 pF/um at every corner) put the data
+# delay at the fast corner 18% (shift) and 15% (func) over the extraction,
+# and 0.494 ns over it on the worst shift path; 1.60E-04 at the fast corner
+# (2.04E-04 here) brought the medians to 10% and 7% over, still above the
+# extraction everywhere (scripts/estimate_hold_paths.tcl, runs/eco.rst,
+# section 8).
+set eco_wire_rc {resistance 1.78E-03 capacitance 2.04E-04}
 
 set eco_electrical_margin 10
 set eco_setup_margin      0.1

@@ -161,11 +161,11 @@ both estimates. On 6_cts.odb of closing run C (runs/signoff.rst) it printed:
 
 .. code-block:: text
 
-   CLOCK_ESTIMATES_PLACEMENT
-   CLOCK_ESTIMATES_GLOBAL
+   clock_estimates: placement  core_clk sinks 7805 earliest 0.458 mean 2.437 latest 2.590 ns, worst setup slack -0.890 ns
+   clock_estimates: global     core_clk sinks 7805 earliest 0.524 mean 3.149 latest 3.775 ns, worst setup slack -6.887 ns
 
-The global-route estimate puts the core tree's mean MEAN_SHIFT ns and its
-latest sink LATEST_SHIFT ns later than the placement estimate, which on the
+The global-route estimate puts the core tree's mean 0.712 ns and its
+latest sink 1.185 ns later than the placement estimate, which on the
 release 1.0 database lay within 16 ps of the extraction's mean (section 5).
 Launch and capture clocks then differ from the routed tree by up to about
 a nanosecond, and the repair on global routes works against paths that the

@@ -35,6 +35,14 @@ read_sdc $project_root/constraints/spey_gw_$mode.sdc
 source $rc_script
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+proc pin_or_port {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports $name]
+  }
+  return $pin
+}
+
 proc data_delay {path_end} {
   return [expr {([$path_end data_arrival_time] - [$path_end source_clk_latency]) * 1e9}]
 }
@@ -66,7 +74,7 @@ foreach rc $rcs {
   set rows {}
   foreach pair $pairs {
     lassign $pair start end extracted slack
-    set path_ends [find_timing_paths -path_delay min -from [get_pins $start] -to [get_pins $end]]
+    set path_ends [find_timing_paths -path_delay min -from [pin_or_port $start] -to [pin_or_port $end]]
     if {![llength $path_ends]} {
       error "estimate_hold_paths: no path from $start to $end"
     }
