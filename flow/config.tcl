@@ -255,9 +255,9 @@ set eco_corner_libs [dict create \
 # the flow's placement values (3.40E-04 pF/um at every corner) put the data
 # delay at the fast corner 18% (shift) and 15% (func) over the extraction,
 # and 0.494 ns over it on the worst shift path; 1.60E-04 at the fast corner
-# (2.04E-04 here) brought the medians to 10% and 7% over, still above the
-# extraction everywhere (scripts/estimate_hold_paths.tcl, runs/eco.rst,
-# section 8).
+# (2.04E-04 here) brought the medians to 10% and 7% over; of the ten worst
+# paths of each mode one read 3% under the extraction and the rest 3 to 16%
+# over (scripts/estimate_hold_paths.tcl, runs/eco.rst, section 8).
 set eco_wire_rc {resistance 1.78E-03 capacitance 2.04E-04}
 
 set eco_electrical_margin 10
