@@ -16,7 +16,7 @@ functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
 The views were built by ``make handoff`` from the final database of the
-closing sign-off run (runs/signoff.rst, run B) and read back by ``make
+closing sign-off run (runs/signoff_run_b.rst, run B) and read back by ``make
 handoff_check``, which passed on the abstract and on all nine timing models. Section 10 gives that run's sign-off status.
 The figures of sections 2 to 9 (pin budgets, drop, clock latencies, model
 tolerances) were measured on the database of the first full sign-off

@@ -325,7 +325,7 @@ database, and each was changed at its cause.
   database.
 - The balance on global routes. flow/balance.tcl ran its passes on global-route
   parasitics, which use the per-layer values fitted to signal nets. In the first
-  pass of trial run A (runs/signoff.rst, section 1), with the matched placement values, the
+  pass of trial run A (runs/signoff_run_b.rst, section 1), with the matched placement values, the
   tree stage left the core sinks between 2.186 and 2.631 ns. The global-route
   reading then put them between 2.846 and 3.998 ns, and four passes added 228
   buffers to bring them to 3.879 to 4.465 ns (build log
@@ -342,7 +342,7 @@ database, and each was changed at its cause.
 
 The table gives the clock report on the extracted routed databases
 (``make clock_report_final``, slow corner, ns) of trial run A and closing
-run B of runs/signoff.rst, with the release 1.0 run beside them. Run B adds
+run B of runs/signoff_run_b.rst, with the release 1.0 run beside them. Run B adds
 the root buffers behind the clock muxes to run A's tree.
 
 ===========  =====================  =====================  =====================

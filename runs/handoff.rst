@@ -148,7 +148,7 @@ their own reason::
   different registers for the mean clock arrival, so the views now carry one
   applied SDC a mode and corner.
 - The views were built a third time from the final database of the closing
-  run B of runs/signoff.rst with ``make handoff`` (two sessions at a time,
+  run B of runs/signoff_run_b.rst with ``make handoff`` (two sessions at a time,
   beside that run's sign-off command), and ``make handoff_check`` passed: the
   abstract (2,189.76 x 1,691.76 um, 210 signal pins, 57 TopMetal1 supply
   shapes) and all nine models within the allowance A of 0.07 ns (worst

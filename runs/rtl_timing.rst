@@ -252,12 +252,12 @@ testbenches of the converter, the translator and the elimination unit pass,
 and the bench passes 12 of 12 runs on the RTL. The core scan domain keeps
 7,788 flops.
 
-In the closing run (runs/signoff.rst, run B) setup meets in every mode and
+In the closing run (runs/signoff_run_b.rst, run B) setup meets in every mode and
 corner: +0.837 ns at the slow corner in func and capture, against -1.96 ns in
 release 1.0.
 
 The elimination unit's remaining path runs from the read entry through the
 recovery's age and window arithmetic into the decision and the counts
-(-0.89 ns at placement in trial run A of runs/signoff.rst). Moving the age test
+(-0.89 ns at placement in trial run A of runs/signoff_run_b.rst). Moving the age test
 into the read stage needs a flop and must follow the write-back bypass
 exactly, and was not done.

@@ -253,7 +253,7 @@ named. Area is the core area. A dash means the figure was not measured.
      - RTL of runs/rtl_timing.rst section 5, matched clock wire values, ctrl
        cells on the mux input, no gate cloning after the tree, balance on
        placement estimates (commits b570acf to 33aef6c)
-     - routed, sign-off timing, clocks and electrical (runs/signoff.rst)
+     - routed, sign-off timing, clocks and electrical (runs/signoff_run_b.rst)
      - +0.161
      - 0
      - -0.222
@@ -263,7 +263,7 @@ named. Area is the core area. A dash means the figure was not measured.
 
    * - closing run B0
      - run B's routed database finished without the ECO (FINISH_FROM=8_route)
-     - GDS, sign-off stopped in its DRC (runs/signoff.rst)
+     - GDS, sign-off stopped in its DRC (runs/signoff_run_b.rst)
      - +0.837
      - 0
      - -0.302
@@ -275,7 +275,7 @@ named. Area is the core area. A dash means the figure was not measured.
      - as run A with the egress gate correction and root buffers behind the
        clock muxes, timing ECO in the make run; commit e5b6c2e, from the tree
        stage 563cfe9, ECO 2c2d251
-     - GDS, sign-off (runs/signoff.rst)
+     - GDS, sign-off (runs/signoff_run_b.rst)
      - +0.837
      - 0
      - -0.312

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. signoff.rst  Closing sign-off of spey_gw
+.. signoff_run_b.rst  Closing runs A and B of spey_gw
 .. ============================================================================
 
 ===============================
