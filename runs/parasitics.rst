@@ -171,7 +171,7 @@ Launch and capture clocks then differ from the routed tree by up to about
 a nanosecond, and the repair on global routes works against paths that the
 extraction does not show: in run C it began at -2.914 ns after its electrical
 repair and inserted 1,051 buffers and upsized 2,232 cells for setup, where
-the routed database before the ECO read SETUP_ROUTED ns. That is where most of
+the routed database before the ECO read +0.485 ns (the ECO stage's figure before its repair, func, slow corner). That is where most of
 the utilization above the floorplan check's window comes from (runs/signoff.rst,
 section 4). The estimate was not corrected in run C, since global routing had
 begun when this was measured; the correction (clock nets timed on the matched
