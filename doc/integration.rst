@@ -16,7 +16,7 @@ functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
 The views were built by ``make handoff`` from the final database of the
-closing sign-off run (runs/signoff_run_b.rst, run B) and read back by ``make
+closing sign-off run (runs/signoff.rst, run C) and read back by ``make
 handoff_check``, which passed on the abstract and on all nine timing models. Section 10 gives that run's sign-off status.
 The figures of sections 2 to 9 (pin budgets, drop, clock latencies, model
 tolerances) were measured on the database of the first full sign-off
@@ -509,7 +509,7 @@ In the run of runs/handoff.rst it rejected all three: the moved pin as
 ==================
 
 The block is not signed off. The closing sign-off run (runs/signoff.rst, run
-B) ran the sign-off command on the final GDS in func, shift and capture at the
+C) ran the sign-off command on the final GDS in func, shift and capture at the
 slow, typical and fast corners and gave SIGNOFF OPEN. The views of section
 1.1 were built from that run's final database.
 
@@ -520,26 +520,24 @@ Item                                            Result  Figure or note
 ==============================================  ======  ==================================================
 DRC, kit deck and extra rules                   pass    SRAM interiors and density not checked
 LVS                                             pass    SRAMs as black boxes
-Routing, antennas, power grid, IR drop          pass    IR drop 0.11% VDD, 0.12% VSS
+Routing, antennas, power grid, IR drop          pass    IR drop 0.115% VDD, 0.124% VSS
 Equivalence, bench, gate simulation             pass
 Crossings                                       pass    18 of 18 items
-Setup slack                                     pass    +0.837 ns func and capture, slow corner
-Hold slack                                      fail    -0.312 ns shift (fast) on SRAM data pins;
-                                                        -0.059 to -0.082 ns func and capture
+Setup slack                                     pass    +0.799 ns func and capture, slow corner
+Hold slack                                      pass    +0.061 ns at the fast corner, every mode
 Slew, load and fanout                           pass
-Clocks                                          fail    clock pin slew 153.4 ps at typical on 15 registers;
+Clocks                                          pass    clock pin slew 137.1 ps at typical;
                                                         port register skew met in every mode
 Constraints (sdc, constrained, exceptions)      pass
 Mutants                                         open    25 of 30 caught and one equivalent, bar 85%
 Scan shift, clock controllers, four-state       pass    project checks of the same run
-Core insertion delay from the port              pass    2.666 ns against 3.0 ns, skew 0.514 ns
-Placed utilization                              fail    62.3% against 50 to 62%
+Core insertion delay from the port              pass    2.671 ns against 3.0 ns, skew 0.531 ns
+Placed utilization                              fail    63.5% against 50 to 62%
 ==============================================  ======  ==================================================
 
 The models hold only the paths through the block's pins, so timing the chip
 with them does not show the block's own register-to-register misses. In the
-closing run ctrl_clk reaches its registers 7 ps before the core clock's mean,
+closing run ctrl_clk reaches its registers 69 ps after the core clock's mean,
 so ctrl_clk must arrive at its pin as section 4.2 allows. In shift, scan_clk
 reaches the ctrl registers through the ctrl mux without the ctrl delay
-cells, and the hold misses at the egress gate lists' data pins are inside
-the block.
+cells; the block's hold buffers on those paths meet hold inside the block.

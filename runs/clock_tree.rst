@@ -361,3 +361,45 @@ The ctrl clock's mean lies 7 ps before the core mean. Run A's core skew
 missed by 21 ps, with its earliest sinks 0.07 ns before the placement
 estimate; run B's tree differs only at the mux roots and in placement.
 
+
+13 Clock gate span
+==================
+
+Run B missed the typical-corner clock pin slew by 3.4 ps (153.4 ps against
+150 ps) on 15 registers behind copies of one clock gate, sg13g2_slgcp_1, the
+kit's only drive for a clock gate with a test enable. A copy drove at most
+five registers within a half perimeter of 80 um. Five clock pins of 2.9 fF
+(Liberty, typical) weigh less than the wire: about 100 um at the matched
+clock estimate of 0.2 fF/um (runs/parasitics.rst, section 5), so the span,
+not the group size, was cut, to 60 um (flow/config.tcl, gate_group_span).
+
+On closing run C's placed database the flow's grouping procedure makes 2,828
+copies of 438 gates at 60 um and 2,257 at 80 um (scratch session on
+5_2_placed.odb; the flow's own count at 60 um is in cts.log of run C). The
+sign-off command's clocks check of run C passed 24 of 24 items: the worst
+typical-corner clock pin slew is 137.1 ps (u_conv.u_framer_a.stamp[30]),
+with no pin of 9,354 over 150 ps.
+
+The tree stage's report lists slew violations on the gates' enable pins
+(GATE) after the copies: each enable net reaches up to eight copies spread
+over their groups behind one weak driver, and the first repair that buffers
+them is the electrical repair on global routes, which inserted 986 buffers
+over the whole design in run C.
+The tree stage's setup repair therefore starts from -2.03 ns on such an
+enable. An electrical repair right after the copies was not tried.
+
+The clock report on run C's extracted routed database (``make
+clock_report_final``, slow corner, ns):
+
+===========  =====================  =====================
+Clock        Closing run B          Closing run C
+===========  =====================  =====================
+core_clk     2.152 to 2.666, 0.514  2.139 to 2.671, 0.531
+lane_tx_clk  1.256 to 1.474, 0.218  1.256 to 1.641, 0.385
+lane_rx_clk  1.282 to 1.459, 0.177  1.172 to 1.513, 0.341
+ctrl_clk     mean 2.356             mean 2.421
+core mean    2.363                  2.352
+===========  =====================  =====================
+
+Every domain meets its targets (core 3.0 / 0.6 ns, lane 2.7 / 0.5 ns). The
+ctrl clock's mean lies 69 ps after the core mean (7 ps before in run B).

@@ -155,4 +155,11 @@ their own reason::
   s_axi_wready hold, 0.067 ns off, in shift and capture at the typical
   corner).
   ``make handoff_check_fails`` was not run on these views.
+- The views were built a fourth time from the final database of closing run
+  C of runs/signoff.rst with ``make handoff`` (two sessions at a time, beside
+  that run's sign-off command, 25 minutes), and ``make handoff_check`` passed:
+  the abstract (2,189.76 x 1,691.76 um, 210 signal pins, 57 TopMetal1 supply
+  shapes) and all nine models within the allowance A of 0.07 ns (worst
+  rmii_b_tx_en setup, 0.065 ns off, in shift at the slow corner).
+  ``make handoff_check_fails`` was not run on these views.
 - Density and the SRAM interiors were not checked at block level.

@@ -283,6 +283,19 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
+   * - closing run C
+     - as run B with clock gate copies within 60 um, the ECO's changed nets at
+       each corner's calibrated wire capacitance, hold margin 0.15 ns and
+       clock antenna rounds; commits 489d991 and e345927 to the tree stage,
+       ECO c2f1af1
+     - GDS, sign-off (runs/signoff.rst)
+     - +0.799
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 3,616,680
+
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
 the stage's read-back figures on an extraction scaled to sign-off's corners
@@ -294,7 +307,7 @@ in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff_first.rst, signoff.rst, constraints.rst, eco.rst, the mutation check
+clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_b.rst, signoff.rst, constraints.rst, eco.rst, parasitics.rst, the mutation check
 in mutants.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures

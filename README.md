@@ -11,7 +11,7 @@ one flat design in IHP SG13G2 with eight SRAM macros and a 120 MHz core clock.
 
 ![spey_gw routed: Metal2 to TopMetal1 of the final GDS](doc/figures/spey_gw_routed.png)
 
-*The routed block of the closing run (runs/signoff.rst, run B): 2,189.76 x
+*The routed block of the closing run (runs/signoff.rst, run C): 2,189.76 x
 1,691.76 um die, eight SRAM macros, Metal1 to Metal5 for signals and TopMetal1
 straps for the supplies.*
 
@@ -23,9 +23,10 @@ findings with the tests that cover them are in
 ## Targets and results
 
 The table gives each target and the measured result, with the run that made it.
-"Sign-off" means run B of `make signoff` recorded in runs/signoff.rst (commit
-de261ed, see Status); runs/signoff_release1.rst holds release 1.0's closing run
-and runs/signoff_first.rst the first full sign-off.
+"Sign-off" means closing run C of `make signoff` recorded in runs/signoff.rst
+(commit 66b8837, see Status); runs/signoff_run_b.rst holds the closing runs A
+and B before it, runs/signoff_release1.rst release 1.0's closing run and
+runs/signoff_first.rst the first full sign-off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -36,59 +37,57 @@ and runs/signoff_first.rst the first full sign-off.
 | Line and branch coverage | 90% | 97.4% lines, 95.7% branches | sign-off coverage |
 | Mutants caught | 85% of 30, 14 of 20 control | 25 of 30 and one proved equivalent, 83.3% (miss); 18 of 20 control | sign-off mutants, runs/mutants.rst |
 | Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,788 flops), 2 lane (1,166), 1 slow (382); longest 600 | scan_chains.rpt, `make check_floorplan_final` |
-| Instances | about 32,000 (plan) | 88,660 placed cells, among them 8 macros and 189 antenna diodes (fill left out) | sign-off placement |
+| Instances | about 32,000 (plan) | 91,638 placed cells, among them 8 macros and 209 antenna diodes (fill left out) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
-| Utilization after routing | 50 to 62% (plan) | 62.3% without fill (miss; trial run A 61.8%) | `make check_floorplan_final` |
+| Utilization after routing | 50 to 62% (plan) | 63.5% without fill (miss; run B 62.3%, trial run A 61.8%) | `make check_floorplan_final` |
 | Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | floorplan.rpt |
-| Setup slack, every mode and corner | 0 or better | met: +0.837 ns in func and capture at the slow corner, +6.979 ns in shift | sign-off slack |
-| Hold slack, every mode and corner | 0 or better | -0.312 ns in shift (fast, 29 endpoints); -0.059 ns (slow) to -0.082 ns (fast) in func and capture (miss) | sign-off slack |
+| Setup slack, every mode and corner | 0 or better | met: +0.799 ns in func and capture at the slow corner, +6.939 ns in shift | sign-off slack |
+| Hold slack, every mode and corner | 0 or better | met: +0.061 ns at the fast corner, +0.130 ns typical, +0.210 ns slow, in every mode | sign-off slack |
 | Slew, load and fanout | Liberty and SDC limits, fanout 8 | met at every corner | sign-off electrical |
-| Clock pin slew, typical corner | 150 ps | 153.4 ps on 15 registers behind gate copies (miss) | sign-off clocks |
+| Clock pin slew, typical corner | 150 ps | 137.1 ps (u_conv.u_framer_a.stamp[30]), no pin over | sign-off clocks |
 | Port register skew | 1.2 ns (scan_clk), per clock in func | met in every mode and corner | sign-off clocks |
-| Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.666 ns / 1.474 ns (lane_tx_clk), 1.459 ns (lane_rx_clk) | `make clock_report_final` |
-| Skew core / lane | 0.6 / 0.5 ns | 0.514 ns / 0.218 ns (lane_tx_clk), 0.177 ns (lane_rx_clk) | `make clock_report_final` |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | 0.11% on VDD (1.33 mV), 0.12% on VSS (1.47 mV) | sign-off ir |
-| Power, workload run | | 54.6 mW at the typical corner | sign-off power |
+| Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.671 ns / 1.641 ns (lane_tx_clk), 1.513 ns (lane_rx_clk) | `make clock_report_final` |
+| Skew core / lane | 0.6 / 0.5 ns | 0.531 ns / 0.385 ns (lane_tx_clk), 0.341 ns (lane_rx_clk) | `make clock_report_final` |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | 0.115% on VDD (1.38 mV), 0.124% on VSS (1.49 mV) | sign-off ir |
+| Power, workload run | | 59.3 mW at the typical corner | sign-off power |
 | DRC, LVS, antennas, routing | clean | DRC clean with the main and extra rules (density not checked), LVS pass, antennas 0, routing 0 violations | sign-off |
 | Crossings | every crossing listed | pass, 18 of 18 items | sign-off crossings |
 | Clock controllers: two pulses at 8.333 and 10.0 ns per capture | yes | pass | `make occ` |
 | No control output unknown after each reset (four-state) | yes | pass | `make xprop` |
 | Scan shift through every chain of the final netlist | yes | pass, 16 chains of the final netlist, 1,328 bits each | `make scan_shift` |
-| Hand-off views read back against the routed block | yes | pass on run B's database: abstract and 9 timing models | `make handoff_check` |
-| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; slack (hold), clocks (pin slew) and mutants open (runs/signoff.rst) | `make signoff` |
+| Hand-off views read back against the routed block | yes | pass on run C's database: abstract and 9 timing models | `make handoff_check` |
+| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; mutants open (runs/signoff.rst) | `make signoff` |
 
 ## Status
 
-The design is not signed off. The closing run (runs/signoff.rst, run B) was made in a fresh clone with an
-empty build folder. It started on commit e5b6c2e, went on from the clock tree
-stage with 563cfe9 after a trial run had shown the tree builder copying the
-RMII clock mux, and from detailed routing with the timing ECO of 2c2d251; the
-sign-off command and the project's own checks ran on the files of de261ed,
-which changes only signoff/pending and one crossing entry after 2c2d251. No
-file that an earlier stage reads changed at either restart, so a clean run of
-de261ed gives the same databases. The commits after de261ed add records,
-pending rows and this README, and `git diff de261ed` shows no change to the
-RTL, the constraints, the bench or a flow stage.
+The design is not signed off. Closing run C (runs/signoff.rst) ran the flow
+stage by stage with `make` in an empty build folder on a new machine: synthesis
+to the tree stage on 489d991 with e345927 (clock gate copies within 60 um),
+routing, then the timing ECO on c2f1af1, and `make signoff` on 66b8837. The
+commits between them change only the ECO stage, diagnostic scripts, records
+and signoff/pending, which no earlier stage reads; two comment lines of the
+ECO section of flow/config.tcl changed after the ECO had run, and the ECO's
+settings file was dated back so that they did not run it again (runs/signoff.rst,
+section 1). The commits after 66b8837 add records and this README, and
+`git diff 66b8837` shows no change to the RTL, the constraints, the bench or
+a flow stage.
 
-Against release 1.0 (runs/signoff_release1.rst), setup now meets in every
-mode and corner (+0.837 ns at the slow corner, from -1.96 ns), after the
-token allocator, translator and elimination changes of runs/rtl_timing.rst.
-Slew, load and fanout pass, port register skew passes in every mode, the core
-clock's insertion delay is 2.666 ns with 0.514 ns of skew (3.380 ns before),
-crossings pass, and the timing ECO runs inside `make signoff` and passes its
-own clock check. An egress gate fault that a new bench case found (a last
-gate entry 10 ns before the cycle start ran into the next cycle) is corrected
-in the RTL. The misses that stay are in signoff/pending with figure and
-cause: hold at SRAM data pins (-0.312 ns in shift at the fast corner,
--0.059 to -0.082 ns in func and capture), the clock pin slew behind 15 gate
-copies (153.4 ps against 150 ps at the typical corner), the placed
-utilization (62.3% against 62%) and the mutant bar (25 of 30, where five
-survivors change nothing at the ports). Hold was attempted at placement, on
-global routes and in the ECO, and each of the others in one closing run, so
-none of them is declared beyond reach. `.ci/run` passed on a clean clone of
-de261ed with an empty HOME in 23 minutes while the closing run was using the
-machine, and on a clean clone of e89f93f in 12 minutes; the commit after it
-changes only this paragraph.
+Against run B (runs/signoff_run_b.rst), hold now meets in every mode and
+corner (+0.061 ns at the fast corner, from -0.312 ns in shift), since the
+ECO times the nets that it changes with a wire capacitance calibrated on the
+routed database against its extraction, where the flow's estimate had
+overstated the worst shift path's data delay by 0.494 ns (runs/eco.rst,
+section 8). The clock pin slew at the typical corner passes (137.1 ps,
+from 153.4 ps) with clock gate copies within 60 um (runs/clock_tree.rst,
+section 13). Setup, slew, load and fanout, port register skew, crossings, DRC,
+LVS and the rest pass as in run B. What stays open is in signoff/pending with
+figure and cause: the mutant bar (25 of 30 and one equivalent, 83.3% against
+85%, where five survivors change nothing at the ports) and the placed
+utilization of the floorplan check (63.5% against 62%: the extra gate copies,
+the ECO's hold buffers and the repair on global routes, which reads the core
+clock tree 0.71 ns late, runs/parasitics.rst, section 6). `.ci/run` passed on a
+clean clone of 66b8837 with an empty HOME in 15 minutes, beside the sign-off
+run.
 
 ## Test command
 
