@@ -68,7 +68,8 @@ commits between them change only the ECO stage, diagnostic scripts, records
 and signoff/pending, which no earlier stage reads; two comment lines of the
 ECO section of flow/config.tcl changed after the ECO had run, and the ECO's
 settings file was dated back so that they did not run it again (runs/signoff.rst,
-section 1). The commits after 66b8837 add records and this README, and
+section 1). The commits after 66b8837 add records, this README, the
+sign-off figures and the text of the floorplan check's own pending row, and
 `git diff 66b8837` shows no change to the RTL, the constraints, the bench or
 a flow stage.
 
