@@ -116,6 +116,11 @@ set signal_layers      Metal1-Metal5
 set clock_layers       Metal3-Metal5
 set place_density      0.60
 set place_timing_driven 1
+# Timing-driven placement sizes and buffers the netlist on its own estimate
+# at each timing pass; below this overflow its changes are kept. At 0 every
+# pass is virtual (net weights only) and the buffers come from the repair on
+# the legal placement (runs/placement.rst)
+set place_keep_resize_overflow 0.0
 set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set setup_repair_margin 0.05
 set setup_repair_passes 6
