@@ -29,7 +29,7 @@ foreach {layer adjustment} $routing_adjustment {
 
 set place_args [list -density $place_density -routability_driven -pad_left 1 -pad_right 1]
 if {$place_timing_driven} {
-  lappend place_args -timing_driven -keep_resize_below_overflow $place_keep_resize_overflow
+  lappend place_args -timing_driven
 }
 global_placement {*}$place_args
 write_db $build_dir/5_0_global.odb
