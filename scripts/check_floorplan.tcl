@@ -288,36 +288,69 @@ proc clock_port {net} {
   return ""
 }
 
+# The next scan flop of a chain is the one whose SCD lies behind the net,
+# directly or through buffers and delay cells that repair put there. Repair
+# also buffers a Q net for its functional loads, so every buffer branch is
+# searched; a net that reaches two SCD pins, or the chain's own scan_out
+# port and an SCD pin, is a fork. Returns {kind object}: scd and the
+# flop, port and the port name, or none.
+proc next_scan_stage {net port_name} {
+  set frontier [list $net]
+  for {set hop 0} {$hop < 32 && [llength $frontier]} {incr hop} {
+    set found {}
+    set next_frontier {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port_name} {
+          lappend found [list port $port_name]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SCD"} {
+          lappend found [list scd $inst]
+        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+          set out [[$inst findITerm X] getNet]
+          if {$out ne "NULL"} {
+            lappend next_frontier $out
+          }
+        }
+      }
+    }
+    if {[llength $found] > 1} {
+      return [list fork [lmap item $found { expr {[lindex $item 0] eq "scd" ? [[lindex $item 1] getName] : [lindex $item 1]} }]]
+    }
+    if {[llength $found] == 1} {
+      return [lindex $found 0]
+    }
+    set frontier $next_frontier
+  }
+  return [list none {}]
+}
+
 set chains 0
 set longest 0
 set mixed {}
 set bad_ends {}
+set open_chains {}
 for {set index 0} {$index < 64} {incr index} {
   set port [$block findBTerm "scan_in\[$index\]"]
   if {$port eq "NULL"} break
   set net [$port getNet]
+  set out_name "scan_out\[$index\]"
   set length 0
   set domains {}
   set last ""
+  set ending none
   while {$net ne "NULL" && $length <= 10 * $spec_chain_limit} {
-    # Hold repair may put buffers or delay cells between two scan flops
-    set next ""
-    for {set hop 0} {$hop < 32 && $next eq "" && $net ne "NULL"} {incr hop} {
-      set through ""
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SCD"} {
-          set next [$iterm getInst]
-        } elseif {$pin eq "A" && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
-          set through [[[$iterm getInst] findITerm X] getNet]
-        }
-      }
-      if {$next eq ""} {
-        set net [expr {$through eq "" ? "NULL" : $through}]
-      }
+    lassign [next_scan_stage $net $out_name] kind object
+    if {$kind ne "scd"} {
+      set ending [expr {$kind eq "fork" ? "fork at [$net getName]: $object" : $kind}]
+      break
     }
-    if {$next eq ""} break
+    set next $object
     incr length
     set last $next
     set domain [dict get [dict create {*}$test_domain_of] [clock_port [[$next findITerm CLK] getNet]]]
@@ -329,6 +362,9 @@ for {set index 0} {$index < 64} {incr index} {
   if {$length == 0} continue
   incr chains
   set longest [expr {max($longest, $length)}]
+  if {$ending ne "port"} {
+    lappend open_chains "$index after $length flops ($ending)"
+  }
   if {[llength $domains] > 1} {
     lappend mixed "$index ($domains)"
   }
@@ -340,6 +376,7 @@ verdict scan_chain_count [expr {$chains == $spec_chains}] "$chains chains"
 verdict scan_chain_length [expr {$chains > 0 && $longest <= $spec_chain_limit}] "longest $longest"
 verdict scan_chain_domains [expr {$chains > 0 && [llength $mixed] == 0}] "mixed: $mixed"
 verdict scan_chain_ends [expr {$chains > 0 && [llength $bad_ends] == 0}] "on a first stage: $bad_ends"
+verdict scan_chain_outputs [expr {$chains > 0 && [llength $open_chains] == 0}] "not ending at their scan_out port: $open_chains"
 
 if {$failures} {
   puts "check_floorplan: $failures failed"

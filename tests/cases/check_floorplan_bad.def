@@ -1,5 +1,6 @@
 # ============================================================================
-# check_floorplan_bad.def  Floorplan that breaks the macro and pin plan
+# check_floorplan_bad.def  Floorplan that breaks the macro and pin plan, with
+# a scan chain that ends in logic instead of at its scan_out port
 # ============================================================================
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -11,7 +12,7 @@ ROW ROW_0 CoreSite 10080 11340 N DO 4063 BY 1 STEP 480 0 ;
 ROW ROW_132 CoreSite 10080 510300 N DO 4063 BY 1 STEP 480 0 ;
 ROW ROW_264 CoreSite 10080 1009260 N DO 4063 BY 1 STEP 480 0 ;
 ROW ROW_396 CoreSite 10080 1508220 N DO 4063 BY 1 STEP 480 0 ;
-COMPONENTS 8 ;
+COMPONENTS 10 ;
   - u_lane.u_retry_buffer.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 10080 11340 ) FS ;
   - u_lane_txq.u_buffer.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 10080 1171800 ) N ;
   - u_egress_a.u_frame_buffer.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1175520 1319220 ) FS ;
@@ -20,6 +21,8 @@ COMPONENTS 8 ;
   - u_egress_b.u_gate_list.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 1543680 351540 ) N ;
   - u_frer.u_stream_table.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 592800 858060 ) N ;
   - u_frer.u_history.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 592800 773640 ) FS ;
+  - u_bad.stage_a sg13g2_sdfrbpq_1 + PLACED ( 900000 11340 ) N ;
+  - u_bad.gate sg13g2_nand2_1 + PLACED ( 920160 11340 ) N ;
 END COMPONENTS
 PINS 5 ;
   - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
@@ -33,11 +36,12 @@ PINS 5 ;
   - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
     + LAYER Metal2 ( -100 -100 ) ( 100 100 ) + PLACED ( 910000 0 ) N ;
 END PINS
-NETS 5 ;
-  - core_clk ( PIN core_clk ) ;
+NETS 6 ;
+  - core_clk ( PIN core_clk ) ( u_bad.stage_a CLK ) ;
   - lane_rx_clk ( PIN lane_rx_clk ) ;
   - rmii_clk ( PIN rmii_clk ) ;
-  - scan_in[0] ( PIN scan_in[0] ) ;
+  - scan_in[0] ( PIN scan_in[0] ) ( u_bad.stage_a SCD ) ;
+  - u_bad.q ( u_bad.stage_a Q ) ( u_bad.gate A ) ;
   - scan_out[0] ( PIN scan_out[0] ) ;
 END NETS
 END DESIGN
