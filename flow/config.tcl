@@ -203,16 +203,6 @@ set clock_targets {
 set route_adjustment   {Metal2 0.5 Metal3 0.4 Metal4 0.05 Metal5 0.05}
 
 set route_setup_passes 10
-# Setup repair on global routes times these clocks ideal, each sink at its
-# arrival on the placement estimate of the built tree (flow/clock_arrivals.tcl),
-# which matches the extraction where the global-route estimate puts the core
-# tree 0.71 ns late on the mean (runs/parasitics.rst, section 6). Hold
-# repair and the reports keep the propagated clocks. The launch latency
-# that timing reports from held_clock_samples sinks must equal the recorded
-# arrival within held_clock_tolerance (ns), or the stage stops.
-set held_clocks        {core_clk ctrl_clk}
-set held_clock_samples 40
-set held_clock_tolerance 0.001
 # remove_buffers crashes in the global router's net removal once global
 # routes exist, so the rebuffer chains are removed after placement only
 set route_repair_rounds 1

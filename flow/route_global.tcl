@@ -4,9 +4,6 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
-source [file join [file dirname [info script]] clock_latency.tcl]
-source $build_dir/6_clock_arrivals.tcl
-check_clock_arrivals $clock_arrivals $held_clocks
 
 read_db $build_dir/6_cts.odb
 set_thread_count $thread_count
@@ -64,25 +61,7 @@ report_worst_slack -min >> $report
 set_dont_use $dont_use_cells
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   repair_electrical
-  hold_clock_arrivals $held_clocks $clock_arrivals
-  lassign [held_latency_error $clock_arrivals $held_clock_samples] error read worst
-  puts [format "route_global: held clock arrivals, largest difference %.4f ns over %d of %d sampled sinks (%s)" \
-    $error $read $held_clock_samples $worst]
-  if {$error > $held_clock_tolerance || $read < $held_clock_samples / 2} {
-    error "route_global: held clock arrivals do not stand"
-  }
-  set channel [open $report a]
-  puts $channel "round $round, clocks held at their placement-estimate arrivals, before setup repair"
-  close $channel
-  report_tns >> $report
-  report_wns >> $report
   repair_timing -setup -setup_margin $setup_repair_margin -max_passes $route_setup_passes -skip_gate_cloning
-  set channel [open $report a]
-  puts $channel "round $round, clocks held at their placement-estimate arrivals, after setup repair"
-  close $channel
-  report_tns >> $report
-  report_wns >> $report
-  release_clock_arrivals $held_clocks $clock_arrivals
   repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $setup_repair_margin
   detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair.rpt
