@@ -178,11 +178,18 @@ begun when this was measured; the correction (clock nets timed on the matched
 placement values while the signal nets take the global-route values) is
 listed in section 7.
 
-7 Not done
-==========
+7 Tried since
+=============
 
-- Global-route timing with the clock nets on their matched placement values.
-  OpenROAD's global-route estimate sets every net, and the flow has no step
-  that keeps the clock nets' values apart; one way is to set each register's
-  clock arrival from the placement estimate as an ideal latency for the repair
-  on global routes only. Not tried.
+- Global-route timing with the clock nets on their matched placement values
+  (as ideal latencies at each sink, for the repair on global routes only) was
+  tried on run C's tree database: the repair began 0.315 ns further from
+  timing than with propagated clocks, since launch and capture move together
+  on the global-route estimate (runs/utilization.rst, section 4). Not kept.
+- The larger part of the gap lies in the data paths: on run C's 1,697 worst
+  setup paths the global-route estimate put the data delay 39% above the
+  extraction, and the clocks' lateness cancels to 0.16 ns on the median.
+  The global-route stage now scales the layer values by 0.5 for its estimate
+  (runs/utilization.rst, section 3). The sentence of section 6 that names the
+  clock tree as the cause of the repair on global routes is superseded by that
+  measurement.

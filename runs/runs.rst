@@ -296,6 +296,50 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
+   * - placement, GPL buffers dropped again
+     - RTL and settings of run C with -keep_resize_below_overflow 0 (commit
+       6121349); not kept (runs/utilization.rst, section 2)
+     - detailed placement, setup repair (stopped after it)
+     - -6.70
+     - -
+     - -
+     - -
+     - -
+     - 3,616,680
+
+   * - placement, second GPL pass kept
+     - as above with -keep_resize_below_overflow 0.3; not kept
+     - detailed placement, start of setup repair (stopped)
+     - -3.61
+     - -
+     - -
+     - -
+     - -
+     - 3,616,680
+
+   * - global route, held clocks
+     - run C's tree database; repair on global routes with core_clk and
+       ctrl_clk ideal at their placement arrivals (commit ead4724); not kept
+       (runs/utilization.rst, section 4)
+     - global route, setup repair (stopped)
+     - -3.23
+     - -1,355
+     - -
+     - 0
+     - -
+     - 3,616,680
+
+   * - global route, scaled estimate
+     - run C's tree database; global-route estimate at half the layer RC,
+       shared tie cells (commit 39d9c34; runs/utilization.rst, section 6)
+     - global route with repair and antennas
+     - +0.07
+     - 0
+     - +0.09
+     - 0
+     - -
+     - 3,616,680
+
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
 the stage's read-back figures on an extraction scaled to sign-off's corners
@@ -308,7 +352,7 @@ in control logic.
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
 clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_b.rst, signoff.rst, constraints.rst, eco.rst, parasitics.rst, the mutation check
-in mutants.rst, the hand-off views in handoff.rst, and the protocol models in
+in mutants.rst, the placed utilization in utilization.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures
 are in handoff.rst.

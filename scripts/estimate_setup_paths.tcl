@@ -85,6 +85,18 @@ proc figures {start raw} {
   return [list $slack $launch $capture [expr {$arrival - $launch}]]
 }
 
+# Full reports of the paths between the pairs {start end}, into file
+proc write_full_reports {pairs file label} {
+  set channel [open $file w]
+  foreach pair $pairs {
+    lassign $pair start end
+    puts $channel "==== $start -> $end on $label"
+    tee -quiet -variable text [list report_checks -from [pin_or_port $start] -to [pin_or_port $end] -path_delay max -fields {slew cap fanout} -digits 3]
+    puts $channel $text
+  }
+  close $channel
+}
+
 proc median {values} {
   set sorted [lsort -real $values]
   return [lindex $sorted [expr {[llength $sorted] / 2}]]
@@ -154,14 +166,7 @@ if {$step eq "global"} {
     set channel [open $paths_file]
     set rows [lrange [split [string trim [read $channel]] "\n"] 0 [expr {$full - 1}]]
     close $channel
-    set channel [open $paths_file.full w]
-    foreach row $rows {
-      lassign $row start end
-      puts $channel "==== $start -> $end on the global-route estimate"
-      tee -quiet -variable text [list report_checks -from [pin_or_port $start] -to [pin_or_port $end] -path_delay max -fields {slew cap fanout} -digits 3]
-      puts $channel $text
-    }
-    close $channel
+    write_full_reports [lmap row $rows { lrange $row 0 1 }] $paths_file.full "the global-route estimate"
   }
   exit 0
 }
@@ -222,13 +227,6 @@ close $channel
 puts [exec head -25 $out]
 
 if {$full} {
-  set channel [open $out.full w]
-  foreach pair $fulls {
-    lassign $pair start end
-    puts $channel "==== $start -> $end on [file tail $spef]"
-    tee -quiet -variable text [list report_checks -from [pin_or_port $start] -to [pin_or_port $end] -path_delay max -fields {slew cap fanout} -digits 3]
-    puts $channel $text
-  }
-  close $channel
+  write_full_reports $fulls $out.full [file tail $spef]
 }
 exit 0

@@ -1,0 +1,195 @@
+.. ============================================================================
+.. utilization.rst  Placed utilization against the floorplan check's window
+.. ============================================================================
+
+=================================================
+Run record: placed utilization and its estimates
+=================================================
+
+1 Miss and where it grows
+=========================
+
+The floorplan check (scripts/check_floorplan.tcl) holds the placed cell area,
+fill left out, within 50 to 62% of the core. Closing run C (runs/signoff.rst)
+ended at 63.5%. The same check, run on each of run C's stage databases
+(build folder of run C, this session), gives where it grows:
+
+=====================  =============  =======================================
+Database               Utilization    Step
+=====================  =============  =======================================
+5_2_placed.odb         56.9%          placement and its repair
+6_2_func.odb           61.6%          clock trees, clock gate copies, repair
+6_cts.odb              61.7%          balance and hold repair
+7_groute.odb           63.0%          repair on global routes
+8_eco.odb              63.5%          timing ECO (hold)
+=====================  =============  =======================================
+
+By cell kind on run C's final database (sum of master areas against the core
+of 3,616,680 um2): scan flops 16.4%, buffers 8.0% (22,275 cells), clock gates
+2.8% (3,268), tie cells 0.58% (2,874), the rest logic. Of the buffers, 12,690
+(133,150 um2, 3.7% of the core) were inserted by timing-driven global placement
+and kept, 1,051 and 986 by the setup and electrical repair on global routes,
+and 2,043 hold cells by the ECO and earlier hold repairs.
+
+2 Placement buffering (not kept)
+================================
+
+Timing-driven global placement runs a repair on its own estimate at each of
+its two timing passes (overflow 0.63 and 0.20) and keeps the result
+(``keep resizer changes at: 1`` in place_global.log). Two settings of
+``-keep_resize_below_overflow`` were tried with ``make place`` in an empty
+build folder (commits 6121349 and its follow-up), and judged at placement
+against run C:
+
+==========================  =========  ===========  ==========  ============
+Setting                     Buffers    Cells at     Setup       Setup
+                            kept by    first        repair      repair
+                            placement  legalization begins (ns) ends (ns)
+==========================  =========  ===========  ==========  ============
+keep all (run C)            12,724     81,138       -2.180      -0.755
+keep none (0)               0          77,579       -15.151     -6.696
+keep the second pass (0.3)  about 11k  88,091       -3.607      stopped
+==========================  =========  ===========  ==========  ============
+
+With none kept, the repair on the legal placement (repair_design, then
+repair_timing) inserted 11,709 buffers in 2,748 nets for slew, load and
+fanout and 1,236 for setup, and still ended 6.7 ns short: the placer's repair
+at overflow 0.63 buffers the high-fanout nets for timing, which repair_design
+does not. The same setting had given -5.18 ns on older RTL (runs/runs.rst,
+"placement, GPL buffers dropped"); this was not looked up before the trial.
+Keeping only the second pass added 6,953 cells against run C before any
+repair and began further from timing. Both trials were stopped at placement
+and the setting went back to run C's (commit 2002d3f).
+
+3 Global-route estimate against extraction
+==========================================
+
+scripts/estimate_setup_paths.tcl (new) takes the 1,697 worst setup paths of
+func at the slow corner, one per endpoint and up to 300 per clock group, on
+run C's 7_groute.odb routed globally as the flow does, and times the same
+start and end points on run C's 8_route.odb with its sign-off extraction
+(8_route_slow.spef). The two databases hold the same cells but for the
+router's antenna diodes. Medians, global-route estimate less extraction:
+
+=================  ===========================
+Figure             Median difference
+=================  ===========================
+slack              -1.999 ns
+launch latency     +0.773 ns
+capture latency    +0.615 ns
+data delay         +1.840 ns (ratio 1.393)
+=================  ===========================
+
+The worst path, u_conv.u_lane_to_eth.wop_vc[2] to u_egress_space.free_head[0],
+reads -1.340 ns on the estimate and +0.886 ns extracted. Stage by stage its
+net loads are 1.3 to 2 times the extracted ones (0.153 against 0.079 pF on
+place40287, 0.119 against 0.071 pF on _085045_), and the slews follow. The
+global routes are longer than the detailed ones (8.36 m of wire against
+6.75 m in run C's logs), and the per-layer values of flow/layer_rc.tcl were
+fitted to detailed-routed wires (runs/parasitics.rst, section 3).
+
+The same start and end points, timed again with every layer's resistance and
+capacitance scaled (vias kept):
+
+=======  ==============  ==============  ===============  ============
+Scale    Slack (ns)      Launch (ns)     Capture (ns)     Data ratio
+=======  ==============  ==============  ===============  ============
+1.0      -1.999          +0.773          +0.615           1.393
+0.8      -1.182          +0.475          +0.368           1.232
+0.65     -0.503          +0.228          +0.175           1.132
+0.5      -0.078          +0.007          +0.018           1.024
+=======  ==============  ==============  ===============  ============
+
+At 0.5 the estimate matches the extraction on slack, clock arrivals and data
+delay within 0.08 ns on the median. Commit 39d9c34 scales the layer values by
+0.5 for the global-route stage's estimate only (flow/route_procs.tcl,
+scale_groute_rc); no other stage uses the global-route estimate.
+
+4 Clocks held at their placement arrivals on global routes (not kept)
+=====================================================================
+
+runs/parasitics.rst, section 6, measured the global-route estimate putting
+the core tree 0.71 ns late on the mean, and section 7 proposed timing the
+repair on global routes with each sink at its placement-estimate arrival.
+Commit ead4724 did so: a stage recorded the arrivals of 10,746 sinks
+(core_clk 10,632, ctrl_clk 114) with the slow corner alone loaded (mean 2.376,
+latest 2.590 ns), and the repair held core_clk and ctrl_clk ideal at those
+arrivals, checking that the launch latency reported from 40 sampled sinks
+equals the record (largest difference 0.0000 ns over the 30 that start a
+path; a record moved by 0.5 ns read 0.500 ns, which stops the stage).
+
+Run on run C's 6_cts.odb in a scratch folder, the repair began at -3.229 ns
+(TNS -1,355 ns) where run C's, with propagated clocks, began at -2.914 ns
+(TNS -1,230 ns). On the placement estimate the held clocks read -0.955 ns
+against -0.890 ns propagated. The launch and capture clocks move together on
+the global-route estimate, so their lateness costs little slack, while ideal
+clocks lose the reconvergence credit. The trial was stopped during the setup
+repair, and commit 436911d removed it.
+
+5 Tie cells
+===========
+
+repair_tie_fanout places one tie cell for each load; its -max_fanout option is
+parsed and not used in this OpenROAD version. Commit 39d9c34 merges tie cells
+of one kind whose loads lie within 20 um of the kept tie, up to 8 loads, at
+the start of the global-route stage (flow/route_procs.tcl, share_tie_cells),
+measuring to the load pin so that pins along a macro's edge count where they
+lie. On run C's 6_cts.odb it merged 1,285 of 2,874 ties (9,330 um2, 0.26% of
+the core); the most loads on one tie is 7.
+
+6 Global-route stage with both changes
+======================================
+
+The stage (flow/route_global.tcl of commit 39d9c34) on run C's 6_cts.odb, in a
+scratch folder, at 8 threads, 11 minutes:
+
+==========================================  =============  =============
+Figure                                      Run C          This stage
+==========================================  =============  =============
+slack before repair (ns)                    -6.89          -0.85
+electrical repair, buffers                  986            740
+setup repair, buffers / upsized cells       1,051 / 2,232  none needed
+hold repair, buffers                        174            276
+slack after antenna repair (ns)             -1.28          +0.07
+utilization of 7_groute.odb                 63.0%          62.1%
+==========================================  =============  =============
+
+The electrical repair's buffers are mostly for the 800 um wire length limit
+(651 long wires), which the estimate does not change. Three placement
+buffers exceed the fanout limit of 8 (up to 14) on this database; the ECO's
+electrical repair on the extraction holds them.
+
+7 Placement estimate of signal wires
+====================================
+
+The placement estimate times every signal net at 3.40E-04 pF/um, the mean of
+the nets fitted in runs/parasitics.rst, section 3. The timing ECO calibrated
+its own estimate of changed nets against run C's extraction on the worst
+hold paths (runs/eco.rst, section 8): at 3.40E-04 the worst shift path's data
+delay read 34% above extraction, and 2.04E-04, the lowest value tried, still
+read about 10% above. The same placement estimate drives timing-driven
+placement, the repair after placement, the repairs of the tree stage and its
+hold repair.
+
+Placement with 2.04E-04 was tried from run C's 4_pdn.odb in a scratch
+worktree at 4 threads (place_global.tcl and place_detail.tcl, 12 minutes):
+
+==================================================  ==========  ==========
+Figure                                              Run C       2.04E-04
+==================================================  ==========  ==========
+first timing pass of placement, repair area         +21.2%      +11.6%
+cells at the first legalization                     81,138      77,144
+setup repair after placement begins at (ns)         -2.180      -0.683
+setup repair ends at (ns)                           -0.755      +0.051
+setup repair buffers / upsized cells                163 / 552   22 / 27
+utilization of 5_2_placed.odb                       56.9%       55.2%
+==================================================  ==========  ==========
+
+Commit 65de96a sets 2.04E-04 for every stage's placement estimate
+(flow/layer_rc.tcl). On the hold paths of runs/eco.rst, section 8, this
+value still reads above the extraction. On the 1,697 setup paths of section 3,
+timed on run C's 8_route.odb with the placement estimate at this value
+(scripts/estimate_setup_paths.tcl with EST_SPEF=none) against the extraction,
+the medians differ by -0.059 ns of slack, +0.014 ns of launch and +0.054 ns
+of capture latency, and the data delay ratio is 1.013; on 65% of the paths
+the estimate's slack is at or below the extraction's.
