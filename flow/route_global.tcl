@@ -4,13 +4,9 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
-source [file join [file dirname [info script]] route_procs.tcl]
 
 read_db $build_dir/6_cts.odb
 set_thread_count $thread_count
-
-# Neighbouring tie cells of one kind share one tie before any net is routed
-share_tie_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustment {
@@ -45,7 +41,6 @@ if {[regexp {WARNING STA-(?!1062)} $sdc_log]} {
   error "route_global: the functional constraints name objects that do not exist"
 }
 source $rc_script
-scale_groute_rc
 
 estimate_parasitics -global_routing
 set report $report_dir/groute_func.rpt
