@@ -193,3 +193,47 @@ timed on run C's 8_route.odb with the placement estimate at this value
 the medians differ by -0.059 ns of slack, +0.014 ns of launch and +0.054 ns
 of capture latency, and the data delay ratio is 1.013; on 65% of the paths
 the estimate's slack is at or below the extraction's.
+
+8 Closing run D (not signed off)
+================================
+
+Run D took the flow with both estimates calibrated and shared ties (commit
+65de96a) through ``make cts``, ``make route`` and ``make eco`` in a build
+folder that held run C's synthesis, scan, floorplan and power grid outputs
+(copied with their dates; their inputs are unchanged since run C), at the
+flow's thread counts. A detailed routing of run C's tree database with only
+the global-route changes had been started in run C's folder before and was
+stopped after 13 minutes, when section 7 was measured.
+
+==============================================  ==============  ==============
+Figure                                          Run C           Run D
+==============================================  ==============  ==============
+cells at placement's first legalization         81,138          77,144
+setup after placement repair (ns)               -0.755          +0.051
+utilization of 5_2_placed.odb                   56.9%           55.2%
+tree stage: setup repair begins / ends (ns)     -2.034 / -0.931 -0.888 / +0.008
+tree stage: setup buffers, hold buffers         117, 228        19, 273
+utilization of 6_2_func.odb / 6_cts.odb         61.6% / 61.7%   59.8% / 60.0%
+global route: slack before repair (ns)          -6.89           -2.57
+global route: electrical, setup, hold buffers   986, 1,051, 174 731, 28, 108
+global route: setup after repair (ns)           -1.28           -0.22
+utilization of 7_groute.odb                     63.0%           60.3%
+detailed routing                                0 violations    0 violations, 85 min
+utilization of 8_route.odb                      -               60.3%
+==============================================  ==============  ==============
+
+The tie sharing merged 1,289 ties on run D's tree database. Global and
+detailed routing together took 100 minutes.
+
+The ECO's session (all nine mode and corner scenes) read -0.864 ns of setup
+in func at the slow corner on run D's routed database before its repair,
+on u_regs.answer_rdata[26], and -0.081 ns of hold at the fast corner in shift
+and capture. A first ECO was stopped during its routing on that figure. A
+session with func at the slow corner alone, on the same extraction
+(8_route_slow.spef), read +0.28 ns at worst, on the enables of u_egress_a's
+clock gates, and no failing endpoint. u_regs.answer_rdata is clocked by
+ctrl_clk, the generated clock of core_clk; with several corners loaded in one
+session a generated clock's latency can take another corner's figures
+('signoff help closing'), which would also explain the gap between the ECO's
+and the sign-off command's setup figures of runs B and C (+0.474 against
++0.799 ns in run C). That explanation was not checked further.

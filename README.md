@@ -39,7 +39,7 @@ runs/signoff_first.rst the first full sign-off.
 | Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,788 flops), 2 lane (1,166), 1 slow (382); longest 600 | scan_chains.rpt, `make check_floorplan_final` |
 | Instances | about 32,000 (plan) | 91,638 placed cells, among them 8 macros and 209 antenna diodes (fill left out) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
-| Utilization after routing | 50 to 62% (plan) | 63.5% without fill (miss; run B 62.3%, trial run A 61.8%) | `make check_floorplan_final` |
+| Utilization after routing | 50 to 62% (plan) | 63.5% without fill (miss; run B 62.3%, trial run A 61.8%; run D, not signed off, RUN_D_UTIL after its ECO) | `make check_floorplan_final`, runs/utilization.rst |
 | Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | floorplan.rpt |
 | Setup slack, every mode and corner | 0 or better | met: +0.799 ns in func and capture at the slow corner, +6.939 ns in shift | sign-off slack |
 | Hold slack, every mode and corner | 0 or better | met: +0.061 ns at the fast corner, +0.130 ns typical, +0.210 ns slow, in every mode | sign-off slack |
@@ -60,35 +60,36 @@ runs/signoff_first.rst the first full sign-off.
 
 ## Status
 
-The design is not signed off. Closing run C (runs/signoff.rst) ran the flow
-stage by stage with `make` in an empty build folder on a new machine: synthesis
-to the tree stage on 489d991 with e345927 (clock gate copies within 60 um),
-routing, then the timing ECO on c2f1af1, and `make signoff` on 66b8837. The
-commits between them change only the ECO stage, diagnostic scripts, records
-and signoff/pending, which no earlier stage reads; two comment lines of the
-ECO section of flow/config.tcl changed after the ECO had run, and the ECO's
-settings file was dated back so that they did not run it again (runs/signoff.rst,
-section 1). The commits after 66b8837 add records, this README, the
-sign-off figures and the text of the floorplan check's own pending row, and
-`git diff 66b8837` shows no change to the RTL, the constraints, the bench or
-a flow stage.
+The design is not signed off. The closing run of record is still closing run
+C (runs/signoff.rst): `make` stage by stage in an empty build folder, synthesis
+to the tree stage on 489d991 with e345927, routing, the timing ECO on c2f1af1
+and `make signoff` on 66b8837, which gave SIGNOFF OPEN with 28 checks passing
+and mutants open. Its figures are those of the table above. Two items stay
+open under signoff/pending with figure and cause: the mutant bar (25 of 30 and
+one equivalent, 83.3% against 85%, where five survivors change nothing at the
+ports) and the placed utilization of the project's floorplan check (63.5%
+against its window of 50 to 62%).
 
-Against run B (runs/signoff_run_b.rst), hold now meets in every mode and
-corner (+0.061 ns at the fast corner, from -0.312 ns in shift), since the
-ECO times the nets that it changes with a wire capacitance calibrated on the
-routed database against its extraction, where the flow's estimate had
-overstated the worst shift path's data delay by 0.494 ns (runs/eco.rst,
-section 8). The clock pin slew at the typical corner passes (137.1 ps,
-from 153.4 ps) with clock gate copies within 60 um (runs/clock_tree.rst,
-section 13). Setup, slew, load and fanout, port register skew, crossings, DRC,
-LVS and the rest pass as in run B. What stays open is in signoff/pending with
-figure and cause: the mutant bar (25 of 30 and one equivalent, 83.3% against
-85%, where five survivors change nothing at the ports) and the placed
-utilization of the floorplan check (63.5% against 62%: the extra gate copies,
-the ECO's hold buffers and the repair on global routes, which reads the core
-clock tree 0.71 ns late, runs/parasitics.rst, section 6). `.ci/run` passed on a
-clean clone of 66b8837 with an empty HOME in 15 minutes, beside the sign-off
-run.
+The flow on main is no longer run C's. runs/utilization.rst traces run C's
+utilization to the flow's wire estimates: the placement estimate and the
+global-route estimate both read the setup paths' data delay well above the
+extraction (the global-route one by 39% on the median of run C's 1,697 worst
+setup paths), so placement, the tree stage and the repair on global routes
+buffered and upsized against delay that the routed block does not have.
+Commits 65de96a and 39d9c34 set the placement estimate to the capacitance
+that the ECO had calibrated, scale the global-route stage's layer values by
+0.5, and let neighbouring tie cells share one tie. Closing run D with them
+(runs/utilization.rst, section 8) placed RUN_D_UTIL of the core through the
+ECO, against 63.5%, and RUN_D_TIMING. Run D was not taken through
+`make signoff` in this session, so nothing of it is signed off; the table
+above keeps run C's figures.
+
+Since 66b8837 the floorplan check also follows each scan chain through every
+buffer that repair put on a Q net, and requires each chain to end at its
+scan_out port: it had stopped at such buffers and printed "longest 386" for
+chains of 600. On run C's final database it now prints longest 600 and fails
+only on utilization, as before. `.ci/run` passed on a clean clone of CI_COMMIT
+with an empty HOME in CI_MIN minutes.
 
 ## Test command
 
