@@ -343,13 +343,13 @@ named. Area is the core area. A dash means the figure was not measured.
    * - closing run D
      - RTL of run C, placement estimate at 2.04E-04 pF/um, global-route
        estimate at half the layer RC, shared tie cells (commit 65de96a);
-       runs/utilization.rst, section 8
-     - RUN_D_STAGE
-     - RUN_D_WNS
-     - RUN_D_TNS
-     - RUN_D_HOLD
+       runs/utilization.rst, section 8; not kept
+     - routed and extracted, ECO stopped (ECO session's figures before repair)
+     - -0.864
+     - -
+     - -0.081
      - 0
-     - 0
+     - -
      - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,

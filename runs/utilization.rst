@@ -101,8 +101,9 @@ Scale    Slack (ns)      Launch (ns)     Capture (ns)     Data ratio
 =======  ==============  ==============  ===============  ============
 
 At 0.5 the estimate matches the extraction on slack, clock arrivals and data
-delay within 0.08 ns on the median. Commit 39d9c34 scales the layer values by
-0.5 for the global-route stage's estimate only (flow/route_procs.tcl,
+delay within 0.08 ns on the median. Commit 39d9c34 scaled the layer values by
+0.5 for the global-route stage's estimate only (taken back in f7d1551,
+section 8) (flow/route_procs.tcl,
 scale_groute_rc); no other stage uses the global-route estimate.
 
 4 Clocks held at their placement arrivals on global routes (not kept)
@@ -129,10 +130,13 @@ repair, and commit 436911d removed it.
 5 Tie cells
 ===========
 
-repair_tie_fanout places one tie cell for each load; its -max_fanout option is
-parsed and not used in this OpenROAD version. Commit 39d9c34 merges tie cells
+repair_tie_fanout placed one tie cell for each load in run C (2,871 of its
+2,874 ties drive one load, 3 none). Its Tcl wrapper in the OpenROAD source
+read through the tool library parses -max_fanout and does not pass it on; the
+installed binary was not tried with it. Commit 39d9c34 merged tie cells
 of one kind whose loads lie within 20 um of the kept tie, up to 8 loads, at
-the start of the global-route stage (flow/route_procs.tcl, share_tie_cells),
+the start of the global-route stage (flow/route_procs.tcl, share_tie_cells;
+taken back with the rest in f7d1551),
 measuring to the load pin so that pins along a macro's edge count where they
 lie. On run C's 6_cts.odb it merged 1,285 of 2,874 ties (9,330 um2, 0.26% of
 the core); the most loads on one tie is 7.
@@ -185,8 +189,8 @@ setup repair buffers / upsized cells                163 / 552   22 / 27
 utilization of 5_2_placed.odb                       56.9%       55.2%
 ==================================================  ==========  ==========
 
-Commit 65de96a sets 2.04E-04 for every stage's placement estimate
-(flow/layer_rc.tcl). On the hold paths of runs/eco.rst, section 8, this
+Commit 65de96a set 2.04E-04 for every stage's placement estimate
+(flow/layer_rc.tcl; taken back in f7d1551, section 8). On the hold paths of runs/eco.rst, section 8, this
 value still reads above the extraction. On the 1,697 setup paths of section 3,
 timed on run C's 8_route.odb with the placement estimate at this value
 (scripts/estimate_setup_paths.tcl with EST_SPEF=none) against the extraction,
@@ -225,15 +229,36 @@ utilization of 8_route.odb                      -               60.3%
 The tie sharing merged 1,289 ties on run D's tree database. Global and
 detailed routing together took 100 minutes.
 
-The ECO's session (all nine mode and corner scenes) read -0.864 ns of setup
-in func at the slow corner on run D's routed database before its repair,
-on u_regs.answer_rdata[26], and -0.081 ns of hold at the fast corner in shift
-and capture. A first ECO was stopped during its routing on that figure. A
-session with func at the slow corner alone, on the same extraction
-(8_route_slow.spef), read +0.28 ns at worst, on the enables of u_egress_a's
-clock gates, and no failing endpoint. u_regs.answer_rdata is clocked by
-ctrl_clk, the generated clock of core_clk; with several corners loaded in one
-session a generated clock's latency can take another corner's figures
-('signoff help closing'), which would also explain the gap between the ECO's
-and the sign-off command's setup figures of runs B and C (+0.474 against
-+0.799 ns in run C). That explanation was not checked further.
+Setup missed on the routed database. The ECO's session (all nine mode and
+corner scenes) read -0.864 ns of setup in func at the slow corner on run D's
+extraction before its repair, and -0.081 ns of hold at the fast corner in
+shift and capture. scripts/hold_views.tcl with func at the slow corner alone,
+on the same extraction, read the same -0.864 ns; the worst path runs from
+u_tsx.tsn_time[41] to u_regs.answer_rdata[9], through _100066_ (a21oi_1)
+driving 0.232 pF at 2.95 ns of slew, above the 2.51 ns limit, and _100074_
+(nand3_1) driving 0.078 pF at 1.59 ns. These are the long nets of the register
+read multiplexer. Run C's pessimistic estimates had buffered them at placement
+and on global routes; run D's did not. Scaling the global-route layer values
+by 0.5 scales both resistance and capacitance, so a long wire's own delay
+falls to a quarter: the median over run C's worst paths matched (section 3),
+while the long nets, few among those paths, came out optimistic. A first
+single-corner session written for this check had read +0.28 ns at worst; it
+read the SPEF without naming the corner and set no routing layers, and which
+of the two made the difference was not looked up. scripts/hold_views.tcl did
+not confirm that figure, so it is not used. The ECO repairs setup on its worst
+endpoint only (flow/config.tcl, eco_setup_tns_percent 0), and its estimate
+after repair was -0.530 ns, with 422 hold buffers and 22 electrical buffers;
+1,549 cells new or resized.
+
+The flow went back to run C's stages (commit f7d1551). Run D is not a closing
+run, and its sign-off was not run. What it shows for the next attempt:
+
+- the placement estimate at 2.04E-04 pF/um removes most of the placement
+  stage's buffering and meets setup after placement; it matched the
+  extraction on the median of run C's worst setup paths (section 7) but was
+  not checked on the long nets of the register read path;
+- the global-route estimate needs its correction on capacitance, or per net
+  length, checked on the worst extracted paths and the slew of long nets,
+  not on the median of the estimate's own worst paths alone;
+- the electrical repair on global routes must still buffer the read
+  multiplexer's long nets, which hold the sign-off's slew limit.

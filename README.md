@@ -39,7 +39,7 @@ runs/signoff_first.rst the first full sign-off.
 | Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,788 flops), 2 lane (1,166), 1 slow (382); longest 600 | scan_chains.rpt, `make check_floorplan_final` |
 | Instances | about 32,000 (plan) | 91,638 placed cells, among them 8 macros and 209 antenna diodes (fill left out) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
-| Utilization after routing | 50 to 62% (plan) | 63.5% without fill (miss; run B 62.3%, trial run A 61.8%; run D, not signed off, RUN_D_UTIL after its ECO) | `make check_floorplan_final`, runs/utilization.rst |
+| Utilization after routing | 50 to 62% (plan) | 63.5% without fill (miss; run B 62.3%, trial run A 61.8%; run D, not signed off, 60.3% after routing with a setup miss) | `make check_floorplan_final`, runs/utilization.rst |
 | Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | floorplan.rpt |
 | Setup slack, every mode and corner | 0 or better | met: +0.799 ns in func and capture at the slow corner, +6.939 ns in shift | sign-off slack |
 | Hold slack, every mode and corner | 0 or better | met: +0.061 ns at the fast corner, +0.130 ns typical, +0.210 ns slow, in every mode | sign-off slack |
@@ -70,19 +70,24 @@ one equivalent, 83.3% against 85%, where five survivors change nothing at the
 ports) and the placed utilization of the project's floorplan check (63.5%
 against its window of 50 to 62%).
 
-The flow on main is no longer run C's. runs/utilization.rst traces run C's
-utilization to the flow's wire estimates: the placement estimate and the
-global-route estimate both read the setup paths' data delay well above the
-extraction (the global-route one by 39% on the median of run C's 1,697 worst
-setup paths), so placement, the tree stage and the repair on global routes
-buffered and upsized against delay that the routed block does not have.
-Commits 65de96a and 39d9c34 set the placement estimate to the capacitance
-that the ECO had calibrated, scale the global-route stage's layer values by
-0.5, and let neighbouring tie cells share one tie. Closing run D with them
-(runs/utilization.rst, section 8) placed RUN_D_UTIL of the core through the
-ECO, against 63.5%, and RUN_D_TIMING. Run D was not taken through
-`make signoff` in this session, so nothing of it is signed off; the table
-above keeps run C's figures.
+runs/utilization.rst traces run C's utilization to the flow's wire
+estimates: the placement estimate and the global-route estimate both read
+the data delay of run C's worst setup paths well above the extraction (the
+global-route one by 39% on the median of 1,697 paths), so placement, the tree
+stage and the repair on global routes buffered and upsized against delay
+that the routed block does not have. Closing run D calibrated both estimates
+(the placement capacitance at the ECO's value, the global-route layer
+resistance and capacitance at half) and shared tie cells: it placed 60.3% of
+the core after routing, against 63.5%, but its routed database missed setup
+by 0.864 ns in func at the slow corner on the register read multiplexer's
+long nets, which the halved global-route values had left unbuffered (slew
+2.95 ns against a limit of 2.51 ns). Run D was stopped in its ECO and not
+signed off, and the flow on main went back to run C's stages (commit
+f7d1551); its figures and what the next attempt must check are in
+runs/utilization.rst, section 8. Apart from the floorplan check below, the
+RTL, constraints, bench and flow stages are those of run C (`git diff
+66b8837 -- rtl constraints flow` shows only the check's failing case in
+flow/Makefile.flow).
 
 Since 66b8837 the floorplan check also follows each scan chain through every
 buffer that repair put on a Q net, and requires each chain to end at its
