@@ -28,8 +28,8 @@ By cell kind on run C's final database (sum of master areas against the core
 of 3,616,680 um2): scan flops 16.4%, buffers 8.0% (22,275 cells), clock gates
 2.8% (3,268), tie cells 0.58% (2,874), the rest logic. Of the buffers, 12,690
 (133,150 um2, 3.7% of the core) were inserted by timing-driven global placement
-and kept, 1,051 and 986 by the setup and electrical repair on global routes,
-and 2,043 hold cells by the ECO and earlier hold repairs.
+and kept, and 1,051 and 986 by the setup and electrical repair on global
+routes. Cells named hold* number 644 on 7_groute.odb and 2,687 on 8_eco.odb.
 
 2 Placement buffering (not kept)
 ================================
@@ -48,7 +48,7 @@ Setting                     Buffers    Cells at     Setup       Setup
 ==========================  =========  ===========  ==========  ============
 keep all (run C)            12,724     81,138       -2.180      -0.755
 keep none (0)               0          77,579       -15.151     -6.696
-keep the second pass (0.3)  about 11k  88,091       -3.607      stopped
+keep the second pass (0.3)  -          88,091       -3.607      stopped
 ==========================  =========  ===========  ==========  ============
 
 With none kept, the repair on the legal placement (repair_design, then
@@ -159,9 +159,11 @@ utilization of 7_groute.odb                 63.0%          62.1%
 ==========================================  =============  =============
 
 The electrical repair's buffers are mostly for the 800 um wire length limit
-(651 long wires), which the estimate does not change. Three placement
-buffers exceed the fanout limit of 8 (up to 14) on this database; the ECO's
-electrical repair on the extraction holds them.
+(651 long wires), which the estimate does not change. The slacks are each
+stage's own, on its own estimate. Three placement buffers exceed the fanout
+limit of 8 (up to 14) on this database; run C's stage left two at 9, and its
+sign-off electrical check passed after the ECO. This database was not taken
+further.
 
 7 Placement estimate of signal wires
 ====================================
