@@ -93,8 +93,8 @@ Since 66b8837 the floorplan check also follows each scan chain through every
 buffer that repair put on a Q net, and requires each chain to end at its
 scan_out port: it had stopped at such buffers and printed "longest 386" for
 chains of 600. On run C's final database it now prints longest 600 and fails
-only on utilization, as before. `.ci/run` passed on a clean clone of CI_COMMIT
-with an empty HOME in CI_MIN minutes.
+only on utilization, as before. `.ci/run` passed on a clean clone of 724d7d9
+with an empty HOME in 21 minutes; the commits after it change only records and this README.
 
 ## Test command
 
