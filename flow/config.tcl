@@ -215,6 +215,19 @@ set route_end_iteration 64
 set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
+# Global route stage
+# ----------------------------------------------------------------------------
+
+# Setup and hold repair on global routes take the layer values scaled by
+# this factor; electrical repair and the reports take them unscaled
+# (flow/route_procs.tcl, scale_groute_rc)
+set groute_timing_scale 0.65
+# Tie cells whose loads lie within this distance (um) of one tie share it,
+# up to the kit's fanout limit (flow/route_procs.tcl, share_tie_cells)
+set tie_share_distance 20
+set tie_share_fanout   8
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 

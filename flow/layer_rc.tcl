@@ -22,8 +22,15 @@ set_layer_rc -via Via4    -resistance 2.0E-02
 set_layer_rc -via TopVia1 -resistance 4.0E-03
 set_layer_rc -via TopVia2 -resistance 2.2E-03
 
-# Placement estimates have no layers: means over the same nets, vias included
-set_wire_rc -signal -resistance 1.78E-03 -capacitance 3.40E-04
+# Placement estimates have no layers. The resistance is the mean over the
+# fitted nets, vias included. The capacitance is the value that the timing
+# ECO calibrated against the extraction of closing run C's routed database
+# (runs/eco.rst, section 8): the mean of the fitted nets, 3.40E-04, had put
+# the worst shift hold path's data delay 34% above its extraction, and the
+# placement with it carried 12,724 buffers of timing-driven placement and
+# began setup repair at -2.18 ns, against 77,144 cells and -0.683 ns with
+# this value (runs/utilization.rst, section 7)
+set_wire_rc -signal -resistance 1.78E-03 -capacitance 2.04E-04
 
 # Clock values are matched to the mean insertion of the extracted routed tree
 # (core 3.03 ns, ctrl 4.01 ns at the slow corner). The signal values put the

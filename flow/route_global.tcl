@@ -4,9 +4,13 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
+source [file join [file dirname [info script]] route_procs.tcl]
 
 read_db $build_dir/6_cts.odb
 set_thread_count $thread_count
+
+# Neighbouring tie cells of one kind share one tie before any net is routed
+share_tie_cells
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_adjustment {
@@ -42,12 +46,21 @@ if {[regexp {WARNING STA-(?!1062)} $sdc_log]} {
 }
 source $rc_script
 
-estimate_parasitics -global_routing
 set report $report_dir/groute_func.rpt
-report_tns > $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
+close [open $report w]
+proc report_stage_slack {label} {
+  set channel [open $::report a]
+  puts $channel $label
+  close $channel
+  report_tns >> $::report
+  report_wns >> $::report
+  report_worst_slack -max >> $::report
+  report_worst_slack -min >> $::report
+}
+scale_groute_rc 1.0
+report_stage_slack "before repair, layer values unscaled"
+scale_groute_rc $groute_timing_scale
+report_stage_slack "before repair, layer values scaled by $groute_timing_scale"
 
 # ----------------------------------------------------------------------------
 # Repair on global routes
@@ -60,20 +73,18 @@ report_worst_slack -min >> $report
 # repair runs in rounds.
 set_dont_use $dont_use_cells
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  scale_groute_rc 1.0
   repair_electrical
+  scale_groute_rc $groute_timing_scale
   repair_timing -setup -setup_margin $setup_repair_margin -max_passes $route_setup_passes -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $setup_repair_margin
   detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_repair.rpt
 
-  estimate_parasitics -global_routing
-  set channel [open $report a]
-  puts $channel "after repair round $round on global routes"
-  close $channel
-  report_tns >> $report
-  report_wns >> $report
-  report_worst_slack -max >> $report
-  report_worst_slack -min >> $report
+  scale_groute_rc 1.0
+  report_stage_slack "after repair round $round on global routes, layer values unscaled"
+  scale_groute_rc $groute_timing_scale
+  report_stage_slack "after repair round $round on global routes, layer values scaled by $groute_timing_scale"
 }
 
 # ----------------------------------------------------------------------------
@@ -99,14 +110,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Reports
 # ----------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-set channel [open $report a]
-puts $channel "after antenna repair"
-close $channel
-report_tns >> $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
+scale_groute_rc $groute_timing_scale
+report_stage_slack "after antenna repair, layer values scaled by $groute_timing_scale"
+scale_groute_rc 1.0
+report_stage_slack "after antenna repair, layer values unscaled"
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 puts [exec cat $report]
 
