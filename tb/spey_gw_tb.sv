@@ -53,13 +53,18 @@ module spey_gw_tb;
     end
   end
 
+  // The period is taken at each rising edge, so a change never gives a short phase
+  realtime rmii_period = 20.0;
+  realtime rmii_half;
+
   initial begin
     #2.1;
     forever begin
+      rmii_half = rmii_period / 2.0;
       rmii_clk = 1;
-      #10.0;
+      #(rmii_half);
       rmii_clk = 0;
-      #10.0;
+      #(rmii_half);
     end
   end
 
@@ -1454,7 +1459,84 @@ module spey_gw_tb;
     for (int n = 0; n < 3; n++)
       Bench::send_stream(7, 16'(n), 100);
     Bench::wait_delivered(200us, "after receiver corner cases");
+    transmit_underrun();
     capture_pulses();
+  endtask
+
+  // Transmit underrun. rmii_clk runs at 5 ns for one frame, so that both MACs empty their
+  // FIFOs while the framers wait for the translator at the timestamp. At 7 ns only the
+  // port that the translator serves second runs dry.
+  task automatic transmit_underrun();
+    LanePacket cut;
+    bytes_t expected;
+    bit [15:0] sequence_number;
+    bit [31:0] mac_sent [2];
+    bit [31:0] egress_sent [2];
+    bit [31:0] received_bad [2];
+    int matched [2] = '{l2e_matched[0], l2e_matched[1]};
+    bit started [2] = '{0, 0};
+    EthernetFrame frame;
+
+    Bench::wait_phys_idle();
+    for (int p = 0; p < 2; p++) begin
+      Bench::read_ok((p ? RMII_B : RMII_A) + 16'h008, mac_sent[p]);
+      Bench::read_ok((p ? EGRESS_B : EGRESS_A) + 16'h040, egress_sent[p]);
+      Bench::read_ok((p ? RMII_B : RMII_A) + 16'h004, received_bad[p]);
+    end
+    phy_a.allow_cut = 1;
+    phy_b.allow_cut = 1;
+
+    // cut frame, and the next one queued behind it
+    @(posedge rmii_clk);
+    rmii_period = 5.0;
+    cut = Bench::send_lane_packet(4, 40);
+    Bench::l2e_make_optional(cut);
+    void'(Bench::send_lane_packet(4, 100));
+    for (int n = 0; n < 4000; n++) begin
+      @(posedge rmii_clk);
+      started[0] |= rmii_a_tx_en;
+      started[1] |= rmii_b_tx_en;
+      if (started[0] && started[1] && !rmii_a_tx_en && !rmii_b_tx_en)
+        break;
+    end
+    @(posedge rmii_clk);
+    rmii_period = 20.0;
+    Bench::wait_delivered(100us, "after a transmit underrun");
+    phy_a.allow_cut = 0;
+    phy_b.allow_cut = 0;
+
+    // cut frames against their packet, and the sequence number after them
+    for (int p = 0; p < 2; p++) begin
+      int cuts = p ? phy_b.cut_frames.size() : phy_a.cut_frames.size();
+      if (cuts != 1) begin
+        bench_error($sformatf("rmii %0d: %0d frames cut by the underrun, expected 1", p, cuts));
+        continue;
+      end
+      frame = p ? phy_b.cut_frames[0] : phy_a.cut_frames[0];
+      if (frame.data.size() < 22) begin
+        bench_error($sformatf("rmii %0d: frame cut after %0d bytes, before its sequence number", p,
+                              frame.data.size()));
+        continue;
+      end
+      sequence_number = {frame.data[20], frame.data[21]};
+      expected = ethernet_from_lane(cut, sequence_number, p);
+      if (Bench::first_difference(expected, frame.data) != frame.data.size())
+        bench_error($sformatf("rmii %0d: cut frame of %0d bytes is not the start of packet %0d", p,
+                              frame.data.size(), cut.ident));
+      if (l2e_matched[p] != matched[p] && l2e_sequence[p][4] != sequence_number + 16'd2)
+        bench_error($sformatf("rmii %0d: frame after the cut one took sequence %0d, expected %0d", p,
+                              l2e_sequence[p][4] - 16'd1, sequence_number + 16'd1));
+    end
+
+    // counters
+    for (int p = 0; p < 2; p++) begin
+      Bench::expect_delta((p ? RMII_B : RMII_A) + 16'h008, mac_sent[p], 2, 2,
+                          p ? "RMII B TX_FRAMES" : "RMII A TX_FRAMES");
+      Bench::expect_delta((p ? EGRESS_B : EGRESS_A) + 16'h040, egress_sent[p], 2, 2,
+                          p ? "egress B TX_FRAMES" : "egress A TX_FRAMES");
+      Bench::expect_delta((p ? RMII_B : RMII_A) + 16'h004, received_bad[p], 0, 0,
+                          p ? "RMII B RX_BAD" : "RMII A RX_BAD");
+    end
   endtask
 
   // Capture with scan_clk held low: the lane clock controller passes exactly

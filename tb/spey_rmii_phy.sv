@@ -96,6 +96,9 @@ module spey_rmii_phy
   int          frames_received = 0;
   int          bad_frames = 0;
   bit          allow_bad = 0;
+  bit          allow_cut = 0;
+
+  EthernetFrame cut_frames[$];
 
   always @(negedge rmii_clk) begin
     if (!running) begin
@@ -121,6 +124,7 @@ module spey_rmii_phy
     bytes_t raw;
     EthernetFrame frame;
     string problem = "";
+    bit framed;
     if (dibits.size() % 4 != 0)
       problem = $sformatf("%0d dibits, not whole bytes", dibits.size());
     for (int i = 0; i + 3 < dibits.size(); i += 4)
@@ -134,6 +138,7 @@ module spey_rmii_phy
       if (raw[7] != 8'hD5)
         problem = $sformatf("SFD is %h", raw[7]);
     end
+    framed = (problem == "");
     frame = new;
     frame.port = PORT;
     frame.start_time = frame_start;
@@ -146,10 +151,14 @@ module spey_rmii_phy
       problem = "bad FCS";
     if (problem != "") begin
       bad_frames++;
-      if (allow_bad)
+      if (allow_bad) begin
         bench_note($sformatf("rmii %0d: frame dropped across a reset (%s)", PORT, problem));
-      else
+      end else if (allow_cut && framed) begin
+        bench_note($sformatf("rmii %0d: frame cut short (%s)", PORT, problem));
+        cut_frames.push_back(frame);
+      end else begin
         bench_error($sformatf("rmii %0d: frame from %0t: %s", PORT, frame_start, problem));
+      end
       return;
     end
     frames_received++;
