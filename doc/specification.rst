@@ -41,6 +41,12 @@ priority within open gate windows. Its framer restates the timestamp in TSN time
 and inserts the header, the padding and the FCS (computed 32 bits per cycle) as the
 frame is read out, and the RMII MAC sends it.
 
+If the MAC's byte FIFO runs empty in the middle of a frame (transmit underrun), the
+MAC drops tx_en at the missing byte, so the far end sees a short frame with a bad
+FCS. The MAC then discards the rest of the frame as it arrives, keeps the normal
+12-byte interframe gap and is ready for the next frame, and the cut frame counts in
+TX_FRAMES of the MAC and of the egress port.
+
 1.2 Data flow, Ethernet to lane
 -------------------------------
 
