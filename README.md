@@ -35,7 +35,7 @@ runs/signoff_first.rst the first full sign-off.
 | RMII ports at line rate both ways, no loss, no duplicate | yes | pass, no loss | sign-off bench |
 | Bench runs, RTL and both netlists | all pass | 12 of 12; gate simulation 24 of 24 | sign-off bench, gatesim |
 | Line and branch coverage | 90% | 97.4% lines, 95.7% branches | sign-off coverage |
-| Mutants caught | 85% of 30, 14 of 20 control | 25 of 30 and one proved equivalent, 83.3% (miss); 18 of 20 control | sign-off mutants, runs/mutants.rst |
+| Mutants caught | 85% of 30, 14 of 20 control | 26 of 30 and one proved equivalent, 86.7%; 18 of 20 control (run C: 25 of 30, miss) | `signoff run --only bench,mutants` on 8f59fb3, runs/mutants.rst |
 | Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,788 flops), 2 lane (1,166), 1 slow (382); longest 600 | scan_chains.rpt, `make check_floorplan_final` |
 | Instances | about 32,000 (plan) | 91,638 placed cells, among them 8 macros and 209 antenna diodes (fill left out) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
@@ -64,11 +64,13 @@ The design is not signed off. The closing run of record is still closing run
 C (runs/signoff.rst): `make` stage by stage in an empty build folder, synthesis
 to the tree stage on 489d991 with e345927, routing, the timing ECO on c2f1af1
 and `make signoff` on 66b8837, which gave SIGNOFF OPEN with 28 checks passing
-and mutants open. Its figures are those of the table above. Two items stay
-open under signoff/pending with figure and cause: the mutant bar (25 of 30 and
-one equivalent, 83.3% against 85%, where five survivors change nothing at the
-ports) and the placed utilization of the project's floorplan check (63.5%
-against its window of 50 to 62%).
+and mutants open. Its figures are those of the table above, apart from the
+mutants. Run C missed the mutant bar with 25 of 30 and one equivalent (83.3%
+against 85%). A transmit underrun case in the corners run then caught the
+RMII A flush mutant, and the mutation check on 8f59fb3 caught 26 of 30
+(runs/mutants.rst, section 6.7). One item stays open under signoff/pending with
+figure and cause: the placed utilization of the project's floorplan check
+(63.5% against its window of 50 to 62%).
 
 runs/utilization.rst traces run C's utilization to the flow's wire
 estimates: the placement estimate and the global-route estimate both read
