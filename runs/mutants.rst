@@ -371,3 +371,106 @@ margin that it found, two rmii_clk cycles (40 ns) at the translator's longest
 wait, is the only guard against an underrun and is checked by no run. A list
 change in the core cycle after an entry advance was not run. Control mutants
 109 and 110 of run 3 were not tried by hand.
+
+6.7 Transmit underrun case
+--------------------------
+
+Mutant 17 holds bit 2 of the state after the flush at 1, so RMII A's transmitter
+stays in an illegal state that keeps flushing and never sends again. The flush
+follows only a transmit underrun, which no run reached (section 6.4). The corners
+run now forces one at its end, before the capture pulses. rmii_clk runs at 5 ns
+for one 40-byte lane packet on VC 4, with a 100-byte packet queued behind it and
+no other traffic. The bench takes the period at each rising edge, so every cycle
+is whole, and returns it to 20 ns at the first rising edge after both tx_en have
+fallen. Each MAC then runs dry at byte 24, where its framer waits for the
+translator.
+
+Both PHY models must see the frame cut after a good preamble and SFD, and its
+bytes must be the start of the packet's frame. The scoreboard takes the cut
+packet as an optional one. The next frame must arrive whole on both ports with
+the next sequence number and at least the 12-byte gap of the PHY models' own
+check. TX_FRAMES of each MAC and egress port must rise by 2 and RX_BAD by 0. The
+specification now states this behaviour (section 1.1). A slower core_clk was not
+used, because the bench's TSN estimates, the AXI master and ctrl_clk follow the
+core period.
+
+The period came from scratch sweeps of the corners run, which moved the switch
+in steps of 0.7 or 0.9 ns after a rising edge of rmii_clk. The table gives the
+phases at which each port was cut. The first rows used a 300-byte packet on VC 3,
+and the last row is the committed case. From 7 ns up at most one port ran dry at
+any phase, which fits the translator serving the two framers one after the
+other, 14 cycles each.
+
+==================  ======  =====  =====
+rmii_clk period     Phases  A cut  B cut
+==================  ======  =====  =====
+10 ns               19      2      0
+8 ns                19      17     2
+7.5 ns and 7 ns     23      21     2
+6 ns and 5 ns       23      23     23
+5 ns, committed     29      29     29
+==================  ======  =====  =====
+
+In a scratch copy of the RTL outside the repository, with the mutant applied to
+u_rmii_a alone through a parameter, the corners run of commit 8f59fb3 failed:
+
+.. code-block:: text
+
+   [808867000] BENCH ERROR after a transmit underrun: 1 lane packets and 0 Ethernet frames not delivered after 100000000
+     missing on rmii 0: VC 4 packet 39 (100 bytes)
+   [808952000] BENCH ERROR RMII A TX_FRAMES rose by 0, expected 2 to 2
+   [809069000] BENCH ERROR egress A TX_FRAMES rose by 1, expected 2 to 2
+   BENCH FAIL 3 errors
+
+The same copy passed the corners run of commit c674dda, and the unmutated RTL
+passed all twelve runs of 8f59fb3. Run 4 is ``signoff run signoff/spey_gw.toml
+--only bench,mutants -j 4`` on 8f59fb3. It drew the mutants of run 3 and caught
+mutant 17 with the corners run:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 89 s
+           note: the runs took 52 s in all; over 40 s makes gatesim and mutants slow
+   FAIL  mutants      2 of 3 items passed, 1165 s
+           fail pending/*: nothing fails under the pending row spey_gw:mutants: remove the row
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   17,all,caught,test=corners,"rtl/spey_rmii_tx.sv:121: bit 2 of the value after 'state <= GAP;' stuck at 1, ..."
+
+The table compares run 3 with runs 4 and 5.
+
+=================  ========  ========  ========  ====
+Draw               Run 3     Run 4     Run 5     Bar
+=================  ========  ========  ========  ====
+Over every module  25 of 30  26 of 30  26 of 30  26
+Control logic      18 of 20  18 of 20  18 of 20  14
+=================  ========  ========  ========  ====
+
+Both bars are met, and the check failed only on the pending row, which commit
+ea4698c removes. Run 5 is the same command on ea4698c, at a load average of
+about 14 from other work. It caught the same mutants as run 4:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 111 s
+           note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
+   PASS  mutants      2 of 2 items passed, 1212 s
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The survivors left are 4, 14, 16 and 24 over every module (section 6.4) and 109
+and 110 in control logic (section 6.3).
+
+The case adds 44 us to the corners run (690 to 734 us). The bench check alone
+(``--only bench -j 4``), run one after the other at a load average of about 4
+from other work, gave 41 s in all on c674dda and 43 s on 2a6ddd8, whose bench is
+that of 8f59fb3, with 2.59 s and 2.77 s for the corners run. Both are over the
+40 s of the note, as run 4 was at a load of about 5. The coverage check
+(``--only coverage`` on 2a6ddd8) passed with 97.72% of lines and 96.05% of
+branches, and the flush branches of spey_rmii_tx are no longer listed as
+unreached.
+
+Gate simulation was not run, so the case has not been run on the netlists. The
+mutant was applied by hand to RMII A only, and the same change on RMII B was not
+tried, although the case checks both ports alike. The margin of section 6.6 at
+the nominal 20 ns is still checked by no run.
