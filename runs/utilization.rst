@@ -264,3 +264,43 @@ run, and its sign-off was not run. What it shows for the next attempt:
   not on the median of the estimate's own worst paths alone;
 - the electrical repair on global routes must still buffer the read
   multiplexer's long nets, which hold the sign-off's slew limit.
+
+9 Closing run E
+===============
+
+Run E keeps run D's placement and tree stages and changes only the repair on
+global routes (commit eb9a7c7). Slew and capacitance are repaired against the
+unscaled layer values of flow/layer_rc.tcl, which were fitted to long routed
+nets, so the read multiplexer's long nets are buffered against their full
+wire. Setup and hold are then repaired against the layer values scaled by
+0.65. On run C's 1,697 worst setup paths of section 3 that scale read
+pessimistic on 99% of the paths, with the median 0.50 ns below the
+extraction, where 0.5 read optimistic on 31% of them.
+
+Run E was built with make in a build folder that held run D's outputs up to
+6_cts.odb, copied with their dates. Their inputs are the same files as in
+run D (commit 33ecca0), and make rebuilt from the global-route stage on. The
+flow's thread counts were kept.
+
+==============================================  ==============  ==============  ==============
+Figure                                          Run C           Run D           Run E
+==============================================  ==============  ==============  ==============
+utilization of 6_cts.odb                        61.7%           60.0%           60.0%
+global route: ties merged                       -               1,289           1,289
+global route: slack before repair (ns)          -6.89           -2.57           -9.30 / -4.51
+global route: electrical buffers                986             731             1,503
+global route: setup buffers, upsized cells      1,051, 2,232    28, 32          294, 597
+global route: hold buffers                      174             108             66
+global route: setup after repair (ns)           -1.28           -0.22           -3.26 / -0.32
+utilization of 7_groute.odb                     63.0%           60.3%           60.9%
+detailed routing                                0 violations    0 violations    0 violations
+utilization of 8_route.odb                      -               60.3%           60.9%
+routed setup, func, slow corner (ns)            +0.485          -0.864          +0.192
+==============================================  ==============  ==============  ==============
+
+Run E's global-route slacks give the unscaled estimate first and the scaled
+one second. The electrical repair found 816 slew, 495 capacitance and 594
+wire length violations and inserted 1,503 buffers in 1,274 nets. Setup repair
+on the scaled estimate then went from -2.137 to -0.057 ns on 1,459 failing
+endpoints, and the full global route after it moved the scaled estimate to
+-0.32 ns. The stage took 52 minutes and detailed routing 89.
