@@ -228,6 +228,15 @@ set tie_share_distance 20
 set tie_share_fanout   8
 
 # ----------------------------------------------------------------------------
+# ECO second round
+# ----------------------------------------------------------------------------
+
+# The second round (flow/eco.tcl with ECO_ROUND=2) repairs what the routing
+# of the first left; it keeps hold at this margin rather than the first
+# round's, so that it adds no new layer of hold buffers
+set eco_second_hold_margin 0.05
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 

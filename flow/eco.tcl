@@ -9,6 +9,16 @@ set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set prefix $::env(ECO_PARASITICS)
 
+# The second round works on the first round's routed and extracted result,
+# with its own hold margin and reports
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set hold_margin $eco_hold_margin
+if {$round == 2} {
+  set hold_margin $eco_second_hold_margin
+  set report_dir $report_dir/eco_second
+  file mkdir $report_dir
+}
+
 read_db [expr {$step eq "repair" ? $input : $output}]
 set block [ord::get_db_block]
 set_thread_count $eco_threads
@@ -305,6 +315,44 @@ foreach {name net} $clock_nets {
 # Repair
 # ----------------------------------------------------------------------------
 
+# repair_design leaves some slew violations where a weak gate drives one
+# load over a long wire (closing run E: a nand4_1 over 170 um, at 2.54 ns
+# against 2.51, in a kit with no stronger nand4). Each such driver gets a
+# buffer at its output, so that it drives only the buffer's input.
+proc buffer_slew_drivers {} {
+  global block
+  tee -quiet -variable slew_log {report_check_types -max_slew -violators}
+  set drivers [dict create]
+  foreach line [split $slew_log "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: slew report names $inst_name, which the block does not hold"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm isOutputSignal]} {
+      dict set drivers $inst_name $iterm
+    } else {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set drivers [[$other getInst] getName] $other
+        }
+      }
+    }
+  }
+  set count 0
+  dict for {name iterm} $drivers {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [[$iterm getNet] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_slew_$count
+    incr count
+  }
+  puts "eco: $count slew drivers buffered"
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -316,8 +364,11 @@ set_dont_use [concat $dont_use_cells $eco_sequential_masters]
 # Electrical limits and setup at the slow corner, then hold at every corner
 # keeping the setup margin, in every mode at once
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+if {$round == 2} {
+  buffer_slew_drivers
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns_percent -max_iterations $eco_setup_iterations
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 slack_lines $summary_channel estimate
 
 # ----------------------------------------------------------------------------
