@@ -353,9 +353,17 @@ proc buffer_slew_drivers {} {
   puts "eco: $count slew drivers buffered"
 }
 
+# Location, master and the net on each pin. Setup repair may swap the nets
+# of two commutative inputs, which moves neither cell nor master, so their
+# wires must go too.
+proc instance_state {inst} {
+  set nets [lmap iterm [$inst getITerms] { expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]} }]
+  return [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [instance_state $inst]
 }
 
 global_route -start_incremental
@@ -404,9 +412,21 @@ check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
+  set state [instance_state $inst]
+  set nets {}
+  if {![dict exists $before $name] || [lrange [dict get $before $name] 0 1] ne [lrange $state 0 1]} {
+    set nets [lmap iterm [$inst getITerms] { $iterm getNet }]
+  } else {
+    foreach old [lindex [dict get $before $name] 2] new [lindex $state 2] {
+      if {$old eq $new} continue
+      foreach net_name [list $old $new] {
+        if {$net_name ne "-" && [set net [$block findNet $net_name]] ne "NULL"} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  foreach net $nets {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     if {[dict exists $clock_nets [$net getName]]} {
       error "eco: [$inst getName] changed on clock net [$net getName]"
