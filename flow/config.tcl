@@ -228,6 +228,15 @@ set tie_share_distance 20
 set tie_share_fanout   8
 
 # ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+
+# Register clock pins farther than this (um, Manhattan) from their leaf
+# buffer move to the nearest leaf of the same level (flow/clock_sinks.tcl)
+set clock_sink_distance 400
+set clock_sink_masters  sg13g2_*df*
+
+# ----------------------------------------------------------------------------
 # ECO second round
 # ----------------------------------------------------------------------------
 

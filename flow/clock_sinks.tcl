@@ -1,0 +1,120 @@
+# ============================================================================
+# clock_sinks.tcl  Far register clock pins moved to a sibling leaf
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+
+read_db $::env(SINKS_INPUT)
+set_thread_count $route_threads
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Far sinks
+# ----------------------------------------------------------------------------
+
+# The tree builder can cluster a register with leaves far away (closing run
+# E: an RMII A register 1,272 um from its leaf buffer, at 255 ps of clock
+# slew against 150 at the typical corner). Such a pin goes to the leaf of the
+# same level and tree whose buffer lies nearest it, below the fanout limit and
+# within the distance, so that its insertion delay stays that of its level.
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock_sinks: leaf net [$net getName] has no driver"
+}
+
+proc distance {a b} {
+  lassign [$a getAvgXY] found_a xa ya
+  lassign [$b getAvgXY] found_b xb yb
+  if {!$found_a || !$found_b} {
+    error "clock_sinks: no location for [[$a getInst] getName] or [[$b getInst] getName]"
+  }
+  return [expr {(abs($xa - $xb) + abs($ya - $yb)) / double($::dbu)}]
+}
+
+set levels [dict create]
+foreach net [$block getNets] {
+  if {[regexp {^clknet_(\d+)_\d+__leaf_(.+)$} [$net getName] -> level root]} {
+    dict lappend levels "$level $root" $net
+  }
+}
+if {![dict size $levels]} {
+  error "clock_sinks: no leaf net of the tree builder's naming"
+}
+
+set moves {}
+dict for {level nets} $levels {
+  foreach net $nets {
+    set driver [leaf_driver $net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match $clock_sink_masters [[[$iterm getInst] getMaster] getName]]} continue
+      set far [distance $driver $iterm]
+      if {$far <= $clock_sink_distance} continue
+      set best ""
+      set nearest $clock_sink_distance
+      foreach other $nets {
+        if {$other eq $net || [$other getITermCount] > $fanout_limit} continue
+        set near [distance [leaf_driver $other] $iterm]
+        if {$near < $nearest} {
+          set best $other
+          set nearest $near
+        }
+      }
+      if {$best eq ""} {
+        puts [format "clock_sinks: %s stays on %s (%.0f um), no leaf of its level lies within $clock_sink_distance um" [[$iterm getInst] getName] [$net getName] $far]
+        continue
+      }
+      lappend moves [list $iterm $net $best $far $nearest]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Reconnection and routing
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+set touched [dict create]
+foreach move $moves {
+  lassign $move iterm from to far near
+  $iterm disconnect
+  $iterm connect $to
+  dict set touched [$from getName] $from
+  dict set touched [$to getName] $to
+  puts [format "clock_sinks: %s from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] [$from getName] $far [$to getName] $near]
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion_clock_sinks.rpt
+detailed_route \
+  -droute_end_iter $route_end_iteration \
+  -output_drc $report_dir/clock_sinks_drc.rpt \
+  -verbose 1
+
+global_connect
+tee -variable antenna_log {check_antennas -report_file $report_dir/clock_sinks_antennas.rpt -report_violating_nets}
+if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+  error "clock_sinks: check_antennas printed no count"
+}
+
+set unrouted 0
+foreach net [dict values $touched] {
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts [format "clock_sinks: %d pins moved, %d nets routed again, %d unrouted, %d router violations, %d antenna nets" \
+  [llength $moves] [dict size $touched] $unrouted [drt::detailed_route_num_drvs] $antenna_nets]
+if {$unrouted || [drt::detailed_route_num_drvs] || $antenna_nets} {
+  error "clock_sinks: the moved pins' nets did not route clean"
+}
+write_db $::env(SINKS_OUTPUT)
