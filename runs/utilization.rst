@@ -304,3 +304,11 @@ wire length violations and inserted 1,503 buffers in 1,274 nets. Setup repair
 on the scaled estimate then went from -2.137 to -0.057 ns on 1,459 failing
 endpoints, and the full global route after it moved the scaled estimate to
 -0.32 ns. The stage took 52 minutes and detailed routing 89.
+
+After routing, two ECO rounds and the clock sinks stage (runs/signoff.rst,
+section 5) the floorplan check reads 61.2% on the second round's final
+database, inside the window of 50 to 62%. The first round changed 1,582
+cells, among them 658 new hold buffers and 8 electrical buffers, and the
+second round three (its log). The clock sinks stage moves one
+clock pin and changes no cell. The run's setup miss of one endpoint is
+described in runs/signoff.rst.
