@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] wire_procs.tcl]
 
 read_db $::env(SINKS_INPUT)
 set_thread_count $route_threads
@@ -99,6 +100,19 @@ detailed_route \
   -droute_end_iter $route_end_iteration \
   -output_drc $report_dir/clock_sinks_drc.rpt \
   -verbose 1
+
+# The incremental route can leave a clock trunk net open, as in the ECO
+# (closing run E: clock_trunk_net_1 and net33328), which are routed again alone
+set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
+for {set round 0} {1} {incr round} {
+  set open_nets [lmap net $clock_nets { expr {[net_is_open $net] ? $net : [continue]} }]
+  puts "clock_sinks: [llength $open_nets] clock nets open after $round reroute rounds: [lmap net $open_nets { $net getName }]"
+  if {![llength $open_nets]} break
+  if {$round == $eco_reroute_rounds} {
+    error "clock_sinks: clock nets still open after $round rounds"
+  }
+  route_alone $open_nets clock_sinks
+}
 
 global_connect
 tee -variable antenna_log {check_antennas -report_file $report_dir/clock_sinks_antennas.rpt -report_violating_nets}

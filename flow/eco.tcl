@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] wire_procs.tcl]
 
 set step   $::env(ECO_STEP)
 set input  $::env(ECO_INPUT)
@@ -209,103 +210,6 @@ puts "eco: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock
 # Clock wires
 # ----------------------------------------------------------------------------
 
-# Shapes of a net's wire, each {layer xmin ymin xmax ymax}, with the top
-# layer as a sixth element on a via
-proc wire_shapes {net} {
-  set shapes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $shapes
-  }
-  set iterator [odb::new_dbWirePathItr]
-  set path [odb::new_dbWirePath]
-  set path_shape [odb::new_dbWirePathShape]
-  $iterator begin $wire
-  while {[$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list [[$via getBottomLayer] getName] {*}$box [[$via getTopLayer] getName]]
-      } else {
-        lappend shapes [list [[$shape getTechLayer] getName] {*}$box]
-      }
-    }
-  }
-  odb::delete_dbWirePathItr $iterator
-  odb::delete_dbWirePath $path
-  odb::delete_dbWirePathShape $path_shape
-  return $shapes
-}
-
-# A net is open when its pins do not all touch one connected set of shapes,
-# which is what extraction reports as a partly annotated driver
-proc net_is_open {net} {
-  set nodes {}
-  foreach shape [wire_shapes $net] {
-    lappend nodes [list wire {*}[lrange $shape 0 4]]
-    if {[llength $shape] == 6} {
-      lappend nodes [list via [lindex $shape 5] {*}[lrange $shape 1 4]]
-    }
-  }
-  set pin_count 0
-  foreach iterm [$net getITerms] {
-    foreach geometry [$iterm getGeometries] {
-      lassign $geometry layer rect
-      lappend nodes [list pin$pin_count [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
-    incr pin_count
-  }
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend nodes [list pin$pin_count [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-    incr pin_count
-  }
-  set count [llength $nodes]
-  for {set i 0} {$i < $count} {incr i} {
-    set parent($i) $i
-  }
-  set last_kind ""
-  for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $nodes $i] kind layer x0 y0 x1 y1
-    # The two layers of a via, and the shapes of one pin, are joined
-    if {$kind eq "via" || ($kind eq $last_kind && [string match pin* $kind])} {
-      set a [find_root parent [expr {$i - 1}]]
-      set parent($a) [find_root parent $i]
-    }
-    set last_kind $kind
-    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-      lassign [lindex $nodes $j] - other u0 v0 u1 v1
-      if {$layer eq $other && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
-        set a [find_root parent $i]
-        set parent($a) [find_root parent $j]
-      }
-    }
-  }
-  set roots {}
-  for {set i 0} {$i < $count} {incr i} {
-    if {[string match pin* [lindex $nodes $i 0]]} {
-      dict set roots [find_root parent $i] 1
-    }
-  }
-  return [expr {$pin_count > 1 && [dict size $roots] > 1}]
-}
-
-proc find_root {array_name i} {
-  upvar $array_name parent
-  while {$parent($i) != $i} {
-    set i $parent($i)
-  }
-  return $i
-}
-
 set clock_shapes [dict create]
 foreach {name net} $clock_nets {
   dict set clock_shapes $name [wire_shapes $net]
@@ -484,22 +388,6 @@ proc rewired_clock_nets {} {
   return $rewired
 }
 
-# The nets lose their wires and are routed again, with no other net
-proc route_alone {nets} {
-  global report_dir route_end_iteration
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_clock.rpt
-  detailed_route \
-    -droute_end_iter $route_end_iteration \
-    -output_drc $report_dir/eco_drc.rpt \
-    -verbose 1
-}
-
 set clock_antenna_rounds 0
 if {$antenna_nets > 0} {
   while {1} {
@@ -510,7 +398,7 @@ if {$antenna_nets > 0} {
       error "eco: clock nets still break the antenna rule after $clock_antenna_rounds rounds: [lmap net $violating { $net getName }]"
     }
     incr clock_antenna_rounds
-    route_alone $violating
+    route_alone $violating eco
   }
   tee -variable antenna_log {check_antennas -report_file $report_dir/eco_antennas.rpt -report_violating_nets}
   if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
@@ -559,7 +447,7 @@ while {1} {
     error "eco: clock nets still open after $reroute_rounds reroute rounds: $open_names"
   }
   incr reroute_rounds
-  route_alone $open_nets
+  route_alone $open_nets eco
 }
 
 if {$reroute_rounds > 0 || $clock_antenna_rounds > 0} {

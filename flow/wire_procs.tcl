@@ -1,0 +1,116 @@
+# ============================================================================
+# wire_procs.tcl  Wire shapes, open nets and routing alone
+# ============================================================================
+
+# Shapes of a net's wire, each {layer xmin ymin xmax ymax}, with the top
+# layer as a sixth element on a via
+proc wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list [[$via getBottomLayer] getName] {*}$box [[$via getTopLayer] getName]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] {*}$box]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $shapes
+}
+
+# A net is open when its pins do not all touch one connected set of shapes,
+# which is what extraction reports as a partly annotated driver
+proc net_is_open {net} {
+  set nodes {}
+  foreach shape [wire_shapes $net] {
+    lappend nodes [list wire {*}[lrange $shape 0 4]]
+    if {[llength $shape] == 6} {
+      lappend nodes [list via [lindex $shape 5] {*}[lrange $shape 1 4]]
+    }
+  }
+  set pin_count 0
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      lappend nodes [list pin$pin_count [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    incr pin_count
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend nodes [list pin$pin_count [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    incr pin_count
+  }
+  set count [llength $nodes]
+  for {set i 0} {$i < $count} {incr i} {
+    set parent($i) $i
+  }
+  set last_kind ""
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $nodes $i] kind layer x0 y0 x1 y1
+    # The two layers of a via, and the shapes of one pin, are joined
+    if {$kind eq "via" || ($kind eq $last_kind && [string match pin* $kind])} {
+      set a [find_root parent [expr {$i - 1}]]
+      set parent($a) [find_root parent $i]
+    }
+    set last_kind $kind
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $nodes $j] - other u0 v0 u1 v1
+      if {$layer eq $other && $x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1} {
+        set a [find_root parent $i]
+        set parent($a) [find_root parent $j]
+      }
+    }
+  }
+  set roots {}
+  for {set i 0} {$i < $count} {incr i} {
+    if {[string match pin* [lindex $nodes $i 0]]} {
+      dict set roots [find_root parent $i] 1
+    }
+  }
+  return [expr {$pin_count > 1 && [dict size $roots] > 1}]
+}
+
+proc find_root {array_name i} {
+  upvar $array_name parent
+  while {$parent($i) != $i} {
+    set i $parent($i)
+  }
+  return $i
+}
+
+# The nets lose their wires and are routed again, with no other net
+proc route_alone {nets prefix} {
+  global report_dir route_end_iteration
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_${prefix}_clock.rpt
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/${prefix}_drc.rpt \
+    -verbose 1
+}
