@@ -15,9 +15,12 @@ its supply grid ends on TopMetal1, and TopMetal2 is left to the chip. The
 functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
-The views were built by ``make handoff`` from the final database of the
-closing sign-off run (runs/signoff.rst, run C) and read back by ``make
-handoff_check``, which passed on the abstract and on all nine timing models. Section 10 gives that run's sign-off status.
+The views were built by ``make handoff`` from the final database of closing
+run E on commit ec286d6 (runs/signoff.rst) and read back by ``make
+handoff_check``, which passed on the abstract and on seven of the nine timing
+models. The func models at the slow and typical corners differ from the flat
+block on the RMII ports by more than their tolerance (section 10). Section 10
+gives that run's sign-off status.
 The figures of sections 2 to 9 (pin budgets, drop, clock latencies, model
 tolerances) were measured on the database of the first full sign-off
 (runs/signoff_first.rst) and have not been restated from the closing run; the
@@ -508,36 +511,39 @@ In the run of runs/handoff.rst it rejected all three: the moved pin as
 10 Sign-off status
 ==================
 
-The block is not signed off. The closing sign-off run (runs/signoff.rst, run
-C) ran the sign-off command on the final GDS in func, shift and capture at the
-slow, typical and fast corners and gave SIGNOFF OPEN. The views of section
-1.1 were built from that run's final database.
+The block is not signed off. The closing run E (runs/signoff.rst) ran the
+sign-off command in func, shift and capture at the slow, typical and fast
+corners on the views of commit 9920ace, and its parasitics, slack, clocks,
+electrical and routing checks again on the views of commit ec286d6, from which
+the views of section 1.1 were built.
 
 The table gives what was signed off and what was not in that run.
 
 ==============================================  ======  ==================================================
 Item                                            Result  Figure or note
 ==============================================  ======  ==================================================
-DRC, kit deck and extra rules                   pass    SRAM interiors and density not checked
-LVS                                             pass    SRAMs as black boxes
-Routing, antennas, power grid, IR drop          pass    IR drop 0.115% VDD, 0.124% VSS
+DRC, kit deck and extra rules                   pass    on the first ECO round's views; SRAM interiors and density not checked
+LVS                                             open    9920ace: two clock trunk nets open; not run on ec286d6
+Routing, antennas, power grid, IR drop          pass    routing on ec286d6; IR drop 0.121% on the worst rail
 Equivalence, bench, gate simulation             pass
 Crossings                                       pass    18 of 18 items
-Setup slack                                     pass    +0.799 ns func and capture, slow corner
-Hold slack                                      pass    +0.061 ns at the fast corner, every mode
+Setup slack                                     fail    -0.250 ns on one endpoint in func and capture, slow corner
+Hold slack                                      pass    +0.091 ns at the fast corner, every mode
 Slew, load and fanout                           pass
-Clocks                                          pass    clock pin slew 137.1 ps at typical;
+Clocks                                          pass    clock pin slew 130.2 ps at typical;
                                                         port register skew met in every mode
 Constraints (sdc, constrained, exceptions)      pass
-Mutants                                         open    25 of 30 caught and one equivalent, bar 85%
-Scan shift, clock controllers, four-state       pass    project checks of the same run
-Core insertion delay from the port              pass    2.671 ns against 3.0 ns, skew 0.531 ns
-Placed utilization                              fail    63.5% against 50 to 62%
+Mutants                                         pass    26 of 30 caught and one equivalent, bar 85%
+Scan shift, clock controllers, four-state       pass    project checks on ec286d6
+Core insertion delay from the port              fail    2.717 ns against 3.0 ns, skew 0.648 ns against 0.6 ns
+Placed utilization                              pass    61.2% against 50 to 62%
+Timing models against the flat block            fail    func slow and typical, RMII ports, up to 0.174 ns
 ==============================================  ======  ==================================================
 
 The models hold only the paths through the block's pins, so timing the chip
 with them does not show the block's own register-to-register misses. In the
-closing run ctrl_clk reaches its registers 69 ps after the core clock's mean,
+closing run E ctrl_clk reaches its registers 41 ps after the core clock's mean
+(make clock_report_final on ec286d6; 69 ps in run C),
 so ctrl_clk must arrive at its pin as section 4.2 allows. In shift, scan_clk
 reaches the ctrl registers through the ctrl mux without the ctrl delay
 cells; the block's hold buffers on those paths meet hold inside the block.

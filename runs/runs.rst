@@ -352,6 +352,41 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 3,616,680
 
+   * - closing run E, first ECO round
+     - run D's placement and tree databases; electrical repair on global
+       routes at the unscaled layer values, setup and hold repair at 0.65 of
+       them (commit eb9a7c7); runs/utilization.rst, section 9
+     - ECO round 1 and GDS; setup from a ``make signoff`` at low priority,
+       hold from the ECO's read-back; not kept
+     - -0.103
+     - -0.103
+     - +0.091
+     - 0
+     - -
+     - 3,616,680
+
+   * - closing run E
+     - as above, with the ECO's second round and the clock sinks stage
+       (commit 9920ace); runs/signoff.rst
+     - sign-off
+     - -0.247
+     - -0.247
+     - -
+     - 0
+     - -
+     - 3,616,680
+
+   * - closing run E, open clock nets routed
+     - as above, with the clock sinks stage routing open clock nets again
+       alone (commit ec286d6); runs/signoff.rst, section 5
+     - sign-off, parasitics, slack, clocks, electrical and routing only
+     - -0.250
+     - -0.250
+     - +0.091
+     - 0
+     - -
+     - 3,616,680
+
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
 the stage's read-back figures on an extraction scaled to sign-off's corners
@@ -363,7 +398,7 @@ in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_b.rst, signoff.rst, constraints.rst, eco.rst, parasitics.rst, the mutation check
+clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_b.rst, signoff_run_c.rst, signoff.rst, constraints.rst, eco.rst, parasitics.rst, the mutation check
 in mutants.rst, the placed utilization in utilization.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures

@@ -11,7 +11,7 @@ one flat design in IHP SG13G2 with eight SRAM macros and a 120 MHz core clock.
 
 ![spey_gw routed: Metal2 to TopMetal1 of the final GDS](doc/figures/spey_gw_routed.png)
 
-*The routed block of the closing run (runs/signoff.rst, run C): 2,189.76 x
+*The routed block of the closing run (runs/signoff.rst, run E): 2,189.76 x
 1,691.76 um die, eight SRAM macros, Metal1 to Metal5 for signals and TopMetal1
 straps for the supplies.*
 
@@ -23,10 +23,11 @@ findings with the tests that cover them are in
 ## Targets and results
 
 The table gives each target and the measured result, with the run that made it.
-"Sign-off" means closing run C of `make signoff` recorded in runs/signoff.rst
-(commit 66b8837, see Status); runs/signoff_run_b.rst holds the closing runs A
-and B before it, runs/signoff_release1.rst release 1.0's closing run and
-runs/signoff_first.rst the first full sign-off.
+"Sign-off" means the `make signoff` of closing run E recorded in
+runs/signoff.rst (commit 9920ace, see Status); runs/signoff_run_c.rst holds
+closing run C, runs/signoff_run_b.rst the closing runs A and B before it,
+runs/signoff_release1.rst release 1.0's closing run and runs/signoff_first.rst
+the first full sign-off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -35,68 +36,68 @@ runs/signoff_first.rst the first full sign-off.
 | RMII ports at line rate both ways, no loss, no duplicate | yes | pass, no loss | sign-off bench |
 | Bench runs, RTL and both netlists | all pass | 12 of 12; gate simulation 24 of 24 | sign-off bench, gatesim |
 | Line and branch coverage | 90% | 97.4% lines, 95.7% branches | sign-off coverage |
-| Mutants caught | 85% of 30, 14 of 20 control | 26 of 30 and one proved equivalent, 86.7%; 18 of 20 control (run C: 25 of 30, miss) | `signoff run --only bench,mutants` on 8f59fb3, runs/mutants.rst |
+| Mutants caught | 85% of 30, 14 of 20 control | 26 of 30 and one proved equivalent, 86.7%; 18 of 20 control (run C: 25 of 30, miss) | sign-off mutants, runs/mutants.rst |
 | Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,788 flops), 2 lane (1,166), 1 slow (382); longest 600 | scan_chains.rpt, `make check_floorplan_final` |
-| Instances | about 32,000 (plan) | 91,638 placed cells, among them 8 macros and 209 antenna diodes (fill left out) | sign-off placement |
+| Instances | about 32,000 (plan) | 85,652 placed cells with the 8 macros, after the first ECO round (fill left out) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
-| Utilization after routing | 50 to 62% (plan) | 63.5% without fill (miss; run B 62.3%, trial run A 61.8%; run D, not signed off, 60.3% after routing with a setup miss) | `make check_floorplan_final`, runs/utilization.rst |
+| Utilization after routing | 50 to 62% (plan) | 61.2% without fill (run C 63.5%, run B 62.3%) | `make check_floorplan_final` on ec286d6, runs/utilization.rst |
 | Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | floorplan.rpt |
-| Setup slack, every mode and corner | 0 or better | met: +0.799 ns in func and capture at the slow corner, +6.939 ns in shift | sign-off slack |
-| Hold slack, every mode and corner | 0 or better | met: +0.061 ns at the fast corner, +0.130 ns typical, +0.210 ns slow, in every mode | sign-off slack |
+| Setup slack, every mode and corner | 0 or better | miss: -0.247 ns on one endpoint in func and capture at the slow corner (-0.250 ns on ec286d6), +6.957 ns in shift | sign-off slack, signoff/pending |
+| Hold slack, every mode and corner | 0 or better | met: +0.091 ns at the fast corner, +0.143 ns typical, +0.203 ns slow, in every mode | sign-off slack on ec286d6 |
 | Slew, load and fanout | Liberty and SDC limits, fanout 8 | met at every corner | sign-off electrical |
-| Clock pin slew, typical corner | 150 ps | 137.1 ps (u_conv.u_framer_a.stamp[30]), no pin over | sign-off clocks |
+| Clock pin slew, typical corner | 150 ps | 130.2 ps, no pin over | sign-off clocks |
 | Port register skew | 1.2 ns (scan_clk), per clock in func | met in every mode and corner | sign-off clocks |
-| Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.671 ns / 1.641 ns (lane_tx_clk), 1.513 ns (lane_rx_clk) | `make clock_report_final` |
-| Skew core / lane | 0.6 / 0.5 ns | 0.531 ns / 0.385 ns (lane_tx_clk), 0.341 ns (lane_rx_clk) | `make clock_report_final` |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | 0.115% on VDD (1.38 mV), 0.124% on VSS (1.49 mV) | sign-off ir |
-| Power, workload run | | 59.3 mW at the typical corner | sign-off power |
-| DRC, LVS, antennas, routing | clean | DRC clean with the main and extra rules (density not checked), LVS pass, antennas 0, routing 0 violations | sign-off |
+| Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.717 ns / 1.514 ns (lane_tx_clk), 1.494 ns (lane_rx_clk) | `make clock_report_final` on ec286d6 |
+| Skew core / lane | 0.6 / 0.5 ns | miss: 0.648 ns core (run C 0.531 ns) / 0.290 ns (lane_tx_clk), 0.323 ns (lane_rx_clk) | `make clock_report_final` on ec286d6, signoff/pending |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | 0.121% (1.45 mV) on the worst rail | sign-off ir, first ECO round's views |
+| Power, workload run | | 59.6 mW at the typical corner | sign-off power, first ECO round's views |
+| DRC, LVS, antennas, routing | clean | DRC clean on the first ECO round's views (density not checked); on 9920ace LVS and routing fail on two clock trunk nets left open, which pass routing on ec286d6 (LVS not run there); antennas 0 | sign-off |
 | Crossings | every crossing listed | pass, 18 of 18 items | sign-off crossings |
-| Clock controllers: two pulses at 8.333 and 10.0 ns per capture | yes | pass | `make occ` |
-| No control output unknown after each reset (four-state) | yes | pass | `make xprop` |
-| Scan shift through every chain of the final netlist | yes | pass, 16 chains of the final netlist, 1,328 bits each | `make scan_shift` |
-| Hand-off views read back against the routed block | yes | pass on run C's database: abstract and 9 timing models | `make handoff_check` |
-| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; mutants open (runs/signoff.rst) | `make signoff` |
+| Clock controllers: two pulses at 8.333 and 10.0 ns per capture | yes | pass | `make occ` on ec286d6 |
+| No control output unknown after each reset (four-state) | yes | pass | `make xprop` on ec286d6 |
+| Scan shift through every chain of the final netlist | yes | pass, 16 chains of the final netlist | `make scan_shift` on ec286d6 |
+| Hand-off views read back against the routed block | yes | miss on ec286d6: abstract and 7 of 9 timing models pass; func slow and typical differ on the RMII ports by up to 0.174 ns | `make handoff_check`, signoff/pending |
+| Sign-off in func, shift and capture | SIGNOFF PASS | no verdict recorded (DRC had not ended): parasitics, routing and LVS fail on two open clock trunk nets, slack open; on ec286d6 parasitics and routing pass, slack open, LVS not run | `make signoff` on 9920ace |
 
 ## Status
 
-The design is not signed off. The closing run of record is still closing run
-C (runs/signoff.rst): `make` stage by stage in an empty build folder, synthesis
-to the tree stage on 489d991 with e345927, routing, the timing ECO on c2f1af1
-and `make signoff` on 66b8837, which gave SIGNOFF OPEN with 28 checks passing
-and mutants open. Its figures are those of the table above, apart from the
-mutants. Run C missed the mutant bar with 25 of 30 and one equivalent (83.3%
-against 85%). A transmit underrun case in the corners run then caught the
-RMII A flush mutant, and the mutation check on 8f59fb3 caught 26 of 30
-(runs/mutants.rst, section 6.7). One item stays open under signoff/pending with
-figure and cause: the placed utilization of the project's floorplan check
-(63.5% against its window of 50 to 62%).
+The design is not signed off. The closing run of record is closing run E
+(runs/signoff.rst). It keeps closing run D's placement and tree stages, with
+the placement estimate calibrated on run C's extraction, and repairs slew and
+load on global routes against the unscaled layer values but setup and hold
+against 0.65 of them. The timing ECO now runs a second round on its first
+round's extraction, and a new stage moves register clock pins that the tree
+builder hung on a far leaf. The bench's corners run forces a transmit
+underrun, which raised the mutants to 26 of 30.
 
-runs/utilization.rst traces run C's utilization to the flow's wire
-estimates: the placement estimate and the global-route estimate both read
-the data delay of run C's worst setup paths well above the extraction (the
-global-route one by 39% on the median of 1,697 paths), so placement, the tree
-stage and the repair on global routes buffered and upsized against delay
-that the routed block does not have. Closing run D calibrated both estimates
-(the placement capacitance at the ECO's value, the global-route layer
-resistance and capacitance at half) and shared tie cells: it placed 60.3% of
-the core after routing, against 63.5%, but its routed database missed setup
-by 0.864 ns in func at the slow corner on the register read multiplexer's
-long nets, which the halved global-route values had left unbuffered (slew
-2.95 ns against a limit of 2.51 ns). Run D was stopped in its ECO and not
-signed off, and the flow on main went back to run C's stages (commit
-f7d1551); its figures and what the next attempt must check are in
-runs/utilization.rst, section 8. Apart from the floorplan check below, the
-RTL, constraints, bench and flow stages are those of run C (`git diff
-66b8837 -- rtl constraints flow` shows only the check's failing case in
-flow/Makefile.flow).
+Run E places 61.2% of the core after routing, inside the floorplan check's
+window of 50 to 62% (run C 63.5%). Its `make signoff` on commit 9920ace gave
+no verdict before this README was written: every check
+but DRC had ended, with parasitics, routing and LVS failing and slack open,
+so it can only end in SIGNOFF FAIL. One setup endpoint stands open under signoff/pending:
+-0.247 ns from u_frer.phase to u_frer.u_cam.match[9] in func and capture at
+the slow corner, on a path where an a221oi_1 (the kit has no stronger drive)
+drives about 235 um of wire, and which both ECO rounds failed to close. The
+parasitics, routing and LVS checks failed on two clock trunk nets that the clock
+sinks stage's incremental route left open. Commit ec286d6 routes such nets
+again alone. On the views of that commit the sign-off command's parasitics,
+routing, clocks and electrical checks pass and slack reads -0.250 ns on the
+same endpoint (`signoff run --only`, not a full sign-off; LVS was not run
+there). The project's own checks on those views pass, apart from the clock
+report, where the core tree's skew is 0.648 ns against 0.6 ns (run C 0.531
+ns), and the hand-off check, where the func models at the slow and typical
+corners differ from the flat block on the RMII ports by up to 0.174 ns. Both
+stand in signoff/pending with their figures; their causes in run E's trees
+were not traced.
 
-Since 66b8837 the floorplan check also follows each scan chain through every
-buffer that repair put on a Q net, and requires each chain to end at its
-scan_out port: it had stopped at such buffers and printed "longest 386" for
-chains of 600. On run C's final database it now prints longest 600 and fails
-only on utilization, as before. `.ci/run` passed on a clean clone of 724d7d9
-with an empty HOME in 21 minutes; the commits after it change only records and this README.
+runs/utilization.rst traces the utilization of runs C, D and E to the
+flow's wire estimates, and runs/signoff_run_c.rst keeps closing run C, which
+gave SIGNOFF OPEN with 28 checks passing and missed only the mutants and the
+floorplan check's utilization.
+
+`.ci/run` passed on a clean clone of ec286d6 with an empty HOME in 21
+minutes; the commits after it change only records, signoff/pending and this
+README.
 
 ## Test command
 
