@@ -246,6 +246,24 @@ set clock_sink_masters  sg13g2_*df*
 set eco_second_hold_margin 0.05
 
 # ----------------------------------------------------------------------------
+# ECO third round
+# ----------------------------------------------------------------------------
+
+# The third round (flow/eco.tcl with ECO_ROUND=3) works on the database after
+# the clock sinks stage, with the second round's hold margin. The second
+# round's setup repair, timed on placement estimates for the nets it
+# changed, put one endpoint at +0.177 ns that read -0.250 ns once routed and
+# extracted (closing run E, u_frer.phase to u_frer.u_cam.match[9]). On that
+# path an a221oi_1, which the kit has in no stronger drive, drives 231 um of
+# wire at 1.37 ns of slew, and the nand4_1 after it takes 0.72 ns from that
+# slew. On each path within the setup margin, a logic gate whose output slew
+# at the slow corner exceeds this limit (ns) gets a buffer of this master at
+# its output, before the setup repair, so that it drives only the buffer.
+set eco_path_slew          0.8
+set eco_path_buffer        sg13g2_buf_4
+set eco_path_count         50
+
+# ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
 

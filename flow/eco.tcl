@@ -11,12 +11,13 @@ set output $::env(ECO_OUTPUT)
 set prefix $::env(ECO_PARASITICS)
 
 # The second round works on the first round's routed and extracted result,
-# with its own hold margin and reports
+# and the third on the result of the clock sinks stage, each with the second
+# round's hold margin and reports of its own
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set hold_margin $eco_hold_margin
-if {$round == 2} {
+if {$round in {2 3}} {
   set hold_margin $eco_second_hold_margin
-  set report_dir $report_dir/eco_second
+  set report_dir $report_dir/[dict get {2 eco_second 3 eco_third} $round]
   file mkdir $report_dir
 }
 
@@ -257,6 +258,54 @@ proc buffer_slew_drivers {} {
   puts "eco: $count slew drivers buffered"
 }
 
+# On a path within the setup margin, a logic gate with a slow output edge
+# (config.tcl, eco_path_slew) gets a buffer at its output, at its own
+# location, so that it drives only the buffer's input and the buffer drives
+# the wire. The paths are read from report_checks at every scene, the worst
+# path to each of the eco_path_count worst endpoints.
+proc buffer_path_drivers {} {
+  global block eco_setup_margin eco_path_slew eco_path_buffer eco_path_count eco_sequential_masters
+  tee -quiet -variable path_log [list report_checks -path_delay max -group_path_count $eco_path_count \
+    -slack_max $eco_setup_margin -fields {slew} -digits 3]
+  set drivers [dict create]
+  set endpoints 0
+  foreach line [split $path_log "\n"] {
+    if {[regexp {^Endpoint: } $line]} {
+      incr endpoints
+      continue
+    }
+    if {![regexp {^\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+[v^]\s+(\S+)/(\S+)\s+\((\S+)\)$} $line -> slew inst_name pin_name master]} continue
+    if {$slew <= $eco_path_slew} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: path report names $inst_name, which the block does not hold"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+    set skip [string match sg13g2_buf_* $master]
+    foreach pattern $eco_sequential_masters {
+      if {[string match $pattern $master]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      dict set drivers $inst_name [list $iterm $slew]
+    }
+  }
+  set count 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name entry} $drivers {
+    lassign $entry iterm slew
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $eco_path_buffer -net [get_nets [[$iterm getNet] getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name eco_path_$count
+    puts [format "eco: %s (%s) at %.3f ns of slew buffered by eco_path_%d" $name [[$inst getMaster] getName] $slew $count]
+    incr count
+  }
+  puts "eco: $endpoints endpoints within the setup margin, $count path drivers buffered"
+}
+
 # Location, master and the net on each pin. Setup repair may swap the nets
 # of two commutative inputs, which moves neither cell nor master, so their
 # wires must go too.
@@ -278,6 +327,9 @@ set_dont_use [concat $dont_use_cells $eco_sequential_masters]
 repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 if {$round == 2} {
   buffer_slew_drivers
+}
+if {$round == 3} {
+  buffer_path_drivers
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns_percent -max_iterations $eco_setup_iterations
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
