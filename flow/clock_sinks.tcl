@@ -4,9 +4,11 @@
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] wire_procs.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 read_db $::env(SINKS_INPUT)
 set_thread_count $route_threads
+set database [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -76,6 +78,20 @@ dict for {level nets} $levels {
   }
 }
 
+# Named moves
+foreach {pin_name net_name} $clock_sink_moves {
+  set inst [$block findInst [file dirname $pin_name]]
+  set to [$block findNet $net_name]
+  if {$inst eq "NULL" || $to eq "NULL" || [set iterm [$inst findITerm [file tail $pin_name]]] eq "NULL"} {
+    error "clock_sinks: $pin_name or $net_name is not in the block"
+  }
+  if {[$to getITermCount] > $fanout_limit} {
+    error "clock_sinks: $net_name already drives [expr {[$to getITermCount] - 1}] pins"
+  }
+  set from [$iterm getNet]
+  lappend moves [list $iterm $from $to [distance [leaf_driver $from] $iterm] [distance [leaf_driver $to] $iterm]]
+}
+
 # ----------------------------------------------------------------------------
 # Reconnection and routing
 # ----------------------------------------------------------------------------
@@ -90,6 +106,44 @@ foreach move $moves {
   dict set touched [$to getName] $to
   puts [format "clock_sinks: %s from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] [$from getName] $far [$to getName] $near]
 }
+
+# Port buffers, placed inside the core next to the pin; only they move in
+# the legalization
+set port_buffers {}
+foreach {port_name master} $clock_port_buffers {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock_sinks: no net on port $port_name"
+  }
+  set port_net [$bterm getNet]
+  set core [$block getCoreArea]
+  set pin_box [$bterm getBBox]
+  set x [expr {min([$core xMax] - 10 * $dbu, max([$core xMin] + 10 * $dbu, ([$pin_box xMin] + [$pin_box xMax]) / 2)) / double($dbu)}]
+  set y [expr {min([$core yMax] - 10 * $dbu, max([$core yMin] + 10 * $dbu, ([$pin_box yMin] + [$pin_box yMax]) / 2)) / double($dbu)}]
+  set buffer_net [insert_chain $port_net $master [list [list $x $y]] ${port_name}_port]
+  lappend port_buffers [$block findInst ${port_name}_port_0]
+  dict set touched [$port_net getName] $port_net
+  dict set touched [$buffer_net getName] $buffer_net
+  puts [format "clock_sinks: %s buffered by %s_port_0 (%s) at %.1f %.1f" $port_name $port_name $master $x $y]
+}
+if {[llength $port_buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $port_buffers && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst $port_buffers {
+    puts "clock_sinks: [$inst getName] legalized at [lmap value [$inst getLocation] { expr {$value / double($dbu)} }]"
+  }
+}
+
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
