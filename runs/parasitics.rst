@@ -157,7 +157,7 @@ section 3, which were fitted to signal nets. Section 5 matched only the
 placement estimate of clock nets to extraction. scripts/clock_estimates.tcl
 reads a database after the tree stage, routes it globally as the flow does,
 and gives the core clock's register arrivals at the slow corner in func on
-both estimates. On 6_cts.odb of closing run C (runs/signoff.rst) it printed:
+both estimates. On 6_cts.odb of closing run C (runs/signoff_run_c.rst) it printed:
 
 .. code-block:: text
 
@@ -172,7 +172,7 @@ a nanosecond, and the repair on global routes works against paths that the
 extraction does not show: in run C it began at -2.914 ns after its electrical
 repair and inserted 1,051 buffers and upsized 2,232 cells for setup, where
 the routed database before the ECO read +0.485 ns (the ECO stage's figure before its repair, func, slow corner). That is where most of
-the utilization above the floorplan check's window comes from (runs/signoff.rst,
+the utilization above the floorplan check's window comes from (runs/signoff_run_c.rst,
 section 4). The estimate was not corrected in run C, since global routing had
 begun when this was measured; the correction (clock nets timed on the matched
 placement values while the signal nets take the global-route values) is

@@ -10,7 +10,7 @@ Run record: placed utilization and its estimates
 =========================
 
 The floorplan check (scripts/check_floorplan.tcl) holds the placed cell area,
-fill left out, within 50 to 62% of the core. Closing run C (runs/signoff.rst)
+fill left out, within 50 to 62% of the core. Closing run C (runs/signoff_run_c.rst)
 ended at 63.5%. The same check, run on each of run C's stage databases
 (build folder of run C, this session), gives where it grows:
 
@@ -305,10 +305,10 @@ on the scaled estimate then went from -2.137 to -0.057 ns on 1,459 failing
 endpoints, and the full global route after it moved the scaled estimate to
 -0.32 ns. The stage took 52 minutes and detailed routing 89.
 
-After routing, two ECO rounds and the clock sinks stage (runs/signoff.rst,
+After routing, two ECO rounds and the clock sinks stage (runs/signoff_run_e.rst,
 section 5) the floorplan check reads 61.2% on the second round's final
 database, inside the window of 50 to 62%. The first round changed 1,582
 cells, among them 658 new hold buffers and 8 electrical buffers, and the
 second round three (its log). The clock sinks stage moves one
 clock pin and changes no cell. The run's setup miss of one endpoint is
-described in runs/signoff.rst.
+described in runs/signoff_run_e.rst.

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. signoff.rst  Closing sign-off of spey_gw, run E
+.. signoff_run_e.rst  Closing sign-off of spey_gw, run E
 .. ============================================================================
 
 ===============================

@@ -11,7 +11,7 @@ one flat design in IHP SG13G2 with eight SRAM macros and a 120 MHz core clock.
 
 ![spey_gw routed: Metal2 to TopMetal1 of the final GDS](doc/figures/spey_gw_routed.png)
 
-*The routed block of the closing run (runs/signoff.rst, run E): 2,189.76 x
+*The routed block of the closing run (runs/signoff_run_e.rst, run E): 2,189.76 x
 1,691.76 um die, eight SRAM macros, Metal1 to Metal5 for signals and TopMetal1
 straps for the supplies.*
 
@@ -24,7 +24,7 @@ findings with the tests that cover them are in
 
 The table gives each target and the measured result, with the run that made it.
 "Sign-off" means the `make signoff` of closing run E recorded in
-runs/signoff.rst (commit 9920ace, see Status); runs/signoff_run_c.rst holds
+runs/signoff_run_e.rst (commit 9920ace, see Status); runs/signoff_run_c.rst holds
 closing run C, runs/signoff_run_b.rst the closing runs A and B before it,
 runs/signoff_release1.rst release 1.0's closing run and runs/signoff_first.rst
 the first full sign-off.
@@ -62,7 +62,7 @@ the first full sign-off.
 ## Status
 
 The design is not signed off. The closing run of record is closing run E
-(runs/signoff.rst). It keeps closing run D's placement and tree stages, with
+(runs/signoff_run_e.rst). It keeps closing run D's placement and tree stages, with
 the placement estimate calibrated on run C's extraction, and repairs slew and
 load on global routes against the unscaled layer values but setup and hold
 against 0.65 of them. The timing ECO now runs a second round on its first
