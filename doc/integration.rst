@@ -16,7 +16,7 @@ functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
 The views were built by ``make handoff`` from the final database of closing
-run E on commit ec286d6 (runs/signoff.rst) and read back by ``make
+run E on commit ec286d6 (runs/signoff_run_e.rst) and read back by ``make
 handoff_check``, which passed on the abstract and on seven of the nine timing
 models. The func models at the slow and typical corners differ from the flat
 block on the RMII ports by more than their tolerance (section 10). Section 10
@@ -24,7 +24,7 @@ gives that run's sign-off status.
 The figures of sections 2 to 9 (pin budgets, drop, clock latencies, model
 tolerances) were measured on the database of the first full sign-off
 (runs/signoff_first.rst) and have not been restated from the closing run; the
-closing run's own figures are in runs/signoff.rst, and the clock latencies
+closing run's own figures are in runs/signoff_run_e.rst, and the clock latencies
 fell by about 0.7 ns on the core and ctrl trees since (runs/clock_tree.rst,
 section 12).
 
@@ -465,7 +465,10 @@ where
   rmii_a_txd[0] and 0.147 of 0.153 pF on lane_tx_fwd_clk), and the model
   session drives each pin with an ideal ramp of the flat slew instead of the
   driver's waveform. A is therefore an estimate for other databases, and the
-  check must be run again on each.
+  check must be run again on each. On the views of closing run E the second
+  mechanism exceeded A on the bare rmii_clk port net, 1,176 um long, by
+  0.03 ns, and the flow now buffers that port at its pin (runs/handoff.rst,
+  section 5).
 
 Output hold figures that come out optimistic by more than T are listed as
 optimistic and not failed, because the model keeps only the latest arrival at
@@ -511,7 +514,7 @@ In the run of runs/handoff.rst it rejected all three: the moved pin as
 10 Sign-off status
 ==================
 
-The block is not signed off. The closing run E (runs/signoff.rst) ran the
+The block is not signed off. The closing run E (runs/signoff_run_e.rst) ran the
 sign-off command in func, shift and capture at the slow, typical and fast
 corners on the views of commit 9920ace, and its parasitics, slack, clocks,
 electrical and routing checks again on the views of commit ec286d6, from which

@@ -403,3 +403,62 @@ core mean    2.363                  2.352
 
 Every domain meets its targets (core 3.0 / 0.6 ns, lane 2.7 / 0.5 ns). The
 ctrl clock's mean lies 69 ps after the core mean (7 ps before in run B).
+
+
+14 Late clock gate and the RMII port net
+========================================
+
+14.1 Cause
+----------
+
+On closing run E's final views (``make clock_report_final`` on commit
+ec286d6, runs/signoff_run_e.rst) the core clock reached its sinks between
+2.070 and 2.717 ns at the slow corner, a skew of 0.648 ns against the target
+of 0.6 ns. The two latest sinks (2.717 ns; the next one 2.658 ns) were the
+registers behind one clock gate copy, _114401__clone_22. The gate lies 80 um
+from the level-7 buffer of its branch, but the tree builder hung it on
+clknet_leaf_20, whose buffer stands 95 um north of the gate and reaches it at
+2.407 ns. The leaf net clknet_leaf_642 has its buffer 93 um from the gate,
+reaches its loads at 2.166 ns and drives four pins, so it has room under the
+fanout limit of 8 (scripts/clock_report.tcl and a scratch session on the same
+database).
+
+The same views put the rmii_clk port net bare from the east pin to the clock
+mux, 1,176 um of Metal5 with 0.294 pF at the slow corner, which made the func
+timing models read every rmii_clk arc 0.10 ns late (runs/handoff.rst,
+section 5).
+
+14.2 Change
+-----------
+
+The clock sinks stage (flow/clock_sinks.tcl) takes two new lists from
+flow/config.tcl. clock_sink_moves names a clock pin and the leaf net that it
+moves to; the stage stops with an error if either is missing or the leaf is
+already at the fanout limit. clock_port_buffers names a clock port and a
+buffer master: the buffer goes on the pin side of the port net, placed 10 um
+inside the core at the pin and legalized with every other cell locked. Both
+nets of each change are routed again, alone.
+
+14.3 Result
+-----------
+
+On closing run F (run E's second ECO round and the new stage, in a copy of
+run E's build folder) the stage moved _114401__clone_22/CLK to
+clknet_leaf_642_clock_trunk_net_1 and put rmii_clk_port_0 (sg13g2_buf_16) at
+2154.24, 846.72 um. The incremental route left clock_trunk_net_1 and
+net33328 open, and one reroute round joined them: 2 pins moved, 6 nets
+routed again, 0 violations. The clock report on the stage's database
+(scripts/clock_report.tcl on 8_sinks.odb with its own extraction, slow
+corner, ns):
+
+===========  =====================  =====================
+Clock        Run E, final views     Run F, clock sinks
+===========  =====================  =====================
+core_clk     2.070 to 2.717, 0.648  2.070 to 2.651, 0.582
+===========  =====================  =====================
+
+The core skew meets the target of 0.6 ns. The RMII registers are clocked
+0.15 ns earlier than in run E, since the buffer now drives the long wire. The
+third ECO round after the stage (runs/eco.rst, section 9) changes one data
+buffer and routes the two trunk nets above again; the clock report on the
+final views of run F was not run before its machine was shut down.

@@ -156,10 +156,95 @@ their own reason::
   corner).
   ``make handoff_check_fails`` was not run on these views.
 - The views were built a fourth time from the final database of closing run
-  C of runs/signoff.rst with ``make handoff`` (two sessions at a time, beside
+  C of runs/signoff_run_c.rst with ``make handoff`` (two sessions at a time, beside
   that run's sign-off command, 25 minutes), and ``make handoff_check`` passed:
   the abstract (2,189.76 x 1,691.76 um, 210 signal pins, 57 TopMetal1 supply
   shapes) and all nine models within the allowance A of 0.07 ns (worst
   rmii_b_tx_en setup, 0.065 ns off, in shift at the slow corner).
   ``make handoff_check_fails`` was not run on these views.
 - Density and the SRAM interiors were not checked at block level.
+
+
+5 Bare clock port net
+=====================
+
+5.1 Cause
+---------
+
+On the views of closing run E (commit ec286d6) ``make handoff_check`` failed
+the func models at the slow and typical corners on the RMII ports, and passed
+every other model and the abstract:
+
+::
+
+    FAIL rmii_a_rx_er setup: flat 10.9792, model 11.1534, difference +0.1742 ns, tolerance 0.1650 ns
+    FAIL rmii_a_tx_en setup: flat 5.7871, model 5.6847, difference -0.1024 ns, tolerance 0.0700 ns
+    check_model func typ: ... worst against its tolerance rmii_a_txd[0] setup, -0.0735 ns against 0.0700 ns, 6 failures: FAIL
+
+In run E the rmii_clk port net ran bare from the east pin to the clock mux
+input u_rmii_clock_mux.u_cell/A0, 1,176 um of Metal5 (680 ohm, 0.294 pF in
+the slow extraction of the views). Run C had a long-wire buffer on that net
+606 um from the pin, so the pin carried 0.106 pF. Since the electrical repair
+leaves clock port nets alone, nothing buffered it in run E. A scratch session
+at the slow corner put one path through each side and lined them up:
+
+=============================  ==============  ==============
+Figure (ns)                    Flat block      Model session
+=============================  ==============  ==============
+Slew at the pin                0.393           0.471 (ideal)
+Wire delay, pin to mux A0      0.000           0.104
+Slew at mux A0                 0.537           0.669
+Mux delay                      0.509           0.545
+=============================  ==============  ==============
+
+The flat run drives the routed net from the port's driving cell
+(sg13g2_buf_4), and the model session drives the pin with an ideal edge, so
+every rmii_clk arc of the func models came out 0.10 ns late, with identical
+stages after the mux. The wrapper's driving cell sees the lumped 0.294 pF and
+gives back 0.038 ns. On rx_er the capture latency is 0.127 ns later in the
+model session, and the derate left out of the setup arc adds 0.082 ns, which
+the tolerance's derate term covers. The clock reconvergence credit, the mux
+input under case analysis and the derate handling were ruled out: they are
+the same on both sides. Capture passes on the same mechanism at a smaller
+size (the scan_clk port net, 0.205 pF, reaches a buffer after 800 um).
+
+This is the ideal-edge mechanism that doc/integration.rst, section 9.3,
+counts into A, at a size that A does not cover. An integrator timing the
+chip with these models would see rmii_clk 0.10 ns late. Widening A would
+hide optimistic input setup, so the block is changed instead.
+
+5.2 Fix
+-------
+
+The clock sinks stage puts a buffer at the pin of each clock port listed in
+flow/config.tcl (clock_port_buffers: rmii_clk, sg13g2_buf_16). The buffer is
+placed inside the core next to the pin, legalized with every other cell
+locked, and both nets are routed again. The long wire then hangs behind a
+cell, which both sessions time alike.
+
+5.3 Result
+----------
+
+The views were built from the final database of closing run F
+(runs/signoff.rst) with ``make handoff`` (two sessions at a time, beside that
+run's sign-off command, 27 minutes), and ``make handoff_check`` passed: the
+abstract (2,189.76 x 1,691.76 um, 210 signal pins, 57 TopMetal1 supply
+shapes) and all nine models. ``make handoff_check_fails`` rejected the moved
+pin, the wrong-mode model and the missing model. The RMII figures in func
+(model less flat, ns):
+
+=====================  ======  ==============  ==============
+Figure                 Corner  Run E           Run F
+=====================  ======  ==============  ==============
+rmii_a_tx_en setup     slow    -0.102          -0.002
+rmii_a_txd[0] setup    slow    -0.103          -0.002
+rmii_a_rx_er setup     slow    +0.174          +0.086
+rmii_a_tx_en setup     typ     -0.073          -0.001
+rmii_a_rx_er setup     typ     +0.119          +0.057
+=====================  ======  ==============  ==============
+
+The closest figure of the func models is now rmii_b_crs_dv hold at the slow
+corner, +0.141 ns against its tolerance of 0.200 ns. In shift and capture the
+closest figures stay within 4 ps of run E's (lane_tx_fwd_clk setup,
+-0.068 ns in shift, and rmii_a_tx_en setup, -0.066 ns in capture, against
+0.070 ns), since the scan_clk port net was left as it is.
