@@ -288,7 +288,7 @@ named. Area is the core area. A dash means the figure was not measured.
        each corner's calibrated wire capacitance, hold margin 0.15 ns and
        clock antenna rounds; commits 489d991 and e345927 to the tree stage,
        ECO c2f1af1
-     - GDS, sign-off (runs/signoff.rst)
+     - GDS, sign-off (runs/signoff_run_c.rst)
      - +0.799
      - 0
      - +0.061
@@ -367,7 +367,7 @@ named. Area is the core area. A dash means the figure was not measured.
 
    * - closing run E
      - as above, with the ECO's second round and the clock sinks stage
-       (commit 9920ace); runs/signoff.rst
+       (commit 9920ace); runs/signoff_run_e.rst
      - sign-off
      - -0.247
      - -0.247
@@ -378,11 +378,24 @@ named. Area is the core area. A dash means the figure was not measured.
 
    * - closing run E, open clock nets routed
      - as above, with the clock sinks stage routing open clock nets again
-       alone (commit ec286d6); runs/signoff.rst, section 5
+       alone (commit ec286d6); runs/signoff_run_e.rst, section 5
      - sign-off, parasitics, slack, clocks, electrical and routing only
      - -0.250
      - -0.250
      - +0.091
+     - 0
+     - -
+     - 3,616,680
+
+   * - closing run F
+     - run E's second ECO round, the clock sinks stage moving one clock gate
+       pin and buffering the rmii_clk port, and the third ECO round (commits
+       d78a1de and 9c45654); runs/signoff.rst
+     - GDS, hand-off views; sign-off cut off by a machine shutdown, so the
+       figures are the third round's read-back
+     - +0.181
+     - 0
+     - +0.064
      - 0
      - -
      - 3,616,680
@@ -398,7 +411,7 @@ in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_b.rst, signoff_run_c.rst, signoff.rst, constraints.rst, eco.rst, parasitics.rst, the mutation check
+clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, parasitics.rst, the mutation check
 in mutants.rst, the placed utilization in utilization.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures
