@@ -15,16 +15,14 @@ its supply grid ends on TopMetal1, and TopMetal2 is left to the chip. The
 functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
-The views were built by ``make handoff`` from the final database of closing
-run E on commit ec286d6 (runs/signoff_run_e.rst) and read back by ``make
-handoff_check``, which passed on the abstract and on seven of the nine timing
-models. The func models at the slow and typical corners differ from the flat
-block on the RMII ports by more than their tolerance (section 10). Section 10
-gives that run's sign-off status.
+The views were last built by ``make handoff`` from the final database of
+closing run F (runs/signoff.rst) and read back by ``make handoff_check``,
+which passed on the abstract and on all nine timing models (runs/handoff.rst,
+section 5). Section 10 gives that run's sign-off status.
 The figures of sections 2 to 9 (pin budgets, drop, clock latencies, model
 tolerances) were measured on the database of the first full sign-off
 (runs/signoff_first.rst) and have not been restated from the closing run; the
-closing run's own figures are in runs/signoff_run_e.rst, and the clock latencies
+closing runs' own figures are in runs/signoff.rst and runs/signoff_run_e.rst, and the clock latencies
 fell by about 0.7 ns on the core and ctrl trees since (runs/clock_tree.rst,
 section 12).
 
@@ -39,7 +37,7 @@ run at a time.
 ==================================  ==============================================================
 File                                Contents
 ==================================  ==============================================================
-spey_gw.gds                         Layout as signed off, a copy of the final GDS
+spey_gw.gds                         Layout, a copy of the final GDS
 spey_gw.lef                         Abstract: size, pins, TopMetal1 supply pins, obstructions
 spey_gw_MODE_CORNER.lib             Timing model for func, shift and capture at slow, typ and fast
 spey_gw.v                           Final netlist without supply pins and without physical cells
@@ -514,37 +512,40 @@ In the run of runs/handoff.rst it rejected all three: the moved pin as
 10 Sign-off status
 ==================
 
-The block is not signed off. The closing run E (runs/signoff_run_e.rst) ran the
-sign-off command in func, shift and capture at the slow, typical and fast
-corners on the views of commit 9920ace, and its parasitics, slack, clocks,
-electrical and routing checks again on the views of commit ec286d6, from which
-the views of section 1.1 were built.
+The block is not signed off. Closing run F (runs/signoff.rst) adds the clock
+sinks stage's named clock pin move and rmii_clk port buffer and a third ECO
+round to closing run E (runs/signoff_run_e.rst). Its ``make signoff`` was cut
+off by a machine shutdown before DRC, LVS, power, ir, gatesim, mutants, rtl,
+levels, goals and record had ended, and before the project's own checks.
+Closing run G rebuilds it from an empty build folder.
 
-The table gives what was signed off and what was not in that run.
+The table gives what was signed off and what was not. A figure with no run
+named is run F's.
 
 ==============================================  ======  ==================================================
 Item                                            Result  Figure or note
 ==============================================  ======  ==================================================
-DRC, kit deck and extra rules                   pass    on the first ECO round's views; SRAM interiors and density not checked
-LVS                                             open    9920ace: two clock trunk nets open; not run on ec286d6
-Routing, antennas, power grid, IR drop          pass    routing on ec286d6; IR drop 0.121% on the worst rail
-Equivalence, bench, gate simulation             pass
+DRC, kit deck and extra rules                   open    not ended in run F; run E clean on its first ECO round's views
+LVS                                             open    not ended in run F; run E failed on two open clock trunk nets
+Routing, antennas, power grid                   pass    routing 6 of 6
+IR drop, power                                  open    not ended in run F; run E 0.121% on the worst rail
+Equivalence, bench                              pass    bench 20 of 20 items
+Gate simulation, mutants                        open    not ended in run F; run E passed both (26 of 30 mutants)
 Crossings                                       pass    18 of 18 items
-Setup slack                                     fail    -0.250 ns on one endpoint in func and capture, slow corner
-Hold slack                                      pass    +0.091 ns at the fast corner, every mode
+Setup slack                                     pass    +0.181 ns in func and capture at the slow corner
+Hold slack                                      pass    +0.064 ns at the fast corner in shift and capture
 Slew, load and fanout                           pass
-Clocks                                          pass    clock pin slew 130.2 ps at typical;
-                                                        port register skew met in every mode
+Clocks                                          pass    24 of 24 items
 Constraints (sdc, constrained, exceptions)      pass
-Mutants                                         pass    26 of 30 caught and one equivalent, bar 85%
-Scan shift, clock controllers, four-state       pass    project checks on ec286d6
-Core insertion delay from the port              fail    2.717 ns against 3.0 ns, skew 0.648 ns against 0.6 ns
-Placed utilization                              pass    61.2% against 50 to 62%
-Timing models against the flat block            fail    func slow and typical, RMII ports, up to 0.174 ns
+Scan shift, clock controllers, four-state       open    not run on run F's final views; passed on run E's
+Core skew from the port                         open    0.582 ns on the clock sinks database against 0.6 ns;
+                                                        final views not measured (run E 0.648 ns)
+Placed utilization                              open    not run on run F's final views; run E 61.2% against 50 to 62%
+Timing models against the flat block            pass    nine of nine, and the abstract, on run F's views
 ==============================================  ======  ==================================================
 
 The models hold only the paths through the block's pins, so timing the chip
-with them does not show the block's own register-to-register misses. In the
+with them does not show the block's own register-to-register misses. In
 closing run E ctrl_clk reaches its registers 41 ps after the core clock's mean
 (make clock_report_final on ec286d6; 69 ps in run C),
 so ctrl_clk must arrive at its pin as section 4.2 allows. In shift, scan_clk

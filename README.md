@@ -11,9 +11,9 @@ one flat design in IHP SG13G2 with eight SRAM macros and a 120 MHz core clock.
 
 ![spey_gw routed: Metal2 to TopMetal1 of the final GDS](doc/figures/spey_gw_routed.png)
 
-*The routed block of the closing run (runs/signoff_run_e.rst, run E): 2,189.76 x
-1,691.76 um die, eight SRAM macros, Metal1 to Metal5 for signals and TopMetal1
-straps for the supplies.*
+*The routed block of closing run F (runs/signoff.rst), from its final GDS by
+`make picture`: 2,189.76 x 1,691.76 um die, eight SRAM macros, Metal1 to
+Metal5 for signals and TopMetal1 straps for the supplies.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -24,8 +24,10 @@ findings with the tests that cover them are in
 
 The table gives each target and the measured result, with the run that made it.
 "Sign-off" means the `make signoff` of closing run E recorded in
-runs/signoff_run_e.rst (commit 9920ace, see Status); runs/signoff_run_c.rst holds
-closing run C, runs/signoff_run_b.rst the closing runs A and B before it,
+runs/signoff_run_e.rst (commit 9920ace, see Status) unless run F is named:
+runs/signoff.rst holds closing run F, whose `make signoff` was cut off by a
+machine shutdown, and closing run G, which rebuilds it from an empty build
+folder; runs/signoff_run_c.rst holds closing run C, runs/signoff_run_b.rst the closing runs A and B before it,
 runs/signoff_release1.rst release 1.0's closing run and runs/signoff_first.rst
 the first full sign-off.
 
@@ -42,60 +44,54 @@ the first full sign-off.
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
 | Utilization after routing | 50 to 62% (plan) | 61.2% without fill (run C 63.5%, run B 62.3%) | `make check_floorplan_final` on ec286d6, runs/utilization.rst |
 | Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | floorplan.rpt |
-| Setup slack, every mode and corner | 0 or better | miss: -0.247 ns on one endpoint in func and capture at the slow corner (-0.250 ns on ec286d6), +6.957 ns in shift | sign-off slack, signoff/pending |
-| Hold slack, every mode and corner | 0 or better | met: +0.091 ns at the fast corner, +0.143 ns typical, +0.203 ns slow, in every mode | sign-off slack on ec286d6 |
+| Setup slack, every mode and corner | 0 or better | met in run F: +0.181 ns in func and capture at the slow corner, +6.957 ns in shift (run E: -0.250 ns on one endpoint) | third ECO round's read-back of run F; sign-off slack of run F passed 57 of 57 |
+| Hold slack, every mode and corner | 0 or better | met in run F: +0.064 ns at the fast corner in shift and capture, +0.091 ns in func, +0.143 ns typical, +0.203 ns slow | same |
 | Slew, load and fanout | Liberty and SDC limits, fanout 8 | met at every corner | sign-off electrical |
 | Clock pin slew, typical corner | 150 ps | 130.2 ps, no pin over | sign-off clocks |
 | Port register skew | 1.2 ns (scan_clk), per clock in func | met in every mode and corner | sign-off clocks |
 | Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.717 ns / 1.514 ns (lane_tx_clk), 1.494 ns (lane_rx_clk) | `make clock_report_final` on ec286d6 |
-| Skew core / lane | 0.6 / 0.5 ns | miss: 0.648 ns core (run C 0.531 ns) / 0.290 ns (lane_tx_clk), 0.323 ns (lane_rx_clk) | `make clock_report_final` on ec286d6, signoff/pending |
+| Skew core / lane | 0.6 / 0.5 ns | core 0.582 ns on run F's clock sinks database (run E's final views 0.648 ns, a miss; run C 0.531 ns) / 0.290 ns (lane_tx_clk), 0.323 ns (lane_rx_clk) on run E | scripts/clock_report.tcl on run F's 8_sinks.odb; `make clock_report_final` on ec286d6; signoff/pending until measured on final views |
 | Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | 0.121% (1.45 mV) on the worst rail | sign-off ir, first ECO round's views |
 | Power, workload run | | 59.6 mW at the typical corner | sign-off power, first ECO round's views |
-| DRC, LVS, antennas, routing | clean | DRC clean on the first ECO round's views (density not checked); on 9920ace LVS and routing fail on two clock trunk nets left open, which pass routing on ec286d6 (LVS not run there); antennas 0 | sign-off |
+| DRC, LVS, antennas, routing | clean | run F: routing 6 of 6 and antennas pass, DRC and LVS had not ended at the shutdown; run E: DRC clean on the first ECO round's views (density not checked), LVS failed on 9920ace on two open clock trunk nets | sign-off |
 | Crossings | every crossing listed | pass, 18 of 18 items | sign-off crossings |
 | Clock controllers: two pulses at 8.333 and 10.0 ns per capture | yes | pass | `make occ` on ec286d6 |
 | No control output unknown after each reset (four-state) | yes | pass | `make xprop` on ec286d6 |
 | Scan shift through every chain of the final netlist | yes | pass, 16 chains of the final netlist | `make scan_shift` on ec286d6 |
-| Hand-off views read back against the routed block | yes | miss on ec286d6: abstract and 7 of 9 timing models pass; func slow and typical differ on the RMII ports by up to 0.174 ns | `make handoff_check`, signoff/pending |
-| Sign-off in func, shift and capture | SIGNOFF PASS | no verdict recorded (DRC had not ended): parasitics, routing and LVS fail on two open clock trunk nets, slack open; on ec286d6 parasitics and routing pass, slack open, LVS not run | `make signoff` on 9920ace |
+| Hand-off views read back against the routed block | yes | pass on run F: abstract and 9 of 9 timing models (run E: func slow and typical missed on the RMII ports by up to 0.174 ns) | `make handoff_check` on run F, runs/handoff.rst |
+| Sign-off in func, shift and capture | SIGNOFF PASS | no verdict recorded: run F's `make signoff` had passed 21 checks, failed none and had DRC, LVS, power, ir, gatesim, mutants, rtl, levels, goals and record still to end when the machine was shut down | `make signoff` of run F, runs/signoff.rst |
 
 ## Status
 
-The design is not signed off. The closing run of record is closing run E
-(runs/signoff_run_e.rst). It keeps closing run D's placement and tree stages, with
-the placement estimate calibrated on run C's extraction, and repairs slew and
-load on global routes against the unscaled layer values but setup and hold
-against 0.65 of them. The timing ECO now runs a second round on its first
-round's extraction, and a new stage moves register clock pins that the tree
-builder hung on a far leaf. The bench's corners run forces a transmit
-underrun, which raised the mutants to 26 of 30.
+The design is not signed off: no `make signoff` of the current flow has
+given its verdict yet. Closing run F (runs/signoff.rst) adds two stages to
+closing run E (runs/signoff_run_e.rst). The clock sinks stage moves the clock
+gate copy that arrived last in run E's core tree to a nearer leaf and puts a
+buffer at the rmii_clk pin, whose port net ran bare for 1,176 um; and a third
+ECO round buffers every logic gate over 0.8 ns of output slew on the worst
+paths, which closed run E's one failing endpoint (-0.250 to +0.181 ns at the
+slow corner).
 
-Run E places 61.2% of the core after routing, inside the floorplan check's
-window of 50 to 62% (run C 63.5%). Its `make signoff` on commit 9920ace gave
-no verdict before this README was written: every check
-but DRC had ended, with parasitics, routing and LVS failing and slack open,
-so it can only end in SIGNOFF FAIL. One setup endpoint stands open under signoff/pending:
--0.247 ns from u_frer.phase to u_frer.u_cam.match[9] in func and capture at
-the slow corner, on a path where an a221oi_1 (the kit has no stronger drive)
-drives about 235 um of wire, and which both ECO rounds failed to close. The
-parasitics, routing and LVS checks failed on two clock trunk nets that the clock
-sinks stage's incremental route left open. Commit ec286d6 routes such nets
-again alone. On the views of that commit the sign-off command's parasitics,
-routing, clocks and electrical checks pass and slack reads -0.250 ns on the
-same endpoint (`signoff run --only`, not a full sign-off; LVS was not run
-there). The project's own checks on those views pass, apart from the clock
-report, where the core tree's skew is 0.648 ns against 0.6 ns (run C 0.531
-ns), and the hand-off check, where the func models at the slow and typical
-corners differ from the flat block on the RMII ports by up to 0.174 ns. Both
-stand in signoff/pending with their figures; their causes in run E's trees
-were not traced.
+On run F's views the hand-off check passed all nine models and the abstract,
+and the core skew on the clock sinks stage's database was 0.582 ns against
+0.6 ns (run E 0.648 ns). Run F's `make signoff` had passed 21 checks of the
+sign-off command, slack, clocks, electrical, parasitics and routing among
+them, and failed none, when the machine was shut down; DRC, LVS, power, ir,
+gatesim, mutants, rtl, levels, goals and record had not ended, and the
+project's own checks had not started. Its build folder was lost with the
+machine.
+
+Closing run G rebuilds run F from an empty build folder on commit d78a1de,
+with the slack row taken out of signoff/pending, since run F's slack check
+passed. The clock report row stays in signoff/pending until the clock report
+runs on final views.
 
 runs/utilization.rst traces the utilization of runs C, D and E to the
 flow's wire estimates, and runs/signoff_run_c.rst keeps closing run C, which
 gave SIGNOFF OPEN with 28 checks passing and missed only the mutants and the
 floorplan check's utilization.
 
-`.ci/run` passed on a clean clone of ec286d6 with an empty HOME in 21
+`.ci/run` passed on a clean clone of d78a1de with an empty HOME in 20
 minutes; the commits after it change only records, signoff/pending and this
 README.
 
