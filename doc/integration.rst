@@ -16,9 +16,9 @@ functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
 The views were last built by ``make handoff`` from the final database of
-closing run F (runs/signoff.rst) and read back by ``make handoff_check``,
-which passed on the abstract and on all nine timing models (runs/handoff.rst,
-section 5). Section 10 gives that run's sign-off status.
+closing run G (runs/signoff.rst), the rebuild of closing run F from an empty
+build folder, and read back by ``make handoff_check``, which passed on the
+abstract and on all nine timing models (runs/handoff.rst, section 5). Section 10 gives that run's sign-off status.
 The figures of sections 2 to 9 (pin budgets, drop, clock latencies, model
 tolerances) were measured on the database of the first full sign-off
 (runs/signoff_first.rst) and have not been restated from the closing run; the
@@ -37,7 +37,7 @@ run at a time.
 ==================================  ==============================================================
 File                                Contents
 ==================================  ==============================================================
-spey_gw.gds                         Layout, a copy of the final GDS
+spey_gw.gds                         Layout as signed off, a copy of the final GDS
 spey_gw.lef                         Abstract: size, pins, TopMetal1 supply pins, obstructions
 spey_gw_MODE_CORNER.lib             Timing model for func, shift and capture at slow, typ and fast
 spey_gw.v                           Final netlist without supply pins and without physical cells
@@ -512,36 +512,32 @@ In the run of runs/handoff.rst it rejected all three: the moved pin as
 10 Sign-off status
 ==================
 
-The block is not signed off. Closing run F (runs/signoff.rst) adds the clock
-sinks stage's named clock pin move and rmii_clk port buffer and a third ECO
-round to closing run E (runs/signoff_run_e.rst). Its ``make signoff`` was cut
-off by a machine shutdown before DRC, LVS, power, ir, gatesim, mutants, rtl,
-levels, goals and record had ended, and before the project's own checks.
-Closing run G rebuilds it from an empty build folder.
-
-The table gives what was signed off and what was not. A figure with no run
-named is run F's.
+The block is signed off. Closing run G (runs/signoff.rst, section 3) built it
+from an empty build folder on commit d78a1de with ``make signoff``, and the
+sign-off command gave SIGNOFF PASS in func, shift and capture at the slow,
+typical and fast corners; the project's own checks after it passed. The
+views of section 1.1 were built from its final database.
 
 ==============================================  ======  ==================================================
 Item                                            Result  Figure or note
 ==============================================  ======  ==================================================
-DRC, kit deck and extra rules                   open    not ended in run F; run E clean on its first ECO round's views
-LVS                                             open    not ended in run F; run E failed on two open clock trunk nets
-Routing, antennas, power grid                   pass    routing 6 of 6
-IR drop, power                                  open    not ended in run F; run E 0.121% on the worst rail
-Equivalence, bench                              pass    bench 20 of 20 items
-Gate simulation, mutants                        open    not ended in run F; run E passed both (26 of 30 mutants)
+DRC, kit deck and extra rules                   pass    0 violations; SRAM interiors and density not checked
+LVS                                             pass    13 of 13 items; SRAMs as the kit's black boxes
+Routing, antennas, power grid                   pass    routing 6 of 6, antennas 0
+IR drop, power                                  pass    0.121% on the worst rail; 59.6 mW typical, workload
+Equivalence, bench, gate simulation             pass    bench 20 of 20 items, gate simulation 24 of 24
 Crossings                                       pass    18 of 18 items
 Setup slack                                     pass    +0.181 ns in func and capture at the slow corner
 Hold slack                                      pass    +0.064 ns at the fast corner in shift and capture
-Slew, load and fanout                           pass
-Clocks                                          pass    24 of 24 items
+Slew, load and fanout                           pass    28 of 28 items
+Clocks                                          pass    clock pin slew 130.2 ps at typical;
+                                                        port register skew met in every mode
 Constraints (sdc, constrained, exceptions)      pass
-Scan shift, clock controllers, four-state       open    not run on run F's final views; passed on run E's
-Core skew from the port                         open    0.582 ns on the clock sinks database against 0.6 ns;
-                                                        final views not measured (run E 0.648 ns)
-Placed utilization                              open    not run on run F's final views; run E 61.2% against 50 to 62%
-Timing models against the flat block            pass    nine of nine, and the abstract, on run F's views
+Mutants                                         pass    27 of 30 caught, 18 of 20 control
+Scan shift, clock controllers, four-state       pass    project checks in make signoff
+Core insertion delay and skew from the port     pass    2.651 ns against 3.0 ns, skew 0.582 ns against 0.6 ns
+Placed utilization                              pass    61.2% against 50 to 62%
+Timing models against the flat block            pass    nine of nine, and the abstract
 ==============================================  ======  ==================================================
 
 The models hold only the paths through the block's pins, so timing the chip

@@ -460,5 +460,10 @@ core_clk     2.070 to 2.717, 0.648  2.070 to 2.651, 0.582
 The core skew meets the target of 0.6 ns. The RMII registers are clocked
 0.15 ns earlier than in run E, since the buffer now drives the long wire. The
 third ECO round after the stage (runs/eco.rst, section 9) changes one data
-buffer and routes the two trunk nets above again; the clock report on the
-final views of run F was not run before its machine was shut down.
+buffer and routes the two trunk nets above again. The clock report on the
+final views of run F was not run before its machine was shut down; closing
+run G, its rebuild from an empty build folder, ran it in ``make signoff``
+(``make clock_report_final``): core_clk 2.069 to 2.651 ns, skew 0.582 ns;
+lane_tx_clk 1.224 to 1.514, 0.290 ns; lane_rx_clk 1.171 to 1.494, 0.323 ns;
+rmii_clk 1.486 to 1.942 ns; ctrl_clk mean 41 ps after the core mean
+(runs/signoff.rst, section 3). Every domain meets its targets.

@@ -248,3 +248,15 @@ corner, +0.141 ns against its tolerance of 0.200 ns. In shift and capture the
 closest figures stay within 4 ps of run E's (lane_tx_fwd_clk setup,
 -0.068 ns in shift, and rmii_a_tx_en setup, -0.066 ns in capture, against
 0.070 ns), since the scan_clk port net was left as it is.
+
+The views were built again from the final database of closing run G
+(runs/signoff.rst, section 3), the rebuild of run F from an empty build
+folder, with ``make handoff`` (two sessions at a time, beside that run's
+sign-off command, 11:24 to 11:53), and ``make handoff_check`` passed: the
+abstract (2,189.76 x 1,691.76 um, 210 signal pins, 57 TopMetal1 supply
+shapes) and all nine models, with the same closest figures as run F
+(rmii_b_crs_dv hold +0.141 ns against 0.200 ns in func at the slow corner,
+lane_tx_fwd_clk setup -0.068 ns in shift and rmii_a_tx_en setup -0.066 ns in
+capture, against 0.070 ns).
+``make handoff_check_fails`` rejected the moved pin, the wrong-mode model and
+the missing model on run G's views (exit status 0).

@@ -400,6 +400,17 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 3,616,680
 
+   * - closing run G
+     - run F rebuilt by ``make signoff`` from an empty build folder (commit
+       d78a1de); runs/signoff.rst, section 3
+     - sign-off: SIGNOFF PASS
+     - +0.181
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 3,616,680
+
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
 the stage's read-back figures on an extraction scaled to sign-off's corners

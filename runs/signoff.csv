@@ -5,17 +5,17 @@ spey_gw,bench_lane_rx_mbps,1497
 spey_gw,bench_lane_tx_mbps,1512
 spey_gw,bench_rmii_a_tx_mbps,97
 spey_gw,bench_rmii_b_tx_mbps,97
-spey_gw,cell_area_um2,1.49375e+06
+spey_gw,cell_area_um2,1.41374e+06
 spey_gw,core_area_um2,3.61668e+06
 spey_gw,die_area_um2,3.70455e+06
-spey_gw,excepted_endpoints,88439
+spey_gw,excepted_endpoints,88526
 spey_gw,exceptions,32
-spey_gw,hold_slack_ns,0.061239
+spey_gw,hold_slack_ns,0.063792
 spey_gw,max_delays_ns,76.333
 spey_gw,multicycles,3
 spey_gw,period_ns,8.333
-spey_gw,power_mw,59.2651
-spey_gw,setup_slack_ns,0.798606
+spey_gw,power_mw,59.5867
+spey_gw,setup_slack_ns,0.181331
 spey_gw,synth_cells,68628
-spey_gw,timed_endpoints,82363
-spey_gw,wire_length_um,6.77692e+06
+spey_gw,timed_endpoints,82264
+spey_gw,wire_length_um,6.58395e+06

@@ -82,3 +82,124 @@ had not ended, and the project's own checks (scan shift, clock controller,
 four-state, clock report and floorplan check on the final views) had not
 started. Item counts other than those shown were not written down before the
 report was lost.
+
+3 Results of run G
+==================
+
+``make signoff`` on commit d78a1de, with the spey_gw:slack row taken out of
+signoff/pending, ran from an empty build folder (build linked to a folder
+under /var/cache) from 09:12 to 12:13, 3 hours 1 minute on this machine: the
+flow from synthesis to GDS in 2 hours 10 minutes, the sign-off command in
+46 minutes, then the project's own checks. Every stage gave run F's figures:
+the clock sinks stage moved 2 pins and routed 6 nets again with 0 violations,
+and the third ECO round buffered _108280_ (1.373 ns of slew) as eco_path_0
+and read back the same setup and hold as in run F (build log eco3_check.log).
+
+The sign-off command ended in::
+
+    SIGNOFF PASS spey_gw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+===============  ==================  ==================
+Check            Run E               Run G
+===============  ==================  ==================
+lock             PASS 2/2            PASS 2/2
+design           PASS 14/14          PASS 14/14
+bench            PASS 20/20          PASS 20/20
+coverage         PASS 3/3            PASS 3/3
+mutants          PASS 2/2            PASS 2/2
+gatesim          PASS 24/24          PASS 24/24
+size             PASS 2/2            PASS 2/2
+equiv            PASS 6/6            PASS 6/6
+rtl              PASS 6/6            PASS 6/6
+structure        PASS 7/7            PASS 7/7
+crossings        PASS 18/18          PASS 18/18
+frozen           N/A                 N/A
+placement        PASS 3/3            PASS 3/3
+macros           PASS 19/19          PASS 19/19
+grid             PASS 7/7            PASS 7/7
+routing          FAIL 4/6            PASS 6/6
+antenna          PASS 1/1            PASS 1/1
+power            PASS 7/7            PASS 7/7
+ir               PASS 2/2            PASS 2/2
+drc              not ended           PASS 3/3
+lvs              FAIL 12/13          PASS 13/13
+corners          PASS 15/15          PASS 15/15
+parasitics       FAIL 0/3            PASS 3/3
+slack            OPEN 55/57          PASS 57/57
+clocks           PASS 24/24          PASS 24/24
+electrical       PASS 28/28          PASS 28/28
+sdc              PASS 34/34          PASS 34/34
+constrained      PASS 26/26          PASS 26/26
+exceptions       PASS 3/3            PASS 3/3
+rebuilt          N/A                 N/A
+levels           not ended           N/A
+goals            not ended           PASS 3/3
+faults           not ended           N/A
+record           not ended           N/A
+===============  ==================  ==================
+
+Run E's column is its ``make signoff`` on commit 9920ace
+(runs/signoff_run_e.rst). The command notes that the SRAM macros are black
+boxes to DRC and LVS (the kit's) and that density was not checked.
+
+The project's own checks after the command all passed (make signoff's exit
+status 0): scan shift through all 16 chains of the final netlist (13 core
+chains, 12 of 600 flops and one of 588, 2 lane chains of 583, one slow chain
+of 382), both clock controllers with exactly two pulses per capture (8.333
+and 10.000 ns), the four-state simulation, the clock report on the extracted
+routed database, and the floorplan and scan check with 61.2% of the core
+placed. The clock report at the slow corner (ns):
+
+===========  ======  =====  =====  =====  =====
+Clock        Sinks   Min    Mean   Max    Skew
+===========  ======  =====  =====  =====  =====
+core_clk     7,795   2.069  2.312  2.651  0.582
+lane_tx_clk  699     1.224  1.389  1.514  0.290
+lane_rx_clk  470     1.171  1.397  1.494  0.323
+ctrl_clk     92      2.155  2.353  2.406  0.252
+rmii_clk     290     1.486  1.661  1.942  0.456
+===========  ======  =====  =====  =====  =====
+
+Core insertion (2.651 against 3.0 ns) and skew (0.582 against 0.6 ns) and
+both lane clocks (2.7 and 0.5 ns) meet their targets. The ctrl clock's mean
+lies 41 ps after the core mean.
+
+4 Figures against run E
+=======================
+
+Run G's figures come from its sign-off command (report.json, runs/signoff.csv
+from ``--record``); run E's from runs/signoff_run_e.rst.
+
+===============================  ===============================  ===============================
+Figure                           Run E                            Run G
+===============================  ===============================  ===============================
+Setup, slow, func and capture    -0.247 ns; -0.250 ns on ec286d6  +0.181 ns
+Setup, shift                     +6.957 ns (ec286d6)              +6.957 ns
+Hold, fast, func                 +0.091 ns (ec286d6)              +0.091 ns
+Hold, fast, shift and capture    +0.091 ns (ec286d6)              +0.064 ns
+Hold, typical                    +0.143 ns (ec286d6)              +0.143 ns
+Hold, slow                       +0.203 ns (ec286d6)              +0.203 ns
+Clock pin slew, typical          130.2 ps (ec286d6)               130.2 ps
+Core insertion and skew          2.717 / 0.648 ns (ec286d6)       2.651 / 0.582 ns
+Placed cells, utilization        85,652, 61.2% (first round)      85,656, 61.2%
+Power (typical, workload)        59.6 mW (first round)            59.6 mW
+Static IR drop, worst rail       0.121% (first round)             0.121% (1.45 mV)
+Signal wire length               6.59 m (first round)             6.58 m
+DRC violations                   0 (first round)                  0
+Mutants caught                   26 of 30, 18 of 20 control       27 of 30, 18 of 20 control
+Line and branch coverage         97.4%, 95.7%                     97.7%, 96.0%
+===============================  ===============================  ===============================
+
+Run G's mutation check caught 27 of 30 with one proved equivalent and one set
+aside by rule. The RTL and bench did not change between runs E and G, and why
+the mutant count and coverage differ from run E's figures was not traced.
+
+5 Not checked
+=============
+
+- Density is not checked at block level, and the SRAM interiors are black
+  boxes to DRC and LVS.
+- Run F's own report was lost with its machine; its figures in section 2
+  come from the logs read before the shutdown, and run G repeats them.
+- The layout picture in the README was drawn from run F's GDS by ``make
+  picture``; it was not drawn again from run G's.

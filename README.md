@@ -11,8 +11,8 @@ one flat design in IHP SG13G2 with eight SRAM macros and a 120 MHz core clock.
 
 ![spey_gw routed: Metal2 to TopMetal1 of the final GDS](doc/figures/spey_gw_routed.png)
 
-*The routed block of closing run F (runs/signoff.rst), from its final GDS by
-`make picture`: 2,189.76 x 1,691.76 um die, eight SRAM macros, Metal1 to
+*The routed block of closing run F (runs/signoff.rst), whose stages run G
+rebuilt, from run F's final GDS by `make picture`: 2,189.76 x 1,691.76 um die, eight SRAM macros, Metal1 to
 Metal5 for signals and TopMetal1 straps for the supplies.*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
@@ -23,13 +23,12 @@ findings with the tests that cover them are in
 ## Targets and results
 
 The table gives each target and the measured result, with the run that made it.
-"Sign-off" means the `make signoff` of closing run E recorded in
-runs/signoff_run_e.rst (commit 9920ace, see Status) unless run F is named:
-runs/signoff.rst holds closing run F, whose `make signoff` was cut off by a
-machine shutdown, and closing run G, which rebuilds it from an empty build
-folder; runs/signoff_run_c.rst holds closing run C, runs/signoff_run_b.rst the closing runs A and B before it,
-runs/signoff_release1.rst release 1.0's closing run and runs/signoff_first.rst
-the first full sign-off.
+"Sign-off" means the `make signoff` of closing run G recorded in
+runs/signoff.rst (commit d78a1de, from an empty build folder, see Status),
+which ended in SIGNOFF PASS; runs/signoff_run_e.rst holds closing run E,
+runs/signoff_run_c.rst closing run C, runs/signoff_run_b.rst the closing runs
+A and B before it, runs/signoff_release1.rst release 1.0's closing run and
+runs/signoff_first.rst the first full sign-off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -37,54 +36,56 @@ the first full sign-off.
 | Lane transmit payload rate (bench_lane_tx_mbps) | at least 1,450 Mb/s | 1,512 Mb/s | sign-off bench, goals |
 | RMII ports at line rate both ways, no loss, no duplicate | yes | pass, no loss | sign-off bench |
 | Bench runs, RTL and both netlists | all pass | 12 of 12; gate simulation 24 of 24 | sign-off bench, gatesim |
-| Line and branch coverage | 90% | 97.4% lines, 95.7% branches | sign-off coverage |
-| Mutants caught | 85% of 30, 14 of 20 control | 26 of 30 and one proved equivalent, 86.7%; 18 of 20 control (run C: 25 of 30, miss) | sign-off mutants, runs/mutants.rst |
-| Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,788 flops), 2 lane (1,166), 1 slow (382); longest 600 | scan_chains.rpt, `make check_floorplan_final` |
-| Instances | about 32,000 (plan) | 85,652 placed cells with the 8 macros, after the first ECO round (fill left out) | sign-off placement |
+| Line and branch coverage | 90% | 97.7% lines, 96.0% branches | sign-off coverage |
+| Mutants caught | 85% of 30, 14 of 20 control | 27 of 30, one proved equivalent and one set aside, 90%; 18 of 20 control | sign-off mutants, runs/mutants.rst |
+| Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,788 flops), 2 lane (1,166), 1 slow (382); longest 600 | sign-off's `make check_floorplan_final` and `make scan_shift` |
+| Instances | about 32,000 (plan) | 85,656 placed cells with the 8 macros (fill left out) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
-| Utilization after routing | 50 to 62% (plan) | 61.2% without fill (run C 63.5%, run B 62.3%) | `make check_floorplan_final` on ec286d6, runs/utilization.rst |
-| Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | floorplan.rpt |
-| Setup slack, every mode and corner | 0 or better | met in run F: +0.181 ns in func and capture at the slow corner, +6.957 ns in shift (run E: -0.250 ns on one endpoint) | third ECO round's read-back of run F; sign-off slack of run F passed 57 of 57 |
-| Hold slack, every mode and corner | 0 or better | met in run F: +0.064 ns at the fast corner in shift and capture, +0.091 ns in func, +0.143 ns typical, +0.203 ns slow | same |
+| Utilization after routing | 50 to 62% (plan) | 61.2% without fill (run C 63.5%, run B 62.3%) | sign-off's `make check_floorplan_final`, runs/utilization.rst |
+| Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | sign-off goals, floorplan.rpt |
+| Setup slack, every mode and corner | 0 or better | +0.181 ns in func and capture at the slow corner, +6.957 ns in shift (run E: -0.250 ns) | sign-off slack |
+| Hold slack, every mode and corner | 0 or better | +0.064 ns at the fast corner in shift and capture, +0.091 ns in func, +0.143 ns typical, +0.203 ns slow | sign-off slack |
 | Slew, load and fanout | Liberty and SDC limits, fanout 8 | met at every corner | sign-off electrical |
 | Clock pin slew, typical corner | 150 ps | 130.2 ps, no pin over | sign-off clocks |
 | Port register skew | 1.2 ns (scan_clk), per clock in func | met in every mode and corner | sign-off clocks |
-| Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.717 ns / 1.514 ns (lane_tx_clk), 1.494 ns (lane_rx_clk) | `make clock_report_final` on ec286d6 |
-| Skew core / lane | 0.6 / 0.5 ns | core 0.582 ns on run F's clock sinks database (run E's final views 0.648 ns, a miss; run C 0.531 ns) / 0.290 ns (lane_tx_clk), 0.323 ns (lane_rx_clk) on run E | scripts/clock_report.tcl on run F's 8_sinks.odb; `make clock_report_final` on ec286d6; signoff/pending until measured on final views |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | 0.121% (1.45 mV) on the worst rail | sign-off ir, first ECO round's views |
-| Power, workload run | | 59.6 mW at the typical corner | sign-off power, first ECO round's views |
-| DRC, LVS, antennas, routing | clean | run F: routing 6 of 6 and antennas pass, DRC and LVS had not ended at the shutdown; run E: DRC clean on the first ECO round's views (density not checked), LVS failed on 9920ace on two open clock trunk nets | sign-off |
+| Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.651 ns / 1.514 ns (lane_tx_clk), 1.494 ns (lane_rx_clk) | sign-off's `make clock_report_final` |
+| Skew core / lane | 0.6 / 0.5 ns | 0.582 ns (run E 0.648 ns) / 0.290 ns (lane_tx_clk), 0.323 ns (lane_rx_clk) | sign-off's `make clock_report_final` |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | 0.121% (1.45 mV) on the worst rail | sign-off ir |
+| Power, workload run | | 59.6 mW at the typical corner | sign-off power |
+| DRC, LVS, antennas, routing | clean | DRC 0 (SRAM interiors black boxes, density not checked), LVS 13 of 13, antennas 0, routing 6 of 6 | sign-off |
 | Crossings | every crossing listed | pass, 18 of 18 items | sign-off crossings |
-| Clock controllers: two pulses at 8.333 and 10.0 ns per capture | yes | pass | `make occ` on ec286d6 |
-| No control output unknown after each reset (four-state) | yes | pass | `make xprop` on ec286d6 |
-| Scan shift through every chain of the final netlist | yes | pass, 16 chains of the final netlist | `make scan_shift` on ec286d6 |
-| Hand-off views read back against the routed block | yes | pass on run F: abstract and 9 of 9 timing models (run E: func slow and typical missed on the RMII ports by up to 0.174 ns) | `make handoff_check` on run F, runs/handoff.rst |
-| Sign-off in func, shift and capture | SIGNOFF PASS | no verdict recorded: run F's `make signoff` had passed 21 checks, failed none and had DRC, LVS, power, ir, gatesim, mutants, rtl, levels, goals and record still to end when the machine was shut down | `make signoff` of run F, runs/signoff.rst |
+| Clock controllers: two pulses at 8.333 and 10.0 ns per capture | yes | pass | sign-off's `make occ` |
+| No control output unknown after each reset (four-state) | yes | pass | sign-off's `make xprop` |
+| Scan shift through every chain of the final netlist | yes | pass, 16 chains of the final netlist | sign-off's `make scan_shift` |
+| Hand-off views read back against the routed block | yes | pass: abstract and 9 of 9 timing models (run E: func slow and typical missed on the RMII ports by up to 0.174 ns) | `make handoff_check` on run G, runs/handoff.rst |
+| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | `make signoff` of run G |
+
+"sign-off's `make X`" is the project's own check X as `make signoff` ran it
+after the sign-off command, on the final views of the same run.
 
 ## Status
 
-The design is not signed off: no `make signoff` of the current flow has
-given its verdict yet. Closing run F (runs/signoff.rst) adds two stages to
-closing run E (runs/signoff_run_e.rst). The clock sinks stage moves the clock
-gate copy that arrived last in run E's core tree to a nearer leaf and puts a
-buffer at the rmii_clk pin, whose port net ran bare for 1,176 um; and a third
-ECO round buffers every logic gate over 0.8 ns of output slew on the worst
-paths, which closed run E's one failing endpoint (-0.250 to +0.181 ns at the
-slow corner).
+The design is signed off: closing run G's `make signoff` (runs/signoff.rst,
+section 3) ran from an empty build folder on commit d78a1de, built the block
+from synthesis to GDS in 2 hours 10 minutes, and the sign-off command gave
+SIGNOFF PASS in func, shift and capture at every corner; the project's own
+checks after it passed too, and signoff/pending is empty. `make handoff` and
+`make handoff_check` on the same views passed.
 
-On run F's views the hand-off check passed all nine models and the abstract,
-and the core skew on the clock sinks stage's database was 0.582 ns against
-0.6 ns (run E 0.648 ns). Run F's `make signoff` had passed 21 checks of the
-sign-off command, slack, clocks, electrical, parasitics and routing among
-them, and failed none, when the machine was shut down; DRC, LVS, power, ir,
-gatesim, mutants, rtl, levels, goals and record had not ended, and the
-project's own checks had not started. Its build folder was lost with the
-machine.
+Against closing run E (runs/signoff_run_e.rst) the flow gained two stages.
+The clock sinks stage moves the clock gate copy that arrived last in run E's
+core tree to a nearer leaf (core skew 0.648 to 0.582 ns) and puts a buffer at
+the rmii_clk pin, whose port net ran bare for 1,176 um and made the func
+timing models read every rmii_clk arc 0.10 ns late (runs/clock_tree.rst,
+section 14; runs/handoff.rst, section 5). A third ECO round buffers every
+logic gate over 0.8 ns of output slew on the worst paths, which closed run
+E's one failing endpoint (-0.250 to +0.181 ns at the slow corner,
+runs/eco.rst, section 9). Closing run F made the same stages in a copy of run
+E's build folder; its `make signoff` was cut off by a machine shutdown, and
+run G repeats its figures.
 
-Closing run G rebuilds run F from an empty build folder on commit d78a1de,
-with the slack row taken out of signoff/pending, since run F's slack check
-passed. The clock report row stays in signoff/pending until the clock report
-runs on final views.
+Density is not checked at block level, and the SRAM interiors are black boxes
+to the sign-off command's DRC and LVS.
 
 runs/utilization.rst traces the utilization of runs C, D and E to the
 flow's wire estimates, and runs/signoff_run_c.rst keeps closing run C, which
@@ -92,8 +93,8 @@ gave SIGNOFF OPEN with 28 checks passing and missed only the mutants and the
 floorplan check's utilization.
 
 `.ci/run` passed on a clean clone of d78a1de with an empty HOME in 20
-minutes; the commits after it change only records, signoff/pending and this
-README.
+minutes; the commits after it change only records, signoff/pending,
+runs/signoff.csv and this README.
 
 ## Test command
 
@@ -106,7 +107,7 @@ or an unconnected supply), the floorplan and scan check and its failing case,
 `signoff run --early` on the placed database, the clock controller simulations
 and the four-state simulation with its failing case.
 
-`make signoff` (outside CI, about four hours on this machine) builds from synthesis to GDS, with
+`make signoff` (outside CI, about three hours on this machine) builds from synthesis to GDS, with
 the timing ECO on the routed database, and runs `signoff run
 signoff/spey_gw.toml` in every mode and corner, then the project's own checks: the scan shift simulation of the final netlist, the clock
 controller and four-state simulations, the insertion delay and skew report on
@@ -130,9 +131,9 @@ machine sets them.
     make handoff               # views for chip assembly into build/handoff
     make handoff_check         # reads the views back against the routed block
 
-Every output goes to build/, which make creates. `make signoff` takes about four
-hours on this machine with 15 cores. `make handoff` reads the final
-database that `make signoff` left in build/flow/final and takes about 15
+Every output goes to build/, which make creates. `make signoff` takes about three
+hours on this machine with 15 cores (run G: 3 hours 1 minute). `make handoff` reads the final
+database that `make signoff` left in build/flow/final and takes about 30
 minutes. `make picture` draws the layout picture from the final GDS.
 
 ## Tools
