@@ -95,6 +95,11 @@ the clock sinks stage moved 2 pins and routed 6 nets again with 0 violations,
 and the third ECO round buffered _108280_ (1.373 ns of slew) as eco_path_0
 and read back the same setup and hold as in run F (build log eco3_check.log).
 
+signoff/pending in that worktree still held the project's own rows
+clock_report and handoff_check, which the sign-off command does not judge;
+both checks then passed on run G's views and the rows were removed, so the
+committed signoff/pending is empty.
+
 The sign-off command ended in::
 
     SIGNOFF PASS spey_gw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
