@@ -93,8 +93,9 @@ gave SIGNOFF OPEN with 28 checks passing and missed only the mutants and the
 floorplan check's utilization.
 
 `.ci/run` passed on a clean clone of d78a1de with an empty HOME in 20
-minutes; the commits after it change only records, signoff/pending,
-runs/signoff.csv and this README.
+minutes, beside run G's first stages, and again on a clean clone of 5197355,
+which holds the empty signoff/pending and run G's runs/signoff.csv, in about
+7 minutes; the commits after it change only records.
 
 ## Test command
 
