@@ -53,6 +53,10 @@ create_clock -name rmii_clk -period 20.0 [get_ports rmii_clk]
 set reset_targets [all_registers]
 set reset_bound   20.0
 
+# Two-cycle register paths
+set two_cycle_requests 0
+set two_cycle_reads    1
+
 source $constraint_dir/spey_gw_common.sdc
 
 # ----------------------------------------------------------------------------

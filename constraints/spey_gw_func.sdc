@@ -54,6 +54,10 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set reset_targets [get_pins {u_rst_*.stage*/RESET_B u_*_down_*.stage*/RESET_B}]
 set reset_bound   8.0
 
+# Two-cycle register paths
+set two_cycle_requests 1
+set two_cycle_reads    1
+
 source $constraint_dir/spey_gw_common.sdc
 
 # ----------------------------------------------------------------------------
