@@ -38,12 +38,17 @@ lint:
 	if [ $$status -ne 0 ] && ! grep -qE "^%Error: Exiting due to [0-9]+ warning" $(BUILD)/lint.log; then cat $(BUILD)/lint.log; exit 1; fi; \
 	echo "lint: no warning in rtl/"
 
-# Developer's copy of the sign-off bench: every run of design.json, one after another
-$(BUILD)/bench/Vspey_gw_tb: $(DESIGN_FILES) $(BENCH_FILES) design.json
+# The project's copy of the sign-off bench: every run of design.json, one after
+# another. It also carries the hold checks of the two-cycle configuration reads,
+# which bind into RTL units. The sign-off design check refuses a bench file that
+# reaches inside the design, so design.json does not list them.
+BENCH_CHECKS := tb/spey_config_hold_check.sv
+
+$(BUILD)/bench/Vspey_gw_tb: $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKS) design.json
 	@mkdir -p $(BUILD)/bench
 	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 	  --timescale 1ns/1ps -DFUNCTIONAL --top-module spey_gw_tb --Mdir $(BUILD)/bench -o Vspey_gw_tb \
-	  $(SRAM_MODELS) $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v $(DESIGN_FILES) $(BENCH_FILES) > $(BUILD)/bench/build.log 2>&1 \
+	  $(SRAM_MODELS) $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKS) > $(BUILD)/bench/build.log 2>&1 \
 	  || { grep -m5 "%Error" $(BUILD)/bench/build.log; exit 1; }
 
 bench: $(BUILD)/bench/Vspey_gw_tb
@@ -77,7 +82,7 @@ ci:
 
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) occ xprop xprop_fails adder_depth adder_depth_fails
+	$(MAKE) bench occ xprop xprop_fails adder_depth adder_depth_fails
 
 ci_layout:
 	$(MAKE) $(FLOW_BUILD)/5_1_global.odb
@@ -87,7 +92,7 @@ ci_layout:
 # The whole sign-off from the sources: layout to GDS, the sign-off command in
 # every mode and corner, and the project's own checks. Every step runs to
 # its end, and the target fails if any of them failed.
-OWN_CHECKS := scan_shift occ xprop clock_report_final check_floorplan_final
+OWN_CHECKS := scan_shift occ xprop clock_report_final check_floorplan_final bench
 
 signoff:
 	$(MAKE) gds netlist

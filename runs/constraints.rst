@@ -191,10 +191,15 @@ func.sdc:176, 177  Immediate assertions in spey_regs (collection only while no
                    that registers a read offset: spey_conv_registers, spey_frer,
                    spey_lane_txq_core and spey_tsx (no selection while
                    reg_ready is high).
-func.sdc:183, 184  The selection assertion in spey_regs. That a configuration
-                   register changes only in a selected write is the structure of
-                   the RTL (for example gate_enable, admin_length and admin_cycle
-                   in spey_egress_gate), and no assertion checks it.
+common.sdc:88, 89  The selection assertion in spey_regs, and the two concurrent
+                   assertions of spey_config_hold_check
+                   (tb/spey_config_hold_check.sv), bound for every register of
+                   the list in spey_frer, spey_conv_registers, spey_tsx and
+                   spey_egress_gate (both ports). written_only_when_selected
+                   fails when a register changes at an edge that does not end
+                   its own unit's access_write cycle, and held_for_answer when
+                   it changes at the edge after reg_ready. The sign-off bench
+                   does not run this checker (see below).
 shift.sdc:68       OpenSTA, with the case analysis of shift, gives SCE = 1 on all
                    9,293 scan flops. The scan shift simulation through all 16
                    chains of the final netlist passed in runs/signoff_first.rst.
@@ -206,6 +211,37 @@ failed``, which was tried on a small case), and the sign-off bench passed all
 20 items on the RTL in runs/signoff_first.rst. The false path to scan_out at
 func.sdc:162 is not inside one clock, because scan_clk reaches no register in
 func.
+
+spey_config_hold_check binds to RTL modules, which have no instance in a flat
+netlist, so it does not run in the gate-level runs. A Verilator elaboration of
+the bench on a flat synthesized spey_gw, with the RTL and the checker compiled
+after it as the sign-off command does, held no instance of it. The file is not
+in the bench's list in design.json, because the sign-off design check refuses a
+bench file that binds into the design. A copy of the project with the file
+listed gave this, while its bench passed 20 of 20 items:
+
+.. code-block:: text
+
+   fail bench/inside: 19 places where the bench reaches inside the design:
+   tb/spey_config_hold_check.sv:39 bind spey_frer, ...
+
+The project's own bench (``make bench``, BENCH_CHECKS in the Makefile)
+therefore carries the checker in all 12 runs of design.json. CI runs
+``make bench`` beside the sign-off command's bench check, and ``make signoff``
+runs it among the project's own checks. All 12 runs passed on the RTL. In a
+scratch copy of the RTL outside the repository, spey_egress_gate was changed
+to toggle gate_enable on every frame_sent. With the checker, every run but
+frer stopped, for example the gates run:
+
+.. code-block:: text
+
+   [117237000] %Error: spey_config_hold_check.sv:22: Assertion failed in
+   spey_gw_tb.dut.u_egress_b.u_gate.u_hold_gate_enable.written_only_when_selected:
+   'assert' failed.
+   %Error: tb/spey_config_hold_check.sv:22: Verilog $stop
+
+Without the checker the same copy failed only the gates run, with
+``BENCH FAIL 6 errors``.
 
 7 Check results
 ===============
@@ -236,5 +272,8 @@ slack         OPEN    46 of 57 items, on the pending list
   36 clock gate enables through logic behind the bypass. Their comment
   covers every register, and the tester holds the resets still, so they were
   left as they are.
-- The two-cycle configuration reads rest partly on the RTL's structure
-  rather than on an assertion (section 6).
+- The checker of the two-cycle configuration reads runs in the project's own
+  bench and not in the sign-off command's bench or its mutant runs (section 6),
+  so a mutant that breaks the hold of a configuration register is caught there
+  only by a functional miss. Assertions in the units themselves would run in
+  every bench of the sign-off command, but they are an RTL change.
