@@ -160,8 +160,8 @@ register, and in capture it gives only the slow domain's capture pulse, at
 shift speed.
 
 The insertion delays from the port at the slow corner, from the extracted
-routed database (``make clock_report_final`` in the run of
-runs/signoff_release1.rst), are given below. The chip's tree must allow for them.
+routed database (``make clock_report_final`` in the first full sign-off,
+runs/signoff_first.rst), are given below. The chip's tree must allow for them.
 
 ============  =======  ==========  ==========  ==========  ==========
 Clock         Sinks    Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
@@ -306,7 +306,7 @@ Chains     Domain  Flops per chain
 =========  ======  ======================
 
 ``make scan_shift`` shifted 1,320 bits through every chain of the final
-netlist (runs/signoff_release1.rst).
+netlist (runs/signoff_first.rst).
 
 6.3 Capture
 -----------

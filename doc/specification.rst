@@ -11,8 +11,8 @@ spey_gw SpaceFibre to TSN gateway
 
 spey_gw joins one SpaceFibre lane, reached through an external SerDes, to two RMII
 ports on the redundant A and B TSN networks of a launcher avionics chip. It is one
-flat block in IHP SG13G2 with eight SRAM macros, about 32,000 instances as placed,
-and a 120 MHz core clock.
+flat block in IHP SG13G2 with eight SRAM macros, about 86,000 cells as placed
+(section 1.4), and a 120 MHz core clock.
 
 The core moves one 32-bit word per cycle in each direction (3.84 Gb/s). The lane
 carries 16 bits at 100 MHz (1.6 Gb/s) and each RMII port 100 Mb/s, so the core
@@ -87,6 +87,63 @@ u_occ_lane
 SRAMs, clock gates, clock multiplexers and synchronizers are reached only through
 the wrappers spey_sram_*, spey_clock_gate, spey_clock_mux, spey_sync,
 spey_pulse_sync, spey_reset_sync and spey_async_fifo.
+
+1.4 Size
+--------
+
+The estimate of the requirements was about 32,000 instances. The block as
+placed and the figures that set its size are given below.
+
+==============================  ==============================  ===========================================
+Figure                          Value                           Source
+==============================  ==============================  ===========================================
+Stream contexts (STREAM_COUNT)  32, the lowest value of its     rtl/spey_gw.sv
+                                range of 32 to 64
+Scan flops                      9,336 (7,788 core, 1,166 lane,  Closing run G, scan chains
+                                382 slow)                       (runs/signoff.rst, section 3)
+Core flops of the stream CAM    1,600 (50 an entry)             Counted in rtl/spey_frer_cam.sv
+Macro pins tied to constants    1,298                           Counted in the port maps of
+                                                                rtl/spey_sram_*.sv and their instances
+Cells after synthesis           68,628                          Closing run G, synthesized cells
+                                                                (runs/signoff.csv)
+Cells as placed, fill left out  85,656 with the 8 macros        Closing run G (runs/signoff.rst, section 4)
+==============================  ==============================  ===========================================
+
+The register count sets the size. Every register except those of the clock
+controllers and their reset synchronizers is a scan flop, and the 16 chains of
+at most 600 flops, each within one test clock domain, leave 13 chains and
+7,800 flops to the core domain. The core domain holds 7,788, which leaves 12.
+Scan replaces each register with its scan twin, so it adds no cell per
+register, only a buffer at each of the 16 scan outputs.
+
+Each CAM entry holds a valid bit and a 48-bit destination address (section
+5.1) and registers its compare result, which makes 50 core flops an entry.
+A further entry therefore does not fit the chains, and STREAM_COUNT stays at
+the lowest value of its range.
+
+The SRAM wrappers add no logic beyond the enables of the single-port macros.
+Their port maps and the gate lists' instances tie 1,298 macro pins to
+constants (delay selects, BIST inputs, unused inputs of the two-port macros
+and the gate lists' write masks). Placement gives every tied pin a tie cell of
+its own, and the global-route stage merges ties of one kind within 20 um, up
+to 8 loads each.
+
+Placement, the clock trees, the clock gate copies and the timing and hold
+repairs add the cells between synthesis and placement. The last count by kind,
+on the final database of closing run C, found 22,275 buffers, 3,268 clock
+gates and 2,874 tie cells among 91,638 placed cells (runs/utilization.rst,
+section 1).
+
+The estimate was missed on the register count: the 9,336 scan flops alone are
+more than a quarter of 32,000 instances, before the logic between them. The
+first synthesis gave 114,000 logic cells at STREAM_COUNT 48 and needed 21
+chains (runs/first_synthesis.rst, section 2, run A). It reached 16 chains
+through STREAM_COUNT 32, clock gates for registers that share an enable, one
+shared translator, one block manager for both egress buffers, a CAM that
+matches the destination address alone, and narrower read paths and counters
+(runs/first_synthesis.rst, section 3). These changes keep every function of
+this specification, with the one restriction of section 5.1 that two streams
+cannot share a destination address. No logic was added to reach a size.
 
 2 Lane link
 ===========
@@ -459,5 +516,5 @@ analysis feeds the grid at those crossings. The static drop must stay within
 
 The design has 16 scan chains of at most 600 flops, each within one test clock
 domain: core, lane (transmit and receive flops) and slow (ctrl and RMII). The sum
-over the three domains of ceil(flops/600) must be 16 or fewer, and the CAM (61
-flops an entry) sets STREAM_COUNT within 32 to 64.
+over the three domains of ceil(flops/600) must be 16 or fewer, which sets
+STREAM_COUNT within 32 to 64 (section 1.4).

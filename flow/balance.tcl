@@ -29,7 +29,7 @@ set dbu      [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] clock_procs.tcl]
 
 # The passes run on placement estimates with the clock wire values of
-# flow/layer_rc.tcl. On the routed database of the release 1.0 run these
+# flow/layer_rc.tcl. On the routed database of closing run 0 these
 # gave every core sink within 0.06 ns rms of the extraction, while the
 # global-route estimate put the latest sinks up to 0.9 ns late, and balancing
 # against it delayed the early branches by as much.

@@ -313,7 +313,7 @@ set eco_corner_libs [dict create \
 # Margins against the extracted corners (percent, ns). Hold is repaired on
 # placement estimates for the changed nets, before the router rewires the
 # trunk, and a margin of 0.05 ns came out at -0.107 ns once routed and
-# extracted on the release database, and at -0.059 to -0.082 ns in func in
+# extracted on closing run 0's database, and at -0.059 to -0.082 ns in func in
 # the closing run B (runs/signoff_run_b.rst). At 0.20 ns the repair stopped
 # (RSZ-3009, since mended by holding clock gates by their masters), and at
 # 0.15 ns (1,394 cells changed) the router rewired a leaf clock net into an

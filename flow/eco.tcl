@@ -477,10 +477,10 @@ if {$antenna_nets > 0} {
 # ----------------------------------------------------------------------------
 
 # The router rips up and reroutes clock wires near the changed cells too,
-# dont_touch and the trunk's non-default rule notwithstanding, and on the
-# release database it left both core trunk nets open. Every clock net that
-# is open now loses its wires and is routed again on its own, for a few
-# rounds at most.
+# dont_touch and the trunk's non-default rule notwithstanding. It left both
+# core trunk nets open on the first full sign-off's database and one of them
+# on closing run 0's. Every clock net that is open now loses its wires and is
+# routed again on its own, for a few rounds at most.
 set rewired [rewired_clock_nets]
 puts "eco: the router rewired [llength $rewired] clock nets"
 

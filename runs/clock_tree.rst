@@ -293,10 +293,10 @@ slack 0.012 ns against -0.286 ns, but the total negative setup slack is
   (7,500 um2) of cell area, and the clock power that they bring was not
   estimated.
 
-11 Closing run
-==============
+11 Closing run 0
+================
 
-The closing run of release 1.0 (runs/signoff_release1.rst) built the chosen structure with the fitted
+Closing run 0 (runs/signoff_run_0.rst) built the chosen structure with the fitted
 wire RC of runs/parasitics.rst. On the extracted routed database (``make
 clock_report_final``) the core clock reaches its sinks between 2.814 and
 3.380 ns with 0.566 ns of skew, against 3.435 ns and 0.589 ns in the first full
@@ -313,7 +313,7 @@ ps) and scan_clk port register skew.
 12 Clock estimate, balance and the ctrl chain
 =============================================
 
-Three causes of the closing run's clock misses were found on its routed
+Three causes of closing run 0's clock misses were found on its routed
 database, and each was changed at its cause.
 
 - The clock wire estimate. Placement estimates used 2.50 ohm/um and
@@ -336,17 +336,17 @@ database, and each was changed at its cause.
   window held ctrl registers 2.59 ns after the RMII ones. They now sit on the
   mux's functional input. The chain takes delay cells while a whole one fits
   and sg13g2_buf_2 for the rest. The copy of the RMII clock mux was made by
-  the setup repair's gate cloning after the tree (cts.log of the closing run,
+  the setup repair's gate cloning after the tree (cts.log of closing run 0,
   CloneMove), not by the gate copies, and that repair and the one on global
   routes now run with -skip_gate_cloning.
 
 The table gives the clock report on the extracted routed databases
 (``make clock_report_final``, slow corner, ns) of trial run A and closing
-run B of runs/signoff_run_b.rst, with the release 1.0 run beside them. Run B adds
+run B of runs/signoff_run_b.rst, with closing run 0 beside them. Run B adds
 the root buffers behind the clock muxes to run A's tree.
 
 ===========  =====================  =====================  =====================
-Clock        Release 1.0            Trial run A            Closing run B
+Clock        Run 0                  Trial run A            Closing run B
 ===========  =====================  =====================  =====================
 core_clk     2.814 to 3.380, 0.566  2.091 to 2.712, 0.621  2.152 to 2.666, 0.514
 lane_tx_clk  max 1.618, 0.325       1.155 to 1.548, 0.393  1.256 to 1.474, 0.218
@@ -438,6 +438,12 @@ already at the fanout limit. clock_port_buffers names a clock port and a
 buffer master: the buffer goes on the pin side of the port net, placed 10 um
 inside the core at the pin and legalized with every other cell locked. Both
 nets of each change are routed again, alone.
+
+The pin and the leaf of clock_sink_moves carry the names that synthesis and
+the tree stage generated for this netlist, so the list holds for this netlist
+only and must be derived again from the clock report after any change to the
+netlist. The stage stops on a name that is missing, but not on one that has
+come to mean another cell.
 
 14.3 Result
 -----------

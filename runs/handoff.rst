@@ -129,7 +129,7 @@ their own reason::
 
 - The allowance A of 0.07 ns for lumped port nets was set from this
   database's residuals (largest 0.062 ns), not bounded independently. It
-  must be confirmed on the closing run's database.
+  must be confirmed on closing run 0's database.
 - Figures set by ``set_max_delay -ignore_clock_latency`` are not carried by
   any model: 20 in func, 4 in shift and 70 in capture. The block meets them
   itself, and the chip cannot time them with the models.
@@ -137,7 +137,7 @@ their own reason::
   outputs), because write_timing_model keeps only the latest arrival.
 - The abstract carries no antenna values, and the chip must protect the nets
   into the block's inputs itself.
-- The views were built again from the closing run's database (runs/signoff_release1.rst,
+- The views were built again from closing run 0's database (runs/signoff_run_0.rst,
   not signed off) with ``make handoff`` (two sessions at a time, reniced beside the
   sign-off run: 37 minutes to the stop described below, 4 minutes after it) and ``make handoff_check`` passed: the
   abstract (2,189.76 x 1,691.76 um, 210 signal pins, 57 TopMetal1 supply

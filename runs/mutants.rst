@@ -151,11 +151,11 @@ frame.
 6 Closing draw and the merged RTL
 =================================
 
-The reworked RTL of the closing run (runs/signoff_release1.rst) gave a new draw. That run
+The reworked RTL of closing run 0 (runs/signoff_run_0.rst) gave a new draw. That run
 caught 24 of 30 with one more proved equivalent (27, the converter's access
 select), and 17 of 20 in control logic with one equivalent (103). Runs 1 and 2
 of this section are ``signoff run signoff/spey_gw.toml --only bench,mutants -j 4``
-on commits 40b5222 and 23d28f2, whose RTL is that of the closing run, so they
+on commits 40b5222 and 23d28f2, whose RTL is that of closing run 0, so they
 drew the same mutants. Commit 9c33b67 then merged the main line, which had
 reworked the elimination unit, the translator and the token allocator and
 corrected the egress gate (section 6.2). Run 3 is the same command on commit
@@ -164,7 +164,7 @@ d58c7bc, and section 6.3 gives its draw.
 6.1 Survivors and the tests added
 ---------------------------------
 
-The table lists the survivors of the closing run with their verdicts in runs 1
+The table lists the survivors of closing run 0 with their verdicts in runs 1
 and 2. Mutants 17, 18, 102 and 110 change one instance only (RMII A, RMII B,
 egress A and converter port A), and mutant 94 changes one port of the
 lane-bound queue. Its survival before the new test matches port A, because the
@@ -190,7 +190,7 @@ Number  Mutant                                      Closing   Run 1        Run 2
         after a good close
 ======  ==========================================  ========  ===========  ===========
 
-Every other mutant of both draws was caught in the closing run and in runs 1
+Every other mutant of both draws was caught in closing run 0 and in runs 1
 and 2, apart from the two proved equivalent. Some were caught by another run than before (19 by
 registers, 106 by corners in run 1 and reset_lane in run 2).
 
@@ -329,8 +329,8 @@ after a good close on converter port A. It was not tried by hand.
 6.5 Result
 ----------
 
-The table compares the closing run with runs 1 to 3 and the scratch merge of
-section 6.3. Runs 1 and 2 and the closing run share one draw, and run 3 and the
+The table compares closing run 0 with runs 1 to 3 and the scratch merge of
+section 6.3. Runs 1 and 2 and closing run 0 share one draw, and run 3 and the
 scratch merge draw from the merged RTL.
 
 =================  ========  ========  ========  =============  ========  ====
@@ -357,7 +357,7 @@ and the five survivors left are those of section 6.4. The simulations of the
 twelve runs took 23.5 s together in run 1 and 23.5 s in run 3. Run 2 took
 42.5 s under a load average of about 12 from other work, and the command noted
 that the runs took 40 s in all. A bench check alone on commit 23d28f2 at a load
-average of about 4 took 27.1 s (``--only bench``). The closing run's took
+average of about 4 took 27.1 s (``--only bench``). Closing run 0's took
 31.5 s. The cases added lengthen the gates run by about 410 us and the frer run
 by about 90 us of simulated time (2.29 ms and 1.25 ms in run 3).
 

@@ -118,9 +118,9 @@ tried in this series.
 
 The placement estimate gave the clock nets the signal values (2.50 ohm/um and
 0.350 fF/um before the fit above), and the tree stage balanced the ctrl clock
-against the core tree on it. On the closing run's routed database the ctrl
+against the core tree on it. On closing run 0's routed database the ctrl
 clock arrived 1.07 ns after the core mean. A scratch session read that
-database (final/spey_gw.odb of the release 1.0 run) with the functional
+database (final/spey_gw.odb of closing run 0) with the functional
 constraints at the slow corner, timed the clock trees on placement estimates
 for several clock values and then on the sign-off extraction, and took the
 mean insertion of every domain from the same procedure that the constraints
@@ -166,7 +166,7 @@ both estimates. On 6_cts.odb of closing run C (runs/signoff_run_c.rst) it printe
 
 The global-route estimate puts the core tree's mean 0.712 ns and its
 latest sink 1.185 ns later than the placement estimate, which on the
-release 1.0 database lay within 16 ps of the extraction's mean (section 5).
+database of closing run 0 lay within 16 ps of the extraction's mean (section 5).
 Launch and capture clocks then differ from the routed tree by up to about
 a nanosecond, and the repair on global routes works against paths that the
 extraction does not show: in run C it began at -2.914 ns after its electrical

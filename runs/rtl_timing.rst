@@ -196,10 +196,10 @@ figures are the only slack of this branch. The placed figures quoted in the tria
 commits were measured on an earlier main. Equivalence (the sign-off command's equiv and rtl checks) compares
 the final routed netlist, which this RTL does not have yet.
 
-5 Paths of the closing run
-==========================
+5 Paths of closing run 0
+========================
 
-The closing sign-off of release 1.0 (runs/signoff_release1.rst) missed setup on three
+Closing run 0 (runs/signoff_run_0.rst) missed setup on three
 families that the rework above had left alone. The sign-off timing report
 gives, grouped by start and end register at the slow corner in func:
 
@@ -252,9 +252,9 @@ testbenches of the converter, the translator and the elimination unit pass,
 and the bench passes 12 of 12 runs on the RTL. The core scan domain keeps
 7,788 flops.
 
-In the closing run (runs/signoff_run_b.rst, run B) setup meets in every mode and
+In closing run B (runs/signoff_run_b.rst) setup meets in every mode and
 corner: +0.837 ns at the slow corner in func and capture, against -1.96 ns in
-release 1.0.
+closing run 0.
 
 The elimination unit's remaining path runs from the read entry through the
 recovery's age and window arithmetic into the decision and the counts

@@ -196,10 +196,10 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 3,616,680
 
-   * - closing run
+   * - closing run 0
      - reworked RTL, mapping, fitted RC and repair, gate copies, delay-cell
        ctrl balance; commit 6999b17, resumed at global routing on 06fd1dd
-     - GDS, sign-off (runs/signoff_release1.rst)
+     - GDS, sign-off (runs/signoff_run_0.rst)
      - -1.96
      - -176.4
      - -0.24
@@ -207,8 +207,8 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
-   * - closing run, ECO 0.05
-     - closing run's routed database, ECO at a hold margin of 0.05 ns, open
+   * - closing run 0, ECO 0.05
+     - closing run 0's routed database, ECO at a hold margin of 0.05 ns, open
        clock net routed again in a second session
      - ECO, read-back check passed (runs/eco.rst, section 6)
      - -1.893
@@ -218,7 +218,7 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
-   * - closing run, ECO 0.20
+   * - closing run 0, ECO 0.20
      - as ECO 0.05, typical corner added, hold margin 0.20 ns
      - ECO, stopped in hold repair (RSZ-3009 at a clock gate)
      - -
@@ -228,7 +228,7 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 3,616,680
 
-   * - closing run, ECO 0.15
+   * - closing run 0, ECO 0.15
      - as ECO 0.20, clock gates held by their masters, hold margin 0.15 ns
      - ECO, stopped in antenna repair on a rewired clock net (ODB-0373)
      - -
@@ -422,7 +422,7 @@ in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, parasitics.rst, the mutation check
+clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, parasitics.rst, the mutation check
 in mutants.rst, the placed utilization in utilization.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures

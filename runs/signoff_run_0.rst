@@ -1,13 +1,17 @@
 .. ============================================================================
-.. signoff_release1.rst  Closing sign-off of release 1.0
+.. signoff_run_0.rst  Closing sign-off of spey_gw, run 0
 .. ============================================================================
 
-===============================
-Run record: closing sign-off
-===============================
+=====================================
+Run record: closing sign-off, run 0
+=====================================
 
 1 Run
 =====
+
+Closing run 0 was the first closing run after the first full sign-off
+(runs/signoff_first.rst), ahead of trial run A and closing runs B to G
+(runs/runs.rst), and it did not sign off.
 
 ``make signoff`` ran in a fresh clone of commit 6999b17 with an empty build
 folder, at the thread counts that the configuration pins. It stopped in global
@@ -64,7 +68,7 @@ The table gives every check of the sign-off command, with the first full
 sign-off (runs/signoff_first.rst) beside it.
 
 =============  ==============  ==============
-Check          First pass      Closing run
+Check          First pass      Run 0
 =============  ==============  ==============
 lock           PASS 2/2        PASS 2/2
 design         PASS 14/14      PASS 14/14
@@ -106,7 +110,7 @@ The table gives the figures of the failing classes against the first full
 sign-off.
 
 ===============================  ===============================  ===============================
-Figure                           First full sign-off              Closing run
+Figure                           First full sign-off              Run 0
 ===============================  ===============================  ===============================
 Setup, slow, func                -3.58 ns, 547 endpoints          -1.96 ns, 248 endpoints, TNS -176.4 ns
 Setup, slow, capture             -2.74 ns, 446 endpoints          -1.96 ns, 248 endpoints

@@ -9,8 +9,8 @@ Run record: closing sign-off
 1 Runs
 ======
 
-Two flow runs followed the changes made after release 1.0
-(runs/signoff_release1.rst). Both ran ``make signoff`` in a fresh clone with an
+Two flow runs followed the changes made after closing run 0
+(runs/signoff_run_0.rst). Both ran ``make signoff`` in a fresh clone with an
 empty build folder at six flow threads (FLOW_THREADS=6, 14 for the detailed
 router).
 
@@ -72,11 +72,11 @@ Wire length (sign-off)              6,727,128 um, 668,476 vias
 3 Results
 =========
 
-The table gives every check of the sign-off command for run B, with the
-release 1.0 closing run beside it.
+The table gives every check of the sign-off command for run B, with closing
+run 0 beside it.
 
 =============  ================  ================
-Check          Release 1.0       Run B
+Check          Run 0             Run B
 =============  ================  ================
 lock           PASS 2/2          PASS 2/2
 design         PASS 14/14        PASS 14/14
@@ -125,12 +125,11 @@ extracted routed database passes (core 2.666 ns, skew 0.514 ns), and the
 floorplan and scan check fails on one item, 62.3% of the core placed against
 its window of 50 to 62%.
 
-The table gives the figures of the classes that failed in release 1.0, for
-release 1.0, trial run A, run B0 (the routed database without the ECO) and
-run B.
+The table gives the figures of the classes that failed in closing run 0, for
+run 0, trial run A, run B0 (the routed database without the ECO) and run B.
 
 ===============================  =====================  =====================  =====================  =====================
-Figure                           Release 1.0            Trial run A            Run B0 (no ECO)        Run B
+Figure                           Run 0                  Trial run A            Run B0 (no ECO)        Run B
 ===============================  =====================  =====================  =====================  =====================
 Setup, slow, func and capture    -1.96 ns, 248 ends     +0.161 ns              +0.837 ns              +0.837 ns
 Setup at an output, func         -0.92 ns               met                    met                    met
@@ -189,8 +188,8 @@ electrical check passed, and its pending row had to go, since a row under
 which nothing fails fails itself. The crossings check found RMII A's Gray
 write pointer top bit under the binary count's name
 (u_rmii_a.u_tx_fifo.wr_binary[2]), which synthesis keeps as one flop for both.
-The release 1.0 netlist had kept the Gray name, so the entry for that bit had
-been removed then. It is back as an entry of its own, and ``signoff run
+The netlist of closing run 0 had kept the Gray name, so the entry for that bit
+had been removed then. It is back as an entry of its own, and ``signoff run
 --only crossings`` on run B0's views passed 18 of 18 items with it.
 
 6 Not checked

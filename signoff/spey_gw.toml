@@ -150,8 +150,8 @@ reason = "a FIFO word is read only while the synchronized write pointer shows it
 # The top bit of a Gray pointer equals that of its binary count, and
 # synthesis keeps one flop for both under either name. The netlist of the
 # present RTL keeps the binary name for RMII A's write pointer, so that bit
-# has an entry of its own; the release 1.0 netlist kept the Gray name, and
-# the entry was removed then because a name that matches nothing fails
+# has an entry of its own. The netlist of closing run 0 kept the Gray name,
+# and the entry was removed then because a name that matches nothing fails
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_rmii_*.u_*_fifo.wr_gray", "u_rmii_*.u_*_fifo.rd_gray", "u_rmii_*.u_tx_done_sync.src_toggle"]

@@ -27,8 +27,8 @@ The table gives each target and the measured result, with the run that made it.
 runs/signoff.rst (commit d78a1de, from an empty build folder, see Status),
 which ended in SIGNOFF PASS; runs/signoff_run_e.rst holds closing run E,
 runs/signoff_run_c.rst closing run C, runs/signoff_run_b.rst the closing runs
-A and B before it, runs/signoff_release1.rst release 1.0's closing run and
-runs/signoff_first.rst the first full sign-off.
+A and B before it, runs/signoff_run_0.rst closing run 0, which did not sign
+off, and runs/signoff_first.rst the first full sign-off.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ runs/signoff_first.rst the first full sign-off.
 | Line and branch coverage | 90% | 97.7% lines, 96.0% branches | sign-off coverage |
 | Mutants caught | 85% of 30, 14 of 20 control | 27 of 30, one proved equivalent and one set aside, 90%; 18 of 20 control | sign-off mutants, runs/mutants.rst |
 | Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,788 flops), 2 lane (1,166), 1 slow (382); longest 600 | sign-off's `make check_floorplan_final` and `make scan_shift` |
-| Instances | about 32,000 (plan) | 85,656 placed cells with the 8 macros (fill left out) | sign-off placement |
+| Instances | about 32,000 (the estimate of the requirements) | 85,656 placed cells with the 8 macros (fill left out), at STREAM_COUNT 32, the minimum of its range of 32 to 64; the 9,336 flops, the stream CAM, the SRAM wrappers' tie cells and the repair buffers set the size (specification, section 1.4) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
 | Utilization after routing | 50 to 62% (plan) | 61.2% without fill (run C 63.5%, run B 62.3%) | sign-off's `make check_floorplan_final`, runs/utilization.rst |
 | Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | sign-off goals, floorplan.rpt |
@@ -72,6 +72,9 @@ SIGNOFF PASS in func, shift and capture at every corner; the project's own
 checks after it passed too, and signoff/pending is empty. `make handoff` and
 `make handoff_check` on the same views passed.
 
+Release 1.0 is the commit of the signed-off design, and its `make signoff`
+from an empty build folder must give SIGNOFF PASS.
+
 Against closing run E (runs/signoff_run_e.rst) the flow gained two stages.
 The clock sinks stage moves the clock gate copy that arrived last in run E's
 core tree to a nearer leaf (core skew 0.648 to 0.582 ns) and puts a buffer at
@@ -84,9 +87,6 @@ runs/eco.rst, section 9). Closing run F made the same stages in a copy of run
 E's build folder; its `make signoff` was cut off by a machine shutdown, and
 run G repeats its figures.
 
-Density is not checked at block level, and the SRAM interiors are black boxes
-to the sign-off command's DRC and LVS.
-
 runs/utilization.rst traces the utilization of runs C, D and E to the
 flow's wire estimates, and runs/signoff_run_c.rst keeps closing run C, which
 gave SIGNOFF OPEN with 28 checks passing and missed only the mutants and the
@@ -97,6 +97,29 @@ minutes, beside run G's first stages, and again on a clean clone of 5197355,
 which holds the empty signoff/pending and run G's runs/signoff.csv, in about
 7 minutes; the commits after it change only records.
 
+## Known limitations
+
+The table lists what a user of release 1.0 must know, with the file and
+section that record each item.
+
+| Item | Effect | Recorded in |
+|---|---|---|
+| Pending gate list change | A frame is held at a pending change even where the new list would keep its class open | doc/design_review.rst, section 2 (case C5) |
+| Change-time search | While the 33-cycle search runs, the fit check does not yet apply the change limit, and a base time more than 2^32 cycles of the administrative cycle in the past is not caught up, so the change takes effect at once | doc/design_review.rst, section 2 |
+| Read-ahead offset | The 13-bit sum wraps when an entry's remaining time is about 393 us or more and the offset is not zero, which can give a false window fit or a false oversize drop | doc/design_review.rst, section 2 |
+| Gate state after reset | Some gate output depends on state that reset does not clear (the list read register or unwritten list words); not traced | doc/design_review.rst, section 2 |
+| Lane hold-off | The 512-cycle hold-off after a reset or link loss assumes a lane round trip under 250 words | doc/specification.rst, section 2.4; doc/design_review.rst, section 2 |
+| Live register reads | Reads of the time base's high word, the counters and the elimination table data are one-cycle paths across the die into u_regs.answer_rdata | doc/design_review.rst, section 2 |
+| Register access timing | The registered unit select and the two-cycle request paths were not reviewed as the plan was | doc/design_review.rst, section 2 |
+| Recovery window edge | The top-level bench does not probe plus or minus 24 around the window; only the u_frer unit testbench does | doc/design_review.rst, section 2 |
+| IRQ_STATUS write in the core cycle of an event | The write alone decides both bits, so the event is lost, also on a bit written with 0 | doc/interface.rst, section 3.2 |
+| Counter writes | The count is not changed, but the write is answered OKAY in the lane, egress and lane-bound queue windows and SLVERR in the converter, elimination and RMII windows | doc/interface.rst, section 2 |
+| TABLE_CMD read | Listed as write-only, but a read is answered OKAY with the last command (busy in bit 31, write in bit 30, table in bit 8, index in bits 5-0) | doc/interface.rst, section 2.5; rtl/spey_frer.sv |
+| At-speed patterns | The two-cycle register read paths stay in capture, so the chip's pattern generation must mask the captures at the D pins of u_regs.answer_rdata; not checked here | runs/constraints.rst, section 5; doc/integration.rst, section 6.3 |
+| Clock sinks stage | clock_sink_moves in flow/config.tcl moves the clock pin of the gate copy _114401__clone_22 to another leaf by its generated name, which holds for this netlist only and must be derived again after any netlist change | runs/clock_tree.rst, section 14 |
+| Density | Not checked at block level, so the chip's fill and density check must cover the block | doc/integration.rst, section 8 |
+| SRAM interiors | Black boxes to the sign-off command's DRC and LVS | doc/integration.rst, section 9.2 |
+
 ## Test command
 
     .ci/run
@@ -105,15 +128,16 @@ which runs `make ci`: the sign-off tool's lock, design, bench, coverage and
 mutant checks, the flow from synthesis through global placement (which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the floorplan and scan check and its failing case,
-`signoff run --early` on the placed database, the clock controller simulations
-and the four-state simulation with its failing case.
+`signoff run --early` on the placed database, the project's bench with the
+hold checks of the two-cycle configuration reads (`make bench`), the clock
+controller simulations and the four-state simulation with its failing case.
 
 `make signoff` (outside CI, about three hours on this machine) builds from synthesis to GDS, with
 the timing ECO on the routed database, and runs `signoff run
 signoff/spey_gw.toml` in every mode and corner, then the project's own checks: the scan shift simulation of the final netlist, the clock
 controller and four-state simulations, the insertion delay and skew report on
-the extracted routed database, and the floorplan and scan check. It fails if
-any of them fails.
+the extracted routed database, the floorplan and scan check, and the project's
+bench. It fails if any of them fails.
 
 `make handoff` builds the views for chip assembly from the final database into
 build/handoff (GDS, LEF abstract, timing models per mode and corner, netlists,
