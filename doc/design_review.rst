@@ -105,7 +105,8 @@ Bench runs are named by their ``+test`` argument. Model runs are targets of
        table). The result is 16 chains; the instance count stays 2.3 times the
        plan's.
      - Synthesis domain report (runs/first_synthesis.rst); floorplan and scan
-       check (chains of at most 596 flops).
+       check (chains of at most 600 flops; the longest core chain of closing
+       run G holds 600).
    * - R11
      - The northwest two-port macro covers the core clock entry.
      - Medium

@@ -65,24 +65,24 @@ standby copy of the same frame, if one is held, is released in its place.
 
 The block contains the units below, one module each.
 
-=================  ======================  ====================  =================================================
-Instance           Module                  Clock domains         Function
-=================  ======================  ====================  =================================================
-u_lane             spey_lane               lane_tx, lane_rx,     Link initialization, framing, CRC-16, sequence
-                                           core                  numbers, ACK/NACK, flow-control tokens, retry
-u_lane_txq         spey_lane_txq           core, lane_tx         Lane-bound buffer in pages, per-VC order
-u_rmii_a, u_rmii_b spey_rmii_mac           rmii, core            RMII MAC, CRC-32, SFD timestamps
-u_conv             spey_conv               core                  Frame conversion both ways, framers with FCS,
-                                                                 VC registers, token allocator
-u_egress_a,        spey_egress             core                  Frame buffer, class queues, gate control list,
-u_egress_b                                                       transmission selection
-u_frer             spey_frer               core                  Stream CAM, elimination pipeline, stream table,
-                                                                 recovery history, sequence generation
-u_tsx              spey_tsx                core                  TSN and lane time bases, two translators
-u_regs             spey_regs               ctrl, core            AXI4-Lite slave, register windows, interrupt
-u_occ_core,        spey_occ                core, lane_tx, scan   On-chip clock controllers for capture
+===================  ======================  ====================  =================================================
+Instance             Module                  Clock domains         Function
+===================  ======================  ====================  =================================================
+u_lane               spey_lane               lane_tx, lane_rx,     Link initialization, framing, CRC-16, sequence
+                                             core                  numbers, ACK/NACK, flow-control tokens, retry
+u_lane_txq           spey_lane_txq           core, lane_tx         Lane-bound buffer in pages, per-VC order
+u_rmii_a, u_rmii_b   spey_rmii_mac           rmii, core            RMII MAC, CRC-32, SFD timestamps
+u_conv               spey_conv               core                  Frame conversion both ways, framers with FCS,
+                                                                   VC registers, token allocator
+u_egress_a,          spey_egress             core                  Frame buffer, class queues, gate control list,
+u_egress_b                                                         transmission selection
+u_frer               spey_frer               core                  Stream CAM, elimination pipeline, stream table,
+                                                                   recovery history, sequence generation
+u_tsx                spey_tsx                core                  TSN and lane time bases, two translators
+u_regs               spey_regs               ctrl, core            AXI4-Lite slave, register windows, interrupt
+u_occ_core,          spey_occ                core, lane_tx, scan   On-chip clock controllers for capture
 u_occ_lane
-=================  ======================  ====================  =================================================
+===================  ======================  ====================  =================================================
 
 SRAMs, clock gates, clock multiplexers and synchronizers are reached only through
 the wrappers spey_sram_*, spey_clock_gate, spey_clock_mux, spey_sync,
@@ -156,22 +156,22 @@ Two symbols form a 32-bit lane word, high symbol first. Only the top byte of a w
 can be a control code, and the receiver aligns words on a symbol whose upper K flag
 is set. The control words are listed below.
 
-=======  ======  =====================  ==============  ==============
-Code     Name    Bits 23-16             Bits 15-8       Bits 7-0
-=======  ======  =====================  ==============  ==============
-0xBC     IDLE    0x00                   0x00            0x00
-0x1C     INIT    0x01 request,          0x00            0x00
+=======  ======  =====================  ================  ==============
+Code     Name    Bits 23-16             Bits 15-8         Bits 7-0
+=======  ======  =====================  ================  ==============
+0xBC     IDLE    0x00                   0x00              0x00
+0x1C     INIT    0x01 request,          0x00              0x00
                  0x02 acknowledge
-0x5C     SDF     VC                     0x00            0x00
-0xFD     EOP     0x00                   0x00            valid bytes of
-                                                        the last word
-                                                        (0 means 4)
-0xFE     EEP     0x00                   0x00            0x00
-0x7C     EDF     sequence number        CRC-16 high     CRC-16 low
-0x3C     ACK     sequence number        0x00            CRC-8
-0x9C     NACK    sequence number        0x00            CRC-8
-0xDC     FCT     VC                     sequence number CRC-8
-=======  ======  =====================  ==============  ==============
+0x5C     SDF     VC                     0x00              0x00
+0xFD     EOP     0x00                   0x00              valid bytes of
+                                                          the last word
+                                                          (0 means 4)
+0xFE     EEP     0x00                   0x00              0x00
+0x7C     EDF     sequence number        CRC-16 high       CRC-16 low
+0x3C     ACK     sequence number        0x00              CRC-8
+0x9C     NACK    sequence number        0x00              CRC-8
+0xDC     FCT     VC                     sequence number   CRC-8
+=======  ======  =====================  ================  ==============
 
 A data frame is an SDF, up to 64 data words, at most one end marker (EOP or EEP)
 and an EDF. It carries words of one packet only, so a transmitter ends the data

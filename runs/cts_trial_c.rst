@@ -2,9 +2,9 @@
 .. cts_trial_c.rst  First clock tree and global route
 .. ============================================================================
 
-==========================================
+===========================================
 Run record: clock tree trial on placement C
-==========================================
+===========================================
 
 1 Run
 =====

@@ -52,22 +52,22 @@ detours at all, so repair after placement leaves these nets with weak drivers.
 The table gives the worst ten nets of the 50. Load is in fF and slew in ns at
 the slow corner.
 
-==========  =========  =========  =========  =========  =========  =======  =======  =======
-Net         Placement  Global     Placement  Global     Extracted  Slew,    Slew,    Slew,
-            platform   platform   fitted     fitted                global   global   extracted
-                                                                   platform fitted
-==========  =========  =========  =========  =========  =========  =======  =======  =======
-_023966_    79.5       110.0      154.1      352.3      261.2      2.135    6.725    5.002
-_107774_    63.3       92.1       121.5      234.8      246.7      1.834    4.543    4.771
-_008787_    61.2       76.3       117.6      357.7      281.7      1.302    5.265    4.157
-_067813_    31.8       118.9      59.9       288.6      263.8      1.837    4.366    3.964
-_004280_    69.1       92.2       133.4      289.5      286.0      1.209    3.686    3.677
-_005393_    67.4       115.3      130.1      351.1      281.1      1.500    4.461    3.619
-_008059_    45.7       77.9       87.2       319.8      282.8      1.132    4.079    3.574
-_009472_    57.6       86.3       110.3      320.1      260.8      1.284    4.303    3.524
-_010559_    58.5       117.7      112.6      386.8      272.9      1.530    4.955    3.505
-_109994_    36.6       120.4      69.2       343.0      274.0      1.576    4.414    3.505
-==========  =========  =========  =========  =========  =========  =======  =======  =======
+==========  =========  =========  =========  =========  =========  =========  =========  =========
+Net         Placement  Global     Placement  Global     Extracted  Slew,      Slew,      Slew,
+            platform   platform   fitted     fitted                global     global     extracted
+                                                                   platform   fitted
+==========  =========  =========  =========  =========  =========  =========  =========  =========
+_023966_    79.5       110.0      154.1      352.3      261.2      2.135      6.725      5.002
+_107774_    63.3       92.1       121.5      234.8      246.7      1.834      4.543      4.771
+_008787_    61.2       76.3       117.6      357.7      281.7      1.302      5.265      4.157
+_067813_    31.8       118.9      59.9       288.6      263.8      1.837      4.366      3.964
+_004280_    69.1       92.2       133.4      289.5      286.0      1.209      3.686      3.677
+_005393_    67.4       115.3      130.1      351.1      281.1      1.500      4.461      3.619
+_008059_    45.7       77.9       87.2       319.8      282.8      1.132      4.079      3.574
+_009472_    57.6       86.3       110.3      320.1      260.8      1.284      4.303      3.524
+_010559_    58.5       117.7      112.6      386.8      272.9      1.530      4.955      3.505
+_109994_    36.6       120.4      69.2       343.0      274.0      1.576      4.414      3.505
+==========  =========  =========  =========  =========  =========  =========  =========  =========
 
 Over all 50 nets, the median ratio of estimated to extracted load is 0.23 for
 the placement estimate and 0.46 for the global-route estimate with the

@@ -38,12 +38,12 @@ The transmission selection path, from the gate's per-class open time through the
 fit check and strict priority into the drain registers, is reported by name in
 both modes:
 
-==========================================================  =========
-Path                                                        Slack (ns)
-==========================================================  =========
-u_egress_a.u_gate.open_time[1] to u_egress_a.u_store.drain_class[2]   +1.146
-u_egress_b.u_store.drain_current[0] to drain_current[5]     +0.996
-==========================================================  =========
+======================================================================  =========
+Path                                                                    Slack (ns)
+======================================================================  =========
+u_egress_a.u_gate.open_time[1] to u_egress_a.u_store.drain_class[2]     +1.146
+u_egress_b.u_store.drain_current[0] to drain_current[5]                 +0.996
+======================================================================  =========
 
 Every SRAM read feeds a flop directly; the worst read of each macro in func:
 

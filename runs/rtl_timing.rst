@@ -155,7 +155,7 @@ the register bus paths, in func:
 Paths                                                   Slack (ns)
 ======================================================  ==========
 from the request flops into core_clk (two cycles)       +7.87
-from u_regs.reg_sel and u_regs.reg_write               +5.73
+from u_regs.reg_sel and u_regs.reg_write                +5.73
 unit select flops into their registers                  +2.01
 into u_regs.answer_rdata (u_tsx.tsn_time, live read)    +1.61
 ======================================================  ==========

@@ -41,15 +41,15 @@ its two timing passes (overflow 0.63 and 0.20) and keeps the result
 build folder (commits 6121349 and its follow-up), and judged at placement
 against run C:
 
-==========================  =========  ===========  ==========  ============
-Setting                     Buffers    Cells at     Setup       Setup
-                            kept by    first        repair      repair
-                            placement  legalization begins (ns) ends (ns)
-==========================  =========  ===========  ==========  ============
-keep all (run C)            12,724     81,138       -2.180      -0.755
-keep none (0)               0          77,579       -15.151     -6.696
-keep the second pass (0.3)  -          88,091       -3.607      stopped
-==========================  =========  ===========  ==========  ============
+==========================  =========  ============  ============  ============
+Setting                     Buffers    Cells at      Setup         Setup
+                            kept by    first         repair        repair
+                            placement  legalization  begins (ns)   ends (ns)
+==========================  =========  ============  ============  ============
+keep all (run C)            12,724     81,138        -2.180        -0.755
+keep none (0)               0          77,579        -15.151       -6.696
+keep the second pass (0.3)  -          88,091        -3.607        stopped
+==========================  =========  ============  ============  ============
 
 With none kept, the repair on the legal placement (repair_design, then
 repair_timing) inserted 11,709 buffers in 2,748 nets for slew, load and
@@ -211,22 +211,22 @@ flow's thread counts. A detailed routing of run C's tree database with only
 the global-route changes had been started in run C's folder before and was
 stopped after 13 minutes, when section 7 was measured.
 
-==============================================  ==============  ==============
-Figure                                          Run C           Run D
-==============================================  ==============  ==============
-cells at placement's first legalization         81,138          77,144
-setup after placement repair (ns)               -0.755          +0.051
-utilization of 5_2_placed.odb                   56.9%           55.2%
-tree stage: setup repair begins / ends (ns)     -2.034 / -0.931 -0.888 / +0.008
-tree stage: setup buffers, hold buffers         117, 228        19, 273
-utilization of 6_2_func.odb / 6_cts.odb         61.6% / 61.7%   59.8% / 60.0%
-global route: slack before repair (ns)          -6.89           -2.57
-global route: electrical, setup, hold buffers   986, 1,051, 174 731, 28, 108
-global route: setup after repair (ns)           -1.28           -0.22
-utilization of 7_groute.odb                     63.0%           60.3%
-detailed routing                                0 violations    0 violations, 85 min
-utilization of 8_route.odb                      -               60.3%
-==============================================  ==============  ==============
+==============================================  =================  =================
+Figure                                          Run C              Run D
+==============================================  =================  =================
+cells at placement's first legalization         81,138             77,144
+setup after placement repair (ns)               -0.755             +0.051
+utilization of 5_2_placed.odb                   56.9%              55.2%
+tree stage: setup repair begins / ends (ns)     -2.034 / -0.931    -0.888 / +0.008
+tree stage: setup buffers, hold buffers         117, 228           19, 273
+utilization of 6_2_func.odb / 6_cts.odb         61.6% / 61.7%      59.8% / 60.0%
+global route: slack before repair (ns)          -6.89              -2.57
+global route: electrical, setup, hold buffers   986, 1,051, 174    731, 28, 108
+global route: setup after repair (ns)           -1.28              -0.22
+utilization of 7_groute.odb                     63.0%              60.3%
+detailed routing                                0 violations       0 violations, 85 min
+utilization of 8_route.odb                      -                  60.3%
+==============================================  =================  =================
 
 The tie sharing merged 1,289 ties on run D's tree database. Global and
 detailed routing together took 100 minutes.
