@@ -328,13 +328,17 @@ In shift and capture the tester drives scan_in and every functional input
 5 ns to 10 ns after the rising edge of scan_clk at its pin, and strobes every
 output 10 ns before the next rising edge.
 
-Two groups of core paths are timed over two core cycles in func and capture,
-because the register access protocol holds their launching flops for two
-cycles (constraints/spey_gw_common.sdc, register requests and register reads).
-In capture a scanned state need not follow that protocol, so at-speed patterns
-must not observe the endpoints of these paths one period after launch. The
-chip's pattern generation must read these exceptions from the block's SDC and
-mask the captures that they reach, in particular the D pins of
+Two groups of core paths are timed over two core cycles, because the
+register access protocol holds their launching flops for two cycles
+(constraints/spey_gw_common.sdc, register requests and register reads). The
+register requests, from the ctrl-side request flops into core_clk, take two
+cycles in func alone: in capture those flops run on scan_clk, and the bound
+between scan_clk and core_clk of spey_gw_crossings.sdc times them instead. The
+register reads into the D pins of u_regs.answer_rdata take two cycles in func
+and in capture. In capture a scanned state need not follow the access
+protocol, so at-speed patterns must not observe these D pins one period after
+launch. The chip's pattern generation must read these exceptions from the
+block's capture SDC and mask the captures that they reach, the 32 D pins of
 u_regs.answer_rdata. This masking was not checked here, since the project has
 no pattern generator.
 

@@ -165,27 +165,37 @@ requirement on the chip's test program and is not checked here.
 =============================
 
 Sign-off does not prove multicycle paths or false paths inside one clock, and
-lists them:
+lists them. On the present constraints (commit 07fa284 and later), the early
+sign-off of ``make ci`` on a clean clone of 704bd65 printed:
 
 .. code-block:: text
 
    note: not proved here, and so in need of the project's proof or assertion:
    the multicycle paths, or false paths inside one clock, at
-   constraints/spey_gw_func.sdc:157, constraints/spey_gw_func.sdc:176,
-   constraints/spey_gw_func.sdc:177, constraints/spey_gw_func.sdc:183,
-   constraints/spey_gw_func.sdc:184 and 1 more
+   constraints/spey_gw_common.sdc:61, constraints/spey_gw_common.sdc:62,
+   constraints/spey_gw_common.sdc:81, constraints/spey_gw_common.sdc:82,
+   constraints/spey_gw_common.sdc:88 and 3 more
 
-The note does not name the sixth. Of the exceptions that stay inside one clock,
-only the cut at shift.sdc:68 is left, so it is taken to be that one. The table
-gives the evidence for each.
+The note does not name the last three. The multicycle at common.sdc:89 is the
+hold half of line 88, and of the other exceptions only the hold cut at
+func.sdc:165 and the cut at shift.sdc:72 stay inside one clock, so they are
+taken to be those three. Before 07fa284 the register exceptions stood in
+spey_gw_func.sdc (lines 176, 177, 183 and 184 in the first count of this
+record) and the request paths had none. The table gives the evidence for
+each.
 
 =================  ================================================================
 Site               Evidence
 =================  ================================================================
-func.sdc:157       OpenSTA, with the case analysis of func on the final netlist,
+func.sdc:165       OpenSTA, with the case analysis of func on the final netlist,
                    gives SCE = 0 on all 9,293 scan flops (9,230 sg13g2_sdfrbpq_1,
                    63 sg13g2_sdfrbpq_2), so no scan data pin is selected.
-func.sdc:176, 177  Immediate assertions in spey_regs (collection only while no
+common.sdc:61, 62  Register requests, func only. The immediate assertion in
+                   spey_regs that, while a new request toggle is not yet seen, no
+                   access is pending, active or starting and no unit is selected;
+                   the request flops are loaded only with the toggle, so the core
+                   side uses them no earlier than two core cycles later.
+common.sdc:81, 82  Immediate assertions in spey_regs (collection only while no
                    unit is selected, a selection only in the first cycle of an
                    access, no new request while one is served) and in each unit
                    that registers a read offset: spey_conv_registers, spey_frer,
@@ -200,16 +210,21 @@ common.sdc:88, 89  The selection assertion in spey_regs, and the two concurrent
                    its own unit's access_write cycle, and held_for_answer when
                    it changes at the edge after reg_ready. The sign-off bench
                    does not run this checker (see below).
-shift.sdc:68       OpenSTA, with the case analysis of shift, gives SCE = 1 on all
+shift.sdc:72       OpenSTA, with the case analysis of shift, gives SCE = 1 on all
                    9,293 scan flops. The scan shift simulation through all 16
-                   chains of the final netlist passed in runs/signoff_first.rst.
+                   chains of the final netlist passed in runs/signoff_first.rst
+                   and in every closing run since.
 =================  ================================================================
+
+The SCE figures of func.sdc:165 and shift.sdc:72 were read on the netlist of
+the first full sign-off (9,293 scan flops) and were not counted again on the
+release netlist, which has 9,336.
 
 The bench runs the assertions. Verilator 5.046 evaluates immediate assertions
 without --assert (a failing one stops the run with ``%Error: ... 'assert'
 failed``, which was tried on a small case), and the sign-off bench passed all
 20 items on the RTL in runs/signoff_first.rst. The false path to scan_out at
-func.sdc:162 is not inside one clock, because scan_clk reaches no register in
+func.sdc:170 is not inside one clock, because scan_clk reaches no register in
 func.
 
 spey_config_hold_check binds to RTL modules, which have no instance in a flat
