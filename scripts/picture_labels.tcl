@@ -18,8 +18,11 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Ports at the centre of their pin shape
+# Signal ports at the centre of their pin shape; the supply straps are not drawn
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       puts $channel [format "port %s %.3f %.3f" [$bterm getName] \
