@@ -8,7 +8,7 @@ spey_gw,bench_rmii_b_tx_mbps,97
 spey_gw,cell_area_um2,1.41374e+06
 spey_gw,core_area_um2,3.61668e+06
 spey_gw,die_area_um2,3.70455e+06
-spey_gw,excepted_endpoints,88526
+spey_gw,excepted_endpoints,77726
 spey_gw,exceptions,32
 spey_gw,hold_slack_ns,0.063792
 spey_gw,max_delays_ns,76.333
