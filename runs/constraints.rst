@@ -292,3 +292,117 @@ slack         OPEN    46 of 57 items, on the pending list
   so a mutant that breaks the hold of a configuration register is caught there
   only by a functional miss. Assertions in the units themselves would run in
   every bench of the sign-off command, but they are an RTL change.
+
+9 Release netlist
+=================
+
+9.1 Count
+---------
+
+The release run (runs/signoff.rst, section 5, commit 704bd65) recorded:
+
+.. code-block:: text
+
+   figures: ... timed_endpoints=82264 exceptions=32 excepted_endpoints=77726
+   max_delays_ns=76.333 multicycles=3
+
+Closing run G had recorded 88,526 excepted endpoints on the same netlist
+(runs/signoff.csv of commit 5197355). For a before and after on one netlist,
+the sign-off command ran once more on the release run's views with the
+constraints of commit 4f1d701, the last before the narrowing below
+(``signoff run signoff/spey_gw.toml --only exceptions`` in a scratch worktree
+of 4f1d701 whose build folder was the release run's): it gave 88,526, run G's
+figure. The table sums the command's ``covers`` lines of
+timing/MODE/slow_1p08V_125C/audit.tsv by site, for both runs. A site inside
+spey_gw_crossings.sdc is counted once for each crossing that the loop bounds.
+Sites are those of the release commit; before the change the register
+exceptions stood four lines higher in spey_gw_common.sdc and the func and
+shift sites four lines higher in their files.
+
+===========================================  ===================  =======  =======  =======  =======  =======  =======
+Exception                                    Site                 func     shift    capture  func     shift    capture
+                                                                  before   before   before   after    after    after
+===========================================  ===================  =======  =======  =======  =======  =======  =======
+Reset bound, set_max_delay                   common.sdc:44        28       8,546    8,546    28       8,546    8,546
+Reset hold cut                               common.sdc:45        28       8,546    8,546    28       8,546    8,546
+Register requests, multicycle setup          common.sdc:61        5,336    0        5,336    5,336    -        -
+Register requests, multicycle hold           common.sdc:62        5,336    0        5,336    5,336    -        -
+Read offsets, multicycle setup               common.sdc:81        32       32       32       32       -        32
+Read offsets, multicycle hold                common.sdc:82        32       32       32       32       -        32
+Configuration reads, multicycle setup        common.sdc:88        32       32       32       32       -        32
+Configuration reads, multicycle hold         common.sdc:89        32       32       32       32       -        32
+Synchronizer first stages, bound             crossings.sdc:43     62       -        36       62       -        36
+Synchronizer first stages, hold cut          crossings.sdc:44     62       -        36       62       -        36
+FIFO words, bound                            crossings.sdc:47     643      -        601      643      -        601
+FIFO words, hold cut                         crossings.sdc:48     643      -        601      643      -        601
+Test clock pairs, bound                      crossings.sdc:51     -        -        5,520    -        -        5,520
+Test clock pairs, hold cut                   crossings.sdc:52     -        -        5,520    -        -        5,520
+Scan links between clocks, set_max_delay     func.sdc:159         163      -        -        163      -        -
+Scan data pins, hold cut                     func.sdc:165         9,336    -        -        9,336    -        -
+scan_out false path                          func.sdc:170         16       -        -        16       -        -
+Scan flops' D pins, false path               shift.sdc:72         -        9,319    -        -        9,319    -
+Total                                                             21,781   26,539   40,206   21,781   26,411   29,534
+===========================================  ===================  =======  =======  =======  =======  =======  =======
+
+A dash is an exception that the mode does not apply; a 0 one that it applies
+and that reaches nothing.
+
+9.2 What grew since section 4
+-----------------------------
+
+Section 4 explained 62,975 endpoints and 30 exceptions on 73,520 timed
+endpoints of the first full sign-off's netlist. Run G's 88,526 grew from
+them as follows, on the netlist that the table above counts:
+
+- The register request multicycle (two exceptions) came with commit 07bfe7a,
+  after section 4 was written, and was applied in func and capture: 21,344
+  endpoints. Its reach is every core_clk endpoint fed by the request flops:
+  the units' write decode, their configuration registers and the enables of
+  the clock gates in front of them.
+- The register read multicycles were applied in capture as well as func
+  (section 4 counted them in func only, 128 more), and in shift too, where
+  they reached the same 32 D pins of answer_rdata (128 more).
+- The scan flops grew from 9,293 to 9,336 (the scan data hold cut in func
+  and the D pin cut in shift, 86 more), and the registers that the reset
+  bound and its hold cut reach in the test modes from 8,487 to 8,546
+  (236 more).
+- The FIFO word bounds and the test clock pair bounds reach 145 and 1,518
+  endpoints more a mode and exception than in section 4, and the timed
+  endpoints grew from 73,520 to 82,264. The clock tree stage now copies the
+  clock gates (runs/clock_tree.rst), 440 in the synthesized netlist against
+  3,235 in the release run's final netlist, and each copy's enable is an
+  endpoint; the early sign-off of ``make ci`` on the placed database, before
+  the copies, counts 73,879 timed endpoints, 498 and 456 for the FIFO word
+  bounds and 3,992 for the test clock pairs. Which endpoints make the rest of
+  the growth was not traced.
+
+9.3 Narrowed
+------------
+
+Two exceptions reached more than their reason needs, and commit 07fa284
+narrowed them (section 6; the constraint files give the reasons):
+
+- The register request multicycle is applied in func alone. In capture the
+  request flops run on scan_clk, and the bound between scan_clk and core_clk
+  of crossings.sdc:51 and 52, which takes precedence, already governed those
+  10,672 endpoint counts. In shift scan_clk is the only clock and it reached
+  nothing.
+- The register read multicycles are applied in func and capture. In shift the
+  D pin cut of shift.sdc:72 already holds answer_rdata, so the four
+  exceptions' 128 endpoint counts there are gone.
+
+The total fell from 88,526 to 77,726 on the same netlist, 10,800 fewer, all
+in capture and shift; func keeps its 21,781. The setup and hold slack of
+every register data pin and output was compared before the change, in a
+scratch OpenSTA session on a preliminary routed database (9 scenes, 39,479
+pins): it was equal in all three modes. On the release netlist the sign-off
+command's slack check gives run G's figures (runs/signoff.rst, section 5).
+
+The other exceptions were read against their reasons and left as they are:
+the reset bound and its hold cut name every register in the test modes as
+their comment says, the scan cuts name exactly the scan flops of the mode,
+and the crossing bounds name their synchronizer stages and FIFO words by
+pattern. The request multicycle in func reaches 5,336 endpoints, every path
+from the request flops into core_clk, which its reason covers: the flops
+change only with the request toggle, and no core logic uses them until two
+core cycles later (the spey_regs assertion of section 6).
