@@ -99,14 +99,14 @@ Figure                          Value                           Source
 ==============================  ==============================  ===========================================
 Stream contexts (STREAM_COUNT)  32, the lowest value of its     rtl/spey_gw.sv
                                 range of 32 to 64
-Scan flops                      9,336 (7,788 core, 1,166 lane,  Closing run G, scan chains
-                                382 slow)                       (runs/signoff.rst, section 3)
+Scan flops                      9,336 (7,788 core, 1,166 lane,  Release run, scan chains
+                                382 slow)                       (runs/signoff.rst, section 5)
 Core flops of the stream CAM    1,600 (50 an entry)             Counted in rtl/spey_frer_cam.sv
 Macro pins tied to constants    1,298                           Counted in the port maps of
                                                                 rtl/spey_sram_*.sv and their instances
-Cells after synthesis           68,628                          Closing run G, synthesized cells
+Cells after synthesis           68,628                          Release run, synthesized cells
                                                                 (runs/signoff.csv)
-Cells as placed, fill left out  85,656 with the 8 macros        Closing run G (runs/signoff.rst, section 4)
+Cells as placed, fill left out  85,656 with the 8 macros        Release run (runs/signoff.rst, section 5)
 ==============================  ==============================  ===========================================
 
 The register count sets the size. Every register except those of the clock

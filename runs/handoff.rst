@@ -1,5 +1,5 @@
 .. ============================================================================
-.. handoff.rst  Hand-off views of the routed run and their check
+.. handoff.rst  Hand-off views of the routed runs and their check
 .. ============================================================================
 
 ====================================
@@ -260,3 +260,58 @@ lane_tx_fwd_clk setup -0.068 ns in shift and rmii_a_tx_en setup -0.066 ns in
 capture, against 0.070 ns).
 ``make handoff_check_fails`` rejected the moved pin, the wrong-mode model and
 the missing model on run G's views (exit status 0).
+
+6 Release run
+=============
+
+The views of release 1.0 were built from the final database of the release
+run (runs/signoff.rst, section 5, commit 704bd65) with ``make handoff``, two
+sessions at a time beside that run's sign-off command, from 23:13 to 23:44
+(31 minutes): one views session (212 block pins including the two supplies,
+226,007 instances in spey_gw.pg.v, three SPEF corners), nine flat sessions
+and nine model sessions, each with one corner loaded. ``make handoff_check``
+then passed, and ``make handoff_check_fails`` rejected its three bad inputs:
+
+.. code-block:: text
+
+   check_abstract: 2189.76 x 1691.76 um, 210 signal pins, 57 supply shapes on TopMetal1, obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1, 0 failures: PASS
+   check_model func slow: 316 figures of 204 ports compared, 20 not carried by a model, 2 output hold figures optimistic, shared clock credit up to 0.0655 ns, worst against its tolerance rmii_b_crs_dv hold, +0.1412 ns against 0.1997 ns, 0 failures: PASS
+   check_model func typ: ... rmii_b_crs_dv hold, +0.0971 ns against 0.1537 ns, 0 failures: PASS
+   check_model func fast: ... rmii_b_crs_dv hold, +0.0685 ns against 0.1279 ns, 0 failures: PASS
+   check_model shift slow: 198 figures of 204 ports compared, 4 not carried by a model, 3 output hold figures optimistic, ... lane_tx_fwd_clk setup, -0.0678 ns against 0.0700 ns, 0 failures: PASS
+   check_model shift typ: ... rmii_a_txd[0] setup, -0.0532 ns against 0.0700 ns, 0 failures: PASS
+   check_model shift fast: ... 0 output hold figures optimistic, ... s_axi_arready hold, +0.0669 ns against 0.0700 ns, 0 failures: PASS
+   check_model capture slow: 250 figures of 204 ports compared, 70 not carried by a model, 3 output hold figures optimistic, ... rmii_a_tx_en setup, -0.0661 ns against 0.0700 ns, 0 failures: PASS
+   check_model capture typ: ... rmii_a_txd[0] setup, -0.0532 ns against 0.0700 ns, 0 failures: PASS
+   check_model capture fast: ... s_axi_arready hold, +0.0669 ns against 0.0700 ns, 0 failures: PASS
+   handoff_check: PASS
+
+   FAIL core_clk: placed Metal2 north 59420 1691040 59620 1691760, abstract Metal2 north 159420 1691040 159620 1691760
+   check_abstract rejected the moved pin
+   307 failing figures
+   check_model rejected the shift model
+   FAIL build/handoff/check/bad/missing.lib is missing
+   check_model rejected the missing model
+
+The closest figures are run G's (section 5.3). Two of them lie within 3 ps
+of the allowance A: lane_tx_fwd_clk setup in shift at the slow corner
+(0.068 ns) and s_axi_arready hold in shift and capture at the fast corner
+(0.067 ns). The largest span S of a compared input figure is 4.12 ns
+(scan_in[9] hold in shift at the slow corner, a derate term of 0.217 ns), and
+the largest shared clock credit 0.066 ns (lane_tx_data[0] setup in func at
+the slow corner); these come from a scratch script that applies the rules of
+scripts/check_model.tcl to the views' figure files, outside the repository.
+
+The ctrl clock pair slacks of the flat func sessions
+(build/handoff/reference/clock_pairs_func_*.txt), in ns:
+
+==================  ==================  ======  =======  ======
+Launch              Capture             Slow    Typical  Fast
+==================  ==================  ======  =======  ======
+core_clk            ctrl_clk, setup     5.638   6.525    7.057
+core_clk            ctrl_clk, hold      0.399   0.314    0.224
+ctrl_clk            core_clk, setup     6.144   6.964    7.393
+ctrl_clk            core_clk, hold      0.724   0.351    0.160
+==================  ==================  ======  =======  ======
+
+doc/integration.rst gives these views' figures to the chip team.

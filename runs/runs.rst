@@ -411,6 +411,18 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 3,616,680
 
+   * - release run
+     - release 1.0, ``make signoff`` from an empty build folder on commit
+       704bd65: run G's RTL and flow with the narrowed register exceptions;
+       runs/signoff.rst, section 5
+     - sign-off: SIGNOFF PASS; hand-off views
+     - +0.181
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 3,616,680
+
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
 the stage's read-back figures on an extraction scaled to sign-off's corners
