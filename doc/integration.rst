@@ -15,16 +15,22 @@ its supply grid ends on TopMetal1, and TopMetal2 is left to the chip. The
 functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
-The views were last built by ``make handoff`` from the final database of
-closing run G (runs/signoff.rst), the rebuild of closing run F from an empty
-build folder, and read back by ``make handoff_check``, which passed on the
-abstract and on all nine timing models (runs/handoff.rst, section 5). Section 10 gives that run's sign-off status.
-The figures of sections 2 to 9 (pin budgets, drop, clock latencies, model
-tolerances) were measured on the database of the first full sign-off
-(runs/signoff_first.rst) and have not been restated from the closing run; the
-closing runs' own figures are in runs/signoff.rst and runs/signoff_run_e.rst, and the clock latencies
-fell by about 0.7 ns on the core and ctrl trees since (runs/clock_tree.rst,
-section 12).
+These notes describe release 1.0, commit 704bd65. The views were built by
+``make handoff`` from the final database of the release run (runs/signoff.rst,
+section 5), the ``make signoff`` of that commit from an empty build folder,
+and read back by ``make handoff_check``, which passed on the abstract and on
+all nine timing models (runs/handoff.rst, section 6). Section 10 gives the
+release run's sign-off status.
+
+Every figure of sections 1 to 10 is restated from the release run, and each
+names its source: the sign-off command's report of that run
+(build/signoff/spey_gw/report.json), the project's own checks that
+``make signoff`` ran after it, ``make integration_figures`` on its final
+database (pins, supply straps and rows), and ``make handoff`` and
+``make handoff_check`` on its views. What is not restated is said in place:
+the analysis figures of section 9.3 that explain the tolerance, which were
+traced on earlier views, and the scan flop counts of constraints evidence,
+which live in runs/constraints.rst.
 
 1.1 Views
 ---------
@@ -63,8 +69,9 @@ reference/                          Flat port figures and port constraints for t
 Every signal pin lies on the block edge, on Metal2 on the north and south edges
 (0.20 x 0.72 um) and on Metal3 on the west and east edges (0.72 x 0.20 um). The
 table gives each interface with its side and the span of its pins along that
-edge, measured from the west end of a horizontal edge or the south end of a
-vertical one.
+edge, measured at the pin centres from the west end of a horizontal edge or
+the south end of a vertical one (``make integration_figures`` on the release
+run's final database, 210 signal ports).
 
 ======================================  ======  =======  ===================
 Ports                                   Side    Layer    Span (um)
@@ -97,8 +104,9 @@ includes the block's own wire to its first cell.
 The ready outputs s_axi_awready, s_axi_wready and s_axi_arready depend
 combinationally on s_axi_awvalid and s_axi_wvalid within the same ctrl_clk
 cycle, and the models carry these arcs. Such a path takes the AXI budget of
-6.7 ns at each end, and the flat run meets it with 1.44 ns to spare in func
-at the slow corner.
+6.7 ns at each end, and the flat run meets it with 1.58 ns to spare in func
+at the slow corner (s_axi_awvalid to s_axi_wready, the flat port figures of
+the release run's views, build/handoff/reference/ports_func_slow.txt).
 
 3 Supply
 ========
@@ -108,7 +116,10 @@ at the slow corner.
 
 VDD and VSS are pins of the block on TopMetal1: upright straps 2.2 um wide,
 28 of VDD and 29 of VSS, each net at a pitch of 75.6 um and the two nets
-37.8 um apart, from y = 11.1 um to y = 1,678.5 um. The block has no TopMetal2. The chip must cover the block
+37.8 um apart, the first VSS strap at x = 28.98 um and the first VDD strap at
+x = 66.78 um, from y = 11.1 um to y = 1,679.0 um on VDD and from y = 10.7 um
+to y = 1,678.5 um on VSS (``make integration_figures`` on the release run's
+final database). The block has no TopMetal2. The chip must cover the block
 with horizontal TopMetal2 straps, one of each net every 150 um, VDD and VSS
 75 um apart, and join them to the block's straps where the same nets cross
 (TopVia2 arrays). The block's grid joins TopMetal1 to the Metal5 straps, which
@@ -121,9 +132,10 @@ The static IR drop of the block was analysed with the supply fed at the
 crossings of 3.1, at the TopMetal1 strap centre lines: 308 points on VDD at
 y = 48.84 + 150 k um and 319 points on VSS at y = 123.84 + 150 k um, for
 k = 0 to 10. signoff/spey_gw.sources.toml lists them, written by
-scripts/power_sources.tcl (``make power_sources``). The workload run of the
-first full sign-off gave 34.8 mW at the typical corner and a drop of 0.11% on
-VDD (1.33 mV) and 0.10% on VSS (1.26 mV).
+scripts/power_sources.tcl (``make power_sources``). In the release run the
+sign-off command's workload run (test=workload, func, typical corner) gave
+59.6 mW, of which 44.9 mW in the clock network, and its static analysis gave
+a drop of 0.121% on VDD (1.45 mV) and 0.100% on VSS (1.19 mV).
 
 The specification's limit of 2.5% per rail is the block's share of the drop:
 it is counted from these feed points to the cells. The drop of the chip's grid
@@ -159,19 +171,34 @@ in shift every scanned register runs on it and the functional clocks reach no
 register, and in capture it gives only the slow domain's capture pulse, at
 shift speed.
 
-The insertion delays from the port at the slow corner, from the extracted
-routed database (``make clock_report_final`` in the first full sign-off,
-runs/signoff_first.rst), are given below. The chip's tree must allow for them.
+The insertion delays from the port to the register clock pins at the slow
+corner, in func, from the extracted routed database, are given below
+(``make clock_report_final`` in the release run, build/flow/reports/
+clock_final.rpt). The chip's tree must allow for them. The 18 clock pins of
+the clock controllers and their reset synchronizers are not counted.
 
 ============  =======  ==========  ==========  ==========  ==========
 Clock         Sinks    Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
 ============  =======  ==========  ==========  ==========  ==========
-core_clk      7,752    2.846       3.113       3.435       0.589
-ctrl_clk      92       2.570       2.965       3.032       0.463
-lane_tx_clk   699      1.541       1.807       1.918       0.377
-lane_rx_clk   470      1.296       1.493       1.584       0.288
-rmii_clk      290      1.763       2.032       2.287       0.523
+core_clk      7,795    2.069       2.312       2.651       0.582
+ctrl_clk      92       2.155       2.353       2.406       0.252
+lane_tx_clk   699      1.224       1.389       1.514       0.290
+lane_rx_clk   470      1.171       1.397       1.494       0.323
+rmii_clk      290      1.486       1.661       1.942       0.456
 ============  =======  ==========  ==========  ==========  ==========
+
+The sign-off command's mean arrival at the registers of each clock, in func,
+from the same run's report (ns):
+
+============  ==========  ==========  ==========
+Clock         Slow        Typical     Fast
+============  ==========  ==========  ==========
+core_clk      2.265       1.486       1.037
+ctrl_clk      2.277       1.425       0.960
+lane_tx_clk   1.345       0.848       0.563
+lane_rx_clk   1.382       0.859       0.564
+rmii_clk      1.650       1.094       0.770
+============  ==========  ==========  ==========
 
 4.2 ctrl_clk
 ------------
@@ -179,34 +206,33 @@ rmii_clk      290      1.763       2.032       2.287       0.523
 The block times paths between core_clk and ctrl_clk as synchronous, with
 ctrl_clk a generated clock of core_clk divided by two, so every rising edge of
 ctrl_clk must meet a rising edge of core_clk at the block pins. Inside the
-block ctrl_clk is delayed to the core tree's mean insertion (3.113 against
-2.965 ns above).
+block ctrl_clk is delayed to the core tree's mean insertion (2.353 against
+2.312 ns above, 41 ps after it).
 
 The skew that the chip may allow between the two pins follows from the worst
 slack of the paths between the two clocks, given below for func mode from
-the flat sessions of ``make handoff`` (build/handoff/reference/clock_pairs_*).
+the flat sessions of ``make handoff`` on the release run's views
+(build/handoff/reference/clock_pairs_func_*).
 The slacks already hold the constraints' clock uncertainty (0.25 ns setup,
 0.05 ns hold).
 
 ==================  ==================  ==============  ==============  ==============
 Launch              Capture             Slow (ns)       Typical (ns)    Fast (ns)
 ==================  ==================  ==============  ==============  ==============
-core_clk            ctrl_clk, setup     5.449           6.323           6.875
-core_clk            ctrl_clk, hold      0.365           0.339           0.275
-ctrl_clk            core_clk, setup     -3.581          1.641           4.409
-ctrl_clk            core_clk, hold      0.901           0.342           0.094
+core_clk            ctrl_clk, setup     5.638           6.525           7.057
+core_clk            ctrl_clk, hold      0.399           0.314           0.224
+ctrl_clk            core_clk, setup     6.144           6.964           7.393
+ctrl_clk            core_clk, hold      0.724           0.351           0.160
 ==================  ==================  ==============  ==============  ==============
 
 A ctrl_clk edge that reaches its pin s later than the matching core_clk edge
 adds s to the core-to-ctrl setup and ctrl-to-core hold slacks and takes s
 from the other two. The allowed window is therefore::
 
-    -min(5.449, 0.094) = -0.094 ns  <=  s  <=  min(0.275, -3.581)
+    -min(5.638, 0.160) = -0.160 ns  <=  s  <=  min(0.224, 6.144) = +0.224 ns
 
-With the setup miss of this database on a ctrl-to-core path the window is
-empty: even edges that meet exactly leave that path 3.581 ns short at the
-slow corner. Once the path meets setup with at least 0.275 ns to spare, the
-window is -0.094 ns to +0.275 ns, bounded by the two hold slacks at the fast
+The window is -0.160 ns to +0.224 ns, bounded by the two hold slacks at the
+fast corner. The edges must meet at the block pins within it at every
 corner.
 
 4.3 Forwarded lane clock
@@ -243,8 +269,10 @@ released in any order, and each one alone has the effect given below. A
 release takes effect in a domain two edges of its clock later, since it
 passes a two-flop synchronizer, so a domain whose clock does not run stays in
 reset. The block's bound from each reset pin to its registers is 8 ns in func
-and 20 ns in the test modes, and the flat figures meet it at every corner, so
-the chip gives the reset pins no timing relation to any clock.
+and 20 ns in the test modes, and the flat figures meet it at every corner
+(worst +6.461 ns, core_rst_n in func at the slow corner, flat port figures of
+the release run's views), so the chip gives the reset pins no timing relation
+to any clock.
 
 ===========  ================================================================================
 Reset        Effect of this reset alone
@@ -294,19 +322,22 @@ The block has 16 scan chains, chain i from scan_in[i] to scan_out[i], each
 within one test clock domain: core (core_clk), lane (lane_tx_clk and
 lane_rx_clk, both on lane_tx_clk in capture) and slow (ctrl_clk and rmii_clk,
 both on scan_clk in capture). The table gives the chains of the final
-netlist (build/flow/reports/scan_chains.rpt).
+netlist of the release run (build/flow/reports/scan_chains.rpt), 9,336 scan
+flops in all.
 
 =========  ======  ======================
 Chains     Domain  Flops per chain
 =========  ======  ======================
-0 to 11    core    596
-12         core    593
+0 to 11    core    600
+12         core    588
 13, 14     lane    583
 15         slow    382
 =========  ======  ======================
 
-``make scan_shift`` shifted 1,320 bits through every chain of the final
-netlist (runs/signoff_first.rst).
+In the release run ``make scan_shift`` shifted 1,328 bits through every chain
+of the final netlist, and ``make check_floorplan_final`` found 16 chains, the
+longest of 600 flops, none mixing domains or ending on a synchronizer's first
+stage.
 
 6.3 Capture
 -----------
@@ -348,8 +379,10 @@ no pattern generator.
 The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block, so
 the chip routes no signal across it. TopMetal2 over the block carries only the
 chip's supply straps of section 3.1. The block has no halo of its own beyond
-its outline. Its core rows start 10.08 um inside the west and east edges and
-11.34 um inside the south and north edges, and the pins reach the outline, so
+its outline. Its 487 core rows start 10.08 um inside the west and east
+edges, 11.34 um inside the south edge and 13.44 um inside the north edge
+(``make integration_figures`` on the release run's final database), and the
+pins reach the outline, so
 the chip must leave routing space outside the block at each pin group.
 
 The abstract carries no antenna values (OpenROAD's write_abstract_lef writes
@@ -387,7 +420,7 @@ on-chip variation: a check arc at an input holds the nominal data delay and
 clock latency inside the block. The chip's derates act on the models' delay
 arcs, but an input's setup or hold figure read from a model stays optimistic
 by the derate on the path inside the block (5% of its data delay and clock
-latency, up to 0.28 ns, section 9.3).
+latency, up to 0.22 ns on the release run's views, section 9.3).
 
 Four further properties of the models follow from how write_timing_model
 works, and the chip's timing must allow for them.
@@ -450,21 +483,25 @@ where
   write_timing_model sets aside. S is the span of the flat path inside the
   block, its data delay from the pin and the capture clock's latency, both
   derated; S / (1 - d) bounds their nominal sum, and d times that is what the
-  model leaves out. S is up to 5.32 ns here (s_axi_wstrb[2] in capture at the
-  slow corner), so this term reaches 0.28 ns.
+  model leaves out. On the release run's views S is up to 4.12 ns (scan_in[9]
+  hold in shift at the slow corner), so this term reaches 0.217 ns.
 - C is the flat run's credit for a clock path that an output's launch and
   the forwarded clock share inside the block, taken as the difference
-  between the flat figures with and without that credit. It is up to
-  0.093 ns, on the lane transmit outputs in func at the slow corner.
+  between the flat figures with and without that credit. On the release
+  run's views it is up to 0.066 ns, on the lane transmit outputs in func at
+  the slow corner (lane_tx_data[0] setup).
 - A = 0.07 ns is the allowance for the port nets, which a model lumps into
-  its pin capacitances. It was set from the residuals of this block rather
-  than bounded independently: after the two terms above, the largest
-  remaining difference of any compared figure was 0.062 ns, on the setup
-  figures of the RMII outputs in func at the slow corner. Two mechanisms can
-  contribute and were not separated. At each end of a port net a driver
-  sees the lumped capacitance where the flat run sees the routed net's
-  effective capacitance (report_dcalc gave 0.150 of 0.154 pF on
-  rmii_a_txd[0] and 0.147 of 0.153 pF on lane_tx_fwd_clk), and the model
+  its pin capacitances. It was set from the residuals of this block on the
+  views of the first full sign-off rather than bounded independently: after
+  the two terms above, the largest remaining difference of any compared
+  figure was then 0.062 ns. On the release run's views it is 0.068 ns,
+  lane_tx_fwd_clk setup in shift at the slow corner, 2 ps inside A, with
+  s_axi_arready hold in shift and capture at the fast corner next (0.067 ns).
+  Two mechanisms can contribute and were not separated. At each end of a
+  port net a driver sees the lumped capacitance where the flat run sees the
+  routed net's effective capacitance (report_dcalc on the first full
+  sign-off's views, not repeated on the release run's, gave 0.150 of
+  0.154 pF on rmii_a_txd[0] and 0.147 of 0.153 pF on lane_tx_fwd_clk), and the model
   session drives each pin with an ideal ramp of the flat slew instead of the
   driver's waveform. A is therefore an estimate for other databases, and the
   check must be run again on each. On the views of closing run E the second
@@ -477,24 +514,24 @@ optimistic and not failed, because the model keeps only the latest arrival at
 an output (section 9.1). Figures whose flat path ends in a path delay
 exception are listed as not carried.
 
-The check gave the results below on the views of runs/handoff.rst, one row
-a model. The compared figures are setup and hold slacks of the 204 ports,
+The check gave the results below on the release run's views
+(runs/handoff.rst, section 6), one row a model. The compared figures are setup and hold slacks of the 204 ports,
 and the closest figure is the one nearest its tolerance T, with its
 difference from the flat figure.
 
-=======  ======  ========  ===========  ==========  ===========  ====================  =========  ======  ======
-Mode     Corner  Compared  Not carried  Optimistic  Credit (ns)  Closest figure        Diff (ns)  T (ns)  Result
-=======  ======  ========  ===========  ==========  ===========  ====================  =========  ======  ======
-func     slow    316       20           1           0.093        rmii_a_tx_en setup    -0.062     0.070   pass
-func     typ     316       20           1           0.055        rmii_a_tx_en setup    -0.051     0.070   pass
-func     fast    316       20           1           0.032        rmii_a_tx_en setup    -0.034     0.070   pass
-shift    slow    198       4            3           0            s_axi_rdata[14] hold  +0.063     0.070   pass
-shift    typ     198       4            3           0            s_axi_rdata[14] hold  +0.048     0.070   pass
-shift    fast    198       4            3           0            s_axi_rdata[14] hold  +0.033     0.070   pass
-capture  slow    250       70           3           0            s_axi_rdata[14] hold  +0.063     0.070   pass
-capture  typ     250       70           3           0            s_axi_rdata[14] hold  +0.048     0.070   pass
-capture  fast    250       70           3           0            s_axi_rdata[14] hold  +0.033     0.070   pass
-=======  ======  ========  ===========  ==========  ===========  ====================  =========  ======  ======
+=======  ======  ========  ===========  ==========  ===========  ======================  =========  ======  ======
+Mode     Corner  Compared  Not carried  Optimistic  Credit (ns)  Closest figure          Diff (ns)  T (ns)  Result
+=======  ======  ========  ===========  ==========  ===========  ======================  =========  ======  ======
+func     slow    316       20           2           0.066        rmii_b_crs_dv hold      +0.141     0.200   pass
+func     typ     316       20           2           0.039        rmii_b_crs_dv hold      +0.097     0.154   pass
+func     fast    316       20           2           0.024        rmii_b_crs_dv hold      +0.069     0.128   pass
+shift    slow    198       4            3           0            lane_tx_fwd_clk setup   -0.068     0.070   pass
+shift    typ     198       4            3           0            rmii_a_txd[0] setup     -0.053     0.070   pass
+shift    fast    198       4            0           0            s_axi_arready hold      +0.067     0.070   pass
+capture  slow    250       70           3           0            rmii_a_tx_en setup      -0.066     0.070   pass
+capture  typ     250       70           3           0            rmii_a_txd[0] setup     -0.053     0.070   pass
+capture  fast    250       70           0           0            s_axi_arready hold      +0.067     0.070   pass
+=======  ======  ========  ===========  ==========  ===========  ======================  =========  ======  ======
 
 The abstract check passed: 2,189.76 x 1,691.76 um, 210 signal pins with
 layer, side and box as placed, 57 supply shapes on TopMetal1, obstructions
@@ -502,25 +539,28 @@ on Metal1 to Metal5 and TopMetal1. The figures not carried are the four
 reset pins in every mode, scan_in in func (its bound on the scan data pins)
 and in capture the tester ports timed between scan_clk and the controllers'
 clocks. The optimistic output hold figures are those of the three AXI ready
-outputs in shift and capture (0.65 ns at the slow corner) and of
-s_axi_arready in func (0.41 ns).
+outputs in shift and capture at the slow and typical corners (up to 0.17 ns)
+and of s_axi_arready and s_axi_wready in func (up to 0.41 ns, s_axi_wready at
+the slow corner).
 
 ``make handoff_check_fails`` gives the check three bad inputs and passes only
 if each is rejected for its own reason: an abstract with core_clk moved
 100 um along the north edge (tests/cases/handoff_move_pin.tcl), the shift
 model checked as the functional one at the slow corner, and a missing model.
-In the run of runs/handoff.rst it rejected all three: the moved pin as
+On the release run's views it rejected all three: the moved pin as
 ``FAIL core_clk`` with the placed and the abstract box, the shift model with
-267 failing figures, and the missing model as a missing file.
+307 failing figures, and the missing model as a missing file.
 
 10 Sign-off status
 ==================
 
-The block is signed off. Closing run G (runs/signoff.rst, section 3) built it
-from an empty build folder on commit d78a1de with ``make signoff``, and the
+Release 1.0 is signed off. The release run (runs/signoff.rst, section 5)
+built commit 704bd65 from an empty build folder with ``make signoff``, and the
 sign-off command gave SIGNOFF PASS in func, shift and capture at the slow,
-typical and fast corners; the project's own checks after it passed. The
-views of section 1.1 were built from its final database.
+typical and fast corners; the project's own checks after it passed. A second
+run of the sign-off command with ``--release`` on the same views gave SIGNOFF
+PASS as well, with the record check comparing runs/signoff.csv. The views of
+section 1.1 were built from the release run's final database.
 
 ==============================================  ======  ==================================================
 Item                                            Result  Figure or note
@@ -536,18 +576,19 @@ Hold slack                                      pass    +0.064 ns at the fast co
 Slew, load and fanout                           pass    28 of 28 items
 Clocks                                          pass    clock pin slew 130.2 ps at typical;
                                                         port register skew met in every mode
-Constraints (sdc, constrained, exceptions)      pass
-Mutants                                         pass    27 of 30 caught, 18 of 20 control
+Constraints (sdc, constrained, exceptions)      pass    77,726 excepted endpoints of 82,264 timed
+Mutants                                         pass    26 of 30 caught (27 with --release), 18 of 20 control
 Scan shift, clock controllers, four-state       pass    project checks in make signoff
 Core insertion delay and skew from the port     pass    2.651 ns against 3.0 ns, skew 0.582 ns against 0.6 ns
 Placed utilization                              pass    61.2% against 50 to 62%
+Bench with the configuration hold checks        pass    12 of 12 runs (make bench)
 Timing models against the flat block            pass    nine of nine, and the abstract
 ==============================================  ======  ==================================================
 
 The models hold only the paths through the block's pins, so timing the chip
-with them does not show the block's own register-to-register misses. In
-closing run E ctrl_clk reaches its registers 41 ps after the core clock's mean
-(make clock_report_final on ec286d6; 69 ps in run C),
-so ctrl_clk must arrive at its pin as section 4.2 allows. In shift, scan_clk
-reaches the ctrl registers through the ctrl mux without the ctrl delay
-cells; the block's hold buffers on those paths meet hold inside the block.
+with them does not show the block's own register-to-register misses. In the
+release run ctrl_clk reaches its registers 41 ps after the core clock's mean
+(section 4.1), so ctrl_clk must arrive at its pin as section 4.2 allows. In
+shift, scan_clk reaches the ctrl registers through the ctrl mux without the
+ctrl delay cells; the block's hold buffers on those paths meet hold inside
+the block.

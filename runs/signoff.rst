@@ -1,5 +1,5 @@
 .. ============================================================================
-.. signoff.rst  Closing sign-off of spey_gw, runs F and G
+.. signoff.rst  Closing sign-off of spey_gw, runs F and G, and the release run
 .. ============================================================================
 
 ===============================
@@ -199,12 +199,157 @@ Run G's mutation check caught 27 of 30 with one proved equivalent and one set
 aside by rule. The RTL and bench did not change between runs E and G, and why
 the mutant count and coverage differ from run E's figures was not traced.
 
-5 Not checked
+5 Release run
+=============
+
+The release run is ``make signoff`` on commit 704bd65, release 1.0, in a
+fresh clone of main with build linked to an empty folder under /var/cache,
+at the flow's thread counts. Against run G's commit d78a1de it carries the
+narrowed register exceptions (commit 07fa284, runs/constraints.rst,
+section 9), the configuration hold checks in ``make bench``, the layout
+picture script and the release documents; the RTL, the sign-off bench and
+the flow stages are run G's. It ran from 20:53 to 00:05, 3 hours 12 minutes:
+the flow from synthesis to GDS in 2 hours 15 minutes, the sign-off command in
+55 minutes, then the project's own checks. The flow repeated run G: the third
+ECO round's read-back gave +0.181 ns of setup in func and capture at the slow
+corner and +0.064 ns of hold in shift and capture at the fast corner, and the
+clock sinks stage and the third round made the same changes (build log
+eco3_check.log).
+
+The sign-off command ended in::
+
+    SIGNOFF PASS spey_gw: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check gave run G's item counts:
+
+===============  ==================  ==================
+Check            Run G               Release run
+===============  ==================  ==================
+lock             PASS 2/2            PASS 2/2
+design           PASS 14/14          PASS 14/14
+bench            PASS 20/20          PASS 20/20
+coverage         PASS 3/3            PASS 3/3
+mutants          PASS 2/2            PASS 2/2
+gatesim          PASS 24/24          PASS 24/24
+size             PASS 2/2            PASS 2/2
+equiv            PASS 6/6            PASS 6/6
+rtl              PASS 6/6            PASS 6/6
+structure        PASS 7/7            PASS 7/7
+crossings        PASS 18/18          PASS 18/18
+frozen           N/A                 N/A
+placement        PASS 3/3            PASS 3/3
+macros           PASS 19/19          PASS 19/19
+grid             PASS 7/7            PASS 7/7
+routing          PASS 6/6            PASS 6/6
+antenna          PASS 1/1            PASS 1/1
+power            PASS 7/7            PASS 7/7
+ir               PASS 2/2            PASS 2/2
+drc              PASS 3/3            PASS 3/3
+lvs              PASS 13/13          PASS 13/13
+corners          PASS 15/15          PASS 15/15
+parasitics       PASS 3/3            PASS 3/3
+slack            PASS 57/57          PASS 57/57
+clocks           PASS 24/24          PASS 24/24
+electrical       PASS 28/28          PASS 28/28
+sdc              PASS 34/34          PASS 34/34
+constrained      PASS 26/26          PASS 26/26
+exceptions       PASS 3/3            PASS 3/3
+rebuilt          N/A                 N/A
+levels           N/A                 N/A
+goals            PASS 3/3            PASS 3/3
+faults           N/A                 N/A
+record           N/A                 N/A
+===============  ==================  ==================
+
+Of the 20 recorded figures (runs/signoff.csv, written by this run's
+``--record``), only excepted_endpoints moved, from 88,526 to 77,726, by the
+narrowed exceptions; the slack, power, area, wire length, cell and bench
+figures are run G's. The mutation check caught 26 of 30 with one proved
+equivalent (86.7% against 85%) and 18 of 20 in control logic (90%); run G had
+caught 27 of 30 with one set aside. The survivors are 4, 14, 16 and 24 over
+every module and 109 and 110 in control logic, those of runs/mutants.rst,
+section 6.7. RTL and bench did not change between the two runs. The
+``--release`` run below set mutant 16 aside and caught 27 of 30; run G's
+mutants.csv was lost with its machine, so whether run G did the same was not
+read.
+
+Figures of the run, from its report.json:
+
+===================================  ==========================================
+Figure                               Release run
+===================================  ==========================================
+Setup, slow, func and capture        +0.181 ns
+Setup, shift                         +6.957 ns
+Hold, fast, shift and capture        +0.064 ns; func +0.091 ns
+Hold, typical and slow               +0.143 ns and +0.203 ns
+Clock pin slew, typical              130.2 ps, 0 of 9,354 pins over 150 ps
+Port register skew, worst            0.940 ns of 1.2 ns, scan_clk in shift, slow
+Placed cells, logic cells            85,656 and 62,807
+Cells after synthesis                68,628
+Utilization, placed                  61.2%
+Power, typical, workload             59.6 mW (clock 44.9 mW)
+Static IR drop                       VDD 0.121% (1.45 mV), VSS 0.100% (1.19 mV)
+Signal wire length                   6.58 m on Metal1 to Metal5, none above
+DRC, LVS                             0 violations; 226,007 instances, 86,006 nets
+                                     and 212 ports compared
+Timed and excepted endpoints         82,264 and 77,726, 32 exceptions
+Line and branch coverage             97.7%, 96.0%
+===================================  ==========================================
+
+The project's own checks after the command each printed their pass line, and
+none printed FAIL; the exit status of the whole ``make signoff`` was not kept,
+as it ran in the background without it. Scan shift passed through all 16
+chains of the final netlist (1,328 bits each: 12 core chains of 600 flops and
+one of 588, 2 lane chains of 583, one slow chain of 382), both clock
+controllers gave exactly two pulses per capture (8.333 and 10.000 ns), the
+four-state simulation passed, the floorplan and scan check passed with 61.2%
+of the core placed, and the project's bench passed 12 of 12 runs with the
+configuration hold checks. The clock report at the slow corner (ns), equal to
+run G's:
+
+===========  ======  =====  =====  =====  =====
+Clock        Sinks   Min    Mean   Max    Skew
+===========  ======  =====  =====  =====  =====
+core_clk     7,795   2.069  2.312  2.651  0.582
+lane_tx_clk  699     1.224  1.389  1.514  0.290
+lane_rx_clk  470     1.171  1.397  1.494  0.323
+ctrl_clk     92      2.155  2.353  2.406  0.252
+rmii_clk     290     1.486  1.661  1.942  0.456
+===========  ======  =====  =====  =====  =====
+
+Beside the sign-off command, ``make handoff`` built the views from the final
+database (31 minutes, two sessions at a time), and ``make handoff_check``
+and ``make handoff_check_fails`` passed on them (runs/handoff.rst,
+section 6).
+
+After ``make signoff``, ``signoff run signoff/spey_gw.toml --release`` ran on
+the same views with its own output folder, so that the record check compares
+the figures with runs/signoff.csv as the run had written it:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS spey_gw: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+It ran from 00:05 to 00:38. The record check compared all 20 recorded
+figures with runs/signoff.csv and found each within its 2%. Every other check
+gave the item counts of the table above, with two differences in what was
+run. Its DRC ran 590 of the kit's rules: the command notes that the kit's
+extra rules are not run in a release of over 10,000 cells, so the extra rules
+stand on the make signoff run's DRC, which ran 862 rules with 0 violations.
+Its mutation check drew the same mutants and set mutant 16 (vc_head never
+reset) aside, drawing mutant 31 in its place, which the timestamps run
+caught: 27 of 30 (90%), as in run G. Why the command set mutant 16 aside in
+this run and counted it a survivor in the make signoff run was not traced.
+
+
+6 Not checked
 =============
 
 - Density is not checked at block level, and the SRAM interiors are black
   boxes to DRC and LVS.
 - Run F's own report was lost with its machine; its figures in section 2
   come from the logs read before the shutdown, and run G repeats them.
-- The layout picture in the README was drawn from run F's GDS by ``make
-  picture``; it was not drawn again from run G's.
+- The layout picture in the README is drawn from the release run's GDS by
+  the commands of ``make picture`` (scripts/picture_labels.tcl on the final
+  database, then scripts/gds_picture.py).
