@@ -343,6 +343,31 @@ caught: 27 of 30 (90%), as in run G. Why the command set mutant 16 aside in
 this run and counted it a survivor in the make signoff run was not traced.
 
 
+After both runs, ``make picture`` and ``make integration_figures`` ran in
+the release run's clone on its final database; the picture came out byte for
+byte as committed, and the figures that doc/integration.rst cites are:
+
+.. code-block:: text
+
+   figures die 2189.76 x 1691.76 um
+   figures pins core_clk             1 ports  north Metal2      59.52 to     59.52 um
+   figures pins core_rst_n           1 ports  north Metal2     129.60 to    129.60 um
+   figures pins ctrl_axi           117 ports  north Metal2    1034.88 to   1334.40 um
+   figures pins lane_tx_clk          1 ports  west  Metal3     783.72 to    783.72 um
+   figures pins lane                38 ports  west  Metal3     829.92 to    861.00 um
+   figures pins lane_tx_fwd_clk      1 ports  west  Metal3    1277.64 to   1277.64 um
+   figures pins rmii                16 ports  east  Metal3     839.16 to    851.76 um
+   figures pins scan_in             19 ports  south Metal2     756.48 to    773.76 um
+   figures pins scan_out            16 ports  south Metal2    1087.68 to   1102.08 um
+   figures pins total 210 signal ports
+   figures strap VDD 28 straps on TopMetal1, width 2.20 um, pitch 75.60 um, first at x = 66.78 um, y = 11.12 to 1678.95 um
+   figures strap VSS 29 straps on TopMetal1, width 2.20 um, pitch 75.60 um, first at x = 28.98 um, y = 10.71 to 1678.54 um
+   figures strap offset VSS - VDD -37.80 um
+   figures strap layers Metal1 Metal5 TopMetal1
+   figures rows 487, inset west 10.08 east 10.08 south 11.34 north 13.44 um
+   figures macros 8
+   integration_figures: done
+
 6 Not checked
 =============
 
@@ -351,5 +376,5 @@ this run and counted it a survivor in the make signoff run was not traced.
 - Run F's own report was lost with its machine; its figures in section 2
   come from the logs read before the shutdown, and run G repeats them.
 - The layout picture in the README is drawn from the release run's GDS by
-  the commands of ``make picture`` (scripts/picture_labels.tcl on the final
-  database, then scripts/gds_picture.py).
+  ``make picture``. It shows cell outlines, macros and pins only, no wiring,
+  and was looked at, not measured.
