@@ -377,4 +377,11 @@ byte as committed, and the figures that doc/integration.rst cites are:
   come from the logs read before the shutdown, and run G repeats them.
 - The layout picture in the README is drawn from the release run's GDS by
   ``make picture``. It shows cell outlines, macros and pins only, no wiring,
-  and was looked at, not measured.
+  and was looked at, not measured. On 704bd65 itself the picture's labels
+  held the supply ports too, and scripts/gds_picture.py then ended without
+  a picture and with status 0, since KLayout drops a SystemExit and its
+  message. Later commits leave the supply ports out of the labels and make
+  the script print its reason and end with status 1: on the labels file
+  that 704bd65's script writes from the release database it now ends with
+  ``gds_picture: FAIL port VSS belongs to no group`` and status 1. The
+  release's views and sign-off do not use the picture.

@@ -3,9 +3,19 @@
 # ============================================================================
 # klayout -zz -r scripts/gds_picture.py -rd gds=X.gds -rd labels=Y.txt -rd png=Z.png
 
+import os
 import re
+import sys
 
 import pya
+
+
+# KLayout ends with status 0 and no message on SystemExit, so a failure
+# prints its reason and leaves with status 1
+def fail(message):
+    print(f"gds_picture: FAIL {message}", file=sys.stderr)
+    sys.exit(1)
+
 
 # Macro names as the chip team knows them, by instance name
 macro_titles = [
@@ -71,7 +81,7 @@ with open(labels) as listing:
         if words[0] == "macro":
             edges = [float(value) for value in words[3:7]]
             if not any(all(abs(a - b) < 1.0 for a, b in zip(edges, other)) for other in macro_boxes):
-                raise SystemExit(f"gds_picture: macro {words[1]} has no box in the GDS")
+                fail(f"macro {words[1]} has no box in the GDS")
             title = next((text for pattern, text in macro_titles if re.search(pattern, words[1])), words[1])
             canvas.shapes(layers["macro"]).insert(micron_box(*edges))
             text = pya.Text(title, pya.Trans(int((edges[0] + edges[2]) * 500), int((edges[1] + edges[3]) * 500)))
@@ -83,7 +93,7 @@ with open(labels) as listing:
         elif words[0] == "port":
             ports.append((words[1], float(words[2]), float(words[3])))
 if named != len(macro_boxes) or named != 8:
-    raise SystemExit(f"gds_picture: {named} macros named, {len(macro_boxes)} in the GDS")
+    fail(f"{named} macros named, {len(macro_boxes)} in the GDS")
 
 # Port marks on the die edge, one colour a group, with the group's name
 mark = width_um / 160.0
@@ -91,7 +101,7 @@ groups = {}
 for name, x, y in ports:
     group = next(((kind, title) for pattern, kind, title in port_groups if re.search(pattern, name)), None)
     if group is None:
-        raise SystemExit(f"gds_picture: port {name} belongs to no group")
+        fail(f"port {name} belongs to no group")
     canvas.shapes(layers[group[0]]).insert(micron_box(x - mark, y - mark, x + mark, y + mark))
     groups.setdefault(group, []).append((x, y))
 for (kind, title), places in groups.items():
@@ -159,4 +169,6 @@ for name, layer in layers.items():
 view.zoom_box(pya.DBox(die_um[0] - 20, die_um[1] - 20, die_um[2] + 20, die_um[3] + 20))
 height_pixels = int(round(800 * (die_um[3] - die_um[1] + 40) / (die_um[2] - die_um[0] + 40)))
 view.save_image(png, 800, height_pixels)
+if not os.path.isfile(png) or os.path.getsize(png) == 0:
+    fail(f"{png} was not written")
 print(f"gds_picture: {png}, {cell_count} logic cells, {named} macros, {len(ports)} ports")
