@@ -9,11 +9,15 @@ streams, duplicates are eliminated, and the survivors leave on the lane. Every
 timestamp that crosses is restated in the receiving side's time. The block is
 one flat design in IHP SG13G2 with eight SRAM macros and a 120 MHz core clock.
 
-![spey_gw routed: Metal2 to TopMetal1 of the final GDS](doc/figures/spey_gw_routed.png)
+![spey_gw release 1.0: placed cells, the eight SRAM macros and the pin groups](doc/figures/spey_gw_routed.png)
 
-*The routed block of closing run F (runs/signoff.rst), whose stages run G
-rebuilt, from run F's final GDS by `make picture`: 2,189.76 x 1,691.76 um die, eight SRAM macros, Metal1 to
-Metal5 for signals and TopMetal1 straps for the supplies.*
+*Release 1.0 as the release run built it (runs/signoff.rst, section 5), drawn
+from its final GDS with the macro names and pin places of its final database
+by `make picture`: the 2,189.76 x 1,691.76 um die, the 85,656
+placed logic cells (light blue, fill left out), the eight SRAM macros by
+function, and the pin groups on their sides: core_clk and core_rst_n at the
+northwest (red), AXI4-Lite and ctrl north (orange), the lane west (green),
+both RMII ports east (purple) and scan south (grey).*
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -23,9 +27,11 @@ findings with the tests that cover them are in
 ## Targets and results
 
 The table gives each target and the measured result, with the run that made it.
-"Sign-off" means the `make signoff` of closing run G recorded in
-runs/signoff.rst (commit d78a1de, from an empty build folder, see Status),
-which ended in SIGNOFF PASS; runs/signoff_run_e.rst holds closing run E,
+"Sign-off" means the release run, the `make signoff` of release 1.0
+(commit 704bd65) from an empty build folder recorded in runs/signoff.rst,
+section 5, which ended in SIGNOFF PASS and gave closing run G's figures but
+for the excepted endpoints; runs/signoff.rst, section 3, holds closing run G
+on commit d78a1de, runs/signoff_run_e.rst closing run E,
 runs/signoff_run_c.rst closing run C, runs/signoff_run_b.rst the closing runs
 A and B before it, runs/signoff_run_0.rst closing run 0, which did not sign
 off, and runs/signoff_first.rst the first full sign-off.
@@ -37,7 +43,7 @@ off, and runs/signoff_first.rst the first full sign-off.
 | RMII ports at line rate both ways, no loss, no duplicate | yes | pass, no loss | sign-off bench |
 | Bench runs, RTL and both netlists | all pass | 12 of 12; gate simulation 24 of 24 | sign-off bench, gatesim |
 | Line and branch coverage | 90% | 97.7% lines, 96.0% branches | sign-off coverage |
-| Mutants caught | 85% of 30, 14 of 20 control | 27 of 30, one proved equivalent and one set aside, 90%; 18 of 20 control | sign-off mutants, runs/mutants.rst |
+| Mutants caught | 85% of 30, 14 of 20 control | 26 of 30 in `make signoff`, one proved equivalent, 86.7%; 27 of 30 in the `--release` run, which set one aside and drew another, 90%, as in run G; 18 of 20 control | sign-off mutants, runs/mutants.rst |
 | Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,788 flops), 2 lane (1,166), 1 slow (382); longest 600 | sign-off's `make check_floorplan_final` and `make scan_shift` |
 | Instances | about 32,000 (the estimate of the requirements) | 85,656 placed cells with the 8 macros (fill left out), at STREAM_COUNT 32, the minimum of its range of 32 to 64; the 9,336 flops, the stream CAM, the SRAM wrappers' tie cells and the repair buffers set the size (specification, section 1.4) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
@@ -57,23 +63,35 @@ off, and runs/signoff_first.rst the first full sign-off.
 | Clock controllers: two pulses at 8.333 and 10.0 ns per capture | yes | pass | sign-off's `make occ` |
 | No control output unknown after each reset (four-state) | yes | pass | sign-off's `make xprop` |
 | Scan shift through every chain of the final netlist | yes | pass, 16 chains of the final netlist | sign-off's `make scan_shift` |
-| Hand-off views read back against the routed block | yes | pass: abstract and 9 of 9 timing models (run E: func slow and typical missed on the RMII ports by up to 0.174 ns) | `make handoff_check` on run G, runs/handoff.rst |
-| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | `make signoff` of run G |
+| Timing exceptions | each with its reason, none wider than it | 32 exceptions reaching 77,726 endpoint counts of 82,264 timed endpoints (run G: 88,526) | sign-off exceptions, runs/constraints.rst, section 9 |
+| Hand-off views read back against the routed block | yes | pass: abstract and 9 of 9 timing models (run E: func slow and typical missed on the RMII ports by up to 0.174 ns) | `make handoff_check` on the release run's views, runs/handoff.rst, section 6 |
+| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | `make signoff` of the release run |
+| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS: 30 passed (record 22 of 22 against runs/signoff.csv); not applicable: frozen, rebuilt, levels, faults | `signoff run signoff/spey_gw.toml --release` on the release run's views |
 
 "sign-off's `make X`" is the project's own check X as `make signoff` ran it
 after the sign-off command, on the final views of the same run.
 
 ## Status
 
-The design is signed off: closing run G's `make signoff` (runs/signoff.rst,
-section 3) ran from an empty build folder on commit d78a1de, built the block
-from synthesis to GDS in 2 hours 10 minutes, and the sign-off command gave
-SIGNOFF PASS in func, shift and capture at every corner; the project's own
-checks after it passed too, and signoff/pending is empty. `make handoff` and
-`make handoff_check` on the same views passed.
+Release 1.0 is commit 704bd65, and it is signed off. Its `make signoff`
+from an empty build folder, the release run (runs/signoff.rst, section 5),
+built the block from synthesis to GDS in 2 hours 15 minutes, and the
+sign-off command gave SIGNOFF PASS in func, shift and capture at every
+corner; the project's own checks after it passed too, and signoff/pending is
+empty. `signoff run signoff/spey_gw.toml --release` on the same views then gave
+SIGNOFF PASS with 30 checks passing, the record check among them. `make handoff`, `make handoff_check` and
+`make handoff_check_fails` passed on the release run's views, and
+doc/integration.rst gives their figures. The commits on main after 704bd65
+hold records, documents and two report targets with their scripts
+(`make integration_figures`, and the picture's labels), and change no RTL,
+bench, constraint, flow stage or sign-off configuration.
 
-Release 1.0 is the commit of the signed-off design, and its `make signoff`
-from an empty build folder must give SIGNOFF PASS.
+The release run repeated closing run G (commit d78a1de) figure for figure
+but for the excepted endpoints, which fell from 88,526 to 77,726 because
+commit 07fa284 applies the register request exceptions in func alone and the
+register read exceptions in func and capture (runs/constraints.rst,
+section 9). The bench now carries hold checks of the two-cycle configuration
+reads in every run (runs/constraints.rst, section 6).
 
 Against closing run E (runs/signoff_run_e.rst) the flow gained two stages.
 The clock sinks stage moves the clock gate copy that arrived last in run E's
@@ -83,19 +101,17 @@ timing models read every rmii_clk arc 0.10 ns late (runs/clock_tree.rst,
 section 14; runs/handoff.rst, section 5). A third ECO round buffers every
 logic gate over 0.8 ns of output slew on the worst paths, which closed run
 E's one failing endpoint (-0.250 to +0.181 ns at the slow corner,
-runs/eco.rst, section 9). Closing run F made the same stages in a copy of run
-E's build folder; its `make signoff` was cut off by a machine shutdown, and
-run G repeats its figures.
+runs/eco.rst, section 9).
 
 runs/utilization.rst traces the utilization of runs C, D and E to the
 flow's wire estimates, and runs/signoff_run_c.rst keeps closing run C, which
 gave SIGNOFF OPEN with 28 checks passing and missed only the mutants and the
 floorplan check's utilization.
 
-`.ci/run` passed on a clean clone of d78a1de with an empty HOME in 20
-minutes, beside run G's first stages, and again on a clean clone of 5197355,
-which holds the empty signoff/pending and run G's runs/signoff.csv, in about
-7 minutes; the commits after it change only records.
+`.ci/run` passed with an empty HOME on clean clones of 704bd65 (9 minutes,
+beside the release run's first stages), of 72cad67, which holds the release
+run's records, and of 7c6c810 (7 minutes each); the commit after 7c6c810
+changes only this README.
 
 ## Known limitations
 
@@ -157,9 +173,11 @@ machine sets them.
     make handoff_check         # reads the views back against the routed block
 
 Every output goes to build/, which make creates. `make signoff` takes about three
-hours on this machine with 15 cores (run G: 3 hours 1 minute). `make handoff` reads the final
+hours on this machine with 15 cores (the release run: 3 hours 12 minutes). `make handoff` reads the final
 database that `make signoff` left in build/flow/final and takes about 30
-minutes. `make picture` draws the layout picture from the final GDS.
+minutes. `make picture` draws the layout picture from the final GDS, and
+`make integration_figures` prints the pin, supply strap and row figures of
+the integration notes from the final database.
 
 ## Tools
 
