@@ -22,6 +22,7 @@ all: lint bench
 include flow/Makefile.flow
 include flow/Makefile.checks
 include flow/Makefile.handoff
+include eco/Makefile.eco1
 
 # ============================================================================
 # RTL checks
@@ -76,9 +77,10 @@ model:
 early: $(FLOW_BUILD)/5_1_legal.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/5_1_legal.odb
 
-# The sign-off function checks and the flow run side by side
+# The sign-off function checks, the flow and the ECO's patched bench run side
+# by side
 ci:
-	$(MAKE) -j2 ci_function ci_layout
+	$(MAKE) -j3 ci_function ci_layout ci_eco1
 
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
