@@ -523,6 +523,26 @@ if {$step eq "check"} {
   set summary [open $eco_report/check_summary.rpt w]
   puts $summary [format "%-10s %-8s %-6s %10s %10s" stage mode corner setup_ns hold_ns]
   slack_lines $summary after
+
+  # Worst path through each patched next-state net, every mode and corner
+  foreach mode $eco_modes {
+    foreach corner $corners {
+      foreach delay {max min} {
+        tee -quiet -variable path_log [list report_checks -through [get_nets {eco1_irq_status_next_0 eco1_irq_status_next_1}] \
+          -scenes ${mode}_$corner -path_delay $delay -format end -digits 3 -group_path_count 2]
+        set paths 0
+        foreach line [split $path_log \n] {
+          if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+)} $line -> endpoint slack]} {
+            puts $summary [format "patch      %-8s %-6s %-4s %10.3f %s" $mode $corner $delay $slack $endpoint]
+            incr paths
+          }
+        }
+        if {!$paths} {
+          puts $summary [format "patch      %-8s %-6s %-4s %10s" $mode $corner $delay "no path"]
+        }
+      }
+    }
+  }
   set changed [clock_changes]
   puts $summary [format "%-24s %8d" clock_nets_changed [llength $changed]]
   close $summary
