@@ -15,7 +15,8 @@ its supply grid ends on TopMetal1, and TopMetal2 is left to the chip. The
 functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
-These notes describe release 1.0, commit 704bd65. The views were built by
+These notes describe release 1.0, commit 704bd65, and section 11 gives what
+release 1.1 changes. The views were built by
 ``make handoff`` from the final database of the release run (runs/signoff.rst,
 section 5), the ``make signoff`` of that commit from an empty build folder,
 and read back by ``make handoff_check``, which passed on the abstract and on
@@ -592,3 +593,46 @@ release run ctrl_clk reaches its registers 41 ps after the core clock's mean
 shift, scan_clk reaches the ctrl registers through the ctrl mux without the
 ctrl delay cells; the block's hold buffers on those paths meet hold inside
 the block.
+
+11 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with ECO 1, which makes an IRQ_STATUS clear keep
+an event that arrives in the same core cycle (doc/interface.rst, section 3.2;
+runs/eco1.rst). The block's outline, pins, supply grid, clock tree, scan
+chains and constraints are those of release 1.0, and no release cell moved.
+The changes are listed below.
+
+==========================  ==================================================================
+Item                        Change from release 1.0
+==========================  ==================================================================
+Function                    IRQ_STATUS write in the cycle of a link change or a lost frame:
+                            the event's bit stays set or is set
+Cells                       4 added (sg13g2_xor2_1, sg13g2_or4_1 and two sg13g2_or2_1 next to
+                            u_regs.irq_status), none removed, resized or moved
+Wiring                      14 nets routed again: the 12 nets of the patch and two neighbours
+                            that the router moved (_037172_, net20909); every other wire
+                            as in release 1.0
+Clock network               unchanged: cells, places, sinks and wires of all 4,728 clock nets
+Timing                      worst slack unchanged in every mode and corner (setup +0.181 ns,
+                            hold +0.064 ns); the patched endpoints keep over 3 ns of setup
+                            and 0.3 ns of hold
+Views                       rebuilt from the ECO's final database into build/eco1/handoff
+==========================  ==================================================================
+
+The views of release 1.1 are those of section 1.1, written by
+``make eco1_handoff`` into build/eco1/handoff from the ECO's final database
+(build/eco1/flow/final) and read back by ``make eco1_handoff_check``
+(the abstract and nine of nine models, every figure equal to release 1.0's). The abstract and pins equal release 1.0's, so a chip
+that placed release 1.0 takes release 1.1 without a floorplan change; the
+timing models, netlists and parasitics must be replaced.
+
+Release 1.1 is signed off by ``make eco1_signoff``: ``signoff run
+signoff/spey_gw_eco1.toml`` gave SIGNOFF PASS with 30 checks passing in func,
+shift and capture at every corner, its frozen check found the ports, pins,
+pin order, outline, clock tree and placement of release 1.0 unchanged, and
+the project's own checks passed on the ECO's views. Every figure of the table
+in section 10 holds for release 1.1 as well, but for 85,660 placed cells and
+the bench, which now writes IRQ_STATUS across its events in the registers
+run (runs/eco1.rst).
+

@@ -391,10 +391,19 @@ outcome when the two meet.
      - ``registers``
    * - IRQ_STATUS written in the core cycle in which a link change or a lost
        frame sets a bit
-     - The write alone decides both bits in that cycle, so the event is lost,
-       also on a bit written with 0. Software that must not miss an event reads the unit
-       counters after it clears the status.
-     - Not reached by the bench. Outcome from the RTL (spey_regs).
+     - Release 1.1: a bit written with 1 stays set, because its event arrives
+       in the cycle of the clear, and a bit written with 0 keeps its value or
+       takes the event, so no event is lost and irq follows the status.
+       Release 1.0: the write alone decides both bits in that cycle, so the
+       event is lost, also on a bit written with 0. Software for release 1.0
+       that must not miss an event reads the unit counters after it clears
+       the status.
+     - ``registers`` with the bench patch of ECO 1 (``make eco1_bench``). The
+       write steps across each event in 21 steps of 3.33 ns, for each bit
+       written with 1 and with 0, and a bound checker judges the clear rule in
+       every core cycle and counts the writes that meet their event (at least
+       two per case). On the release 1.0 RTL the run fails
+       (``make eco1_bench_fails``, runs/eco1.rst).
    * - A counter written or read while it counts
      - The count is never changed by a write (section 2). A read returns the
        count of one cycle within the access, so an event in that cycle may or

@@ -208,12 +208,12 @@ proc touched_nets {before} {
 }
 
 # The detailed router redraws the pin access of a few untouched nets in every
-# run, the core clock trunks among them (three clock nets and two signal nets
-# in the first trial of this patch, three clock nets in each timing ECO round
-# of the release). Every clock net keeps a detached copy of its wire, which
-# goes back in place of whatever the router drew. Signal nets that the
-# router moved stay as routed, since putting one back shorted it to a
-# rerouted patch net in the second trial.
+# run, the core clock trunk among them (three clock nets and two signal nets
+# in each trial of this patch, three clock nets in the second and third timing
+# ECO rounds of the release). Every clock net keeps a detached copy of its
+# wire, which goes back in place of whatever the router drew. Signal nets
+# that the router moved stay as routed, since putting one back shorted it to
+# a rerouted patch net in the second trial.
 proc wire_signature {wire} {
   set signature {}
   for {set i 0} {$i < [$wire length]} {incr i} {

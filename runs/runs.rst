@@ -422,6 +422,16 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 0
      - 3,616,680
+   * - ECO 1
+     - release 1.1, ``make eco1_signoff`` on commit 00bc56f's scripts: the
+       IRQ_STATUS patch on the release run's final database; runs/eco1.rst
+     - sign-off: SIGNOFF PASS; hand-off views
+     - +0.181
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
@@ -434,7 +444,7 @@ in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, parasitics.rst, the mutation check
+clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, eco1.rst, parasitics.rst, the mutation check
 in mutants.rst, the placed utilization in utilization.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures

@@ -19,10 +19,48 @@ function, and the pin groups on their sides: core_clk and core_rst_n at the
 northwest (red), AXI4-Lite and ctrl north (orange), the lane west (green),
 both RMII ports east (purple) and scan south (grey).*
 
+Release 1.1 is release 1.0 with ECO 1, in which an IRQ_STATUS clear keeps an
+event that arrives in the same core cycle. It was made by a scripted ECO on
+release 1.0's routed database and signed off with a configuration of its own
+(section Releases, runs/eco1.rst).
+
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
 findings with the tests that cover them are in
 [doc/design_review.rst](doc/design_review.rst).
+
+## Releases
+
+| Release | Commit | Content | Sign-off |
+|---|---|---|---|
+| 1.0 | 704bd65 | The block from RTL to GDS | `make signoff` from an empty build folder: SIGNOFF PASS, 29 passed (runs/signoff.rst, section 5) |
+| 1.1 | 00bc56f | Release 1.0 with ECO 1 (eco/): four gates added on release 1.0's routed database | `make eco1_signoff`: SIGNOFF PASS, 30 passed, configuration signoff/spey_gw_eco1.toml (runs/eco1.rst) |
+
+Release 1.1 keeps release 1.0's RTL, bench, constraints, flow scripts and
+sign-off configuration as they are. Its RTL and bench changes are the patches
+eco/eco1_rtl.patch and eco/eco1_bench.patch, which make applies to a copy of
+the sources in build/eco1/src, and `make eco1` applies the layout change to
+release 1.0's final database, which the flow of the checkout builds first
+when it is missing. The table gives release 1.1's figures beside release
+1.0's, each from the run named in the heading.
+
+| Figure | Release 1.0 (release run) | Release 1.1 (`make eco1_signoff`) |
+|---|---|---|
+| IRQ_STATUS write in the core cycle of an event | the event is lost | the event's bit stays set or is set (registers run with the ECO's bench patch) |
+| Placed cells | 85,656 | 85,660: 4 added, none removed, resized or moved |
+| Nets routed again against release 1.0 | | 14: the 12 nets of the patch and 2 neighbours that the router moved |
+| Clock network | | unchanged: cells, places, sinks and wires of all 4,728 clock nets |
+| Setup slack, every mode and corner | +0.181 ns (func and capture, slow) | +0.181 ns (func and capture, slow) |
+| Hold slack, every mode and corner | +0.064 ns (shift and capture, fast) | +0.064 ns (shift and capture, fast) |
+| Patched endpoints (u_regs.irq_status), func, slow setup / fast hold | +3.373 / +0.262 ns (one session a corner on the release run's database, runs/eco1.rst, section 4) | +3.181 / +0.307 ns |
+| Insertion delay and skew, core / lane_tx / lane_rx | 2.651 / 0.582, 1.514 / 0.290, 1.494 / 0.323 ns | the same |
+| Power, workload run, typical | 59.6 mW | 59.6 mW |
+| Static IR drop, worst rail | 0.121% | 0.121% |
+| DRC, LVS, antennas, routing | 0, 13 of 13, 0, 6 of 6 | 0, 13 of 13, 0, 6 of 6 |
+| Bench, gate simulation, coverage | 12 of 12, 24 of 24, 97.7% lines | 12 of 12, 24 of 24, 97.7% lines |
+| Mutants | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 control (the same survivors) |
+| Scan shift, clock controllers, four-state, floorplan check | pass | pass on the ECO's views and patched RTL |
+| Hand-off views read back | abstract and 9 of 9 models | abstract and 9 of 9 models, every figure as in release 1.0 |
 
 ## Targets and results
 
@@ -72,6 +110,18 @@ off, and runs/signoff_first.rst the first full sign-off.
 after the sign-off command, on the final views of the same run.
 
 ## Status
+
+Release 1.1 is signed off. `make eco1_signoff` resynthesized the patched
+RTL, ran the ECO stage on the release run's final database (16 minutes), and
+`signoff run signoff/spey_gw_eco1.toml` gave SIGNOFF PASS with 30 checks
+passing in func, shift and capture at every corner, among them the frozen
+check against release 1.0's database and the ECO's goals. The project's own
+checks passed on the ECO's views, and `make eco1_handoff_check` passed on
+release 1.1's views (runs/eco1.rst). The patched registers run fails on the
+release 1.0 RTL with 12 errors and passes on the patched RTL.
+Release 1.0's RTL, bench, constraints, flow scripts and sign-off
+configuration are unchanged, and the Makefile only includes the ECO's
+targets; release 1.0's `make signoff` was not run again on this commit.
 
 Release 1.0 is commit 704bd65, and it is signed off. Its `make signoff`
 from an empty build folder, the release run (runs/signoff.rst, section 5),
@@ -128,7 +178,7 @@ section that record each item.
 | Live register reads | Reads of the time base's high word, the counters and the elimination table data are one-cycle paths across the die into u_regs.answer_rdata | doc/design_review.rst, section 2 |
 | Register access timing | The registered unit select and the two-cycle request paths were not reviewed as the plan was | doc/design_review.rst, section 2 |
 | Recovery window edge | The top-level bench does not probe plus or minus 24 around the window; only the u_frer unit testbench does | doc/design_review.rst, section 2 |
-| IRQ_STATUS write in the core cycle of an event | The write alone decides both bits, so the event is lost, also on a bit written with 0 | doc/interface.rst, section 3.2 |
+| IRQ_STATUS write in the core cycle of an event | In release 1.0 the write alone decides both bits, so the event is lost, also on a bit written with 0; release 1.1 corrects it | doc/interface.rst, section 3.2; runs/eco1.rst |
 | Counter writes | The count is not changed, but the write is answered OKAY in the lane, egress and lane-bound queue windows and SLVERR in the converter, elimination and RMII windows | doc/interface.rst, section 2 |
 | TABLE_CMD read | Listed as write-only, but a read is answered OKAY with the last command (busy in bit 31, write in bit 30, table in bit 8, index in bits 5-0) | doc/interface.rst, section 2.5; rtl/spey_frer.sv |
 | At-speed patterns | The two-cycle register read paths stay in capture, so the chip's pattern generation must mask the captures at the D pins of u_regs.answer_rdata; not checked here | runs/constraints.rst, section 5; doc/integration.rst, section 6.3 |
@@ -148,6 +198,12 @@ or an unconnected supply), the floorplan and scan check and its failing case,
 hold checks of the two-cycle configuration reads (`make bench`), the clock
 controller simulations and the four-state simulation with its failing case.
 
+The ECO's part of `make ci` checks that signoff/spey_gw_eco1.toml follows its
+sources (`make eco1_config_check`), applies both ECO patches to a copy of
+the sources and runs every bench run there with both bound checkers
+(`make eco1_bench`), and shows that the patched registers run fails on the
+release 1.0 RTL (`make eco1_bench_fails`).
+
 `make signoff` (outside CI, about three hours on this machine) builds from synthesis to GDS, with
 the timing ECO on the routed database, and runs `signoff run
 signoff/spey_gw.toml` in every mode and corner, then the project's own checks: the scan shift simulation of the final netlist, the clock
@@ -159,6 +215,13 @@ bench. It fails if any of them fails.
 build/handoff (GDS, LEF abstract, timing models per mode and corner, netlists,
 SPEF and SDC), and `make handoff_check` reads them back; doc/integration.rst
 describes them for the chip team, and runs/handoff.rst records their last build.
+
+`make eco1_signoff` (outside CI) builds release 1.1: it resynthesizes the
+patched RTL, runs the ECO stage on release 1.0's final database (about 16
+minutes when that database exists), runs `signoff run
+signoff/spey_gw_eco1.toml` and then the project's own checks on the ECO's
+views and patched sources. `make eco1_handoff` and `make eco1_handoff_check`
+build and read back release 1.1's views in build/eco1/handoff.
 
 ## From a fresh clone
 
@@ -199,6 +262,7 @@ Debian's packages.
 | constraints/ | SDC for the modes func, shift and capture |
 | flow/ | Yosys and OpenROAD scripts, one per stage, with their settings |
 | scripts/ | floorplan and scan check, clock insertion and skew report, supply feed points, layout pictures, hand-off check |
-| signoff/ | sign-off configuration, locked limits and open items |
+| signoff/ | sign-off configurations (the block's and ECO 1's), locked limits and open items |
+| eco/ | ECO 1: RTL and bench patches, the layout stage, its make targets and the generator of its sign-off configuration |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs, records of the runs that decided something, and the sign-off figures (signoff.csv) |
