@@ -65,7 +65,22 @@ with 0, and the checker catches every write that met its event:
 
 On the patched copy (``make eco1_bench``) all 12 runs pass with both bound
 checkers, and the checker counts the same two meetings for each bit and
-written value. The sign-off command's bench, coverage and mutant checks on
+written value. A bit written with 1 now turns from cleared to set two steps
+earlier, at the steps whose writes meet the event:
+
+.. code-block:: text
+
+   [1321198000] irq_clear: bit 0 written with 1, cause -116.424 to -50.412 ns after the write: 000000000001111111111
+   [1479059000] irq_clear: bit 0 written with 0, cause -116.776 to -50.764 ns after the write: 111111111111111111111
+   [1585288000] irq_clear: bit 1 written with 1, cause -2448.430 to -2381.244 ns after the write: 000000000000111111111
+   [1686467000] irq_clear: bit 1 written with 0, cause -2447.716 to -2380.530 ns after the write: 111111111111111111111
+   BENCH PASS
+   IRQ_STATUS writes in the cycle of an event: bit 0 written 1 2, written 0 2; bit 1 written 1 2, written 0 2
+
+On the release 1.0 RTL the same steps gave 000000000000011111111 (bit 0) and
+000000000000001111111 (bit 1) for a bit written with 1.
+
+The sign-off command's bench, coverage and mutant checks on
 the patched sources passed (section 5).
 
 3 ECO stage
@@ -122,10 +137,11 @@ repair step and 3 minutes for the check. The patch step's report
    clock_nets_changed              0
 
 The three restored nets form the core clock trunk (clock_trunk_0 to
-wire33328 to clock_trunk_1). The router had moved a via at a pin of each, far
-from the patch. Two signal nets next to the patch (_037172_ and net20909) were
-also moved by the router and stay as routed, because putting a moved signal
-wire back shorted it to a rerouted patch net in a trial (net20909 against
+wire33328 to clock_trunk_1). The router had redrawn a few shapes of each (a
+via at a pin of clock_trunk_net_0, Metal3 and Metal4 pieces of the other two),
+far from the patch. Two signal nets (_037172_ and net20909) were also moved by
+the router and stay as routed, because putting a moved signal wire back
+shorted it to a rerouted patch net in a trial (net20909 against
 net28238, found by the router's own check). The repair step found no endpoint
 within its margins (setup 0.1 ns, hold 0.05 ns) and changed no cell, and the
 check step compared all 4,728 clock nets of the three modes with their record
@@ -191,11 +207,12 @@ sources for the design, bench and rtl checks, the resynthesized patched RTL
 (build/eco1/synth/spey_gw.v) as files.synth for equiv, and the ECO's final
 database and GDS. It adds the frozen table, whose start is release 1.0's
 final database, and the goals on the ECO's figures. The run took 55 minutes
-(the kit's extra DRC rules most of it) and gave:
+(the kit's extra DRC rules most of it) and gave the lines below, with the
+frozen check's items taken from its report.json:
 
 .. code-block:: text
 
-   PASS  frozen       6 of 6 items passed
+   PASS  frozen       6 of 6 items passed, 385 s
            pass ports: 0 changes
            pass pins: 0 changes
            pass pin_order: 0 changes
