@@ -253,6 +253,13 @@ lane_tx_clk 1.514 / 0.290 ns; lane_rx_clk 1.494 / 0.323 ns), the floorplan
 and scan check passed every item (61.3% placed), and ``make eco1_bench``
 passed all 12 runs.
 
+``signoff run signoff/spey_gw_eco1.toml --release`` on the same views, with
+an output folder of its own, then gave SIGNOFF PASS with 31 checks passing in
+33 minutes, the record check among them (22 of 22 against the spey_gw-eco1
+rows of runs/signoff.csv). As in release 1.0, its DRC left out the kit's
+extra rules, which it skips on a release of over 10,000 cells, so those rest
+on the run above. Its mutants were the same 30 with the same survivors.
+
 ``make eco1_handoff`` wrote release 1.1's views into build/eco1/handoff in 7
 minutes with four sessions at a time, and ``make eco1_handoff_check`` passed
 on the abstract and all nine models with every figure equal to release 1.0's
@@ -282,7 +289,6 @@ builds.
   flags reach the new OR gate, and equiv proves the gate, but no bench write
   meets an event from them.
 - The case's steps assume the 8.333 ns core period of the bench runs.
-- ``signoff run --release`` was not run on the ECO's views.
 - The layout picture was not drawn again, since no cell moved and four gates
   are not visible at its scale.
 - eco/eco1.tcl restates the scene setup of flow/eco.tcl, which stays as

@@ -34,7 +34,7 @@ findings with the tests that cover them are in
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
 | 1.0 | 704bd65 | The block from RTL to GDS | `make signoff` from an empty build folder: SIGNOFF PASS, 29 passed (runs/signoff.rst, section 5) |
-| 1.1 | 00bc56f | Release 1.0 with ECO 1 (eco/): four gates added on release 1.0's routed database | `make eco1_signoff`: SIGNOFF PASS, 30 passed, configuration signoff/spey_gw_eco1.toml (runs/eco1.rst) |
+| 1.1 | 00bc56f | Release 1.0 with ECO 1 (eco/): four gates added on release 1.0's routed database | `make eco1_signoff`: SIGNOFF PASS, 30 passed, configuration signoff/spey_gw_eco1.toml; `--release` on its views: SIGNOFF PASS, 31 passed, record 22 of 22 (runs/eco1.rst) |
 
 Release 1.1 keeps release 1.0's RTL, bench, constraints, flow scripts and
 sign-off configuration as they are. Its RTL and bench changes are the patches
@@ -117,8 +117,12 @@ RTL, ran the ECO stage on the release run's final database (16 minutes), and
 passing in func, shift and capture at every corner, among them the frozen
 check against release 1.0's database and the ECO's goals. The project's own
 checks passed on the ECO's views, and `make eco1_handoff_check` passed on
-release 1.1's views (runs/eco1.rst). The patched registers run fails on the
-release 1.0 RTL with 12 errors and passes on the patched RTL.
+release 1.1's views (runs/eco1.rst). `signoff run signoff/spey_gw_eco1.toml
+--release` on the same views gave SIGNOFF PASS with 31 checks passing, the
+record check among them. The patched registers run fails on the release 1.0
+RTL with 12 errors and passes on the patched RTL. `.ci/run` passed with an
+empty HOME on a clean clone of 6b51a74 in 9 minutes, with the ECO's CI
+targets.
 Release 1.0's RTL, bench, constraints, flow scripts and sign-off
 configuration are unchanged, and the Makefile only includes the ECO's
 targets; release 1.0's `make signoff` was not run again on this commit.
