@@ -631,7 +631,9 @@ Release 1.1 is signed off by ``make eco1_signoff``: ``signoff run
 signoff/spey_gw_eco1.toml`` gave SIGNOFF PASS with 30 checks passing in func,
 shift and capture at every corner, its frozen check found the ports, pins,
 pin order, outline, clock tree and placement of release 1.0 unchanged, and
-the project's own checks passed on the ECO's views. Every figure of the table
+the project's own checks passed on the ECO's views. A second run with
+``--release`` on the same views gave SIGNOFF PASS as well, with the record
+check comparing the spey_gw-eco1 rows of runs/signoff.csv. Every figure of the table
 in section 10 holds for release 1.1 as well, but for 85,660 placed cells and
 the bench, which now writes IRQ_STATUS across its events in the registers
 run (runs/eco1.rst).
