@@ -276,6 +276,14 @@ the time stamps of the library and structure records (11,613,345 records
 compared), so the sign-off run above holds for the views that commit 00bc56f
 builds.
 
+``make eco1`` was also started on a clean clone of commit 00bc56f with an
+empty build folder, which first builds release 1.0 with the flow of that
+commit (2 hours 30 minutes here, with the clone's runs paused for 12 minutes
+during a CI run). Its synthesized netlist, every stage database from
+placement to the third timing ECO round, and its final database, DEF and
+netlist equal the release run's byte for byte. The ECO stage of that clone
+had not ended when this record was written, so it was not compared.
+
 6 Not run or not checked
 ========================
 
