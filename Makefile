@@ -15,17 +15,13 @@ SRAM_MODELS  := $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHP
                 $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                 $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: all lint bench occ model ci ci_function ci_layout signoff release_signoff early clean
+.PHONY: all lint bench gate_reset occ model ci ci_function ci_layout signoff release_signoff early clean
 
 all: lint bench
 
 include flow/Makefile.flow
 include flow/Makefile.checks
 include flow/Makefile.handoff
-include eco/Makefile.eco1
-include eco/Makefile.survivors
-include eco/Makefile.proofs
-include eco/Makefile.eco2
 
 # ============================================================================
 # RTL checks
@@ -46,7 +42,7 @@ lint:
 # another. It also carries the hold checks of the two-cycle configuration reads,
 # which bind into RTL units. The sign-off design check refuses a bench file that
 # reaches inside the design, so design.json does not list them.
-BENCH_CHECKS := tb/spey_config_hold_check.sv
+BENCH_CHECKS := tb/spey_config_hold_check.sv tb/spey_irq_clear_check.sv
 
 $(BUILD)/bench/Vspey_gw_tb: $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKS) design.json
 	@mkdir -p $(BUILD)/bench
@@ -66,6 +62,26 @@ bench: $(BUILD)/bench/Vspey_gw_tb
 occ:
 	tests/occ/run_occ.sh $(BUILD)/occ
 
+# Two copies of the egress gate from different power-up states, one run per
+# fill. A run passes only on its PASS line, so a crash, a time-out or an RTL
+# assertion fails it.
+GATE_RESET_TB     := tests/cases/tb_spey_egress_gate_reset.sv
+GATE_RESET_MODELS := $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+GATE_RESET_FILLS  := constant,1 random,1 random,2
+
+gate_reset:
+	@mkdir -p $(BUILD)/gate_reset
+	@iverilog -g2012 -DFUNCTIONAL -o $(BUILD)/gate_reset/tb.vvp -s tb_spey_egress_gate_reset $(GATE_RESET_TB) \
+	  rtl/spey_egress_gate.sv rtl/spey_reg_select.sv rtl/spey_sram_1p256x32.sv $(GATE_RESET_MODELS) \
+	  > $(BUILD)/gate_reset/build.log 2>&1 || { grep -E "error|No such file" $(BUILD)/gate_reset/build.log | head -5; echo "gate_reset: build failed"; exit 1; }
+	@status=0; for run in $(GATE_RESET_FILLS); do \
+	  fill=$${run%%,*}; seed=$${run#*,}; log=$(BUILD)/gate_reset/$$fill-$$seed.log; \
+	  timeout 60 vvp -n $(BUILD)/gate_reset/tb.vvp +fill=$$fill +seed=$$seed > $$log 2>&1; \
+	  grep -E "^(DIVERGE|ERROR)" $$log | head -8; \
+	  last=$$(grep -E "^(PASS|FAIL)" $$log | tail -1); echo "gate_reset $$fill $$seed: $${last:-no verdict}"; \
+	  case "$$last" in PASS*) grep -q "^ERROR" $$log && status=1 ;; *) status=1 ;; esac; \
+	done; exit $$status
+
 # ============================================================================
 # Protocol models (outside CI)
 # ============================================================================
@@ -80,30 +96,28 @@ model:
 early: $(FLOW_BUILD)/5_1_legal.odb
 	$(SIGNOFF) --early $(FLOW_BUILD)/5_1_legal.odb
 
-# The sign-off function checks, the flow and the ECOs' patched benches run
-# side by side
+# The sign-off function checks and the flow to global placement run side by
+# side
 ci:
-	$(MAKE) -j4 ci_function ci_layout ci_eco1 ci_eco2
+	$(MAKE) -j2 ci_function ci_layout
 
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) bench occ xprop xprop_fails adder_depth adder_depth_fails
+	$(MAKE) bench gate_reset occ xprop xprop_fails adder_depth adder_depth_fails
 
 ci_layout:
 	$(MAKE) $(FLOW_BUILD)/5_1_global.odb
 	$(MAKE) check_floorplan_global check_floorplan_fails
 	$(MAKE) early
 
-# The whole sign-off from the sources: release 1.0's layout to GDS, the
-# sign-off command in every mode and corner and the project's own checks, then
-# ECO 1 and ECO 2 on its database with theirs. The three sign-offs run side by
-# side once release 1.0's layout is built. Every step runs to its end, and
-# the target fails if any of them failed.
-OWN_CHECKS := scan_shift occ xprop clock_report_final check_floorplan_final bench
+# The whole sign-off from the sources: the layout to GDS, the sign-off command
+# in every mode and corner and the project's own checks on the final views.
+# Every check runs to its end, and the target fails if any of them failed.
+OWN_CHECKS := scan_shift occ xprop clock_report_final check_floorplan_final bench gate_reset
 
 signoff:
 	$(MAKE) gds netlist
-	$(MAKE) -j3 --keep-going release_signoff eco1_signoff eco2_signoff
+	$(MAKE) release_signoff
 
 release_signoff:
 	@status=0; \

@@ -324,7 +324,7 @@ module spey_lane (
       reg_ready <= reg_sel;
       if (reg_sel) begin
         read_offset <= reg_addr[3:2];
-        reg_error   <= (reg_addr[11:4] != 8'd0);
+        reg_error   <= reg_write || reg_addr[11:4] != 8'd0;
       end
     end
   end

@@ -562,7 +562,7 @@ module spey_lane_txq_core (
     end
   end
 
-  // Writes to the two counters are ignored, other offsets answer with an error. The read
+  // Writes and unused offsets answer with an error. The read
   // selection is kept until the next request, since the answer is taken one cycle later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -572,7 +572,7 @@ module spey_lane_txq_core (
       read_standby_dropped <= 1'b0;
     end else begin
       reg_ready            <= reg_sel;
-      reg_error            <= reg_sel && reg_addr != 12'h000 && reg_addr != 12'h004;
+      reg_error            <= reg_sel && (reg_write || (reg_addr != 12'h000 && reg_addr != 12'h004));
       if (reg_sel) begin
         read_lost            <= !reg_write && reg_addr == 12'h000;
         read_standby_dropped <= !reg_write && reg_addr == 12'h004;

@@ -292,7 +292,8 @@ module spey_regs (
       if (own_access & reg_write & request_strobe_full) begin
         case (reg_addr)
           12'h004: scratch    <= reg_wdata;
-          12'h008: irq_status <= irq_status & ~reg_wdata[1:0];
+          // An event in the cycle of the clear keeps its bit
+          12'h008: irq_status <= (irq_status & ~reg_wdata[1:0]) | {frame_lost, link_up != link_up_seen};
           12'h00C: irq_enable <= reg_wdata[1:0];
           default: ;
         endcase

@@ -340,6 +340,7 @@ module spey_gw_tb;
     #2;
     if (test_name == "registers") begin
       run_registers();
+      check_clear_events();
       finish_run();
     end
   end
@@ -399,7 +400,7 @@ module spey_gw_tb;
     $finish;
   endfunction
 
-  time watchdog_limit = 4ms;
+  time watchdog_limit = 6ms;
 
   initial begin
     #(watchdog_limit);
@@ -450,6 +451,61 @@ module spey_gw_tb;
       if (!(unused[i][15:12] inside {4'h1, 4'h2}) && value != 32'h0)
         bench_error($sformatf("axi: read of unused %h gave data %h with SLVERR, expected 0", unused[i], value));
     end
+  endtask
+
+  // Every read-only word written with its own value inverted. The answer is
+  // SLVERR and the word keeps its value. Run while no frame passes, so that
+  // no counter moves between the reads.
+  task automatic check_read_only_writes();
+    bit [15:0] address [$] = '{16'h0000,
+                               16'h1000, 16'h1004, 16'h1008, 16'h100C,
+                               16'h2000, 16'h2004, 16'h2008,
+                               16'h4010, 16'h4020, 16'h4024, 16'h4028, 16'h402C,
+                               16'h501C, 16'h5020, 16'h5024, 16'h5040, 16'h5044,
+                               16'h601C, 16'h6020, 16'h6024, 16'h6040, 16'h6044,
+                               16'h7000, 16'h7004, 16'h7008,
+                               16'h8000, 16'h8004, 16'h8008,
+                               16'h9000, 16'h9004};
+    string name [$] = '{"ID",
+                        "STATUS", "RX_FRAMES", "RX_ERRORS", "TX_REPLAYS",
+                        "E2L_DISCARD", "E2L_LOST", "L2E_PACKETS",
+                        "TABLE_STATUS", "PASSED", "DISCARDED", "OUT_OF_WINDOW", "NO_STREAM",
+                        "STATUS", "OPER_LENGTH", "OPER_CYCLE_TIME", "TX_FRAMES", "DROPPED_OVERSIZE",
+                        "STATUS", "OPER_LENGTH", "OPER_CYCLE_TIME", "TX_FRAMES", "DROPPED_OVERSIZE",
+                        "RX_GOOD", "RX_BAD", "TX_FRAMES",
+                        "RX_GOOD", "RX_BAD", "TX_FRAMES",
+                        "LOST", "STANDBY_DROPPED"};
+    string window [10] = '{"global", "lane", "converter", "time", "elimination", "egress A", "egress B",
+                           "RMII A", "RMII B", "lane-bound queue"};
+    int words [10];
+    int misses [10];
+    bit [31:0] previous;
+    bit [31:0] later;
+    bit [1:0] response;
+    string answer;
+    int w;
+
+    foreach (address[i]) begin
+      w = address[i][15:12];
+      Bench::read_ok(address[i], previous);
+      Bench::write(address[i], ~previous, response);
+      Bench::read_ok(address[i], later);
+      case (response)
+        OKAY: answer = "OKAY";
+        SLVERR: answer = "SLVERR";
+        default: answer = $sformatf("response %0d", response);
+      endcase
+      $display("[%0t] ro_write: %s %s (%h) answered %s, read %h before and %h after", $time, window[w],
+               name[i], address[i], answer, previous, later);
+      words[w]++;
+      if (response != SLVERR || later != previous)
+        misses[w]++;
+    end
+
+    foreach (window[i])
+      if (misses[i] != 0)
+        bench_error($sformatf("ro_write: %s window: %0d of %0d read-only words not answered with SLVERR or changed",
+                              window[i], misses[i], words[i]));
   endtask
 
   // Advance of a time base over a span, against bounds from the access times
@@ -1091,6 +1147,8 @@ module spey_gw_tb;
     void'(Bench::send_lane_packet(4, 200));
     Bench::wait_delivered(100us, "list of long entries with gates off");
     check_meeting_gates();
+    long_entry_window();
+    change_search_at_opening();
   endtask
 
   // ==========================================================================
@@ -1277,7 +1335,213 @@ module spey_gw_tb;
     Bench::register_sweep();
     Bench::time_registers();
     check_error_answers();
+    check_read_only_writes();
     check_time_carries();
+  endtask
+
+  // ==========================================================================
+  // IRQ_STATUS writes that meet a status event (registers run)
+  // ==========================================================================
+
+  typedef struct {
+    realtime delay;
+    bit      status;
+    bit      line;
+  } ClearTrial;
+
+  // Trials on each side of the centre, 3.333 ns apart. They reach four core
+  // cycles each way, twice the uncertainty of the centre.
+  localparam int CLEAR_STEPS = 10;
+
+  realtime rmii_edge_time = 0;
+  realtime peer_word_time = 0;
+
+  always @(posedge rmii_clk)
+    rmii_edge_time = $realtime;
+
+  // The far end takes a new word only on every second edge of its clock
+  always @(posedge lane_rx_clk)
+    if (!peer.symbol_phase)
+      peer_word_time = $realtime;
+
+  // A link change starts at a word of the far end, a lost frame at an RMII
+  // edge. Both come every 20 ns and ctrl_clk every 16.666 ns, so the offset
+  // between a ctrl_clk edge and a cause edge steps through 3.333 ns within
+  // 100 ns, and an offset is found to within 1.7 ns.
+  task automatic pick_edges(bit lane, realtime delay, output realtime write_edge, output realtime cause_edge);
+    realtime period = 2.0 * core_period;
+    realtime advance = period * $ceil(((delay < 0.0) ? 40.0 - delay : 40.0) / period);
+    realtime grid;
+    forever begin
+      @(posedge ctrl_clk);
+      write_edge = $realtime + advance;
+      grid = lane ? peer_word_time : rmii_edge_time;
+      cause_edge = grid + 20.0 * $floor((write_edge + delay - grid) / 20.0 + 0.5);
+      if (cause_edge > $realtime + 10.0 && cause_edge - write_edge - delay <= 1.7 &&
+          write_edge + delay - cause_edge <= 1.7)
+        return;
+    end
+  endtask
+
+  // Called 5 ns ahead of the cause edge. The frame is cut after its
+  // sequence number, where the converter has already counted it lost.
+  task automatic start_cause(bit lane);
+    if (lane) begin
+      peer.strict = 0;
+      peer.link_reset();
+    end else begin
+      SendItem item;
+      item = queue_frame(0, ethernet_frame(stream_da[0], stream_vid[0], 3'd0, 16'd1, Bench::make_payload(0, 8)));
+      item.truncate_at = 24;
+    end
+  endtask
+
+  // The link must be up again before the next trial, and its return sets bit 0
+  task automatic end_cause(bit lane, int ups);
+    if (lane) begin
+      wait_link_up(ups);
+      peer.strict = 1;
+    end else begin
+      Bench::wait_phys_idle();
+    end
+    Bench::write_ok(REG_IRQ_STATUS, 32'h3);
+  endtask
+
+  task automatic wait_irq(bit level, output realtime edge_time);
+    for (int n = 0; n < 1000; n++) begin
+      @(posedge ctrl_clk);
+      #0.5;
+      if (irq == level) begin
+        edge_time = $realtime - 0.5;
+        return;
+      end
+    end
+    bench_error($sformatf("irq: not %0d within 1000 ctrl cycles", level));
+    edge_time = $realtime;
+  endtask
+
+  // Time from a cause edge to irq rising, less the time from a write's
+  // ctrl_clk edge to irq falling as it clears the bit. The difference is the
+  // offset at which the event meets the write, to within two core cycles
+  // because irq samples on every second core edge.
+  task automatic clear_center(bit lane, output realtime center);
+    bit [31:0] mask = lane ? 32'h1 : 32'h2;
+    int ups = peer.link_ups;
+    realtime write_edge;
+    realtime cause_edge;
+    realtime rise;
+    realtime fall;
+
+    pick_edges(lane, 0.0, write_edge, cause_edge);
+    #(cause_edge - 5.0 - $realtime);
+    start_cause(lane);
+    wait_irq(1, rise);
+
+    @(posedge ctrl_clk);
+    write_edge = $realtime + 4.0 * core_period;
+    #(write_edge - 5.0 - $realtime);
+    fork
+      Bench::write_ok(REG_IRQ_STATUS, mask);
+      wait_irq(0, fall);
+    join
+    center = (fall - write_edge) - (rise - cause_edge);
+    $display("[%0t] irq_clear: bit %0d, irq %0.3f ns after the cause and %0.3f ns after a clearing write", $time,
+             lane ? 0 : 1, rise - cause_edge, fall - write_edge);
+    end_cause(lane, ups);
+  endtask
+
+  // One write of IRQ_STATUS with the cause edge at delay from the write's
+  // ctrl_clk edge. A bit written with 0 goes with a clear of the other bit.
+  task automatic clear_trial(bit lane, bit written, realtime delay, output ClearTrial trial);
+    bit [31:0] mask = lane ? 32'h1 : 32'h2;
+    bit [31:0] data = written ? mask : mask ^ 32'h3;
+    int ups = peer.link_ups;
+    realtime write_edge;
+    realtime cause_edge;
+    bit [31:0] value;
+
+    pick_edges(lane, delay, write_edge, cause_edge);
+    fork
+      begin
+        #(cause_edge - 5.0 - $realtime);
+        start_cause(lane);
+      end
+      begin
+        #(write_edge - 5.0 - $realtime);
+        Bench::write_ok(REG_IRQ_STATUS, data);
+      end
+    join
+
+    // read well before the link returns, which takes over 5 us
+    #1us;
+    Bench::read_ok(REG_IRQ_STATUS, value);
+    trial.delay = cause_edge - write_edge;
+    trial.status = value[lane ? 0 : 1];
+    trial.line = irq;
+    end_cause(lane, ups);
+  endtask
+
+  // Outcomes in order of the cause's delay. Written with 1, the bit must read
+  // 0 while the event comes before the write and 1 from the cycle of the write on.
+  task automatic clear_sweep(bit lane, bit written, realtime center);
+    ClearTrial trials[$];
+    ClearTrial trial;
+    string pattern = "";
+    int changes = 0;
+    int index = lane ? 0 : 1;
+
+    for (int step = -CLEAR_STEPS; step <= CLEAR_STEPS; step++) begin
+      clear_trial(lane, written, center + 0.4 * core_period * step, trial);
+      trials.push_back(trial);
+    end
+    trials.sort(t) with (t.delay);
+
+    foreach (trials[i]) begin
+      pattern = {pattern, trials[i].status ? "1" : "0"};
+      if (i > 0 && trials[i].status != trials[i - 1].status)
+        changes++;
+      if (trials[i].line != trials[i].status)
+        bench_error($sformatf("irq: %0d with IRQ_STATUS bit %0d at %0d, cause %0.3f ns after the write", trials[i].line,
+                              index, trials[i].status, trials[i].delay));
+      if (!written && !trials[i].status)
+        bench_error($sformatf("irq: IRQ_STATUS bit %0d written with 0 lost its event, cause %0.3f ns after the write",
+                              index, trials[i].delay));
+    end
+    if (written && (trials[0].status || !trials[$].status || changes != 1))
+      bench_error($sformatf("irq: IRQ_STATUS bit %0d written with 1 gave %s over the sweep, expected 0 then 1",
+                            index, pattern));
+    $display("[%0t] irq_clear: bit %0d written with %0d, cause %0.3f to %0.3f ns after the write: %s", $time, index,
+             written, trials[0].delay, trials[$].delay, pattern);
+  endtask
+
+  task automatic check_clear_events();
+    realtime center;
+    bit [31:0] lost;
+    int ups;
+    int frames = 1 + 2 * (2 * CLEAR_STEPS + 1);
+
+    // link changes from the far end
+    Bench::write_ok(REG_IRQ_STATUS, 32'h3);
+    Bench::write_ok(REG_IRQ_ENABLE, 32'h1);
+    clear_center(1, center);
+    clear_sweep(1, 1, center);
+    clear_sweep(1, 0, center);
+
+    // frames lost while the lane is in reset
+    ups = peer.link_ups;
+    peer.strict = 0;
+    lane_rst_n = 0;
+    #1us;
+    Bench::write_ok(REG_IRQ_STATUS, 32'h3);
+    Bench::write_ok(REG_IRQ_ENABLE, 32'h2);
+    Bench::read_ok(CONV_E2L_LOST, lost);
+    clear_center(0, center);
+    clear_sweep(0, 1, center);
+    clear_sweep(0, 0, center);
+    Bench::expect_delta(CONV_E2L_LOST, lost, frames, frames, "E2L_LOST over the lost frame sweeps");
+    lane_rst_n = 1;
+    wait_link_up(ups);
+    peer.strict = 1;
   endtask
 
 
@@ -1460,6 +1724,7 @@ module spey_gw_tb;
       Bench::send_stream(7, 16'(n), 100);
     Bench::wait_delivered(200us, "after receiver corner cases");
     transmit_underrun();
+    slow_line();
     capture_pulses();
   endtask
 
@@ -1536,6 +1801,44 @@ module spey_gw_tb;
                           p ? "egress B TX_FRAMES" : "egress A TX_FRAMES");
       Bench::expect_delta((p ? RMII_B : RMII_A) + 16'h004, received_bad[p], 0, 0,
                           p ? "RMII B RX_BAD" : "RMII A RX_BAD");
+    end
+  endtask
+
+  // Slow line. The egress ports pace frames for a 20 ns rmii_clk with 1 us to spare, so at
+  // that period a MAC's FIFO is empty through every gap. At 25 ns the line falls behind, the
+  // next frame waits in the FIFO at each frame end, and only the MAC's own gap holds it back.
+  task automatic slow_line();
+    bit [31:0] mac_sent [2];
+    bit [31:0] egress_sent [2];
+    int shortest;
+
+    Bench::wait_phys_idle();
+    for (int p = 0; p < 2; p++) begin
+      Bench::read_ok((p ? RMII_B : RMII_A) + 16'h008, mac_sent[p]);
+      Bench::read_ok((p ? EGRESS_B : EGRESS_A) + 16'h040, egress_sent[p]);
+    end
+    phy_a.gap_shortest = -1;
+    phy_b.gap_shortest = -1;
+
+    @(posedge rmii_clk);
+    rmii_period = 25.0;
+    for (int n = 0; n < 3; n++)
+      void'(Bench::send_lane_packet(4, 300));
+    Bench::wait_delivered(200us, "on a slow line");
+    Bench::wait_phys_idle();
+    @(posedge rmii_clk);
+    rmii_period = 20.0;
+
+    // Both ports must have run back to back, or the gap was not tried
+    for (int p = 0; p < 2; p++) begin
+      shortest = p ? phy_b.gap_shortest : phy_a.gap_shortest;
+      $display("[%0t] rmii %0d: shortest gap on the slow line %0d rmii_clk cycles", $time, p, shortest);
+      if (shortest < 0 || shortest > 96)
+        bench_error($sformatf("rmii %0d: frames on the slow line were not back to back", p));
+      Bench::expect_delta((p ? RMII_B : RMII_A) + 16'h008, mac_sent[p], 3, 3,
+                          p ? "RMII B TX_FRAMES" : "RMII A TX_FRAMES");
+      Bench::expect_delta((p ? EGRESS_B : EGRESS_A) + 16'h040, egress_sent[p], 3, 3,
+                          p ? "egress B TX_FRAMES" : "egress A TX_FRAMES");
     end
   endtask
 
@@ -1757,7 +2060,6 @@ module spey_gw_tb;
     bit [1:0] response;
     bit [15:0] counters [6] = '{LANE_RX_FRAMES, EGRESS_A + 16'h040, TXQ_LOST, CONV_L2E_PACKETS, FRER_PASSED,
                                RMII_A + 16'h000};
-    bit [1:0] answers [6] = '{OKAY, OKAY, OKAY, SLVERR, SLVERR, SLVERR};
 
     // write and read of one register in one cycle
     check_pair(REG_SCRATCH, 32'h0F1E_2D3C, 0, 32'h0F1E_2D3C, 32'hFFFF_FFFF, "SCRATCH");
@@ -1783,9 +2085,8 @@ module spey_gw_tb;
     foreach (counters[i]) begin
       Bench::read_ok(counters[i], previous);
       Bench::write(counters[i], 32'h0, response);
-      if (response != answers[i])
-        bench_error($sformatf("axi: write to counter %h answered %0d, expected %0d", counters[i], response,
-                              answers[i]));
+      if (response != SLVERR)
+        bench_error($sformatf("ro_write: write to counter %h answered %0d, expected SLVERR", counters[i], response));
       Bench::read_expect(counters[i], previous);
     end
 
@@ -1998,6 +2299,170 @@ module spey_gw_tb;
     Bench::write_ok(EGRESS_A, 32'h1);
     Bench::wait_delivered(300us, "GATE_CONTROL written during a frame");
     Bench::write_ok(EGRESS_A, 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Read-ahead across a long entry, and a change requested at a gate opening
+  // ==========================================================================
+
+  // TSN time at the next rising edge of a port's transmit enable
+  task automatic next_frame_start(int port, output longint start);
+    if (port == 0)
+      @(posedge rmii_a_tx_en);
+    else
+      @(posedge rmii_b_tx_en);
+    start = Bench::tsn_now();
+  endtask
+
+  // Classes 3 and 7 are open for 10 us, 9.6 us and 518.4 us, then every gate
+  // is closed for 60 us. Seen from the first entry, the long entry ends 8,250
+  // units of 64 ns ahead, a read-ahead sum past 13 bits. Class 5 is open for
+  // the first 10 us only.
+  task automatic long_entry_window();
+    bit [7:0] gates[$] = '{8'hA8, 8'h88, 8'h88, 8'h00};
+    longint intervals[$] = '{10_000, 9_600, 518_400, 60_000};
+    longint cycle = 598_000;
+    longint base;
+    longint opening;
+    longint start [2];
+    bit [31:0] dropped [2];
+    LanePacket fitting;
+    LanePacket oversize;
+
+    base = Bench::align_up(Bench::tsn_now() + 20_000, 1000);
+    Bench::program_gates(gates, intervals, cycle, base);
+    Bench::read_ok(EGRESS_A + 16'h044, dropped[0]);
+    Bench::read_ok(EGRESS_B + 16'h044, dropped[1]);
+
+    // Queued while every gate is closed, before the second cycle starts. The
+    // class 7 frames follow later, so that they do not hold back the buffer
+    // space of the longer class 3 frame.
+    Bench::wait_tsn(base + 540_000);
+    fitting = Bench::send_lane_packet(3, 1000);
+    oversize = Bench::send_lane_packet(5, 240);
+    Bench::l2e_make_optional(oversize);
+    Bench::wait_tsn(base + 565_000);
+    for (int n = 0; n < 22; n++)
+      void'(Bench::send_lane_packet(7, 240));
+
+    // Class 7 leaves as the 538 us window opens, and its 22 frames fill the
+    // window, so the class 3 frame waits through the whole cycle. The window
+    // that it fits must keep it from the oversize drop at the next cycle start.
+    opening = base + cycle;
+    Bench::wait_tsn(opening - 1_000);
+    fork
+      next_frame_start(0, start[0]);
+      next_frame_start(1, start[1]);
+    join
+    for (int p = 0; p < 2; p++) begin
+      $display("[%0t] gate_wrap: rmii %0d started its first frame %0d ns after the window opened", $time, p,
+               start[p] - opening);
+      if (start[p] > opening + 5_000)
+        bench_error($sformatf("gate_wrap: rmii %0d held class 7 for %0d ns after its 538 us window opened",
+                              p, start[p] - opening));
+    end
+    Bench::wait_delivered(900us, "gate_wrap: window across a 518.4 us entry");
+
+    for (int p = 0; p < 2; p++) begin
+      bit waiting = 0;
+      foreach (l2e_queue[p][3][i])
+        if (l2e_queue[p][3][i] == fitting)
+          bench_error($sformatf("gate_wrap: rmii %0d did not send the class 3 frame, which fits its 538 us window",
+                                p));
+      foreach (l2e_queue[p][5][i])
+        if (l2e_queue[p][5][i] == oversize)
+          waiting = 1;
+      if (!waiting)
+        bench_error($sformatf("gate_wrap: rmii %0d sent the class 5 frame, longer than its 10 us window", p));
+    end
+    Bench::l2e_make_optional(fitting);
+    Bench::expect_delta(EGRESS_A + 16'h044, dropped[0], 1, 1, "gate_wrap: DROPPED_OVERSIZE A");
+    Bench::expect_delta(EGRESS_B + 16'h044, dropped[1], 1, 1, "gate_wrap: DROPPED_OVERSIZE B");
+    Bench::gates_off();
+  endtask
+
+  // Class 6 waits behind a closed entry. Port A's list change is requested so
+  // that its 33-cycle search spans the opening of the gate, and the change
+  // falls 10 us after the opening, inside the 28 us that the frame takes.
+  task automatic change_search_at_opening();
+    bit [7:0] gates[$] = '{8'hBF, 8'hFF};
+    longint intervals[$] = '{100_000, 100_000};
+    bit [31:0] next_list [$] = '{{8'hBF, 24'd30_000}, {8'hFF, 24'd70_000}};
+    GateEpoch epoch = new;
+    longint base;
+    longint opening;
+    longint change;
+    longint answer;
+    longint start;
+    bit [1:0] response;
+    realtime called;
+    realtime latency;
+    realtime due;
+
+    base = Bench::align_up(Bench::tsn_now() + 20_000, 1000);
+    Bench::program_gates(gates, intervals, 200_000, base);
+    opening = base + 100_000;
+    change = opening + 10_000;
+
+    // port A's next list, written after the swap into the bank it left
+    Bench::wait_tsn(base + 2_000);
+    foreach (next_list[i])
+      Bench::write_ok(EGRESS_A + 16'h400 + 16'(4 * i), next_list[i]);
+    Bench::write_ok(EGRESS_A + 16'h004, 32'd2);
+    Bench::write_ok(EGRESS_A + 16'h010, 32'(change >> 32));
+    Bench::write_ok(EGRESS_A + 16'h014, 32'(change));
+    void'(Bench::send_lane_packet(6, 300));
+
+    // Answer latency of a write to this window, called just after a ctrl_clk
+    // edge. The request below is placed from it to within a core cycle.
+    @(posedge ctrl_clk);
+    #2;
+    called = $realtime;
+    fork
+      Bench::write_ok(EGRESS_A + 16'h008, 32'd100_000);
+      begin
+        @(posedge s_axi_bvalid);
+        latency = $realtime - called;
+      end
+    join
+
+    // request answered about 8 core cycles before the gate opens
+    due = core_release + (real'(opening) / STEP_NS + 2.0 - 8.0) * core_period - latency;
+    @(posedge ctrl_clk);
+    while ($realtime + 2.0 * core_period + 2.0 <= due)
+      @(posedge ctrl_clk);
+    #2;
+    if (rmii_a_tx_en)
+      bench_error("gate_search: rmii 0 still sending as the gate opens, so the case was not reached");
+    fork
+      Bench::write(EGRESS_A + 16'h018, 32'h1, response);
+      begin
+        @(posedge s_axi_bvalid);
+        answer = Bench::tsn_now();
+        epoch.start = change;
+        epoch.base = change;
+        epoch.cycle = 100_000;
+        epoch.gates = '{8'hBF, 8'hFF};
+        epoch.interval = '{30_000, 70_000};
+        gate_schedule[0].epochs.push_back(epoch);
+      end
+      next_frame_start(0, start);
+    join
+
+    // The search starts about 4 cycles before the answer and runs for 33, so an
+    // answer up to 160 ns before the opening puts the opening inside it.
+    $display("[%0t] gate_search: CONFIG_CHANGE answered %0d ns before the gate opens, change at TSN %0d", $time,
+             opening - answer, change);
+    if (response != OKAY)
+      bench_error($sformatf("gate_search: CONFIG_CHANGE answered %0d", response));
+    if (answer > opening || answer < opening - 160)
+      bench_error($sformatf("gate_search: CONFIG_CHANGE answered at TSN %0d, not within 160 ns before the gate opens at %0d, so the case was not reached",
+                            answer, opening));
+    if (start < change)
+      bench_error($sformatf("gate_search: rmii 0 started a class 6 frame at TSN %0d, before the list change at %0d that it overruns",
+                            start, change));
+    Bench::wait_delivered(300us, "gate_search: class 6 frame at a change requested as its gate opens");
+    Bench::gates_off();
   endtask
 
 endmodule

@@ -93,6 +93,8 @@ module spey_rmii_phy
   time         frame_start;
   time         last_end = 0;
   bit          seen_any = 0;
+  int          gap_cycles = 0;
+  int          gap_shortest = -1;
   int          frames_received = 0;
   int          bad_frames = 0;
   bit          allow_bad = 0;
@@ -100,6 +102,8 @@ module spey_rmii_phy
 
   EthernetFrame cut_frames[$];
 
+  // The gap is counted in rmii_clk cycles, 96 bit times being 48 dibits, so that it holds
+  // at every clock period that a run sets
   always @(negedge rmii_clk) begin
     if (!running) begin
     end else if (tx_en) begin
@@ -107,16 +111,23 @@ module spey_rmii_phy
         receiving = 1;
         frame_start = $time;
         dibits.delete();
-        if (seen_any && frame_start - last_end < 48 * 20.0 - 1.0 && !allow_bad)
-          bench_error($sformatf("rmii %0d: interframe gap %0t below 12 bytes", PORT,
-                                frame_start - last_end));
+        if (seen_any && !allow_bad) begin
+          if (gap_shortest < 0 || gap_cycles < gap_shortest)
+            gap_shortest = gap_cycles;
+          if (gap_cycles < 48)
+            bench_error($sformatf("rmii %0d: interframe gap of %0d rmii_clk cycles (%0t) below 12 bytes",
+                                  PORT, gap_cycles, frame_start - last_end));
+        end
       end
       dibits.push_back(txd);
     end else if (receiving) begin
       receiving = 0;
       last_end = $time;
       seen_any = 1;
+      gap_cycles = 1;
       finish_frame();
+    end else begin
+      gap_cycles++;
     end
   end
 
