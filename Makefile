@@ -42,11 +42,12 @@ lint:
 # another. It also carries the hold checks of the two-cycle configuration reads,
 # which bind into RTL units. The sign-off design check refuses a bench file that
 # reaches inside the design, so design.json does not list them.
+VERILATOR_JOBS ?= 8
 BENCH_CHECKS := tb/spey_config_hold_check.sv tb/spey_irq_clear_check.sv
 
 $(BUILD)/bench/Vspey_gw_tb: $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKS) design.json
 	@mkdir -p $(BUILD)/bench
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	verilator --binary --timing -j $(VERILATOR_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 	  --timescale 1ns/1ps -DFUNCTIONAL --top-module spey_gw_tb --Mdir $(BUILD)/bench -o Vspey_gw_tb \
 	  $(SRAM_MODELS) $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v $(DESIGN_FILES) $(BENCH_FILES) $(BENCH_CHECKS) > $(BUILD)/bench/build.log 2>&1 \
 	  || { grep -m5 "%Error" $(BUILD)/bench/build.log; exit 1; }

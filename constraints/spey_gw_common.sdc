@@ -59,7 +59,7 @@ set_false_path -hold -from $reset_ports -comment "asynchronous resets have no ho
 if {$two_cycle_requests} {
   set request_fields [get_cells {u_regs.request_addr* u_regs.request_wdata* u_regs.request_strobe_full* u_regs.busy_write*}]
   set_multicycle_path -setup 2 -from $request_fields -to [get_clocks core_clk] -comment "request held from two core cycles before its first use"
-  set_multicycle_path -hold 1 -from $request_fields -to [get_clocks core_clk] -comment "hold of the two-cycle request paths stays at the launch edge"
+  set_multicycle_path -hold -end 1 -from $request_fields -to [get_clocks core_clk] -comment "hold counted in core_clk cycles (-end), so it stays at the launch edge"
 }
 
 # ----------------------------------------------------------------------------
@@ -79,12 +79,12 @@ if {$two_cycle_reads} {
   # patterns must not observe these D pins (doc/integration.rst, test protocol).
   set read_offsets [get_cells {u_regs.request_addr* u_regs.window* u_frer.access_addr* u_frer.access_read* u_conv.u_registers.read_offset* u_tsx.read_index* u_tsx.read_outside* u_tsx.read_pending* u_lane_txq.u_core.read_lost* u_lane_txq.u_core.read_standby_dropped* u_egress_*.u_gate.reply_offset* u_egress_*.u_gate.reply_list*}]
   set_multicycle_path -setup 2 -from $read_offsets -to $read_data_pins -comment "read offsets held one cycle past reg_ready"
-  set_multicycle_path -hold 1 -from $read_offsets -to $read_data_pins -comment "hold of the two-cycle register read stays at the launch edge"
+  set_multicycle_path -hold -end 1 -from $read_offsets -to $read_data_pins -comment "hold counted in capture cycles (-end), so it stays at the launch edge"
 
   # Configuration registers change only in a selected register write, and a unit is
   # selected only in the first cycle of an access (assertion in spey_regs), so they
   # hold through a read as the offsets do
   set read_configuration [get_cells {u_frer.u_cam.entry_valid* u_frer.u_cam.entry_da* u_frer.control_interval* u_conv.u_registers.destination* u_conv.u_registers.source* u_conv.u_registers.ethertype* u_conv.u_registers.pcp* u_conv.u_registers.vid* u_tsx.tsn_step* u_tsx.lane_step* u_tsx.l2t_reference_in* u_tsx.l2t_reference_out* u_tsx.l2t_ratio* u_tsx.t2l_reference_in* u_tsx.t2l_reference_out* u_tsx.t2l_ratio* u_egress_*.u_gate.gate_enable* u_egress_*.u_gate.admin_length* u_egress_*.u_gate.admin_cycle*}]
   set_multicycle_path -setup 2 -from $read_configuration -to $read_data_pins -comment "configuration written only by a register write, one access at a time"
-  set_multicycle_path -hold 1 -from $read_configuration -to $read_data_pins -comment "hold of the two-cycle configuration read stays at the launch edge"
+  set_multicycle_path -hold -end 1 -from $read_configuration -to $read_data_pins -comment "hold counted in capture cycles (-end), so it stays at the launch edge"
 }
