@@ -181,7 +181,9 @@ A data frame is an SDF, up to 64 data words, at most one end marker (EOP or EEP)
 and an EDF. It carries words of one packet only, so a transmitter ends the data
 frame at every end marker and a new packet always starts in a new data frame. The
 CRC-16 is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value 0xFFFF) over every
-byte from the SDF to the end marker, most significant byte of each word first. The
+byte from the SDF to the end marker and then the EDF's code and sequence number,
+most significant byte of each word first, so a damaged sequence number fails the
+CRC. The
 CRC-8 of ACK, NACK and FCT uses polynomial 0x07 with initial value 0 over bits 31
 to 8 of the word.
 

@@ -1606,7 +1606,7 @@ module spey_gw_tb;
       crc = crc16_word(crc, word);
       peer.inject(word, n == 3);
     end
-    peer.inject({CODE_EDF, next, crc}, 1);
+    peer.inject({CODE_EDF, next, crc16_byte(crc16_byte(crc, CODE_EDF), next)}, 1);
     for (int n = 0; n < 2; n++) begin
       word = {CODE_SDF, 24'h0};
       crc = crc16_word(16'hFFFF, word);
@@ -1617,7 +1617,7 @@ module spey_gw_tb;
       word = {CODE_EOP, 24'h0};
       crc = crc16_word(crc, word);
       peer.inject(word, 1);
-      peer.inject({CODE_EDF, 8'(next + 3 + n), crc}, 1);
+      peer.inject({CODE_EDF, 8'(next + 3 + n), crc16_byte(crc16_byte(crc, CODE_EDF), 8'(next + 3 + n))}, 1);
     end
     #2us;
     if (peer.nacks_received - nacks != 1)

@@ -235,6 +235,7 @@ module spey_lane_peer
       item.words.push_back(word);
       item.control.push_back(1);
     end
+    crc = crc16_byte(crc16_byte(crc, CODE_EDF), transmit_sequence);
     item.words.push_back({CODE_EDF, transmit_sequence, crc});
     item.control.push_back(1);
 
@@ -566,7 +567,7 @@ module spey_lane_peer
 
   function automatic void receive_frame(bit [31:0] edf);
     int offset;
-    bit crc_good = frame_crc == edf[15:0];
+    bit crc_good = crc16_byte(crc16_byte(frame_crc, edf[31:24]), edf[23:16]) == edf[15:0];
     if (link_state != LINK_UP)
       return;
     if (corrupt_received_frame > 0) begin
