@@ -149,11 +149,13 @@ The address space is divided into windows of 4 KB, one for each unit. An access 
 an unused window or offset is answered with SLVERR. A read answered with SLVERR
 returns 0 as its data, also when a core reset cuts it. Reads from an unused offset
 of the lane and converter windows are the exception, and their data are not defined.
-Registers are 32 bits wide and reset to 0 unless stated.
+Registers are 32 bits wide and reset to 0 unless stated. Bits that a register does
+not list read 0, and writes to them are ignored.
 
 Counters (RO) count events from reset and wrap. RMII RX_GOOD and TX_FRAMES have 24
 bits and every other counter 16 bits, read as the low bits of the register. No
-counter can be written or cleared.
+counter can be written. Counters are cleared by core_rst_n. LOST and
+STANDBY_DROPPED are also cleared by lane_rst_n.
 
 A write to a read-only word (RO), counter or not, leaves the word unchanged. In
 release 1.2 it is answered with SLVERR in every window. Releases 1.0 and 1.1
@@ -175,7 +177,9 @@ Offset   Name          Access  Fields
 =======  ============  ======  ======================================================
 0x000    ID            RO      0x53504757
 0x004    SCRATCH       RW
-0x008    IRQ_STATUS    W1C     Bit 0 link state changed, bit 1 a frame was lost
+0x008    IRQ_STATUS    W1C     Bit 0 link state changed, bit 1 a frame was lost,
+                               set by a count of E2L_LOST, LOST or either
+                               port's DROPPED_OVERSIZE
 0x00C    IRQ_ENABLE    RW      Same bits; irq is the OR of status and enable
 =======  ============  ======  ======================================================
 
@@ -187,7 +191,8 @@ Offset   Name          Access  Fields
 =======  ============  ======  ======================================================
 0x000    STATUS        RO      Bit 0 link up
 0x004    RX_FRAMES     RO      Data frames delivered
-0x008    RX_ERRORS     RO      Data frames with a bad CRC or a sequence gap
+0x008    RX_ERRORS     RO      Data frames and FCTs with a bad CRC or a sequence
+                               gap, frames cut short, and EDFs outside a frame
 0x00C    TX_REPLAYS    RO      Replays started by a NACK or a time-out
 =======  ============  ======  ======================================================
 
@@ -200,9 +205,11 @@ belongs to the port, because the A and B networks see the gateway as two station
 =============  ============  ======  =================================================
 Offset         Name          Access  Fields
 =============  ============  ======  =================================================
-0x000          E2L_DISCARD   RO      Frames without 802.1Q tag, R-TAG or stream
+0x000          E2L_DISCARD   RO      Frames without 802.1Q tag, R-TAG or stream,
+                                     also frames that end before byte 22
 0x004          E2L_LOST      RO      Frames lost for want of a lane-bound page, or
-                                     arriving while the lane is down
+                                     arriving while lane_rst_n holds the lane in
+                                     reset
 0x008          L2E_PACKETS   RO      Lane packets committed to the egress buffers
 0x010          SA_A_HI       RW      Bits 15-0: port A source address 47-32
 0x014          SA_A_LO       RW      Port A source address 31-0
@@ -250,8 +257,9 @@ Offset   Name            Access  Fields
 CAM entry i (i below STREAM_COUNT) is at 0x400 + 8 x i. The stream table and the
 recovery history are reached through TABLE_CMD. A read of TABLE_CMD returns the
 last command with the busy bit in bit 31, which equals TABLE_STATUS bit 0, so
-software can poll either register after a command. TABLE_CMD reads back in the
-same way in every release.
+software can poll either register after a command. Tables 2 and 3 are answered
+with SLVERR. An index at or above STREAM_COUNT reaches an entry that no stream
+uses.
 
 ==============  ==============  ======  ===============================================
 Offset          Name            Access  Fields
@@ -264,8 +272,13 @@ Offset          Name            Access  Fields
 0x008           TABLE_DATA_HI   RW      Entry bits 63-32
 0x00C           TABLE_DATA_LO   RW      Entry bits 31-0
 0x010           TABLE_STATUS    RO      Bit 0 busy
-0x020           PASSED          RO      Copies passed
-0x024           DISCARDED       RO      Duplicates discarded
+0x020           PASSED          RO      Sequence numbers committed: passed copies
+                                        with a good FCS, and standby copies
+                                        promoted in their place
+0x024           DISCARDED       RO      Copies discarded: duplicates, copies
+                                        outside the window (also in
+                                        OUT_OF_WINDOW), and standby copies dropped
+                                        when the first copy commits
 0x028           OUT_OF_WINDOW   RO      Copies outside the recovery window
 0x02C           NO_STREAM       RO      Frames that match no enabled stream
 CAM + 0x0       CAM_HI          RW      Bit 31 valid, 15-0 DA 47-32
@@ -273,9 +286,10 @@ CAM + 0x4       CAM_LO          RW      DA 31-0
 ==============  ==============  ======  ===============================================
 
 A stream table entry holds enable (bit 63), VC (bits 62-60), the VID (bits
-43-32), the passed count (bits 31-16) and the discarded count (bits 15-0). A frame
-belongs to stream i when CAM entry i is valid and holds the frame's destination
-address, and stream table entry i is enabled and holds the frame's VID. The CAM
+43-32), the passed count (bits 31-16) and the discarded count (bits 15-0), which
+counts the stream's copies as DISCARDED does. A frame belongs to stream i when CAM
+entry i is valid and holds the frame's destination address, and stream table entry
+i is enabled and holds the frame's VID. The CAM
 matches on the destination address alone, so every stream must have its own
 destination address; where two valid entries hold one address, the lower index is
 taken. A history entry written as 0 puts the stream in the take-any state. The
@@ -297,7 +311,7 @@ Offset   Name              Access  Fields
 0x008    ADMIN_CYCLE_TIME  RW      Cycle time, ns
 0x010    ADMIN_BASE_HI     RW      Base time 63-32, TSN ns
 0x014    ADMIN_BASE_LO     RW      Base time 31-0
-0x018    CONFIG_CHANGE     WO      Write 1 to request the list change
+0x018    CONFIG_CHANGE     WO      Write 1 to request the list change; reads 0
 0x01C    STATUS            RO      Bit 0 change pending
 0x020    OPER_LENGTH       RO      Entries in the operational list
 0x024    OPER_CYCLE_TIME   RO      Operational cycle time, ns
@@ -654,8 +668,9 @@ The outcomes in the first cycles after a reset are listed below.
      - ``reset_ctrl``, ``reset_core``, ``registers``
    * - Frame or word in the first cycle after a reset
      - The lane accepts no data until link initialization completes. An RMII
-       frame whose SFD arrives in the first cycle after rmii_rst_n is released
-       is received normally, even when its preamble began during the reset. A
+       frame whose SFD's first dibit is sampled at the first rising edge of
+       rmii_clk after the release, or later, is received, even when its
+       preamble began during the reset. A
        frame whose SFD came before the release fails the preamble or FCS check
        and is dropped.
      - ``reset_lane``, ``reset_rmii``. A frame cut by the reset is checked only

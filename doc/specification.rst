@@ -18,6 +18,11 @@ The core moves one 32-bit word per cycle in each direction (3.84 Gb/s). The lane
 carries 16 bits at 100 MHz (1.6 Gb/s) and each RMII port 100 Mb/s, so the core
 never limits the lane.
 
+The lane payload rates are burst rates. The receive rate is the payload rate of
+back-to-back data frames that the far end sends while it holds credit, from empty
+egress buffers to the first token stall. The transmit rate is the payload rate at
+which a full lane-bound buffer empties once credit returns.
+
 Frames from the lane leave on both RMII ports as IEEE 802.1Q frames with an
 IEEE 802.1CB redundancy tag (R-TAG), each released inside its class's gate window.
 Frames from the two networks are identified as streams, duplicates are eliminated,
@@ -36,7 +41,8 @@ a repeat rewinds the VC's write position in both egress buffers to the last comm
 The converter writes the timestamp and payload of each lane packet into both
 egress frame buffers (replication). When the data frame that ends a packet is
 committed, the packet takes the next R-TAG sequence number of its VC and joins the
-class queue given by the VC's priority. Each egress port selects frames by strict
+class queue of the VC's PCP (TAG bits 14-12). A lane packet ended with EEP is
+discarded: no frame leaves, it takes no R-TAG number, and its space is freed. Each egress port selects frames by strict
 priority within open gate windows. Its framer restates the timestamp in TSN time
 and inserts the header, the padding and the FCS (computed 32 bits per cycle) as the
 frame is read out, and the RMII MAC sends it.
@@ -51,7 +57,8 @@ TX_FRAMES of the MAC and of the egress port.
 -------------------------------
 
 Each RMII MAC checks the CRC-32, timestamps the start-frame delimiter (SFD) in TSN
-time and passes the bytes to the core. The converter extracts the destination
+time and passes the bytes to the core. The MAC takes a preamble of 0 to 7 bytes
+before the SFD, with any 00 dibits before it. The converter extracts the destination
 address, VLAN ID and R-TAG sequence number and hands this tag to the elimination
 unit, which decides in exactly 8 core cycles whether the copy passes, is discarded
 or is held as a standby copy. A passed frame is written as a lane packet into the
@@ -225,7 +232,8 @@ empty retry buffer and no credit, so a reset of either end never leaves the othe
 with stale sequence numbers or credit. Credit is counted in 4 bits a VC, so the far
 end never holds more than 15 tokens of one VC. While the link is down the gateway
 accepts no data, grants no token and sends no ACK, and the core abandons every
-partial lane packet.
+partial lane packet. Ethernet frames that arrive while the link is down wait in the
+lane-bound buffer and leave after link up.
 
 The lane retry model (make model) checks this procedure with a window of 2,
 sequence numbers modulo 4, two resets and a channel that loses and damages words.
@@ -262,17 +270,17 @@ Bytes         Field
 18-19         Reserved, 0
 20-21         Sequence number
 22-23         EtherType
-24-31         Timestamp, TSN time
+24-31         Timestamp, TSN time, most significant byte first
 32-           Payload, 0 to 1,492 bytes
               Zero padding to 60 bytes
 last 4        FCS (IEEE 802.3 CRC-32)
 ============  ======================================================
 
 The largest frame is 1,528 bytes. Lane to Ethernet, the destination address, VID
-and EtherType come from the VC's registers, the PCP from the VC's priority map, the
+and EtherType come from the VC's registers, the PCP from the VC's TAG register, the
 source address from the port's register, and the sequence number from the VC's
-sequence generator. Ethernet to
-lane, a frame without 0x8100 at bytes 12-13 or 0xF1C1 at bytes 16-17 is discarded
+sequence generator. Each VC's R-TAG sequence number starts at 0 after a core reset
+and runs on over lane resets and link losses. Ethernet to lane, a frame without 0x8100 at bytes 12-13 or 0xF1C1 at bytes 16-17 is discarded
 and counted. Bytes 24-31 are not forwarded: the lane packet's timestamp is the
 MAC's SFD timestamp restated in lane time. Padding cannot be told from payload, so a
 padded frame reaches the lane with its padding.
@@ -339,7 +347,9 @@ blocks to one started packet at a time, so 8 x 5 + 19 = 59 of the 64 blocks are
 spoken for. Every VC can therefore start a packet, and every started packet can
 finish. A token is granted only if both buffers can hold it, and a granted token is
 never withdrawn. A head frame that is longer than every window of its class is
-dropped and counted, so that reserved space always returns.
+dropped and counted, so that reserved space always returns. A window runs from a
+gate's opening to its closing, across entries and cycle ends, counted up to the
+horizon. The head frame of a class that no entry opens is dropped too.
 
 4.3 Lane-bound buffer
 ---------------------
@@ -350,13 +360,16 @@ end marker never needs a page of its own. Once a VC has started a packet from on
 RMII port, that port keeps the VC until the packet's last page has been taken, so
 the two ports' packets never interleave on a VC. A passed copy that fails before
 any of its pages has left is freed without being sent; once a page has left, the
-last page carries EEP.
+last page carries EEP. A passed copy refused or abandoned for want of a page is not
+committed, so the other port's copy can take its place.
 Page descriptors (page, VC, words, end marker) cross from the core to lane_tx, and
 freed pages cross back, through two small Gray-pointer FIFOs. Each VC is released
 in its own order, so a VC without credit blocks no other. A VC without credit may
 hold at most six pages, and a VC with credit may use all eight (six waiting, one
 filling and one being sent). When no page is free, a standby copy is dropped before
-a passed frame is refused.
+a passed frame is refused. While a VC without credit holds six pages, two remain for
+the other VCs, so frames that both ports receive at once for other VCs can be lost
+for want of a page.
 
 5 Fixed-latency pipelines
 =========================
@@ -421,7 +434,8 @@ In one core cycle each egress port combines the gate states of the current entry
 the check that the head frame of each class ends before its gate closes, and strict
 priority over eight classes (class 7 highest). A frame's transmit time is computed
 when it is queued and counts the preamble, header, timestamp, payload, padding, FCS,
-interframe gap and a fixed allowance for the path to the RMII clock domain. The path
+interframe gap and an allowance of 1,000 ns for the path to the RMII clock domain,
+and the sum is rounded up to whole 64 ns units. The path
 must meet 8.333 ns in capture as in functional mode.
 
 6 Time
@@ -434,6 +448,7 @@ translator computes
     t_out = ref_out + (t_in - ref_in) x ratio
 
 with ratio in unsigned Q2.30 and the difference saturated to a signed 40-bit value.
+The product is rounded toward minus infinity.
 The reference pair and ratio of each direction are set by software. After reset
 both time bases start at 0 and both directions are the identity.
 
