@@ -141,7 +141,9 @@ module spey_conv_framer (
         frame_ready = frame_valid & (~enable | ~frame_first);
       end
       HEAD: begin
-        step        = load & frame_valid;
+        // Bytes 22 and 23 need no entry. With an empty payload both entries can be
+        // taken before byte 22, so HEAD goes on once the descriptor is taken.
+        step        = load & (frame_valid | descriptor_taken);
         frame_ready = step & (position == 11'd21);
       end
       STAMP: begin
