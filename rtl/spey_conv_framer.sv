@@ -138,7 +138,7 @@ module spey_conv_framer (
 
     case (state)
       IDLE: begin
-        frame_ready = frame_valid & (~enable | ~frame_first);
+        frame_ready = frame_valid & ~frame_first;
       end
       HEAD: begin
         // Bytes 22 and 23 need no entry. With an empty payload both entries can be
@@ -168,6 +168,12 @@ module spey_conv_framer (
     if ((state == HEAD || state == STAMP) && descriptor_taken && !stamp_held) begin
       stamp_valid = frame_valid;
       frame_ready = frame_valid & stamp_result_valid;
+    end
+
+    // While the MAC is in reset a started frame gives up its entries from the first
+    // cycle. The store withdraws a first entry left standing, and that frame waits.
+    if (!enable && state != IDLE) begin
+      frame_ready = frame_valid & ~entries_done;
     end
   end
 
@@ -202,9 +208,6 @@ module spey_conv_framer (
             descriptor_taken <= 1'b0;
             stamp_held       <= 1'b0;
             entries_done     <= 1'b0;
-          end else if (frame_valid && frame_first && !enable && !frame_last) begin
-            state        <= FLUSH;
-            entries_done <= 1'b0;
           end
         end
         HEAD: begin

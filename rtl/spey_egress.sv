@@ -9,6 +9,7 @@ module spey_egress (
   input  logic             rst_core_n,
   /* verilator lint_on SYNCASYNCNET */
   input  logic [63:0]      tsn_time,
+  input  logic             mac_up,
 
   input  logic             buffer_write,
   input  logic [8:0]       buffer_address,
@@ -81,6 +82,7 @@ module spey_egress (
     .frame_first        (frame_first),
     .frame_last         (frame_last),
     .frame_ready        (frame_ready),
+    .mac_up             (mac_up),
     .tick               (tick),
     .gate_open          (gate_open),
     .window_fits        (window_fits),

@@ -33,6 +33,7 @@ module spey_egress_store (
   output logic              frame_last,
   input  logic              frame_ready,
 
+  input  logic              mac_up,
   input  logic              tick,
   input  logic [7:0]        gate_open,
   input  logic [7:0]        window_fits,
@@ -150,7 +151,7 @@ module spey_egress_store (
         select_class = 3'(c);
       end
     end
-    if (drain_state != DRAIN_IDLE || busy_count != 11'd0) begin
+    if (drain_state != DRAIN_IDLE || busy_count != 11'd0 || !mac_up) begin
       select_valid = 1'b0;
     end
   end
@@ -173,8 +174,15 @@ module spey_egress_store (
   logic block_done;
   logic packet_done;
   logic frame_taken;
+  logic frame_withdrawn;
 
   assign frame_taken = frame_valid && frame_ready;
+
+  // While the MAC is in reset the framer takes every entry of a frame it has
+  // started, so a first entry left standing belongs to a frame not started. It
+  // returns to the head of its class and is selected again after the reset.
+  assign frame_withdrawn = drain_state == DRAIN_HOLD && drain_mode == MODE_SEND && drain_entry == 9'd0
+                        && frame_valid && !frame_ready && !mac_up;
 
   always_comb begin
     drain_read = drain_state == DRAIN_READ && !buffer_write && !frame_valid && !load_pending;
@@ -297,6 +305,11 @@ module spey_egress_store (
           if (drain_mode == MODE_LOAD) begin
             load_pending <= 1'b1;
             load_class <= drain_class;
+            drain_state <= DRAIN_IDLE;
+          end else if (frame_withdrawn) begin
+            frame_valid <= 1'b0;
+            busy_count <= '0;
+            head_valid[drain_class] <= 1'b1;
             drain_state <= DRAIN_IDLE;
           end else if (drain_mode == MODE_DROP || !frame_valid || frame_taken) begin
             drain_state <= DRAIN_NEXT;
