@@ -253,7 +253,9 @@ module spey_lane_rx (
   logic       nack_sent_q;
   logic       edf_good;
 
-  assign edf_good = ~frame_bad_q & (crc_q == rx_word_q[15:0]);
+  // The CRC in bits 15-0 follows the code and sequence number in bits 31-16,
+  // so a good EDF leaves a zero remainder through the whole word
+  assign edf_good = ~frame_bad_q & (crc_next == 16'h0000);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -166,6 +166,7 @@ module spey_lane_tx #(
   logic [31:0] marker_word;
   logic [31:0] frame_word;
   logic [15:0] frame_crc_next;
+  logic [15:0] edf_crc;
   logic [31:0] sdf_word;
   logic [15:0] sdf_crc;
   logic [2:0]  fct_vc;
@@ -182,6 +183,13 @@ module spey_lane_tx #(
     .crc_in  (crc_q),
     .data    (frame_word),
     .crc_out (frame_crc_next)
+  );
+
+  // EDF code and sequence number close the CRC
+  spey_lane_crc16 #(.WIDTH(16)) u_crc_edf (
+    .crc_in  (crc_q),
+    .data    ({CODE_EDF, frame_seq_q}),
+    .crc_out (edf_crc)
   );
 
   // SDF of a replay or of a new page
@@ -264,7 +272,7 @@ module spey_lane_tx #(
         send_word    = frame_word;
         send_control = (word_index_q == frame_words_q);
       end
-      SEND_EDF:        send_word = {CODE_EDF, frame_seq_q, crc_q};
+      SEND_EDF:        send_word = {CODE_EDF, frame_seq_q, edf_crc};
       SEND_ANSWER:     send_word = {answer_nack_q ? CODE_NACK : CODE_ACK, answer_seq_q, 8'd0, answer_crc};
       SEND_REPLAY_FCT: send_word = {CODE_FCT, 5'd0, fct_vc, fct_seq, fct_crc};
       SEND_NEW_FCT:    send_word = {CODE_FCT, 5'd0, fct_vc, fct_seq, fct_crc};
