@@ -365,6 +365,7 @@ module spey_gw #(
   logic        token_valid;
   logic [2:0]  token_vc;
   logic        token_ready;
+  logic        link_up_tx;
   logic        page_valid;
   logic [2:0]  page_vc;
   logic [2:0]  page_number;
@@ -402,6 +403,7 @@ module spey_gw #(
     .token_vc            (token_vc),
     .token_ready         (token_ready),
     .link_up_core        (link_up_core),
+    .link_up_tx          (link_up_tx),
     .reg_sel             (reg_sel[WINDOW_LANE]),
     .reg_write           (reg_write),
     .reg_addr            (reg_addr),
@@ -446,6 +448,7 @@ module spey_gw #(
     .lane_down_core_n    (lane_down_core_n),
     .rst_lane_tx_n       (rst_lane_tx_n),
     .core_down_lane_tx_n (core_down_lane_tx_n),
+    .link_up_tx          (link_up_tx),
     .txq_cmd_valid_a     (txq_cmd_valid_a),
     .txq_cmd_a           (txq_cmd_a),
     .txq_cmd_vc_a        (txq_cmd_vc_a),

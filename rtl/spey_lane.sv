@@ -28,6 +28,7 @@ module spey_lane (
   input  logic [2:0]  token_vc,
   output logic        token_ready,
   output logic        link_up_core,
+  output logic        link_up_tx,
 
   input  logic        reg_sel,
   // Every register is read only, so writes are answered and ignored
@@ -82,7 +83,6 @@ module spey_lane (
   // Receiver
   // --------------------------------------------------------------------------
 
-  logic        link_up_tx;
   logic        link_up_rx;
   logic        rx_word_valid;
   logic [37:0] rx_word_data;

@@ -9,6 +9,7 @@ module spey_lane_txq (
   input  logic        lane_down_core_n,
   input  logic        rst_lane_tx_n,
   input  logic        core_down_lane_tx_n,
+  input  logic        link_up_tx,
 
   // Ethernet-to-lane writer, port a
   input  logic        txq_cmd_valid_a,
@@ -78,9 +79,11 @@ module spey_lane_txq (
 
   logic        free_valid_lane;
   logic [2:0]  free_page_lane;
+  logic        free_lost_lane;
   logic        free_full_lane;
   logic        free_valid_core;
   logic [2:0]  free_page_core;
+  logic        free_lost_core;
 
   logic [7:0]  credit_core;
 
@@ -100,20 +103,21 @@ module spey_lane_txq (
     .rd_ready (desc_ready_lane)
   );
 
-  // Eight entries hold every page, so page_done never meets a full FIFO
+  // Eight entries hold every page, so a freed page never meets a full FIFO.
+  // The top bit marks the end page of a packet cut by a link loss.
   spey_async_fifo #(
-    .WIDTH      (3),
+    .WIDTH      (4),
     .DEPTH_LOG2 (3)
   ) u_free_fifo (
     .wr_clk   (clk_lane_tx),
     .wr_rst_n (lane_reset_n),
     .wr_valid (free_valid_lane),
-    .wr_data  (free_page_lane),
+    .wr_data  ({free_lost_lane, free_page_lane}),
     .wr_full  (free_full_lane),
     .rd_clk   (clk_core),
     .rd_rst_n (core_reset_n),
     .rd_valid (free_valid_core),
-    .rd_data  (free_page_core),
+    .rd_data  ({free_lost_core, free_page_core}),
     .rd_ready (1'b1)
   );
 
@@ -182,6 +186,7 @@ module spey_lane_txq (
     .desc_full   (desc_full_core),
     .free_valid  (free_valid_core),
     .free_page   (free_page_core),
+    .free_lost   (free_lost_core),
     .reg_sel     (reg_sel),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
@@ -194,11 +199,13 @@ module spey_lane_txq (
   spey_lane_txq_lane u_lane_side (
     .clk              (clk_lane_tx),
     .rst_n            (lane_reset_n),
+    .link_up          (link_up_tx),
     .desc_valid       (desc_valid_lane),
     .desc_data        (desc_data_lane),
     .desc_ready       (desc_ready_lane),
     .free_valid       (free_valid_lane),
     .free_page        (free_page_lane),
+    .free_lost        (free_lost_lane),
     .free_full        (free_full_lane),
     .page_valid       (page_valid),
     .page_vc          (page_vc),

@@ -28,6 +28,7 @@ module spey_lane_txq_core (
   input  logic                 desc_full,
   input  logic                 free_valid,
   input  logic [2:0]           free_page,
+  input  logic                 free_lost,
 
   // Register bus
   input  logic                 reg_sel,
@@ -544,21 +545,24 @@ module spey_lane_txq_core (
   logic       read_standby_dropped;
   logic [1:0] lost_passed_seen;
   logic [1:0] lost_standby_seen;
+  logic       lost_link_seen;
 
   // Events are registered first to keep the adders off the allocation path
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_passed_seen      <= '0;
       lost_standby_seen     <= '0;
+      lost_link_seen        <= 1'b0;
       lost_count            <= '0;
       standby_dropped_count <= '0;
       frame_lost            <= 1'b0;
     end else begin
       lost_passed_seen      <= lost_passed;
       lost_standby_seen     <= lost_standby;
-      lost_count            <= lost_count + 16'(lost_passed_seen[0]) + 16'(lost_passed_seen[1]);
+      lost_link_seen        <= free_valid && free_lost;
+      lost_count            <= lost_count + 16'(lost_passed_seen[0]) + 16'(lost_passed_seen[1]) + 16'(lost_link_seen);
       standby_dropped_count <= standby_dropped_count + 16'(lost_standby_seen[0]) + 16'(lost_standby_seen[1]);
-      frame_lost            <= |lost_passed_seen;
+      frame_lost            <= |lost_passed_seen || lost_link_seen;
     end
   end
 

@@ -5,6 +5,7 @@
 module spey_lane_txq_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        link_up,
 
   // Descriptors from the core, freed pages back
   input  logic        desc_valid,
@@ -12,6 +13,7 @@ module spey_lane_txq_lane (
   output logic        desc_ready,
   output logic        free_valid,
   output logic [2:0]  free_page,
+  output logic        free_lost,
   input  logic        free_full,
 
   // Lane transmitter
@@ -26,6 +28,9 @@ module spey_lane_txq_lane (
   input  logic        page_done,
   input  logic [2:0]  page_done_number
 );
+
+  localparam logic [1:0] END_NONE = 2'd0;
+  localparam logic [1:0] END_EOP  = 2'd1;
 
   // ==========================================================================
   // Waiting pages
@@ -44,6 +49,9 @@ module spey_lane_txq_lane (
   // A packet keeps its VC from its first page to its end page
   logic [7:0]       owner_valid;
   logic [7:0]       owner_port;
+
+  // Packets cut by a link loss, per VC
+  logic [7:0]       dropping;
 
   logic             offer_valid;
   logic [2:0]       offer_page;
@@ -87,7 +95,7 @@ module spey_lane_txq_lane (
 
     vc_ready = '0;
     for (int i = 0; i < 8; i++) begin
-      if (head_seen[i] && waiting[i] && vc_credit[stored_vc[i]]) begin
+      if (head_seen[i] && waiting[i] && vc_credit[stored_vc[i]] && !dropping[stored_vc[i]]) begin
         vc_ready[stored_vc[i]] = 1'b1;
       end
     end
@@ -123,6 +131,49 @@ module spey_lane_txq_lane (
   end
 
   // ==========================================================================
+  // Rest of a packet cut by a link loss
+  // ==========================================================================
+
+  // The far end starts a new packet at the first frame after link up, so the
+  // pages left of a packet that had begun to leave are freed unsent, in order.
+  // The VC stays owned until the end page has gone.
+  logic [7:0]       drop_candidate;
+  logic             drop;
+  logic             drop_end;
+  logic [2:0]       drop_page;
+  logic [2:0]       drop_vc;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      drop_candidate[i] = head_seen[i] && waiting[i] && dropping[stored_vc[i]];
+    end
+    drop_page = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (drop_candidate[i]) begin
+        drop_page = 3'(i);
+      end
+    end
+  end
+
+  // page_done has the free FIFO first
+  assign drop     = |drop_candidate && !page_done;
+  assign drop_end = drop && stored_end[drop_page] != END_NONE;
+  assign drop_vc  = stored_vc[drop_page];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dropping <= '0;
+    end else begin
+      if (!link_up) begin
+        dropping <= dropping | owner_valid;
+      end
+      if (drop_end) begin
+        dropping[drop_vc] <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Offer to the lane transmitter
   // ==========================================================================
 
@@ -144,6 +195,9 @@ module spey_lane_txq_lane (
       owner_valid <= '0;
       owner_port  <= '0;
     end else begin
+      if (drop_end) begin
+        owner_valid[drop_vc] <= 1'b0;
+      end
       if (take) begin
         offer_valid <= 1'b0;
         last_vc     <= page_vc;
@@ -177,6 +231,9 @@ module spey_lane_txq_lane (
       if (take) begin
         waiting[offer_page] <= 1'b0;
       end
+      if (drop) begin
+        waiting[drop_page] <= 1'b0;
+      end
       if (insert) begin
         waiting[insert_page]           <= 1'b1;
         stored_port[insert_page]       <= desc_data[17];
@@ -196,13 +253,18 @@ module spey_lane_txq_lane (
   // Freed pages
   // ==========================================================================
 
-  assign free_valid = page_done;
-  assign free_page  = page_done_number;
+  // An end page dropped with EOP counts its frame as lost. One that ends with
+  // EEP belongs to a frame that is already counted or bad.
+  assign free_valid = page_done || drop;
+  assign free_page  = page_done ? page_done_number : drop_page;
+  assign free_lost  = !page_done && stored_end[drop_page] == END_EOP;
 
   always_ff @(posedge clk) begin
     assert (!(insert && waiting[insert_page]));
-    assert (!(page_done && free_full));
+    assert (!(free_valid && free_full));
     assert (!(page_take && !page_valid));
+    assert (!(drop && offer_valid && offer_page == drop_page));
+    assert (!(drop && take && drop_vc == page_vc));
   end
 
 endmodule
