@@ -1627,6 +1627,164 @@ module spey_gw_tb;
     Bench::wait_delivered(100us, "delivery after sequence gaps");
   endtask
 
+  // ==========================================================================
+  // Receive ends, frame lengths and empty packets
+  // ==========================================================================
+
+  task automatic wait_lane_frame(E2lExpect e, time limit);
+    time start = $time;
+    while (!e.delivered && $time - start < limit)
+      #1000;
+  endtask
+
+  task automatic wait_matched(int from_a, int from_b, int count, time limit);
+    time start = $time;
+    while ((l2e_matched[0] - from_a < count || l2e_matched[1] - from_b < count) && $time - start < limit)
+      #1000;
+  endtask
+
+  // Frames whose crs_dv toggles over their last 1 to 4 bytes, on ports A and
+  // B in turn. Each must be received whole and leave on the lane.
+  task automatic crs_dv_toggle_at_end();
+    bytes_t frame;
+    E2lExpect e;
+    SendItem item;
+    bit [31:0] good;
+    bit [31:0] bad;
+    bit [31:0] good_after;
+    bit [31:0] bad_after;
+    bit [15:0] window;
+    int port;
+
+    for (int tail = 1; tail <= 4; tail++) begin
+      port = (tail % 2 == 0) ? 1 : 0;
+      window = port ? RMII_B : RMII_A;
+      Bench::wait_phys_idle();
+      Bench::read_ok(window, good);
+      Bench::read_ok(window + 16'h004, bad);
+      if (port == 0)
+        phy_a.crs_dv_toggle_bytes = tail;
+      else
+        phy_b.crs_dv_toggle_bytes = tail;
+      e = Bench::new_stream_frame(0, 16'(40 + tail), 60 + 13 * tail, frame);
+      item = Bench::queue_copy(e, frame, port);
+      Bench::decide(e);
+      wait (item.done);
+      phy_a.crs_dv_toggle_bytes = 0;
+      phy_b.crs_dv_toggle_bytes = 0;
+      wait_lane_frame(e, 50us);
+      Bench::read_ok(window, good_after);
+      Bench::read_ok(window + 16'h004, bad_after);
+      if (good_after - good != 1 || bad_after != bad || !e.delivered) begin
+        bench_error($sformatf("crs_dv_toggle: rmii %0d frame with crs_dv toggling over its last %0d bytes counted %0d in RX_GOOD and %0d in RX_BAD, expected 1 and 0, and %s the lane",
+                              port, tail, good_after - good, bad_after - bad,
+                              e.delivered ? "left on" : "never left on"));
+        e.optional = 1;
+      end
+    end
+    Bench::wait_delivered(100us, "frames with crs_dv toggling at their end");
+  endtask
+
+  // Lane packets of a header, a timestamp and EOP with no payload word, one
+  // at a time and then eight queued together. Each must leave both ports as a
+  // 64-byte frame with a good FCS. The packets are optional to the scoreboard,
+  // so that a cut one does not disturb the match of the next on its VC, and
+  // the frames matched on each port are counted instead.
+  task automatic empty_payload_packets();
+    LanePacket packet;
+    int matched [2] = '{l2e_matched[0], l2e_matched[1]};
+    int sent = 0;
+    string cuts;
+    EthernetFrame frame;
+
+    Bench::wait_phys_idle();
+    phy_a.cut_frames.delete();
+    phy_b.cut_frames.delete();
+    phy_a.allow_cut = 1;
+    phy_b.allow_cut = 1;
+    for (int v = 0; v < 8; v++) begin
+      packet = Bench::send_lane_packet(v, 0);
+      Bench::l2e_make_optional(packet);
+      sent++;
+      wait_matched(matched[0], matched[1], sent, 30us);
+    end
+    for (int v = 0; v < 8; v++) begin
+      packet = Bench::send_lane_packet(v, 0);
+      Bench::l2e_make_optional(packet);
+      sent++;
+    end
+    wait_matched(matched[0], matched[1], sent, 200us);
+    #5us;
+    Bench::drain_received();
+
+    for (int p = 0; p < 2; p++) begin
+      cuts = "";
+      for (int i = 0; i < (p ? phy_b.cut_frames.size() : phy_a.cut_frames.size()); i++) begin
+        frame = p ? phy_b.cut_frames[i] : phy_a.cut_frames[i];
+        cuts = {cuts, $sformatf(" %0d", frame.data.size())};
+      end
+      if (l2e_matched[p] - matched[p] != sent || cuts != "")
+        bench_error($sformatf("empty_payload: rmii %0d sent %0d of %0d lane packets with an empty payload as 64-byte frames, and cut frames with a bad FCS after bytes:%s",
+                              p, l2e_matched[p] - matched[p], sent, (cuts == "") ? " none" : cuts));
+    end
+    phy_a.allow_cut = 0;
+    phy_b.allow_cut = 0;
+    phy_a.cut_frames.delete();
+    phy_b.cut_frames.delete();
+    Bench::wait_delivered(100us, "after lane packets with an empty payload");
+  endtask
+
+  // Frames of 1,529, 1,600 and 2,000 bytes on port A, above the largest frame
+  // of 1,528 bytes. Each is counted in RX_BAD and leaves no good lane packet,
+  // and its sequence number stays uncommitted, so that a good frame that
+  // carries the same number afterwards is passed.
+  task automatic oversize_frames();
+    int lengths [3] = '{1529, 1600, 2000};
+    bytes_t frame;
+    E2lExpect oversize;
+    E2lExpect reuse;
+    bit [31:0] good;
+    bit [31:0] bad;
+    bit [31:0] good_after;
+    bit [31:0] bad_after;
+    bit [15:0] sequence_number;
+    string problems;
+
+    foreach (lengths[k]) begin
+      sequence_number = 16'(5 + k);
+      Bench::wait_phys_idle();
+      Bench::read_ok(RMII_A, good);
+      Bench::read_ok(RMII_A + 16'h004, bad);
+      oversize = Bench::new_stream_frame(4, sequence_number, lengths[k] - 36, frame);
+      oversize.optional = 1;
+      void'(Bench::queue_copy(oversize, frame, 0));
+      Bench::wait_phys_idle();
+      wait_lane_frame(oversize, 40us);
+      Bench::read_ok(RMII_A, good_after);
+      Bench::read_ok(RMII_A + 16'h004, bad_after);
+
+      reuse = Bench::new_stream_frame(4, sequence_number, 100, frame);
+      void'(Bench::queue_copy(reuse, frame, 0));
+      Bench::decide(reuse);
+      wait_lane_frame(reuse, 50us);
+
+      problems = "";
+      if (good_after != good || bad_after - bad != 1)
+        problems = {problems, $sformatf(", counted %0d in RX_GOOD and %0d in RX_BAD, expected 0 and 1",
+                                        good_after - good, bad_after - bad)};
+      if (oversize.delivered)
+        problems = {problems, $sformatf(", left on the lane as a good packet of %0d payload bytes, above 1,492",
+                                        oversize.payload.size())};
+      if (!reuse.delivered)
+        problems = {problems, $sformatf(", and a good frame with its sequence number %0d was then discarded, so the number was committed",
+                                        sequence_number)};
+      if (problems != "")
+        bench_error($sformatf("oversize: rmii 0 frame of %0d bytes%s", lengths[k], problems));
+      reuse.optional = 1;
+    end
+    Bench::wait_delivered(100us, "after frames longer than 1,528 bytes");
+  endtask
+
   task automatic run_corners();
     bit [31:0] lost;
     bit [31:0] standby;
@@ -1725,6 +1883,9 @@ module spey_gw_tb;
     Bench::wait_delivered(200us, "after receiver corner cases");
     transmit_underrun();
     slow_line();
+    crs_dv_toggle_at_end();
+    empty_payload_packets();
+    oversize_frames();
     capture_pulses();
   endtask
 

@@ -24,6 +24,10 @@ module spey_rmii_phy
   int      frames_sent = 0;
   longint  idle_cycles = 100;
 
+  // Over this many last bytes crs_dv is low on the first dibit of each nibble and high on the
+  // second, as a PHY drains its FIFO after carrier loss (RMII Specification (rev. 1.2), CRS_DV)
+  int      crs_dv_toggle_bytes = 0;
+
   initial begin
     rxd = 2'b00;
     crs_dv = 0;
@@ -64,7 +68,7 @@ module spey_rmii_phy
             if (n == 7 && d == 0)
               item.sfd_time = $time + 15;
             rxd = value[2*d +: 2];
-            crs_dv = 1;
+            crs_dv = !(n - 8 >= item.data.size() - crs_dv_toggle_bytes && d % 2 == 0);
             rx_er = (item.error_at >= 0 && n - 8 == item.error_at);
           end
         end
