@@ -1628,8 +1628,16 @@ module spey_gw_tb;
   endtask
 
   // ==========================================================================
-  // Receive ends, frame lengths and empty packets
+  // Receive ends, frame lengths, empty packets and resets near a frame's end
   // ==========================================================================
+
+  int unsigned trial_state = 32'd24_601;
+
+  // Linear congruential draw from low to high, the same on every simulator
+  function automatic int trial_random(int low, int high);
+    trial_state = trial_state * 32'd1_664_525 + 32'd1_013_904_223;
+    return low + int'((trial_state >> 8) % 32'(high - low + 1));
+  endfunction
 
   task automatic wait_lane_frame(E2lExpect e, time limit);
     time start = $time;
@@ -1641,6 +1649,44 @@ module spey_gw_tb;
     time start = $time;
     while ((l2e_matched[0] - from_a < count || l2e_matched[1] - from_b < count) && $time - start < limit)
       #1000;
+  endtask
+
+  task automatic wait_frames_sent(time limit);
+    time start = $time;
+    while (Bench::l2e_outstanding() != 0 && $time - start < limit)
+      #1000;
+    Bench::drain_received();
+  endtask
+
+  // rmii_clk edge at which port A starts a frame, 0 if none within the limit
+  task automatic wait_transmit_start(time limit, output time edge_time);
+    time start = $time;
+    edge_time = 0;
+    while ($time - start < limit) begin
+      @(posedge rmii_clk);
+      #1;
+      if (rmii_a_tx_en) begin
+        edge_time = $time - 1;
+        return;
+      end
+    end
+  endtask
+
+  // First rmii_clk edge at which both ports are in the gap after a frame
+  task automatic wait_transmit_end(time limit, output bit ended);
+    time start = $time;
+    bit sending = 0;
+    ended = 0;
+    while ($time - start < limit) begin
+      @(posedge rmii_clk);
+      #1;
+      if (rmii_a_tx_en || rmii_b_tx_en) begin
+        sending = 1;
+      end else if (sending) begin
+        ended = 1;
+        return;
+      end
+    end
   endtask
 
   // Frames whose crs_dv toggles over their last 1 to 4 bytes, on ports A and
@@ -1783,6 +1829,146 @@ module spey_gw_tb;
       reuse.optional = 1;
     end
     Bench::wait_delivered(100us, "after frames longer than 1,528 bytes");
+  endtask
+
+  // rmii_rst_n asserted 0.1 to 3.6 us before the end of a 64-byte frame on
+  // both ports and held for 1 to 4 us, with three or four packets of other
+  // VCs committed around it. Only the frame on the wire may be lost. About
+  // one trial in six holds the reset long past the frame's end, so the trials
+  // are many.
+  localparam int RESET_TRIALS = 32;
+
+  task automatic reset_before_frame_end();
+    LanePacket lead;
+    LanePacket others[$];
+    int vcs[$];
+    int count;
+    int before_end;
+    int hold;
+    int offsets[$];
+    int failed = 0;
+    string first_failure = "";
+    string lost;
+    time start;
+
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      Bench::wait_phys_idle();
+      wait_frames_sent(200us);
+      #5us;
+      vcs = '{0, 1, 2, 3, 4, 5, 6, 7};
+      for (int i = 0; i < 8; i++) begin
+        int j = trial_random(i, 7);
+        int swap = vcs[i];
+        vcs[i] = vcs[j];
+        vcs[j] = swap;
+      end
+      count = trial_random(3, 4);
+      before_end = trial_random(100, 3600);
+      hold = trial_random(1000, 4000);
+      offsets.delete();
+      offsets.push_back(0);
+      for (int i = 1; i < count; i++)
+        offsets.push_back(trial_random(0, 5760 - before_end + hold));
+      offsets.sort();
+      others.delete();
+
+      lead = Bench::send_lane_packet(vcs[0], trial_random(4, 28));
+      Bench::l2e_make_optional(lead);
+      wait_transmit_start(100us, start);
+      if (start == 0) begin
+        bench_error($sformatf("reset_next: trial %0d, the 64-byte frame of VC %0d never started on rmii 0", trial,
+                              vcs[0]));
+        break;
+      end
+      phy_a.allow_bad = 1;
+      phy_b.allow_bad = 1;
+      fork
+        begin
+          #(start + 5760 - before_end - $time);
+          rmii_rst_n = 0;
+          #(hold);
+          rmii_rst_n = 1;
+        end
+        begin
+          for (int i = 0; i < count; i++) begin
+            if (start + offsets[i] > $time)
+              #(start + offsets[i] - $time);
+            others.push_back(Bench::send_lane_packet(vcs[1 + i], trial_random(28, 300)));
+          end
+        end
+      join
+      wait_frames_sent(200us);
+      phy_a.allow_bad = 0;
+      phy_b.allow_bad = 0;
+
+      lost = "";
+      foreach (others[i])
+        for (int p = 0; p < 2; p++)
+          foreach (l2e_queue[p][others[i].vc][j])
+            if (l2e_queue[p][others[i].vc][j] == others[i] && !l2e_optional[p][others[i].vc][j])
+              lost = {lost, $sformatf(" VC %0d packet %0d on rmii %0d,", others[i].vc, others[i].ident, p)};
+      if (lost != "") begin
+        failed++;
+        $display("[%0t] reset_next: trial %0d, reset %0d ns before the frame's end and held %0d ns, lost%s", $time,
+                 trial, before_end, hold, lost);
+        if (first_failure == "")
+          first_failure = $sformatf("trial %0d, reset %0d ns before the end and held %0d ns, lost%s", trial,
+                                    before_end, hold, lost);
+        foreach (others[i])
+          Bench::l2e_make_optional(others[i]);
+      end
+    end
+    $display("[%0t] reset_next: %0d of %0d trials lost a packet other than the one on the wire", $time, failed,
+             RESET_TRIALS);
+    if (failed != 0)
+      bench_error($sformatf("reset_next: rmii_rst_n near a frame's end lost a waiting packet in %0d of %0d trials, first %s",
+                            failed, RESET_TRIALS, first_failure));
+    Bench::wait_delivered(200us, "after resets near a frame's end");
+  endtask
+
+  // A frame leaves both ports whole, and rmii_rst_n is asserted for 1 us 4 to
+  // 36 rmii_clk cycles into the 48-cycle gap after it, counted from the port
+  // that ends last. The MAC and the egress port of each port count the frame.
+  task automatic reset_in_gap();
+    int cycles [3] = '{4, 20, 36};
+    bit [31:0] mac_sent [2];
+    bit [31:0] egress_sent [2];
+    bit [31:0] mac_after [2];
+    bit [31:0] egress_after [2];
+    bit ended;
+
+    foreach (cycles[k]) begin
+      Bench::wait_phys_idle();
+      wait_frames_sent(100us);
+      #5us;
+      for (int p = 0; p < 2; p++) begin
+        Bench::read_ok((p ? RMII_B : RMII_A) + 16'h008, mac_sent[p]);
+        Bench::read_ok((p ? EGRESS_B : EGRESS_A) + 16'h040, egress_sent[p]);
+      end
+      void'(Bench::send_lane_packet(k + 1, 40));
+      wait_transmit_end(100us, ended);
+      if (!ended) begin
+        bench_error($sformatf("reset_gap: the frame of VC %0d never left both ports", k + 1));
+        break;
+      end
+      repeat (cycles[k])
+        @(posedge rmii_clk);
+      #2;
+      rmii_rst_n = 0;
+      #1us;
+      rmii_rst_n = 1;
+      wait_frames_sent(100us);
+      #3us;
+      for (int p = 0; p < 2; p++) begin
+        Bench::read_ok((p ? RMII_B : RMII_A) + 16'h008, mac_after[p]);
+        Bench::read_ok((p ? EGRESS_B : EGRESS_A) + 16'h040, egress_after[p]);
+        if (mac_after[p] - mac_sent[p] != 1 || egress_after[p] - egress_sent[p] != 1)
+          bench_error($sformatf("reset_gap: rmii_rst_n %0d rmii_clk cycles into the gap after a whole frame: RMII %s TX_FRAMES rose by %0d and egress %s TX_FRAMES by %0d, expected 1 and 1",
+                                cycles[k], p ? "B" : "A", mac_after[p] - mac_sent[p], p ? "B" : "A",
+                                egress_after[p] - egress_sent[p]));
+      end
+    end
+    Bench::wait_delivered(100us, "after resets in the gap");
   endtask
 
   task automatic run_corners();
@@ -2180,8 +2366,11 @@ module spey_gw_tb;
       Bench::send_stream(3 + n, 16'(1000 + n), 60 + 20 * n);
     end
     Bench::wait_delivered(400us, {"reset of ", which});
-    if (which == "rmii")
+    if (which == "rmii") begin
       rx_error_at_reset();
+      reset_before_frame_end();
+      reset_in_gap();
+    end
     if (which == "lane")
       quiet_lane_resets();
     if (which == "ctrl") begin
