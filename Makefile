@@ -15,7 +15,7 @@ SRAM_MODELS  := $(KIT_SRAM)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHP
                 $(KIT_SRAM)/RM_IHPSG13_1P_256x32_c2_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                 $(KIT_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(KIT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: all lint bench gate_reset occ model ci ci_function ci_layout signoff release_signoff early clean
+.PHONY: all lint bench line_rate gate_reset occ model ci ci_function ci_layout signoff release_signoff early clean
 
 all: lint bench
 
@@ -59,6 +59,14 @@ bench: $(BUILD)/bench/Vspey_gw_tb
 	  last=$$(grep -E '^BENCH (PASS|FAIL)' $(BUILD)/bench/$$run.log | tail -1); echo "$$run: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# Mean transmit gap of port A with frames waiting, against the 96 bit times of
+# IEEE 802.3. It stays out of design.json and of ci and signoff.
+line_rate: $(BUILD)/bench/Vspey_gw_tb
+	@timeout 120 $(BUILD)/bench/Vspey_gw_tb +test=line_rate +period_ns=8.333 > $(BUILD)/bench/line_rate.log 2>&1; \
+	grep -E "line_rate: " $(BUILD)/bench/line_rate.log; \
+	last=$$(grep -oE 'BENCH (PASS|FAIL).*' $(BUILD)/bench/line_rate.log | tail -1); echo "line_rate: $$last"; \
+	[ "$$last" = "BENCH PASS" ]
 
 occ:
 	tests/occ/run_occ.sh $(BUILD)/occ

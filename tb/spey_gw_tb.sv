@@ -283,7 +283,7 @@ module spey_gw_tb;
     $display("[%0t] run %s, core period %0.3f ns", $time, test_name, core_period);
     if (!(test_name inside {"workload", "lane_errors", "credit", "frer", "gates", "timestamps",
                             "registers", "reset_core", "reset_ctrl", "reset_lane", "reset_rmii",
-                            "corners"}))
+                            "corners", "line_rate"}))
       bench_fatal({"unknown test ", test_name});
   end
 
@@ -381,6 +381,14 @@ module spey_gw_tb;
     #2;
     if (test_name == "corners") begin
       run_corners();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "line_rate") begin
+      run_line_rate();
       finish_run();
     end
   end
@@ -1969,6 +1977,79 @@ module spey_gw_tb;
       end
     end
     Bench::wait_delivered(100us, "after resets in the gap");
+  endtask
+
+  // ==========================================================================
+  // Run: transmit line rate of port A with frames waiting
+  // ==========================================================================
+
+  bit     gap_enable = 0;
+  bit     gap_in_frame = 0;
+  bit     gap_frame_seen = 0;
+  int     gap_low = 0;
+  longint gap_sum = 0;
+  int     gap_count = 0;
+
+  // Low rmii_clk cycles between two frames, counted as the PHY model counts them
+  always @(negedge rmii_clk) begin
+    if (!gap_enable) begin
+      gap_in_frame = 0;
+      gap_frame_seen = 0;
+    end else if (rmii_a_tx_en) begin
+      if (!gap_in_frame && gap_frame_seen) begin
+        gap_sum += gap_low;
+        gap_count++;
+      end
+      gap_in_frame = 1;
+    end else begin
+      if (gap_in_frame) begin
+        gap_in_frame = 0;
+        gap_frame_seen = 1;
+        gap_low = 0;
+      end
+      gap_low++;
+    end
+  end
+
+  // Loads of 24 packets of 46 and of 500 payload bytes and 10 of 1,492 over
+  // the eight VCs, gates off. The mean gap must stay within one cycle of the
+  // 48 rmii_clk cycles (96 bit times) of IEEE 802.3.
+  task automatic run_line_rate();
+    int lengths [3] = '{46, 500, 1492};
+    int counts [3] = '{24, 24, 10};
+    real mean;
+    real frame_cycles;
+    real percent;
+
+    bring_up();
+    Bench::gates_off();
+    foreach (lengths[k]) begin
+      Bench::wait_phys_idle();
+      Bench::wait_delivered(100us, "before a line rate load");
+      gap_sum = 0;
+      gap_count = 0;
+      gap_enable = 1;
+      frame_cycles = 4.0 * real'(8 + 32 + ((lengths[k] < 28) ? 28 : lengths[k]) + 4);
+      for (int n = 0; n < counts[k]; n++)
+        void'(Bench::send_lane_packet(n % 8, lengths[k]));
+
+      // up to one and a half times the wire time of the load at line rate
+      Bench::wait_delivered(counts[k] * longint'((frame_cycles + 48.0) * 30.0) + 50_000,
+                            $sformatf("line rate load of %0d-byte payloads", lengths[k]));
+      gap_enable = 0;
+      if (gap_count != counts[k] - 1) begin
+        bench_error($sformatf("line_rate: %0d gaps measured for %0d frames of %0d payload bytes", gap_count,
+                              counts[k], lengths[k]));
+        continue;
+      end
+      mean = real'(gap_sum) / real'(gap_count);
+      percent = 100.0 * (frame_cycles + 48.0) / (frame_cycles + mean);
+      $display("[%0t] line_rate: %0d frames of %0d payload bytes, mean gap %0.1f rmii_clk cycles, %0.1f%% of line rate",
+               $time, counts[k], lengths[k], mean, percent);
+      if (mean > 49.0)
+        bench_error($sformatf("line_rate: mean gap %0.1f rmii_clk cycles with %0d-byte payloads waiting, above the 48 of IEEE 802.3 (%0.1f%% of line rate)",
+                              mean, lengths[k], percent));
+    end
   endtask
 
   task automatic run_corners();
