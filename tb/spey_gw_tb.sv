@@ -283,7 +283,7 @@ module spey_gw_tb;
     $display("[%0t] run %s, core period %0.3f ns", $time, test_name, core_period);
     if (!(test_name inside {"workload", "lane_errors", "credit", "frer", "gates", "timestamps",
                             "registers", "reset_core", "reset_ctrl", "reset_lane", "reset_rmii",
-                            "corners"}))
+                            "corners", "line_rate"}))
       bench_fatal({"unknown test ", test_name});
   end
 
@@ -381,6 +381,14 @@ module spey_gw_tb;
     #2;
     if (test_name == "corners") begin
       run_corners();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #2;
+    if (test_name == "line_rate") begin
+      run_line_rate();
       finish_run();
     end
   end
@@ -1627,6 +1635,423 @@ module spey_gw_tb;
     Bench::wait_delivered(100us, "delivery after sequence gaps");
   endtask
 
+  // ==========================================================================
+  // Receive ends, frame lengths, empty packets and resets near a frame's end
+  // ==========================================================================
+
+  int unsigned trial_state = 32'd24_601;
+
+  // Linear congruential draw from low to high, the same on every simulator
+  function automatic int trial_random(int low, int high);
+    trial_state = trial_state * 32'd1_664_525 + 32'd1_013_904_223;
+    return low + int'((trial_state >> 8) % 32'(high - low + 1));
+  endfunction
+
+  task automatic wait_lane_frame(E2lExpect e, time limit);
+    time start = $time;
+    while (!e.delivered && $time - start < limit)
+      #1000;
+  endtask
+
+  task automatic wait_matched(int from_a, int from_b, int count, time limit);
+    time start = $time;
+    while ((l2e_matched[0] - from_a < count || l2e_matched[1] - from_b < count) && $time - start < limit)
+      #1000;
+  endtask
+
+  task automatic wait_frames_sent(time limit);
+    time start = $time;
+    while (Bench::l2e_outstanding() != 0 && $time - start < limit)
+      #1000;
+    Bench::drain_received();
+  endtask
+
+  // rmii_clk edge at which port A starts a frame, 0 if none within the limit
+  task automatic wait_transmit_start(time limit, output time edge_time);
+    time start = $time;
+    edge_time = 0;
+    while ($time - start < limit) begin
+      @(posedge rmii_clk);
+      #1;
+      if (rmii_a_tx_en) begin
+        edge_time = $time - 1;
+        return;
+      end
+    end
+  endtask
+
+  // First rmii_clk edge at which both ports are in the gap after a frame
+  task automatic wait_transmit_end(time limit, output bit ended);
+    time start = $time;
+    bit sending = 0;
+    ended = 0;
+    while ($time - start < limit) begin
+      @(posedge rmii_clk);
+      #1;
+      if (rmii_a_tx_en || rmii_b_tx_en) begin
+        sending = 1;
+      end else if (sending) begin
+        ended = 1;
+        return;
+      end
+    end
+  endtask
+
+  // Frames whose crs_dv toggles over their last 1 to 4 bytes, on ports A and
+  // B in turn. Each must be received whole and leave on the lane.
+  task automatic crs_dv_toggle_at_end();
+    bytes_t frame;
+    E2lExpect e;
+    SendItem item;
+    bit [31:0] good;
+    bit [31:0] bad;
+    bit [31:0] good_after;
+    bit [31:0] bad_after;
+    bit [15:0] window;
+    int port;
+
+    for (int tail = 1; tail <= 4; tail++) begin
+      port = (tail % 2 == 0) ? 1 : 0;
+      window = port ? RMII_B : RMII_A;
+      Bench::wait_phys_idle();
+      Bench::read_ok(window, good);
+      Bench::read_ok(window + 16'h004, bad);
+      if (port == 0)
+        phy_a.crs_dv_toggle_bytes = tail;
+      else
+        phy_b.crs_dv_toggle_bytes = tail;
+      e = Bench::new_stream_frame(0, 16'(40 + tail), 60 + 13 * tail, frame);
+      item = Bench::queue_copy(e, frame, port);
+      Bench::decide(e);
+      wait (item.done);
+      phy_a.crs_dv_toggle_bytes = 0;
+      phy_b.crs_dv_toggle_bytes = 0;
+      wait_lane_frame(e, 50us);
+      Bench::read_ok(window, good_after);
+      Bench::read_ok(window + 16'h004, bad_after);
+      if (good_after - good != 1 || bad_after != bad || !e.delivered) begin
+        bench_error($sformatf("crs_dv_toggle: rmii %0d frame with crs_dv toggling over its last %0d bytes counted %0d in RX_GOOD and %0d in RX_BAD, expected 1 and 0, and %s the lane",
+                              port, tail, good_after - good, bad_after - bad,
+                              e.delivered ? "left on" : "never left on"));
+        e.optional = 1;
+      end
+    end
+    Bench::wait_delivered(100us, "frames with crs_dv toggling at their end");
+  endtask
+
+  // Lane packets of a header, a timestamp and EOP with no payload word, one
+  // at a time and then eight queued together. Each must leave both ports as a
+  // 64-byte frame with a good FCS. The packets are optional to the scoreboard,
+  // so that a cut one does not disturb the match of the next on its VC, and
+  // the frames matched on each port are counted instead.
+  task automatic empty_payload_packets();
+    LanePacket packet;
+    int matched [2] = '{l2e_matched[0], l2e_matched[1]};
+    int sent = 0;
+    string cuts;
+    EthernetFrame frame;
+
+    Bench::wait_phys_idle();
+    phy_a.cut_frames.delete();
+    phy_b.cut_frames.delete();
+    phy_a.allow_cut = 1;
+    phy_b.allow_cut = 1;
+    for (int v = 0; v < 8; v++) begin
+      packet = Bench::send_lane_packet(v, 0);
+      Bench::l2e_make_optional(packet);
+      sent++;
+      wait_matched(matched[0], matched[1], sent, 30us);
+    end
+    for (int v = 0; v < 8; v++) begin
+      packet = Bench::send_lane_packet(v, 0);
+      Bench::l2e_make_optional(packet);
+      sent++;
+    end
+    wait_matched(matched[0], matched[1], sent, 200us);
+    #5us;
+    Bench::drain_received();
+
+    for (int p = 0; p < 2; p++) begin
+      cuts = "";
+      for (int i = 0; i < (p ? phy_b.cut_frames.size() : phy_a.cut_frames.size()); i++) begin
+        frame = p ? phy_b.cut_frames[i] : phy_a.cut_frames[i];
+        cuts = {cuts, $sformatf(" %0d", frame.data.size())};
+      end
+      if (l2e_matched[p] - matched[p] != sent || cuts != "")
+        bench_error($sformatf("empty_payload: rmii %0d sent %0d of %0d lane packets with an empty payload as 64-byte frames, and cut frames with a bad FCS after bytes:%s",
+                              p, l2e_matched[p] - matched[p], sent, (cuts == "") ? " none" : cuts));
+    end
+    phy_a.allow_cut = 0;
+    phy_b.allow_cut = 0;
+    phy_a.cut_frames.delete();
+    phy_b.cut_frames.delete();
+    Bench::wait_delivered(100us, "after lane packets with an empty payload");
+  endtask
+
+  // Frames of 1,529, 1,600 and 2,000 bytes on port A, above the largest frame
+  // of 1,528 bytes. Each is counted in RX_BAD and leaves no good lane packet,
+  // and its sequence number stays uncommitted, so that a good frame that
+  // carries the same number afterwards is passed.
+  task automatic oversize_frames();
+    int lengths [3] = '{1529, 1600, 2000};
+    bytes_t frame;
+    E2lExpect oversize;
+    E2lExpect reuse;
+    bit [31:0] good;
+    bit [31:0] bad;
+    bit [31:0] good_after;
+    bit [31:0] bad_after;
+    bit [15:0] sequence_number;
+    string problems;
+
+    foreach (lengths[k]) begin
+      sequence_number = 16'(5 + k);
+      Bench::wait_phys_idle();
+      Bench::read_ok(RMII_A, good);
+      Bench::read_ok(RMII_A + 16'h004, bad);
+      oversize = Bench::new_stream_frame(4, sequence_number, lengths[k] - 36, frame);
+      oversize.optional = 1;
+      void'(Bench::queue_copy(oversize, frame, 0));
+      Bench::wait_phys_idle();
+      wait_lane_frame(oversize, 40us);
+      Bench::read_ok(RMII_A, good_after);
+      Bench::read_ok(RMII_A + 16'h004, bad_after);
+
+      reuse = Bench::new_stream_frame(4, sequence_number, 100, frame);
+      void'(Bench::queue_copy(reuse, frame, 0));
+      Bench::decide(reuse);
+      wait_lane_frame(reuse, 50us);
+
+      problems = "";
+      if (good_after != good || bad_after - bad != 1)
+        problems = {problems, $sformatf(", counted %0d in RX_GOOD and %0d in RX_BAD, expected 0 and 1",
+                                        good_after - good, bad_after - bad)};
+      if (oversize.delivered)
+        problems = {problems, $sformatf(", left on the lane as a good packet of %0d payload bytes, above 1,492",
+                                        oversize.payload.size())};
+      if (!reuse.delivered)
+        problems = {problems, $sformatf(", and a good frame with its sequence number %0d was then discarded, so the number was committed",
+                                        sequence_number)};
+      if (problems != "")
+        bench_error($sformatf("oversize: rmii 0 frame of %0d bytes%s", lengths[k], problems));
+      reuse.optional = 1;
+    end
+    Bench::wait_delivered(100us, "after frames longer than 1,528 bytes");
+  endtask
+
+  // rmii_rst_n asserted 0.1 to 3.6 us before the end of a 64-byte frame on
+  // both ports and held for 1 to 4 us, with three or four packets of other
+  // VCs committed around it. Only the frame on the wire may be lost. About
+  // one trial in six holds the reset long past the frame's end, so the trials
+  // are many.
+  localparam int RESET_TRIALS = 32;
+
+  task automatic reset_before_frame_end();
+    LanePacket lead;
+    LanePacket others[$];
+    int vcs[$];
+    int count;
+    int before_end;
+    int hold;
+    int offsets[$];
+    int failed = 0;
+    string first_failure = "";
+    string lost;
+    time start;
+
+    for (int trial = 0; trial < RESET_TRIALS; trial++) begin
+      Bench::wait_phys_idle();
+      wait_frames_sent(200us);
+      #5us;
+      vcs = '{0, 1, 2, 3, 4, 5, 6, 7};
+      for (int i = 0; i < 8; i++) begin
+        int j = trial_random(i, 7);
+        int swap = vcs[i];
+        vcs[i] = vcs[j];
+        vcs[j] = swap;
+      end
+      count = trial_random(3, 4);
+      before_end = trial_random(100, 3600);
+      hold = trial_random(1000, 4000);
+      offsets.delete();
+      offsets.push_back(0);
+      for (int i = 1; i < count; i++)
+        offsets.push_back(trial_random(0, 5760 - before_end + hold));
+      offsets.sort();
+      others.delete();
+
+      lead = Bench::send_lane_packet(vcs[0], trial_random(4, 28));
+      Bench::l2e_make_optional(lead);
+      wait_transmit_start(100us, start);
+      if (start == 0) begin
+        bench_error($sformatf("reset_next: trial %0d, the 64-byte frame of VC %0d never started on rmii 0", trial,
+                              vcs[0]));
+        break;
+      end
+      phy_a.allow_bad = 1;
+      phy_b.allow_bad = 1;
+      fork
+        begin
+          #(start + 5760 - before_end - $time);
+          rmii_rst_n = 0;
+          #(hold);
+          rmii_rst_n = 1;
+        end
+        begin
+          for (int i = 0; i < count; i++) begin
+            if (start + offsets[i] > $time)
+              #(start + offsets[i] - $time);
+            others.push_back(Bench::send_lane_packet(vcs[1 + i], trial_random(28, 300)));
+          end
+        end
+      join
+      wait_frames_sent(200us);
+      phy_a.allow_bad = 0;
+      phy_b.allow_bad = 0;
+
+      lost = "";
+      foreach (others[i])
+        for (int p = 0; p < 2; p++)
+          foreach (l2e_queue[p][others[i].vc][j])
+            if (l2e_queue[p][others[i].vc][j] == others[i] && !l2e_optional[p][others[i].vc][j])
+              lost = {lost, $sformatf(" VC %0d packet %0d on rmii %0d,", others[i].vc, others[i].ident, p)};
+      if (lost != "") begin
+        failed++;
+        $display("[%0t] reset_next: trial %0d, reset %0d ns before the frame's end and held %0d ns, lost%s", $time,
+                 trial, before_end, hold, lost);
+        if (first_failure == "")
+          first_failure = $sformatf("trial %0d, reset %0d ns before the end and held %0d ns, lost%s", trial,
+                                    before_end, hold, lost);
+        foreach (others[i])
+          Bench::l2e_make_optional(others[i]);
+      end
+    end
+    $display("[%0t] reset_next: %0d of %0d trials lost a packet other than the one on the wire", $time, failed,
+             RESET_TRIALS);
+    if (failed != 0)
+      bench_error($sformatf("reset_next: rmii_rst_n near a frame's end lost a waiting packet in %0d of %0d trials, first %s",
+                            failed, RESET_TRIALS, first_failure));
+    Bench::wait_delivered(200us, "after resets near a frame's end");
+  endtask
+
+  // A frame leaves both ports whole, and rmii_rst_n is asserted for 1 us 4 to
+  // 36 rmii_clk cycles into the 48-cycle gap after it, counted from the port
+  // that ends last. The MAC and the egress port of each port count the frame.
+  task automatic reset_in_gap();
+    int cycles [3] = '{4, 20, 36};
+    bit [31:0] mac_sent [2];
+    bit [31:0] egress_sent [2];
+    bit [31:0] mac_after [2];
+    bit [31:0] egress_after [2];
+    bit ended;
+
+    foreach (cycles[k]) begin
+      Bench::wait_phys_idle();
+      wait_frames_sent(100us);
+      #5us;
+      for (int p = 0; p < 2; p++) begin
+        Bench::read_ok((p ? RMII_B : RMII_A) + 16'h008, mac_sent[p]);
+        Bench::read_ok((p ? EGRESS_B : EGRESS_A) + 16'h040, egress_sent[p]);
+      end
+      void'(Bench::send_lane_packet(k + 1, 40));
+      wait_transmit_end(100us, ended);
+      if (!ended) begin
+        bench_error($sformatf("reset_gap: the frame of VC %0d never left both ports", k + 1));
+        break;
+      end
+      repeat (cycles[k])
+        @(posedge rmii_clk);
+      #2;
+      rmii_rst_n = 0;
+      #1us;
+      rmii_rst_n = 1;
+      wait_frames_sent(100us);
+      #3us;
+      for (int p = 0; p < 2; p++) begin
+        Bench::read_ok((p ? RMII_B : RMII_A) + 16'h008, mac_after[p]);
+        Bench::read_ok((p ? EGRESS_B : EGRESS_A) + 16'h040, egress_after[p]);
+        if (mac_after[p] - mac_sent[p] != 1 || egress_after[p] - egress_sent[p] != 1)
+          bench_error($sformatf("reset_gap: rmii_rst_n %0d rmii_clk cycles into the gap after a whole frame: RMII %s TX_FRAMES rose by %0d and egress %s TX_FRAMES by %0d, expected 1 and 1",
+                                cycles[k], p ? "B" : "A", mac_after[p] - mac_sent[p], p ? "B" : "A",
+                                egress_after[p] - egress_sent[p]));
+      end
+    end
+    Bench::wait_delivered(100us, "after resets in the gap");
+  endtask
+
+  // ==========================================================================
+  // Run: transmit line rate of port A with frames waiting
+  // ==========================================================================
+
+  bit     gap_enable = 0;
+  bit     gap_in_frame = 0;
+  bit     gap_frame_seen = 0;
+  int     gap_low = 0;
+  longint gap_sum = 0;
+  int     gap_count = 0;
+
+  // Low rmii_clk cycles between two frames, counted as the PHY model counts them
+  always @(negedge rmii_clk) begin
+    if (!gap_enable) begin
+      gap_in_frame = 0;
+      gap_frame_seen = 0;
+    end else if (rmii_a_tx_en) begin
+      if (!gap_in_frame && gap_frame_seen) begin
+        gap_sum += gap_low;
+        gap_count++;
+      end
+      gap_in_frame = 1;
+    end else begin
+      if (gap_in_frame) begin
+        gap_in_frame = 0;
+        gap_frame_seen = 1;
+        gap_low = 0;
+      end
+      gap_low++;
+    end
+  end
+
+  // Loads of 24 packets of 46 and of 500 payload bytes and 10 of 1,492 over
+  // the eight VCs, gates off. The mean gap must stay within one cycle of the
+  // 48 rmii_clk cycles (96 bit times) of IEEE 802.3.
+  task automatic run_line_rate();
+    int lengths [3] = '{46, 500, 1492};
+    int counts [3] = '{24, 24, 10};
+    real mean;
+    real frame_cycles;
+    real percent;
+
+    bring_up();
+    Bench::gates_off();
+    foreach (lengths[k]) begin
+      Bench::wait_phys_idle();
+      Bench::wait_delivered(100us, "before a line rate load");
+      gap_sum = 0;
+      gap_count = 0;
+      gap_enable = 1;
+      frame_cycles = 4.0 * real'(8 + 32 + ((lengths[k] < 28) ? 28 : lengths[k]) + 4);
+      for (int n = 0; n < counts[k]; n++)
+        void'(Bench::send_lane_packet(n % 8, lengths[k]));
+
+      // up to one and a half times the wire time of the load at line rate
+      Bench::wait_delivered(counts[k] * longint'((frame_cycles + 48.0) * 30.0) + 50_000,
+                            $sformatf("line rate load of %0d-byte payloads", lengths[k]));
+      gap_enable = 0;
+      if (gap_count != counts[k] - 1) begin
+        bench_error($sformatf("line_rate: %0d gaps measured for %0d frames of %0d payload bytes", gap_count,
+                              counts[k], lengths[k]));
+        continue;
+      end
+      mean = real'(gap_sum) / real'(gap_count);
+      percent = 100.0 * (frame_cycles + 48.0) / (frame_cycles + mean);
+      $display("[%0t] line_rate: %0d frames of %0d payload bytes, mean gap %0.1f rmii_clk cycles, %0.1f%% of line rate",
+               $time, counts[k], lengths[k], mean, percent);
+      if (mean > 49.0)
+        bench_error($sformatf("line_rate: mean gap %0.1f rmii_clk cycles with %0d-byte payloads waiting, above the 48 of IEEE 802.3 (%0.1f%% of line rate)",
+                              mean, lengths[k], percent));
+    end
+  endtask
+
   task automatic run_corners();
     bit [31:0] lost;
     bit [31:0] standby;
@@ -1725,6 +2150,9 @@ module spey_gw_tb;
     Bench::wait_delivered(200us, "after receiver corner cases");
     transmit_underrun();
     slow_line();
+    crs_dv_toggle_at_end();
+    empty_payload_packets();
+    oversize_frames();
     capture_pulses();
   endtask
 
@@ -2019,8 +2447,11 @@ module spey_gw_tb;
       Bench::send_stream(3 + n, 16'(1000 + n), 60 + 20 * n);
     end
     Bench::wait_delivered(400us, {"reset of ", which});
-    if (which == "rmii")
+    if (which == "rmii") begin
       rx_error_at_reset();
+      reset_before_frame_end();
+      reset_in_gap();
+    end
     if (which == "lane")
       quiet_lane_resets();
     if (which == "ctrl") begin
