@@ -1149,6 +1149,9 @@ module spey_gw_tb;
     check_meeting_gates();
     long_entry_window();
     change_search_at_opening();
+    gate_fit_next_window();
+    list_read_while_running();
+    far_past_base();
   endtask
 
   // ==========================================================================
@@ -1197,6 +1200,335 @@ module spey_gw_tb;
     Bench::wait_delivered(300us, "timestamps");
     restate_extremes();
     check_sent_counts();
+  endtask
+
+  // ==========================================================================
+  // Egress windows, list reads, change times and a ctrl reset in a write
+  // ==========================================================================
+
+  // TSN times of the rising and falling edges of a port's transmit enable,
+  // until the TSN time reaches stop. offset is the TSN time less the bench's
+  // estimate of it.
+  task automatic watch_frames(int port, longint offset, longint stop, output longint starts[$],
+                              output longint ends[$]);
+    bit enabled = 0;
+    bit now_enabled;
+    starts.delete();
+    ends.delete();
+    while (Bench::tsn_now() + offset < stop) begin
+      @(posedge rmii_clk);
+      #1;
+      now_enabled = port ? rmii_b_tx_en : rmii_a_tx_en;
+      if (now_enabled && !enabled)
+        starts.push_back(Bench::tsn_now() + offset);
+      if (!now_enabled && enabled)
+        ends.push_back(Bench::tsn_now() + offset);
+      enabled = now_enabled;
+    end
+  endtask
+
+  // Port A list, and the schedule that the bench checks its frames against
+  task automatic program_port_a(bit [7:0] gates[$], longint intervals[$], longint cycle, longint base);
+    GateEpoch epoch = new;
+    foreach (gates[i])
+      Bench::write_ok(EGRESS_A + 16'h400 + 16'(4 * i), {gates[i], 24'(intervals[i])});
+    Bench::write_ok(EGRESS_A + 16'h004, 32'(gates.size()));
+    Bench::write_ok(EGRESS_A + 16'h008, 32'(cycle));
+    Bench::write_ok(EGRESS_A + 16'h010, 32'(base >> 32));
+    Bench::write_ok(EGRESS_A + 16'h014, 32'(base));
+    Bench::write_ok(EGRESS_A + 16'h018, 32'h1);
+    Bench::write_ok(EGRESS_A, 32'h1);
+    epoch.start = base;
+    epoch.base = base;
+    epoch.cycle = cycle;
+    epoch.gates = gates;
+    epoch.interval = intervals;
+    gate_schedule[0].epochs.push_back(epoch);
+  endtask
+
+  // Classes 2 to 7 are open from 40 us to 80 us of every 100 us on port A.
+  // A 373-byte class 2 frame (34.3 us), at the head of its class when a cycle
+  // starts, waits behind a class 5 frame that leaves 16 us of the window. It
+  // must leave when the window opens in the next cycle.
+  task automatic gate_fit_next_window();
+    bit [7:0] gates[$] = '{8'h03, 8'hFC, 8'h03};
+    longint intervals[$] = '{40_000, 40_000, 20_000};
+    longint base;
+    longint opening;
+    longint starts[$];
+    longint ends[$];
+    bit [31:0] dropped [2];
+    LanePacket waiting;
+
+    Bench::gates_off();
+    base = Bench::align_up(Bench::tsn_now() + 20_000, 1000);
+    program_port_a(gates, intervals, 100_000, base);
+    Bench::read_ok(EGRESS_A + 16'h044, dropped[0]);
+    Bench::read_ok(EGRESS_B + 16'h044, dropped[1]);
+
+    // both frames queued while classes 2 to 7 are closed, before a cycle starts
+    Bench::wait_tsn(base + 82_000);
+    fork
+      begin
+        waiting = Bench::send_lane_packet(2, 373);
+        void'(Bench::send_lane_packet(5, 240));
+        Bench::wait_delivered(300us, "gate_fit: class 2 frame that misses the rest of its window");
+      end
+      watch_frames(0, 0, base + 300_000, starts, ends);
+    join
+
+    foreach (l2e_queue[0][2][i])
+      if (l2e_queue[0][2][i] == waiting)
+        bench_error("gate_fit: rmii 0 did not send the 373-byte class 2 frame, which fits its 40 us window");
+    Bench::l2e_make_optional(waiting);
+    Bench::expect_delta(EGRESS_A + 16'h044, dropped[0], 0, 0, "gate_fit: DROPPED_OVERSIZE A");
+    Bench::expect_delta(EGRESS_B + 16'h044, dropped[1], 0, 0, "gate_fit: DROPPED_OVERSIZE B");
+    if (starts.size() != 2) begin
+      bench_error($sformatf("gate_fit: rmii 0 started %0d frames in two cycles, expected the class 5 and class 2 frames",
+                            starts.size()));
+    end else begin
+      for (int n = 0; n < 2; n++) begin
+        opening = base + 140_000 + n * 100_000;
+        $display("[%0t] gate_fit: rmii 0 frame %0d started %0d ns after the window opened", $time, n,
+                 starts[n] - opening);
+        if (starts[n] < opening || starts[n] > opening + 5_000)
+          bench_error($sformatf("gate_fit: rmii 0 started frame %0d at TSN %0d, expected as the window opens at %0d",
+                                n, starts[n], opening));
+      end
+    end
+    Bench::gates_off();
+  endtask
+
+  // Port A runs one entry of 4 us while its administrative entries 0 to 7
+  // are read back at random times (fixed seed)
+  task automatic list_read_while_running();
+    bit [31:0] value;
+    bit [31:0] seed = 32'h0006_1A5D;
+    longint base;
+    int entry;
+    int wrong = 0;
+    int reads = 100;
+    string first;
+
+    Bench::gates_off();
+    base = Bench::align_up(Bench::tsn_now() + 10_000, 1000);
+    Bench::write_ok(EGRESS_A + 16'h400, 32'h1100_0FA0);
+    Bench::write_ok(EGRESS_A + 16'h004, 32'd1);
+    Bench::write_ok(EGRESS_A + 16'h008, 32'd4_000);
+    Bench::write_ok(EGRESS_A + 16'h010, 32'(base >> 32));
+    Bench::write_ok(EGRESS_A + 16'h014, 32'(base));
+    Bench::write_ok(EGRESS_A + 16'h018, 32'h1);
+    Bench::wait_tsn(base + 1_000);
+    Bench::read_expect(EGRESS_A + 16'h01C, 32'h0);
+    Bench::read_expect(EGRESS_A + 16'h020, 32'd1);
+    for (int i = 0; i < 8; i++)
+      Bench::write_ok(EGRESS_A + 16'h400 + 16'(4 * i), 32'h2200_0000 + 32'(i));
+
+    // delays of 0 to 4 us in steps of 1 ps cover every phase of the cycle
+    for (int n = 0; n < reads; n++) begin
+      seed = seed * 32'd1664525 + 32'd1013904223;
+      #(real'(seed[31:10] % 22'd4_000_000) / 1000.0);
+      seed = seed * 32'd1664525 + 32'd1013904223;
+      entry = int'(seed[31:29]);
+      Bench::read_ok(EGRESS_A + 16'h400 + 16'(4 * entry), value);
+      if (value != 32'h2200_0000 + 32'(entry)) begin
+        if (wrong == 0)
+          first = $sformatf("entry %0d read %h", entry, value);
+        wrong++;
+      end
+    end
+    $display("[%0t] list_read: %0d of %0d administrative entry reads wrong while a list runs", $time, wrong,
+             reads);
+    if (wrong != 0)
+      bench_error($sformatf("list_read: %0d of %0d reads of administrative entries returned another word while a list runs (first: %s)",
+                            wrong, reads, first));
+  endtask
+
+  // TSN time less its bench estimate, from a read of TSN_TIME
+  task automatic tsn_offset(output longint offset);
+    bit [31:0] high;
+    bit [31:0] low;
+    time called = $time;
+    Bench::read_ok(TSX_TSN_HI, high);
+    offset = longint'({high, 32'h0}) - Bench::tsn_estimate((called + $time) / 2);
+    Bench::read_ok(TSX_TSN_LO, low);
+    offset += longint'({32'h0, low});
+  endtask
+
+  // Base 0 lies more than 2^32 cycle times behind the TSN time, first with a
+  // 100 ns cycle at 2^45 ns, then with a 100 us cycle at 2^50 ns. Port B's
+  // change must fall on the base's grid at the first cycle start at least
+  // 512 ns after the request.
+  task automatic far_past_base();
+    longint offset;
+    longint request;
+    longint answered;
+    longint change;
+    longint found;
+    longint opening;
+    longint starts[$];
+    longint ends[$];
+    bit [31:0] high;
+    bit [31:0] low;
+
+    Bench::gates_off();
+
+    // 100 ns cycle, TSN time 2^45 ns
+    Bench::write_time(TSX_TSN_HI, 64'h0000_2000_0000_0000);
+    tsn_offset(offset);
+    Bench::write_ok(EGRESS_B + 16'h400, {8'hFF, 24'd50});
+    Bench::write_ok(EGRESS_B + 16'h404, {8'h0F, 24'd50});
+    Bench::write_ok(EGRESS_B + 16'h004, 32'd2);
+    Bench::write_ok(EGRESS_B + 16'h008, 32'd100);
+    Bench::write_ok(EGRESS_B + 16'h010, 32'h0);
+    Bench::write_ok(EGRESS_B + 16'h014, 32'h0);
+    request = Bench::tsn_now() + offset;
+    Bench::write_ok(EGRESS_B + 16'h018, 32'h1);
+    answered = Bench::tsn_now() + offset;
+    #2us;
+    Bench::read_ok(EGRESS_B + 16'h010, high);
+    Bench::read_ok(EGRESS_B + 16'h014, low);
+    found = {high, low};
+    $display("[%0t] far_base: cycle 100 ns, request at TSN %0d to %0d, ADMIN_BASE %0d", $time, request, answered,
+             found);
+    if (found % 100 != 0 || found < Bench::align_up(request + 512, 100) || found > answered + 2_000)
+      bench_error($sformatf("far_base: ADMIN_BASE reads %0d after a change requested at TSN %0d to %0d with base 0 and cycle 100 ns, expected the first cycle start at least 512 ns after the request",
+                            found, request, answered));
+    Bench::read_expect(EGRESS_B + 16'h01C, 32'h0);
+    Bench::read_expect(EGRESS_B + 16'h020, 32'd2);
+    Bench::read_expect(EGRESS_B + 16'h024, 32'd100);
+
+    // 100 us cycle, TSN time 2^50 ns, class 4 open for the first 40 us
+    Bench::write_time(TSX_TSN_HI, 64'h0004_0000_0000_0000);
+    tsn_offset(offset);
+    Bench::write_ok(EGRESS_B + 16'h400, {8'h10, 24'd40_000});
+    Bench::write_ok(EGRESS_B + 16'h404, {8'h00, 24'd60_000});
+    Bench::write_ok(EGRESS_B + 16'h004, 32'd2);
+    Bench::write_ok(EGRESS_B + 16'h008, 32'd100_000);
+    Bench::write_ok(EGRESS_B + 16'h010, 32'h0);
+    Bench::write_ok(EGRESS_B + 16'h014, 32'h0);
+    Bench::write_ok(EGRESS_B, 32'h1);
+
+    // request halfway through a cycle of the grid
+    request = Bench::align_up(Bench::tsn_now() + offset + 60_000, 100_000) - 50_000;
+    Bench::wait_tsn(request - offset);
+    request = Bench::tsn_now() + offset;
+    Bench::write_ok(EGRESS_B + 16'h018, 32'h1);
+    answered = Bench::tsn_now() + offset;
+    change = Bench::align_up(request + 512, 100_000);
+    if (Bench::align_up(answered + 2_000, 100_000) != change)
+      bench_error("far_base: request not halfway through a cycle, so the case was not reached");
+    #1us;
+    Bench::read_ok(EGRESS_B + 16'h01C, low);
+    if (low[0] != 1'b1)
+      bench_error($sformatf("far_base: port B list with base 0 at TSN 2^50 changed within 1 us of the request at TSN %0d, before the cycle start %0d",
+                            request, change));
+    Bench::read_ok(EGRESS_B + 16'h010, high);
+    Bench::read_ok(EGRESS_B + 16'h014, low);
+    found = {high, low};
+    $display("[%0t] far_base: cycle 100 us, request at TSN %0d, ADMIN_BASE %0d, expected %0d", $time, request,
+             found, change);
+    if (found != change)
+      bench_error($sformatf("far_base: ADMIN_BASE reads %0d after a change requested at TSN %0d with base 0 and cycle 100 us, expected the cycle start %0d",
+                            found, request, change));
+    Bench::wait_tsn(change + 45_000 - offset);
+    Bench::read_expect(EGRESS_B + 16'h01C, 32'h0);
+    Bench::read_expect(EGRESS_B + 16'h024, 32'd100_000);
+
+    // class 4 frames queued while the gate is closed leave in the next window of the grid
+    fork
+      begin
+        void'(Bench::send_lane_packet(4, 100));
+        void'(Bench::send_lane_packet(4, 100));
+        Bench::wait_delivered(300us, "far_base: class 4 frames after a change with base 0 at TSN 2^50");
+      end
+      watch_frames(1, offset, change + 200_000, starts, ends);
+    join
+    if (starts.size() != 2 || ends.size() != 2)
+      bench_error($sformatf("far_base: rmii 1 sent %0d frames, expected 2", starts.size()));
+    foreach (starts[n]) begin
+      opening = (starts[n] / 100_000) * 100_000;
+      $display("[%0t] far_base: rmii 1 frame %0d on the wire from %0d to %0d ns into a cycle of the grid", $time, n,
+               starts[n] - opening, (n < ends.size()) ? ends[n] - opening : -1);
+      if (n >= ends.size() || ends[n] > opening + 40_000 + 300)
+        bench_error($sformatf("far_base: rmii 1 sent a class 4 frame from TSN %0d, outside its 40 us window from %0d of the grid from base 0",
+                              starts[n], opening));
+    end
+    Bench::gates_off();
+  endtask
+
+  // ctrl_rst_n is asserted in one core cycle after the AXI accept of an
+  // ADMIN_CYCLE_TIME write, swept over the cycles in which the write reaches
+  // egress A, and held for 8 core cycles. The written register may keep its
+  // value or take the write, and no other register may change.
+  task automatic ctrl_reset_during_write();
+    bit [15:0] watched [$] = '{EGRESS_A + 16'h000, EGRESS_A + 16'h004, EGRESS_A + 16'h008, EGRESS_A + 16'h010,
+                              EGRESS_A + 16'h014, EGRESS_A + 16'h01C, EGRESS_A + 16'h020, EGRESS_A + 16'h024,
+                              EGRESS_B + 16'h000, EGRESS_B + 16'h004, EGRESS_B + 16'h008, REG_SCRATCH,
+                              REG_IRQ_ENABLE, FRER_CONTROL, 16'h2010, 16'h2110};
+    string names [$] = '{"GATE_CONTROL A", "ADMIN_LENGTH A", "ADMIN_CYCLE_TIME A", "ADMIN_BASE_HI A",
+                         "ADMIN_BASE_LO A", "STATUS A", "OPER_LENGTH A", "OPER_CYCLE_TIME A", "GATE_CONTROL B",
+                         "ADMIN_LENGTH B", "ADMIN_CYCLE_TIME B", "SCRATCH", "IRQ_ENABLE", "elimination CONTROL",
+                         "SA_A_HI", "VC 0 TAG"};
+    bit [15:0] cycle_time = EGRESS_A + 16'h008;
+    bit [31:0] previous [$];
+    bit [31:0] value;
+    bit [1:0] response;
+    int written = 0;
+
+    Bench::write_ok(EGRESS_A + 16'h004, 32'd2);
+    Bench::write_ok(EGRESS_A + 16'h010, 32'h0000_0001);
+    Bench::write_ok(EGRESS_A + 16'h014, 32'h2345_6000);
+    Bench::write_ok(EGRESS_B + 16'h004, 32'd3);
+    Bench::write_ok(EGRESS_B + 16'h008, 32'd7_000);
+    Bench::write_ok(FRER_CONTROL, 32'd500);
+    for (int delay = 1; delay <= 6; delay++) begin
+      Bench::write_ok(EGRESS_A, 32'h1);
+      Bench::write_ok(cycle_time, 32'd1_000);
+      previous.delete();
+      foreach (watched[i]) begin
+        Bench::read_ok(watched[i], value);
+        previous.push_back(value);
+      end
+
+      // Egress A's write strobe is high in the fourth core cycle after the
+      // accept edge (delay 3)
+      fork
+        Bench::write(cycle_time, 32'h0001_2345, response);
+        begin
+          wait (s_axi_awvalid && s_axi_awready && s_axi_awaddr == cycle_time);
+          @(posedge ctrl_clk);
+          #((real'(delay) + 0.5) * core_period);
+          ctrl_rst_n = 0;
+          axi.abort = 1;
+          #(8.0 * core_period);
+          ctrl_rst_n = 1;
+        end
+      join
+      axi.abort = 0;
+
+      foreach (watched[i]) begin
+        Bench::read_ok(watched[i], value);
+        if (watched[i] == cycle_time) begin
+          if (value == 32'h0001_2345)
+            written++;
+          else if (value != previous[i])
+            bench_error($sformatf("ctrl_write: ctrl_rst_n %0d core cycles after the accept left %s at %h, expected %h or 12345",
+                                  delay, names[i], value, previous[i]));
+          if (value == 32'h0001_2345)
+            $display("[%0t] ctrl_write: ctrl_rst_n %0d core cycles after the accept, write completed", $time,
+                     delay);
+          else
+            $display("[%0t] ctrl_write: ctrl_rst_n %0d core cycles after the accept, write dropped", $time, delay);
+        end else if (value != previous[i]) begin
+          bench_error($sformatf("ctrl_write: ctrl_rst_n %0d core cycles after the accept of a write to ADMIN_CYCLE_TIME A changed %s from %h to %h",
+                                delay, names[i], previous[i], value));
+        end
+      end
+    end
+    $display("[%0t] ctrl_write: the cut write completed in %0d of 6 trials", $time, written);
+    Bench::write_ok(FRER_CONTROL, 32'd0);
+    Bench::gates_off();
   endtask
 
   // ==========================================================================
@@ -2027,6 +2359,7 @@ module spey_gw_tb;
       Bench::expect_counter(CONV_E2L_LOST, 0, 0, "E2L_LOST");
       if (l2e_skipped[0] != 0 || l2e_skipped[1] != 0)
         bench_error("ctrl reset lost lane packets");
+      ctrl_reset_during_write();
     end
   endtask
 
