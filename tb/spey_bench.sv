@@ -71,6 +71,7 @@ package spey_bench;
   int        l2e_skipped [2];
   int        gate_checks = 0;
   int        order_log [2][$];
+  int        vc_frames [2][8];
   int        next_ident = 1;
   longint    gate_tolerance = 300;
   E2lExpect e2l_expect[int];
@@ -237,6 +238,7 @@ package spey_bench;
         bench_error($sformatf("rmii %0d: frame to %h vid %0d matches no VC", p, da, vid));
         return;
       end
+      vc_frames[p][v]++;
       while (l2e_queue[p][v].size() != 0) begin
         LanePacket head = l2e_queue[p][v][0];
         bytes_t expected = ethernet_from_lane(head, sequence_number, p);

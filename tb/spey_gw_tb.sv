@@ -770,6 +770,8 @@ module spey_gw_tb;
   task automatic run_lane_errors();
     bit [15:0] sequence_number = 16'd0;
     bring_up();
+    damaged_sequence_number();
+    link_loss_in_packet();
 
     // CRC-16 error in the last word of a data frame
     peer.inject_crc_error = 1;
@@ -1888,6 +1890,105 @@ module spey_gw_tb;
     for (int n = 0; n < 12; n++)
       Bench::send_stream(n % 3, 16'(first_sequence + n), 28 + 41 * n, 1, 1, 0, 0, (n % 3 == 1) ? 1us : 0);
   endfunction
+
+  // Frame n of the far end is lost and frame n+1 arrives with n in its EDF.
+  // The CRC-16 must refuse it, so the NACK brings both again in order and
+  // each packet leaves each port once.
+  task automatic damaged_sequence_number();
+    LanePacket packets [2];
+    int wire_before [2][2];
+    int nacks;
+    bit [31:0] errors;
+    time start;
+
+    Bench::wait_delivered(100us, "before a damaged sequence number");
+    start = $time;
+    while ((peer.retry_buffer.size() != 0 || peer.credit_from_gateway[1] == 0 ||
+            peer.credit_from_gateway[2] == 0) && $time - start < 50us)
+      #100;
+    for (int p = 0; p < 2; p++)
+      for (int v = 1; v < 3; v++)
+        wire_before[p][v - 1] = vc_frames[p][v];
+    nacks = peer.nacks_received;
+    Bench::read_ok(LANE_RX_ERRORS, errors);
+
+    // VC 1 takes number n and VC 2 number n+1
+    peer.lose_next_frame = 1;
+    peer.lower_next_edf = 1;
+    packets[0] = Bench::send_lane_packet(1, 120);
+    start = $time;
+    while (far_end_queue[1].size() != 0 && $time - start < 20us)
+      #20;
+    packets[1] = Bench::send_lane_packet(2, 120);
+    Bench::wait_delivered(200us, "damaged sequence number");
+
+    // A time-out replay comes 2,048 lane cycles after the frame
+    #40us;
+    Bench::drain_received();
+    if (peer.lost_vc != 1 || peer.lowered_vc != 2 || peer.lowered_sequence != 8'(peer.lost_sequence + 1))
+      bench_error($sformatf("lane: far end lost VC %0d number %0d and damaged VC %0d number %0d, expected VC 1 and VC 2 in a row",
+                            peer.lost_vc, peer.lost_sequence, peer.lowered_vc, peer.lowered_sequence));
+    if (peer.nacks_received == nacks)
+      bench_error($sformatf("lane: frame %0d with the lost number %0d in its EDF drew no NACK", peer.lowered_sequence,
+                            peer.lost_sequence));
+    Bench::expect_delta(LANE_RX_ERRORS, errors, 1, 1, "RX_ERRORS for a damaged sequence number");
+    for (int p = 0; p < 2; p++)
+      if (vc_frames[p][1] - wire_before[p][0] != 1 || vc_frames[p][2] - wire_before[p][1] != 1)
+        bench_error($sformatf("rmii %0d: VC 1 packet left %0d times and VC 2 packet %0d times around a damaged sequence number, expected once each",
+                              p, vc_frames[p][1] - wire_before[p][0], vc_frames[p][2] - wire_before[p][1]));
+    peer.lose_next_frame = 0;
+    peer.lower_next_edf = 0;
+    Bench::l2e_make_optional(packets[0]);
+    Bench::l2e_make_optional(packets[1]);
+  endtask
+
+  // The far end restarts its link after the first data frame of a 1,492-byte
+  // frame's lane packet. The rest of the packet must be dropped and counted
+  // in LOST, since the far end takes whatever follows link up as a new packet.
+  task automatic link_loss_in_packet();
+    E2lExpect e;
+    bytes_t frame;
+    bit [31:0] lost;
+    int headerless;
+    int ups;
+    time start;
+
+    Bench::wait_delivered(100us, "before a link loss inside a packet");
+    Bench::read_ok(TXQ_LOST, lost);
+    headerless = peer.headerless_packets;
+    ups = peer.link_ups;
+    e = Bench::new_stream_frame(4, 16'd1, 1492, frame);
+    void'(Bench::queue_copy(e, frame, 0));
+    void'(frer_accept(4, 16'd1));
+    peer.strict = 0;
+    peer.restart_after_vc = stream_vc[4];
+    start = $time;
+    while (peer.restart_after_vc >= 0 && $time - start < 200us)
+      #100;
+    if (peer.restart_after_vc >= 0) begin
+      peer.restart_after_vc = -1;
+      peer.strict = 1;
+      bench_error("lane: no data frame of the 1,492-byte frame's packet reached the far end");
+      Bench::wait_delivered(200us, "link loss inside a packet");
+      return;
+    end
+    $display("[%0t] far end restarts its link after the first data frame on VC %0d", $time, stream_vc[4]);
+    wait_link_up(ups);
+    peer.strict = 1;
+    Bench::wait_phys_idle();
+    #30us;
+    Bench::drain_received();
+    if (peer.headerless_packets != headerless)
+      bench_error($sformatf("lane: a packet after the far end's link restart starts with payload word %h, not a header (%0d such packets)",
+                            peer.headerless_word, peer.headerless_packets - headerless));
+    Bench::expect_delta(TXQ_LOST, lost, 1, 1, "lane-bound LOST after a link loss inside a packet");
+
+    // traffic after link up
+    Bench::send_stream(4, 16'd2, 300);
+    Bench::send_stream(4, 16'd3, 60, 0, 1);
+    void'(Bench::send_lane_packet(4, 200));
+    Bench::wait_delivered(200us, "after a link loss inside a packet");
+  endtask
 
   task automatic run_reset(string which);
     bit [31:0] value;

@@ -90,6 +90,17 @@ module spey_lane_peer
   bit          sending_frame = 0;
   bit          data_pending_no_credit = 0;
 
+  // channel faults and restarts at chosen frames
+  bit          lose_next_frame = 0;
+  bit          lower_next_edf = 0;
+  int          lost_vc = -1;
+  bit [7:0]    lost_sequence = 0;
+  int          lowered_vc = -1;
+  bit [7:0]    lowered_sequence = 0;
+  int          restart_after_vc = -1;
+  int          headerless_packets = 0;
+  bit [31:0]   headerless_word = 0;
+
   // burst measurement of the far end's sending
   bit          measure_enable = 0;
   bit          measure_done = 0;
@@ -346,6 +357,23 @@ module spey_lane_peer
       retry_buffer.push_back(item);
       current_vc = (item.packet_end || interleave) ? (v + 1) % 8 : v;
       push_item(item);
+      if (lose_next_frame) begin
+        // The frame waits in the retry buffer but never reaches the wire
+        lose_next_frame = 0;
+        lost_vc = v;
+        lost_sequence = item.sequence_number;
+        frame_words.delete();
+        frame_control.delete();
+        push_control({CODE_IDLE, 24'h0});
+      end else if (lower_next_edf) begin
+        // The EDF carries the number before its own, with the CRC as sent
+        bit [31:0] edf = frame_words[frame_words.size() - 1];
+        lower_next_edf = 0;
+        lowered_vc = v;
+        lowered_sequence = item.sequence_number;
+        edf[23:16] = item.sequence_number - 8'd1;
+        frame_words[frame_words.size() - 1] = edf;
+      end
       if (inject_crc_error > 0) begin
         // corrupt the last word before EDF after the CRC was taken
         inject_crc_error--;
@@ -596,6 +624,10 @@ module spey_lane_peer
     else
       granted[frame_vc]--;
     accept_frame_words();
+    if (restart_after_vc == frame_vc) begin
+      restart_after_vc = -1;
+      link_reset();
+    end
   endfunction
 
   function automatic void accept_frame_words();
@@ -630,6 +662,10 @@ module spey_lane_peer
       if (last[23:2] != 0 || (packet.error_end && last[1:0] != 0))
         protocol_error($sformatf("end marker %h", last));
       packet.finish_time = $time;
+      if (words != 0 && assembly[v][0][31:8] != 0) begin
+        headerless_packets++;
+        headerless_word = assembly[v][0];
+      end
       if (words < 3) begin
         if (!packet.error_end)
           bench_error($sformatf("lane: packet on VC %0d with %0d words", v, words));
