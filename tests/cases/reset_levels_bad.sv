@@ -1,0 +1,39 @@
+// ============================================================================
+// reset_levels_bad.sv  Far domain's reset level in local data logic
+// ============================================================================
+
+module reset_levels_bad (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic far_rst_n,
+  input  logic test_mode,
+  input  logic request,
+  output logic taken
+);
+
+  logic rst_sync_n;
+  logic far_down_n;
+
+  spey_reset_sync u_rst (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (rst_sync_n)
+  );
+
+  spey_reset_sync u_far_down (
+    .clk       (clk),
+    .rst_n_in  (far_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (far_down_n)
+  );
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= request & far_down_n;
+    end
+  end
+
+endmodule
