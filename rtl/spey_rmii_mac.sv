@@ -78,10 +78,10 @@ module spey_rmii_mac (
   );
 
   // Four entries are enough without back-pressure. Bytes are written at most one per 4 rmii
-  // cycles (80 ns), with the end entry one cycle behind the last byte, and the core pops each
-  // entry as it shows. A written entry is free again in the write domain within 75 ns (two
-  // core synchronizer cycles, the pop, two rmii synchronizer cycles), so at most two are ever
-  // counted as held.
+  // cycles (80 ns), with the end entry at least two cycles behind the last byte, and the core
+  // pops each entry as it shows. A written entry is free again in the write domain within
+  // 75 ns (two core synchronizer cycles, the pop, two rmii synchronizer cycles), so at most
+  // two are ever counted as held.
   spey_async_fifo #(
     .WIDTH      (10),
     .DEPTH_LOG2 (2)

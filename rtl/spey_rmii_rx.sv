@@ -39,6 +39,9 @@ module spey_rmii_rx (
   logic [31:0] crc_next;
   logic [6:0]  length;
   logic        error_seen;
+  logic        residue_seen;
+  logic        data_dibit;
+  logic        carrier_end;
   logic        byte_done;
   logic        frame_done;
   logic        frame_good;
@@ -64,9 +67,15 @@ module spey_rmii_rx (
   assign crc_next = crc_bit(crc_bit(crc, rxd_pin[0]), rxd_pin[1]);
 
   // Frame events
-  assign byte_done  = (state == DATA) && crs_dv_pin && (dibit_index == 2'd3);
-  assign frame_done = (state == DATA) && !crs_dv_pin && (length != 7'd0);
-  assign frame_good = (crc == CRC_RESIDUE) && (length == 7'(MIN_FRAME)) && !error_seen && (dibit_index == 2'd0);
+  // After carrier loss the PHY holds crs_dv low on the first dibit of each nibble while data
+  // remain. That dibit is taken as data, and the frame ends only where crs_dv is low on the
+  // second dibit too, so the FCS and byte alignment are judged one dibit early (residue_seen).
+  assign data_dibit  = (state == DATA) && (crs_dv_pin || !dibit_index[0]);
+  assign carrier_end = (state == DATA) && !crs_dv_pin && dibit_index[0];
+  assign byte_done   = (state == DATA) && crs_dv_pin && (dibit_index == 2'd3);
+
+  assign frame_done  = carrier_end && (length != 7'd0);
+  assign frame_good  = residue_seen && (length == 7'(MIN_FRAME)) && !error_seen;
 
   assign entry_valid = byte_done || frame_done;
 
@@ -105,7 +114,7 @@ module spey_rmii_rx (
           end
         end
         DATA: begin
-          if (!crs_dv_pin) begin
+          if (carrier_end) begin
             state <= IDLE;
           end
         end
@@ -121,12 +130,13 @@ module spey_rmii_rx (
   // Byte assembly, length and CRC
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      shift       <= '0;
-      dibit_index <= '0;
-      crc         <= '1;
-      length      <= '0;
-      error_seen  <= 1'b0;
-    end else if (state == DATA && crs_dv_pin) begin
+      shift        <= '0;
+      dibit_index  <= '0;
+      crc          <= '1;
+      length       <= '0;
+      error_seen   <= 1'b0;
+      residue_seen <= 1'b0;
+    end else if (data_dibit) begin
       shift       <= {rxd_pin, shift[5:2]};
       dibit_index <= dibit_index + 2'd1;
       crc         <= crc_next;
@@ -136,11 +146,15 @@ module spey_rmii_rx (
       if (rx_er_pin) begin
         error_seen <= 1'b1;
       end
+      if (!dibit_index[0]) begin
+        residue_seen <= !crs_dv_pin && (dibit_index == 2'd0) && (crc == CRC_RESIDUE);
+      end
     end else if (state != DATA) begin
-      dibit_index <= '0;
-      crc         <= '1;
-      length      <= '0;
-      error_seen  <= 1'b0;
+      dibit_index  <= '0;
+      crc          <= '1;
+      length       <= '0;
+      error_seen   <= 1'b0;
+      residue_seen <= 1'b0;
     end
   end
 
