@@ -21,6 +21,7 @@ module spey_rmii_rx (
   localparam logic [31:0] CRC_POLY    = 32'hEDB88320;
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
   localparam int          MIN_FRAME   = 64;
+  localparam int          MAX_FRAME   = 1528;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -37,11 +38,13 @@ module spey_rmii_rx (
   logic [1:0]  dibit_index;
   logic [31:0] crc;
   logic [31:0] crc_next;
-  logic [6:0]  length;
+  logic [10:0] length;
   logic        error_seen;
   logic        residue_seen;
   logic        data_dibit;
   logic        carrier_end;
+  logic        oversize;
+  logic        length_cut;
   logic        byte_done;
   logic        frame_done;
   logic        frame_good;
@@ -74,16 +77,22 @@ module spey_rmii_rx (
   assign carrier_end = (state == DATA) && !crs_dv_pin && dibit_index[0];
   assign byte_done   = (state == DATA) && crs_dv_pin && (dibit_index == 2'd3);
 
-  assign frame_done  = carrier_end && (length != 7'd0);
-  assign frame_good  = residue_seen && (length == 7'(MIN_FRAME)) && !error_seen;
+  // A bad end takes the place of byte 1,529 and the rest of the frame is dropped. The
+  // converter streams the lane packet before the end, so the cut keeps it within 1,492 bytes.
+  assign oversize   = (length > 11'(MAX_FRAME));
+  assign length_cut = byte_done && (length == 11'(MAX_FRAME));
+  assign frame_done = carrier_end && (length != 11'd0) && !oversize;
+  assign frame_good = residue_seen && (length >= 11'(MIN_FRAME)) && !error_seen;
 
-  assign entry_valid = byte_done || frame_done;
+  assign entry_valid = (byte_done || frame_done) && !oversize;
 
   always_comb begin
     if (frame_done) begin
       entry = {frame_good ? TAG_END_GOOD : TAG_END_BAD, 8'd0};
+    end else if (length_cut) begin
+      entry = {TAG_END_BAD, 8'd0};
     end else begin
-      entry = {(length == 7'd0) ? TAG_FIRST : TAG_BYTE, rxd_pin, shift};
+      entry = {(length == 11'd0) ? TAG_FIRST : TAG_BYTE, rxd_pin, shift};
     end
   end
 
@@ -140,8 +149,8 @@ module spey_rmii_rx (
       shift       <= {rxd_pin, shift[5:2]};
       dibit_index <= dibit_index + 2'd1;
       crc         <= crc_next;
-      if (byte_done && length != 7'(MIN_FRAME)) begin
-        length <= length + 7'd1;
+      if (byte_done && !oversize) begin
+        length <= length + 11'd1;
       end
       if (rx_er_pin) begin
         error_seen <= 1'b1;
