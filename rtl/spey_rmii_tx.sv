@@ -38,6 +38,10 @@ module spey_rmii_tx (
   assign byte_end = (state == DATA) && (count[1:0] == 2'd3);
   assign underrun = byte_end && !data_last && !fifo_valid;
 
+  // The frame is counted at the edge that takes its last dibit off txd. The count reaches
+  // the core within two rmii cycles, so a reset later in the gap keeps it.
+  assign frame_done = (state == GAP) && (count == 6'd0);
+
   always_comb begin
     fifo_pop = 1'b0;
     case (state)
@@ -62,13 +66,11 @@ module spey_rmii_tx (
   // Sequence and port flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      count      <= '0;
-      txd        <= 2'b00;
-      tx_en      <= 1'b0;
-      frame_done <= 1'b0;
+      state <= IDLE;
+      count <= '0;
+      txd   <= 2'b00;
+      tx_en <= 1'b0;
     end else begin
-      frame_done <= 1'b0;
       case (state)
         IDLE: begin
           if (fifo_valid) begin
@@ -107,8 +109,7 @@ module spey_rmii_tx (
           tx_en <= 1'b0;
           count <= count + 6'd1;
           if (count == GAP_LAST) begin
-            state      <= IDLE;
-            frame_done <= 1'b1;
+            state <= IDLE;
           end
         end
         default: begin
