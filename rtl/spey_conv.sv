@@ -5,6 +5,8 @@
 module spey_conv (
   input  logic            clk_core,
   input  logic            rst_core_n,
+
+  // Lane and RMII up levels on clk_core
   input  logic            lane_down_core_n,
   input  logic            rmii_down_core_n,
 

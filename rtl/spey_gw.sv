@@ -129,8 +129,10 @@ module spey_gw #(
   logic lane_down_core_n;
   logic rmii_down_core_n;
   logic core_down_rmii_n;
-  logic ctrl_down_core_n;
   logic core_down_ctrl_n;
+  logic lane_up_core;
+  logic rmii_up_core;
+  logic core_up_ctrl;
 
   // The controllers' sequencers take their reset from the raw clocks, so these two synchronizers
   // sit on core_clk and lane_tx_clk ahead of the controllers
@@ -218,18 +220,37 @@ module spey_gw #(
     .rst_n_out (core_down_rmii_n)
   );
 
-  spey_reset_sync u_ctrl_down_core (
-    .clk       (clk_core),
-    .rst_n_in  (ctrl_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ctrl_down_core_n)
-  );
-
   spey_reset_sync u_core_down_ctrl (
     .clk       (clk_ctrl),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
     .rst_n_out (core_down_ctrl_n)
+  );
+
+  // Domain-up levels for data logic
+  // The down outputs above clear at once, so apart from these synchronizers they
+  // drive reset pins only. Logic that the other domain's reset leaves running
+  // reads these levels, which change only on its own clock, so that all its
+  // flops see one value at an edge.
+  spey_sync u_lane_up_core (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (lane_down_core_n),
+    .q     (lane_up_core)
+  );
+
+  spey_sync u_rmii_up_core (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rmii_down_core_n),
+    .q     (rmii_up_core)
+  );
+
+  spey_sync u_core_up_ctrl (
+    .clk   (clk_ctrl),
+    .rst_n (rst_ctrl_n),
+    .d     (core_down_ctrl_n),
+    .q     (core_up_ctrl)
   );
 
   // ==========================================================================
@@ -269,9 +290,9 @@ module spey_gw #(
     .clk_ctrl         (clk_ctrl),
     .rst_ctrl_n       (rst_ctrl_n),
     .core_down_ctrl_n (core_down_ctrl_n),
+    .core_up_ctrl     (core_up_ctrl),
     .clk_core         (clk_core),
     .rst_core_n       (rst_core_n),
-    .ctrl_down_core_n (ctrl_down_core_n),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
@@ -823,8 +844,8 @@ module spey_gw #(
   spey_conv u_conv (
     .clk_core           (clk_core),
     .rst_core_n         (rst_core_n),
-    .lane_down_core_n   (lane_down_core_n),
-    .rmii_down_core_n   (rmii_down_core_n),
+    .lane_down_core_n   (lane_up_core),
+    .rmii_down_core_n   (rmii_up_core),
     .lane_word_valid    (lane_word_valid),
     .lane_word_kind     (lane_word_kind),
     .lane_word_vc       (lane_word_vc),

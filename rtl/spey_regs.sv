@@ -6,9 +6,9 @@ module spey_regs (
   input  logic        clk_ctrl,
   input  logic        rst_ctrl_n,
   input  logic        core_down_ctrl_n,
+  input  logic        core_up_ctrl,
   input  logic        clk_core,
   input  logic        rst_core_n,
-  input  logic        ctrl_down_core_n,
 
   // AXI4-Lite
   input  logic [15:0] s_axi_awaddr,
@@ -44,87 +44,125 @@ module spey_regs (
   input  logic        frame_lost
 );
 
-  localparam logic [1:0]  RESP_OKAY   = 2'b00;
-  localparam logic [1:0]  RESP_SLVERR = 2'b10;
-  localparam logic [31:0] ID_VALUE    = 32'h53504757;
-  localparam int          QUIET_CYCLES = 64;
+  localparam logic [1:0]  RESP_OKAY      = 2'b00;
+  localparam logic [1:0]  RESP_SLVERR    = 2'b10;
+  localparam logic [31:0] ID_VALUE       = 32'h53504757;
   localparam int          TIMEOUT_CYCLES = 96;
 
   // ==========================================================================
   // ctrl side
   // ==========================================================================
 
-  logic        toggle_reset_ctrl_n;
+  // The slave flops run on the ctrl reset and learn of a core reset from
+  // core_up_ctrl, a level that changes only on ctrl_clk. The request flops and
+  // both ends of the toggles run on the core reset alone, so a ctrl reset
+  // leaves an access that the core has taken to finish with its own address
+  // and data, and the slave accepts nothing new until that access is answered.
+  logic        slave_idle;
+  logic        slave_ready;
   logic        busy;
-  logic        busy_write;
+  logic        busy_next;
+  logic        waiting;
+  logic        response_write;
+  logic        offer_write;
+  logic        offer_read;
+  logic        accept_write;
+  logic        accept_read;
+  logic        response_taken;
+  logic        outstanding;
   logic [15:0] request_addr;
   logic [31:0] request_wdata;
   logic        request_strobe_full;
+  logic        busy_write;
   logic        request_toggle;
-  logic        answer_toggle_seen;
   logic        answer_toggle_ctrl;
-  logic        accept_write;
-  logic        accept_read;
-  logic        answer_arrived;
+  logic        answer_toggle_seen;
+  logic        answer_ready;
   logic [31:0] answer_rdata;
   logic        answer_error;
-  logic        core_up_ctrl;
   logic        irq_core;
 
-  assign toggle_reset_ctrl_n = rst_ctrl_n & core_down_ctrl_n;
+  assign offer_write = s_axi_awvalid & s_axi_wvalid;
+  assign offer_read  = s_axi_arvalid & ~s_axi_awvalid;
 
-  // Ready stays low while either side is in reset; the synchronized resets assert at once
-  assign core_up_ctrl        = core_down_ctrl_n & rst_ctrl_n;
+  // Ready comes from flops that a reset clears, so a reset can withdraw a
+  // handshake but never offer one
+  assign slave_ready   = slave_idle & core_up_ctrl;
+  assign s_axi_awready = slave_ready & s_axi_wvalid;
+  assign s_axi_wready  = slave_ready & s_axi_awvalid;
+  assign s_axi_arready = slave_ready & offer_read;
 
-  assign s_axi_awready = ~busy & ~s_axi_bvalid & ~s_axi_rvalid & core_up_ctrl & s_axi_wvalid;
-  assign s_axi_wready  = ~busy & ~s_axi_bvalid & ~s_axi_rvalid & core_up_ctrl & s_axi_awvalid;
-  assign s_axi_arready = ~busy & ~s_axi_bvalid & ~s_axi_rvalid & core_up_ctrl & ~s_axi_awvalid;
+  assign accept_write   = slave_ready & offer_write;
+  assign accept_read    = slave_ready & offer_read;
+  assign response_taken = (s_axi_bvalid & s_axi_bready) | (s_axi_rvalid & s_axi_rready);
+  assign busy_next      = accept_write | accept_read | (busy & ~response_taken);
+  assign waiting        = busy & ~s_axi_bvalid & ~s_axi_rvalid;
+  assign outstanding    = request_toggle ^ answer_toggle_seen;
 
-  assign accept_write = s_axi_awvalid & s_axi_awready;
-  assign accept_read  = s_axi_arvalid & s_axi_arready;
-
-  // Request capture
+  // Slave state
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
-      busy                <= 1'b0;
-      busy_write          <= 1'b0;
+      slave_idle     <= 1'b0;
+      busy           <= 1'b0;
+      response_write <= 1'b0;
+    end else begin
+      slave_idle <= ~busy_next & ~outstanding;
+      busy       <= busy_next;
+      if (accept_write | accept_read) begin
+        response_write <= accept_write;
+      end
+    end
+  end
+
+  // Request capture
+  // The fields follow the offered request while none is outstanding, so they
+  // already hold it when request_toggle takes the handshake. The toggle is the
+  // only flop of this group that reads the slave flops.
+  always_ff @(posedge clk_ctrl or negedge core_down_ctrl_n) begin
+    if (!core_down_ctrl_n) begin
       request_addr        <= '0;
       request_wdata       <= '0;
       request_strobe_full <= 1'b0;
-    end else if (accept_write) begin
-      busy                <= 1'b1;
-      busy_write          <= 1'b1;
-      request_addr        <= s_axi_awaddr;
-      request_wdata       <= s_axi_wdata;
-      request_strobe_full <= &s_axi_wstrb;
-    end else if (accept_read) begin
-      busy                <= 1'b1;
       busy_write          <= 1'b0;
-      request_addr        <= s_axi_araddr;
-      request_strobe_full <= 1'b1;
-    end else if (answer_arrived | (busy & ~core_up_ctrl)) begin
-      busy                <= 1'b0;
-    end
-  end
-
-  // Request toggle, cleared by either reset
-  always_ff @(posedge clk_ctrl or negedge toggle_reset_ctrl_n) begin
-    if (!toggle_reset_ctrl_n) begin
-      request_toggle     <= 1'b0;
-      answer_toggle_seen <= 1'b0;
+      request_toggle      <= 1'b0;
     end else begin
+      if (!outstanding) begin
+        if (offer_write) begin
+          request_addr        <= s_axi_awaddr;
+          request_wdata       <= s_axi_wdata;
+          request_strobe_full <= &s_axi_wstrb;
+          busy_write          <= 1'b1;
+        end else if (offer_read) begin
+          request_addr        <= s_axi_araddr;
+          request_strobe_full <= 1'b1;
+          busy_write          <= 1'b0;
+        end
+      end
       if (accept_write | accept_read) begin
         request_toggle <= ~request_toggle;
       end
-      if (answer_arrived) begin
-        answer_toggle_seen <= answer_toggle_ctrl;
-      end
     end
   end
 
-  assign answer_arrived = busy & core_up_ctrl & (answer_toggle_ctrl != answer_toggle_seen);
+  // Answer toggle
+  // answer_ready is set one cycle after the toggle moves. The toggle's two ends
+  // clear at slightly different times in a core reset, and the false
+  // difference that this can show is cleared with answer_ready before the
+  // slave samples it.
+  always_ff @(posedge clk_ctrl or negedge core_down_ctrl_n) begin
+    if (!core_down_ctrl_n) begin
+      answer_toggle_seen <= 1'b0;
+      answer_ready       <= 1'b0;
+    end else begin
+      answer_toggle_seen <= answer_toggle_ctrl;
+      answer_ready       <= answer_toggle_ctrl ^ answer_toggle_seen;
+    end
+  end
 
   // Responses; a transaction cut by a core reset ends with SLVERR
+  // Only the valid flops sample answer_ready. Response code and data follow
+  // the held answer while the slave waits, so the edge that sets a valid flop
+  // finds them complete, or set to SLVERR and zero once the core is down.
   always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
     if (!rst_ctrl_n) begin
       s_axi_bvalid <= 1'b0;
@@ -140,23 +178,14 @@ module spey_regs (
         s_axi_rvalid <= 1'b0;
       end
 
-      if (busy & ~core_up_ctrl) begin
-        if (busy_write) begin
-          s_axi_bvalid <= 1'b1;
-          s_axi_bresp  <= RESP_SLVERR;
+      if (waiting) begin
+        if (response_write) begin
+          s_axi_bvalid <= answer_ready | ~core_up_ctrl;
+          s_axi_bresp  <= (core_up_ctrl & ~answer_error) ? RESP_OKAY : RESP_SLVERR;
         end else begin
-          s_axi_rvalid <= 1'b1;
-          s_axi_rresp  <= RESP_SLVERR;
-          s_axi_rdata  <= '0;
-        end
-      end else if (answer_arrived) begin
-        if (busy_write) begin
-          s_axi_bvalid <= 1'b1;
-          s_axi_bresp  <= answer_error ? RESP_SLVERR : RESP_OKAY;
-        end else begin
-          s_axi_rvalid <= 1'b1;
-          s_axi_rresp  <= answer_error ? RESP_SLVERR : RESP_OKAY;
-          s_axi_rdata  <= answer_rdata;
+          s_axi_rvalid <= answer_ready | ~core_up_ctrl;
+          s_axi_rresp  <= (core_up_ctrl & ~answer_error) ? RESP_OKAY : RESP_SLVERR;
+          s_axi_rdata  <= core_up_ctrl ? answer_rdata : '0;
         end
       end
     end
@@ -174,11 +203,8 @@ module spey_regs (
   // core side
   // ==========================================================================
 
-  logic                        toggle_reset_core_n;
   logic                        request_toggle_seen;
   logic                        answer_toggle_core;
-  logic                        quiet_done;
-  logic [6:0]                  quiet_count;
   logic                        pending;
   logic                        active;
   logic                        start_access;
@@ -202,15 +228,11 @@ module spey_regs (
   logic                        collect_zero;
   logic [31:0]                 collect_rdata;
 
-  assign toggle_reset_core_n = rst_core_n & ctrl_down_core_n;
-
   // The ctrl flops are read directly: ctrl_clk is core_clk divided by two and timed with it
-  always_ff @(posedge clk_core or negedge toggle_reset_core_n) begin
-    if (!toggle_reset_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       request_toggle_seen <= 1'b0;
       answer_toggle_core  <= 1'b0;
-      quiet_count         <= '0;
-      quiet_done          <= 1'b0;
       pending             <= 1'b0;
       active              <= 1'b0;
       window              <= '0;
@@ -219,16 +241,8 @@ module spey_regs (
       reg_write           <= 1'b0;
       collect             <= 1'b0;
       collect_zero        <= 1'b0;
-      answer_rdata        <= '0;
-      answer_error        <= 1'b0;
     end else begin
       reg_sel <= '0;
-
-      // After a reset no unit is selected until every earlier access has drained
-      if (!quiet_done) begin
-        quiet_count <= quiet_count + 7'd1;
-        quiet_done  <= (quiet_count == 7'(QUIET_CYCLES - 1));
-      end
 
       if (request_toggle != request_toggle_seen) begin
         request_toggle_seen <= request_toggle;
@@ -254,18 +268,34 @@ module spey_regs (
       collect <= finish;
       if (finish) begin
         collect_zero <= finish_zero;
-        answer_error <= finish_error;
       end
       if (collect) begin
         active             <= 1'b0;
-        answer_rdata       <= collect_rdata;
         answer_toggle_core <= ~answer_toggle_core;
       end
     end
   end
 
+  // Answer held through a core reset
+  // The answer belongs to the slave and is cleared by the ctrl reset alone.
+  // The slave may take an answer at the edge at which a core reset falls, and
+  // it must then still find the answer's code and data.
+  always_ff @(posedge clk_core or negedge rst_ctrl_n) begin
+    if (!rst_ctrl_n) begin
+      answer_error <= 1'b0;
+      answer_rdata <= '0;
+    end else begin
+      if (finish) begin
+        answer_error <= finish_error;
+      end
+      if (collect) begin
+        answer_rdata <= collect_rdata;
+      end
+    end
+  end
+
   assign answer_toggle_ctrl = answer_toggle_core;
-  assign start_access       = pending & quiet_done & ~active;
+  assign start_access       = pending & ~active;
 
   // Address and data come straight from the ctrl flops, which hold them until the answer
   assign reg_addr  = {request_addr[11:2], 2'b00};
@@ -374,17 +404,21 @@ module spey_regs (
   // Configuration registers are written only in a selected write cycle, and a unit is
   // selected only in the first cycle of an access, so the configuration read paths
   // into answer_rdata are timed over two cycles as well.
-  // The request flops change only with request_toggle. While a new toggle is not yet
-  // seen, no access is pending, active or starting, so the core side first uses a new
-  // address or write data two core cycles after it was loaded, and the units one
-  // cycle later.
+  // The request flops change only while no request is outstanding, last at the edge
+  // that moves request_toggle, and the core side serves a request only while it is
+  // outstanding. While a new toggle is not yet seen, no access is pending, active or
+  // starting, so the core side first uses a new address or write data two core cycles
+  // after it was loaded, and the units one cycle later.
   always @(posedge clk_core) begin
-    if (toggle_reset_core_n) begin
+    if (rst_core_n) begin
       if (collect) begin
         assert (active && reg_sel == '0);
       end
       if (reg_sel != '0) begin
         assert (active && wait_count == 7'd0);
+      end
+      if (pending || active) begin
+        assert (outstanding);
       end
       if (active) begin
         assert (request_toggle == request_toggle_seen);
@@ -392,6 +426,12 @@ module spey_regs (
       if (request_toggle != request_toggle_seen) begin
         assert (!pending && !active && !start_access && reg_sel == '0);
       end
+    end
+  end
+
+  always @(posedge clk_ctrl) begin
+    if (core_down_ctrl_n && (accept_write || accept_read)) begin
+      assert (!outstanding);
     end
   end
 
