@@ -99,7 +99,7 @@ module spey_conv_eth_to_lane (
   logic        rtag_seen;
   logic        queue_held;
   logic [4:0]  settle;
-  logic        tag_pulse;
+  logic        tag_sent;
   logic        translated;
   logic        ended;
   logic        frame_good;
@@ -223,7 +223,9 @@ module spey_conv_eth_to_lane (
     end
   end
 
-  assign tag_valid = tag_pulse;
+  // The tag follows the state alone, so a decision is always awaited for a
+  // tag that was sent, even when the MAC's valid falls at an edge
+  assign tag_valid = (state == DECIDE) & ~tag_sent;
   assign tag_da    = shift[63:16];
   assign tag_vid   = vid;
   assign tag_seq   = shift[15:0];
@@ -242,7 +244,7 @@ module spey_conv_eth_to_lane (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= IDLE;
-      tag_pulse       <= 1'b0;
+      tag_sent        <= 1'b0;
       ended           <= 1'b0;
       frame_good      <= 1'b0;
       standby         <= 1'b0;
@@ -253,7 +255,7 @@ module spey_conv_eth_to_lane (
       queue_held      <= 1'b0;
       settle          <= '0;
     end else begin
-      tag_pulse <= 1'b0;
+      tag_sent  <= (state == DECIDE);
       word_hold <= own_valid & (own_cmd == CMD_WORD) & lane_up;
 
       if (frame_end && state != IDLE) begin
@@ -274,8 +276,7 @@ module spey_conv_eth_to_lane (
             state <= IDLE;
           end else if (byte_valid && count == BYTE_SEQ_LOW) begin
             if (header_good && lane_up) begin
-              state     <= DECIDE;
-              tag_pulse <= 1'b1;
+              state <= DECIDE;
             end else begin
               state <= SKIP;
             end
