@@ -442,11 +442,17 @@ module spey_egress_gate (
   end
 
   // ==========================================================================
-  // Port arbitration: entry fetch, then register access, then the scanner
+  // Port arbitration: register access, then entry fetch, then the scanner
   // ==========================================================================
 
+  // A list read is answered from list_data, which the register block takes two
+  // cycles after the read's own data arrive. The cycle after the read is left
+  // idle, so that no fetch or scan result loads list_data before then.
   logic reg_list_access;
+  logic list_reply;
+  logic list_held;
   assign reg_list_access = access_select && reg_list;
+  assign list_held = reg_list_access || list_reply;
 
   always_comb begin
     list_enable = 1'b0;
@@ -461,6 +467,8 @@ module spey_egress_gate (
       list_address = {!bank, reg_addr[8:2]};
       issue_valid = !access_write;
       issue_tag = TAG_REG;
+    end else if (list_reply) begin
+      // idle for the answer
     end else if (fetch_request) begin
       list_enable = 1'b1;
       issue_valid = 1'b1;
@@ -531,11 +539,11 @@ module spey_egress_gate (
         fetch_inflight <= capture_valid && capture_tag == TAG_FETCH;
         fetch_discard <= 1'b0;
       end
-      if (fetch_request && !reg_list_access) begin
+      if (fetch_request && !list_held) begin
         fetch_request <= 1'b0;
         fetch_inflight <= 1'b1;
       end
-      if ((swap || cycle_wrap) && ((fetch_inflight && !fetch_result) || (fetch_request && !reg_list_access))) begin
+      if ((swap || cycle_wrap) && ((fetch_inflight && !fetch_result) || (fetch_request && !list_held))) begin
         fetch_discard <= 1'b1;
       end
 
@@ -769,7 +777,6 @@ module spey_egress_gate (
   end
 
   // Replies are formed when reg_ready is given, from the offset kept below
-  logic       list_reply;
   logic       reply_list;
   logic [4:0] reply_offset;
 
