@@ -381,9 +381,8 @@ module spey_egress_gate (
   logic [12:0] scan_to_end;
   logic [7:0]  scan_count;
   logic [7:0]  still_open;
-  logic [7:0]  opened;
-  logic [10:0] window_base;
   logic [11:0] open_time [8];
+  logic [7:0]  fit_found;
   logic [7:0]  fit_seen;
   logic [7:0]  closed_seen;
   logic [7:0]  armed;
@@ -428,9 +427,9 @@ module spey_egress_gate (
   end
 
   logic        scan_result;
-  logic [10:0] window_start;
+  logic        fetch_result;
   assign scan_result = use_valid && use_tag == TAG_SCAN;
-  assign window_start = (scan_count == 8'd0) ? entry_units : window_base;
+  assign fetch_result = use_valid && use_tag == TAG_FETCH;
 
   always_comb begin
     scan_stop = 1'b0;
@@ -440,6 +439,11 @@ module spey_egress_gate (
                || scan_count == SCAN_STEPS;
     end
   end
+
+  logic scan_accept;
+  logic fetch_taken;
+  assign scan_accept = scan_result && scan_active && !scan_discard && !fetch_restart && !scan_issue;
+  assign fetch_taken = fetch_result && !fetch_discard && !swap && !cycle_wrap;
 
   // ==========================================================================
   // Port arbitration: register access, then entry fetch, then the scanner
@@ -499,9 +503,6 @@ module spey_egress_gate (
   // List timing and scanner state
   // ==========================================================================
 
-  logic fetch_result;
-  assign fetch_result = use_valid && use_tag == TAG_FETCH;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_request <= 1'b0;
@@ -521,8 +522,6 @@ module spey_egress_gate (
       scan_to_end <= '0;
       scan_count <= '0;
       still_open <= '0;
-      opened <= '0;
-      window_base <= '0;
       fit_seen <= '0;
       closed_seen <= '0;
       armed <= '0;
@@ -571,16 +570,13 @@ module spey_egress_gate (
 
       // a fetched entry becomes current, then the scan restarts behind it
       fetch_restart <= 1'b0;
-      if (fetch_result && !fetch_discard && !swap && !cycle_wrap) begin
+      if (fetch_taken) begin
         gates_now <= list_data[31:24];
         entry_left <= entry_next + 26'(list_data[23:0]);
-        opened <= list_data[31:24] & ~gates_now;
         fetch_restart <= 1'b1;
       end
 
       if (fetch_restart) begin
-        // an unfinished window is taken as long enough, to avoid a false drop
-        fit_seen <= fit_seen | (opened & still_open);
         scan_active <= 1'b1;
         scan_count <= '0;
         scan_offset <= '0;
@@ -605,23 +601,11 @@ module spey_egress_gate (
         scan_discard <= 1'b0;
       end else if (scan_result) begin
         scan_wait <= 1'b0;
-        if (scan_count == 8'd0) begin
-          window_base <= entry_units;
-        end
         scan_count <= scan_count + 8'd1;
         scan_offset <= scan_offset_next;
-        for (int c = 0; c < 8; c++) begin
-          if (still_open[c]) begin
-            if (!list_data[24 + c] && opened[c] && head_valid[c]
-                && 12'(window_start) + scan_offset >= 12'(head_time[c])) begin
-              fit_seen[c] <= 1'b1;
-            end
-          end
-        end
         still_open <= still_open & list_data[31:24];
         if (scan_stop) begin
           scan_active <= 1'b0;
-          fit_seen <= fit_seen | (opened & still_open & list_data[31:24]);
         end
         if (scan_to_end != FAR && !take_duration) begin
           scan_cursor <= '0;
@@ -636,6 +620,8 @@ module spey_egress_gate (
 
       // Oversize watch: a head frame that no window of its class fitted during
       // one whole cycle, in a class that was closed at some point, is dropped.
+      // What the wrap cycle itself records counts for the cycle that it starts.
+      fit_seen <= fit_seen | fit_found;
       if (list_active) begin
         closed_seen <= closed_seen | ~gates_now;
       end
@@ -647,8 +633,8 @@ module spey_egress_gate (
       end else if (cycle_wrap) begin
         drop_request <= (drop_request | (armed & ~fit_seen & closed_seen)) & head_valid;
         armed <= head_valid;
-        fit_seen <= '0;
-        closed_seen <= '0;
+        fit_seen <= fit_found;
+        closed_seen <= ~gates_now;
       end
     end
   end
@@ -663,7 +649,6 @@ module spey_egress_gate (
   // The countdown open_time - (entry_units - entry_units_next) is formed as
   // (open_time - entry_units) + entry_units_next, so that the first difference
   // comes from flops alongside the entry end.
-  logic              scan_accept;
   logic              entry_units_rise;
   logic signed [12:0] open_relative [8];
   logic signed [12:0] open_countdown [8];
@@ -689,7 +674,6 @@ module spey_egress_gate (
     open_ahead = entry_first ? ahead_entry : ahead_cycle;
   end
 
-  assign scan_accept = scan_result && scan_active && !scan_discard && !fetch_restart && !scan_issue;
   assign entry_units_rise = entry_first ? entry_units_left > entry_units : cycle_units_left > entry_units;
 
   always_comb begin
@@ -729,6 +713,15 @@ module spey_egress_gate (
       gate_open[c] = !list_active || gates_now[c];
       window_fits[c] = !list_active
                     || (gates_now[c] && open_time[c] >= 12'(head_time[c]) && change_units >= head_time[c]);
+    end
+  end
+
+  // A head frame fits its window when the selection would start it but for the
+  // other classes and a pending change. The oversize watch takes this test, so it
+  // never drops a frame that the gate could send, whichever class went first.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      fit_found[c] = head_valid[c] && gates_now[c] && open_time[c] >= 12'(head_time[c]);
     end
   end
 
