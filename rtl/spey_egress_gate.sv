@@ -33,7 +33,8 @@ module spey_egress_gate (
   // Times below are in 64 ns units; a maximum frame needs 1,951 of them.
   localparam logic [10:0] HORIZON      = 11'd2047;
   localparam logic [12:0] FAR          = 13'd8191;
-  localparam logic [63:0] CHANGE_LEAD  = 64'd512;
+  localparam logic [9:0]  CHANGE_LEAD  = 10'd512;
+  localparam logic [9:0]  SEARCH_NS    = 10'd8;
   localparam logic [7:0]  SCAN_STEPS   = 8'd255;
   localparam logic [12:0] END_LIMIT    = 13'd6144;
 
@@ -51,8 +52,9 @@ module spey_egress_gate (
   logic [63:0] admin_base;
   logic        pending;
   logic        searching;
-  logic        search_fix;
+  logic        search_last;
   logic [4:0]  search_step;
+  logic [1:0]  search_digit;
   logic [7:0]  oper_length;
   logic [31:0] oper_cycle;
   logic        oper_valid;
@@ -327,18 +329,12 @@ module spey_egress_gate (
   logic [17:0] change_low;
   logic        change_far;
   logic        change_next;
-  logic        lead_next;
-  logic [9:0]  lead_low;
-  logic        lead_short;
 
   always_comb begin
     change_reached = admin_base <= tsn_time;
     change_low = {1'b0, admin_base[16:0]} - {1'b0, tsn_time[16:0]};
     change_next = &((admin_base[63:17] ^ ~tsn_time[63:17]) ~^ {admin_base[62:17] | ~tsn_time[62:17], 1'b0});
     change_far = admin_base[63:17] > tsn_time[63:17] && !(change_low[17] && change_next);
-    lead_low = {1'b0, admin_base[8:0]} - {1'b0, tsn_time[8:0]};
-    lead_next = &((admin_base[63:9] ^ ~tsn_time[63:9]) ~^ {admin_base[62:9] | ~tsn_time[62:9], 1'b0});
-    lead_short = change_reached || (admin_base >= tsn_time && (!(admin_base[63:9] > tsn_time[63:9]) || (lead_low[9] && lead_next)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -348,8 +344,8 @@ module spey_egress_gate (
       change_due <= 1'b0;
     end else begin
       entry_units <= entry_units_next;
-      change_due <= pending && !searching && !search_fix && !swap && change_reached;
-      if (pending && !searching && !search_fix) begin
+      change_due <= pending && !searching && !search_last && !swap && change_reached;
+      if (pending && !searching && !search_last) begin
         if (change_reached) begin
           change_units <= '0;
         end else if (change_far) begin
@@ -357,7 +353,7 @@ module spey_egress_gate (
         end else begin
           change_units <= change_low[16:6];
         end
-      end else if (searching || search_fix) begin
+      end else if (searching || search_last) begin
         change_units <= '0;
       end else begin
         change_units <= HORIZON;
@@ -729,42 +725,106 @@ module spey_egress_gate (
   // Register file and change scheduling
   // ==========================================================================
 
-  // The step test base + step - time - lead < 0 goes through two carry-save
-  // rows and one carry chain, to keep the wide subtract and add out of series.
-  logic [63:0] search_step_size;
+  // Change search, two bits of the cycle count a core cycle. At digit d (31 down to
+  // 0) the largest m of 0 to 3 is taken for which base + m x (cycle << 2d) stays below
+  // time + lead + cycle, so after digit 0 the base is the first cycle start at least
+  // the lead ahead, up to 2^64 cycles back. The digit is added one cycle later from
+  // search_digit, so the tests see it in carry-save form and no adder waits for a
+  // test. The TSN time, which comes from across the block, joins the rows last.
+  // The tests take the live time, 32 - d core cycles after the request. The lead
+  // drops by SEARCH_NS a cycle, which the time always covers for a TSN_STEP of 8 ns
+  // or more, so the change stays at least CHANGE_LEAD after the request.
+  function automatic logic [67:0] save_sum(logic [67:0] a, logic [67:0] b, logic [67:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [67:0] save_carry(logic [67:0] a, logic [67:0] b, logic [67:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic [67:0] digit_step;
+  logic        digit_over;
+  logic [67:0] pending_low;
+  logic [67:0] pending_high;
+  logic [9:0]  search_lead;
+  logic [67:0] search_offset;
+  logic [67:0] fixed_sum;
+  logic [67:0] fixed_carry;
+  logic [67:0] step_sum;
+  logic [67:0] step_carry;
+  logic [67:0] local_sum;
+  logic [67:0] local_carry;
+  logic [67:0] part_sum;
+  logic [67:0] part_carry;
+  logic [67:0] one_sum;
+  logic [67:0] one_carry;
+  logic [67:0] two_sum;
+  logic [67:0] two_carry;
+  logic [67:0] three_sum;
+  logic [67:0] three_carry;
+  logic [2:0]  search_short;
+  logic [1:0]  search_next;
+  logic [67:0] add_step;
+  logic [67:0] add_sum;
+  logic [67:0] add_carry;
   logic [63:0] search_candidate;
-  logic [65:0] search_base;
-  logic [65:0] search_step_wide;
-  logic [65:0] search_time;
-  logic [65:0] search_lead;
-  logic [65:0] save_sum;
-  logic [65:0] save_carry;
-  logic [65:0] lead_sum;
-  logic [65:0] lead_carry;
-  logic        search_short;
 
   always_comb begin
-    search_step_size = {32'd0, admin_cycle} << search_step;
-    search_candidate = admin_base + search_step_size;
-    search_base = {2'b00, admin_base};
-    search_step_wide = {2'b00, search_step_size};
-    search_time = ~{2'b00, tsn_time};
-    search_lead = 66'd1 - 66'(CHANGE_LEAD);
-    save_sum = search_base ^ search_step_wide ^ search_time;
-    save_carry = ((search_base & search_step_wide) | (search_base & search_time) | (search_step_wide & search_time)) << 1;
-    lead_sum = save_sum ^ save_carry ^ search_lead;
-    lead_carry = ((save_sum & save_carry) | (save_sum & search_lead) | (save_carry & search_lead)) << 1;
-    search_short = 1'((lead_sum + lead_carry) >> 65);
+    digit_step = 68'(admin_cycle) << {search_step, 1'b0};
+    pending_low = search_digit[0] ? digit_step << 2 : '0;
+    pending_high = search_digit[1] ? digit_step << 3 : '0;
+    search_lead = CHANGE_LEAD - SEARCH_NS * (10'd32 - 10'(search_step));
+    search_offset = 68'd2 - 68'(search_lead);
+
+    // cycle << 2d reaches bit 64, beyond every base
+    digit_over = 1'b0;
+    for (int b = 0; b < 32; b++) begin
+      if (admin_cycle[b] && 7'(b) + {1'b0, search_step, 1'b0} >= 7'd64) begin
+        digit_over = 1'b1;
+      end
+    end
+
+    // base + pending + step - cycle - lead, the 2 restoring ~time and ~cycle
+    fixed_sum = save_sum({4'd0, admin_base}, ~{36'd0, admin_cycle}, search_offset);
+    fixed_carry = save_carry({4'd0, admin_base}, ~{36'd0, admin_cycle}, search_offset);
+    step_sum = save_sum(pending_low, pending_high, digit_step);
+    step_carry = save_carry(pending_low, pending_high, digit_step);
+    local_sum = save_sum(fixed_sum, fixed_carry, step_sum);
+    local_carry = save_carry(fixed_sum, fixed_carry, step_sum);
+    part_sum = save_sum(local_sum, local_carry, step_carry);
+    part_carry = save_carry(local_sum, local_carry, step_carry);
+
+    // minus the time, then one, two and three steps, negative when short
+    one_sum = save_sum(part_sum, part_carry, ~{4'd0, tsn_time});
+    one_carry = save_carry(part_sum, part_carry, ~{4'd0, tsn_time});
+    two_sum = save_sum(one_sum, one_carry, digit_step);
+    two_carry = save_carry(one_sum, one_carry, digit_step);
+    three_sum = save_sum(one_sum, one_carry, digit_step << 1);
+    three_carry = save_carry(one_sum, one_carry, digit_step << 1);
+    search_short[0] = 1'((one_sum + one_carry) >> 67);
+    search_short[1] = 1'((two_sum + two_carry) >> 67);
+    search_short[2] = 1'((three_sum + three_carry) >> 67);
+    if (digit_over) begin
+      search_next = 2'd0;
+    end else begin
+      search_next = {search_short[1], search_short[2] || (search_short[0] && !search_short[1])};
+    end
+
+    // base plus the pending digit, whose step in the last cycle is the cycle itself
+    add_step = search_last ? digit_step : digit_step << 2;
+    add_sum = save_sum({4'd0, admin_base}, search_digit[0] ? add_step : '0, search_digit[1] ? add_step << 1 : '0);
+    add_carry = save_carry({4'd0, admin_base}, search_digit[0] ? add_step : '0, search_digit[1] ? add_step << 1 : '0);
+    search_candidate = add_sum[63:0] + add_carry[63:0];
   end
 
-  // Base updates. A register write replaces its half even in a cycle in which the search
-  // takes a candidate. The take decision, which comes last, reaches only the enables.
+  // Base updates. A register write replaces its half even in a cycle in which the
+  // search adds a digit.
   logic base_take;
   logic base_write_high;
   logic base_write_low;
 
   always_comb begin
-    base_take = searching ? search_short : search_fix && lead_short;
+    base_take = (searching || search_last) && search_digit != 2'd0;
     base_write_high = access_write && reg_addr == 12'h010;
     base_write_low = access_write && reg_addr == 12'h014;
   end
@@ -802,8 +862,9 @@ module spey_egress_gate (
       admin_base <= '0;
       pending <= 1'b0;
       searching <= 1'b0;
-      search_fix <= 1'b0;
+      search_last <= 1'b0;
       search_step <= '0;
+      search_digit <= '0;
       oper_length <= '0;
       oper_cycle <= '0;
       oper_valid <= 1'b0;
@@ -819,19 +880,18 @@ module spey_egress_gate (
       tx_count <= tx_count + 16'(frame_sent);
       drop_count <= drop_count + 16'(frame_lost);
 
-      // Change time: the first base + k * cycle at least CHANGE_LEAD ahead,
-      // found by adding cycle << step for step 31 down to 0. The step holds at 0 for
-      // the final correction, so one adder serves both and its operand does not wait
-      // for the compare.
+      // change search, 32 digits and the last addition
       if (searching) begin
+        search_digit <= search_next;
         if (search_step == 5'd0) begin
           searching <= 1'b0;
-          search_fix <= 1'b1;
+          search_last <= 1'b1;
         end else begin
           search_step <= search_step - 5'd1;
         end
-      end else if (search_fix) begin
-        search_fix <= 1'b0;
+      end else if (search_last) begin
+        search_last <= 1'b0;
+        search_digit <= 2'd0;
       end
       if (base_write_high || base_take) begin
         admin_base[63:32] <= base_write_high ? reg_wdata : search_candidate[63:32];
@@ -863,12 +923,13 @@ module spey_egress_gate (
             12'h004: admin_length <= reg_wdata[7:0];
             12'h008: admin_cycle <= reg_wdata;
             12'h018: begin
-              if (reg_wdata[0] && admin_valid && !searching && !search_fix) begin
+              if (reg_wdata[0] && admin_valid && !searching && !search_last) begin
                 pending <= 1'b1;
                 searching <= 1'b1;
                 search_step <= 5'd31;
+                search_digit <= 2'd0;
               end
-              reg_error <= reg_wdata[0] && (!admin_valid || searching || search_fix);
+              reg_error <= reg_wdata[0] && (!admin_valid || searching || search_last);
             end
             default: begin
             end
@@ -899,7 +960,7 @@ module spey_egress_gate (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((window_fits & ~gate_open) == 8'd0);
-      assert (!search_fix || search_step == 5'd0);
+      assert (!search_last || search_step == 5'd0);
       assert (cycle_borrow == cycle_low_next[8]);
       assert (cycle_carry == cycle_low_restart[9:8]);
       assert (cycle_middle_zero == (cycle_middle == 12'd0));
