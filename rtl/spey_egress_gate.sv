@@ -33,7 +33,8 @@ module spey_egress_gate (
   // Times below are in 64 ns units; a maximum frame needs 1,951 of them.
   localparam logic [10:0] HORIZON      = 11'd2047;
   localparam logic [12:0] FAR          = 13'd8191;
-  localparam logic [63:0] CHANGE_LEAD  = 64'd512;
+  localparam logic [9:0]  CHANGE_LEAD  = 10'd512;
+  localparam logic [9:0]  SEARCH_NS    = 10'd8;
   localparam logic [7:0]  SCAN_STEPS   = 8'd255;
   localparam logic [12:0] END_LIMIT    = 13'd6144;
 
@@ -51,8 +52,9 @@ module spey_egress_gate (
   logic [63:0] admin_base;
   logic        pending;
   logic        searching;
-  logic        search_fix;
+  logic        search_last;
   logic [4:0]  search_step;
+  logic [1:0]  search_digit;
   logic [7:0]  oper_length;
   logic [31:0] oper_cycle;
   logic        oper_valid;
@@ -327,18 +329,12 @@ module spey_egress_gate (
   logic [17:0] change_low;
   logic        change_far;
   logic        change_next;
-  logic        lead_next;
-  logic [9:0]  lead_low;
-  logic        lead_short;
 
   always_comb begin
     change_reached = admin_base <= tsn_time;
     change_low = {1'b0, admin_base[16:0]} - {1'b0, tsn_time[16:0]};
     change_next = &((admin_base[63:17] ^ ~tsn_time[63:17]) ~^ {admin_base[62:17] | ~tsn_time[62:17], 1'b0});
     change_far = admin_base[63:17] > tsn_time[63:17] && !(change_low[17] && change_next);
-    lead_low = {1'b0, admin_base[8:0]} - {1'b0, tsn_time[8:0]};
-    lead_next = &((admin_base[63:9] ^ ~tsn_time[63:9]) ~^ {admin_base[62:9] | ~tsn_time[62:9], 1'b0});
-    lead_short = change_reached || (admin_base >= tsn_time && (!(admin_base[63:9] > tsn_time[63:9]) || (lead_low[9] && lead_next)));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -348,8 +344,8 @@ module spey_egress_gate (
       change_due <= 1'b0;
     end else begin
       entry_units <= entry_units_next;
-      change_due <= pending && !searching && !search_fix && !swap && change_reached;
-      if (pending && !searching && !search_fix) begin
+      change_due <= pending && !searching && !search_last && !swap && change_reached;
+      if (pending && !searching && !search_last) begin
         if (change_reached) begin
           change_units <= '0;
         end else if (change_far) begin
@@ -357,7 +353,7 @@ module spey_egress_gate (
         end else begin
           change_units <= change_low[16:6];
         end
-      end else if (searching || search_fix) begin
+      end else if (searching || search_last) begin
         change_units <= '0;
       end else begin
         change_units <= HORIZON;
@@ -381,9 +377,8 @@ module spey_egress_gate (
   logic [12:0] scan_to_end;
   logic [7:0]  scan_count;
   logic [7:0]  still_open;
-  logic [7:0]  opened;
-  logic [10:0] window_base;
   logic [11:0] open_time [8];
+  logic [7:0]  fit_found;
   logic [7:0]  fit_seen;
   logic [7:0]  closed_seen;
   logic [7:0]  armed;
@@ -428,9 +423,9 @@ module spey_egress_gate (
   end
 
   logic        scan_result;
-  logic [10:0] window_start;
+  logic        fetch_result;
   assign scan_result = use_valid && use_tag == TAG_SCAN;
-  assign window_start = (scan_count == 8'd0) ? entry_units : window_base;
+  assign fetch_result = use_valid && use_tag == TAG_FETCH;
 
   always_comb begin
     scan_stop = 1'b0;
@@ -441,12 +436,23 @@ module spey_egress_gate (
     end
   end
 
+  logic scan_accept;
+  logic fetch_taken;
+  assign scan_accept = scan_result && scan_active && !scan_discard && !fetch_restart && !scan_issue;
+  assign fetch_taken = fetch_result && !fetch_discard && !swap && !cycle_wrap;
+
   // ==========================================================================
-  // Port arbitration: entry fetch, then register access, then the scanner
+  // Port arbitration: register access, then entry fetch, then the scanner
   // ==========================================================================
 
+  // A list read is answered from list_data, which the register block takes two
+  // cycles after the read's own data arrive. The cycle after the read is left
+  // idle, so that no fetch or scan result loads list_data before then.
   logic reg_list_access;
+  logic list_reply;
+  logic list_held;
   assign reg_list_access = access_select && reg_list;
+  assign list_held = reg_list_access || list_reply;
 
   always_comb begin
     list_enable = 1'b0;
@@ -461,6 +467,8 @@ module spey_egress_gate (
       list_address = {!bank, reg_addr[8:2]};
       issue_valid = !access_write;
       issue_tag = TAG_REG;
+    end else if (list_reply) begin
+      // idle for the answer
     end else if (fetch_request) begin
       list_enable = 1'b1;
       issue_valid = 1'b1;
@@ -491,9 +499,6 @@ module spey_egress_gate (
   // List timing and scanner state
   // ==========================================================================
 
-  logic fetch_result;
-  assign fetch_result = use_valid && use_tag == TAG_FETCH;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_request <= 1'b0;
@@ -513,8 +518,6 @@ module spey_egress_gate (
       scan_to_end <= '0;
       scan_count <= '0;
       still_open <= '0;
-      opened <= '0;
-      window_base <= '0;
       fit_seen <= '0;
       closed_seen <= '0;
       armed <= '0;
@@ -531,11 +534,11 @@ module spey_egress_gate (
         fetch_inflight <= capture_valid && capture_tag == TAG_FETCH;
         fetch_discard <= 1'b0;
       end
-      if (fetch_request && !reg_list_access) begin
+      if (fetch_request && !list_held) begin
         fetch_request <= 1'b0;
         fetch_inflight <= 1'b1;
       end
-      if ((swap || cycle_wrap) && ((fetch_inflight && !fetch_result) || (fetch_request && !reg_list_access))) begin
+      if ((swap || cycle_wrap) && ((fetch_inflight && !fetch_result) || (fetch_request && !list_held))) begin
         fetch_discard <= 1'b1;
       end
 
@@ -563,16 +566,13 @@ module spey_egress_gate (
 
       // a fetched entry becomes current, then the scan restarts behind it
       fetch_restart <= 1'b0;
-      if (fetch_result && !fetch_discard && !swap && !cycle_wrap) begin
+      if (fetch_taken) begin
         gates_now <= list_data[31:24];
         entry_left <= entry_next + 26'(list_data[23:0]);
-        opened <= list_data[31:24] & ~gates_now;
         fetch_restart <= 1'b1;
       end
 
       if (fetch_restart) begin
-        // an unfinished window is taken as long enough, to avoid a false drop
-        fit_seen <= fit_seen | (opened & still_open);
         scan_active <= 1'b1;
         scan_count <= '0;
         scan_offset <= '0;
@@ -597,23 +597,11 @@ module spey_egress_gate (
         scan_discard <= 1'b0;
       end else if (scan_result) begin
         scan_wait <= 1'b0;
-        if (scan_count == 8'd0) begin
-          window_base <= entry_units;
-        end
         scan_count <= scan_count + 8'd1;
         scan_offset <= scan_offset_next;
-        for (int c = 0; c < 8; c++) begin
-          if (still_open[c]) begin
-            if (!list_data[24 + c] && opened[c] && head_valid[c]
-                && 12'(window_start) + scan_offset >= 12'(head_time[c])) begin
-              fit_seen[c] <= 1'b1;
-            end
-          end
-        end
         still_open <= still_open & list_data[31:24];
         if (scan_stop) begin
           scan_active <= 1'b0;
-          fit_seen <= fit_seen | (opened & still_open & list_data[31:24]);
         end
         if (scan_to_end != FAR && !take_duration) begin
           scan_cursor <= '0;
@@ -628,6 +616,8 @@ module spey_egress_gate (
 
       // Oversize watch: a head frame that no window of its class fitted during
       // one whole cycle, in a class that was closed at some point, is dropped.
+      // What the wrap cycle itself records counts for the cycle that it starts.
+      fit_seen <= fit_seen | fit_found;
       if (list_active) begin
         closed_seen <= closed_seen | ~gates_now;
       end
@@ -639,8 +629,8 @@ module spey_egress_gate (
       end else if (cycle_wrap) begin
         drop_request <= (drop_request | (armed & ~fit_seen & closed_seen)) & head_valid;
         armed <= head_valid;
-        fit_seen <= '0;
-        closed_seen <= '0;
+        fit_seen <= fit_found;
+        closed_seen <= ~gates_now;
       end
     end
   end
@@ -655,7 +645,6 @@ module spey_egress_gate (
   // The countdown open_time - (entry_units - entry_units_next) is formed as
   // (open_time - entry_units) + entry_units_next, so that the first difference
   // comes from flops alongside the entry end.
-  logic              scan_accept;
   logic              entry_units_rise;
   logic signed [12:0] open_relative [8];
   logic signed [12:0] open_countdown [8];
@@ -681,7 +670,6 @@ module spey_egress_gate (
     open_ahead = entry_first ? ahead_entry : ahead_cycle;
   end
 
-  assign scan_accept = scan_result && scan_active && !scan_discard && !fetch_restart && !scan_issue;
   assign entry_units_rise = entry_first ? entry_units_left > entry_units : cycle_units_left > entry_units;
 
   always_comb begin
@@ -724,52 +712,124 @@ module spey_egress_gate (
     end
   end
 
+  // A head frame fits its window when the selection would start it but for the
+  // other classes and a pending change. The oversize watch takes this test, so it
+  // never drops a frame that the gate could send, whichever class went first.
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      fit_found[c] = head_valid[c] && gates_now[c] && open_time[c] >= 12'(head_time[c]);
+    end
+  end
+
   // ==========================================================================
   // Register file and change scheduling
   // ==========================================================================
 
-  // The step test base + step - time - lead < 0 goes through two carry-save
-  // rows and one carry chain, to keep the wide subtract and add out of series.
-  logic [63:0] search_step_size;
+  // Change search, two bits of the cycle count a core cycle. At digit d (31 down to
+  // 0) the largest m of 0 to 3 is taken for which base + m x (cycle << 2d) stays below
+  // time + lead + cycle, so after digit 0 the base is the first cycle start at least
+  // the lead ahead, up to 2^64 cycles back. The digit is added one cycle later from
+  // search_digit, so the tests see it in carry-save form and no adder waits for a
+  // test. The TSN time, which comes from across the block, joins the rows last.
+  // The tests take the live time, 32 - d core cycles after the request. The lead
+  // drops by SEARCH_NS a cycle, which the time always covers for a TSN_STEP of 8 ns
+  // or more, so the change stays at least CHANGE_LEAD after the request.
+  function automatic logic [67:0] save_sum(logic [67:0] a, logic [67:0] b, logic [67:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [67:0] save_carry(logic [67:0] a, logic [67:0] b, logic [67:0] c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  logic [67:0] digit_step;
+  logic        digit_over;
+  logic [67:0] pending_low;
+  logic [67:0] pending_high;
+  logic [9:0]  search_lead;
+  logic [67:0] search_offset;
+  logic [67:0] fixed_sum;
+  logic [67:0] fixed_carry;
+  logic [67:0] step_sum;
+  logic [67:0] step_carry;
+  logic [67:0] local_sum;
+  logic [67:0] local_carry;
+  logic [67:0] part_sum;
+  logic [67:0] part_carry;
+  logic [67:0] one_sum;
+  logic [67:0] one_carry;
+  logic [67:0] two_sum;
+  logic [67:0] two_carry;
+  logic [67:0] three_sum;
+  logic [67:0] three_carry;
+  logic [2:0]  search_short;
+  logic [1:0]  search_next;
+  logic [67:0] add_step;
+  logic [67:0] add_sum;
+  logic [67:0] add_carry;
   logic [63:0] search_candidate;
-  logic [65:0] search_base;
-  logic [65:0] search_step_wide;
-  logic [65:0] search_time;
-  logic [65:0] search_lead;
-  logic [65:0] save_sum;
-  logic [65:0] save_carry;
-  logic [65:0] lead_sum;
-  logic [65:0] lead_carry;
-  logic        search_short;
 
   always_comb begin
-    search_step_size = {32'd0, admin_cycle} << search_step;
-    search_candidate = admin_base + search_step_size;
-    search_base = {2'b00, admin_base};
-    search_step_wide = {2'b00, search_step_size};
-    search_time = ~{2'b00, tsn_time};
-    search_lead = 66'd1 - 66'(CHANGE_LEAD);
-    save_sum = search_base ^ search_step_wide ^ search_time;
-    save_carry = ((search_base & search_step_wide) | (search_base & search_time) | (search_step_wide & search_time)) << 1;
-    lead_sum = save_sum ^ save_carry ^ search_lead;
-    lead_carry = ((save_sum & save_carry) | (save_sum & search_lead) | (save_carry & search_lead)) << 1;
-    search_short = 1'((lead_sum + lead_carry) >> 65);
+    digit_step = 68'(admin_cycle) << {search_step, 1'b0};
+    pending_low = search_digit[0] ? digit_step << 2 : '0;
+    pending_high = search_digit[1] ? digit_step << 3 : '0;
+    search_lead = CHANGE_LEAD - SEARCH_NS * (10'd32 - 10'(search_step));
+    search_offset = 68'd2 - 68'(search_lead);
+
+    // cycle << 2d reaches bit 64, beyond every base
+    digit_over = 1'b0;
+    for (int b = 0; b < 32; b++) begin
+      if (admin_cycle[b] && 7'(b) + {1'b0, search_step, 1'b0} >= 7'd64) begin
+        digit_over = 1'b1;
+      end
+    end
+
+    // base + pending + step - cycle - lead, the 2 restoring ~time and ~cycle
+    fixed_sum = save_sum({4'd0, admin_base}, ~{36'd0, admin_cycle}, search_offset);
+    fixed_carry = save_carry({4'd0, admin_base}, ~{36'd0, admin_cycle}, search_offset);
+    step_sum = save_sum(pending_low, pending_high, digit_step);
+    step_carry = save_carry(pending_low, pending_high, digit_step);
+    local_sum = save_sum(fixed_sum, fixed_carry, step_sum);
+    local_carry = save_carry(fixed_sum, fixed_carry, step_sum);
+    part_sum = save_sum(local_sum, local_carry, step_carry);
+    part_carry = save_carry(local_sum, local_carry, step_carry);
+
+    // minus the time, then one, two and three steps, negative when short
+    one_sum = save_sum(part_sum, part_carry, ~{4'd0, tsn_time});
+    one_carry = save_carry(part_sum, part_carry, ~{4'd0, tsn_time});
+    two_sum = save_sum(one_sum, one_carry, digit_step);
+    two_carry = save_carry(one_sum, one_carry, digit_step);
+    three_sum = save_sum(one_sum, one_carry, digit_step << 1);
+    three_carry = save_carry(one_sum, one_carry, digit_step << 1);
+    search_short[0] = 1'((one_sum + one_carry) >> 67);
+    search_short[1] = 1'((two_sum + two_carry) >> 67);
+    search_short[2] = 1'((three_sum + three_carry) >> 67);
+    if (digit_over) begin
+      search_next = 2'd0;
+    end else begin
+      search_next = {search_short[1], search_short[2] || (search_short[0] && !search_short[1])};
+    end
+
+    // base plus the pending digit, whose step in the last cycle is the cycle itself
+    add_step = search_last ? digit_step : digit_step << 2;
+    add_sum = save_sum({4'd0, admin_base}, search_digit[0] ? add_step : '0, search_digit[1] ? add_step << 1 : '0);
+    add_carry = save_carry({4'd0, admin_base}, search_digit[0] ? add_step : '0, search_digit[1] ? add_step << 1 : '0);
+    search_candidate = add_sum[63:0] + add_carry[63:0];
   end
 
-  // Base updates. A register write replaces its half even in a cycle in which the search
-  // takes a candidate. The take decision, which comes last, reaches only the enables.
+  // Base updates. A register write replaces its half even in a cycle in which the
+  // search adds a digit.
   logic base_take;
   logic base_write_high;
   logic base_write_low;
 
   always_comb begin
-    base_take = searching ? search_short : search_fix && lead_short;
+    base_take = (searching || search_last) && search_digit != 2'd0;
     base_write_high = access_write && reg_addr == 12'h010;
     base_write_low = access_write && reg_addr == 12'h014;
   end
 
   // Replies are formed when reg_ready is given, from the offset kept below
-  logic       list_reply;
   logic       reply_list;
   logic [4:0] reply_offset;
 
@@ -802,8 +862,9 @@ module spey_egress_gate (
       admin_base <= '0;
       pending <= 1'b0;
       searching <= 1'b0;
-      search_fix <= 1'b0;
+      search_last <= 1'b0;
       search_step <= '0;
+      search_digit <= '0;
       oper_length <= '0;
       oper_cycle <= '0;
       oper_valid <= 1'b0;
@@ -819,19 +880,18 @@ module spey_egress_gate (
       tx_count <= tx_count + 16'(frame_sent);
       drop_count <= drop_count + 16'(frame_lost);
 
-      // Change time: the first base + k * cycle at least CHANGE_LEAD ahead,
-      // found by adding cycle << step for step 31 down to 0. The step holds at 0 for
-      // the final correction, so one adder serves both and its operand does not wait
-      // for the compare.
+      // change search, 32 digits and the last addition
       if (searching) begin
+        search_digit <= search_next;
         if (search_step == 5'd0) begin
           searching <= 1'b0;
-          search_fix <= 1'b1;
+          search_last <= 1'b1;
         end else begin
           search_step <= search_step - 5'd1;
         end
-      end else if (search_fix) begin
-        search_fix <= 1'b0;
+      end else if (search_last) begin
+        search_last <= 1'b0;
+        search_digit <= 2'd0;
       end
       if (base_write_high || base_take) begin
         admin_base[63:32] <= base_write_high ? reg_wdata : search_candidate[63:32];
@@ -863,12 +923,13 @@ module spey_egress_gate (
             12'h004: admin_length <= reg_wdata[7:0];
             12'h008: admin_cycle <= reg_wdata;
             12'h018: begin
-              if (reg_wdata[0] && admin_valid && !searching && !search_fix) begin
+              if (reg_wdata[0] && admin_valid && !searching && !search_last) begin
                 pending <= 1'b1;
                 searching <= 1'b1;
                 search_step <= 5'd31;
+                search_digit <= 2'd0;
               end
-              reg_error <= reg_wdata[0] && (!admin_valid || searching || search_fix);
+              reg_error <= reg_wdata[0] && (!admin_valid || searching || search_last);
             end
             default: begin
             end
@@ -899,7 +960,7 @@ module spey_egress_gate (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((window_fits & ~gate_open) == 8'd0);
-      assert (!search_fix || search_step == 5'd0);
+      assert (!search_last || search_step == 5'd0);
       assert (cycle_borrow == cycle_low_next[8]);
       assert (cycle_carry == cycle_low_restart[9:8]);
       assert (cycle_middle_zero == (cycle_middle == 12'd0));
