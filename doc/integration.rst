@@ -281,20 +281,24 @@ Reset        Effect of this reset alone
 core_rst_n   Core logic and the core halves of every crossing return to reset, as do the far
              halves of the lane, RMII and ctrl crossings. The link goes down and
              re-initializes, an AXI transaction in progress is answered with SLVERR, and
-             the AXI ready outputs stay low until the core is out of reset. Configuration is
-             lost.
-ctrl_rst_n   The AXI slave and both ends of its request toggles return to reset. No register
-             changes. The core selects no unit for 64 cycles after the release.
+             the AXI ready outputs are low from the second ctrl_clk edge after the reset
+             falls until the fourth after it rises. Configuration is lost.
+ctrl_rst_n   The AXI slave returns to reset and its ready outputs go low at once. No register
+             changes. An access already passed to the core completes with its own address
+             and data, and its answer is discarded.
 lane_rst_n   The lane logic and the lane-bound queue return to reset and the link
              re-initializes. The lane packet being received is abandoned and its egress
              space freed; an Ethernet frame being written to the lane-bound buffer is lost.
 rmii_rst_n   Both MACs and the core halves of their FIFOs return to reset. A frame being
-             received is abandoned, a frame being sent is cut, and frames arriving during the
-             reset are ignored.
+             received is abandoned, the frame being sent on each port is cut, and frames
+             arriving during the reset are ignored. Every other frame stays queued and
+             leaves both ports after the reset.
 ===========  ================================================================================
 
 While a domain is in reset no port accepts a transfer into the logic behind it.
 After a ctrl or core reset ends the first AXI access is accepted and answered.
+Logic that reads another domain's synchronized level sees a release two edges of
+its own clock after that domain's reset synchronizer.
 In the test modes test_mode bypasses the reset synchronizers, and the tester
 holds every reset still through shift and capture.
 

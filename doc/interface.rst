@@ -109,9 +109,9 @@ edge of core_clk and starts the access at the next one. Each unit registers its
 select and write strobe, so a unit that holds configuration registers acts one
 cycle after the access starts. The following table gives the core_clk cycles from
 the edge that sees the request to the edge that changes the answer toggle. The
-response follows at the next rising edge of ctrl_clk, one or two core_clk cycles
-later. A write has reached its register when it is answered. The figures hold once the
-64 quiet cycles after a reset (section 3) have passed.
+ctrl side registers the answer toggle once, and the response follows at the second
+rising edge of ctrl_clk after it changes. A write has reached its register when it
+is answered.
 
 ==========================================  ======  ======
 Access                                      Read    Write
@@ -157,17 +157,8 @@ bits and every other counter 16 bits, read as the low bits of the register. No
 counter can be written. Counters are cleared by core_rst_n. LOST and
 STANDBY_DROPPED are also cleared by lane_rst_n.
 
-A write to a read-only word (RO), counter or not, leaves the word unchanged. In
-release 1.2 it is answered with SLVERR in every window. Releases 1.0 and 1.1
-answered OKAY in three windows, as the table below gives. The time window holds
-no read-only word.
-
-======================================  ================  ===========
-Window                                  Release 1.0, 1.1  Release 1.2
-======================================  ================  ===========
-Global, converter, elimination, RMII    SLVERR            SLVERR
-Lane, egress, lane-bound queue          OKAY              SLVERR
-======================================  ================  ===========
+A write to a read-only word (RO), counter or not, leaves the word unchanged and is
+answered with SLVERR in every window. The time window holds no read-only word.
 
 2.1 Global, window 0x0000
 -------------------------
@@ -316,8 +307,8 @@ Offset   Name              Access  Fields
 0x020    OPER_LENGTH       RO      Entries in the operational list
 0x024    OPER_CYCLE_TIME   RO      Operational cycle time, ns
 0x040    TX_FRAMES         RO      Frames sent
-0x044    DROPPED_OVERSIZE  RO      Head frames longer than every window of their
-                                   class
+0x044    DROPPED_OVERSIZE  RO      Head frames that fitted no window of their
+                                   class through a whole gate cycle
 =======  ================  ======  ===============================================
 
 A cycle starts at the base time plus a whole number of cycle times. The entries run
@@ -331,16 +322,9 @@ is answered with SLVERR and ignored when ADMIN_LENGTH is 0 or above 128, or
 ADMIN_CYCLE_TIME is 0.
 
 A frame is started only if it ends before its gate closes and, while a change is
-pending, before the change time. In release 1.2 no frame is started on the port
-while the search runs, because the change time is not yet known. In releases 1.0
-and 1.1 the search does not hold frames back, so a frame started during it can
-run past the change time into a gate that the new list closes.
-
-In release 1.2 the check that a frame ends before its gate closes is exact for
-every interval that an entry can hold. In releases 1.0 and 1.1 a window that runs
-across an entry, or a stretch to the cycle end, of about 393 us or more can be
-taken as shorter than it is, so a frame that fits is held, or dropped and counted
-in DROPPED_OVERSIZE. The error never lets a frame run into a closed gate.
+pending, before the change time. No frame is started on the port while the search
+runs, because the change time is not yet known. The check that a frame ends before
+its gate closes is exact for every interval that an entry can hold.
 
 The gate list macro holds two banks, and a list change swaps them. After a change
 the administrative list therefore holds the former operational list, and software
@@ -360,8 +344,11 @@ and its frames can leave at other times, be held or be dropped.
 Offset   Name        Access  Fields
 =======  ==========  ======  ===========================================
 0x000    RX_GOOD     RO      Frames received with a good FCS
-0x004    RX_BAD      RO      Frames with a bad FCS, rx_er or runt length
-0x008    TX_FRAMES   RO      Frames sent
+0x004    RX_BAD      RO      Frames with a bad FCS, rx_er, fewer than 64
+                             bytes, a partial last byte, or more than 1,528
+                             bytes
+0x008    TX_FRAMES   RO      Frames sent, each counted when its last dibit
+                             has left txd
 =======  ==========  ======  ===========================================
 
 2.8 Lane-bound queue, window 0x9000
@@ -370,7 +357,9 @@ Offset   Name        Access  Fields
 =======  ================  ======  =========================================
 Offset   Name              Access  Fields
 =======  ================  ======  =========================================
-0x000    LOST              RO      Frames refused or abandoned for want of a page
+0x000    LOST              RO      Frames refused or abandoned for want of a page,
+                                   and frames whose lane packet a link loss cut
+                                   after its first data frame had left
 0x004    STANDBY_DROPPED   RO      Standby copies dropped to make room
 =======  ================  ======  =========================================
 
@@ -434,29 +423,20 @@ outcome when the two meet.
      - ``registers``
    * - IRQ_STATUS written in the core cycle in which a link change or a lost
        frame sets a bit
-     - Release 1.1 and 1.2: a bit written with 1 stays set, because its event
-       arrives in the cycle of the clear, and a bit written with 0 keeps its
-       value or takes the event, so no event is lost and irq follows the status.
-       Release 1.0: the write alone decides both bits in that cycle, so the
-       event is lost, also on a bit written with 0. Software for release 1.0
-       that must not miss an event reads the unit counters after it clears
-       the status.
-     - ``registers`` with the bench patch of ECO 1 (``make eco1_bench``). The
-       write steps across each event in 21 steps of 3.33 ns, for each bit
-       written with 1 and with 0, and a bound checker judges the clear rule in
-       every core cycle and counts the writes that meet their event (at least
-       two per case). On the release 1.0 RTL the run fails
-       (``make eco1_bench_fails``, runs/eco1.rst).
+     - A bit written with 1 stays set, because its event arrives in the cycle
+       of the clear, and a bit written with 0 keeps its value or takes the
+       event, so no event is lost and irq follows the status.
+     - ``registers``. The write steps across each event in 21 steps of 3.33 ns,
+       for each bit written with 1 and with 0, and a bound checker judges the
+       clear rule in every core cycle and counts the writes that meet their
+       event (at least two per case).
    * - A counter written or read while it counts
-     - The count is never changed by a write, and the write is answered as
-       section 2 gives for each release (SLVERR in release 1.2). A read returns
-       the count of one cycle within the access, so an event in that cycle may
-       or may not be included. The order is free.
-     - ``registers`` (writes while no frame passes). With the bench patches of
-       ECO 2 (``make eco2_bench``), its case ro_write writes every read-only word
-       of every window with its value inverted and expects SLVERR and an
-       unchanged word. On the release 1.1 RTL the run fails
-       (``make eco2_bench_fails``).
+     - The count is never changed by a write, and the write is answered with
+       SLVERR. A read returns the count of one cycle within the access, so an
+       event in that cycle may or may not be included. The order is free.
+     - ``registers`` (writes while no frame passes). Its case ro_write writes
+       every read-only word of every window with its value inverted and expects
+       SLVERR and an unchanged word.
    * - A stream table entry written through TABLE_CMD while frames of its
        stream are decided
      - The table access waits for a cycle in which no tag and no FCS result is
@@ -565,32 +545,22 @@ change swaps the two banks of the gate list macro in one core cycle.
    * - CONFIG_CHANGE with ADMIN_BASE in the past
      - The change takes place at the first cycle start of the programmed grid
        (base time plus a whole number of cycle times) at least 512 ns after the
-       request. A base time more than 2^32 cycle times in the past is not caught
-       up, and the change takes place at once, out of phase with the grid, in
-       every release.
-     - ``gates`` (read-back and STATUS bit 0, 1 us after the request). A base
-       time more than 2^32 cycle times in the past is not reached.
+       request, as section 2.6 gives, for any base time in the past.
+     - ``gates`` (read-back and STATUS bit 0, 1 us after the request; case
+       far_past_base with the TSN time at 2^45 and 2^50 ns and a base of 0)
    * - A frame waits for its gate while the search after CONFIG_CHANGE runs
-     - Release 1.2: no frame is started on the port until the search has
-       ended, and a frame is then started only if it ends before the change
-       time. Release 1.0 and 1.1: the search does not hold frames back, so a
-       frame whose gate opens during the search can start and run past the
-       change time into a gate that the new list closes.
-     - ``gates``, case gate_search, with the bench patches of ECO 2
-       (``make eco2_bench``). A 28 us class 6 frame waits for its gate, and
-       CONFIG_CHANGE is answered less than 160 ns before the gate opens, with
-       the change 10 us after the opening. On the release 1.1 RTL the run
-       fails (``make eco2_bench_fails``).
+     - No frame is started on the port until the search has ended, and a frame
+       is then started only if it ends before the change time.
+     - ``gates``, case gate_search. A 28 us class 6 frame waits for its gate,
+       and CONFIG_CHANGE is answered less than 160 ns before the gate opens,
+       with the change 10 us after the opening.
    * - Administrative entry read while a list is operational
-     - A list read is answered from a register that the entry fetch and the
-       read-ahead of the operational list also load. A fetch or read-ahead step
-       in the cycle after the read is selected can overwrite the register before
-       the answer is taken, so the read can return a word of the operational
-       list in place of the entry. Before the first list change no fetch or
-       read-ahead runs, and a read returns the entry. This is open in release
-       1.2 (design review, section 2).
-     - Not reached by the bench, which reads list entries only while no
-       read-ahead runs. Outcome from the RTL (spey_egress_gate).
+     - The read returns the entry addressed. The list port is left idle in the
+       cycle after the read, so an entry fetch or read-ahead step waits at most
+       one core cycle more, and the entry's gate states take effect one cycle
+       later.
+     - ``gates``, case list_read (100 reads of administrative entries at random
+       times while a one-entry list runs)
    * - GATE_CONTROL written while frames are sent
      - A frame that has started is not cut. The next selection uses the new
        setting.
@@ -662,10 +632,12 @@ The outcomes in the first cycles after a reset are listed below.
      - Outcome
      - Bench run
    * - Access in the first cycle after a reset
-     - AXI ready outputs stay low while ctrl or core is in reset. After a ctrl or
-       core reset ends, the first access is accepted and answered, and the core
-       side starts it after 64 quiet cycles.
-     - ``reset_ctrl``, ``reset_core``, ``registers``
+     - AXI ready outputs stay low while ctrl or core is in reset, from the second
+       ctrl_clk edge after core_rst_n falls. After a ctrl or core reset ends, the
+       first access is accepted from the fourth ctrl_clk edge and answered. An
+       access that the core had taken when ctrl_rst_n was asserted completes with
+       its own address and data, and no register changes because of the reset.
+     - ``reset_ctrl`` (case ctrl_write), ``reset_core``, ``registers``
    * - Frame or word in the first cycle after a reset
      - The lane accepts no data until link initialization completes. An RMII
        frame whose SFD's first dibit is sampled at the first rising edge of

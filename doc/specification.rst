@@ -58,7 +58,10 @@ TX_FRAMES of the MAC and of the egress port.
 
 Each RMII MAC checks the CRC-32, timestamps the start-frame delimiter (SFD) in TSN
 time and passes the bytes to the core. The MAC takes a preamble of 0 to 7 bytes
-before the SFD, with any 00 dibits before it. The converter extracts the destination
+before the SFD, with any 00 dibits before it. A frame ends only where crs_dv is low
+on both dibits of a nibble, so a frame whose crs_dv toggles after carrier loss (RMII
+Specification (rev. 1.2), CRS_DV) is received whole. A frame longer than 1,528
+bytes is cut by the MAC at byte 1,529 and handled as a frame with a bad FCS. The converter extracts the destination
 address, VLAN ID and R-TAG sequence number and hands this tag to the elimination
 unit, which decides in exactly 8 core cycles whether the copy passes, is discarded
 or is held as a standby copy. A passed frame is written as a lane packet into the
@@ -233,7 +236,9 @@ with stale sequence numbers or credit. Credit is counted in 4 bits a VC, so the 
 end never holds more than 15 tokens of one VC. While the link is down the gateway
 accepts no data, grants no token and sends no ACK, and the core abandons every
 partial lane packet. Ethernet frames that arrive while the link is down wait in the
-lane-bound buffer and leave after link up.
+lane-bound buffer and leave after link up. A lane-bound packet of which a data
+frame has been sent when the link is lost is not resumed: its remaining pages are
+freed unsent and the frame is counted in LOST.
 
 The lane retry model (make model) checks this procedure with a window of 2,
 sequence numbers modulo 4, two resets and a channel that loses and damages words.
@@ -252,7 +257,8 @@ A lane packet is a header word, two timestamp words, the payload and an EOP. The
 header word holds the stream handle in bits 7-0 (Ethernet to lane) and is otherwise
 0. The timestamp is 64 bits in the sender's time, high word first. The payload is
 packed big-endian and is at most 1,492 bytes, and the EOP gives the number of valid
-bytes in the last payload word.
+bytes in the last payload word. A lane packet without payload leaves each port as a
+64-byte frame of header, timestamp, 28 zero bytes and FCS.
 
 3.2 Ethernet frame
 ------------------
@@ -276,7 +282,9 @@ Bytes         Field
 last 4        FCS (IEEE 802.3 CRC-32)
 ============  ======================================================
 
-The largest frame is 1,528 bytes. Lane to Ethernet, the destination address, VID
+The largest frame is 1,528 bytes. A received frame longer than that is counted in
+RX_BAD of its port, its lane packet is freed or ended with EEP, and its sequence
+number is not committed. Lane to Ethernet, the destination address, VID
 and EtherType come from the VC's registers, the PCP from the VC's TAG register, the
 source address from the port's register, and the sequence number from the VC's
 sequence generator. Each VC's R-TAG sequence number starts at 0 after a core reset
@@ -346,10 +354,14 @@ standing reserve of 5 blocks for every VC and lends one completion reserve of 19
 blocks to one started packet at a time, so 8 x 5 + 19 = 59 of the 64 blocks are
 spoken for. Every VC can therefore start a packet, and every started packet can
 finish. A token is granted only if both buffers can hold it, and a granted token is
-never withdrawn. A head frame that is longer than every window of its class is
-dropped and counted, so that reserved space always returns. A window runs from a
-gate's opening to its closing, across entries and cycle ends, counted up to the
-horizon. The head frame of a class that no entry opens is dropped too.
+never withdrawn. A head frame that fits no window of its class through one whole
+gate cycle is dropped and counted, so that reserved space always returns. A
+frame fits when its class's gate is open and the time until it closes covers the
+frame's transmit time, so a frame that waits only behind another class or a
+pending change is never dropped. A window runs from a gate's opening to its
+closing, across entries and cycle ends, counted up to the horizon and from the
+entry that the read-ahead has reached. The head frame of a class that no entry
+opens is dropped too.
 
 4.3 Lane-bound buffer
 ---------------------
@@ -430,6 +442,12 @@ The change time is found by a search of 33 core cycles after the request
 (interface, section 2.6). While the search runs, the time left before the change
 reads 0, so no class fits and no frame starts, as at a change that is due.
 
+While rmii_rst_n holds the MACs in reset, an egress port selects no frame, so
+neither the gate states nor the fit check apply. A frame selected before the reset
+and not yet started by the framer returns to the head of its class and is selected
+again after the reset. The first selection after the reset waits until the
+transmit time of the frame that the reset cut has run out.
+
 In one core cycle each egress port combines the gate states of the current entry,
 the check that the head frame of each class ends before its gate closes, and strict
 priority over eight classes (class 7 highest). A frame's transmit time is computed
@@ -486,7 +504,11 @@ scan_clk      40.0         Tester                                     shift, cap
 The transmit data leave with the forwarded clock lane_tx_fwd_clk. ctrl_clk is
 constrained as a generated clock of core_clk divided by two, and the paths between
 the two are timed as synchronous. A ctrl request reaches the core as a toggle, so
-the core takes it once although it sees it for two cycles. Every other pair of
+the core takes it once although it sees it for two cycles. Its address, data and
+write flag load only while no request is outstanding, so they hold from the toggle
+until the answer. Each reset synchronizer drives reset pins and one two-flop
+synchronizer. Logic that another domain's reset leaves running reads that
+synchronized level, which changes only on its own clock. Every other pair of
 clocks is asynchronous, and its crossings are two-flop synchronizers or Gray-coded
 FIFOs.
 
@@ -504,8 +526,9 @@ selected by test_mode. The ctrl and RMII flops capture on scan_clk.
 Each domain has its own asynchronous active-low reset (core_rst_n, ctrl_rst_n,
 lane_rst_n, rmii_rst_n), asserted asynchronously and released through a
 synchronizer in every clock domain that it resets. Both halves of every crossing are
-reset when either side's reset is asserted. The effect of each reset alone is given
-below.
+reset when either side's reset is asserted, except the register crossing, whose
+request flops and toggles are reset by core_rst_n alone. The effect of each reset
+alone is given below.
 
 ===========  ==============================================================================
 Reset        Effect
@@ -513,18 +536,26 @@ Reset        Effect
 core_rst_n   Core logic, the core halves of every crossing and the far halves of the lane,
              RMII and ctrl crossings return to reset. The lane link goes down and
              re-initializes, so the far end also clears its sequence numbers and credit.
-             An AXI transaction in progress is answered with SLVERR, and AXI ready outputs
-             stay low until the core is out of reset. Configuration is lost.
-ctrl_rst_n   The AXI slave and both ends of the request toggles return to reset. No
-             register changes. The core selects no unit for 64 cycles after the release so
-             that an access cut by the reset drains first.
+             An AXI transaction in progress is answered with SLVERR and read data 0. The
+             AXI ready outputs are low from the second ctrl_clk edge after core_rst_n
+             falls until the fourth ctrl_clk edge after it rises. Configuration is lost.
+ctrl_rst_n   The AXI slave returns to reset and its ready outputs go low at once. No
+             register changes. An access already passed to the core completes with its
+             own address and data, and its answer is discarded. The slave accepts again
+             after that answer, and no earlier than the fourth ctrl_clk edge after the
+             release.
 lane_rst_n   The lane logic and the lane-bound queue return to reset, the link goes down
-             and re-initializes with the far end. The lane packet being received is
-             abandoned and its egress space freed. An Ethernet frame being written to the
-             lane-bound buffer is lost and its pending mark cleared.
+             and re-initializes with the far end. The converter sees the reset through
+             a synchronized level within two core_clk edges. The lane packet being
+             received is abandoned and its egress space freed. An Ethernet frame being
+             written to the lane-bound buffer is lost and its pending mark cleared.
 rmii_rst_n   Both MACs and the core halves of their FIFOs return to reset. A frame being
-             received is abandoned, a frame being sent is cut, and frames arriving during
-             the reset are ignored.
+             received is abandoned, and frames arriving during the reset are ignored. On
+             each port the frame whose header the framer has started is cut: its
+             entries are read out and its blocks freed as for a sent frame, and it
+             counts in the egress port's TX_FRAMES but not in the MAC's. Every other
+             frame stays queued, because the egress queues are core logic, and leaves
+             both ports after the reset.
 ===========  ==============================================================================
 
 While a domain is in reset no port accepts a transfer into the logic behind it.
