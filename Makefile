@@ -112,7 +112,7 @@ ci:
 
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) bench gate_reset occ xprop xprop_fails adder_depth adder_depth_fails
+	$(MAKE) bench gate_reset occ xprop xprop_fails reset_levels reset_levels_fails adder_depth adder_depth_fails
 
 ci_layout:
 	$(MAKE) $(FLOW_BUILD)/5_1_global.odb
@@ -122,7 +122,7 @@ ci_layout:
 # The whole sign-off from the sources: the layout to GDS, the sign-off command
 # in every mode and corner and the project's own checks on the final views.
 # Every check runs to its end, and the target fails if any of them failed.
-OWN_CHECKS := scan_shift occ xprop clock_report_final check_floorplan_final bench gate_reset
+OWN_CHECKS := scan_shift occ xprop reset_levels clock_report_final check_floorplan_final bench gate_reset
 
 signoff:
 	$(MAKE) gds netlist

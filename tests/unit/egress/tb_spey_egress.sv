@@ -108,6 +108,7 @@ module tb_spey_egress;
     spey_egress u_dut (
       .clk_core           (clk),
       .rst_core_n         (rst_n),
+      .mac_up             (1'b1),
       .tsn_time           (tsn_time),
       .buffer_write       (buffer_write),
       .buffer_address     (buffer_address),

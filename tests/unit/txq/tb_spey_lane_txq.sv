@@ -81,6 +81,7 @@ module tb_spey_lane_txq;
     .lane_down_core_n    (lane_down_core_n),
     .rst_lane_tx_n       (rst_lane_tx_n),
     .core_down_lane_tx_n (core_down_lane_tx_n),
+    .link_up_tx          (1'b1),
     .txq_cmd_valid_a     (cmd_valid[0]),
     .txq_cmd_a           (cmd[0]),
     .txq_cmd_vc_a        (cmd_vc[0]),
@@ -585,8 +586,8 @@ module tb_spey_lane_txq;
       fail("unmapped offset 0x008 gave no error");
     end
     write_register(12'h000, error);
-    if (error) begin
-      fail("write to LOST gave an error");
+    if (!error) begin
+      fail("write to LOST gave no error");
     end
     if (frame_lost_pulses != lost_expected) begin
       fail($sformatf("frame_lost pulsed %0d times, expected %0d", frame_lost_pulses, lost_expected));
