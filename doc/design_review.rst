@@ -243,9 +243,8 @@ Bench runs are named by their ``+test`` argument. Model runs are targets of
 The findings below were made by the models, the unit testbenches or by reading the
 RTL and the bench after the review. The table gives each with the release that
 fixed it or the reason for none, and the items after the table are not fixed.
-``make eco2_bench`` runs the bench patches of ECO 2 on release 1.2's RTL, and
-``make eco2_bench_fails`` runs them on release 1.1's RTL and passes only when each
-new case fails there.
+Every case named in the table is part of the bench (``make bench``), and each
+failed on the RTL before its fix.
 
 .. list-table::
    :header-rows: 1
@@ -273,10 +272,9 @@ new case fails there.
        (section 2.6), and a read of an unwritten entry returns undefined data.
        These stay as they are, because a mask of unwritten words would cost 258
        flops against 32.
-     - Unit testbench tests/cases/tb_spey_egress_gate_reset.sv, three
-       power-up fills, every output compared in every cycle. Release 1.2
-       passes (outputs equal in 35,234 cycles, ``make eco2_bench``), release
-       1.1 fails (``make eco2_bench_fails``).
+     - Unit testbench tests/cases/tb_spey_egress_gate_reset.sv
+       (``make gate_reset``), three power-up fills, every output compared in
+       every cycle.
    * - W2
      - Read-ahead wrap. Classes 3 and 7 are open for 10 us, 9.6 us and
        518.4 us, then every gate is closed for 60 us. Seen from the first
@@ -291,8 +289,7 @@ new case fails there.
        fit check is exact for every interval that an entry can hold. The wrapped
        sum was always smaller than the true one, so releases 1.0 and 1.1 give
        false holds and false drops, never overruns.
-     - Bench run ``gates``, case gate_wrap (``make eco2_bench``), failing on
-       release 1.1 (``make eco2_bench_fails``).
+     - Bench run ``gates``, case gate_wrap.
    * - W3
      - Change search. A 28 us class 6 frame waits behind a closed entry, and
        CONFIG_CHANGE is written so that the 33-cycle search runs across the
@@ -303,17 +300,15 @@ new case fails there.
      - Fixed in release 1.2. While the search runs, the change limit reads 0,
        so no frame fits, as at a pending change (C5). Before, the limit read the
        horizon and the fit check did not apply it.
-     - Bench run ``gates``, case gate_search (``make eco2_bench``), failing on
-       release 1.1 (``make eco2_bench_fails``).
+     - Bench run ``gates``, case gate_search.
    * - W4
      - Change search with a base time more than 2^32 administrative cycles in
        the past. The search adds at most 2^32 cycle times, so the change time
        stays in the past and the change takes effect at once, out of phase
        with the grid.
      - Medium
-     - Open in release 1.2, as in releases 1.0 and 1.1. The interface states
-       the outcome (section 3.4).
-     - Not reached by any run.
+     - Fixed in release 2.0 (D11 in section 3).
+     - Bench run ``gates``, case far_past_base.
    * - W5
      - Counter write answers. A write to a read-only word was answered with
        OKAY in the lane, egress and lane-bound queue windows and with SLVERR in
@@ -323,8 +318,7 @@ new case fails there.
      - Fixed in release 1.2. Every window answers SLVERR, and the word keeps
        its value as before (interface, section 2).
      - Bench run ``registers``, case ro_write, every read-only word of every
-       window (``make eco2_bench``), failing on release 1.1
-       (``make eco2_bench_fails``).
+       window.
    * - W6
      - TABLE_CMD was listed as write-only, but a read is answered OKAY with the
        last command and its busy bit.
@@ -343,15 +337,14 @@ new case fails there.
        return another entry's word ("READBACK entry 0 got 780000c8 expected
        010000c8").
      - Low
-     - Open in release 1.2. The interface states the outcome (section 3.4).
-     - Seen in a scratch unit test outside the repository. Not reached by the
-       top-level bench, which reads list entries only while no read-ahead runs.
+     - Fixed in release 2.0 (D6 in section 3).
+     - Bench run ``gates``, case list_read.
    * - W8
      - Read-ahead restart. When a list change lands in the same cycle as the
        restart of the read-ahead, the walk restarts with the old list's cursor
        and may read one entry beyond the new list's length.
      - Low
-     - Open in release 1.2. The result of that read is thrown away.
+     - Open. The result of that read is thrown away.
      - A scratch run of 80 changes aligned with the restart, in which no
        output diverged. Not in the bench.
    * - W9
@@ -359,8 +352,8 @@ new case fails there.
        reset inside that gap leaves a sent frame uncounted by the MAC, while
        the egress port's TX_FRAMES counts it.
      - Low
-     - Open in release 1.2.
-     - Not tested.
+     - Fixed in release 2.0 (D12 in section 3).
+     - Bench run ``reset_rmii``, case reset_gap.
    * - W10
      - The corners run's slow-line step runs rmii_clk at 25 ns, outside the
        50 MHz of the specification, as its 5 ns underrun step does. The
@@ -383,3 +376,141 @@ The items below are not fixed.
   flops in each of nine units exceed the core scan domain's spare flops.
 - The registered unit select and the two-cycle request paths change the register
   access timing after this review, and have not been reviewed in the same way.
+
+3 Defects repaired in release 2.0
+=================================
+
+The defects below were seen in simulation of release 1.2 through the block's
+ports, except D10, which was found by reading the RTL. Each is repaired at its
+cause in release 2.0, and each case named in the table fails on release 1.2's
+RTL and passes on release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A frame whose crs_dv toggles over its last 1 to 4 bytes (RMII
+       Specification (rev. 1.2), CRS_DV) was ended at the first dibit with
+       crs_dv low, counted in RX_BAD and never sent on the lane.
+     - High
+     - The receiver ends a frame only where crs_dv is low on both dibits of a
+       nibble, and checks the FCS at the first of them.
+     - Bench run ``corners``, case crs_dv_toggle_at_end, both ports.
+   * - D2
+     - A lane packet without payload left one port as a 23-byte frame with a
+       bad FCS, because the framer stepped its header state only while an
+       entry was offered.
+     - High
+     - The header state steps once the descriptor has been taken.
+     - Bench run ``corners``, case empty_payload_packets (16 packets, one at a
+       time and queued).
+   * - D3
+     - A class 2 frame that fits its 40 us window but missed the rest of one
+       was dropped as oversize at the next cycle start, because the per-class
+       credit was overwritten in the same cycle.
+     - Medium
+     - The credit is the selection's own fit test (gate open and the time until
+       it closes covering the frame), taken in every cycle.
+     - Bench run ``gates``, case gate_fit_next_window.
+   * - D4
+     - After a far-end link restart inside a 1,492-byte frame's lane packet,
+       the rest of the packet was sent after link up as a packet of its own,
+       which the far end took as starting with a header.
+     - High
+     - At a link loss the lane half of the queue frees the rest of a packet
+       that has begun to leave and counts the frame in LOST.
+     - Bench run ``lane_errors``, case link_loss_in_packet.
+   * - D5
+     - The EDF's sequence number was outside the CRC-16, so a frame whose
+       number was damaged to that of a lost frame was accepted, one packet
+       left both ports twice and another never.
+     - High
+     - The CRC-16 covers the EDF's code and sequence number, in both
+       directions (specification 2.1).
+     - Bench run ``lane_errors``, case damaged_sequence_number, and the far-end
+       model's CRC in every run.
+   * - D6
+     - A read of an administrative list entry while a list runs returned the
+       operational entry in 13 of 100 reads (W7).
+     - Low
+     - The list port stays idle in the cycle after a list read, so the read
+       register holds until the register block takes it.
+     - Bench run ``gates``, case list_read_while_running.
+   * - D7
+     - A frame of 1,529 to 2,000 bytes became a good lane packet of up to
+       1,964 payload bytes, and its sequence number was committed.
+     - High
+     - The MAC counts the length to 11 bits and cuts a frame at byte 1,529 as
+       a frame with a bad FCS.
+     - Bench run ``corners``, case oversize_frames (1,529, 1,600 and 2,000
+       bytes, then a good frame with the same sequence number).
+   * - D8
+     - rmii_rst_n near a frame's end lost the packet selected next, without a
+       count, in 5 of 32 trials, because the store selected frames for a port
+       whose MAC was in reset and the framer flushed them.
+     - Medium
+     - A port whose MAC is in reset selects no frame, a selected frame that the
+       framer has not taken returns to the head of its class, and the framer
+       takes no first entry during the reset.
+     - Bench run ``reset_rmii``, case reset_before_frame_end (32 trials).
+   * - D9
+     - A ctrl reset during an egress register write wrote 0 to GATE_CONTROL,
+       because the request address and data were cleared by the ctrl reset.
+     - High
+     - The request fields and toggles of the register crossing are reset by
+       the core reset alone.
+     - Bench run ``reset_ctrl``, case ctrl_reset_during_write (reset 1 to 6
+       core cycles after the AXI accept).
+   * - D10
+     - Domain-down levels, cleared at once by lane_rst_n, rmii_rst_n or
+       core_rst_n, fed the data logic of the converter and of the AXI slave,
+       which other resets reset, so one edge could see both values.
+     - Medium
+     - Each reset synchronizer drives reset pins and one two-flop synchronizer
+       whose level the data logic reads. The Ethernet-to-lane tag follows the
+       DECIDE state alone.
+     - ``make reset_levels``, a structural check of the RTL in functional
+       mode (807 flops on release 1.2, none on release 2.0), and
+       ``make reset_levels_fails``.
+   * - D11
+     - With the TSN time at 2^45 ns and a base of 0, the change search could
+       not catch up 2^32 cycles, so the change took place at once, off the
+       grid (W4).
+     - Medium
+     - The search covers every distance that the 64-bit time allows.
+     - Bench run ``gates``, case far_past_base (TSN time 2^45 and 2^50 ns).
+   * - D12
+     - An RMII reset in the interframe gap after a sent frame left it
+       uncounted in the MAC's TX_FRAMES (W9).
+     - Low
+     - The MAC counts a frame when its last dibit has left.
+     - Bench run ``reset_rmii``, case reset_in_gap (4, 20 and 36 cycles into
+       the gap).
+   * - D13
+     - The hold multiplier of the register request paths counted ctrl_clk
+       periods, so the 5,336 func endpoints under it had no effective hold
+       check.
+     - Medium
+     - The hold multipliers count capture cycles (``-hold -end 1``).
+     - Sign-off slack in func.
+
+Frames wait longer than the IEEE 802.3 interframe gap between frames on
+transmit while frames are queued, because the store selects the next frame only
+when the transmit time of the last one, with its 1,000 ns allowance, has run out.
+``make line_rate`` measures it and fails. It is not repaired in release 2.0, and
+the README gives the measured rates.
+
+The following weakness was found by reasoning and is not repaired. The core
+halves of the RMII, lane and lane-bound crossings are cleared at once by their
+far domain's reset, as section 7.3 of the specification requires, and their
+outputs (the MACs' receive valid and tag, the lane FIFO's read side, the link
+level and the lane-bound queue's open and lost answers) feed core logic that only
+the core reset resets. An edge that meets such a clear can see the old and the
+new value in different flops. The check of D10 follows the levels of the reset
+synchronizers, not the flops that they clear.
