@@ -236,17 +236,10 @@ set tie_share_fanout   8
 set clock_sink_distance 400
 set clock_sink_masters  sg13g2_*df*
 
-# Clock pins moved by name to another leaf net of their tree, for skew. In
-# closing run E the two registers behind the clock gate _114401__clone_22
-# arrived last of the core tree (2.717 ns at the slow corner, the next sink
-# 2.658 ns), 0.648 ns after the first, against 0.6. The gate lies 80 um from
-# the level-7 buffer of its branch but hangs on clknet_leaf_20, whose buffer
-# stands 95 um north of both and reaches the gate at 2.407 ns. The buffer of
-# clknet_leaf_642 lies 93 um away, reaches its loads at 2.166 ns and drives
-# four (scripts/clock_report.tcl on run E's final views, runs/clock_tree.rst).
-set clock_sink_moves {
-  _114401__clone_22/CLK  clknet_leaf_642_clock_trunk_net_1
-}
+# Clock pins moved by name to another leaf net of their tree, for skew. Names
+# are those of one netlist, so the list is derived again after every netlist
+# change (scripts/clock_report.tcl on the final views, runs/clock_tree.rst).
+set clock_sink_moves {}
 
 # Clock ports whose net runs bare to a cell far from the pin get a buffer at
 # the pin. rmii_clk ran 1,176 um of Metal5 (680 ohm, 0.294 pF) to its clock
