@@ -52,9 +52,9 @@ module spey_egress_gate (
   logic [63:0] admin_base;
   logic        pending;
   logic        searching;
-  logic        search_last;
-  logic [4:0]  search_step;
-  logic [1:0]  search_digit;
+  logic        search_fix;
+  logic [5:0]  search_step;
+  logic [2:0]  search_span;
   logic [7:0]  oper_length;
   logic [31:0] oper_cycle;
   logic        oper_valid;
@@ -344,8 +344,8 @@ module spey_egress_gate (
       change_due <= 1'b0;
     end else begin
       entry_units <= entry_units_next;
-      change_due <= pending && !searching && !search_last && !swap && change_reached;
-      if (pending && !searching && !search_last) begin
+      change_due <= pending && !searching && !search_fix && !swap && change_reached;
+      if (pending && !searching && !search_fix) begin
         if (change_reached) begin
           change_units <= '0;
         end else if (change_far) begin
@@ -353,7 +353,7 @@ module spey_egress_gate (
         end else begin
           change_units <= change_low[16:6];
         end
-      end else if (searching || search_last) begin
+      end else if (searching || search_fix) begin
         change_units <= '0;
       end else begin
         change_units <= HORIZON;
@@ -725,106 +725,108 @@ module spey_egress_gate (
   // Register file and change scheduling
   // ==========================================================================
 
-  // Change search, two bits of the cycle count a core cycle. At digit d (31 down to
-  // 0) the largest m of 0 to 3 is taken for which base + m x (cycle << 2d) stays below
-  // time + lead + cycle, so after digit 0 the base is the first cycle start at least
-  // the lead ahead, up to 2^64 cycles back. The digit is added one cycle later from
-  // search_digit, so the tests see it in carry-save form and no adder waits for a
-  // test. The TSN time, which comes from across the block, joins the rows last.
-  // The tests take the live time, 32 - d core cycles after the request. The lead
-  // drops by SEARCH_NS a cycle, which the time always covers for a TSN_STEP of 8 ns
-  // or more, so the change stays at least CHANGE_LEAD after the request.
-  function automatic logic [67:0] save_sum(logic [67:0] a, logic [67:0] b, logic [67:0] c);
-    return a ^ b ^ c;
-  endfunction
+  // Change search. Step s, from 8 x span + 1 down to 0, adds cycle << s while the
+  // base stays below time + lead, and the fix step adds one cycle while it is still
+  // below, so the base becomes the first cycle start at least the lead ahead.
+  // The tests take the live time, so the lead drops by SEARCH_NS for each core
+  // cycle since the request, which the time covers for a TSN_STEP of 8 ns or more.
+  // That count follows from the span and the step, so no counter is kept for it.
 
-  function automatic logic [67:0] save_carry(logic [67:0] a, logic [67:0] b, logic [67:0] c);
-    return ((a & b) | (a & c) | (b & c)) << 1;
-  endfunction
-
-  logic [67:0] digit_step;
-  logic        digit_over;
-  logic [67:0] pending_low;
-  logic [67:0] pending_high;
-  logic [9:0]  search_lead;
-  logic [67:0] search_offset;
-  logic [67:0] fixed_sum;
-  logic [67:0] fixed_carry;
-  logic [67:0] step_sum;
-  logic [67:0] step_carry;
-  logic [67:0] local_sum;
-  logic [67:0] local_carry;
-  logic [67:0] part_sum;
-  logic [67:0] part_carry;
-  logic [67:0] one_sum;
-  logic [67:0] one_carry;
-  logic [67:0] two_sum;
-  logic [67:0] two_carry;
-  logic [67:0] three_sum;
-  logic [67:0] three_carry;
-  logic [2:0]  search_short;
-  logic [1:0]  search_next;
-  logic [67:0] add_step;
-  logic [67:0] add_sum;
-  logic [67:0] add_carry;
-  logic [63:0] search_candidate;
+  // Search span, set at the request. The highest bit in which time and base differ
+  // bounds the distance with one step of margin, and a base ahead of the time
+  // leaves less than the lead. Span 7 covers 2^58 cycles, and longer distances are
+  // cut to it. Span q is reached when that bit is at or above 8 x q - 7 plus the
+  // top bit of the cycle time. The limits come from registers alone, so the TSN
+  // time, which arrives late, meets one mask and OR per limit.
+  logic [5:0]  cycle_time_top;
+  logic [63:0] distance_bits;
+  logic [6:0]  span_limit [1:7];
+  logic [7:1]  span_reached;
+  logic [2:0]  span_next;
 
   always_comb begin
-    digit_step = 68'(admin_cycle) << {search_step, 1'b0};
-    pending_low = search_digit[0] ? digit_step << 2 : '0;
-    pending_high = search_digit[1] ? digit_step << 3 : '0;
-    search_lead = CHANGE_LEAD - SEARCH_NS * (10'd32 - 10'(search_step));
-    search_offset = 68'd2 - 68'(search_lead);
-
-    // cycle << 2d reaches bit 64, beyond every base
-    digit_over = 1'b0;
-    for (int b = 0; b < 32; b++) begin
-      if (admin_cycle[b] && 7'(b) + {1'b0, search_step, 1'b0} >= 7'd64) begin
-        digit_over = 1'b1;
+    cycle_time_top = '0;
+    for (int b = 1; b < 32; b++) begin
+      if (admin_cycle[b]) begin
+        cycle_time_top = 6'(b);
       end
     end
 
-    // base + pending + step - cycle - lead, the 2 restoring ~time and ~cycle
-    fixed_sum = save_sum({4'd0, admin_base}, ~{36'd0, admin_cycle}, search_offset);
-    fixed_carry = save_carry({4'd0, admin_base}, ~{36'd0, admin_cycle}, search_offset);
-    step_sum = save_sum(pending_low, pending_high, digit_step);
-    step_carry = save_carry(pending_low, pending_high, digit_step);
-    local_sum = save_sum(fixed_sum, fixed_carry, step_sum);
-    local_carry = save_carry(fixed_sum, fixed_carry, step_sum);
-    part_sum = save_sum(local_sum, local_carry, step_carry);
-    part_carry = save_carry(local_sum, local_carry, step_carry);
-
-    // minus the time, then one, two and three steps, negative when short
-    one_sum = save_sum(part_sum, part_carry, ~{4'd0, tsn_time});
-    one_carry = save_carry(part_sum, part_carry, ~{4'd0, tsn_time});
-    two_sum = save_sum(one_sum, one_carry, digit_step);
-    two_carry = save_carry(one_sum, one_carry, digit_step);
-    three_sum = save_sum(one_sum, one_carry, digit_step << 1);
-    three_carry = save_carry(one_sum, one_carry, digit_step << 1);
-    search_short[0] = 1'((one_sum + one_carry) >> 67);
-    search_short[1] = 1'((two_sum + two_carry) >> 67);
-    search_short[2] = 1'((three_sum + three_carry) >> 67);
-    if (digit_over) begin
-      search_next = 2'd0;
-    end else begin
-      search_next = {search_short[1], search_short[2] || (search_short[0] && !search_short[1])};
+    distance_bits = tsn_time ^ admin_base;
+    for (int q = 1; q < 8; q++) begin
+      span_limit[q] = 7'(8 * q - 7) + 7'(cycle_time_top);
+      if (!change_reached) begin
+        span_reached[q] = span_limit[q] <= 7'd7;
+      end else begin
+        span_reached[q] = span_limit[q] <= 7'd8;
+        for (int b = 0; b < 64; b++) begin
+          if (distance_bits[b] && 7'(b) >= span_limit[q]) begin
+            span_reached[q] = 1'b1;
+          end
+        end
+      end
     end
 
-    // base plus the pending digit, whose step in the last cycle is the cycle itself
-    add_step = search_last ? digit_step : digit_step << 2;
-    add_sum = save_sum({4'd0, admin_base}, search_digit[0] ? add_step : '0, search_digit[1] ? add_step << 1 : '0);
-    add_carry = save_carry({4'd0, admin_base}, search_digit[0] ? add_step : '0, search_digit[1] ? add_step << 1 : '0);
-    search_candidate = add_sum[63:0] + add_carry[63:0];
+    // the limits rise with q, so span_reached is a thermometer code
+    span_next[2] = span_reached[4];
+    span_next[1] = span_reached[6] || (span_reached[2] && !span_reached[4]);
+    span_next[0] = span_reached[7] || (span_reached[5] && !span_reached[6]) || (span_reached[3] && !span_reached[4])
+                || (span_reached[1] && !span_reached[2]);
+  end
+
+  // Step test base + step - time - lead < 0, two carry-save rows and one carry
+  // chain. The TSN time joins the second row because it arrives late. In the fix
+  // step the test sees no step and the adder takes the cycle itself.
+  logic [5:0]  search_elapsed;
+  logic [9:0]  search_lead;
+  logic [31:0] search_cycle;
+  logic [63:0] search_step_size;
+  logic        search_over;
+  logic [65:0] search_base;
+  logic [65:0] search_step_wide;
+  logic [65:0] search_offset;
+  logic [65:0] search_time;
+  logic [65:0] save_sum;
+  logic [65:0] save_carry;
+  logic [65:0] time_sum;
+  logic [65:0] time_carry;
+  logic        search_short;
+  logic [63:0] search_addend;
+  logic        search_carry;
+  logic [63:0] search_candidate;
+
+  always_comb begin
+    search_elapsed = {search_span, 2'b01, search_fix} - search_step;
+    search_lead = CHANGE_LEAD - SEARCH_NS * 10'(search_elapsed);
+    search_cycle = search_fix ? 32'd0 : admin_cycle;
+    search_step_size = {32'd0, search_cycle} << search_step;
+
+    // cycle << step reaches bit 64, beyond every base
+    search_over = 7'(cycle_time_top) + 7'(search_step) >= 7'd64;
+
+    search_base = {2'b00, admin_base};
+    search_step_wide = {2'b00, search_step_size};
+    search_offset = 66'd1 - 66'(search_lead);
+    search_time = ~{2'b00, tsn_time};
+    save_sum = search_base ^ search_step_wide ^ search_offset;
+    save_carry = ((search_base & search_step_wide) | (search_base & search_offset) | (search_step_wide & search_offset)) << 1;
+    time_sum = save_sum ^ save_carry ^ search_time;
+    time_carry = ((save_sum & save_carry) | (save_sum & search_time) | (save_carry & search_time)) << 1;
+    search_short = 1'((time_sum + time_carry) >> 65);
+
+    search_addend = search_fix ? {32'd0, admin_cycle} : search_step_size;
+    {search_carry, search_candidate} = {1'b0, admin_base} + {1'b0, search_addend};
   end
 
   // Base updates. A register write replaces its half even in a cycle in which the
-  // search adds a digit.
+  // search takes a candidate. The take decision, which comes last, reaches only the
+  // enables. A candidate beyond 2^64 - 1 ns is never taken.
   logic base_take;
   logic base_write_high;
   logic base_write_low;
 
   always_comb begin
-    base_take = (searching || search_last) && search_digit != 2'd0;
+    base_take = (searching || search_fix) && search_short && !search_over && !search_carry;
     base_write_high = access_write && reg_addr == 12'h010;
     base_write_low = access_write && reg_addr == 12'h014;
   end
@@ -862,9 +864,9 @@ module spey_egress_gate (
       admin_base <= '0;
       pending <= 1'b0;
       searching <= 1'b0;
-      search_last <= 1'b0;
+      search_fix <= 1'b0;
       search_step <= '0;
-      search_digit <= '0;
+      search_span <= '0;
       oper_length <= '0;
       oper_cycle <= '0;
       oper_valid <= 1'b0;
@@ -880,18 +882,16 @@ module spey_egress_gate (
       tx_count <= tx_count + 16'(frame_sent);
       drop_count <= drop_count + 16'(frame_lost);
 
-      // change search, 32 digits and the last addition
+      // change search, steps down to 0 and the fix step
       if (searching) begin
-        search_digit <= search_next;
-        if (search_step == 5'd0) begin
+        if (search_step == 6'd0) begin
           searching <= 1'b0;
-          search_last <= 1'b1;
+          search_fix <= 1'b1;
         end else begin
-          search_step <= search_step - 5'd1;
+          search_step <= search_step - 6'd1;
         end
-      end else if (search_last) begin
-        search_last <= 1'b0;
-        search_digit <= 2'd0;
+      end else if (search_fix) begin
+        search_fix <= 1'b0;
       end
       if (base_write_high || base_take) begin
         admin_base[63:32] <= base_write_high ? reg_wdata : search_candidate[63:32];
@@ -923,13 +923,13 @@ module spey_egress_gate (
             12'h004: admin_length <= reg_wdata[7:0];
             12'h008: admin_cycle <= reg_wdata;
             12'h018: begin
-              if (reg_wdata[0] && admin_valid && !searching && !search_last) begin
+              if (reg_wdata[0] && admin_valid && !searching && !search_fix) begin
                 pending <= 1'b1;
                 searching <= 1'b1;
-                search_step <= 5'd31;
-                search_digit <= 2'd0;
+                search_step <= {span_next, 3'd1};
+                search_span <= span_next;
               end
-              reg_error <= reg_wdata[0] && (!admin_valid || searching || search_last);
+              reg_error <= reg_wdata[0] && (!admin_valid || searching || search_fix);
             end
             default: begin
             end
@@ -960,7 +960,8 @@ module spey_egress_gate (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((window_fits & ~gate_open) == 8'd0);
-      assert (!search_last || search_step == 5'd0);
+      assert (!search_fix || search_step == 6'd0);
+      assert (!searching || search_step <= {search_span, 3'd1});
       assert (cycle_borrow == cycle_low_next[8]);
       assert (cycle_carry == cycle_low_restart[9:8]);
       assert (cycle_middle_zero == (cycle_middle == 12'd0));
