@@ -483,7 +483,9 @@ RTL and passes on release 2.0's.
        not catch up 2^32 cycles, so the change took place at once, off the
        grid (W4).
      - Medium
-     - The search covers every distance that the 64-bit time allows.
+     - The search starts at the highest step that the distance needs and runs
+       up to 58 steps, so it catches up 2^58 cycle times. Only a cycle time of
+       64 ns or less can leave a base farther back (interface, section 2.6).
      - Bench run ``gates``, case far_past_base (TSN time 2^45 and 2^50 ns).
    * - D12
      - An RMII reset in the interframe gap after a sent frame left it

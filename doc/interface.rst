@@ -315,11 +315,24 @@ A cycle starts at the base time plus a whole number of cycle times. The entries 
 in order from the cycle start, each for its interval, and after the last entry its
 gate states hold until the cycle ends.
 
-A write of 1 to CONFIG_CHANGE starts a search, 33 core cycles long, for the first
-cycle start (base time plus a whole number of cycle times) at least 512 ns ahead of
-the TSN time. From the end of the search ADMIN_BASE reads back that time. The write
-is answered with SLVERR and ignored when ADMIN_LENGTH is 0 or above 128, or
-ADMIN_CYCLE_TIME is 0.
+A write of 1 to CONFIG_CHANGE starts a search for the first cycle start (base time
+plus a whole number of cycle times) at least 512 ns after the request, and from
+the end of the search ADMIN_BASE reads back that time. The write is answered with
+SLVERR and ignored when ADMIN_LENGTH is 0 or above 128, or ADMIN_CYCLE_TIME is 0.
+
+The search takes 8 x S + 3 core cycles (3 to 59). S is the number of values q
+from 1 to 7 for which 8 x q - 7 + c is at most d, where c is the highest set bit
+of ADMIN_CYCLE_TIME, and d is 7 when ADMIN_BASE lies ahead of the TSN time at the
+request, and otherwise the highest bit in which the two differ, but at least 8.
+The search counts 8 ns of TSN time for each of its core cycles. For a TSN_STEP of
+8 to 8.5 ns it therefore ends before the change time, and a cycle start is passed
+over for the next one only when it lies less than 59 x (TSN_STEP - 8 ns) + 1 ns
+beyond the request plus 512 ns (21 ns at the reset TSN_STEP). A base time more
+than 2^58 cycle times before the request, which needs a cycle time of 64 ns or
+less, is caught up by 2^58 cycle times only, and the change then takes place when
+the search ends, out of phase with the grid. When the first cycle start lies
+beyond 2^64 - 1 ns, ADMIN_BASE reads the last cycle start below it, and the
+change takes place when the search ends.
 
 A frame is started only if it ends before its gate closes and, while a change is
 pending, before the change time. No frame is started on the port while the search

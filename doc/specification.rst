@@ -438,7 +438,7 @@ which is past the horizon from any offset, so the 13-bit sums never wrap. The
 time kept is therefore exact, up to the horizon, for every interval that an
 entry can hold (24 bits of ns).
 
-The change time is found by a search of 33 core cycles after the request
+The change time is found by a search of 3 to 59 core cycles after the request
 (interface, section 2.6). While the search runs, the time left before the change
 reads 0, so no class fits and no frame starts, as at a change that is due.
 
