@@ -516,3 +516,8 @@ level and the lane-bound queue's open and lost answers) feed core logic that onl
 the core reset resets. An edge that meets such a clear can see the old and the
 new value in different flops. The check of D10 follows the levels of the reset
 synchronizers, not the flops that they clear.
+
+A second weakness was found by reading the RTL and is not repaired. When
+CONFIG_CHANGE is written in the core cycle in which a pending change comes due,
+the swap takes place a cycle later and clears the pending flag, so the new
+request's search result is not applied. No bench run reaches that cycle.

@@ -212,26 +212,26 @@ changes only this README.
 
 ## Known limitations
 
-The table lists what a user of the block must know, with the release that
-each item concerns and the file and section that record it.
+The table lists what a user of release 2.0 must know, with the file and section
+that record it.
 
 | Item | Effect | Recorded in |
 |---|---|---|
+| Transmit line rate | With frames waiting, the store selects the next frame only when the last one's transmit time, with its 1,000 ns allowance, has run out, so port A leaves mean gaps of 100.7, 99.1 and 302.0 rmii_clk cycles with 46-, 500- and 1,492-byte packets (88.6%, 97.8% and 96.1% of line rate), against the 48 cycles of the IEEE 802.3 gap. `make line_rate` measures it and fails | doc/design_review.rst, section 3 |
 | Pending gate list change | A frame is held at a pending change even where the new list would keep its class open | doc/design_review.rst, section 2 (case C5) |
-| Change-time search | Releases 1.0 and 1.1: while the 33-cycle search runs, the fit check does not apply the change limit, so a frame can start that runs past the change. Release 1.2 holds the fit closed during the search. In every release a base time more than 2^32 cycles of the administrative cycle in the past is not caught up, so the change takes effect at once | doc/design_review.rst, section 2 (W3, W4) |
-| Read-ahead offset | Releases 1.0 and 1.1: the 13-bit sum wraps when an entry's remaining time is about 393 us or more and the offset is not zero, which gives a false hold or a false oversize drop. Release 1.2 keeps the time to the cycle end at 6,144 units, and the fit is exact | doc/design_review.rst, section 2 (W2); runs/eco2.rst |
-| Gate state after reset | Releases 1.0 and 1.1: the unreset list read register reaches reg_rdata for one cycle before reg_ready after the first list read, which the register block does not take; release 1.2 resets it. In every release an administrative entry not written since reset reads back undefined data, and ADMIN_LENGTH must not exceed the entries written | doc/design_review.rst, section 2 (W1); doc/interface.rst, section 2.6 |
-| Lane hold-off | The 512-cycle hold-off after a reset or link loss assumes a lane round trip under 250 words | doc/specification.rst, section 2.4; doc/design_review.rst, section 2 |
+| Change-time search | A cycle start less than 59 x (TSN_STEP - 8 ns) + 1 ns beyond the request plus 512 ns (21 ns at the reset step) can be passed over for the next one; with TSN_STEP above 8.5 ns the longest search can end after the change time; a base more than 2^58 cycle times back (cycle times of 64 ns or less) is not caught up | doc/interface.rst, section 2.6 |
+| CONFIG_CHANGE in the cycle in which a pending change comes due | The swap takes place a cycle later and clears the pending flag, so the new request's result is not applied. Found by reading the RTL, not tested | doc/design_review.rst, section 3 |
+| Oversize credit | A frame is credited against the open time that the read-ahead sees from the entry it has reached, so a frame that fits a window whose opening entry is shorter than the read-ahead's walk but not the part seen is dropped; the gate could not send it either | doc/specification.rst, section 4.2 |
+| Gate list contents after reset | An administrative entry not written since reset reads back undefined data, and ADMIN_LENGTH must not exceed the entries written | doc/interface.rst, section 2.6 |
+| Crossing halves cleared by the far reset | The core halves of the RMII, lane and lane-bound crossings clear at once on their far reset, and their outputs feed core logic that only the core reset resets, so an edge that meets the clear can see old and new values in different flops. `make reset_levels` follows the synchronizers' levels, not these flops | doc/design_review.rst, section 3 |
+| LOST after a link loss | A lane-bound packet cut by a link loss is counted when its end page is freed, up to about 120 us later, so a lane or core reset before then loses the count; frames in the retry buffer at the loss are lost without a count | doc/specification.rst, section 2.4 |
+| RMII TX_FRAMES at a reset | An rmii_rst_n asserted within about 22 ns of tx_en falling clears the count while it crosses; a frame cut by the reset before its first byte reaches the wire counts in the egress port's TX_FRAMES | doc/specification.rst, section 7.3 |
+| Read-ahead restart at a list change | When a list change falls in the cycle in which the read-ahead restarts, the walk reads at most one entry past the new list's length and discards it | doc/design_review.rst, section 2 (W8) |
+| Lane hold-off | The 512-cycle hold-off after a reset or link loss assumes a lane round trip under 250 words | doc/specification.rst, section 2.4 |
 | Live register reads | Reads of the time base's high word, the counters and the elimination table data are one-cycle paths across the die into u_regs.answer_rdata | doc/design_review.rst, section 2 |
 | Register access timing | The registered unit select and the two-cycle request paths were not reviewed as the plan was | doc/design_review.rst, section 2 |
 | Recovery window edge | The top-level bench does not probe plus or minus 24 around the window; only the u_frer unit testbench does | doc/design_review.rst, section 2 |
-| IRQ_STATUS write in the core cycle of an event | In release 1.0 the write alone decides both bits, so the event is lost, also on a bit written with 0; release 1.1 corrects it | doc/interface.rst, section 3.2; runs/eco1.rst |
-| Read-ahead restart at a list change | In every release, when a list change falls in the cycle in which the read-ahead restarts, the walk reads at most one entry past the new list's length and discards it; 80 aligned changes in a unit testbench gave no change at the outputs | doc/design_review.rst, section 2 (W8) |
-| RMII TX_FRAMES | In every release the MAC counts a frame when its 48-cycle gap ends, so an RMII reset inside the gap leaves a sent frame uncounted there while the egress port's TX_FRAMES counts it; not tested | doc/design_review.rst, section 2 (W9) |
-| Writes to read-only words | Releases 1.0 and 1.1: the word is not changed, but the write is answered OKAY in the lane, egress and lane-bound queue windows and SLVERR in the others. Release 1.2 answers SLVERR in every window | doc/interface.rst, section 2; doc/design_review.rst, section 2 (W5) |
-| Gate list read under an active list | In every release a read of a gate list entry while the read-ahead runs can return another entry's word, because the register block takes the word one cycle after reg_ready and a fetch or read-ahead step can load the list read register in between. Seen in a unit testbench, not fixed | doc/design_review.rst, section 2 (W7); doc/interface.rst, section 3.4 |
 | At-speed patterns | The two-cycle register read paths stay in capture, so the chip's pattern generation must mask the captures at the D pins of u_regs.answer_rdata; not checked here | runs/constraints.rst, section 5; doc/integration.rst, section 6.3 |
-| Clock sinks stage | clock_sink_moves in flow/config.tcl moves the clock pin of the gate copy _114401__clone_22 to another leaf by its generated name, which holds for this netlist only and must be derived again after any netlist change | runs/clock_tree.rst, section 14 |
 | Density | Not checked at block level, so the chip's fill and density check must cover the block | doc/integration.rst, section 8 |
 | SRAM interiors | Black boxes to the sign-off command's DRC and LVS | doc/integration.rst, section 9.2 |
 
@@ -244,54 +244,33 @@ mutant checks, the flow from synthesis through global placement (which fails on
 an unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply), the floorplan and scan check and its failing case,
 `signoff run --early` on the placed database, the project's bench with the
-hold checks of the two-cycle configuration reads (`make bench`), the clock
-controller simulations and the four-state simulation with its failing case.
+hold checks of the two-cycle configuration reads and the IRQ_STATUS clear
+(`make bench`), the egress gate reset testbench (`make gate_reset`), the clock
+controller simulations, the four-state simulation with its failing case, and
+the reset-level check with its failing cases (`make reset_levels
+reset_levels_fails`).
 
-The ECO's part of `make ci` checks that signoff/spey_gw_eco1.toml follows its
-sources (`make eco1_config_check`), applies both ECO patches to a copy of
-the sources and runs every bench run there with both bound checkers
-(`make eco1_bench`), and shows that the patched registers run fails on the
-release 1.0 RTL (`make eco1_bench_fails`).
-
-The part of `make ci` for ECO 2 and the mutant survivors checks that
-signoff/spey_gw_eco2.toml and signoff/spey_gw_survivors.toml follow their
-sources, runs the proofs of the lost-reset survivors and their failing inputs
-(`make survivors_proofs survivors_proofs_fails`, with SymbiYosys, Yices and
-ABC), applies every patch to a copy and runs the 12 bench runs and the egress
-gate reset testbench there (`make eco2_bench`), and shows that each new case
-fails on release 1.1's RTL (`make eco2_bench_fails`).
-
-`make signoff` (outside CI, hours on this machine) builds release 1.0 from
-synthesis to GDS, with the timing ECO on the routed database, then ECO 1 and
-ECO 2 on it, and signs off each: `signoff run` of signoff/spey_gw.toml,
-signoff/spey_gw_eco1.toml and signoff/spey_gw_eco2.toml in every mode and
-corner, each followed by the project's own checks on its views: the scan
-shift simulation of the final netlist, the clock controller and four-state
-simulations, the insertion delay and skew report on the extracted routed
-database, the floorplan and scan check, and the bench (for the ECOs, the
-patched bench on the patched RTL with every bound checker). The three
-sign-offs run side by side once release 1.0's layout exists. It fails if any
-of them fails.
+`make signoff` (outside CI, hours on this machine) builds the block from
+synthesis to GDS, with the timing ECO rounds on the routed database, runs
+`signoff run signoff/spey_gw.toml --record` in every mode and corner, and then
+the project's own checks on the final views: the scan shift simulation of the
+final netlist, the clock controller, four-state and reset-level checks, the
+insertion delay and skew report on the extracted routed database, the
+floorplan and scan check, the bench and the egress gate reset testbench. It
+fails if any of them fails.
 
 `make handoff` builds the views for chip assembly from the final database into
 build/handoff (GDS, LEF abstract, timing models per mode and corner, netlists,
 SPEF and SDC), and `make handoff_check` reads them back; doc/integration.rst
-describes them for the chip team, and runs/handoff.rst records their last build.
+describes them for the chip team. `make line_rate` measures the transmit
+interframe gaps (outside CI and `make signoff`, and it fails, see Known
+limitations).
 
-`make eco1_signoff` (outside CI) builds release 1.1: it resynthesizes the
-patched RTL, runs the ECO stage on release 1.0's final database (about 16
-minutes when that database exists), runs `signoff run
-signoff/spey_gw_eco1.toml` and then the project's own checks on the ECO's
-views and patched sources. `make eco1_handoff` and `make eco1_handoff_check`
-build and read back release 1.1's views in build/eco1/handoff.
-
-`make eco2_signoff` (outside CI) builds release 1.2 the same way on release
-1.1's final database, which `make eco1` builds when it is missing: the net
-search, the ECO stage (about 35 minutes), `signoff run
-signoff/spey_gw_eco2.toml` and the own checks. `make eco2_handoff` and `make
-eco2_handoff_check` build and read back release 1.2's views in
-build/eco2/handoff. `make survivors_signoff` records the bench and mutation
-checks of release 1.1 with the survivors' bench (runs/mutants.rst, section 7).
+The ECO scripts and patches of releases 1.1 and 1.2 (eco/, and
+signoff/spey_gw_eco1.toml, spey_gw_eco2.toml and spey_gw_survivors.toml) are
+folded into release 2.0's sources and are outside the build and CI. They run
+at commit ab2d63b, whose Makefile includes them (`make eco1_signoff`,
+`make eco2_signoff`, `make survivors_proofs`).
 
 ## From a fresh clone
 
@@ -316,8 +295,7 @@ the integration notes from the final database.
 
 The project needs the installed `signoff` command (the project's sign-off:
 only `SIGNOFF PASS` is signed off), Yosys with read_slang, OpenROAD, OpenSTA,
-Verilator, Icarus Verilog, KLayout, SymbiYosys with Yices (the survivors'
-proofs), Python 3, GNU make, and the IHP SG13G2 kit
+Verilator, Icarus Verilog, KLayout, Python 3, GNU make, and the IHP SG13G2 kit
 in `$PDK_ROOT` with OpenROAD-flow-scripts' ihp-sg13g2 platform in
 `$FLOW_HOME`. The protocol models (`make model`, outside CI) need rumur from
 Debian's packages.
@@ -333,7 +311,7 @@ Debian's packages.
 | constraints/ | SDC for the modes func, shift and capture |
 | flow/ | Yosys and OpenROAD scripts, one per stage, with their settings |
 | scripts/ | floorplan and scan check, clock insertion and skew report, supply feed points, layout pictures, hand-off check |
-| signoff/ | sign-off configurations (the block's, ECO 1's, ECO 2's and the survivors' bench record), locked limits and open items |
-| eco/ | ECO 1 and ECO 2: RTL and bench patches, the layout stages, the net search of ECO 2, make targets and the generators of their sign-off configurations; the survivors' bench patch and proofs |
+| signoff/ | the block's sign-off configuration, locked limits and open items, and the configurations of releases 1.1 and 1.2 (run at commit ab2d63b) |
+| eco/ | ECO 1 and ECO 2 of releases 1.1 and 1.2 and the survivors' proofs, folded into release 2.0's sources; outside the build, run at commit ab2d63b |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs, records of the runs that decided something, and the sign-off figures (signoff.csv) |
