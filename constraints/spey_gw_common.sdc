@@ -48,11 +48,12 @@ set_false_path -hold -from $reset_ports -comment "asynchronous resets have no ho
 # Register requests
 # ----------------------------------------------------------------------------
 
-# The ctrl-side request flops are loaded with the request toggle, and the core
-# side uses them no earlier than two core cycles later: one cycle to see the
-# toggle, one to start the access (assertion in spey_regs). The units register
-# their select and write strobe, so the address decode and write data into the
-# units have these two cycles. Only func times ctrl_clk against core_clk. In
+# The ctrl-side request flops load only while no request is outstanding, last at
+# the edge that moves the request toggle, and the core side uses them no earlier
+# than two core cycles later: one cycle to see the toggle, one to start the
+# access (assertion in spey_regs). The units register their select and write
+# strobe, so the address decode and write data into the units have these two
+# cycles. Only func times ctrl_clk against core_clk. In
 # capture the request flops run on scan_clk, whose paths into core_clk the
 # test clock bound of spey_gw_crossings.sdc already takes, so the mode files
 # set two_cycle_requests to 1 in func alone.
