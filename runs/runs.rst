@@ -443,6 +443,26 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 0
      - 3,616,680
+   * - release 1.2 RTL, folded
+     - release 1.2's patches folded into the sources (commit 97ac197),
+       register request holds at ``-hold -end 1``; runs/release_2_0.rst
+     - global routing (stopped there)
+     - +0.047
+     - 0
+     - +0.083
+     - 0
+     - -
+     - 3,616,680
+   * - release 2.0 trial
+     - the thirteen repairs with the radix-4 change search (commit 80bfc33);
+       runs/release_2_0.rst
+     - global routing failed (GRT-0116)
+     - -1.281
+     - -4.641
+     - +0.091
+     - 490
+     - -
+     - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
@@ -455,7 +475,7 @@ in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, eco1.rst, eco2.rst, parasitics.rst, the mutation check
+clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, eco1.rst, eco2.rst, release_2_0.rst, parasitics.rst, the mutation check
 in mutants.rst, the placed utilization in utilization.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures

@@ -1,0 +1,84 @@
+.. ============================================================================
+.. release_2_0.rst  Release 2.0: repaired RTL laid out from synthesis
+.. ============================================================================
+
+==============================
+Release 2.0 implementation run
+==============================
+
+1 Change
+========
+
+Release 2.0 is built from synthesis to GDS from sources that hold release
+1.2's RTL and bench changes (the ECO 1 and ECO 2 patches and the survivors'
+bench patch, folded into rtl/ and tb/) and thirteen repairs (design review,
+section 3). The repairs touch the RMII receiver and transmitter, the framer,
+the egress store and gate, the lane transmitter and receiver, the lane-bound
+queue, the register block, the reset levels at the top and one constraint
+file. A new layout was chosen over a third ECO on release 1.2's database,
+because release 1.2 was never signed off and the repairs change logic in
+eleven units.
+
+Each repair came with a bench case that fails on release 1.2's RTL and passes
+on release 2.0's (design review, section 3). ``make bench`` passes its 12 runs
+on commit 155d134, ``make gate_reset`` its three fills and ``make
+reset_levels`` reports no flop that reads another reset's level (807 flops on
+release 1.2). The sign-off command's function checks on commit 80bfc33 (the
+trial RTL below, ``signoff run --only lock,design,bench,coverage,mutants -j
+4``) passed: bench 20 of 20, coverage 3 of 3, mutants 2 of 2 with survivors 4,
+14, 16 and 24, the same survivors as release 1.2.
+
+2 Flops and area
+================
+
+The table gives the scan domains after synthesis (build/flow/reports/
+synth_domains.rpt) and the synthesized area (synth_stat.rpt). The core domain
+has 13 chains of at most 600 flops, so it holds 7,800.
+
+=======================  ==============  ============  ============
+Figure                   Release 1.2     Trial         Release 2.0
+=======================  ==============  ============  ============
+Core flops               7,788           7,749         7,753
+Lane flops               1,166           1,182         1,182
+Slow domain flops        382             395           395
+Synthesized area (um2)   1,783,590       1,870,780     1,781,192
+Floorplan utilization    52.5%           54.8%         TBD
+=======================  ==============  ============  ============
+
+The repairs added 13 core flops (two level synchronizers of two flops each,
+the lane-bound queue's lost flag, and a step bit and three span bits of each
+gate's change search) and removed 48 (the ctrl reset's quiet counter and its
+synchronizer, and each gate's window bases and opened flags). The lane domain gained 16 flops (a dropping flag per VC and a
+wider free-page FIFO), the slow domain 13 (the RMII length count, the ctrl
+level synchronizer and the response register).
+
+3 Trial with the radix-4 change search
+======================================
+
+The first repair of the change search took two bits of the cycle count a core
+cycle, with eight 68-bit carry-save rows and three sign chains in each egress
+gate. It added 87,190 um2 of cells, and the floorplan utilization rose from
+52.5% to 54.8% in the outline that the locked die area fixes. The trial run
+(commit 80bfc33, ``make gds``) gave after the clock tree:
+
+::
+
+    setup_wns_ns                     -1.281      2.481
+    hold_wns_ns                       0.108      0.091
+    ... | -1.335 | -113.1 | ... | u_egress_a.u_gate.search_digit\[0\]$_DFF_PN0_/D
+
+and global routing stopped with 490 overflows after 74 extra rounds
+(GRT-0116), 462 of them in the band from x = 300 to 700 um and y = 1,300 to
+1,600 um beside the lane-bound buffer macro. The routing demand was 993,162
+against 860,982 for release 1.2's RTL on the same flow (commit 97ac197, no
+overflow), and the placed wire length 4.88 against 4.24 m.
+
+The search was rewritten as a radix-2 walk that starts at the highest step
+the distance needs (interface, section 2.6). Its unit synthesized alone came
+to 8,869 cells against 13,771 for the radix-4 search and 9,379 for release
+1.2's, and the block's area fell back below release 1.2's.
+
+4 Release run
+=============
+
+TBD
