@@ -598,88 +598,37 @@ shift, scan_clk reaches the ctrl registers through the ctrl mux without the
 ctrl delay cells; the block's hold buffers on those paths meet hold inside
 the block.
 
-11 Release 1.1
-==============
+11 Changes from release 1.2 for the chip
+========================================
 
-Release 1.1 is release 1.0 with ECO 1, which makes an IRQ_STATUS clear keep
-an event that arrives in the same core cycle (doc/interface.rst, section 3.2;
-runs/eco1.rst). The block's outline, pins, supply grid, clock tree, scan
-chains and constraints are those of release 1.0, and no release cell moved.
-The changes are listed below.
-
-==========================  ==================================================================
-Item                        Change from release 1.0
-==========================  ==================================================================
-Function                    IRQ_STATUS write in the cycle of a link change or a lost frame:
-                            the event's bit stays set or is set
-Cells                       4 added (sg13g2_xor2_1, sg13g2_or4_1 and two sg13g2_or2_1 next to
-                            u_regs.irq_status), none removed, resized or moved
-Wiring                      14 nets routed again: the 12 nets of the patch and two neighbours
-                            that the router moved (_037172_, net20909); every other wire
-                            as in release 1.0
-Clock network               unchanged: cells, places, sinks and wires of all 4,728 clock nets
-Timing                      worst slack unchanged in every mode and corner (setup +0.181 ns,
-                            hold +0.064 ns); the patched endpoints keep over 3 ns of setup
-                            and 0.3 ns of hold
-Views                       rebuilt from the ECO's final database into build/eco1/handoff
-==========================  ==================================================================
-
-The views of release 1.1 are those of section 1.1, written by
-``make eco1_handoff`` into build/eco1/handoff from the ECO's final database
-(build/eco1/flow/final) and read back by ``make eco1_handoff_check``
-(the abstract and nine of nine models, every figure equal to release 1.0's). The abstract and pins equal release 1.0's, so a chip
-that placed release 1.0 takes release 1.1 without a floorplan change; the
-timing models, netlists and parasitics must be replaced.
-
-Release 1.1 is signed off by ``make eco1_signoff``: ``signoff run
-signoff/spey_gw_eco1.toml`` gave SIGNOFF PASS with 30 checks passing in func,
-shift and capture at every corner, its frozen check found the ports, pins,
-pin order, outline, clock tree and placement of release 1.0 unchanged, and
-the project's own checks passed on the ECO's views. A second run with
-``--release`` on the same views gave SIGNOFF PASS as well, with the record
-check comparing the spey_gw-eco1 rows of runs/signoff.csv. Every figure of the table
-in section 10 holds for release 1.1 as well, but for 85,660 placed cells and
-the bench, which now writes IRQ_STATUS across its events in the registers
-run (runs/eco1.rst).
-
-
-12 Release 1.2
-==============
-
-Release 1.2 is release 1.1 with ECO 2, which resets the gate list read
-register, keeps the read-ahead's sums from wrapping, holds the gate fit closed
-during the change search, and answers a write to any read-only word with
-SLVERR (doc/interface.rst, sections 2 and 2.6; runs/eco2.rst). The block's
-outline, pins, supply grid, clock tree, scan chains and constraints are those
-of release 1.1, and no release cell moved. The changes are listed below.
+Release 2.0 is a new layout of the block, built from synthesis with the flow,
+outline, pin places, supply grid and constraints of release 1.0, so the chip
+takes it without a floorplan change once its views replace the earlier ones.
+The changes that the chip and its software see are listed below.
 
 ==========================  ==================================================================
-Item                        Change from release 1.1
+Item                        Change
 ==========================  ==================================================================
-Function                    egress gates: list_data reset, read-ahead exact for every entry
-                            interval, no frame starts during the change search; SLVERR for
-                            a write to a read-only word in the lane, egress and lane-bound
-                            queue windows
-Cells                       78 added (gates at 35 register D pins of each egress unit and at
-                            four reg_error pins, one shared address decode, four buffers),
-                            34 tie cells of list_data removed, none resized or moved
-Resets                      the 64 list_data flops take the core reset from 33 existing nets
-                            of the core reset tree near them, with no new buffer
-Wiring                      328 nets routed again in the trial of runs/eco2.rst, section 6; every other wire as in release 1.1
-Clock network               unchanged: cells, places, sinks and wires of all 4,728 clock nets
-Timing                      worst setup +0.145 ns (func and capture, slow) at
-                            u_egress_b.u_gate.change_units[2], hold +0.064 ns unchanged
-Views                       rebuilt from the ECO's final database into build/eco2/handoff
+Lane protocol               The CRC-16 of a data frame covers the EDF's code and sequence
+                            number after the frame's words (specification 2.1). The far end
+                            of the lane must use the same rule.
+Register answers            The response leaves at the second ctrl_clk edge after the answer
+                            toggle changes, one ctrl_clk cycle later than before (interface,
+                            section 1.4).
+Resets                      ctrl_rst_n changes no register, and an access that the core had
+                            taken completes. The AXI ready outputs are low from the second
+                            ctrl_clk edge after core_rst_n falls until the fourth after it
+                            rises (section 5).
+RMII                        A frame ends only where crs_dv is low on both dibits of a nibble;
+                            frames over 1,528 bytes count in RX_BAD; TX_FRAMES counts a frame
+                            when its last dibit has left; frames waiting at an rmii_rst_n
+                            leave after it.
+Egress gates                A list read returns the entry addressed while a list runs; the
+                            change search catches up bases far in the past and takes 3 to 59
+                            core cycles; a frame that fits its window is never dropped.
+Views                       timing models, netlists and parasitics are rebuilt by
+                            ``make handoff`` from release 2.0's final database
 ==========================  ==================================================================
 
-The views of release 1.2 are written by ``make eco2_handoff`` into
-build/eco2/handoff from the ECO's final database (build/eco2/flow/final) and
-read back by ``make eco2_handoff_check``. The abstract and pins equal release
-1.1's, so a chip that placed release 1.1 takes release 1.2 without a floorplan
-change; the timing models, netlists and parasitics must be replaced. Software
-that relied on OKAY for a counter write in the lane, egress or lane-bound
-queue windows now sees SLVERR.
-
-Release 1.2 is not signed off. The views above have not been built, and
-release 1.1 remains the release for chip assembly until ``make eco2_signoff``
-gives SIGNOFF PASS (runs/eco2.rst, section 7).
+Releases 1.1 and 1.2 were ECOs on release 1.0's database. Their records are
+runs/eco1.rst and runs/eco2.rst, and their scripts run at commit ab2d63b.

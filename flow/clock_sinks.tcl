@@ -51,7 +51,15 @@ if {![dict size $levels]} {
   error "clock_sinks: no leaf net of the tree builder's naming"
 }
 
+# A leaf keeps at least one of its loads, and a leaf that takes loads stays
+# within the fanout limit with every move counted
 set moves {}
+set load_change [dict create]
+proc loads_after {net} {
+  global load_change
+  set change [expr {[dict exists $load_change $net] ? [dict get $load_change $net] : 0}]
+  return [expr {[$net getITermCount] - 1 + $change}]
+}
 dict for {level nets} $levels {
   foreach net $nets {
     set driver [leaf_driver $net]
@@ -59,10 +67,14 @@ dict for {level nets} $levels {
       if {![$iterm isInputSignal] || ![string match $clock_sink_masters [[[$iterm getInst] getMaster] getName]]} continue
       set far [distance $driver $iterm]
       if {$far <= $clock_sink_distance} continue
+      if {[loads_after $net] <= 1} {
+        puts [format "clock_sinks: %s stays on %s (%.0f um), the last load of its leaf" [[$iterm getInst] getName] [$net getName] $far]
+        continue
+      }
       set best ""
       set nearest $clock_sink_distance
       foreach other $nets {
-        if {$other eq $net || [$other getITermCount] > $fanout_limit} continue
+        if {$other eq $net || [loads_after $other] >= $fanout_limit} continue
         set near [distance [leaf_driver $other] $iterm]
         if {$near < $nearest} {
           set best $other
@@ -74,6 +86,8 @@ dict for {level nets} $levels {
         continue
       }
       lappend moves [list $iterm $net $best $far $nearest]
+      dict incr load_change $net -1
+      dict incr load_change $best 1
     }
   }
 }

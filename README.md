@@ -19,15 +19,14 @@ function, and the pin groups on their sides: core_clk and core_rst_n at the
 northwest (red), AXI4-Lite and ctrl north (orange), the lane west (green),
 both RMII ports east (purple) and scan south (grey).*
 
-Release 1.1 is release 1.0 with ECO 1, in which an IRQ_STATUS clear keeps an
-event that arrives in the same core cycle. It was made by a scripted ECO on
-release 1.0's routed database and signed off with a configuration of its own
-(section Releases, runs/eco1.rst).
-
-Release 1.2 is release 1.1 with ECO 2: the egress gates reset their list
-read register, keep the read-ahead exact for every entry interval and start
-no frame while a list change is being scheduled, and a write to a read-only
-word is answered with SLVERR in every window (runs/eco2.rst).
+Release 2.0 is the block laid out again from synthesis, from sources that
+hold the changes of releases 1.1 and 1.2 and thirteen repairs: RMII frames
+that end on a crs_dv toggle, over-long frames, empty lane packets, the oversize
+rule, link loss inside a lane-bound packet, the CRC-16 over the EDF's sequence
+number, gate list reads while a list runs, rmii_rst_n near a frame's end, ctrl
+resets during a register write, the reset levels read by other domains, base
+times far in the past, TX_FRAMES at a reset, and the hold multipliers of the
+register requests (doc/design_review.rst, section 3; runs/release_2_0.rst).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -40,60 +39,17 @@ findings with the tests that cover them are in
 |---|---|---|---|
 | 1.0 | 704bd65 | The block from RTL to GDS | `make signoff` from an empty build folder: SIGNOFF PASS, 29 passed (runs/signoff.rst, section 5) |
 | 1.1 | 00bc56f | Release 1.0 with ECO 1 (eco/): four gates added on release 1.0's routed database | `make eco1_signoff`: SIGNOFF PASS, 30 passed, configuration signoff/spey_gw_eco1.toml; `--release` on its views: SIGNOFF PASS, 31 passed, record 22 of 22 (runs/eco1.rst) |
-| 1.2 | 127aaa9 | Release 1.1 with ECO 2 (eco/): 78 cells added and 34 tie cells removed on release 1.1's routed database | Not signed off. A trial of the stage passed frozen, equiv, electrical, slack, antenna and the project's own checks, but its sign-off run found a short in LVS, and the corrected stage (5630184) has not run to its end (runs/eco2.rst, sections 6 and 7) |
+| 1.2 | 127aaa9 | Release 1.1 with ECO 2 (eco/): 78 cells added and 34 tie cells removed on release 1.1's routed database | Not signed off: its sign-off run found a short in LVS (runs/eco2.rst, sections 6 and 7), and release 2.0 replaces it |
+RELEASE_ROW
 
-Release 1.1 keeps release 1.0's RTL, bench, constraints, flow scripts and
-sign-off configuration as they are. Its RTL and bench changes are the patches
-eco/eco1_rtl.patch and eco/eco1_bench.patch, which make applies to a copy of
-the sources in build/eco1/src, and `make eco1` applies the layout change to
-release 1.0's final database, which the flow of the checkout builds first
-when it is missing. The table gives release 1.1's figures beside release
-1.0's, each from the run named in the heading.
+Release 2.0 is built by `make signoff` from its own sources, and none of its
+cells come from an earlier database. Releases 1.1 and 1.2 were ECOs on release
+1.0's routed database (runs/eco1.rst, runs/eco2.rst). Their RTL and bench
+patches are folded into release 2.0's sources, and their scripts and
+configurations stay in eco/ and signoff/, outside the build and CI, and run at
+commit ab2d63b. The table gives release 2.0's figures beside release 1.1's.
 
-| Figure | Release 1.0 (release run) | Release 1.1 (`make eco1_signoff`) |
-|---|---|---|
-| IRQ_STATUS write in the core cycle of an event | the event is lost | the event's bit stays set or is set (registers run with the ECO's bench patch) |
-| Placed cells | 85,656 | 85,660: 4 added, none removed, resized or moved |
-| Nets routed again against release 1.0 | | 14: the 12 nets of the patch and 2 neighbours that the router moved |
-| Clock network | | unchanged: cells, places, sinks and wires of all 4,728 clock nets |
-| Setup slack, every mode and corner | +0.181 ns (func and capture, slow) | +0.181 ns (func and capture, slow) |
-| Hold slack, every mode and corner | +0.064 ns (shift and capture, fast) | +0.064 ns (shift and capture, fast) |
-| Patched endpoints (u_regs.irq_status), func, slow setup / fast hold | +3.373 / +0.262 ns (one session a corner on the release run's database, runs/eco1.rst, section 4) | +3.181 / +0.307 ns |
-| Insertion delay and skew, core / lane_tx / lane_rx | 2.651 / 0.582, 1.514 / 0.290, 1.494 / 0.323 ns | the same |
-| Power, workload run, typical | 59.6 mW | 59.6 mW |
-| Static IR drop, worst rail | 0.121% | 0.121% |
-| DRC, LVS, antennas, routing | 0, 13 of 13, 0, 6 of 6 | 0, 13 of 13, 0, 6 of 6 |
-| Bench, gate simulation, coverage | 12 of 12, 24 of 24, 97.7% lines | 12 of 12, 24 of 24, 97.7% lines |
-| Mutants | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 control (the same survivors) |
-| Scan shift, clock controllers, four-state, floorplan check | pass | pass on the ECO's views and patched RTL |
-| Hand-off views read back | abstract and 9 of 9 models | abstract and 9 of 9 models, every figure as in release 1.0 |
-
-Release 1.2 keeps release 1.1's RTL, bench, scripts and configurations as
-they are. Its RTL and bench changes are eco/eco2_rtl.patch, applied after ECO
-1's patches, and eco/survivors_bench.patch and eco/eco2_bench.patch, which
-make applies to a copy in build/eco2/src, and `make eco2` applies the layout
-change to release 1.1's final database. The table gives release 1.2's
-figures beside release 1.1's. Release 1.2 is not signed off, and its
-column gives the figures of the trials in runs/eco2.rst, section 6.
-
-| Figure | Release 1.1 (`make eco1_signoff`) | Release 1.2 (`make eco2_signoff`) |
-|---|---|---|
-| Gate outputs after reset, two power-up fills | reg_rdata differs for one cycle before reg_ready | equal in every cycle (gate reset testbench) |
-| Read-ahead with an entry of 393 us or more | false hold or oversize drop (gate_wrap fails) | exact (gate_wrap passes) |
-| Frame during the 33-cycle change search | can start and run past the change (gate_search fails) | held until the change |
-| Write to a read-only word | OKAY in the lane, egress and lane-bound queue windows | SLVERR in every window (ro_write) |
-| Placed cells | 85,660 | 85,704: 78 added, 34 tie cells removed, none resized or moved |
-| Nets routed again against release 1.1 | | 328 in the trial of section 6 of runs/eco2.rst |
-| Clock network | unchanged | unchanged: cells, places, sinks and wires of all 4,728 clock nets |
-| Setup slack, every mode and corner | +0.181 ns (func and capture, slow) | +0.145 ns (func and capture, slow) in the trial |
-| Hold slack, every mode and corner | +0.064 ns (shift and capture, fast) | +0.064 ns (shift and capture, fast) in the trial |
-| Power, workload run, typical | 59.6 mW | not run |
-| Static IR drop, worst rail | 0.121% | not run |
-| DRC, LVS, antennas, routing | 0, 13 of 13, 0, 6 of 6 | LVS failed in the trial (one short), DRC not run, antennas 0, routing not run |
-| Bench, gate simulation, coverage | 12 of 12, 24 of 24, 97.7% lines | 12 of 12 (`make eco2_bench` and the trial's bench check, 20 of 20 items), gate simulation not run, coverage 3 of 3 items in the trial |
-| Mutants | 26 of 30, 18 of 20 control | 26 of 30, 19 of 20 control (survivors 4, 14, 16, 24 proved equivalent by `make survivors_proofs`, 109 by argument) |
-| Scan shift, clock controllers, four-state, floorplan check | pass | pass on the views of an earlier trial of the stage (`make eco2_checks`) |
-| Hand-off views read back | abstract and 9 of 9 models | not built |
+RELEASE_TABLE
 
 ## Targets and results
 
