@@ -42,7 +42,7 @@ Core flops               7,788           7,749         7,753
 Lane flops               1,166           1,182         1,182
 Slow domain flops        382             395           395
 Synthesized area (um2)   1,783,590       1,870,780     1,781,192
-Floorplan utilization    52.5%           54.8%         TBD
+Floorplan utilization    52.5%           54.8%         52.4%
 =======================  ==============  ============  ============
 
 The repairs added 13 core flops (two level synchronizers of two flops each,
@@ -81,4 +81,40 @@ to 8,869 cells against 13,771 for the radix-4 search and 9,379 for release
 4 Release run
 =============
 
-TBD
+``make signoff`` ran on a clean clone of commit 155d134 in an empty build
+folder under /var/cache. The flow reached the clock sinks stage, which
+stopped with one unrouted net and one antenna net:
+
+::
+
+    clock_sinks: 14 pins moved, 10 nets routed again, 1 unrouted, 0 router violations, 1 antenna nets
+    Error: clock_sinks.tcl, 187 clock_sinks: the moved pins' nets did not route clean
+
+Six loads of the rmii_clk leaf clknet_4_2 lay 447 to 1,130 um from its
+buffer, and the stage moved all six to nearer leaves, which left the buffer
+with no load and no wire. It also moved five loads onto clknet_4_12, which
+already drove six, since it checked each leaf's fanout before the moves and
+not with them. Commit 8bbfd38 keeps the last load on its leaf and counts every
+planned move against the fanout limit. The clone was brought to that commit,
+which changes the stage's script and documents only, and ``make signoff``
+went on from the clock sinks stage with the earlier stages' databases, whose
+inputs had not changed. The stage then moved 10 pins and routed clean (0
+unrouted, 0 router violations, 0 antenna nets).
+
+The flow's own figures before sign-off are given below (slow corner setup,
+fast corner hold).
+
+===========================================  ===================
+Stage                                        Figure
+===========================================  ===================
+Floorplan utilization                        52.4%
+Clock tree, func setup / hold                +0.049 / +0.086 ns
+Core skew at the tree (balance.rpt)          0.447 ns
+Global routing overflow                      0
+Detailed routing violations, antenna nets    0, 0
+First ECO round, before (setup / hold)       +0.333 / -0.087 ns
+First ECO round, after (setup / hold)        +0.121 / +0.068 ns
+Second ECO round, after (setup / hold)       +0.122 / +0.068 ns
+===========================================  ===================
+
+SIGNOFF_RESULT
