@@ -15,16 +15,18 @@ its supply grid ends on TopMetal1, and TopMetal2 is left to the chip. The
 functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
-These notes describe release 1.0, commit 704bd65, and section 11 gives what
-release 1.1 changes. The views were built by
-``make handoff`` from the final database of the release run (runs/signoff.rst,
-section 5), the ``make signoff`` of that commit from an empty build folder,
-and read back by ``make handoff_check``, which passed on the abstract and on
-all nine timing models (runs/handoff.rst, section 6). Section 10 gives the
-release run's sign-off status.
+These notes describe release 2.0, and section 11 gives what it changes for
+the chip against the earlier releases. Section 10 gives release 2.0's sign-off
+status from its release run (runs/release_2_0.rst). The figures of sections 1
+to 9 were taken from release 1.0's release run (runs/signoff.rst, section 5)
+and its views, built by ``make handoff`` and read back by ``make
+handoff_check`` (runs/handoff.rst, section 6). Release 2.0 keeps that run's
+outline, pin places, supply grid, rows and constraints, so the figures of
+sections 2, 3, 7 and 8 hold for it; its clock, timing model and port figures
+(sections 4, 6 and 9) differ, and HANDOFF_STATUS
 
-Every figure of sections 1 to 10 is restated from the release run, and each
-names its source: the sign-off command's report of that run
+In release 1.0 every figure of sections 1 to 10 was restated from the release
+run, and each named its source: the sign-off command's report of that run
 (build/signoff/spey_gw/report.json), the project's own checks that
 ``make signoff`` ran after it, ``make integration_figures`` on its final
 database (pins, supply straps and rows), and ``make handoff`` and

@@ -113,20 +113,19 @@ Figure                          Value                           Source
 ==============================  ==============================  ===========================================
 Stream contexts (STREAM_COUNT)  32, the lowest value of its     rtl/spey_gw.sv
                                 range of 32 to 64
-Scan flops                      9,336 (7,788 core, 1,166 lane,  Release run, scan chains
-                                382 slow)                       (runs/signoff.rst, section 5)
+Scan flops                      9,330 (7,753 core, 1,182 lane,  Release 2.0 run, scan chains
+                                395 slow)                       (runs/release_2_0.rst)
 Core flops of the stream CAM    1,600 (50 an entry)             Counted in rtl/spey_frer_cam.sv
 Macro pins tied to constants    1,298                           Counted in the port maps of
                                                                 rtl/spey_sram_*.sv and their instances
-Cells after synthesis           68,628                          Release run, synthesized cells
-                                                                (runs/signoff.csv)
-Cells as placed, fill left out  85,656 with the 8 macros        Release run (runs/signoff.rst, section 5)
+Cells after synthesis           68,656                          Release 2.0 run, synth_domains.rpt
+Cells as placed, fill left out  PLACED_CELLS with the 8 macros  Release 2.0 run (runs/release_2_0.rst)
 ==============================  ==============================  ===========================================
 
 The register count sets the size. Every register except those of the clock
 controllers and their reset synchronizers is a scan flop, and the 16 chains of
 at most 600 flops, each within one test clock domain, leave 13 chains and
-7,800 flops to the core domain. The core domain holds 7,788, which leaves 12.
+7,800 flops to the core domain. The core domain holds 7,753, which leaves 47.
 Scan replaces each register with its scan twin, so it adds no cell per
 register, only a buffer at each of the 16 scan outputs.
 
@@ -148,7 +147,7 @@ on the final database of closing run C, found 22,275 buffers, 3,268 clock
 gates and 2,874 tie cells among 91,638 placed cells (runs/utilization.rst,
 section 1).
 
-The estimate was missed on the register count: the 9,336 scan flops alone are
+The estimate was missed on the register count: the 9,330 scan flops alone are
 more than a quarter of 32,000 instances, before the logic between them. The
 first synthesis gave 114,000 logic cells at STREAM_COUNT 48 and needed 21
 chains (runs/first_synthesis.rst, section 2, run A). It reached 16 chains

@@ -145,6 +145,19 @@ detailed_route \
   -output_drc $report_dir/eco_capacitance_drc.rpt \
   -verbose 1
 
+# The incremental route can leave a clock trunk net open, as in the ECO
+# rounds, and those nets are routed again alone
+set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
+for {set round 0} {1} {incr round} {
+  set open_nets [lmap net $clock_nets { expr {[net_is_open $net] ? $net : [continue]} }]
+  puts "eco_capacitance: [llength $open_nets] clock nets open after $round reroute rounds: [lmap net $open_nets { $net getName }]"
+  if {![llength $open_nets]} break
+  if {$round == $eco_reroute_rounds} {
+    error "eco_capacitance: clock nets still open after $round rounds"
+  }
+  route_alone $open_nets eco_capacitance
+}
+
 global_connect
 tee -variable antenna_log {check_antennas -report_file $report_dir/eco_capacitance_antennas.rpt -report_violating_nets}
 if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
