@@ -117,4 +117,29 @@ First ECO round, after (setup / hold)        +0.121 / +0.068 ns
 Second ECO round, after (setup / hold)       +0.122 / +0.068 ns
 ===========================================  ===================
 
+The sign-off command on those views (commit 8bbfd38) passed every check it had
+reached when it was stopped, but for electrical, 19 of 28 items:
+
+::
+
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_egress_a.u_gate.u_list.u_macro/A_DOUT[31] 138.7 fF (at most 64), fanout37474/X 314.3 fF (at most 300)
+
+The third ECO round's repair_design had found the same drivers and changed
+nothing (RSZ-0036: 3 capacitance violations, no cell resized or added). Commit
+0b788dc adds a load repair stage after that round (flow/eco_capacitance.tcl),
+which buffers a macro output over its limit next to the pin and gives any
+other driver over its limit the next stronger master. On the third round's
+database it buffered A_DOUT[31] and resized fanout37474 from sg13g2_buf_1 to
+sg13g2_buf_2, and its four nets routed clean. The run was stopped, the clone
+brought to 0b788dc, and ``make signoff`` went on from the new stage. Its
+sign-off then passed electrical (28 of 28) but failed parasitics:
+
+::
+
+    fail slow_1p08V_125C: 2 of 86323 loaded nets have no or partial parasitics (unrouted or open?): clock_trunk_net_1, net35013
+
+The stage's incremental route had left the core clock trunk open, as the ECO
+rounds' routes do, and the stage lacked their reroute of open clock nets.
+Commit fd3fd2a adds it, and ``make signoff`` went on again from the stage.
+
 SIGNOFF_RESULT
