@@ -20,10 +20,11 @@ the chip against the earlier releases. Section 10 gives release 2.0's sign-off
 status from its release run (runs/release_2_0.rst). The figures of sections 1
 to 9 were taken from release 1.0's release run (runs/signoff.rst, section 5)
 and its views, built by ``make handoff`` and read back by ``make
-handoff_check`` (runs/handoff.rst, section 6). Release 2.0 keeps that run's
-outline, pin places, supply grid, rows and constraints, so the figures of
-sections 2, 3, 7 and 8 hold for it; its clock, timing model and port figures
-(sections 4, 6 and 9) differ, and HANDOFF_STATUS
+handoff_check`` (runs/handoff.rst, section 6). Release 2.0 is built by the
+same floorplan, pin and grid scripts, and ``make integration_figures`` on its
+final database gives the same die, 210 pin places, supply straps and 487 rows
+as in sections 2 and 3. Its clock, timing model and port figures (sections 4,
+6 and 9) differ, and HANDOFF_STATUS
 
 In release 1.0 every figure of sections 1 to 10 was restated from the release
 run, and each named its source: the sign-off command's report of that run

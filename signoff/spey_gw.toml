@@ -148,19 +148,14 @@ reason = "a FIFO word is read only while the synchronized write pointer shows it
 
 # Byte FIFO pointers and transmit done
 # The top bit of a Gray pointer equals that of its binary count, and
-# synthesis keeps one flop for both under either name. The netlist of the
-# present RTL keeps the binary name for RMII A's write pointer, so that bit
-# has an entry of its own. The netlist of closing run 0 kept the Gray name,
-# and the entry was removed then because a name that matches nothing fails
+# synthesis keeps one flop for both under either name. A netlist that keeps
+# the binary name needs an entry for that bit (release 1.0's did, for RMII A's
+# write pointer); release 2.0's keeps the Gray name, and a name that matches
+# nothing fails
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_rmii_*.u_*_fifo.wr_gray", "u_rmii_*.u_*_fifo.rd_gray", "u_rmii_*.u_tx_done_sync.src_toggle"]
 reason = "Gray-coded FIFO pointers and the transmit-done toggle, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_rmii_a.u_tx_fifo.wr_binary[2]"]
-reason = "top bit of the Gray write pointer, kept under the binary count's name, into its two-flop synchronizer"
 
 
 # FIFO words

@@ -100,71 +100,7 @@ after the sign-off command, on the final views of the same run.
 
 ## Status
 
-Release 1.2 is not signed off. ECO 2's RTL and bench patches pass the
-patched bench (12 of 12 runs and the gate reset testbench) and fail on
-release 1.1's RTL as intended, and the proofs of the lost-reset mutant
-survivors pass. The layout stage's last trial passed the sign-off command's
-frozen, equivalence, electrical and slack checks but failed LVS with one
-short between a restored clock leaf wire and two rerouted patch nets. The
-stage was corrected (commit 5630184), and that form has not yet run to its
-end. Release 1.1 remains the release for chip assembly (runs/eco2.rst,
-sections 6 and 7).
-
-Release 1.1 is signed off. `make eco1_signoff` resynthesized the patched
-RTL, ran the ECO stage on the release run's final database (16 minutes), and
-`signoff run signoff/spey_gw_eco1.toml` gave SIGNOFF PASS with 30 checks
-passing in func, shift and capture at every corner, among them the frozen
-check against release 1.0's database and the ECO's goals. The project's own
-checks passed on the ECO's views, and `make eco1_handoff_check` passed on
-release 1.1's views (runs/eco1.rst). `signoff run signoff/spey_gw_eco1.toml
---release` on the same views gave SIGNOFF PASS with 31 checks passing, the
-record check among them. The patched registers run fails on the release 1.0
-RTL with 12 errors and passes on the patched RTL. `.ci/run` passed with an
-empty HOME on a clean clone of 6b51a74 in 9 minutes, with the ECO's CI
-targets.
-Release 1.0's RTL, bench, constraints, flow scripts and sign-off
-configuration are unchanged, and the Makefile only includes the ECO's
-targets; release 1.0's `make signoff` was not run again on this commit.
-
-Release 1.0 is commit 704bd65, and it is signed off. Its `make signoff`
-from an empty build folder, the release run (runs/signoff.rst, section 5),
-built the block from synthesis to GDS in 2 hours 15 minutes, and the
-sign-off command gave SIGNOFF PASS in func, shift and capture at every
-corner; the project's own checks after it passed too, and signoff/pending is
-empty. `signoff run signoff/spey_gw.toml --release` on the same views then gave
-SIGNOFF PASS with 30 checks passing, the record check among them. `make handoff`, `make handoff_check` and
-`make handoff_check_fails` passed on the release run's views, and
-doc/integration.rst gives their figures. The commits on main after 704bd65
-hold records, documents and two report targets with their scripts
-(`make integration_figures`, and the picture's labels), and change no RTL,
-bench, constraint, flow stage or sign-off configuration.
-
-The release run repeated closing run G (commit d78a1de) figure for figure
-but for the excepted endpoints, which fell from 88,526 to 77,726 because
-commit 07fa284 applies the register request exceptions in func alone and the
-register read exceptions in func and capture (runs/constraints.rst,
-section 9). The bench now carries hold checks of the two-cycle configuration
-reads in every run (runs/constraints.rst, section 6).
-
-Against closing run E (runs/signoff_run_e.rst) the flow gained two stages.
-The clock sinks stage moves the clock gate copy that arrived last in run E's
-core tree to a nearer leaf (core skew 0.648 to 0.582 ns) and puts a buffer at
-the rmii_clk pin, whose port net ran bare for 1,176 um and made the func
-timing models read every rmii_clk arc 0.10 ns late (runs/clock_tree.rst,
-section 14; runs/handoff.rst, section 5). A third ECO round buffers every
-logic gate over 0.8 ns of output slew on the worst paths, which closed run
-E's one failing endpoint (-0.250 to +0.181 ns at the slow corner,
-runs/eco.rst, section 9).
-
-runs/utilization.rst traces the utilization of runs C, D and E to the
-flow's wire estimates, and runs/signoff_run_c.rst keeps closing run C, which
-gave SIGNOFF OPEN with 28 checks passing and missed only the mutants and the
-floorplan check's utilization.
-
-`.ci/run` passed with an empty HOME on clean clones of 704bd65 (9 minutes,
-beside the release run's first stages), of 72cad67, which holds the release
-run's records, and of 7c6c810 (7 minutes each); the commit after 7c6c810
-changes only this README.
+STATUS_TEXT
 
 ## Known limitations
 
