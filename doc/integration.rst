@@ -24,7 +24,8 @@ handoff_check`` (runs/handoff.rst, section 6). Release 2.0 is built by the
 same floorplan, pin and grid scripts, and ``make integration_figures`` on its
 final database gives the same die, 210 pin places, supply straps and 487 rows
 as in sections 2 and 3. Its clock, timing model and port figures (sections 4,
-6 and 9) differ, and HANDOFF_STATUS
+6 and 9) differ, and the views that give them have not been built from
+release 2.0's final database (signoff/pending).
 
 In release 1.0 every figure of sections 1 to 10 was restated from the release
 run, and each named its source: the sign-off command's report of that run
@@ -562,13 +563,10 @@ On the release run's views it rejected all three: the moved pin as
 10 Sign-off status
 ==================
 
-Release 1.0 is signed off. The release run (runs/signoff.rst, section 5)
-built commit 704bd65 from an empty build folder with ``make signoff``, and the
-sign-off command gave SIGNOFF PASS in func, shift and capture at the slow,
-typical and fast corners; the project's own checks after it passed. A second
-run of the sign-off command with ``--release`` on the same views gave SIGNOFF
-PASS as well, with the record check comparing runs/signoff.csv. The views of
-section 1.1 were built from the release run's final database.
+Release 2.0 is not signed off (runs/release_2_0.rst, section 4). The table
+gives the figures of its release run, ``make signoff`` on a clean clone. Until
+it is signed off, release 1.1 (runs/eco1.rst) is the release for chip assembly,
+and release 1.0's release run signed off the figures of sections 1 to 9.
 
 ==============================================  ======  ==================================================
 Item                                            Result  Figure or note
@@ -576,30 +574,22 @@ Item                                            Result  Figure or note
 DRC, kit deck and extra rules                   pass    0 violations; SRAM interiors and density not checked
 LVS                                             pass    13 of 13 items; SRAMs as the kit's black boxes
 Routing, antennas, power grid                   pass    routing 6 of 6, antennas 0
-IR drop, power                                  pass    0.121% on the worst rail; 59.6 mW typical, workload
+IR drop, power                                  pass    2 of 2 items; 59.7 mW typical, workload
 Equivalence, bench, gate simulation             pass    bench 20 of 20 items, gate simulation 24 of 24
-Crossings                                       pass    18 of 18 items
-Setup slack                                     pass    +0.181 ns in func and capture at the slow corner
-Hold slack                                      pass    +0.064 ns at the fast corner in shift and capture
+Crossings                                       pass    17 of 17 items, with the crossing list of e76fb5a
+Setup slack                                     pass    +0.122 ns at the slow corner
+Hold slack                                      pass    +0.068 ns at the fast corner
 Slew, load and fanout                           pass    28 of 28 items
-Clocks                                          pass    clock pin slew 130.2 ps at typical;
-                                                        port register skew met in every mode
-Constraints (sdc, constrained, exceptions)      pass    77,726 excepted endpoints of 82,264 timed
-Mutants                                         pass    26 of 30 caught (27 with --release), 18 of 20 control
+Clocks                                          pass    24 of 24 items
+Constraints (sdc, constrained, exceptions)      pass    75,414 excepted endpoints of 82,386 timed
+Mutants                                         pass    survivors 4, 14, 16 and 24
 Scan shift, clock controllers, four-state       pass    project checks in make signoff
-Core insertion delay and skew from the port     pass    2.651 ns against 3.0 ns, skew 0.582 ns against 0.6 ns
-Placed utilization                              pass    61.2% against 50 to 62%
-Bench with the configuration hold checks        pass    12 of 12 runs (make bench)
-Timing models against the flat block            pass    nine of nine, and the abstract
+Reset levels                                    pass    make reset_levels, no flop reads another's level
+Core insertion delay and skew from the port     miss    2.897 ns against 3.0 ns, skew 0.791 ns against 0.6 ns
+Placed utilization                              pass    61.3% against 50 to 62%
+Bench with the bound checks                     pass    12 of 12 runs (make bench), gate reset testbench
+Timing models against the flat block            --      views not built for release 2.0
 ==============================================  ======  ==================================================
-
-The models hold only the paths through the block's pins, so timing the chip
-with them does not show the block's own register-to-register misses. In the
-release run ctrl_clk reaches its registers 41 ps after the core clock's mean
-(section 4.1), so ctrl_clk must arrive at its pin as section 4.2 allows. In
-shift, scan_clk reaches the ctrl registers through the ctrl mux without the
-ctrl delay cells; the block's hold buffers on those paths meet hold inside
-the block.
 
 11 Changes from release 1.2 for the chip
 ========================================

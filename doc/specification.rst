@@ -119,7 +119,7 @@ Core flops of the stream CAM    1,600 (50 an entry)             Counted in rtl/s
 Macro pins tied to constants    1,298                           Counted in the port maps of
                                                                 rtl/spey_sram_*.sv and their instances
 Cells after synthesis           68,656                          Release 2.0 run, synth_domains.rpt
-Cells as placed, fill left out  PLACED_CELLS with the 8 macros  Release 2.0 run (runs/release_2_0.rst)
+Cells as placed, fill left out  86,095 with the 8 macros        Release 2.0 run (runs/release_2_0.rst)
 ==============================  ==============================  ===========================================
 
 The register count sets the size. Every register except those of the clock

@@ -142,4 +142,51 @@ The stage's incremental route had left the core clock trunk open, as the ECO
 rounds' routes do, and the stage lacked their reroute of open clock nets.
 Commit fd3fd2a adds it, and ``make signoff`` went on again from the stage.
 
-SIGNOFF_RESULT
+With the clock nets routed again the sign-off command on the views of
+commit fd3fd2a gave:
+
+::
+
+    SIGNOFF FAIL spey_gw (not signed off): 27 passed; failed: crossings; not applicable: lock, frozen, rebuilt, levels, faults, record
+    fail synchroniser/u_rmii_a.u_tx_fifo.wr_binary[2]: u_rmii_a.u_tx_fifo.wr_binary[2]: matches no crossing that an earlier entry has not taken
+    figures: ... setup_slack_ns=0.12155 hold_slack_ns=0.067612 timed_endpoints=82386 exceptions=32 excepted_endpoints=75414 power_mw=59.661 synth_cells=68656
+
+Release 1.0's netlist kept the top bit of RMII A's transmit write pointer
+under the binary count's name, and the crossing list had an entry for that
+name. Release 2.0's netlist keeps it under the Gray name, which the general
+entry covers, so the entry matched nothing. Commit e76fb5a drops it, and
+``signoff run signoff/spey_gw.toml --only crossings -j 2`` on the same views
+then passed crossings (17 of 17 items). A full ``signoff run signoff/spey_gw.toml --record`` on the same views at e76fb5a then gave SIGNOFF PASS, 28 passed.
+
+Lock is not applicable in the clone, which lies outside the project's folder,
+so the locked limits were not compared there; CI compares them.
+
+The project's own checks after the sign-off command (``make signoff`` on
+fd3fd2a) gave:
+
+=========================  ======  =================================================
+Check                      Result  Figure
+=========================  ======  =================================================
+scan_shift                 pass    16 chains of the final netlist
+occ                        pass    two pulses per capture, both controllers
+xprop                      pass
+reset_levels               pass    no flop reads another synchronizer's level
+clock_report_final         fail    core_clk skew 0.791 ns (2.106 to 2.897 ns) > 0.6
+check_floorplan_final      pass    61.3% placed
+bench                      pass    12 of 12 runs
+gate_reset                 pass    three power-up fills
+=========================  ======  =================================================
+
+The core skew was 0.447 ns after the tree stage (balance.rpt). Between that
+stage and the final views, the clock sinks and load repair stages found the
+core trunk nets clock_trunk_net_1 and net35013 open after their incremental
+routes and routed them again alone. Those nets feed the whole core tree and
+are the likely cause of the later arrivals, but the cause was not traced. The
+miss stands in signoff/pending. The hand-off views were not built, and
+``make line_rate`` on e76fb5a measured mean gaps of 100.8, 99.0 and 302.1
+rmii_clk cycles (a miss, also in signoff/pending).
+
+``make picture`` drew doc/figures/spey_gw_routed.png from the final GDS
+(86,095 logic cells). ``make integration_figures`` gave the same die, pin
+places, straps and rows as release 1.0. ``.ci/run`` passed with an empty HOME
+on a clean clone of 155d134 in 9 minutes.

@@ -463,6 +463,16 @@ named. Area is the core area. A dash means the figure was not measured.
      - 490
      - -
      - 3,616,680
+   * - release 2.0
+     - ``make signoff`` on a clean clone, continued from the clock sinks stage
+       (8bbfd38) and the load repair stage (0b788dc, fd3fd2a); runs/release_2_0.rst
+     - sign-off: SIGNOFF PASS, 28 passed; core skew 0.791 ns (own check)
+     - +0.122
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give

@@ -9,11 +9,11 @@ streams, duplicates are eliminated, and the survivors leave on the lane. Every
 timestamp that crosses is restated in the receiving side's time. The block is
 one flat design in IHP SG13G2 with eight SRAM macros and a 120 MHz core clock.
 
-![spey_gw release 1.0: placed cells, the eight SRAM macros and the pin groups](doc/figures/spey_gw_routed.png)
+![spey_gw release 2.0: placed cells, the eight SRAM macros and the pin groups](doc/figures/spey_gw_routed.png)
 
-*Release 1.0 as the release run built it (runs/signoff.rst, section 5), drawn
+*Release 2.0 as its release run built it (runs/release_2_0.rst), drawn
 from its final GDS with the macro names and pin places of its final database
-by `make picture`: the 2,189.76 x 1,691.76 um die, the 85,656
+by `make picture`: the 2,189.76 x 1,691.76 um die, the 86,095
 placed logic cells (light blue, fill left out), the eight SRAM macros by
 function, and the pin groups on their sides: core_clk and core_rst_n at the
 northwest (red), AXI4-Lite and ctrl north (orange), the lane west (green),
@@ -40,7 +40,7 @@ findings with the tests that cover them are in
 | 1.0 | 704bd65 | The block from RTL to GDS | `make signoff` from an empty build folder: SIGNOFF PASS, 29 passed (runs/signoff.rst, section 5) |
 | 1.1 | 00bc56f | Release 1.0 with ECO 1 (eco/): four gates added on release 1.0's routed database | `make eco1_signoff`: SIGNOFF PASS, 30 passed, configuration signoff/spey_gw_eco1.toml; `--release` on its views: SIGNOFF PASS, 31 passed, record 22 of 22 (runs/eco1.rst) |
 | 1.2 | 127aaa9 | Release 1.1 with ECO 2 (eco/): 78 cells added and 34 tie cells removed on release 1.1's routed database | Not signed off: its sign-off run found a short in LVS (runs/eco2.rst, sections 6 and 7), and release 2.0 replaces it |
-RELEASE_ROW
+| 2.0 | e76fb5a | The block laid out again from synthesis, with the changes of releases 1.1 and 1.2 folded into its sources and thirteen repairs (doc/design_review.rst, section 3) | Not signed off. `make signoff` on a clean clone: the sign-off command gave SIGNOFF PASS, 28 passed on the final views with the crossing list of e76fb5a, and the project's own checks passed but for the core clock skew (0.791 ns against 0.6 ns); hand-off views not built (runs/release_2_0.rst, signoff/pending) |
 
 Release 2.0 is built by `make signoff` from its own sources, and none of its
 cells come from an earlier database. Releases 1.1 and 1.2 were ECOs on release
@@ -49,58 +49,87 @@ patches are folded into release 2.0's sources, and their scripts and
 configurations stay in eco/ and signoff/, outside the build and CI, and run at
 commit ab2d63b. The table gives release 2.0's figures beside release 1.1's.
 
-RELEASE_TABLE
+| Figure | Release 1.1 (`make eco1_signoff`) | Release 2.0 (release run) |
+|---|---|---|
+| Placed cells, fill left out | 85,660 | 86,095 |
+| Synthesized cells | 68,628 | 68,656 |
+| Scan flops (core, lane, slow) | 9,336 (7,788, 1,166, 382) | 9,330 (7,753, 1,182, 395) |
+| Utilization at the floorplan, after routing | 52.4%, 61.2% | 52.4%, 61.3% |
+| Setup slack, every mode and corner | +0.181 ns (func and capture, slow) | +0.122 ns (func and capture, slow) |
+| Hold slack, every mode and corner | +0.064 ns (shift and capture, fast) | +0.068 ns (fast) |
+| Core insertion and skew from the port | 2.651 ns, 0.582 ns | 2.897 ns, 0.791 ns (target 0.6 ns, a miss) |
+| Lane insertion and skew (tx, rx) | 1.514 / 0.290, 1.494 / 0.323 ns | 1.497 / 0.280, 1.561 / 0.348 ns |
+| Power, workload run, typical | 59.6 mW | 59.7 mW |
+| DRC, LVS, antennas, routing | 0, 13 of 13, 0, 6 of 6 | 0 (3 of 3), 13 of 13, 0, 6 of 6 |
+| Bench, gate simulation, coverage | 12 of 12, 24 of 24, 97.7% lines | 12 of 12 (20 of 20 items), 24 of 24, 3 of 3 items |
+| Mutants | 26 of 30, 18 of 20 control | pass (survivors 4, 14, 16 and 24) |
+| Exceptions | 77,726 of 82,264 timed endpoints | 75,414 of 82,386 timed endpoints, 32 exceptions |
+| Scan shift, clock controllers, four-state, reset levels, floorplan check | pass (reset levels not checked) | pass |
+| Hand-off views read back | abstract and 9 of 9 models | not built |
 
 ## Targets and results
 
-The table gives each target and the measured result, with the run that made it.
-"Sign-off" means the release run, the `make signoff` of release 1.0
-(commit 704bd65) from an empty build folder recorded in runs/signoff.rst,
-section 5, which ended in SIGNOFF PASS and gave closing run G's figures but
-for the excepted endpoints; runs/signoff.rst, section 3, holds closing run G
-on commit d78a1de, runs/signoff_run_e.rst closing run E,
-runs/signoff_run_c.rst closing run C, runs/signoff_run_b.rst the closing runs
-A and B before it, runs/signoff_run_0.rst closing run 0, which did not sign
-off, and runs/signoff_first.rst the first full sign-off.
+The table gives each target and the measured result for release 2.0, with the
+run that made it. "Sign-off" means release 2.0's release run, `make signoff` on
+a clean clone recorded in runs/release_2_0.rst, section 4; "sign-off's `make
+X`" is the project's own check X as that `make signoff` ran it after the
+sign-off command, on the final views of the same run. Release 1.0's figures are
+in runs/signoff.rst.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Lane receive payload rate (bench_lane_rx_mbps) | at least 1,450 Mb/s | 1,497 Mb/s | sign-off bench, goals |
 | Lane transmit payload rate (bench_lane_tx_mbps) | at least 1,450 Mb/s | 1,512 Mb/s | sign-off bench, goals |
-| RMII ports at line rate both ways, no loss, no duplicate | yes | pass, no loss | sign-off bench |
+| RMII ports at line rate both ways, no loss, no duplicate | yes | receive: no loss, no duplicate. Transmit with frames waiting: a miss, 88.5%, 97.8% and 96.1% of line rate with 46-, 500- and 1,492-byte packets (mean gaps 100.8, 99.0 and 302.1 rmii_clk cycles against 48) | sign-off bench; `make line_rate` |
 | Bench runs, RTL and both netlists | all pass | 12 of 12; gate simulation 24 of 24 | sign-off bench, gatesim |
-| Line and branch coverage | 90% | 97.7% lines, 96.0% branches | sign-off coverage |
-| Mutants caught | 85% of 30, 14 of 20 control | 26 of 30 in `make signoff`, one proved equivalent, 86.7%; 27 of 30 in the `--release` run, which set one aside and drew another, 90%, as in run G; 18 of 20 control | sign-off mutants, runs/mutants.rst |
-| Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,788 flops), 2 lane (1,166), 1 slow (382); longest 600 | sign-off's `make check_floorplan_final` and `make scan_shift` |
-| Instances | about 32,000 (the estimate of the requirements) | 85,656 placed cells with the 8 macros (fill left out), at STREAM_COUNT 32, the minimum of its range of 32 to 64; the 9,336 flops, the stream CAM, the SRAM wrappers' tie cells and the repair buffers set the size (specification, section 1.4) | sign-off placement |
+| Line and branch coverage | 90% | pass, 3 of 3 items | sign-off coverage |
+| Mutants caught | 85% of 30, 14 of 20 control | pass; survivors 4, 14, 16 and 24 (registers without reset) | sign-off mutants |
+| Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,753 flops), 2 lane (1,182), 1 slow (395) | sign-off's `make check_floorplan_final` and `make scan_shift` |
+| Instances | about 32,000 (the estimate of the requirements) | 86,095 placed cells with the 8 macros (fill left out), at STREAM_COUNT 32, the minimum of its range of 32 to 64; the 9,330 flops, the stream CAM, the SRAM wrappers' tie cells and the repair buffers set the size (specification, section 1.4) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
-| Utilization after routing | 50 to 62% (plan) | 61.2% without fill (run C 63.5%, run B 62.3%) | sign-off's `make check_floorplan_final`, runs/utilization.rst |
-| Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | sign-off goals, floorplan.rpt |
-| Setup slack, every mode and corner | 0 or better | +0.181 ns in func and capture at the slow corner, +6.957 ns in shift (run E: -0.250 ns) | sign-off slack |
-| Hold slack, every mode and corner | 0 or better | +0.064 ns at the fast corner in shift and capture, +0.091 ns in func, +0.143 ns typical, +0.203 ns slow | sign-off slack |
-| Slew, load and fanout | Liberty and SDC limits, fanout 8 | met at every corner | sign-off electrical |
-| Clock pin slew, typical corner | 150 ps | 130.2 ps, no pin over | sign-off clocks |
-| Port register skew | 1.2 ns (scan_clk), per clock in func | met in every mode and corner | sign-off clocks |
-| Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.651 ns / 1.514 ns (lane_tx_clk), 1.494 ns (lane_rx_clk) | sign-off's `make clock_report_final` |
-| Skew core / lane | 0.6 / 0.5 ns | 0.582 ns (run E 0.648 ns) / 0.290 ns (lane_tx_clk), 0.323 ns (lane_rx_clk) | sign-off's `make clock_report_final` |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | 0.121% (1.45 mV) on the worst rail | sign-off ir |
-| Power, workload run | | 59.6 mW at the typical corner | sign-off power |
-| DRC, LVS, antennas, routing | clean | DRC 0 (SRAM interiors black boxes, density not checked), LVS 13 of 13, antennas 0, routing 6 of 6 | sign-off |
-| Crossings | every crossing listed | pass, 18 of 18 items | sign-off crossings |
+| Utilization after routing | 50 to 62% (plan) | 61.3% without fill | sign-off's `make check_floorplan_final` |
+| Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | sign-off goals |
+| Setup slack, every mode and corner | 0 or better | +0.122 ns at the slow corner | sign-off slack |
+| Hold slack, every mode and corner | 0 or better | +0.068 ns at the fast corner | sign-off slack |
+| Slew, load and fanout | Liberty and SDC limits, fanout 8 | met at every corner, 28 of 28 items | sign-off electrical |
+| Clock pin slew, port register skew | 150 ps typical; 1.2 ns (scan_clk), per clock in func | met, 24 of 24 items | sign-off clocks |
+| Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.897 ns / 1.497 ns (lane_tx_clk), 1.561 ns (lane_rx_clk) | sign-off's `make clock_report_final` |
+| Skew core / lane | 0.6 / 0.5 ns | a miss on the core: 0.791 ns (0.447 ns after the tree stage) / 0.280 ns (lane_tx_clk), 0.348 ns (lane_rx_clk) | sign-off's `make clock_report_final`, signoff/pending |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | pass, 2 of 2 items | sign-off ir |
+| Power, workload run | | 59.7 mW at the typical corner | sign-off power |
+| DRC, LVS, antennas, routing | clean | DRC 0 (3 of 3 items; SRAM interiors black boxes, density not checked), LVS 13 of 13, antennas 0, routing 6 of 6 | sign-off |
+| Crossings | every crossing listed | pass, 17 of 17 items (with the crossing list of e76fb5a) | sign-off crossings |
+| Reset levels read by other domains' logic | none | none (807 flops on release 1.2) | sign-off's `make reset_levels` |
 | Clock controllers: two pulses at 8.333 and 10.0 ns per capture | yes | pass | sign-off's `make occ` |
 | No control output unknown after each reset (four-state) | yes | pass | sign-off's `make xprop` |
-| Scan shift through every chain of the final netlist | yes | pass, 16 chains of the final netlist | sign-off's `make scan_shift` |
-| Timing exceptions | each with its reason, none wider than it | 32 exceptions reaching 77,726 endpoint counts of 82,264 timed endpoints (run G: 88,526) | sign-off exceptions, runs/constraints.rst, section 9 |
-| Hand-off views read back against the routed block | yes | pass: abstract and 9 of 9 timing models (run E: func slow and typical missed on the RMII ports by up to 0.174 ns) | `make handoff_check` on the release run's views, runs/handoff.rst, section 6 |
-| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS: 29 passed; not applicable: frozen, rebuilt, levels, faults, record | `make signoff` of the release run |
-| Release bars | SIGNOFF PASS with `--release` | SIGNOFF PASS: 30 passed (record 22 of 22 against runs/signoff.csv); not applicable: frozen, rebuilt, levels, faults | `signoff run signoff/spey_gw.toml --release` on the release run's views |
-
-"sign-off's `make X`" is the project's own check X as `make signoff` ran it
-after the sign-off command, on the final views of the same run.
+| Scan shift through every chain of the final netlist | yes | pass, 16 chains | sign-off's `make scan_shift` |
+| Timing exceptions | each with its reason, none wider than it | 32 exceptions reaching 75,414 of 82,386 timed endpoints | sign-off exceptions |
+| Hand-off views read back against the routed block | yes | not run on release 2.0 (release 1.0: abstract and 9 of 9 models) | signoff/pending |
+| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS, 28 passed on the release run's final views (not applicable: lock outside the project folder, frozen, rebuilt, levels, faults); not signed off while the core skew misses | sign-off |
 
 ## Status
 
-STATUS_TEXT
+Release 2.0 is not signed off. Its release run, `make signoff` on a clean
+clone, built the block from synthesis to GDS, and the run was continued twice
+from the stage that a fix changed: the clock sinks stage (commit 8bbfd38) and
+a new load repair stage after the last ECO round (commits 0b788dc and
+fd3fd2a); the stages before each were built from unchanged inputs. On those
+views the sign-off command failed only crossings, on an entry of the crossing
+list that names a flop of release 1.0's netlist. Commit e76fb5a drops it, and
+`signoff run signoff/spey_gw.toml --record` on the same views then gave SIGNOFF PASS, 28 passed in func, shift and capture at every corner. The project's own checks after the run passed but for the clock
+report: the core clock skew is 0.791 ns against 0.6 ns, and stands in
+signoff/pending with the hand-off check, which was not run on release 2.0's
+views, and the transmit line rate, which `make line_rate` measures as a miss.
+runs/release_2_0.rst records the run.
+
+Every repair of release 2.0 has a bench case or check that fails on release
+1.2's RTL and passes on release 2.0's (doc/design_review.rst, section 3).
+`.ci/run` passed with an empty HOME on a clean clone of commit 155d134 in 9
+minutes.
+
+Release 1.1 (commit 00bc56f) is the signed-off release for chip assembly
+until release 2.0 is signed off. Release 1.0 (commit 704bd65) is signed off
+as well (runs/signoff.rst, section 5).
 
 ## Known limitations
 
@@ -109,7 +138,8 @@ that record it.
 
 | Item | Effect | Recorded in |
 |---|---|---|
-| Transmit line rate | With frames waiting, the store selects the next frame only when the last one's transmit time, with its 1,000 ns allowance, has run out, so port A leaves mean gaps of 100.7, 99.1 and 302.0 rmii_clk cycles with 46-, 500- and 1,492-byte packets (88.6%, 97.8% and 96.1% of line rate), against the 48 cycles of the IEEE 802.3 gap. `make line_rate` measures it and fails | doc/design_review.rst, section 3 |
+| Core clock skew | 0.791 ns against the 0.6 ns target on release 2.0's final views (0.447 ns after the tree stage); the chip's timing must take the block's own figures, and release 2.0 is not signed off until it is met | runs/release_2_0.rst, section 4; signoff/pending |
+| Transmit line rate | With frames waiting, the store selects the next frame only when the last one's transmit time, with its 1,000 ns allowance, has run out, so port A leaves mean gaps of 100.8, 99.0 and 302.1 rmii_clk cycles with 46-, 500- and 1,492-byte packets (88.5%, 97.8% and 96.1% of line rate, `make line_rate` on release 2.0), against the 48 cycles of the IEEE 802.3 gap. `make line_rate` measures it and fails | doc/design_review.rst, section 3 |
 | Pending gate list change | A frame is held at a pending change even where the new list would keep its class open | doc/design_review.rst, section 2 (case C5) |
 | Change-time search | A cycle start less than 59 x (TSN_STEP - 8 ns) + 1 ns beyond the request plus 512 ns (21 ns at the reset step) can be passed over for the next one; with TSN_STEP above 8.5 ns the longest search can end after the change time; a base more than 2^58 cycle times back (cycle times of 64 ns or less) is not caught up | doc/interface.rst, section 2.6 |
 | CONFIG_CHANGE in the cycle in which a pending change comes due | The swap takes place a cycle later and clears the pending flag, so the new request's result is not applied. Found by reading the RTL, not tested | doc/design_review.rst, section 3 |
