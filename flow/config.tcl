@@ -235,6 +235,11 @@ set tie_share_fanout   8
 # buffer move to the nearest leaf of the same level (flow/clock_sinks.tcl)
 set clock_sink_distance 400
 set clock_sink_masters  sg13g2_*df*
+# Loads of tree nets that run round a macro move to the net of their level
+# whose route to them is shorter by more than this (um, flow/clock_sinks.tcl)
+# and whose driver's clock arrives within this window (ns) of the old one's
+set clock_sink_detour   100
+set clock_sink_window   0.1
 
 # Clock pins moved by name to another leaf net of their tree, for skew. Names
 # are those of one netlist, so the list is derived again after every netlist

@@ -473,3 +473,94 @@ run G, its rebuild from an empty build folder, ran it in ``make signoff``
 lane_tx_clk 1.224 to 1.514, 0.290 ns; lane_rx_clk 1.171 to 1.494, 0.323 ns;
 rmii_clk 1.486 to 1.942 ns; ctrl_clk mean 41 ps after the core mean
 (runs/signoff.rst, section 3). Every domain meets its targets.
+
+15 Tree nets round the central macros
+=====================================
+
+15.1 Question
+-------------
+
+On release 2.0's final views ``make clock_report_final`` gave core_clk 2.106 to
+2.897 ns, a skew of 0.791 ns against 0.6 ns (runs/release_2_0.rst, section 4).
+The clock report on the clock sinks stage's database of the same run, with its
+own extraction (scripts/clock_report.tcl on 8_sinks.odb), gave the same
+figures, so the stages after it do not change the core clock.
+
+15.2 Cause
+----------
+
+A scratch session on the final views (their extraction, slow corner) walked the
+tree from the 245 core sinks later than 2.55 ns. The trunk was not the cause:
+clock_trunk_1 drove its net at 1.002 ns, against 1.095 ns in the tree stage's
+report. The late sinks hang below tree nets whose routed wire is three to four
+times their half perimeter:
+
+==================================  =============  =========  ==============
+Net driver                          Half perim.    Wire       Loads
+==================================  =============  =========  ==============
+clkbuf_leaf_267                     260 um         1,096 um   4
+clkbuf_7_13__f                      266 um         1,212 um   5
+clkbuf_7_74__f                      322 um         1,375 um   6
+clkbuf_5_3_0                        198 um         807 um     4
+==================================  =============  =========  ==============
+
+The stream table and recovery history SRAMs lie across the middle of the core,
+784 um wide and 64 um tall. Over them only Metal5 is free for signal wires,
+and Metal5 runs east to west, so a net with pins below and above one of them
+runs round its nearer end. The tree builder clusters by distance alone:
+clkbuf_leaf_267 stands below the stream table and drives two clock gates above
+it, reached through 432 um of Metal5 and a Metal4 riser at the macro's west
+end; those gates were 0.4 ns later at their outputs than their siblings, and
+their registers were the latest core sinks (2.897 ns). clkbuf_5_3_0 stands
+below the same macro and drives four level-7 buffers above it, one of which,
+clkbuf_7_13__f, drives five leaves back below it.
+
+15.3 Change
+-----------
+
+The clock sinks stage (flow/clock_sinks.tcl) gains a second rule, after the
+far-register rule: a load of a tree net that lies below or above a macro,
+within its width, from its driver moves to the net of the same level and tree
+whose driver reaches it by the shortest route (the Manhattan distance plus the
+way round the macro's nearer end), where that is shorter by more than
+clock_sink_detour (100 um) and the new driver's clock arrives within
+clock_sink_window (0.1 ns) of the old one's, on the second ECO round's
+extraction. The stage now loads the slow corner's timing for that window.
+
+15.4 Trials
+-----------
+
+Each trial ran the stage on release 2.0's second-round database
+(8_eco2.odb), in a scratch build folder, and ``scripts/clock_report.tcl`` on
+its result with its own extraction (slow corner, ns). Trial 1 is the rule of
+15.3; trials 2 and 3 add bounds on the nets that take loads and move buffers
+whose loads all lie round a macro to their side.
+
+=======  ==========================================================  ======  ======  ======  =====
+Trial    Rule                                                        Moved   Min     Max     Skew
+=======  ==========================================================  ======  ======  ======  =====
+base     release 2.0's clock sinks stage                             10      2.106   2.897   0.791
+1        15.3                                                        58      2.083   2.718   0.635
+2        1, a level net takes a load no farther than its farthest    29      2.051   2.726   0.675
+         one and at most one new load, leaves take loads up to
+         100 um beyond theirs, and 8 buffers move to their loads
+3        2 with at most two new loads on a level net                 32      2.054   2.736   0.682
+=======  ==========================================================  ======  ======  ======  =====
+
+Every trial routed clean (0 unrouted, 0 router violations, 0 antenna nets).
+Trial 1 took the latest sinks from 2.897 to 2.718 ns. Its latest sinks were
+then the u_tsx registers above the stream table's east end, whose level-7 net
+clknet_7_78 had taken clkbuf_leaf_25, 520 um west of its driver: that net's
+six other leaf buffers were 0.115 ns later at their inputs and 0.18 ns at
+their outputs than on the base database (the flow's slow-corner extraction,
+flow/extract.tcl). Two leaves added to clknet_7_76, 22
+and 165 um from its driver, made its other leaves 0.08 ns later. Trials 2 and
+3 bounded those additions, but their latest sinks came out later than trial
+1's, and their earliest sinks 0.03 ns earlier; which moves did that was not
+traced.
+
+The rule of trial 1 is the one in flow/clock_sinks.tcl. None of the trials
+meets the target of 0.6 ns, and no trial went on to the third ECO round and
+the final views. Still open: a bound that keeps trial 1's moves off the nets
+whose other loads are late, or a tree stage that keeps clusters on one side of
+the central macros, with a new layout run from the stage that changes.

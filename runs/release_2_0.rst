@@ -177,12 +177,12 @@ bench                      pass    12 of 12 runs
 gate_reset                 pass    three power-up fills
 =========================  ======  =================================================
 
-The core skew was 0.447 ns after the tree stage (balance.rpt). Between that
-stage and the final views, the clock sinks and load repair stages found the
-core trunk nets clock_trunk_net_1 and net35013 open after their incremental
-routes and routed them again alone. Those nets feed the whole core tree and
-are the likely cause of the later arrivals, but the cause was not traced. The
-miss stands in signoff/pending. The hand-off views were not built, and
+The core skew was 0.447 ns after the tree stage (balance.rpt), which times the
+tree on placement estimates. The routed tree has nets with pins below and
+above the central SRAMs, which run round the macros' ends, and the sinks below
+them are the latest; the trunk nets that the later stages routed again are not
+the cause (runs/clock_tree.rst, section 15, which also gives trials of a
+change to the clock sinks stage). The miss stands in signoff/pending. The hand-off views were not built, and
 ``make line_rate`` on e76fb5a measured mean gaps of 100.8, 99.0 and 302.1
 rmii_clk cycles (a miss, also in signoff/pending).
 

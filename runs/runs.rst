@@ -473,6 +473,17 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 0
      - 3,616,680
+   * - clock sinks trials 1 to 3
+     - the clock sinks stage with the macro-crossing rule and two bounded
+       variants, on release 2.0's second-round database; runs/clock_tree.rst,
+       section 15
+     - clock sinks stage; core skew 0.635, 0.675, 0.682 ns (own clock report)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
