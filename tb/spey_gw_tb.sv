@@ -2313,6 +2313,84 @@ module spey_gw_tb;
     Bench::wait_delivered(100us, "after resets in the gap");
   endtask
 
+  // Last natural frame end per port
+  time transmit_end [2];
+
+  always @(negedge rmii_a_tx_en)
+    if (rmii_rst_n)
+      transmit_end[0] = $time;
+
+  always @(negedge rmii_b_tx_en)
+    if (rmii_rst_n)
+      transmit_end[1] = $time;
+
+  // A frame leaves port A whole, and rmii_rst_n is asserted for 1 us 0 to 25 ns
+  // after the rmii_clk edge at which port A's tx_en falls. On each port whose
+  // frame ended by then, the MAC and the egress port count it once. Port B can
+  // end a cycle after port A, and its count is then not checked. At
+  // 20 ns the reset meets the next rmii_clk edge, and the simulator orders the two.
+  task automatic reset_at_frame_end();
+    int delays [6] = '{0, 5, 10, 15, 20, 25};
+    bit [31:0] mac_sent [2];
+    bit [31:0] egress_sent [2];
+    bit [31:0] mac_after [2];
+    bit [31:0] egress_after [2];
+    bit ended [2];
+    LanePacket packet;
+    time start;
+
+    foreach (delays[k]) begin
+      Bench::wait_phys_idle();
+      wait_frames_sent(100us);
+      #5us;
+      for (int p = 0; p < 2; p++) begin
+        Bench::read_ok((p ? RMII_B : RMII_A) + 16'h008, mac_sent[p]);
+        Bench::read_ok((p ? EGRESS_B : EGRESS_A) + 16'h040, egress_sent[p]);
+      end
+      transmit_end = '{0, 0};
+      phy_b.allow_bad = 1;
+      packet = Bench::send_lane_packet(k + 1, 40);
+      wait_transmit_start(100us, start);
+      if (start == 0) begin
+        bench_error($sformatf("reset_end: the frame of VC %0d never started on rmii A", k + 1));
+        phy_b.allow_bad = 0;
+        break;
+      end
+
+      // Wait for tx_en itself, because the MACs run on a muxed copy of rmii_clk
+      // and must have taken the edge first. A delay of 0 still yields once, so
+      // that a fall of port B's tx_en at the same edge is seen as a natural end.
+      @(negedge rmii_a_tx_en);
+      #(delays[k]);
+      rmii_rst_n = 0;
+      #1us;
+      rmii_rst_n = 1;
+      ended = '{transmit_end[0] != 0, transmit_end[1] != 0};
+      if (!ended[1])
+        foreach (l2e_queue[1][packet.vc][i])
+          if (l2e_queue[1][packet.vc][i] == packet)
+            l2e_optional[1][packet.vc][i] = 1;
+      wait_frames_sent(100us);
+      #3us;
+      phy_b.allow_bad = 0;
+
+      for (int p = 0; p < 2; p++) begin
+        if (!ended[p]) begin
+          bench_note($sformatf("reset_end: rmii_rst_n %0d ns after port A's tx_en fell came before the frame ended on port %s",
+                               delays[k], p ? "B" : "A"));
+          continue;
+        end
+        Bench::read_ok((p ? RMII_B : RMII_A) + 16'h008, mac_after[p]);
+        Bench::read_ok((p ? EGRESS_B : EGRESS_A) + 16'h040, egress_after[p]);
+        if (mac_after[p] - mac_sent[p] != 1 || egress_after[p] - egress_sent[p] != 1)
+          bench_error($sformatf("reset_end: rmii_rst_n %0d ns after port A's tx_en fell: RMII %s TX_FRAMES rose by %0d and egress %s TX_FRAMES by %0d, expected 1 and 1",
+                                delays[k], p ? "B" : "A", mac_after[p] - mac_sent[p], p ? "B" : "A",
+                                egress_after[p] - egress_sent[p]));
+      end
+    end
+    Bench::wait_delivered(100us, "after resets at a frame's end");
+  endtask
+
   // ==========================================================================
   // Run: transmit line rate of port A with frames waiting
   // ==========================================================================
@@ -2884,6 +2962,7 @@ module spey_gw_tb;
       rx_error_at_reset();
       reset_before_frame_end();
       reset_in_gap();
+      reset_at_frame_end();
     end
     if (which == "lane")
       quiet_lane_resets();
