@@ -364,6 +364,8 @@ Offset   Name        Access  Fields
                              has left txd
 =======  ==========  ======  ===========================================
 
+A frame that ends before its first whole byte after the SFD is not counted.
+
 2.8 Lane-bound queue, window 0x9000
 -----------------------------------
 

@@ -225,9 +225,13 @@ receives, so that words sent before the far end restarted cannot be taken for an
 answer. This hold-off assumes a lane round trip under 250 words. The side then
 answers an INIT request or acknowledge with INIT acknowledges. When it has sent 16
 and received one, it sends IDLE and goes up on the first two words from the far end
-that are not INIT words. Up, any INIT word received is a link loss, and so is an
-INIT request in the ready state. A side that stays in the acknowledge or ready
-state for 2,048 cycles starts again.
+that are not INIT words. These two words, and words that arrive before the receiver
+opens 8 to 9 lane_rx cycles later, are not taken. A frame or FCT among them is
+recovered by retry but is not counted. The frames and FCTs that follow it until
+the replay count in RX_ERRORS for their sequence gap. A frame whose SDF is refused
+and whose EDF is taken counts there once, as an EDF outside a frame. Up, any INIT
+word received is a link loss, and so is an INIT request in the ready state. A side
+that stays in the acknowledge or ready state for 2,048 cycles starts again.
 
 At every link loss and at link up both sides start from sequence number 0 with an
 empty retry buffer and no credit, so a reset of either end never leaves the other
@@ -360,7 +364,8 @@ frame's transmit time, so a frame that waits only behind another class or a
 pending change is never dropped. A window runs from a gate's opening to its
 closing, across entries and cycle ends, counted up to the horizon and from the
 entry that the read-ahead has reached. The head frame of a class that no entry
-opens is dropped too.
+opens is dropped too. While a class's gate is closed, its queued packets keep their
+blocks, so tokens for other VCs can wait until those packets are sent or dropped.
 
 4.3 Lane-bound buffer
 ---------------------
