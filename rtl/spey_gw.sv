@@ -132,7 +132,11 @@ module spey_gw #(
   logic core_down_ctrl_n;
   logic lane_up_core;
   logic rmii_up_core;
+  logic lane_half_core_n;
+  logic rmii_half_core_n;
   logic core_up_ctrl;
+  logic ctrl_up_ctrl;
+  logic slave_rst_n;
 
   // The controllers' sequencers take their reset from the raw clocks, so these two synchronizers
   // sit on core_clk and lane_tx_clk ahead of the controllers
@@ -227,28 +231,39 @@ module spey_gw #(
     .rst_n_out (core_down_ctrl_n)
   );
 
-  // Domain-up levels for data logic
-  // The down outputs above clear at once, so apart from these synchronizers they
-  // drive reset pins only. Logic that the other domain's reset leaves running
-  // reads these levels, which change only on its own clock, so that all its
-  // flops see one value at an edge.
-  spey_sync u_lane_up_core (
-    .clk   (clk_core),
-    .rst_n (rst_core_n),
-    .d     (lane_down_core_n),
-    .q     (lane_up_core)
-  );
+  // Far-domain levels on core_clk
+  // Each flop samples a down level that clears at once, so it falls at the
+  // first or second core_clk edge after the far reset asserts. That is no later
+  // than a Gray pointer that the far reset clears reaches the core through its
+  // two stages. The core halves of the lane and RMII crossings clear from these
+  // levels, and the logic that the far reset leaves running reads them, so both
+  // change only on core_clk edges.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      lane_up_core <= 1'b0;
+      rmii_up_core <= 1'b0;
+    end else begin
+      lane_up_core <= lane_down_core_n;
+      rmii_up_core <= rmii_down_core_n;
+    end
+  end
 
-  spey_sync u_rmii_up_core (
-    .clk   (clk_core),
-    .rst_n (rst_core_n),
-    .d     (rmii_down_core_n),
-    .q     (rmii_up_core)
-  );
+  assign lane_half_core_n = test_mode ? lane_down_core_n : lane_up_core;
+  assign rmii_half_core_n = test_mode ? rmii_down_core_n : rmii_up_core;
+
+  // The AXI slave's handshake flops clear on the ctrl_clk edge that samples the
+  // ctrl reset, so that the master and the core's request toggle see one ready
+  // value at each edge. The sampling flop needs no reset because ctrl_clk runs
+  // while the reset is held.
+  always_ff @(posedge clk_ctrl) begin
+    ctrl_up_ctrl <= rst_ctrl_n;
+  end
+
+  assign slave_rst_n = test_mode ? rst_ctrl_n : ctrl_up_ctrl;
 
   spey_sync u_core_up_ctrl (
     .clk   (clk_ctrl),
-    .rst_n (rst_ctrl_n),
+    .rst_n (slave_rst_n),
     .d     (core_down_ctrl_n),
     .q     (core_up_ctrl)
   );
@@ -289,6 +304,7 @@ module spey_gw #(
   spey_regs u_regs (
     .clk_ctrl         (clk_ctrl),
     .rst_ctrl_n       (rst_ctrl_n),
+    .slave_rst_n      (slave_rst_n),
     .core_down_ctrl_n (core_down_ctrl_n),
     .core_up_ctrl     (core_up_ctrl),
     .clk_core         (clk_core),
@@ -406,7 +422,7 @@ module spey_gw #(
     .clk_lane_tx         (clk_lane_tx),
     .clk_lane_rx         (clk_lane_rx),
     .rst_core_n          (rst_core_n),
-    .lane_down_core_n    (lane_down_core_n),
+    .lane_up_core_n      (lane_half_core_n),
     .rst_lane_tx_n       (rst_lane_tx_n),
     .core_down_lane_tx_n (core_down_lane_tx_n),
     .rst_lane_rx_n       (rst_lane_rx_n),
@@ -466,7 +482,7 @@ module spey_gw #(
     .clk_core            (clk_core),
     .clk_lane_tx         (clk_lane_tx),
     .rst_core_n          (rst_core_n),
-    .lane_down_core_n    (lane_down_core_n),
+    .lane_up_core_n      (lane_half_core_n),
     .rst_lane_tx_n       (rst_lane_tx_n),
     .core_down_lane_tx_n (core_down_lane_tx_n),
     .link_up_tx          (link_up_tx),
@@ -782,7 +798,7 @@ module spey_gw #(
     .rst_rmii_n       (rst_rmii_n),
     .core_down_rmii_n (core_down_rmii_n),
     .rst_core_n       (rst_core_n),
-    .rmii_down_core_n (rmii_down_core_n),
+    .rmii_up_core_n   (rmii_half_core_n),
     .rmii_rxd         (rmii_a_rxd),
     .rmii_crs_dv      (rmii_a_crs_dv),
     .rmii_rx_er       (rmii_a_rx_er),
@@ -815,7 +831,7 @@ module spey_gw #(
     .rst_rmii_n       (rst_rmii_n),
     .core_down_rmii_n (core_down_rmii_n),
     .rst_core_n       (rst_core_n),
-    .rmii_down_core_n (rmii_down_core_n),
+    .rmii_up_core_n   (rmii_half_core_n),
     .rmii_rxd         (rmii_b_rxd),
     .rmii_crs_dv      (rmii_b_crs_dv),
     .rmii_rx_er       (rmii_b_rx_er),

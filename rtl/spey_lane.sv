@@ -8,7 +8,7 @@ module spey_lane (
   input  logic        clk_lane_rx,
 
   input  logic        rst_core_n,
-  input  logic        lane_down_core_n,
+  input  logic        lane_up_core_n,
   input  logic        rst_lane_tx_n,
   input  logic        core_down_lane_tx_n,
   input  logic        rst_lane_rx_n,
@@ -77,7 +77,7 @@ module spey_lane (
   // Either side's reset restarts the lane, so the far end re-initializes too
   assign tx_rst_n        = rst_lane_tx_n & core_down_lane_tx_n;
   assign rx_rst_n        = rst_lane_rx_n & core_down_lane_rx_n;
-  assign core_lane_rst_n = rst_core_n & lane_down_core_n;
+  assign core_lane_rst_n = rst_core_n & lane_up_core_n;
 
   // --------------------------------------------------------------------------
   // Receiver

@@ -6,7 +6,7 @@ module spey_lane_txq (
   input  logic        clk_core,
   input  logic        clk_lane_tx,
   input  logic        rst_core_n,
-  input  logic        lane_down_core_n,
+  input  logic        lane_up_core_n,
   input  logic        rst_lane_tx_n,
   input  logic        core_down_lane_tx_n,
   input  logic        link_up_tx,
@@ -63,7 +63,7 @@ module spey_lane_txq (
   logic core_reset_n;
   logic lane_reset_n;
 
-  assign core_reset_n = rst_core_n & lane_down_core_n;
+  assign core_reset_n = rst_core_n & lane_up_core_n;
   assign lane_reset_n = rst_lane_tx_n & core_down_lane_tx_n;
 
   // ==========================================================================

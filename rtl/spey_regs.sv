@@ -5,6 +5,7 @@
 module spey_regs (
   input  logic        clk_ctrl,
   input  logic        rst_ctrl_n,
+  input  logic        slave_rst_n,
   input  logic        core_down_ctrl_n,
   input  logic        core_up_ctrl,
   input  logic        clk_core,
@@ -100,8 +101,9 @@ module spey_regs (
   assign outstanding    = request_toggle ^ answer_toggle_seen;
 
   // Slave state
-  always_ff @(posedge clk_ctrl or negedge rst_ctrl_n) begin
-    if (!rst_ctrl_n) begin
+  // Cleared on a ctrl_clk edge, since request_toggle reads the ready that it makes
+  always_ff @(posedge clk_ctrl or negedge slave_rst_n) begin
+    if (!slave_rst_n) begin
       slave_idle     <= 1'b0;
       busy           <= 1'b0;
       response_write <= 1'b0;

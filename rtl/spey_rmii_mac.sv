@@ -8,7 +8,7 @@ module spey_rmii_mac (
   input  logic        rst_rmii_n,
   input  logic        core_down_rmii_n,
   input  logic        rst_core_n,
-  input  logic        rmii_down_core_n,
+  input  logic        rmii_up_core_n,
 
   input  logic [1:0]  rmii_rxd,
   input  logic        rmii_crs_dv,
@@ -50,9 +50,10 @@ module spey_rmii_mac (
   logic rmii_reset_n;
   logic core_reset_n;
 
-  // Both halves of every crossing are held in reset while either domain is
+  // Both halves of every crossing are held in reset while either domain is. The
+  // core half clears on the core_clk edge that samples the RMII reset.
   assign rmii_reset_n = rst_rmii_n & core_down_rmii_n;
-  assign core_reset_n = rst_core_n & rmii_down_core_n;
+  assign core_reset_n = rst_core_n & rmii_up_core_n;
 
   // ==========================================================================
   // Receive
@@ -184,12 +185,14 @@ module spey_rmii_mac (
     .frame_done (tx_frame_done)
   );
 
+  // The sent-frame count crosses on the core reset alone, so that an RMII reset
+  // right after the last dibit keeps a toggle still on its way
   spey_pulse_sync u_tx_done_sync (
     .src_clk   (clk_rmii),
-    .src_rst_n (rmii_reset_n),
+    .src_rst_n (core_down_rmii_n),
     .src_pulse (tx_frame_done),
     .dst_clk   (clk_core),
-    .dst_rst_n (core_reset_n),
+    .dst_rst_n (rst_core_n),
     .dst_pulse (tx_frame_done_core)
   );
 

@@ -9,13 +9,17 @@ module reset_levels_good (
   input  logic test_mode,
   input  logic request,
   output logic taken,
-  output logic held
+  output logic held,
+  output logic copied
 );
 
   logic rst_sync_n;
   logic far_down_n;
   logic far_up;
   logic crossing_rst_n;
+  logic far_edge;
+  logic half_rst_n;
+  logic half;
 
   spey_reset_sync u_rst (
     .clk       (clk),
@@ -55,6 +59,33 @@ module reset_levels_good (
       held <= 1'b0;
     end else begin
       held <= (held | request) & far_down_n;
+    end
+  end
+
+  // Crossing half cleared from the far reset as sampled on clk, read locally
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      far_edge <= 1'b0;
+    end else begin
+      far_edge <= far_down_n;
+    end
+  end
+
+  assign half_rst_n = rst_sync_n & (test_mode ? far_down_n : far_edge);
+
+  always_ff @(posedge clk or negedge half_rst_n) begin
+    if (!half_rst_n) begin
+      half <= 1'b0;
+    end else begin
+      half <= half | request;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      copied <= 1'b0;
+    end else begin
+      copied <= half;
     end
   end
 

@@ -2,12 +2,16 @@
 # ============================================================================
 # reset_levels.py  Reset levels read by other resets' flops
 # ============================================================================
-# Usage: reset_levels.py NETLIST.json TOP
+# Usage: reset_levels.py NETLIST.json TOP [EXCEPTIONS]
 
 import json
 import sys
 
 SYNC_MODULE = "spey_reset_sync"
+
+# Flops that sample one bit at an edge and pass it through a synchronizer: the
+# stages of spey_sync and the source toggle of spey_pulse_sync
+SAMPLING_FLOPS = {"spey_sync": ("stage1", "q"), "spey_pulse_sync": ("src_toggle",)}
 
 # Flop ports by role. AD is the value that an asynchronous load sets, so it
 # counts as neither reset nor data.
@@ -103,13 +107,72 @@ def main():
                 return [connections["Y"][position]]
         return [bit for bit in result if isinstance(bit, int)]
 
-    mask = {bit: 1 << index for bit, index in level_of_bit.items()}
-    pending = list(mask)
+    # A flop that a level clears carries that level on its outputs, since it
+    # changes between edges when the level asserts
+    sequential = [(name, cell) for name, cell in cells.items() if is_sequential(cell)]
+
+    def flop_outputs(cell):
+        directions = cell["port_directions"]
+        return [bit for port, bits in cell["connections"].items()
+                if directions.get(port) == "output" for bit in bits if isinstance(bit, int)]
+
+    def has_reset(cell):
+        return any(isinstance(bit, int) for port in RESET_PORTS for bit in cell["connections"].get(port, []))
+
+    # Edge levels: flops that sample a level directly. They follow the reset
+    # on an edge of their own clock, and a flop that one clears is cleared by
+    # that reset too.
+    edge_flops = {}
+    for name, cell in cells.items():
+        if not is_sequential(cell) or cell["type"] == "$memwr_v2":
+            continue
+        data = [bit for bit in cell["connections"].get("D", []) if isinstance(bit, int)]
+        if data and all(bit in level_of_bit for bit in data) and not any(
+                bit in level_of_bit for bit in flop_outputs(cell)):
+            edge_flops[name] = data
+    edge = {}
+    for name, data in edge_flops.items():
+        for out, bit in zip(flop_outputs(cells[name]), data):
+            edge[out] = 1 << level_of_bit[bit]
+    pending = list(edge)
     while pending:
         bit = pending.pop()
         for name, port, position in readers.get(bit, []):
             for out in outputs(name, port, position):
-                merged = mask.get(out, 0) | mask[bit]
+                merged = edge.get(out, 0) | edge[bit]
+                if merged != edge.get(out, 0):
+                    edge[out] = merged
+                    pending.append(out)
+
+    mask = {bit: 1 << index for bit, index in level_of_bit.items()}
+    pending = list(mask)
+    while pending:
+        while pending:
+            bit = pending.pop()
+            for name, port, position in readers.get(bit, []):
+                for out in outputs(name, port, position):
+                    merged = mask.get(out, 0) | mask[bit]
+                    if merged != mask.get(out, 0):
+                        mask[out] = merged
+                        pending.append(out)
+        for name, cell in sequential:
+            own = 0
+            for port in RESET_PORTS:
+                for bit in cell["connections"].get(port, []):
+                    own |= mask.get(bit, 0)
+            # A register without reset passes on what its data reads, except
+            # a level that it samples directly
+            if not has_reset(cell) and name not in edge_flops:
+                for port in DATA_PORTS:
+                    if cell["port_directions"].get(port) == "input":
+                        for bit in cell["connections"].get(port, []):
+                            own |= mask.get(bit, 0)
+            if not own:
+                continue
+            for out in flop_outputs(cell):
+                if out in level_of_bit:
+                    continue
+                merged = mask.get(out, 0) | own
                 if merged != mask.get(out, 0):
                     mask[out] = merged
                     pending.append(out)
@@ -167,9 +230,21 @@ def main():
         print("  level  %-24s %-12s %s" % (path, " ".join(sorted(port_names.get(bit, "?") for bit in reset_bits)),
                                           min(outside, key=len) if outside else "(not used)"))
 
+    sampling_bits = set()
+    for name, cell in cells.items():
+        module_name = cell["attributes"].get("module", "").split("$")[0] if cell["type"] == "$scopeinfo" else ""
+        for register in SAMPLING_FLOPS.get(module_name, ()):
+            # A register that constant folding removed has no flop to exempt
+            net = module["netnames"].get("%s.%s" % (clean(name), register), {"bits": []})
+            sampling_bits.update(bit for bit in net["bits"] if isinstance(bit, int))
+
+    level_inputs = [set(port_names.get(bit, "?") for bit in reset_bits) for _, reset_bits in levels]
+
     offenders = []
     for name, cell in sorted(cells.items()):
         if not is_sequential(cell):
+            continue
+        if set(flop_outputs(cell)) <= sampling_bits or not has_reset(cell):
             continue
         connections = cell["connections"]
         directions = cell["port_directions"]
@@ -186,17 +261,50 @@ def main():
                 if port == "D" and bit in level_of_bit:
                     continue
                 read |= mask.get(bit, 0)
+        # Levels of one reset input assert together, so a flop that any of
+        # them clears is cleared at the same time as what it reads
+        cleared = own
+        for port in RESET_PORTS:
+            for bit in connections.get(port, []):
+                cleared |= edge.get(bit, 0)
+        own_inputs = set()
+        for index in range(len(levels)):
+            if cleared >> index & 1:
+                own_inputs |= level_inputs[index]
+        for index in range(len(levels)):
+            if level_inputs[index] <= own_inputs:
+                read &= ~(1 << index)
         if read & ~own:
             target = [bit for port, bits in connections.items() if directions[port] == "output" for bit in bits]
             label = clean(cell["parameters"].get("MEMID", "")) if cell["type"] == "$memwr_v2" else \
                 wire_name(name, target)
             offenders.append((label, max(len(target), 1), read & ~own, own))
 
+    # Written exceptions, one register and its reason a line
+    exceptions = {}
+    if len(sys.argv) > 3:
+        with open(sys.argv[3]) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    register, reason = line.split(None, 1)
+                    exceptions[register] = reason.strip()
+
+    failed = []
     for label, width, foreign, own in offenders:
-        print("FAIL  %-44s %3d  reads %-64s reset by %s" % (label, width, names(foreign, label), names(own) or "none"))
-    flops = sum(width for _, width, _, _ in offenders)
-    print("reset_levels: %d registers, %d flops read a reset level of another synchronizer" % (len(offenders), flops))
-    return 1 if offenders else 0
+        verdict = "EXCEPT" if label in exceptions else "FAIL  "
+        print("%s %-44s %3d  reads %-64s reset by %s" % (verdict, label, width, names(foreign, label),
+                                                         names(own) or "an edge level"))
+        if label in exceptions:
+            print("       %s" % exceptions[label])
+        else:
+            failed.append(width)
+    for register in sorted(set(exceptions) - set(label for label, _, _, _ in offenders)):
+        print("FAIL   exception %s matches no register that reads another reset's level" % register)
+        failed.append(0)
+    print("reset_levels: %d registers, %d flops read a reset level of another synchronizer, %d of them by exception"
+          % (len(offenders), sum(width for _, width, _, _ in offenders),
+             sum(width for label, width, _, _ in offenders if label in exceptions)))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

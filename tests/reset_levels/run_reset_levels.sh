@@ -28,5 +28,5 @@ status=$?
 grep -E "error:|^ERROR" "$build/yosys.log" | head -10
 [ $status -eq 0 ] && [ -s "$build/netlist.json" ] || fail "Yosys could not read $top (log in $build/yosys.log)"
 
-python3 "$(dirname "$0")/reset_levels.py" "$build/netlist.json" "$top" | tee "$build/reset_levels.log"
+python3 "$(dirname "$0")/reset_levels.py" "$build/netlist.json" "$top" $RESET_LEVELS_EXCEPTIONS | tee "$build/reset_levels.log"
 [ "$(tail -1 "$build/reset_levels.log")" = "RESET LEVELS PASS" ]
