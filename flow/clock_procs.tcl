@@ -314,3 +314,158 @@ proc latest_sink_path {clock} {
   }
   return [lreverse $rows]
 }
+
+# ----------------------------------------------------------------------------
+# Tree loads
+# ----------------------------------------------------------------------------
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "clock tree: net [$net getName] has no driver"
+}
+
+proc distance {a b} {
+  lassign [$a getAvgXY] found_a xa ya
+  lassign [$b getAvgXY] found_b xb yb
+  if {!$found_a || !$found_b} {
+    error "clock tree: no location for [[$a getInst] getName] or [[$b getInst] getName]"
+  }
+  return [expr {(abs($xa - $xb) + abs($ya - $yb)) / double($::dbu)}]
+}
+
+# Loads of a net after the moves counted in load_change
+proc loads_after {net} {
+  global load_change
+  set change [expr {[dict exists $load_change $net] ? [dict get $load_change $net] : 0}]
+  return [expr {[$net getITermCount] - 1 + $change}]
+}
+
+# Latest rising clock arrival at a pin (ns)
+proc clock_time {iterm} {
+  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "clock tree: the timer has no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set latest ""
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  if {$latest eq ""} {
+    error "clock tree: no clock arrives at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [expr {$latest * 1e9}]
+}
+
+# ----------------------------------------------------------------------------
+# Macro crossings
+# ----------------------------------------------------------------------------
+
+# Over a macro only Metal5 is free for signal wires, and Metal5 runs east to
+# west, so a tree net whose driver and load lie below and above a macro,
+# within its width, runs round the macro's nearer end. The tree builder
+# clusters by distance alone, and the thin SRAMs in the middle of the core
+# split its clusters: on release 2.0's extracted final views the latest core
+# sinks hung below such nets (a leaf net of 260 um half perimeter routed in
+# 1,096 um, its clock gates 0.4 ns after their siblings).
+proc detoured {a b} {
+  lassign [$a getAvgXY] found_a xa ya
+  lassign [$b getAvgXY] found_b xb yb
+  if {!$found_a || !$found_b} {
+    error "clock tree: no location for [[$a getInst] getName] or [[$b getInst] getName]"
+  }
+  set scale [expr {double($::dbu)}]
+  set x_low  [expr {min($xa, $xb) / $scale}]
+  set x_high [expr {max($xa, $xb) / $scale}]
+  set y_low  [expr {min($ya, $yb) / $scale}]
+  set y_high [expr {max($ya, $yb) / $scale}]
+  set length [expr {$x_high - $x_low + $y_high - $y_low}]
+  # A macro's own clock pin lies on its lower edge, so a pin on the edge
+  # counts as below the macro
+  foreach box $::macro_boxes {
+    lassign $box left bottom right top
+    if {$y_low <= $bottom && $y_high >= $top && $left <= $x_low && $x_high <= $right} {
+      set length [expr {$length + 2 * min($x_low - $left, $right - $x_high)}]
+    }
+  }
+  return $length
+}
+
+# Each load of a tree net that lies round a macro from its driver moves to
+# the net of the same level and tree whose driver it reaches by the shortest
+# route, below the fanout limit, where the route is shorter by more than
+# detour (um) and the new driver's clock arrives within window (ns) of the
+# old one's, so that no load leaves its level's branch delay. The tree
+# builder names the cluster leaves clknet_leaf_N_ROOT and the levels
+# clknet_L_N_0_ROOT and clknet_L_N__leaf_ROOT. Returns the moves as
+# {iterm from to route shortest}, counted in load_change, and leaves the
+# pins in skip where they are.
+proc crossing_moves {detour window skip prefix} {
+  global block fanout_limit load_change
+  set ::macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend ::macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($::dbu)} }]
+    }
+  }
+
+  set tree_levels [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set name [$net getName]
+    if {[regexp {^clknet_leaf_\d+_(.+)$} $name -> root]} {
+      dict lappend tree_levels "leaf $root" $net
+    } elseif {[regexp {^clknet_(\d+)_\d+_(?:0_|_leaf_)(.+)$} $name -> level root]} {
+      dict lappend tree_levels "$level $root" $net
+    }
+  }
+  if {![dict size $tree_levels]} {
+    error "$prefix: no net of the tree builder's naming"
+  }
+
+  sta::worst_slack_cmd max
+  set moves {}
+  dict for {level nets} $tree_levels {
+    foreach net $nets {
+      set driver [leaf_driver $net]
+      set driver_time ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm in $skip} continue
+        set route [detoured $driver $iterm]
+        if {$route - [distance $driver $iterm] <= $detour} continue
+        if {[loads_after $net] <= 1} {
+          puts [format "%s: %s stays on %s (%.0f um round a macro), the last load of its net" $prefix [[$iterm getInst] getName] [$net getName] $route]
+          continue
+        }
+        if {$driver_time eq ""} {
+          set driver_time [clock_time $driver]
+        }
+        set best ""
+        set shortest [expr {$route - $detour}]
+        foreach other $nets {
+          if {$other eq $net || [loads_after $other] >= $fanout_limit} continue
+          set other_route [detoured [leaf_driver $other] $iterm]
+          if {$other_route < $shortest && abs([clock_time [leaf_driver $other]] - $driver_time) <= $window} {
+            set best $other
+            set shortest $other_route
+          }
+        }
+        if {$best eq ""} {
+          puts [format "%s: %s stays on %s (%.0f um round a macro), no net of its level is nearer by %s um with a driver within %s ns" $prefix [[$iterm getInst] getName] [$net getName] $route $detour $window]
+          continue
+        }
+        lappend moves [list $iterm $net $best $route $shortest]
+        lappend skip $iterm
+        dict incr load_change $net -1
+        dict incr load_change $best 1
+      }
+    }
+  }
+  return $moves
+}

@@ -23,24 +23,6 @@ file mkdir $report_dir
 # slew against 150 at the typical corner). Such a pin goes to the leaf of the
 # same level and tree whose buffer lies nearest it, below the fanout limit and
 # within the distance, so that its insertion delay stays that of its level.
-proc leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "clock_sinks: leaf net [$net getName] has no driver"
-}
-
-proc distance {a b} {
-  lassign [$a getAvgXY] found_a xa ya
-  lassign [$b getAvgXY] found_b xb yb
-  if {!$found_a || !$found_b} {
-    error "clock_sinks: no location for [[$a getInst] getName] or [[$b getInst] getName]"
-  }
-  return [expr {(abs($xa - $xb) + abs($ya - $yb)) / double($::dbu)}]
-}
-
 set levels [dict create]
 foreach net [$block getNets] {
   if {[regexp {^clknet_(\d+)_\d+__leaf_(.+)$} [$net getName] -> level root]} {
@@ -55,11 +37,6 @@ if {![dict size $levels]} {
 # within the fanout limit with every move counted
 set moves {}
 set load_change [dict create]
-proc loads_after {net} {
-  global load_change
-  set change [expr {[dict exists $load_change $net] ? [dict get $load_change $net] : 0}]
-  return [expr {[$net getITermCount] - 1 + $change}]
-}
 dict for {level nets} $levels {
   foreach net $nets {
     set driver [leaf_driver $net]
@@ -96,23 +73,11 @@ dict for {level nets} $levels {
 # Macro crossings
 # ----------------------------------------------------------------------------
 
-# Over a macro only Metal5 is free for signal wires, and Metal5 runs east to
-# west, so a tree net whose driver and load lie below and above a macro,
-# within its width, runs round the macro's nearer end. The tree builder
-# clusters by distance alone, and the thin SRAMs in the middle of the core
-# split its clusters: on release 2.0's extracted final views the latest core
-# sinks hung below such nets (a leaf net of 260 um half perimeter routed in
-# 1,096 um, its clock gates 0.4 ns after their siblings).
-#
-# Each load of a tree net that lies round a macro from its driver moves to
-# the net of the same level and tree whose driver it reaches by the shortest
-# route, below the fanout limit, where the route is shorter by more than
-# clock_sink_detour and the new driver's clock arrives within
-# clock_sink_window of the old one's (second round's extraction, slow
-# corner), so that no load leaves the branch delays of the balance stage.
-# A load that a net gains makes the net's other loads later: on release
-# 2.0's second-round database the rule moved 48 loads, and a level-7 net
-# that took a leaf buffer 520 um from its driver clocked its six other
+# Loads of tree nets that run round a macro move as in the clock tree stage
+# (flow/clock_procs.tcl), timed on the second round's extraction at the slow
+# corner. A load that a net gains makes the net's other loads later: on
+# release 2.0's second-round database the rule moved 48 loads, and a level-7
+# net that took a leaf buffer 520 um from its driver clocked its six other
 # leaves 0.12 ns later, which are then the core's latest sinks
 # (runs/clock_tree.rst, section 15).
 define_corners slow
@@ -131,109 +96,13 @@ source $rc_script
 read_spef -corner slow $::env(SINKS_PARASITICS)_slow.spef
 sta::worst_slack_cmd max
 
-# Latest rising clock arrival at a pin (ns)
-proc clock_time {iterm} {
-  set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  if {$pin eq "NULL" || $pin eq ""} {
-    error "clock_sinks: the timer has no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  set latest ""
-  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
-    if {$latest eq "" || $time > $latest} {
-      set latest $time
-    }
-  }
-  if {$latest eq ""} {
-    error "clock_sinks: no clock arrives at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [expr {$latest * 1e9}]
-}
-
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)} }]
-  }
-}
-
-proc detoured {a b} {
-  lassign [$a getAvgXY] found_a xa ya
-  lassign [$b getAvgXY] found_b xb yb
-  if {!$found_a || !$found_b} {
-    error "clock_sinks: no location for [[$a getInst] getName] or [[$b getInst] getName]"
-  }
-  set scale [expr {double($::dbu)}]
-  set x_low  [expr {min($xa, $xb) / $scale}]
-  set x_high [expr {max($xa, $xb) / $scale}]
-  set y_low  [expr {min($ya, $yb) / $scale}]
-  set y_high [expr {max($ya, $yb) / $scale}]
-  set length [expr {$x_high - $x_low + $y_high - $y_low}]
-  # A macro's own clock pin lies on its lower edge, so a pin on the edge
-  # counts as below the macro
-  foreach box $::macro_boxes {
-    lassign $box left bottom right top
-    if {$y_low <= $bottom && $y_high >= $top && $left <= $x_low && $x_high <= $right} {
-      set length [expr {$length + 2 * min($x_low - $left, $right - $x_high)}]
-    }
-  }
-  return $length
-}
-
-# Tree nets by level and tree: the cluster leaves clknet_leaf_N_ROOT, and the
-# levels clknet_L_N_0_ROOT and clknet_L_N__leaf_ROOT
-set tree_levels [dict create]
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[regexp {^clknet_leaf_\d+_(.+)$} $name -> root]} {
-    dict lappend tree_levels "leaf $root" $net
-  } elseif {[regexp {^clknet_(\d+)_\d+_(?:0_|_leaf_)(.+)$} $name -> level root]} {
-    dict lappend tree_levels "$level $root" $net
-  }
-}
-
 set moved_iterms {}
 foreach move $moves {
   lappend moved_iterms [lindex $move 0]
 }
-set crossing_moves 0
-dict for {level nets} $tree_levels {
-  foreach net $nets {
-    set driver [leaf_driver $net]
-    set driver_time ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || $iterm in $moved_iterms} continue
-      set route [detoured $driver $iterm]
-      if {$route - [distance $driver $iterm] <= $clock_sink_detour} continue
-      if {[loads_after $net] <= 1} {
-        puts [format "clock_sinks: %s stays on %s (%.0f um round a macro), the last load of its net" [[$iterm getInst] getName] [$net getName] $route $clock_sink_detour $clock_sink_window]
-        continue
-      }
-      if {$driver_time eq ""} {
-        set driver_time [clock_time $driver]
-      }
-      set best ""
-      set shortest [expr {$route - $clock_sink_detour}]
-      foreach other $nets {
-        if {$other eq $net || [loads_after $other] >= $fanout_limit} continue
-        set other_route [detoured [leaf_driver $other] $iterm]
-        if {$other_route < $shortest && abs([clock_time [leaf_driver $other]] - $driver_time) <= $clock_sink_window} {
-          set best $other
-          set shortest $other_route
-        }
-      }
-      if {$best eq ""} {
-        puts [format "clock_sinks: %s stays on %s (%.0f um round a macro), no net of its level is nearer by %s um with a driver within %s ns" [[$iterm getInst] getName] [$net getName] $route $clock_sink_detour $clock_sink_window]
-        continue
-      }
-      lappend moves [list $iterm $net $best $route $shortest]
-      lappend moved_iterms $iterm
-      dict incr load_change $net -1
-      dict incr load_change $best 1
-      incr crossing_moves
-    }
-  }
-}
+set crossing [crossing_moves $clock_sink_detour $clock_sink_window $moved_iterms clock_sinks]
+set crossing_moves [llength $crossing]
+lappend moves {*}$crossing
 puts "clock_sinks: $crossing_moves tree loads moved off nets that run round a macro"
 
 # Named moves

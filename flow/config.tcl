@@ -159,6 +159,12 @@ set cts_cluster_size    8
 set cts_cluster_diameter 100
 set cts_buffer_distance 700
 
+# Loads of tree nets that run round a macro move to the net of their level
+# whose route to them is shorter by more than this (um) and whose driver's
+# clock arrives within this window (ns, placement estimate) of the old one's
+set cts_crossing_detour 100
+set cts_crossing_window 0.1
+
 # Subtrees whose sinks all arrive early are delayed by chains of this buffer
 # until every sink lies within the window below the latest (ns)
 set balance_buffer      sg13g2_buf_2

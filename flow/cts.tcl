@@ -319,6 +319,20 @@ tee -variable sdc_log [list read_sdc $sdc_file]
 source $rc_script
 estimate_parasitics -placement
 
+# Loads of tree nets that run round a macro move to a net of their level on
+# their own side (flow/clock_procs.tcl), before the balance, since the
+# placement estimate does not see the detour
+set load_change [dict create]
+set crossing [crossing_moves $cts_crossing_detour $cts_crossing_window {} cts]
+foreach move $crossing {
+  lassign $move iterm from to route shortest
+  $iterm disconnect
+  $iterm connect $to
+  puts [format "cts: %s from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] [$from getName] $route [$to getName] $shortest]
+}
+puts "cts: [llength $crossing] tree loads moved off nets that run round a macro"
+estimate_parasitics -placement
+
 set balance_roots [list \
   core_clk    [$block findNet clock_trunk_net_[expr {[llength $trunk_points] - 1}]] \
   lane_tx_clk [output_net u_occ_lane.u_shift_mux.u_cell X] \
