@@ -474,7 +474,7 @@ RTL and passes on release 2.0's.
      - Medium
      - Each reset synchronizer drives reset pins and one two-flop synchronizer
        whose level the data logic reads. The Ethernet-to-lane tag follows the
-       DECIDE state alone.
+       DECIDE state alone. Completed in release 2.1 (D14).
      - ``make reset_levels``, a structural check of the RTL in functional
        mode (807 flops on release 1.2, none on release 2.0), and
        ``make reset_levels_fails``.
@@ -491,7 +491,8 @@ RTL and passes on release 2.0's.
      - An RMII reset in the interframe gap after a sent frame left it
        uncounted in the MAC's TX_FRAMES (W9).
      - Low
-     - The MAC counts a frame when its last dibit has left.
+     - The MAC counts a frame when its last dibit has left. Completed in
+       release 2.1 (D15).
      - Bench run ``reset_rmii``, case reset_in_gap (4, 20 and 36 cycles into
        the gap).
    * - D13
@@ -508,16 +509,61 @@ when the transmit time of the last one, with its 1,000 ns allowance, has run out
 ``make line_rate`` measures it and fails. It is not repaired in release 2.0, and
 the README gives the measured rates.
 
-The following weakness was found by reasoning and is not repaired. The core
-halves of the RMII, lane and lane-bound crossings are cleared at once by their
-far domain's reset, as section 7.3 of the specification requires, and their
-outputs (the MACs' receive valid and tag, the lane FIFO's read side, the link
-level and the lane-bound queue's open and lost answers) feed core logic that only
-the core reset resets. An edge that meets such a clear can see the old and the
-new value in different flops. The check of D10 follows the levels of the reset
-synchronizers, not the flops that they clear.
-
-A second weakness was found by reading the RTL and is not repaired. When
+A weakness was found by reading the RTL and is not repaired. When
 CONFIG_CHANGE is written in the core cycle in which a pending change comes due,
 the swap takes place a cycle later and clears the pending flag, so the new
 request's search result is not applied. No bench run reaches that cycle.
+
+4 Defects repaired in release 2.1
+=================================
+
+D10 and D12 of release 2.0 were repaired only in part. Their remaining causes
+were found by reading the netlist's register-to-register paths, which zero-delay
+simulation cannot show. Each is repaired at its cause in release 2.1, and the
+check or case named in the table fails on release 2.0's RTL and passes on
+release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D14
+     - lane_rst_n and rmii_rst_n cleared the core halves of the lane, lane-bound
+       and RMII crossings at once, and their outputs fed core logic that only
+       the core reset resets (the converter's units and counters, both framers
+       and egress stores, u_frer's marks, the R-TAG counters, u_regs' collect
+       and interrupt flags). ctrl_rst_n cleared the AXI slave's ready at once,
+       which request_toggle reads. One edge could see both values in different
+       flops.
+     - Medium
+     - A flop on core_clk samples each far down level, and the core halves
+       clear from it, so they change only on core_clk edges. It falls no later
+       than a Gray pointer that the far reset clears. The AXI slave's handshake
+       flops clear from a flop on ctrl_clk that samples the ctrl reset
+       (specification, section 7.3).
+     - ``make reset_levels``, which now also follows every flop that a reset
+       level clears (115 registers beyond the six written exceptions below on
+       release 2.0, none on release 2.1), and ``make reset_levels_fails`` with
+       a crossing half that local logic reads.
+   * - D15
+     - rmii_rst_n asserted 0 to 15 ns after tx_en fell at a frame's end left
+       the frame out of the MAC's TX_FRAMES, because the reset cleared both
+       ends of the count's crossing while the toggle was in it.
+     - Low
+     - The count crosses on core_rst_n alone.
+     - Bench run ``reset_rmii``, case reset_at_frame_end (0 to 25 ns in steps
+       of 5 ns).
+
+The AXI slave, which the ctrl reset resets, reads flops of the answer half of
+the register crossing that core_rst_n clears at once (answer_ready and the
+outstanding flag) and the answer registers that the core loads. These are
+cleared at once so that the two ends of the answer toggle clear together and no
+false answer reaches the slave. ``make reset_levels`` lists the six registers
+as written exceptions with the reason for each (s_axi_bvalid, s_axi_rvalid,
+slave_idle, answer_rdata, answer_error and irq). The reasons are argued from the
+RTL. No bench run asserts core_rst_n at the edge where one of them loads.

@@ -510,11 +510,8 @@ constrained as a generated clock of core_clk divided by two, and the paths betwe
 the two are timed as synchronous. A ctrl request reaches the core as a toggle, so
 the core takes it once although it sees it for two cycles. Its address, data and
 write flag load only while no request is outstanding, so they hold from the toggle
-until the answer. Each reset synchronizer drives reset pins and one two-flop
-synchronizer. Logic that another domain's reset leaves running reads that
-synchronized level, which changes only on its own clock. Every other pair of
-clocks is asynchronous, and its crossings are two-flop synchronizers or Gray-coded
-FIFOs.
+until the answer. Every other pair of clocks is asynchronous, and its crossings
+are two-flop synchronizers or Gray-coded FIFOs.
 
 7.2 Modes
 ---------
@@ -531,8 +528,20 @@ Each domain has its own asynchronous active-low reset (core_rst_n, ctrl_rst_n,
 lane_rst_n, rmii_rst_n), asserted asynchronously and released through a
 synchronizer in every clock domain that it resets. Both halves of every crossing are
 reset when either side's reset is asserted, except the register crossing, whose
-request flops and toggles are reset by core_rst_n alone. The effect of each reset
-alone is given below.
+request flops and toggles are reset by core_rst_n alone, and the count of sent RMII
+frames, which crosses on core_rst_n alone.
+
+Logic that one reset leaves running sees another domain's reset only on its own
+clock edges, so that all its flops see one value at an edge. A flop on core_clk
+samples the synchronized lane_rst_n and rmii_rst_n. Its level falls at the first or
+second core_clk edge after the reset is asserted, which is no later than a Gray
+pointer cleared by that reset reaches the core. The core halves of the lane and RMII
+crossings are cleared from this level, and the converter reads it. In the same way
+a flop on ctrl_clk samples the synchronized ctrl_rst_n, and the AXI slave's
+handshake flops are cleared from it. In test mode every reset pin is driven from
+its reset port.
+
+The effect of each reset alone is given below.
 
 ===========  ==============================================================================
 Reset        Effect
@@ -543,23 +552,24 @@ core_rst_n   Core logic, the core halves of every crossing and the far halves of
              An AXI transaction in progress is answered with SLVERR and read data 0. The
              AXI ready outputs are low from the second ctrl_clk edge after core_rst_n
              falls until the fourth ctrl_clk edge after it rises. Configuration is lost.
-ctrl_rst_n   The AXI slave returns to reset and its ready outputs go low at once. No
-             register changes. An access already passed to the core completes with its
-             own address and data, and its answer is discarded. The slave accepts again
-             after that answer, and no earlier than the fourth ctrl_clk edge after the
-             release.
+ctrl_rst_n   The AXI slave returns to reset. Its valid outputs go low at once and its
+             ready outputs at the first or second ctrl_clk edge. No register changes.
+             An access already passed to the core completes with its own address and
+             data, and its answer is discarded. The slave accepts again after that
+             answer, and no earlier than the fourth ctrl_clk edge after the release.
 lane_rst_n   The lane logic and the lane-bound queue return to reset, the link goes down
              and re-initializes with the far end. The converter sees the reset through
-             a synchronized level within two core_clk edges. The lane packet being
+             the sampled level within two core_clk edges. The lane packet being
              received is abandoned and its egress space freed. An Ethernet frame being
              written to the lane-bound buffer is lost and its pending mark cleared.
 rmii_rst_n   Both MACs and the core halves of their FIFOs return to reset. A frame being
              received is abandoned, and frames arriving during the reset are ignored. On
              each port the frame whose header the framer has started is cut: its
              entries are read out and its blocks freed as for a sent frame, and it
-             counts in the egress port's TX_FRAMES but not in the MAC's. Every other
-             frame stays queued, because the egress queues are core logic, and leaves
-             both ports after the reset.
+             counts in the egress port's TX_FRAMES but not in the MAC's. A frame
+             whose last dibit has left txd counts in both. Every other frame stays
+             queued, because the egress queues are core logic, and leaves both ports
+             after the reset.
 ===========  ==============================================================================
 
 While a domain is in reset no port accepts a transfer into the logic behind it.

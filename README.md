@@ -145,9 +145,8 @@ that record it.
 | CONFIG_CHANGE in the cycle in which a pending change comes due | The swap takes place a cycle later and clears the pending flag, so the new request's result is not applied. Found by reading the RTL, not tested | doc/design_review.rst, section 3 |
 | Oversize credit | A frame is credited against the open time that the read-ahead sees from the entry it has reached, so a frame that fits a window whose opening entry is shorter than the read-ahead's walk but not the part seen is dropped; the gate could not send it either | doc/specification.rst, section 4.2 |
 | Gate list contents after reset | An administrative entry not written since reset reads back undefined data, and ADMIN_LENGTH must not exceed the entries written | doc/interface.rst, section 2.6 |
-| Crossing halves cleared by the far reset | The core halves of the RMII, lane and lane-bound crossings clear at once on their far reset, and their outputs feed core logic that only the core reset resets, so an edge that meets the clear can see old and new values in different flops. `make reset_levels` follows the synchronizers' levels, not these flops | doc/design_review.rst, section 3 |
+| AXI slave at a core reset | The AXI slave, which the ctrl reset resets, reads answer flops that core_rst_n clears at once. `make reset_levels` lists the six registers as written exceptions, with reasons argued from the RTL and not tested at the edge | doc/design_review.rst, section 4 |
 | LOST after a link loss | A lane-bound packet cut by a link loss is counted when its end page is freed, up to about 120 us later, so a lane or core reset before then loses the count; frames in the retry buffer at the loss are lost without a count | doc/specification.rst, section 2.4 |
-| RMII TX_FRAMES at a reset | An rmii_rst_n asserted within about 22 ns of tx_en falling clears the count while it crosses; a frame cut by the reset before its first byte reaches the wire counts in the egress port's TX_FRAMES | doc/specification.rst, section 7.3 |
 | Read-ahead restart at a list change | When a list change falls in the cycle in which the read-ahead restarts, the walk reads at most one entry past the new list's length and discards it | doc/design_review.rst, section 2 (W8) |
 | Lane hold-off | The 512-cycle hold-off after a reset or link loss assumes a lane round trip under 250 words | doc/specification.rst, section 2.4 |
 | Live register reads | Reads of the time base's high word, the counters and the elimination table data are one-cycle paths across the die into u_regs.answer_rdata | doc/design_review.rst, section 2 |
