@@ -154,62 +154,11 @@ foreach {port_name master} $clock_port_buffers {
   puts [format "clock_sinks: %s buffered by %s_port_0 (%s) at %.1f %.1f" $port_name $port_name $master $x $y]
 }
 if {[llength $port_buffers]} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {$inst ni $port_buffers && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_only $port_buffers
   foreach inst $port_buffers {
     puts "clock_sinks: [$inst getName] legalized at [lmap value [$inst getLocation] { expr {$value / double($dbu)} }]"
   }
 }
-
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $report_dir/congestion_clock_sinks.rpt
-detailed_route \
-  -droute_end_iter $route_end_iteration \
-  -output_drc $report_dir/clock_sinks_drc.rpt \
-  -verbose 1
-
-# The incremental route can leave a clock trunk net open, as in the ECO
-# (closing run E: clock_trunk_net_1 and net33328), which are routed again alone
-set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
-for {set round 0} {1} {incr round} {
-  set open_nets [lmap net $clock_nets { expr {[net_is_open $net] ? $net : [continue]} }]
-  puts "clock_sinks: [llength $open_nets] clock nets open after $round reroute rounds: [lmap net $open_nets { $net getName }]"
-  if {![llength $open_nets]} break
-  if {$round == $eco_reroute_rounds} {
-    error "clock_sinks: clock nets still open after $round rounds"
-  }
-  route_alone $open_nets clock_sinks
-}
-
-global_connect
-tee -variable antenna_log {check_antennas -report_file $report_dir/clock_sinks_antennas.rpt -report_violating_nets}
-if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-  error "clock_sinks: check_antennas printed no count"
-}
-
-set unrouted 0
-foreach net [dict values $touched] {
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-puts [format "clock_sinks: %d pins moved, %d nets routed again, %d unrouted, %d router violations, %d antenna nets" \
-  [llength $moves] [dict size $touched] $unrouted [drt::detailed_route_num_drvs] $antenna_nets]
-if {$unrouted || [drt::detailed_route_num_drvs] || $antenna_nets} {
-  error "clock_sinks: the moved pins' nets did not route clean"
-}
+puts "clock_sinks: [llength $moves] pins moved"
+route_touched $touched clock_sinks
 write_db $::env(SINKS_OUTPUT)

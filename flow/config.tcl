@@ -247,6 +247,14 @@ set clock_sink_masters  sg13g2_*df*
 set clock_sink_detour   100
 set clock_sink_window   0.1
 
+# Core subtrees whose sinks all arrive early on the extraction of the routed
+# tree are delayed by chains of balance_buffer until every sink lies within
+# this window below the latest (ns, flow/clock_skew.tcl), in steps as in the
+# tree stage
+set clock_skew_window      0.45
+set clock_skew_step_ns     0.09
+set clock_skew_step_max_ns 0.13
+
 # Clock pins moved by name to another leaf net of their tree, for skew. Names
 # are those of one netlist, so the list is derived again after every netlist
 # change (scripts/clock_report.tcl on the final views, runs/clock_tree.rst).

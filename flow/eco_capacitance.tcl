@@ -105,21 +105,13 @@ puts "eco_capacitance: $buffered macro outputs buffered, $resized drivers resize
 # ----------------------------------------------------------------------------
 
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_only $changed
 
 set touched [dict create]
 foreach inst $changed {
@@ -132,41 +124,7 @@ foreach inst $changed {
     dict set touched [$net getName] $net
   }
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 puts "eco_capacitance: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
+route_touched $touched eco_capacitance
 
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_capacitance.rpt
-detailed_route \
-  -droute_end_iter $route_end_iteration \
-  -output_drc $report_dir/eco_capacitance_drc.rpt \
-  -verbose 1
-
-# The incremental route can leave a clock trunk net open, as in the ECO
-# rounds, and those nets are routed again alone
-set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
-for {set round 0} {1} {incr round} {
-  set open_nets [lmap net $clock_nets { expr {[net_is_open $net] ? $net : [continue]} }]
-  puts "eco_capacitance: [llength $open_nets] clock nets open after $round reroute rounds: [lmap net $open_nets { $net getName }]"
-  if {![llength $open_nets]} break
-  if {$round == $eco_reroute_rounds} {
-    error "eco_capacitance: clock nets still open after $round rounds"
-  }
-  route_alone $open_nets eco_capacitance
-}
-
-global_connect
-tee -variable antenna_log {check_antennas -report_file $report_dir/eco_capacitance_antennas.rpt -report_violating_nets}
-if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-  error "eco_capacitance: check_antennas printed no count"
-}
-set unrouted [llength [lmap net [dict values $touched] { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
-puts [format "eco_capacitance: %d router violations, %d antenna nets, %d unrouted" \
-  [drt::detailed_route_num_drvs] $antenna_nets $unrouted]
-if {[drt::detailed_route_num_drvs] || $antenna_nets || $unrouted} {
-  error "eco_capacitance: the changed nets did not route clean"
-}
 write_db $::env(CAP_OUTPUT)

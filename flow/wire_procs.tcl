@@ -114,3 +114,65 @@ proc route_alone {nets prefix} {
     -output_drc $report_dir/${prefix}_drc.rpt \
     -verbose 1
 }
+
+# ----------------------------------------------------------------------------
+# Incremental changes
+# ----------------------------------------------------------------------------
+
+# Legalization that moves only the given cells
+proc legalize_only {insts} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $insts && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Routes the touched nets again after global_route -start_incremental. The
+# incremental route can leave a clock trunk net open (closing run E:
+# clock_trunk_net_1 and net33328), and such nets are routed again alone. Fails
+# unless every touched net is routed without violations or antenna nets.
+proc route_touched {touched prefix} {
+  global block report_dir route_end_iteration eco_reroute_rounds
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_$prefix.rpt
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/${prefix}_drc.rpt \
+    -verbose 1
+
+  set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
+  for {set round 0} {1} {incr round} {
+    set open_nets [lmap net $clock_nets { expr {[net_is_open $net] ? $net : [continue]} }]
+    puts "$prefix: [llength $open_nets] clock nets open after $round reroute rounds: [lmap net $open_nets { $net getName }]"
+    if {![llength $open_nets]} break
+    if {$round == $eco_reroute_rounds} {
+      error "$prefix: clock nets still open after $round rounds"
+    }
+    route_alone $open_nets $prefix
+  }
+
+  global_connect
+  tee -variable ::antenna_log [list check_antennas -report_file $report_dir/${prefix}_antennas.rpt -report_violating_nets]
+  if {![regexp {Found (\d+) net violations} $::antenna_log -> antenna_nets]} {
+    error "$prefix: check_antennas printed no count"
+  }
+  set unrouted [llength [lmap net [dict values $touched] { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
+  puts [format "%s: %d nets routed again, %d unrouted, %d router violations, %d antenna nets" \
+    $prefix [dict size $touched] $unrouted [drt::detailed_route_num_drvs] $antenna_nets]
+  if {$unrouted || [drt::detailed_route_num_drvs] || $antenna_nets} {
+    error "$prefix: the touched nets did not route clean"
+  }
+}

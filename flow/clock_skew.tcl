@@ -1,0 +1,73 @@
+# ============================================================================
+# clock_skew.tcl  Core branch balance on the routed clock tree
+# ============================================================================
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] wire_procs.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+read_db $::env(SKEW_INPUT)
+set_thread_count $route_threads
+set database [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $report_dir
+
+define_corners slow
+read_liberty -corner slow $cell_lib_slow
+foreach lib $sram_libs_slow {
+  read_liberty -corner slow $lib
+}
+set ::clock_tree_built 1
+# ctrl_clk is generated at its own port, so with propagated clocks the timer
+# notes that no path leads there from core_clk (STA-1062); that is expected
+tee -variable sdc_log [list read_sdc $project_root/constraints/spey_gw_func.sdc]
+if {[regexp {WARNING STA-(?!1062)} $sdc_log]} {
+  error "clock_skew: the functional constraints name objects that do not exist"
+}
+source $rc_script
+read_spef -corner slow $::env(SKEW_PARASITICS)_slow.spef
+
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# The tree stage balances on placement estimates, which do not see the wires
+# that run round the central SRAMs, so on the extraction the core sinks spread
+# wider than its window (release 2.0: 0.791 ns against 0.447 on the estimate).
+# The same top-down balance runs once more on the extraction of the routed
+# tree, and each chain's buffers are placed beside the pin that it drives.
+set trunk_index 0
+while {[$block findNet clock_trunk_net_[expr {$trunk_index + 1}]] ne "NULL"} {
+  incr trunk_index
+}
+set root [$block findNet clock_trunk_net_$trunk_index]
+set before [dict get [subtree_spans [sink_arrivals core_clk] $root] ""]
+global_route -start_incremental
+set added [balance_domain core_clk $root [expr {$clock_skew_window * 1e-9}] \
+  [expr {$clock_skew_step_ns * 1e-9}] [expr {$clock_skew_step_max_ns * 1e-9}] routed]
+
+# New buffers and the nets that they split
+set chain_buffers {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clock_balance_core_clk_routed_* [$inst getName]]} {
+    lappend chain_buffers $inst
+    foreach pin {A X} {
+      set net [[$inst findITerm $pin] getNet]
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# Only the new buffers move in the legalization
+if {[llength $chain_buffers]} {
+  legalize_only $chain_buffers
+}
+route_touched $touched clock_skew
+
+lassign $before earliest latest sink_count
+puts [format "clock_skew: %d core sinks from %.3f to %.3f ns on the extraction, %d chain buffers" \
+  $sink_count [expr {$earliest * 1e9}] [expr {$latest * 1e9}] $added]
+write_db $::env(SKEW_OUTPUT)
