@@ -564,3 +564,51 @@ meets the target of 0.6 ns, and no trial went on to the third ECO round and
 the final views. Still open: a bound that keeps trial 1's moves off the nets
 whose other loads are late, or a tree stage that keeps clusters on one side of
 the central macros, with a new layout run from the stage that changes.
+
+16 Balance on the routed tree
+=============================
+
+16.1 Change
+-----------
+
+Section 15 left the core skew at 0.635 ns on trial 1. The tree stage balances
+the branches on placement estimates, which do not see a wire that runs round a
+macro, so its window of 0.45 ns does not hold on the extraction. Two changes
+follow.
+
+* The tree stage (flow/cts.tcl) applies the macro-crossing rule of 15.3 before
+  its balance, with the placement estimate for the window (cts_crossing_detour
+  100 um, cts_crossing_window 0.1 ns). The rule is shared in
+  flow/clock_procs.tcl and now takes clock nets only, so the scan enable tree,
+  which the tree builder also names clknet, stays out. On release 2.0's
+  placement it moved 52 loads, and the balance ended at 2.187 to 2.619 ns on
+  the estimate, against 2.175 to 2.619 ns without the moves. Loads whose nets
+  have no sibling on their side stay where they are, among them six leaf
+  buffers on one level-7 net 778 to 829 um round the stream table.
+* A clock skew stage (flow/clock_skew.tcl) after the clock sinks runs the tree
+  stage's top-down balance once more, on the extraction of the routed tree
+  (8_sinks_slow.spef), with a window of 0.45 ns and steps of 0.09 to 0.13 ns.
+  Each chain's buffers are legalized alone and the nets that they split are
+  routed incrementally. The third ECO round reads its database.
+
+16.2 Trial
+----------
+
+The clock skew stage ran on trial 1's database of section 15 (release 2.0's
+netlist, 6 threads), and ``scripts/clock_report.tcl`` on its result with its
+own extraction (slow corner, ns).
+
+=======  ====================================  ======  ======  ======  =====
+Trial    Database                              Chains  Min     Max     Skew
+=======  ====================================  ======  ======  ======  =====
+1        section 15, trial 1                   0       2.083   2.718   0.635
+4        1 with the clock skew stage           16      2.255   2.716   0.460
+=======  ====================================  ======  ======  ======  =====
+
+The stage read 2.156 to 2.813 ns on the flow's slow extraction, which scales
+the capacitance, and added 20 buffers in 16 chains. Its incremental route left
+net35013 open, which was routed again alone, and ended with 0 unrouted nets, 0
+router violations and 0 antenna nets. The earliest sinks moved 0.17 ns later
+and the latest stayed. The trial did not go on to the third ECO round, so its
+effect on setup and hold slack was not measured. The release run of release
+2.1 is the first layout run with both changes.
