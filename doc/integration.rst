@@ -287,9 +287,10 @@ core_rst_n   Core logic and the core halves of every crossing return to reset, a
              re-initializes, an AXI transaction in progress is answered with SLVERR, and
              the AXI ready outputs are low from the second ctrl_clk edge after the reset
              falls until the fourth after it rises. Configuration is lost.
-ctrl_rst_n   The AXI slave returns to reset and its ready outputs go low at once. No register
-             changes. An access already passed to the core completes with its own address
-             and data, and its answer is discarded.
+ctrl_rst_n   The AXI slave returns to reset. Its valid outputs go low at once and its ready
+             outputs at the first or second ctrl_clk edge. No register changes. An access
+             already passed to the core completes with its own address and data, and its
+             answer is discarded.
 lane_rst_n   The lane logic and the lane-bound queue return to reset and the link
              re-initializes. The lane packet being received is abandoned and its egress
              space freed; an Ethernet frame being written to the lane-bound buffer is lost.
@@ -301,8 +302,8 @@ rmii_rst_n   Both MACs and the core halves of their FIFOs return to reset. A fra
 
 While a domain is in reset no port accepts a transfer into the logic behind it.
 After a ctrl or core reset ends the first AXI access is accepted and answered.
-Logic that reads another domain's synchronized level sees a release two edges of
-its own clock after that domain's reset synchronizer.
+Logic that another domain's reset leaves running sees that reset, its assertion
+as well as its release, only on edges of its own clock (specification 7.3).
 In the test modes test_mode bypasses the reset synchronizers, and the tester
 holds every reset still through shift and capture.
 
