@@ -35,9 +35,9 @@ read_spef -corner slow $::env(SKEW_PARASITICS)_slow.spef
 
 # The tree stage balances on placement estimates, which do not see the wires
 # that run round the central SRAMs, so on the extraction the core sinks spread
-# wider than its window (release 2.0: 0.791 ns against 0.447 on the estimate).
-# The same top-down balance runs once more on the extraction of the routed
-# tree, and each chain's buffers are placed beside the pin that it drives.
+# wider than its window (runs/clock_tree.rst, section 16). The same top-down
+# balance runs once more on the extraction of the routed tree, and each
+# chain's buffers are placed beside the pin that it drives.
 set trunk_index 0
 while {[$block findNet clock_trunk_net_[expr {$trunk_index + 1}]] ne "NULL"} {
   incr trunk_index
