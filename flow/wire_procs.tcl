@@ -138,8 +138,10 @@ proc legalize_only {insts} {
 
 # Routes the touched nets again after global_route -start_incremental. The
 # incremental route can leave a clock trunk net open (closing run E:
-# clock_trunk_net_1 and net33328), and such nets are routed again alone. Fails
-# unless every touched net is routed without violations or antenna nets.
+# clock_trunk_net_1 and net33328), and a clock net may not take a diode, so an
+# open clock net or a touched clock net that breaks the antenna rule is routed
+# again alone, for a few rounds at most. Fails unless every touched net is
+# routed without violations or antenna nets.
 proc route_touched {touched prefix} {
   global block report_dir route_end_iteration eco_reroute_rounds
   foreach net [dict values $touched] {
@@ -152,21 +154,33 @@ proc route_touched {touched prefix} {
     -droute_end_iter $route_end_iteration \
     -output_drc $report_dir/${prefix}_drc.rpt \
     -verbose 1
+  global_connect
 
   set clock_nets [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
+  set touched_clocks [lmap net [dict values $touched] { expr {[$net getSigType] eq "CLOCK" ? $net : [continue]} }]
   for {set round 0} {1} {incr round} {
     set open_nets [lmap net $clock_nets { expr {[net_is_open $net] ? $net : [continue]} }]
-    puts "$prefix: [llength $open_nets] clock nets open after $round reroute rounds: [lmap net $open_nets { $net getName }]"
-    if {![llength $open_nets]} break
-    if {$round == $eco_reroute_rounds} {
-      error "$prefix: clock nets still open after $round rounds"
+    set antenna_clocks {}
+    foreach net $touched_clocks {
+      tee -quiet -variable net_log [list check_antennas -net [$net getName]]
+      if {![regexp {Found (\d+) net violations} $net_log -> count]} {
+        error "$prefix: check_antennas printed no count for [$net getName]"
+      }
+      if {$count > 0 && $net ni $open_nets} {
+        lappend antenna_clocks $net
+      }
     }
-    route_alone $open_nets $prefix
+    puts "$prefix: [llength $open_nets] clock nets open and [llength $antenna_clocks] touched clock nets over the antenna ratio after $round reroute rounds: [lmap net [concat $open_nets $antenna_clocks] { $net getName }]"
+    if {![llength $open_nets] && ![llength $antenna_clocks]} break
+    if {$round == $eco_reroute_rounds} {
+      error "$prefix: clock nets still open or over the antenna ratio after $round rounds"
+    }
+    route_alone [concat $open_nets $antenna_clocks] $prefix
+    global_connect
   }
 
-  global_connect
-  tee -variable ::antenna_log [list check_antennas -report_file $report_dir/${prefix}_antennas.rpt -report_violating_nets]
-  if {![regexp {Found (\d+) net violations} $::antenna_log -> antenna_nets]} {
+  tee -variable antenna_log [list check_antennas -report_file $report_dir/${prefix}_antennas.rpt -report_violating_nets]
+  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
     error "$prefix: check_antennas printed no count"
   }
   set unrouted [llength [lmap net [dict values $touched] { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
