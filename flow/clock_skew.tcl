@@ -48,6 +48,32 @@ global_route -start_incremental
 set added [balance_domain core_clk $root [expr {$clock_skew_window * 1e-9}] \
   [expr {$clock_skew_step_ns * 1e-9}] [expr {$clock_skew_step_max_ns * 1e-9}] routed]
 
+# A chain that takes the input of a tree buffer starts with a buffer of the
+# same size, so that the net ahead keeps its load and its gate area: behind
+# sg13g2_buf_2 the level-0 net of the core tree broke the antenna ratio
+# (runs/release_2_1.rst)
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_balance_core_clk_routed_\d+_0$} [$inst getName]]} continue
+  set last $inst
+  while {1} {
+    set next ""
+    foreach iterm [[[$last findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match clock_balance_core_clk_routed_* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    set last $next
+  }
+  foreach iterm [[[$last findITerm X] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [$master getName]] && $master ne [$inst getMaster]} {
+      puts "clock_skew: [$inst getName] takes [$master getName] ahead of [[$iterm getInst] getName]"
+      $inst swapMaster $master
+    }
+  }
+}
+
 # New buffers and the nets that they split
 set chain_buffers {}
 set touched [dict create]
