@@ -397,7 +397,9 @@ foreach net [dict values $touched] {
 }
 puts "eco: [dict size $changed] cells new or resized, [dict size $touched] nets routed again"
 
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+# The detailed router takes what overflow the incremental global route leaves,
+# and the round fails below on any router violation
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 detailed_route \
   -droute_end_iter $route_end_iteration \
   -output_drc $report_dir/eco_drc.rpt \
