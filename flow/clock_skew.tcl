@@ -27,6 +27,17 @@ if {[regexp {WARNING STA-(?!1062)} $sdc_log]} {
   error "clock_skew: the functional constraints name objects that do not exist"
 }
 source $rc_script
+
+# ctrl_clk follows the core tree's mean insertion (flow/cts.tcl), so it is
+# delayed by as much as the chains below move the core mean. Both means are
+# taken on placement estimates before and after the chains, which see a chain
+# as the extraction does.
+proc mean_insertion {clock} {
+  dict get [lindex [::clock_arrival::measure $clock] 2] slow
+}
+estimate_parasitics -placement
+set core_estimate [mean_insertion core_clk]
+set ctrl_estimate [mean_insertion ctrl_clk]
 read_spef -corner slow $::env(SKEW_PARASITICS)_slow.spef
 
 # ----------------------------------------------------------------------------
@@ -74,11 +85,29 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ctrl_clk chain: delay cells while a whole one still fits, then buffers
+estimate_parasitics -placement
+set ctrl_target [expr {$ctrl_estimate + [mean_insertion core_clk] - $core_estimate}]
+set ctrl_input [[$block findInst u_ctrl_clock_mux.u_cell] findITerm A0]
+set ctrl_mean $ctrl_estimate
+set ctrl_length 0
+while {$ctrl_target - $ctrl_mean > $ctrl_balance_ns * 0.5e-9 && $ctrl_length < 20} {
+  set master $ctrl_delay_buffer
+  if {$ctrl_target - $ctrl_mean < $ctrl_delay_step_ns * 1e-9} {
+    set master $ctrl_fine_buffer
+  }
+  insert_chain [$ctrl_input getNet] $master [list [centre $ctrl_input]] ctrl_skew_[incr ctrl_length] [list $ctrl_input]
+  estimate_parasitics -placement
+  set ctrl_mean [mean_insertion ctrl_clk]
+}
+puts [format "clock_skew: core mean insertion %.3f ns later on placement estimates, ctrl_clk %.3f ns later with %d chain cells" \
+  [expr {($ctrl_target - $ctrl_estimate) * 1e9}] [expr {($ctrl_mean - $ctrl_estimate) * 1e9}] $ctrl_length]
+
 # New buffers and the nets that they split
 set chain_buffers {}
 set touched [dict create]
 foreach inst [$block getInsts] {
-  if {[string match clock_balance_core_clk_routed_* [$inst getName]]} {
+  if {[string match clock_balance_core_clk_routed_* [$inst getName]] || [string match ctrl_skew_* [$inst getName]]} {
     lappend chain_buffers $inst
     foreach pin {A X} {
       set net [[$inst findITerm $pin] getNet]

@@ -283,8 +283,8 @@ set eco_second_hold_margin 0.05
 # ECO third round
 # ----------------------------------------------------------------------------
 
-# The third round (flow/eco.tcl with ECO_ROUND=3) works on the database after
-# the clock sinks stage, with the second round's hold margin. The second
+# The third round (flow/eco.tcl with ECO_ROUND=3) works on the second
+# round's database, with the second round's hold margin. The second
 # round's setup repair, timed on placement estimates for the nets it
 # changed, put one endpoint at +0.177 ns that read -0.250 ns once routed and
 # extracted (closing run E, u_frer.phase to u_frer.u_cam.match[9]). On that

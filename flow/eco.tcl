@@ -10,9 +10,9 @@ set input  $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set prefix $::env(ECO_PARASITICS)
 
-# The second round works on the first round's routed and extracted result,
-# and the third on the result of the clock sinks stage, each with the second
-# round's hold margin and reports of its own
+# The second and third rounds each work on the previous round's routed and
+# extracted result, with the second round's hold margin and reports of their
+# own
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set hold_margin $eco_hold_margin
 if {$round in {2 3}} {
