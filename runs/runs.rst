@@ -484,6 +484,28 @@ named. Area is the core area. A dash means the figure was not measured.
      - -
      - 0
      - 3,616,680
+   * - clock skew trial 4
+     - the clock skew stage on clock sinks trial 1's database; runs/clock_tree.rst,
+       section 16
+     - clock skew stage; core skew 0.460 ns (own clock report)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 3,616,680
+   * - release 2.1 run A
+     - ``make signoff`` on a clean clone of ada5a7f, continued from the global
+       route (7749647), the clock skew stage (0333283, bca70e2) and the third
+       ECO round (c65374d); runs/release_2_1.rst
+     - final views; core skew 0.452 ns at the clock skew stage; stopped for the
+       hold misses of the third ECO round
+     - +0.245
+     - 0
+     - -0.069
+     - 0
+     - 0
+     - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
@@ -496,7 +518,7 @@ in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, eco1.rst, eco2.rst, release_2_0.rst, parasitics.rst, the mutation check
+clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, eco1.rst, eco2.rst, release_2_0.rst, release_2_1.rst, parasitics.rst, the mutation check
 in mutants.rst, the placed utilization in utilization.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures

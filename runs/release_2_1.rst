@@ -1,0 +1,116 @@
+.. ============================================================================
+.. release_2_1.rst  Release 2.1 layout runs: reset repairs and clock skew
+.. ============================================================================
+
+=============================
+Release 2.1 layout runs
+=============================
+
+1 Change
+========
+
+Release 2.1 is release 2.0's sources with two repairs (design review, section
+4: D14, the core halves of the lane and RMII crossings and the AXI slave's
+handshake cleared on their own clock's edges; D15, the RMII sent-frame count
+across an RMII reset) and the clock tree changes of runs/clock_tree.rst,
+section 16, laid out from synthesis. The reset-level check fails on release
+2.0's RTL (115 registers beyond its six written exceptions) and passes on
+release 2.1's, and the bench case reset_at_frame_end fails on release 2.0
+(RMII A TX_FRAMES missed the frame at 0 to 15 ns) and passes on release 2.1.
+``make bench`` passes its 12 runs, and ``.ci/run`` passed with an empty HOME
+on a clean clone of commit 7749647 (the sign-off command's lock, design, bench,
+coverage and mutant checks among them).
+
+2 Flops and area
+================
+
+The scan domains after synthesis (build/flow/reports/synth_domains.rpt) and
+the synthesized area (synth_stat.rpt) of run A:
+
+=======================  ==============  ==============
+Figure                   Release 2.0     Release 2.1
+=======================  ==============  ==============
+Core flops               7,753           7,751
+Lane flops               1,182           1,182
+Slow domain flops        395             396
+Synthesized cells        68,656          68,656
+Synthesized area (um2)   1,781,192       1,781,742
+Floorplan utilization    52.4%           52.4%
+=======================  ==============  ==============
+
+The two core-domain level synchronizers of two flops became one sampling flop
+each, and the slow domain gained the flop that samples the ctrl reset. The 16
+chains of at most 600 flops stand (13 core, 2 lane, 1 slow).
+
+3 Run A
+=======
+
+Run A was ``make signoff`` on a clean clone of commit ada5a7f, continued from
+the stage that each later fix changed:
+
+* the global route (7749647), since the running make had read the Makefile
+  before the clock skew stage was added to it;
+* the clock skew stage, twice. Its incremental route left the core tree's
+  level-0 net clknet_0_clock_trunk_net_1 and its twin over the antenna ratio,
+  first with no rule for it (0333283) and then after three rounds of routing
+  them alone. A chain of sg13g2_buf_2 ahead of a level-2 sg13g2_buf_16 had
+  taken the place of that buffer's larger gate on the net. From bca70e2 a chain ahead of a tree
+  buffer starts with a buffer of that size, and the stage routed clean;
+* the third ECO round, whose incremental global route stopped on GRT-0116
+  after its hold repair. From c65374d the ECO rounds leave what overflow remains
+  to the detailed router, which ended with 0 violations.
+
+Changing flow/wire_procs.tcl and flow/eco.tcl for the second and third of
+these made them newer than the first two ECO rounds' databases. Neither change
+alters what those rounds ran (the new branches act only on an antenna
+violation of a touched clock net or on overflow, and neither occurred there),
+so the two files' times were set back in the run's clone and those rounds were
+kept.
+
+The tree stage moved 44 loads off nets that run round a macro and balanced
+the core tree at 2.148 to 2.574 ns on placement estimates. The global route had
+no overflow (worst setup -0.69 ns on the scaled estimate before the ECO
+rounds), and the detailed route ended with 0 violations. The clock sinks stage
+after the second ECO round moved no load.
+
+The clock skew stage read 2.172 to 2.826 ns on the flow's slow extraction and
+added 18 buffers in 13 chains, ahead of three of the four level-2 buffers of
+each of the two core trees and of seven level-5 buffers. ``scripts/clock_report.tcl`` on its
+database (own extraction, slow corner) gave:
+
+==========  ======  ======  ======  ======  =====
+Clock       Sinks   Min     Mean    Max     Skew
+==========  ======  ======  ======  ======  =====
+core_clk    7,758   2.380   2.594   2.831   0.452
+lane_tx     715     1.184   1.412   1.504   0.321
+lane_rx     470     1.030   1.287   1.398   0.368
+==========  ======  ======  ======  ======  =====
+
+The chains moved most core sinks later, and ctrl_clk, which the tree stage
+balances to the core's mean insertion, stayed where it was. The third ECO
+round found 187 hold endpoints at -0.086 ns, and after its own route and
+extraction left these hold figures (the round's read-back, fast corner):
+
+=======  ======  =======
+Mode     Setup   Hold
+=======  ======  =======
+func     +0.245  -0.069
+capture  +0.245  -0.018
+shift    +0.246  -0.051
+=======  ======  =======
+
+The worst func path runs from u_regs.request_wdata[15] on ctrl_clk (0.939 ns
+of clock at the fast corner) to u_frer.u_cam.entry_da[63] on core_clk (1.371
+ns). The shift misses are clock gate enables and an egress list address in
+chained subtrees. The round's repair read its estimate for the request nets,
+which put the worst at +0.008 ns, and stopped.
+
+4 Change for run B
+==================
+
+Commit 3046fa9 moves the clock sinks and clock skew stages ahead of the three
+ECO rounds, on the routed database's extraction, so that every round repairs
+what the chains change, and the third round reads the second's database. The
+clock skew stage also delays ctrl_clk by as much as its chains move the core
+mean on placement estimates. Run B continues run A's clone from the clock
+sinks stage with run A's stages up to the detailed route.

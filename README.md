@@ -127,6 +127,17 @@ Every repair of release 2.0 has a bench case or check that fails on release
 `.ci/run` passed with an empty HOME on a clean clone of commit 155d134 in 9
 minutes.
 
+Main holds release 2.1's sources: release 2.0's with two more repairs (the
+core halves of the lane and RMII crossings and the AXI slave's handshake
+cleared on their own clock's edges, and the RMII sent-frame count across an
+RMII reset; doc/design_review.rst, section 4) and a clock tree that is
+balanced again on the extraction of the routed tree (runs/clock_tree.rst,
+section 16). Its first layout run took the core skew to 0.452 ns at the clock
+skew stage, but left hold at -0.069 ns at the fast corner after the last ECO
+round, and was stopped; the flow now runs the clock stages ahead of the ECO
+rounds, and the second run is in progress (runs/release_2_1.rst). Release 2.1
+is not made until that run signs off.
+
 Release 1.1 (commit 00bc56f) is the signed-off release for chip assembly
 until release 2.0 is signed off. Release 1.0 (commit 704bd65) is signed off
 as well (runs/signoff.rst, section 5).
@@ -138,7 +149,7 @@ that record it.
 
 | Item | Effect | Recorded in |
 |---|---|---|
-| Core clock skew | 0.791 ns against the 0.6 ns target on release 2.0's final views (0.447 ns after the tree stage, on placement estimates), because tree nets with pins below and above the central SRAMs run round the macros' ends; the clock sinks stage now moves such loads, which gave 0.635 ns on a trial, still a miss, and no layout run has used it; the chip's timing must take the block's own figures, and release 2.0 is not signed off until it is met | runs/release_2_0.rst, section 4; runs/clock_tree.rst, section 15; signoff/pending |
+| Core clock skew | 0.791 ns against the 0.6 ns target on release 2.0's final views (0.447 ns after the tree stage, on placement estimates), because tree nets with pins below and above the central SRAMs run round the macros' ends; the chip's timing must take the block's own figures, and release 2.0 is not signed off. Release 2.1's flow balances the tree again on the routed tree's extraction, which gave 0.452 ns at that stage of its first run | runs/release_2_0.rst, section 4; runs/clock_tree.rst, sections 15 and 16; runs/release_2_1.rst; signoff/pending |
 | Transmit line rate | With frames waiting, the store selects the next frame only when the last one's transmit time, with its 1,000 ns allowance, has run out, so port A leaves mean gaps of 100.8, 99.0 and 302.1 rmii_clk cycles with 46-, 500- and 1,492-byte packets (88.5%, 97.8% and 96.1% of line rate, `make line_rate` on release 2.0), against the 48 cycles of the IEEE 802.3 gap. `make line_rate` measures it and fails | doc/design_review.rst, section 3 |
 | Pending gate list change | A frame is held at a pending change even where the new list would keep its class open | doc/design_review.rst, section 2 (case C5) |
 | Change-time search | A cycle start less than 59 x (TSN_STEP - 8 ns) + 1 ns beyond the request plus 512 ns (21 ns at the reset step) can be passed over for the next one; with TSN_STEP above 8.5 ns the longest search can end after the change time; a base more than 2^58 cycle times back (cycle times of 64 ns or less) is not caught up | doc/interface.rst, section 2.6 |
