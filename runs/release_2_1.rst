@@ -105,6 +105,13 @@ ns). The shift misses are clock gate enables and an egress list address in
 chained subtrees. The round's repair read its estimate for the request nets,
 which put the worst at +0.008 ns, and stopped.
 
+The load repair stage changed 2 cells, and the final views were written.
+``scripts/clock_report.tcl`` on them (own extraction, slow corner) gave core_clk
+2.376 to 2.827 ns, a skew of 0.452 ns, with the lane figures of the table
+above. The sign-off command on these views, outside ``make signoff``
+(``signoff run signoff/spey_gw.toml -j 4`` with its own output folder), is
+recorded in section 5.
+
 4 Change for run B
 ==================
 
