@@ -303,6 +303,18 @@ foreach net [$block getNets] {
 }
 puts "cts: [split_fanout $clock_tree_nets] twin clock buffers, [split_fanout $scan_enable_nets] twin scan enable buffers for the fanout limit"
 
+# Twins share their buffer's input, so a mux root can pass the fanout limit
+# (u_rmii_clock_mux drove ten root buffers in release 2.1's first run). Its
+# loads then go behind root buffers of their own, in groups by place.
+foreach mux {u_rmii_clock_mux.u_cell u_lane_rx_clock_mux.u_cell u_ctrl_clock_mux.u_cell} {
+  set prefix [lindex [split $mux .] 0]_split
+  set added [split_signal_net [[[$block findInst $mux] findITerm X] getNet] $cts_root_buffer $fanout_limit $prefix]
+  for {set index 0} {$index < $added} {incr index} {
+    [$block findNet ${prefix}_net_$index] setSigType CLOCK
+  }
+  puts "cts: $mux drives $added split buffers"
+}
+
 detailed_placement
 
 # ----------------------------------------------------------------------------
