@@ -121,3 +121,61 @@ what the chains change, and the third round reads the second's database. The
 clock skew stage also delays ctrl_clk by as much as its chains move the core
 mean on placement estimates. Run B continues run A's clone from the clock
 sinks stage with run A's stages up to the detailed route.
+
+5 Sign-off command on run A's views
+===================================
+
+``signoff run signoff/spey_gw.toml -j 4`` ran on run A's final views with its
+own output folder, outside ``make signoff``, while run B used the rest of the
+machine. By the time of this record it had given:
+
+==============================================  ======  ==================================================
+Check                                           Result  Figure or note
+==============================================  ======  ==================================================
+design, size, structure, placement, macros      pass    14, 2, 7, 3 and 19 items
+equiv, bench, coverage                          pass    6, 20 and 3 items
+crossings                                       pass    17 of 17 items with the crossing list of e76fb5a
+lvs, drc, antenna, routing, grid                pass    13, 3, 1, 6 and 7 items
+parasitics, corners, power                      pass    3, 15 and 7 items
+sdc, constrained, exceptions                    pass    34, 26 and 3 items
+electrical                                      fail    fanout: u_rmii_clock_mux.u_cell drives 10 pins
+                                                        (at most 8) in every mode and corner
+slack                                           fail    hold -0.069 ns func, -0.051 ns shift, -0.018 ns
+                                                        capture, fast corner (section 3)
+clocks                                          fail    clock pin slew 172 ps (at most 150 ps, typical),
+                                                        u_rmii_b.u_tx_fifo.rd_gray[2], 3 of 9,347 pins
+==============================================  ======  ==================================================
+
+The remaining checks had not finished. The fanout miss comes from the tree
+stage: the tree builder gave the RMII root buffer a clone that drives more than
+eight leaves, and the twins that the stage adds for the fanout limit share the
+clone's input, which is the clock mux's output. From commit 1aeb2d7 a mux
+output over the limit gets root buffers of its own; on run A's placement the
+tree stage then gives u_rmii_clock_mux two of them. The RMII clock pin slew was
+not traced.
+
+6 Runs B and C
+==============
+
+Run B is run A's clone continued from the clock sinks stage with the flow of
+3046fa9 (the clock stages ahead of the ECO rounds). It keeps run A's tree, so it
+still carries the RMII fanout miss. Its ECO rounds read back:
+
+=========  ======  =====================  =====================
+Stage      Setup   Hold, fast (func)      Hold, fast (shift)
+=========  ======  =====================  =====================
+before 1   +0.007  -0.118                 -0.304
+after 1    -0.039  +0.036                 +0.036
+after 2    +0.155  +0.036                 +0.036
+after 3    +0.155  +0.045                 +0.045
+=========  ======  =====================  =====================
+
+(setup at the slow corner in func). The reordering lets the first round
+repair the hold that the balance chains make. Run B's clock skew stage read
+2.186 to 2.842 ns on the flow's extraction and delayed ctrl_clk by 0.189 ns
+with two cells against a core shift of 0.165 ns on placement estimates.
+
+Run C is ``make signoff`` from the tree stage with commit 1aeb2d7, in a clean
+clone whose stages up to the placement were copied from run A's (the same
+sources and settings; the clone's file times were set so that make kept
+them). It had reached the global route at the time of this record.

@@ -506,6 +506,16 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 0
      - 3,616,680
+   * - release 2.1 run B
+     - run A's clone from the clock sinks stage, clock stages ahead of the ECO
+       rounds (3046fa9); runs/release_2_1.rst, section 6
+     - third ECO round (read-back); RMII root fanout miss kept from run A's tree
+     - +0.155
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give

@@ -132,11 +132,14 @@ core halves of the lane and RMII crossings and the AXI slave's handshake
 cleared on their own clock's edges, and the RMII sent-frame count across an
 RMII reset; doc/design_review.rst, section 4) and a clock tree that is
 balanced again on the extraction of the routed tree (runs/clock_tree.rst,
-section 16). Its first layout run took the core skew to 0.452 ns at the clock
-skew stage, but left hold at -0.069 ns at the fast corner after the last ECO
-round, and was stopped; the flow now runs the clock stages ahead of the ECO
-rounds, and the second run is in progress (runs/release_2_1.rst). Release 2.1
-is not made until that run signs off.
+section 16). Its first layout run gave a core skew of 0.452 ns on its final
+views, but the sign-off command failed there on hold (-0.069 ns at the fast
+corner, left by the last ECO round), on the fanout of the RMII clock mux and on
+the clock pin slew of three RMII registers. The flow now runs the clock stages
+ahead of the ECO rounds, which in a second run ended at +0.045 ns of hold, and
+gives a clock mux over the fanout limit root buffers of its own; a third run
+with both is in progress (runs/release_2_1.rst). Release 2.1 is not made until
+a run signs off.
 
 Release 1.1 (commit 00bc56f) is the signed-off release for chip assembly
 until release 2.0 is signed off. Release 1.0 (commit 704bd65) is signed off
