@@ -171,7 +171,8 @@ after 3    +0.155  +0.045                 +0.045
 =========  ======  =====================  =====================
 
 (setup at the slow corner in func). The reordering lets the first round
-repair the hold that the balance chains make. Run B's clock skew stage read
+repair the hold that the balance chains make. Run B went on to its final views
+and was in the sign-off command at the time of this record. Run B's clock skew stage read
 2.186 to 2.842 ns on the flow's extraction and delayed ctrl_clk by 0.189 ns
 with two cells against a core shift of 0.165 ns on placement estimates.
 
