@@ -134,6 +134,69 @@ foreach move $moves {
   puts [format "clock_sinks: %s from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] [$from getName] $far [$to getName] $near]
 }
 
+# Root twins. A clock mux's root buffer and its twins (flow/cts.tcl) stand
+# together and take their loads in strips from west to east. On the east edge
+# the RMII root's buffers drove 72 loads spread over 570 um of height, and in
+# release 2.1's first run three RMII B registers 370 um from them had 172 ps of
+# clock slew at the typical corner (limit 150). Where a load of such a group
+# (one root with twins, one input net) lies farther than clock_root_reach from
+# its buffer, the group's loads are shared out again in groups by place,
+# within the fanout limit, and each buffer stands at the centre of its share.
+# A share beyond the group's buffers gets a buffer of the same master.
+set root_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*_clock_mux_root_\d+)(_twin_\d+)?$} [$inst getName] -> base]} {
+    set input [[$inst findITerm A] getNet]
+    dict lappend root_groups "$base [$input getName]" $inst
+  }
+}
+set root_buffers {}
+dict for {key buffers} $root_groups {
+  set loads {}
+  set reach 0
+  foreach buffer $buffers {
+    set output [$buffer findITerm X]
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set reach [expr {max($reach, [distance $output $iterm])}]
+      }
+    }
+  }
+  if {[llength $buffers] < 2 || $reach <= $clock_root_reach} continue
+  set shares [location_groups $loads $fanout_limit 1e9]
+  set buffers [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $buffers]
+  set base [lindex $key 0]
+  set input [[[lindex $buffers 0] findITerm A] getNet]
+  while {[llength $buffers] < [llength $shares]} {
+    set index [llength $buffers]
+    set buffer [odb::dbInst_create $block [[lindex $buffers 0] getMaster] ${base}_share_$index]
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${base}_share_net_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    lappend buffers $buffer
+  }
+  if {[llength $buffers] > [llength $shares]} {
+    error "clock_sinks: $base has [llength $buffers] buffers for [llength $shares] shares of its loads"
+  }
+  foreach buffer $buffers share $shares {
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm $share {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lassign [group_centre $share] x y
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    dict set touched [$output getName] $output
+    lappend root_buffers $buffer
+  }
+  dict set touched [$input getName] $input
+  puts [format "clock_sinks: %s on %s: %d loads up to %.0f um away shared among %d buffers by place" \
+    $base [$input getName] [llength $loads] $reach [llength $shares]]
+}
+
 # Port buffers, placed inside the core next to the pin; only they move in
 # the legalization
 set port_buffers {}
@@ -153,9 +216,9 @@ foreach {port_name master} $clock_port_buffers {
   dict set touched [$buffer_net getName] $buffer_net
   puts [format "clock_sinks: %s buffered by %s_port_0 (%s) at %.1f %.1f" $port_name $port_name $master $x $y]
 }
-if {[llength $port_buffers]} {
-  legalize_only $port_buffers
-  foreach inst $port_buffers {
+if {[llength $port_buffers] || [llength $root_buffers]} {
+  legalize_only [concat $port_buffers $root_buffers]
+  foreach inst [concat $port_buffers $root_buffers] {
     puts "clock_sinks: [$inst getName] legalized at [lmap value [$inst getLocation] { expr {$value / double($dbu)} }]"
   }
 }

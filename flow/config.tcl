@@ -246,6 +246,9 @@ set clock_sink_masters  sg13g2_*df*
 # and whose driver's clock arrives within this window (ns) of the old one's
 set clock_sink_detour   100
 set clock_sink_window   0.1
+# A clock mux's root buffer and its twins whose loads reach farther than this
+# (um, Manhattan) share their loads out again by place (flow/clock_sinks.tcl)
+set clock_root_reach    200
 
 # Core subtrees whose sinks all arrive early on the extraction of the routed
 # tree are delayed by chains of balance_buffer until every sink lies within
