@@ -113,19 +113,19 @@ Figure                          Value                           Source
 ==============================  ==============================  ===========================================
 Stream contexts (STREAM_COUNT)  32, the lowest value of its     rtl/spey_gw.sv
                                 range of 32 to 64
-Scan flops                      9,330 (7,753 core, 1,182 lane,  Release 2.0 run, scan chains
-                                395 slow)                       (runs/release_2_0.rst)
+Scan flops                      9,329 (7,751 core, 1,182 lane,  Release 2.1 run, scan chains
+                                396 slow)                       (runs/release_2_1.rst)
 Core flops of the stream CAM    1,600 (50 an entry)             Counted in rtl/spey_frer_cam.sv
 Macro pins tied to constants    1,298                           Counted in the port maps of
                                                                 rtl/spey_sram_*.sv and their instances
-Cells after synthesis           68,656                          Release 2.0 run, synth_domains.rpt
-Cells as placed, fill left out  86,095 with the 8 macros        Release 2.0 run (runs/release_2_0.rst)
+Cells after synthesis           68,656                          Release 2.1 run, sign-off size check
+Cells as placed, fill left out  87,031 with the 8 macros        Release 2.1 run (runs/release_2_1.rst)
 ==============================  ==============================  ===========================================
 
 The register count sets the size. Every register except those of the clock
 controllers and their reset synchronizers is a scan flop, and the 16 chains of
 at most 600 flops, each within one test clock domain, leave 13 chains and
-7,800 flops to the core domain. The core domain holds 7,753, which leaves 47.
+7,800 flops to the core domain. The core domain holds 7,751, which leaves 49.
 Scan replaces each register with its scan twin, so it adds no cell per
 register, only a buffer at each of the 16 scan outputs.
 

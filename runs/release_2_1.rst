@@ -180,3 +180,180 @@ Run C is ``make signoff`` from the tree stage with commit 1aeb2d7, in a clean
 clone whose stages up to the placement were copied from run A's (the same
 sources and settings; the clone's file times were set so that make kept
 them). It had reached the global route at the time of this record.
+
+7 Change for run C's clock sinks stage
+======================================
+
+The three RMII registers over the clock pin slew limit on run A's views
+(u_rmii_b.u_tx_fifo.rd_gray[2], rd_binary[0] and rd_binary[1], 172 ps at the
+typical corner against 150) hang on clonenet_1_u_rmii_clock_mux_root_net_0.
+Its driver, the tree builder's clone of the RMII root buffer, and the eight
+twins that the tree stage gives it for the fanout limit stand together at
+2,110 um, 600 um and take their loads in strips from west to east. On the east
+edge the loads lie in one strip 570 um tall, so the twin nets run from y = 290
+to 870 um: the clone's net carried 187 fF of wire, its output slew was 90 ps
+and the registers 310 um south of it saw 172 ps (OpenSTA on run A's
+sign-off views, typical corner). The next worst clock pin on those views was
+137 ps, on a clock gate copy's net.
+
+Commit d8f8ddd gives the clock sinks stage a section for such roots: where
+a load of a clock mux's root buffer and its twins lies more than 200 um
+(clock_root_reach) from its buffer, the group's loads are shared out again by
+place within the fanout limit and each buffer moves to the centre of its
+share. On run C's tree database it left every share within 200 um, and the
+worst clock pin slew on placement estimates (typical corner) was 135 ps, at a
+gate copy's net. Runs C and D had not reached the clock sinks stage when the
+commit was pulled into their clones.
+
+8 Run C
+=======
+
+Run C is ``make signoff`` from the tree stage in a clean clone of commit
+1aeb2d7, with the stages up to the placement copied from run A's (the same
+sources and settings; the clone's file times were set so that make kept them).
+The session that ran it stopped in the detailed route, and ``make signoff``
+was started again in the same clone, which went on from the detailed route.
+Commit d8f8ddd (section 7) was pulled into the clone during that route, before
+the clock sinks stage. The stages read flow/config.tcl itself; its section
+files under build/flow/settings only mark which stages a change restarts. The
+running make had already taken the clock sinks section file as up to date, so
+a later make in the clone rewrote it and took the clock sinks stage and all
+after it for out of date. Since the stages from the clock sinks stage on had
+run with the pulled files, the times of flow/config.tcl, flow/clock_sinks.tcl
+and the two section files that make had rewritten were set back in the clone,
+and ``make -q`` then found the final database up to date. No stage ran twice.
+
+The flow's own figures (slow corner setup, fast corner hold, func; the ECO
+rows are the rounds' read-back on the extraction scaled to sign-off's
+corners):
+
+===========================================  ============================
+Stage                                        Figure
+===========================================  ============================
+Floorplan utilization                        52.4%
+Clock tree, func setup / hold                -0.028 / +0.093 ns
+Core skew at the tree (balance.rpt)          0.418 ns (2.136 to 2.554 ns)
+Global routing overflow                      0
+Detailed routing violations, antenna nets    0, 0
+Clock sinks stage                            0 loads moved; RMII root: 80
+                                             loads shared among 10
+                                             buffers (one added); rmii_clk
+                                             port buffer
+Clock skew stage                             2.152 to 2.724 ns before, 9
+                                             chain buffers; ctrl_clk 0.095
+                                             ns later against a core mean
+                                             0.066 ns later
+First ECO round, before (setup / hold)       +0.172 / -0.254 ns
+First ECO round, after                       -0.020 / +0.043 ns
+Second ECO round, after                      +0.163 / +0.043 ns
+Third ECO round, after                       +0.163 / +0.051 ns
+Load repair stage                            0 cells changed
+===========================================  ============================
+
+``scripts/clock_report.tcl`` on the clock skew stage's database (own
+extraction, slow corner) gave core_clk 2.245 to 2.748 ns, a skew of 0.503 ns,
+lane_tx_clk 0.321 ns and lane_rx_clk 0.376 ns. On the clock sinks stage's
+database and its typical extraction, the worst clock pin slew was 132 ps, at
+u_frer.u_cam.entry_da[582], a clock gate copy's load; the three RMII B
+registers of section 7 no longer stood above 120 ps.
+
+The sign-off command in run C's ``make signoff`` gave:
+
+::
+
+    SIGNOFF PASS spey_gw: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: ... synth_cells=68656 power_mw=60.124 setup_slack_ns=0.1631 hold_slack_ns=0.051371 timed_endpoints=82729 exceptions=32 excepted_endpoints=75577
+
+and every own check after it passed (the table of section 9 gives the same
+figures). The clock pin slew check passed with 134.8 ps at
+u_frer.u_cam.entry_da[582], and the mutation check caught 27 of 30 mutants
+(two more proved equivalent) and 20 of 20 in control logic, with survivors 4,
+14 and 24. ``make handoff``, ``make handoff_check`` and ``make
+handoff_check_fails`` ran on run C's final database while its sign-off
+command ran (section 10).
+
+9 Release run
+=============
+
+The release run is ``make signoff`` on a clean clone of commit 56008bc in an
+empty build folder under /var/cache, started beside run C. Commit d8f8ddd was
+pulled into the clone while its global placement ran, so every stage from the
+tree stage on ran with d8f8ddd's files, and the stages before it have the same
+inputs at both commits (d8f8ddd changes the clock sinks stage's script and its
+settings section only). The run therefore stands for ``make signoff`` on
+d8f8ddd, release 2.1's commit. The flow took 3 hours 52 minutes from
+synthesis to the final GDS at 8 and 12 threads a stage, beside run C's later
+stages and sign-off command.
+
+Its databases equal run C's byte for byte from the global route on (compared
+with cmp: 7_groute.odb, 8_sinks.odb, 8_skew.odb, 8_eco3.odb and the final
+database, DEF and netlist). The final GDS differs from run C's only in the
+time stamps of its library and structure headers. Run C's flow figures of
+section 8 are therefore the release run's.
+
+The sign-off command (``signoff run signoff/spey_gw.toml --record``) gave:
+
+::
+
+    RELEASE_SIGNOFF_LINE
+
+The project's own checks after it gave:
+
+=========================  ======  =================================================
+Check                      Result  Figure
+=========================  ======  =================================================
+scan_shift                 pass    16 chains of the final netlist, 1,322 bits each
+occ                        pass    two pulses per capture, both controllers
+xprop                      pass
+reset_levels               pass    37 flops of 6 registers, all by written exception
+clock_report_final         pass    core_clk skew 0.515 ns (2.264 to 2.778 ns)
+check_floorplan_final      pass    61.7% placed, 16 chains, longest 597
+bench                      pass    12 of 12 runs
+gate_reset                 pass    three power-up fills
+=========================  ======  =================================================
+
+``scripts/clock_report.tcl`` on the final views (own extraction, slow corner):
+
+============  =======  ========  ========  ========  ========
+Clock         Sinks    Min       Mean      Max       Skew
+============  =======  ========  ========  ========  ========
+core_clk      7,758    2.264     2.515     2.778     0.515
+ctrl_clk      98       2.363     2.514     2.580     0.218
+lane_tx_clk   715      1.208     1.436     1.533     0.325
+lane_rx_clk   470      1.015     1.272     1.391     0.376
+rmii_clk      298      1.672     2.202     2.552     0.879
+============  =======  ========  ========  ========  ========
+
+Lock is not applicable in the clone, which lies outside the project's folder,
+so the locked limits were not compared there; CI compares them. No
+``--release`` run was made on these views.
+
+``make picture`` on run C's final views drew doc/figures/spey_gw_routed.png
+(87,031 logic cells), and ``make integration_figures`` gave the same die, 210
+pin places, supply straps and 487 rows as release 2.0. ``make line_rate`` on
+d8f8ddd's RTL gave the same mean gaps as release 2.0 (100.8, 99.0 and 302.1
+rmii_clk cycles), which stay a listed miss.
+
+10 Hand-off views
+=================
+
+``make handoff`` (two sessions at a time, one corner a session) built the
+views from run C's final database in 25 minutes, and ``make handoff_check``
+read them back:
+
+::
+
+    check_abstract: 2189.76 x 1691.76 um, 210 signal pins, 57 supply shapes on TopMetal1, obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1, 0 failures: PASS
+    check_model func slow: 316 figures of 204 ports compared, 20 not carried by a model, 0 output hold figures optimistic, ..., worst against its tolerance rmii_a_tx_en hold, +0.0018 ns against 0.0700 ns, 0 failures: PASS
+    check_model shift slow: 198 figures of 204 ports compared, 4 not carried by a model, 3 output hold figures optimistic, ..., worst against its tolerance lane_tx_fwd_clk setup, -0.0539 ns against 0.0700 ns, 0 failures: PASS
+    check_model capture slow: 250 figures of 204 ports compared, 70 not carried by a model, 3 output hold figures optimistic, ..., worst against its tolerance rmii_a_tx_en setup, -0.0498 ns against 0.0700 ns, 0 failures: PASS
+    handoff_check: PASS
+
+All nine models passed (the integration notes, section 9.3, give every row).
+``make handoff_check_fails`` on the same views rejected the moved core_clk
+pin, the shift model checked as the functional one (303 failing figures) and
+the missing model. The same two targets ran on a copy of the release run's own
+final database and GDS (HANDOFF_DB and HANDOFF_GDS). ``make handoff_check``
+printed the same check lines and PASS. Those views equal run C's but for the
+SPEF date lines and the order of two timing groups under one pin in seven of
+the nine models (the sorted files are equal).

@@ -516,6 +516,26 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 0
      - 3,616,680
+   * - release 2.1 run C
+     - run A's stages to placement, ``make signoff`` from the tree stage
+       (1aeb2d7), clock sinks stage of d8f8ddd; runs/release_2_1.rst, section 8
+     - sign-off: SIGNOFF PASS, 28 passed; own checks pass, core skew 0.515 ns
+     - +0.163
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 3,616,680
+   * - release 2.1
+     - ``make signoff`` on a clean clone, d8f8ddd from the tree stage on;
+       runs/release_2_1.rst, section 9
+     - sign-off: SIGNOFF PASS, 28 passed; own checks pass, core skew 0.515 ns
+     - +0.163
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give

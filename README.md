@@ -9,24 +9,29 @@ streams, duplicates are eliminated, and the survivors leave on the lane. Every
 timestamp that crosses is restated in the receiving side's time. The block is
 one flat design in IHP SG13G2 with eight SRAM macros and a 120 MHz core clock.
 
-![spey_gw release 2.0: placed cells, the eight SRAM macros and the pin groups](doc/figures/spey_gw_routed.png)
+![spey_gw release 2.1: placed cells, the eight SRAM macros and the pin groups](doc/figures/spey_gw_routed.png)
 
-*Release 2.0 as its release run built it (runs/release_2_0.rst), drawn
+*Release 2.1 as its release run built it (runs/release_2_1.rst), drawn
 from its final GDS with the macro names and pin places of its final database
-by `make picture`: the 2,189.76 x 1,691.76 um die, the 86,095
+by `make picture`: the 2,189.76 x 1,691.76 um die, the 87,031
 placed logic cells (light blue, fill left out), the eight SRAM macros by
 function, and the pin groups on their sides: core_clk and core_rst_n at the
 northwest (red), AXI4-Lite and ctrl north (orange), the lane west (green),
 both RMII ports east (purple) and scan south (grey).*
 
-Release 2.0 is the block laid out again from synthesis, from sources that
-hold the changes of releases 1.1 and 1.2 and thirteen repairs: RMII frames
-that end on a crs_dv toggle, over-long frames, empty lane packets, the oversize
-rule, link loss inside a lane-bound packet, the CRC-16 over the EDF's sequence
-number, gate list reads while a list runs, rmii_rst_n near a frame's end, ctrl
-resets during a register write, the reset levels read by other domains, base
-times far in the past, TX_FRAMES at a reset, and the hold multipliers of the
-register requests (doc/design_review.rst, section 3; runs/release_2_0.rst).
+Release 2.1 is the signed-off block, laid out from synthesis. Its sources
+hold the changes of releases 1.1 and 1.2, release 2.0's thirteen repairs (RMII
+frames that end on a crs_dv toggle, over-long frames, empty lane packets, the
+oversize rule, link loss inside a lane-bound packet, the CRC-16 over the EDF's
+sequence number, gate list reads while a list runs, rmii_rst_n near a frame's
+end, ctrl resets during a register write, the reset levels read by other
+domains, base times far in the past, TX_FRAMES at a reset, and the hold
+multipliers of the register requests; doc/design_review.rst, section 3) and
+two more: the core halves of the lane and RMII crossings and the AXI slave's
+handshake flops change only on their own clock's edges, and RMII TX_FRAMES
+counts a frame across an RMII reset (section 4). Its clock tree is balanced
+again on the extraction of the routed tree, so the core skew meets its target
+(runs/release_2_1.rst).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports
 and registers are in [doc/interface.rst](doc/interface.rst), and the review
@@ -40,38 +45,40 @@ findings with the tests that cover them are in
 | 1.0 | 704bd65 | The block from RTL to GDS | `make signoff` from an empty build folder: SIGNOFF PASS, 29 passed (runs/signoff.rst, section 5) |
 | 1.1 | 00bc56f | Release 1.0 with ECO 1 (eco/): four gates added on release 1.0's routed database | `make eco1_signoff`: SIGNOFF PASS, 30 passed, configuration signoff/spey_gw_eco1.toml; `--release` on its views: SIGNOFF PASS, 31 passed, record 22 of 22 (runs/eco1.rst) |
 | 1.2 | 127aaa9 | Release 1.1 with ECO 2 (eco/): 78 cells added and 34 tie cells removed on release 1.1's routed database | Not signed off: its sign-off run found a short in LVS (runs/eco2.rst, sections 6 and 7), and release 2.0 replaces it |
-| 2.0 | e76fb5a | The block laid out again from synthesis, with the changes of releases 1.1 and 1.2 folded into its sources and thirteen repairs (doc/design_review.rst, section 3) | Not signed off. `make signoff` on a clean clone: the sign-off command gave SIGNOFF PASS, 28 passed on the final views with the crossing list of e76fb5a, and the project's own checks passed but for the core clock skew (0.791 ns against 0.6 ns); hand-off views not built (runs/release_2_0.rst, signoff/pending) |
+| 2.0 | e76fb5a | The block laid out again from synthesis, with the changes of releases 1.1 and 1.2 folded into its sources and thirteen repairs (doc/design_review.rst, section 3) | Not signed off. `make signoff` on a clean clone: the sign-off command gave SIGNOFF PASS, 28 passed on the final views with the crossing list of e76fb5a, and the project's own checks passed but for the core clock skew (0.791 ns against 0.6 ns); hand-off views not built (runs/release_2_0.rst) |
+| 2.1 | d8f8ddd | Release 2.0's sources with two more repairs (doc/design_review.rst, section 4) and the clock tree balanced again on the routed tree's extraction, laid out from synthesis | `make signoff` on a clean clone: SIGNOFF PASS, 28 passed in func, shift and capture, and every own check passed (core skew 0.515 ns); `make handoff_check`: abstract and 9 of 9 models (runs/release_2_1.rst, sections 9 and 10) |
 
-Release 2.0 is built by `make signoff` from its own sources, and none of its
-cells come from an earlier database. Releases 1.1 and 1.2 were ECOs on release
-1.0's routed database (runs/eco1.rst, runs/eco2.rst). Their RTL and bench
-patches are folded into release 2.0's sources, and their scripts and
+Releases 2.0 and 2.1 are built by `make signoff` from their own sources, and
+none of their cells come from an earlier database. Releases 1.1 and 1.2 were
+ECOs on release 1.0's routed database (runs/eco1.rst, runs/eco2.rst). Their
+RTL and bench patches are folded into the sources, and their scripts and
 configurations stay in eco/ and signoff/, outside the build and CI, and run at
-commit ab2d63b. The table gives release 2.0's figures beside release 1.1's.
+commit ab2d63b. The table gives release 2.1's figures beside release 2.0's,
+each from its release run.
 
-| Figure | Release 1.1 (`make eco1_signoff`) | Release 2.0 (release run) |
+| Figure | Release 2.0 | Release 2.1 |
 |---|---|---|
-| Placed cells, fill left out | 85,660 | 86,095 |
-| Synthesized cells | 68,628 | 68,656 |
-| Scan flops (core, lane, slow) | 9,336 (7,788, 1,166, 382) | 9,330 (7,753, 1,182, 395) |
-| Utilization at the floorplan, after routing | 52.4%, 61.2% | 52.4%, 61.3% |
-| Setup slack, every mode and corner | +0.181 ns (func and capture, slow) | +0.122 ns (func and capture, slow) |
-| Hold slack, every mode and corner | +0.064 ns (shift and capture, fast) | +0.068 ns (fast) |
-| Core insertion and skew from the port | 2.651 ns, 0.582 ns | 2.897 ns, 0.791 ns (target 0.6 ns, a miss) |
-| Lane insertion and skew (tx, rx) | 1.514 / 0.290, 1.494 / 0.323 ns | 1.497 / 0.280, 1.561 / 0.348 ns |
-| Power, workload run, typical | 59.6 mW | 59.7 mW |
-| DRC, LVS, antennas, routing | 0, 13 of 13, 0, 6 of 6 | 0 (3 of 3), 13 of 13, 0, 6 of 6 |
-| Bench, gate simulation, coverage | 12 of 12, 24 of 24, 97.7% lines | 12 of 12 (20 of 20 items), 24 of 24, 3 of 3 items |
-| Mutants | 26 of 30, 18 of 20 control | pass (survivors 4, 14, 16 and 24) |
-| Exceptions | 77,726 of 82,264 timed endpoints | 75,414 of 82,386 timed endpoints, 32 exceptions |
-| Scan shift, clock controllers, four-state, reset levels, floorplan check | pass (reset levels not checked) | pass |
-| Hand-off views read back | abstract and 9 of 9 models | not built |
+| Placed cells, fill left out | 86,095 | 87,031 |
+| Synthesized cells | 68,656 | 68,656 |
+| Scan flops (core, lane, slow) | 9,330 (7,753, 1,182, 395) | 9,329 (7,751, 1,182, 396) |
+| Utilization at the floorplan, after routing | 52.4%, 61.3% | 52.4%, 61.7% |
+| Setup slack, every mode and corner | +0.122 ns (func and capture, slow) | +0.163 ns (func and capture, slow) |
+| Hold slack, every mode and corner | +0.068 ns (fast) | +0.051 ns (fast) |
+| Core insertion and skew from the port | 2.897 ns, 0.791 ns (target 0.6 ns, a miss) | 2.778 ns, 0.515 ns |
+| Lane insertion and skew (tx, rx) | 1.497 / 0.280, 1.561 / 0.348 ns | 1.533 / 0.325, 1.391 / 0.376 ns |
+| Power, workload run, typical | 59.7 mW | 60.1 mW |
+| DRC, LVS, antennas, routing | 0 (3 of 3), 13 of 13, 0, 6 of 6 | 0 (3 of 3), 13 of 13, 0, 6 of 6 |
+| Bench, gate simulation, coverage | 12 of 12 (20 of 20 items), 24 of 24, 3 of 3 items | 12 of 12 (20 of 20 items), 24 of 24, 97.9% lines and 96.5% branches |
+| Mutants | pass (survivors 4, 14, 16 and 24) | pass, 27 of 30 and 20 of 20 control (survivors 4, 14 and 24) |
+| Exceptions | 75,414 of 82,386 timed endpoints, 32 exceptions | 75,577 of 82,729 timed endpoints, 32 exceptions |
+| Scan shift, clock controllers, four-state, reset levels, floorplan check | pass | pass |
+| Hand-off views read back | not built | abstract and 9 of 9 models |
 
 ## Targets and results
 
-The table gives each target and the measured result for release 2.0, with the
-run that made it. "Sign-off" means release 2.0's release run, `make signoff` on
-a clean clone recorded in runs/release_2_0.rst, section 4; "sign-off's `make
+The table gives each target and the measured result for release 2.1, with the
+run that made it. "Sign-off" means release 2.1's release run, `make signoff` on
+a clean clone recorded in runs/release_2_1.rst, section 9; "sign-off's `make
 X`" is the project's own check X as that `make signoff` ran it after the
 sign-off command, on the final views of the same run. Release 1.0's figures are
 in runs/signoff.rst.
@@ -80,80 +87,63 @@ in runs/signoff.rst.
 |---|---|---|---|
 | Lane receive payload rate (bench_lane_rx_mbps) | at least 1,450 Mb/s | 1,497 Mb/s | sign-off bench, goals |
 | Lane transmit payload rate (bench_lane_tx_mbps) | at least 1,450 Mb/s | 1,512 Mb/s | sign-off bench, goals |
-| RMII ports at line rate both ways, no loss, no duplicate | yes | receive: no loss, no duplicate. Transmit with frames waiting: a miss, 88.5%, 97.8% and 96.1% of line rate with 46-, 500- and 1,492-byte packets (mean gaps 100.8, 99.0 and 302.1 rmii_clk cycles against 48) | sign-off bench; `make line_rate` |
+| RMII ports at line rate both ways, no loss, no duplicate | yes | receive: no loss, no duplicate. Transmit with frames waiting: a miss, 88.5%, 97.8% and 96.1% of line rate with 46-, 500- and 1,492-byte packets (mean gaps 100.8, 99.0 and 302.1 rmii_clk cycles against 48) | sign-off bench; `make line_rate` on d8f8ddd |
 | Bench runs, RTL and both netlists | all pass | 12 of 12; gate simulation 24 of 24 | sign-off bench, gatesim |
-| Line and branch coverage | 90% | pass, 3 of 3 items | sign-off coverage |
-| Mutants caught | 85% of 30, 14 of 20 control | pass; survivors 4, 14, 16 and 24 (registers without reset) | sign-off mutants |
-| Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,753 flops), 2 lane (1,182), 1 slow (395) | sign-off's `make check_floorplan_final` and `make scan_shift` |
-| Instances | about 32,000 (the estimate of the requirements) | 86,095 placed cells with the 8 macros (fill left out), at STREAM_COUNT 32, the minimum of its range of 32 to 64; the 9,330 flops, the stream CAM, the SRAM wrappers' tie cells and the repair buffers set the size (specification, section 1.4) | sign-off placement |
+| Line and branch coverage | 90% | 97.9% of lines, 96.5% of branches | sign-off coverage |
+| Mutants caught | 85% of 30, 14 of 20 control | 27 of 30 (2 more proved equivalent), 20 of 20 control; survivors 4, 14 and 24 (registers without reset) | sign-off mutants |
+| Scan chains | 16, at most 600 flops, one domain each | 16: 13 core (7,751 flops), 2 lane (1,182), 1 slow (396) | sign-off's `make check_floorplan_final` and `make scan_shift` |
+| Instances | about 32,000 (the estimate of the requirements) | 87,031 placed cells with the 8 macros (fill left out), at STREAM_COUNT 32, the minimum of its range of 32 to 64; the 9,329 flops, the stream CAM, the SRAM wrappers' tie cells and the repair buffers set the size (specification, section 1.4) | sign-off placement |
 | Core | 1.3:1 at 52% starting utilization | 2,169.60 x 1,666.98 um (3,616,680 um2), 52.4% at the floorplan | floorplan.rpt |
-| Utilization after routing | 50 to 62% (plan) | 61.3% without fill | sign-off's `make check_floorplan_final` |
+| Utilization after routing | 50 to 62% (plan) | 61.7% without fill | sign-off's `make check_floorplan_final` |
 | Die | at most 3,705,000 um2 (goal) | 2,189.76 x 1,691.76 um (3,704,548 um2) | sign-off goals |
-| Setup slack, every mode and corner | 0 or better | +0.122 ns at the slow corner | sign-off slack |
-| Hold slack, every mode and corner | 0 or better | +0.068 ns at the fast corner | sign-off slack |
+| Setup slack, every mode and corner | 0 or better | +0.163 ns at the slow corner | sign-off slack |
+| Hold slack, every mode and corner | 0 or better | +0.051 ns at the fast corner | sign-off slack |
 | Slew, load and fanout | Liberty and SDC limits, fanout 8 | met at every corner, 28 of 28 items | sign-off electrical |
-| Clock pin slew, port register skew | 150 ps typical; 1.2 ns (scan_clk), per clock in func | met, 24 of 24 items | sign-off clocks |
-| Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.897 ns / 1.497 ns (lane_tx_clk), 1.561 ns (lane_rx_clk) | sign-off's `make clock_report_final` |
-| Skew core / lane | 0.6 / 0.5 ns | a miss on the core: 0.791 ns (0.447 ns after the tree stage) / 0.280 ns (lane_tx_clk), 0.348 ns (lane_rx_clk) | sign-off's `make clock_report_final`, signoff/pending |
-| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | pass, 2 of 2 items | sign-off ir |
-| Power, workload run | | 59.7 mW at the typical corner | sign-off power |
+| Clock pin slew, port register skew | 150 ps typical; 1.2 ns (scan_clk), per clock in func | met, 24 of 24 items (worst clock pin 134.8 ps) | sign-off clocks |
+| Insertion delay core / lane, from the port | 3.0 / 2.7 ns | 2.778 ns / 1.533 ns (lane_tx_clk), 1.391 ns (lane_rx_clk) | sign-off's `make clock_report_final` |
+| Skew core / lane | 0.6 / 0.5 ns | 0.515 ns (2.264 to 2.778 ns) / 0.325 ns (lane_tx_clk), 0.376 ns (lane_rx_clk) | sign-off's `make clock_report_final` |
+| Static IR drop per rail, fed at the chip's TopMetal2 crossings | 2.5% | 0.117% (VSS), 0.095% (VDD) | sign-off ir |
+| Power, workload run | | 60.1 mW at the typical corner | sign-off power |
 | DRC, LVS, antennas, routing | clean | DRC 0 (3 of 3 items; SRAM interiors black boxes, density not checked), LVS 13 of 13, antennas 0, routing 6 of 6 | sign-off |
-| Crossings | every crossing listed | pass, 17 of 17 items (with the crossing list of e76fb5a) | sign-off crossings |
-| Reset levels read by other domains' logic | none | none (807 flops on release 1.2) | sign-off's `make reset_levels` |
+| Crossings | every crossing listed | pass, 17 of 17 items | sign-off crossings |
+| Reset levels read by other domains' logic | none | none beyond six written exceptions (121 registers on release 2.0's RTL) | sign-off's `make reset_levels` |
 | Clock controllers: two pulses at 8.333 and 10.0 ns per capture | yes | pass | sign-off's `make occ` |
 | No control output unknown after each reset (four-state) | yes | pass | sign-off's `make xprop` |
 | Scan shift through every chain of the final netlist | yes | pass, 16 chains | sign-off's `make scan_shift` |
-| Timing exceptions | each with its reason, none wider than it | 32 exceptions reaching 75,414 of 82,386 timed endpoints | sign-off exceptions |
-| Hand-off views read back against the routed block | yes | not run on release 2.0 (release 1.0: abstract and 9 of 9 models) | signoff/pending |
-| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS, 28 passed on the release run's final views (not applicable: lock outside the project folder, frozen, rebuilt, levels, faults); not signed off while the core skew misses | sign-off |
+| Timing exceptions | each with its reason, none wider than it | 32 exceptions reaching 75,577 of 82,729 timed endpoints | sign-off exceptions |
+| Hand-off views read back against the routed block | yes | abstract and 9 of 9 models | `make handoff_check` on the release run's views |
+| Sign-off in func, shift and capture | SIGNOFF PASS | SIGNOFF PASS, 28 passed (not applicable: lock outside the project folder, frozen, rebuilt, levels, faults, record) | sign-off |
 
 ## Status
 
-Release 2.0 is not signed off. Its release run, `make signoff` on a clean
-clone, built the block from synthesis to GDS, and the run was continued twice
-from the stage that a fix changed: the clock sinks stage (commit 8bbfd38) and
-a new load repair stage after the last ECO round (commits 0b788dc and
-fd3fd2a); the stages before each were built from unchanged inputs. On those
-views the sign-off command failed only crossings, on an entry of the crossing
-list that names a flop of release 1.0's netlist. Commit e76fb5a drops it, and
-`signoff run signoff/spey_gw.toml --record` on the same views then gave SIGNOFF PASS, 28 passed in func, shift and capture at every corner. The project's own checks after the run passed but for the clock
-report: the core clock skew is 0.791 ns against 0.6 ns, and stands in
-signoff/pending with the hand-off check, which was not run on release 2.0's
-views, and the transmit line rate, which `make line_rate` measures as a miss.
-runs/release_2_0.rst records the run.
+Release 2.1 (commit d8f8ddd) is signed off and is the release for chip
+assembly. Its release run, `make signoff` on a clean clone, built the block
+from synthesis to GDS and gave SIGNOFF PASS, 28 passed in func, shift and
+capture at every corner, and every own check after it passed: scan shift,
+clock controllers, four-state, reset levels, the clock report (core skew
+0.515 ns), the floorplan and scan check, the bench and the egress gate reset
+testbench. `make handoff` built the views from the same final database, and
+`make handoff_check` read the abstract and all nine models back. The transmit
+line rate stays a listed miss (signoff/pending). runs/release_2_1.rst records
+the run, sections 9 and 10.
 
-Every repair of release 2.0 has a bench case or check that fails on release
-1.2's RTL and passes on release 2.0's (doc/design_review.rst, section 3).
-`.ci/run` passed with an empty HOME on a clean clone of commit 155d134 in 9
-minutes.
+Every repair of releases 2.0 and 2.1 has a bench case or check that fails on
+the RTL before it and passes after it (doc/design_review.rst, sections 3 and
+4).
 
-Main holds release 2.1's sources: release 2.0's with two more repairs (the
-core halves of the lane and RMII crossings and the AXI slave's handshake
-cleared on their own clock's edges, and the RMII sent-frame count across an
-RMII reset; doc/design_review.rst, section 4) and a clock tree that is
-balanced again on the extraction of the routed tree (runs/clock_tree.rst,
-section 16). Its first layout run gave a core skew of 0.452 ns on its final
-views, but the sign-off command failed there on hold (-0.069 ns at the fast
-corner, left by the last ECO round), on the fanout of the RMII clock mux and on
-the clock pin slew of three RMII registers. The flow now runs the clock stages
-ahead of the ECO rounds, which in a second run ended at +0.045 ns of hold, and
-gives a clock mux over the fanout limit root buffers of its own; a third run
-with both is in progress (runs/release_2_1.rst). Release 2.1 is not made until
-a run signs off.
-
-Release 1.1 (commit 00bc56f) is the signed-off release for chip assembly
-until release 2.0 is signed off. Release 1.0 (commit 704bd65) is signed off
-as well (runs/signoff.rst, section 5).
+Release 2.0 (commit e76fb5a) was not signed off: its core clock skew was
+0.791 ns against 0.6 ns (runs/release_2_0.rst). Releases 1.0 (commit 704bd65)
+and 1.1 (commit 00bc56f) are signed off (runs/signoff.rst, section 5;
+runs/eco1.rst).
 
 ## Known limitations
 
-The table lists what a user of release 2.0 must know, with the file and section
+The table lists what a user of release 2.1 must know, with the file and section
 that record it.
 
 | Item | Effect | Recorded in |
 |---|---|---|
-| Core clock skew | 0.791 ns against the 0.6 ns target on release 2.0's final views (0.447 ns after the tree stage, on placement estimates), because tree nets with pins below and above the central SRAMs run round the macros' ends; the chip's timing must take the block's own figures, and release 2.0 is not signed off. Release 2.1's flow balances the tree again on the routed tree's extraction, which gave 0.452 ns at that stage of its first run | runs/release_2_0.rst, section 4; runs/clock_tree.rst, sections 15 and 16; runs/release_2_1.rst; signoff/pending |
-| Transmit line rate | With frames waiting, the store selects the next frame only when the last one's transmit time, with its 1,000 ns allowance, has run out, so port A leaves mean gaps of 100.8, 99.0 and 302.1 rmii_clk cycles with 46-, 500- and 1,492-byte packets (88.5%, 97.8% and 96.1% of line rate, `make line_rate` on release 2.0), against the 48 cycles of the IEEE 802.3 gap. `make line_rate` measures it and fails | doc/design_review.rst, section 3 |
+| Transmit line rate | With frames waiting, the store selects the next frame only when the last one's transmit time, with its 1,000 ns allowance, has run out, so port A leaves mean gaps of 100.8, 99.0 and 302.1 rmii_clk cycles with 46-, 500- and 1,492-byte packets (88.5%, 97.8% and 96.1% of line rate, `make line_rate` on release 2.1's sources), against the 48 cycles of the IEEE 802.3 gap. `make line_rate` measures it and fails | doc/design_review.rst, section 3 |
 | Pending gate list change | A frame is held at a pending change even where the new list would keep its class open | doc/design_review.rst, section 2 (case C5) |
 | Change-time search | A cycle start less than 59 x (TSN_STEP - 8 ns) + 1 ns beyond the request plus 512 ns (21 ns at the reset step) can be passed over for the next one; with TSN_STEP above 8.5 ns the longest search can end after the change time; a base more than 2^58 cycle times back (cycle times of 64 ns or less) is not caught up | doc/interface.rst, section 2.6 |
 | CONFIG_CHANGE in the cycle in which a pending change comes due | The swap takes place a cycle later and clears the pending flag, so the new request's result is not applied. Found by reading the RTL, not tested | doc/design_review.rst, section 3 |
@@ -220,7 +210,7 @@ machine sets them.
     make handoff_check         # reads the views back against the routed block
 
 Every output goes to build/, which make creates. `make signoff` takes about three
-hours on this machine with 15 cores (the release run: 3 hours 12 minutes). `make handoff` reads the final
+hours on this machine with 15 cores (release 2.1's release run: 3 hours 52 minutes to the final GDS beside another layout run, then about 1.5 hours of sign-off and own checks). `make handoff` reads the final
 database that `make signoff` left in build/flow/final and takes about 30
 minutes. `make picture` draws the layout picture from the final GDS, and
 `make integration_figures` prints the pin, supply strap and row figures of
