@@ -202,8 +202,8 @@ a load of a clock mux's root buffer and its twins lies more than 200 um
 place within the fanout limit and each buffer moves to the centre of its
 share. On run C's tree database it left every share within 200 um, and the
 worst clock pin slew on placement estimates (typical corner) was 135 ps, at a
-gate copy's net. Runs C and D had not reached the clock sinks stage when the
-commit was pulled into their clones.
+gate copy's net. Run C and the release run (section 9) had not reached the clock
+sinks stage when the commit was pulled into their clones.
 
 8 Run C
 =======
@@ -295,7 +295,13 @@ The sign-off command (``signoff run signoff/spey_gw.toml --record``) gave:
 
 ::
 
-    RELEASE_SIGNOFF_LINE
+    SIGNOFF PASS spey_gw: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: ... synth_cells=68656 cell_area_um2=1.4286e+06 power_mw=60.124 setup_slack_ns=0.1631 hold_slack_ns=0.051371 timed_endpoints=82729 exceptions=32 excepted_endpoints=75577
+
+Its report equals run C's in every figure, item and verdict but for the run
+times and the paths of its output folder. runs/signoff.csv holds the figures
+that its ``--record`` wrote. The sign-off command took 57 minutes and the own
+checks 7, so ``make signoff`` took 4 hours 57 minutes in all.
 
 The project's own checks after it gave:
 
@@ -357,3 +363,15 @@ final database and GDS (HANDOFF_DB and HANDOFF_GDS). ``make handoff_check``
 printed the same check lines and PASS. Those views equal run C's but for the
 SPEF date lines and the order of two timing groups under one pin in seven of
 the nine models (the sorted files are equal).
+
+11 Open items and checks not made
+=================================
+
+``make line_rate`` stays a listed miss in signoff/pending (the transmit gaps
+of section 9). No ``signoff run signoff/spey_gw.toml --release`` was made on
+release 2.1's views, and the locked limits were compared by CI
+(``signoff lock`` in the project's folder passed) and not in the clones.
+``.ci/run`` passed with an empty HOME on a clean clone of commit dbc6c73, the
+first commit of these records, in 561 seconds (the sign-off command's lock,
+design, bench, coverage and mutant checks, the flow to global placement with
+its early sign-off, and the project's CI checks).

@@ -129,7 +129,8 @@ the run, sections 9 and 10.
 
 Every repair of releases 2.0 and 2.1 has a bench case or check that fails on
 the RTL before it and passes after it (doc/design_review.rst, sections 3 and
-4).
+4). `.ci/run` passed with an empty HOME on a clean clone of commit dbc6c73 in
+9 minutes.
 
 Release 2.0 (commit e76fb5a) was not signed off: its core clock skew was
 0.791 ns against 0.6 ns (runs/release_2_0.rst). Releases 1.0 (commit 704bd65)
@@ -210,7 +211,7 @@ machine sets them.
     make handoff_check         # reads the views back against the routed block
 
 Every output goes to build/, which make creates. `make signoff` takes about three
-hours on this machine with 15 cores (release 2.1's release run: 3 hours 52 minutes to the final GDS beside another layout run, then about 1.5 hours of sign-off and own checks). `make handoff` reads the final
+hours on this machine with 15 cores (release 2.1's release run: 4 hours 57 minutes, of which 3 hours 52 minutes to the final GDS beside another layout run). `make handoff` reads the final
 database that `make signoff` left in build/flow/final and takes about 30
 minutes. `make picture` draws the layout picture from the final GDS, and
 `make integration_figures` prints the pin, supply strap and row figures of
