@@ -134,6 +134,8 @@ module spey_gw #(
   logic rmii_up_core;
   logic lane_half_core_n;
   logic rmii_half_core_n;
+  logic rmii_up_rmii;
+  logic rmii_half_rmii_n;
   logic core_up_ctrl;
   logic ctrl_up_ctrl;
   logic slave_rst_n;
@@ -231,33 +233,51 @@ module spey_gw #(
     .rst_n_out (core_down_ctrl_n)
   );
 
-  // Far-domain levels on core_clk
-  // Each flop samples a down level that clears at once, so it falls at the
-  // first or second core_clk edge after the far reset asserts. That is no later
-  // than a Gray pointer that the far reset clears reaches the core through its
-  // two stages. The core halves of the lane and RMII crossings clear from these
-  // levels, and the logic that the far reset leaves running reads them, so both
-  // change only on core_clk edges.
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      lane_up_core <= 1'b0;
-      rmii_up_core <= 1'b0;
-    end else begin
-      lane_up_core <= lane_down_core_n;
-      rmii_up_core <= rmii_down_core_n;
-    end
-  end
+  // Sampled reset levels
+  // Each one-stage synchronizer samples a synchronized reset that clears at
+  // once, so its level falls at the first or second edge of its clock after
+  // that reset asserts. On core_clk that is no later than a Gray pointer that
+  // the far reset clears reaches the core through its two stages. The core
+  // halves of the lane and RMII crossings clear from the far levels, and the
+  // logic that the far reset leaves running reads them; the RMII transmitters
+  // clear from the RMII level on rmii_clk, and the AXI slave's handshake flops
+  // from the ctrl level on ctrl_clk. So each changes only on its own clock's
+  // edges.
+  spey_sync #(.STAGES(1)) u_lane_up_core (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (lane_down_core_n),
+    .q     (lane_up_core)
+  );
+
+  spey_sync #(.STAGES(1)) u_rmii_up_core (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rmii_down_core_n),
+    .q     (rmii_up_core)
+  );
 
   assign lane_half_core_n = test_mode ? lane_down_core_n : lane_up_core;
   assign rmii_half_core_n = test_mode ? rmii_down_core_n : rmii_up_core;
 
-  // The AXI slave's handshake flops clear on the ctrl_clk edge that samples the
-  // ctrl reset, so that the master and the core's request toggle see one ready
-  // value at each edge. The sampling flop needs no reset because ctrl_clk runs
-  // while the reset is held.
-  always_ff @(posedge clk_ctrl) begin
-    ctrl_up_ctrl <= rst_ctrl_n;
-  end
+  // The core reset clears the RMII level at once, as it clears the RMII
+  // transmitters themselves
+  spey_sync #(.STAGES(1)) u_rmii_up_rmii (
+    .clk   (clk_rmii),
+    .rst_n (core_down_rmii_n),
+    .d     (rst_rmii_n),
+    .q     (rmii_up_rmii)
+  );
+
+  assign rmii_half_rmii_n = test_mode ? rst_rmii_n : rmii_up_rmii;
+
+  // ctrl_clk runs while the ctrl reset is held, so the ctrl level needs no reset
+  spey_sync #(.STAGES(1)) u_ctrl_up_ctrl (
+    .clk   (clk_ctrl),
+    .rst_n (1'b1),
+    .d     (rst_ctrl_n),
+    .q     (ctrl_up_ctrl)
+  );
 
   assign slave_rst_n = test_mode ? rst_ctrl_n : ctrl_up_ctrl;
 
@@ -797,6 +817,7 @@ module spey_gw #(
     .clk_core         (clk_core),
     .rst_rmii_n       (rst_rmii_n),
     .core_down_rmii_n (core_down_rmii_n),
+    .rmii_up_rmii_n   (rmii_half_rmii_n),
     .rst_core_n       (rst_core_n),
     .rmii_up_core_n   (rmii_half_core_n),
     .rmii_rxd         (rmii_a_rxd),
@@ -830,6 +851,7 @@ module spey_gw #(
     .clk_core         (clk_core),
     .rst_rmii_n       (rst_rmii_n),
     .core_down_rmii_n (core_down_rmii_n),
+    .rmii_up_rmii_n   (rmii_half_rmii_n),
     .rst_core_n       (rst_core_n),
     .rmii_up_core_n   (rmii_half_core_n),
     .rmii_rxd         (rmii_b_rxd),

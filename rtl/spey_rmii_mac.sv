@@ -7,6 +7,7 @@ module spey_rmii_mac (
   input  logic        clk_core,
   input  logic        rst_rmii_n,
   input  logic        core_down_rmii_n,
+  input  logic        rmii_up_rmii_n,
   input  logic        rst_core_n,
   input  logic        rmii_up_core_n,
 
@@ -48,11 +49,16 @@ module spey_rmii_mac (
   localparam int          ERROR_COUNT_WIDTH = 16;
 
   logic rmii_reset_n;
+  logic tx_reset_n;
   logic core_reset_n;
 
   // Both halves of every crossing are held in reset while either domain is. The
-  // core half clears on the core_clk edge that samples the RMII reset.
+  // core half clears on the core_clk edge that samples the RMII reset, and the
+  // transmitter with the RMII half of its FIFO on the rmii_clk edge that
+  // samples it, since the sent-frame toggle that reads the transmitter runs on
+  // the core reset alone.
   assign rmii_reset_n = rst_rmii_n & core_down_rmii_n;
+  assign tx_reset_n   = rmii_up_rmii_n & core_down_rmii_n;
   assign core_reset_n = rst_core_n & rmii_up_core_n;
 
   // ==========================================================================
@@ -168,7 +174,7 @@ module spey_rmii_mac (
     .wr_data  ({mac_tx_last, mac_tx_data}),
     .wr_full  (tx_fifo_full),
     .rd_clk   (clk_rmii),
-    .rd_rst_n (rmii_reset_n),
+    .rd_rst_n (tx_reset_n),
     .rd_valid (tx_fifo_valid),
     .rd_data  (tx_fifo_data),
     .rd_ready (tx_fifo_pop)
@@ -176,7 +182,7 @@ module spey_rmii_mac (
 
   spey_rmii_tx u_tx (
     .clk        (clk_rmii),
-    .rst_n      (rmii_reset_n),
+    .rst_n      (tx_reset_n),
     .fifo_valid (tx_fifo_valid),
     .fifo_data  (tx_fifo_data),
     .fifo_pop   (tx_fifo_pop),

@@ -63,13 +63,12 @@ module reset_levels_good (
   end
 
   // Crossing half cleared from the far reset as sampled on clk, read locally
-  always_ff @(posedge clk or negedge rst_sync_n) begin
-    if (!rst_sync_n) begin
-      far_edge <= 1'b0;
-    end else begin
-      far_edge <= far_down_n;
-    end
-  end
+  spey_sync #(.STAGES(1)) u_far_edge (
+    .clk   (clk),
+    .rst_n (rst_sync_n),
+    .d     (far_down_n),
+    .q     (far_edge)
+  );
 
   assign half_rst_n = rst_sync_n & (test_mode ? far_down_n : far_edge);
 

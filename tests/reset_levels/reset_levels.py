@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# reset_levels.py  Reset levels read by other resets' flops
+# reset_levels.py  Reset levels read by the flops that a reset leaves running
 # ============================================================================
 # Usage: reset_levels.py NETLIST.json TOP [EXCEPTIONS]
 
@@ -9,9 +9,9 @@ import sys
 
 SYNC_MODULE = "spey_reset_sync"
 
-# Flops that sample one bit at an edge and pass it through a synchronizer: the
-# stages of spey_sync and the source toggle of spey_pulse_sync
-SAMPLING_FLOPS = {"spey_sync": ("stage1", "q"), "spey_pulse_sync": ("src_toggle",)}
+# The stages of the synchronizer wrapper, the only flops that may take a value
+# that changes between their clock's edges
+SAMPLING_FLOPS = {"spey_sync": ("stage1", "q")}
 
 # Flop ports by role. AD is the value that an asynchronous load sets, so it
 # counts as neither reset nor data.
@@ -75,6 +75,7 @@ def main():
     for name, port in module["ports"].items():
         for bit in port["bits"]:
             port_names[bit] = name
+    level_inputs = [set(port_names.get(bit, "?") for bit in reset_bits) for _, reset_bits in levels]
 
     # --------------------------------------------------------------------------
     # Levels carried forward through logic
@@ -106,6 +107,14 @@ def main():
             if same and (port in ("A", "B") or (port == "S" and cell["type"] == "$bwmux")):
                 return [connections["Y"][position]]
         return [bit for bit in result if isinstance(bit, int)]
+
+    sampling_bits = set()
+    for name, cell in cells.items():
+        module_name = cell["attributes"].get("module", "").split("$")[0] if cell["type"] == "$scopeinfo" else ""
+        for register in SAMPLING_FLOPS.get(module_name, ()):
+            # A register that constant folding removed has no flop to exempt
+            net = module["netnames"].get("%s.%s" % (clean(name), register), {"bits": []})
+            sampling_bits.update(bit for bit in net["bits"] if isinstance(bit, int))
 
     # A flop that a level clears carries that level on its outputs, since it
     # changes between edges when the level asserts
@@ -167,6 +176,22 @@ def main():
                     if cell["port_directions"].get(port) == "input":
                         for bit in cell["connections"].get(port, []):
                             own |= mask.get(bit, 0)
+            # A register that a sampled level clears can take a wrong value at
+            # the edge before that level falls, from flops that the same reset
+            # clears at once, and passes their levels on to its readers
+            edge_inputs = set()
+            for port in RESET_PORTS:
+                for bit in cell["connections"].get(port, []):
+                    for index in range(len(levels)):
+                        if edge.get(bit, 0) >> index & 1:
+                            edge_inputs |= level_inputs[index]
+            if edge_inputs and not set(flop_outputs(cell)) <= sampling_bits:
+                for port in DATA_PORTS:
+                    if cell["port_directions"].get(port) == "input":
+                        for bit in cell["connections"].get(port, []):
+                            for index in range(len(levels)):
+                                if mask.get(bit, 0) >> index & 1 and level_inputs[index] <= edge_inputs:
+                                    own |= 1 << index
             if not own:
                 continue
             for out in flop_outputs(cell):
@@ -230,24 +255,29 @@ def main():
         print("  level  %-24s %-12s %s" % (path, " ".join(sorted(port_names.get(bit, "?") for bit in reset_bits)),
                                           min(outside, key=len) if outside else "(not used)"))
 
-    sampling_bits = set()
-    for name, cell in cells.items():
-        module_name = cell["attributes"].get("module", "").split("$")[0] if cell["type"] == "$scopeinfo" else ""
-        for register in SAMPLING_FLOPS.get(module_name, ()):
-            # A register that constant folding removed has no flop to exempt
-            net = module["netnames"].get("%s.%s" % (clean(name), register), {"bits": []})
-            sampling_bits.update(bit for bit in net["bits"] if isinstance(bit, int))
 
-    level_inputs = [set(port_names.get(bit, "?") for bit in reset_bits) for _, reset_bits in levels]
-
+    # An offender either reads a flop that another reset clears at once, which
+    # changes between its edges when that reset asserts, or samples a reset
+    # level itself outside the synchronizer wrapper. A flop that one reset
+    # leaves running is checked the same whether or not the flop it reads is on
+    # its own clock. A register without reset passes on what it reads to its
+    # readers, which are checked in its place, unless it samples a level.
     offenders = []
     for name, cell in sorted(cells.items()):
         if not is_sequential(cell):
             continue
-        if set(flop_outputs(cell)) <= sampling_bits or not has_reset(cell):
+        # The stages of the synchronizer wrappers and of the reset synchronizers
+        outputs_of_cell = set(flop_outputs(cell))
+        if outputs_of_cell <= sampling_bits or outputs_of_cell <= set(level_of_bit):
             continue
         connections = cell["connections"]
         directions = cell["port_directions"]
+        sampled = 0
+        for bit in connections.get("D", []) if directions.get("D") == "input" else []:
+            if bit in level_of_bit:
+                sampled |= 1 << level_of_bit[bit]
+        if not has_reset(cell) and not sampled:
+            continue
         own = 0
         for port in RESET_PORTS:
             for bit in connections.get(port, []):
@@ -257,12 +287,12 @@ def main():
             if directions.get(port) != "input":
                 continue
             for bit in connections.get(port, []):
-                # A sampling stage that takes the level itself sees one value at an edge
                 if port == "D" and bit in level_of_bit:
                     continue
                 read |= mask.get(bit, 0)
         # Levels of one reset input assert together, so a flop that any of
-        # them clears is cleared at the same time as what it reads
+        # them clears, at once or from a level sampled on an edge, is cleared
+        # within an edge of what it reads
         cleared = own
         for port in RESET_PORTS:
             for bit in connections.get(port, []):
@@ -274,11 +304,11 @@ def main():
         for index in range(len(levels)):
             if level_inputs[index] <= own_inputs:
                 read &= ~(1 << index)
-        if read & ~own:
+        if read & ~own or sampled:
             target = [bit for port, bits in connections.items() if directions[port] == "output" for bit in bits]
             label = clean(cell["parameters"].get("MEMID", "")) if cell["type"] == "$memwr_v2" else \
                 wire_name(name, target)
-            offenders.append((label, max(len(target), 1), read & ~own, own))
+            offenders.append((label, max(len(target), 1), (read & ~own) | sampled, own, sampled))
 
     # Written exceptions, one register and its reason a line
     exceptions = {}
@@ -290,20 +320,21 @@ def main():
                     exceptions[register] = reason.strip()
 
     failed = []
-    for label, width, foreign, own in offenders:
+    for label, width, foreign, own, sampled in offenders:
         verdict = "EXCEPT" if label in exceptions else "FAIL  "
-        print("%s %-44s %3d  reads %-64s reset by %s" % (verdict, label, width, names(foreign, label),
-                                                         names(own) or "an edge level"))
+        print("%s %-44s %3d  %s %-64s reset by %s" % (verdict, label, width,
+                                                    "samples" if sampled else "reads", names(foreign, label),
+                                                    names(own) or "an edge level or none"))
         if label in exceptions:
             print("       %s" % exceptions[label])
         else:
             failed.append(width)
-    for register in sorted(set(exceptions) - set(label for label, _, _, _ in offenders)):
+    for register in sorted(set(exceptions) - set(offender[0] for offender in offenders)):
         print("FAIL   exception %s matches no register that reads another reset's level" % register)
         failed.append(0)
-    print("reset_levels: %d registers, %d flops read a reset level of another synchronizer, %d of them by exception"
-          % (len(offenders), sum(width for _, width, _, _ in offenders),
-             sum(width for label, width, _, _ in offenders if label in exceptions)))
+    print("reset_levels: %d registers, %d flops read a reset level that does not clear them or sample one outside a synchronizer, %d of them by exception"
+          % (len(offenders), sum(offender[1] for offender in offenders),
+             sum(offender[1] for offender in offenders if offender[0] in exceptions)))
     return 1 if failed else 0
 
 

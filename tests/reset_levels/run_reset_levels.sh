@@ -1,6 +1,6 @@
 #!/bin/bash
 # ============================================================================
-# run_reset_levels.sh  Reset levels in other domains' logic, from the RTL
+# run_reset_levels.sh  Reset levels read by the logic that a reset leaves running, from the RTL
 # ============================================================================
 # Usage: run_reset_levels.sh BUILD_DIR TOP FILE...
 build=$1

@@ -16,6 +16,7 @@ module tb_spey_rmii_mac;
   logic        clk_core = 1'b0;
   logic        rst_rmii_n = 1'b0;
   logic        core_down_rmii_n = 1'b0;
+  logic        rmii_up_rmii_n = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        rmii_down_core_n = 1'b0;
 
@@ -58,6 +59,15 @@ module tb_spey_rmii_mac;
   assign rmii_rx_er  = loopback ? 1'b0 : phy_rx_er;
 
   always #(RMII_HALF) clk_rmii = ~clk_rmii;
+
+  // The RMII level as the top's one-stage synchronizer gives it
+  always @(posedge clk_rmii or negedge core_down_rmii_n) begin
+    if (!core_down_rmii_n) begin
+      rmii_up_rmii_n <= 1'b0;
+    end else begin
+      rmii_up_rmii_n <= rst_rmii_n;
+    end
+  end
 
   initial begin
     #3.1;
