@@ -91,6 +91,40 @@ gate_reset:
 	  case "$$last" in PASS*) grep -q "^ERROR" $$log && status=1 ;; *) status=1 ;; esac; \
 	done; exit $$status
 
+# One frame's sent-frame count with rmii_rst_n asserted in the gap after it, and
+# the transmitter's state cleared 0.3 ns after its count, as the netlist's
+# reset delays can (tests/cases/tb_spey_rmii_tx_done_reset.sv). It passes only
+# on its PASS line. tx_done_reset_fails runs it on release 2.1's MAC
+# (tests/fixtures/release_2_1), which must count the frame twice with the reset
+# 0.1 and 0.2 ns before the edge and once with it 5 ns before.
+TX_DONE_TB      := tests/cases/tb_spey_rmii_tx_done_reset.sv
+TX_DONE_SOURCES := rtl/spey_rmii_tx.sv rtl/spey_rmii_rx.sv rtl/spey_async_fifo.sv rtl/spey_sync.sv rtl/spey_pulse_sync.sv
+TX_DONE_BUILD   := $(BUILD)/tx_done_reset
+
+define tx_done_build
+	@rm -rf $(TX_DONE_BUILD)/$(1) && mkdir -p $(TX_DONE_BUILD)/$(1)
+	@verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ENUMVALUE -DFUNCTIONAL $(3) \
+	  --top-module tb_spey_rmii_tx_done_reset --Mdir $(TX_DONE_BUILD)/$(1) -o tb $(TX_DONE_TB) $(2) $(TX_DONE_SOURCES) \
+	  > $(TX_DONE_BUILD)/$(1)/build.log 2>&1 || { grep -m5 "%Error" $(TX_DONE_BUILD)/$(1)/build.log; echo "tx_done_reset: build failed"; exit 1; }
+	@timeout 120 $(TX_DONE_BUILD)/$(1)/tb > $(TX_DONE_BUILD)/$(1)/run.log 2>&1; grep -E "^(reset|ERROR|PASS|FAIL)" $(TX_DONE_BUILD)/$(1)/run.log
+endef
+
+.PHONY: tx_done_reset tx_done_reset_fails
+
+tx_done_reset:
+	$(call tx_done_build,current,rtl/spey_rmii_mac.sv,)
+	@grep -q "^PASS tb_spey_rmii_tx_done_reset: 0 errors" $(TX_DONE_BUILD)/current/run.log
+
+tx_done_reset_fails:
+	$(call tx_done_build,release_2_1,tests/fixtures/release_2_1/spey_rmii_mac.sv,-DRELEASE_2_1)
+	@log=$(TX_DONE_BUILD)/release_2_1/run.log; \
+	grep -q "^FAIL tb_spey_rmii_tx_done_reset: 2 errors" $$log \
+	  && grep -q "^reset 0.1 ns before the edge, 5 cycles into the gap: TX_FRAMES rose by 2" $$log \
+	  && grep -q "^reset 0.2 ns before the edge, 5 cycles into the gap: TX_FRAMES rose by 2" $$log \
+	  && grep -q "^reset 5.0 ns before the edge, 5 cycles into the gap: TX_FRAMES rose by 1" $$log \
+	  || { echo "tx_done_reset_fails: release 2.1's MAC did not count the frame twice at 0.1 and 0.2 ns"; exit 1; }
+	@echo "tx_done_reset_fails: release 2.1's MAC counted the frame twice, as expected"
+
 # ============================================================================
 # Protocol models (outside CI)
 # ============================================================================
@@ -112,7 +146,8 @@ ci:
 
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
-	$(MAKE) bench gate_reset occ xprop xprop_fails reset_levels reset_levels_fails adder_depth adder_depth_fails
+	$(MAKE) bench gate_reset occ xprop xprop_fails reset_levels reset_levels_fails tx_done_reset tx_done_reset_fails \
+	  adder_depth adder_depth_fails
 
 ci_layout:
 	$(MAKE) $(FLOW_BUILD)/5_1_global.odb
@@ -122,7 +157,7 @@ ci_layout:
 # The whole sign-off from the sources: the layout to GDS, the sign-off command
 # in every mode and corner and the project's own checks on the final views.
 # Every check runs to its end, and the target fails if any of them failed.
-OWN_CHECKS := scan_shift occ xprop reset_levels clock_report_final check_floorplan_final bench gate_reset
+OWN_CHECKS := scan_shift occ xprop reset_levels tx_done_reset clock_report_final check_floorplan_final bench gate_reset
 
 signoff:
 	$(MAKE) gds netlist

@@ -567,3 +567,78 @@ false answer reaches the slave. ``make reset_levels`` lists the six registers
 as written exceptions with the reason for each (s_axi_bvalid, s_axi_rvalid,
 slave_idle, answer_rdata, answer_error and irq). The reasons are argued from the
 RTL. No bench run asserts core_rst_n at the edge where one of them loads.
+
+5 Defects repaired in release 2.2
+=================================
+
+Two causes of the kind that D14 repaired remained in release 2.1. Both were
+found by reading the RTL and the netlist's register-to-register paths, which
+zero-delay simulation cannot show. Each is repaired at its cause in release
+2.2. ``make reset_levels`` fails on release 2.1's sources on exactly five
+flops, the two sent-frame toggles and the three samplers, and passes on
+release 2.2's; ``make reset_levels_fails`` runs it on release 2.1's top, RMII
+MAC and synchronizer (tests/fixtures/release_2_1) and expects that result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D16
+     - The sent-frame toggle of each MAC (u_tx_done_sync.src_toggle), which
+       only the core reset resets, read the transmitter's frame_done decode
+       of state and count, which rmii_rst_n cleared at once. With rmii_rst_n
+       asserted in the interframe gap just before an rmii_clk edge, and the
+       clear of count reaching the decode before that of state, the decode
+       could read 1 at the edge and count the frame a second time in
+       TX_FRAMES, or leave the toggle metastable.
+     - Medium
+     - The transmitter and the RMII half of its FIFO clear from
+       u_rmii_up_rmii, a one-stage synchronizer on rmii_clk of the
+       synchronized rmii_rst_n, so they change only on rmii_clk edges. The
+       receivers still clear at once (specification, section 7.3).
+     - ``make reset_levels``, which now checks every flop that a reset leaves
+       running, on its own clock too, and follows what a flop cleared from a
+       sampled level reads; ``make reset_levels_fails`` with a toggle that
+       reads far flops cleared at once, directly and through a sequencer
+       cleared on an edge; ``make tx_done_reset``, a simulation of the MAC in
+       which the transmitter's state clears 0.3 ns after its count, with
+       rmii_rst_n 0.1, 0.2 and 5 ns before an rmii_clk edge 5 cycles into the
+       gap: TX_FRAMES rises by 1 each time, and ``make tx_done_reset_fails``
+       sees release 2.1's MAC count the frame twice at 0.1 and 0.2 ns.
+   * - D17
+     - The three flops that sampled the far reset levels on core_clk
+       (lane_up_core, rmii_up_core) and the ctrl reset on ctrl_clk
+       (ctrl_up_ctrl) were written in the top level outside the
+       synchronizer wrapper, though each resolves an asynchronous assertion,
+       so the constraints, the flow and the crossing checks did not know them
+       as synchronizers.
+     - Low
+     - Each is a spey_sync instance with one stage (u_lane_up_core,
+       u_rmii_up_core, u_ctrl_up_ctrl). One stage keeps the edges of release
+       2.1, so the core levels still fall no later than a Gray pointer that
+       the far reset clears, and the AXI slave's figures stand (specification,
+       sections 7.1 and 7.3).
+     - ``make reset_levels``, which fails a flop outside spey_sync that
+       samples a reset level, and ``make reset_levels_fails`` with such a
+       sampler.
+
+With the wider check, request_toggle of the register crossing, which the core
+reset alone resets, reads the ready that slave_idle makes; slave_idle clears on
+the ctrl_clk edge that samples the ctrl reset and at the edge before can read
+the valid flops that the ctrl reset clears at once. ``make reset_levels`` lists
+it as a seventh written exception, with the reason argued from the RTL: each of
+those flops falls once and only one is set at a time, so slave_idle takes a
+value it would have with the reset on either side of the edge, and the AXI
+master holds its valid signals low in reset. No bench run asserts ctrl_rst_n at
+that edge.
+
+Interface 3.6 gave the first access after a ctrl reset as accepted from the
+fourth ctrl_clk edge. With the slave's handshake flops released one ctrl_clk
+edge after the synchronized ctrl reset, the ready outputs rise at the fifth
+edge after a ctrl reset and at the fourth after a core reset. Interface 3.6 and
+specification 7.3 now give those figures; the design did not change.

@@ -648,8 +648,10 @@ The outcomes in the first cycles after a reset are listed below.
      - Bench run
    * - Access in the first cycle after a reset
      - AXI ready outputs stay low while ctrl or core is in reset, from the second
-       ctrl_clk edge after core_rst_n falls. After a ctrl or core reset ends, the
-       first access is accepted from the fourth ctrl_clk edge and answered. An
+       ctrl_clk edge after core_rst_n falls. After a core reset ends the ready
+       outputs rise at the fourth ctrl_clk edge, and after a ctrl reset ends at
+       the fifth, so an access offered from the first edge is accepted at the
+       fifth or the sixth, and answered. An
        access that the core had taken when ctrl_rst_n was asserted completes with
        its own address and data, and no register changes because of the reset.
      - ``reset_ctrl`` (case ctrl_write), ``reset_core``, ``registers``

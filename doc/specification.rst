@@ -511,7 +511,9 @@ the two are timed as synchronous. A ctrl request reaches the core as a toggle, s
 the core takes it once although it sees it for two cycles. Its address, data and
 write flag load only while no request is outstanding, so they hold from the toggle
 until the answer. Every other pair of clocks is asynchronous, and its crossings
-are two-flop synchronizers or Gray-coded FIFOs.
+are two-flop synchronizers or Gray-coded FIFOs. Inside a clock domain, four
+one-stage synchronizers sample the synchronized resets that logic on that clock
+must see on its edges (section 7.3).
 
 7.2 Modes
 ---------
@@ -531,15 +533,27 @@ reset when either side's reset is asserted, except the register crossing, whose
 request flops and toggles are reset by core_rst_n alone, and the count of sent RMII
 frames, which crosses on core_rst_n alone.
 
-Logic that one reset leaves running sees another domain's reset only on its own
-clock edges, so that all its flops see one value at an edge. A flop on core_clk
-samples the synchronized lane_rst_n and rmii_rst_n. Its level falls at the first or
-second core_clk edge after the reset is asserted, which is no later than a Gray
-pointer cleared by that reset reaches the core. The core halves of the lane and RMII
-crossings are cleared from this level, and the converter reads it. In the same way
-a flop on ctrl_clk samples the synchronized ctrl_rst_n, and the AXI slave's
-handshake flops are cleared from it. In test mode every reset pin is driven from
-its reset port.
+Logic that one reset leaves running sees that reset only on its own clock edges,
+so that all its flops see one value at an edge. Four one-stage synchronizers
+(spey_sync with one stage) each sample a synchronized reset that is asserted at
+once, and each level falls at the first or second edge of its clock after the
+reset is asserted and rises one edge after the synchronized reset is released:
+
+- u_lane_up_core and u_rmii_up_core, on core_clk, sample the synchronized
+  lane_rst_n and rmii_rst_n. The core halves of the lane and RMII crossings are
+  cleared from these levels, and the converter reads them. With one stage the
+  level falls no later than a Gray pointer cleared by that reset reaches the
+  core through its two stages.
+- u_rmii_up_rmii, on rmii_clk, samples the synchronized rmii_rst_n. Both RMII
+  transmitters and the RMII halves of their transmit FIFOs are cleared from it,
+  since the toggle that carries each sent frame to the core is reset by
+  core_rst_n alone and reads the transmitter.
+- u_ctrl_up_ctrl, on ctrl_clk, samples the synchronized ctrl_rst_n, and the AXI
+  slave's handshake flops are cleared from it.
+
+Each is timed as a register of its clock, and resolves within the time that its
+readers' paths leave of the clock period. In test mode every reset pin is driven
+from its reset port.
 
 The effect of each reset alone is given below.
 
@@ -556,15 +570,18 @@ ctrl_rst_n   The AXI slave returns to reset. Its valid outputs go low at once an
              ready outputs at the first or second ctrl_clk edge. No register changes.
              An access already passed to the core completes with its own address and
              data, and its answer is discarded. The slave accepts again after that
-             answer, and no earlier than the fourth ctrl_clk edge after the release.
+             answer; with none outstanding, its ready outputs rise at the fifth
+             ctrl_clk edge after the release.
 lane_rst_n   The lane logic and the lane-bound queue return to reset, the link goes down
              and re-initializes with the far end. The converter sees the reset through
              the sampled level within two core_clk edges. The lane packet being
              received is abandoned and its egress space freed. An Ethernet frame being
              written to the lane-bound buffer is lost and its pending mark cleared.
-rmii_rst_n   Both MACs and the core halves of their FIFOs return to reset. A frame being
-             received is abandoned, and frames arriving during the reset are ignored. On
-             each port the frame whose header the framer has started is cut: its
+rmii_rst_n   Both MACs and the core halves of their FIFOs return to reset. The receivers
+             clear at once, and the transmitters at the first or second rmii_clk edge
+             after rmii_rst_n is asserted. A frame being received is abandoned, and
+             frames arriving during the reset are ignored. On each port the frame
+             whose header the framer has started is cut: its
              entries are read out and its blocks freed as for a sent frame, and it
              counts in the egress port's TX_FRAMES but not in the MAC's. A frame
              whose last dibit has left txd counts in both. Every other frame stays

@@ -17,6 +17,7 @@ module tb_spey_rmii_mac;
   logic        rst_rmii_n = 1'b0;
   logic        core_down_rmii_n = 1'b0;
   logic        rmii_up_rmii_n = 1'b0;
+  logic        rmii_up_core_n = 1'b0;
   logic        rst_core_n = 1'b0;
   logic        rmii_down_core_n = 1'b0;
 
@@ -60,7 +61,15 @@ module tb_spey_rmii_mac;
 
   always #(RMII_HALF) clk_rmii = ~clk_rmii;
 
-  // The RMII level as the top's one-stage synchronizer gives it
+  // The RMII levels as the top's one-stage synchronizers give them
+  always @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      rmii_up_core_n <= 1'b0;
+    end else begin
+      rmii_up_core_n <= rmii_down_core_n;
+    end
+  end
+
   always @(posedge clk_rmii or negedge core_down_rmii_n) begin
     if (!core_down_rmii_n) begin
       rmii_up_rmii_n <= 1'b0;
