@@ -2,7 +2,11 @@
 // reset_levels_good.sv  Far domain's reset sampled on the local clock
 // ============================================================================
 
-module reset_levels_good (
+// SAMPLER_OUTSIDE = 1 samples the far level for the crossing half with a flop
+// of its own instead of the synchronizer wrapper (reset_levels_sampler_bad)
+module reset_levels_good #(
+  parameter bit SAMPLER_OUTSIDE = 0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic far_rst_n,
@@ -63,12 +67,23 @@ module reset_levels_good (
   end
 
   // Crossing half cleared from the far reset as sampled on clk, read locally
-  spey_sync #(.STAGES(1)) u_far_edge (
-    .clk   (clk),
-    .rst_n (rst_sync_n),
-    .d     (far_down_n),
-    .q     (far_edge)
-  );
+  if (SAMPLER_OUTSIDE) begin : g_outside
+    // A flop that resolves the far reset's assertion outside a synchronizer
+    always_ff @(posedge clk or negedge rst_sync_n) begin
+      if (!rst_sync_n) begin
+        far_edge <= 1'b0;
+      end else begin
+        far_edge <= far_down_n;
+      end
+    end
+  end else begin : g_wrapper
+    spey_sync #(.STAGES(1)) u_far_edge (
+      .clk   (clk),
+      .rst_n (rst_sync_n),
+      .d     (far_down_n),
+      .q     (far_edge)
+    );
+  end
 
   assign half_rst_n = rst_sync_n & (test_mode ? far_down_n : far_edge);
 
@@ -87,5 +102,21 @@ module reset_levels_good (
       copied <= half;
     end
   end
+
+endmodule
+
+// The same logic with the sampler outside the wrapper
+module reset_levels_sampler_bad (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic far_rst_n,
+  input  logic test_mode,
+  input  logic request,
+  output logic taken,
+  output logic held,
+  output logic copied
+);
+
+  reset_levels_good #(.SAMPLER_OUTSIDE(1)) u_case (.*);
 
 endmodule
