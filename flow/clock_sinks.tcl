@@ -33,12 +33,33 @@ if {![dict size $levels]} {
   error "clock_sinks: no leaf net of the tree builder's naming"
 }
 
+# A leaf whose loads all lie farther than clock_sink_distance from its buffer
+# keeps them, and the buffer moves to their centre. Release 2.2's first run
+# moved four of the five loads of such an RMII leaf, 411 to 507 um from its
+# buffer, to other leaves, and the fifth alone on 499 um of wire broke the
+# antenna ratio, which a clock net may not mend with a diode.
+set far_leaves [dict create]
+dict for {level nets} $levels {
+  foreach net $nets {
+    set driver [leaf_driver $net]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $loads]} continue
+    set nearest_load [tcl::mathfunc::min {*}[lmap iterm $loads { distance $driver $iterm }]]
+    if {$nearest_load > $clock_sink_distance && [[$driver getInst] findITerm A] ne "NULL"} {
+      dict set far_leaves [$net getName] $net
+      puts [format "clock_sinks: %s keeps its %d loads, the nearest %.0f um from its buffer %s, which moves to them" \
+        [$net getName] [llength $loads] $nearest_load [[$driver getInst] getName]]
+    }
+  }
+}
+
 # A leaf keeps at least one of its loads, and a leaf that takes loads stays
 # within the fanout limit with every move counted
 set moves {}
 set load_change [dict create]
 dict for {level nets} $levels {
   foreach net $nets {
+    if {[dict exists $far_leaves [$net getName]]} continue
     set driver [leaf_driver $net]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || ![string match $clock_sink_masters [[[$iterm getInst] getMaster] getName]]} continue
@@ -51,7 +72,7 @@ dict for {level nets} $levels {
       set best ""
       set nearest $clock_sink_distance
       foreach other $nets {
-        if {$other eq $net || [loads_after $other] >= $fanout_limit} continue
+        if {$other eq $net || [loads_after $other] >= $fanout_limit || [dict exists $far_leaves [$other getName]]} continue
         set near [distance [leaf_driver $other] $iterm]
         if {$near < $nearest} {
           set best $other
@@ -100,6 +121,13 @@ set moved_iterms {}
 foreach move $moves {
   lappend moved_iterms [lindex $move 0]
 }
+foreach net [dict values $far_leaves] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend moved_iterms $iterm
+    }
+  }
+}
 set crossing [crossing_moves $clock_sink_detour $clock_sink_window $moved_iterms clock_sinks]
 set crossing_moves [llength $crossing]
 lappend moves {*}$crossing
@@ -132,6 +160,20 @@ foreach move $moves {
   dict set touched [$from getName] $from
   dict set touched [$to getName] $to
   puts [format "clock_sinks: %s from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] [$from getName] $far [$to getName] $near]
+}
+
+# Buffers of far leaves, at the centre of their loads
+set leaf_buffers {}
+foreach net [dict values $far_leaves] {
+  set buffer [[leaf_driver $net] getInst]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  lassign [group_centre $loads] x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set input [[$buffer findITerm A] getNet]
+  dict set touched [$net getName] $net
+  dict set touched [$input getName] $input
+  lappend leaf_buffers $buffer
 }
 
 # Root twins. A clock mux's root buffer and its twins (flow/cts.tcl) stand
@@ -216,9 +258,9 @@ foreach {port_name master} $clock_port_buffers {
   dict set touched [$buffer_net getName] $buffer_net
   puts [format "clock_sinks: %s buffered by %s_port_0 (%s) at %.1f %.1f" $port_name $port_name $master $x $y]
 }
-if {[llength $port_buffers] || [llength $root_buffers]} {
-  legalize_only [concat $port_buffers $root_buffers]
-  foreach inst [concat $port_buffers $root_buffers] {
+if {[llength $port_buffers] || [llength $root_buffers] || [llength $leaf_buffers]} {
+  legalize_only [concat $port_buffers $root_buffers $leaf_buffers]
+  foreach inst [concat $port_buffers $root_buffers $leaf_buffers] {
     puts "clock_sinks: [$inst getName] legalized at [lmap value [$inst getLocation] { expr {$value / double($dbu)} }]"
   }
 }
