@@ -34,21 +34,39 @@ if {![dict size $levels]} {
 }
 
 # A leaf whose loads all lie farther than clock_sink_distance from its buffer
-# keeps them, and the buffer moves to their centre. Release 2.2's first run
-# moved four of the five loads of such an RMII leaf, 411 to 507 um from its
-# buffer, to other leaves, and the fifth alone on 499 um of wire broke the
-# antenna ratio, which a clock net may not mend with a diode.
+# and within clock_sink_distance of each other keeps them, and the buffer
+# moves to their centre. Moving all but the last would leave that one alone on
+# a long wire over the antenna ratio, which a clock net may not mend with a
+# diode.
+proc load_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [centre $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc far_cluster {net loads} {
+  global clock_sink_distance
+  if {![llength $loads] || [[[leaf_driver $net] getInst] findITerm A] eq "NULL"} {
+    return 0
+  }
+  set driver [leaf_driver $net]
+  set nearest [tcl::mathfunc::min {*}[lmap iterm $loads { distance $driver $iterm }]]
+  expr {$nearest > $clock_sink_distance && [load_span $loads] <= $clock_sink_distance}
+}
+
 set far_leaves [dict create]
 dict for {level nets} $levels {
   foreach net $nets {
-    set driver [leaf_driver $net]
     set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {![llength $loads]} continue
-    set nearest_load [tcl::mathfunc::min {*}[lmap iterm $loads { distance $driver $iterm }]]
-    if {$nearest_load > $clock_sink_distance && [[$driver getInst] findITerm A] ne "NULL"} {
+    if {[far_cluster $net $loads]} {
       dict set far_leaves [$net getName] $net
-      puts [format "clock_sinks: %s keeps its %d loads, the nearest %.0f um from its buffer %s, which moves to them" \
-        [$net getName] [llength $loads] $nearest_load [[$driver getInst] getName]]
+      puts [format "clock_sinks: %s keeps its %d loads, which lie together far from its buffer %s" \
+        [$net getName] [llength $loads] [[[leaf_driver $net] getInst] getName]]
     }
   }
 }
@@ -145,6 +163,32 @@ foreach {pin_name net_name} $clock_sink_moves {
   }
   set from [$iterm getNet]
   lappend moves [list $iterm $from $to [distance [leaf_driver $from] $iterm] [distance [leaf_driver $to] $iterm]]
+}
+
+# A leaf left only with loads that lie together far from its buffer, such as
+# the last load of a leaf whose other far loads moved, takes its buffer to them
+set moved_out [dict create]
+set moved_in [dict create]
+foreach move $moves {
+  lassign $move iterm from to
+  dict lappend moved_out [$from getName] $iterm
+  dict lappend moved_in [$to getName] $iterm
+}
+dict for {level nets} $levels {
+  foreach net $nets {
+    set name [$net getName]
+    if {[dict exists $far_leaves $name]} continue
+    set out [expr {[dict exists $moved_out $name] ? [dict get $moved_out $name] : {}}]
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && $iterm ni $out ? $iterm : [continue]} }]
+    if {[dict exists $moved_in $name]} {
+      lappend loads {*}[dict get $moved_in $name]
+    }
+    if {[far_cluster $net $loads]} {
+      dict set far_leaves $name $net
+      puts [format "clock_sinks: %s is left with %d loads that lie together far from its buffer %s" \
+        $name [llength $loads] [[[leaf_driver $net] getInst] getName]]
+    }
+  }
 }
 
 # ----------------------------------------------------------------------------
