@@ -113,13 +113,13 @@ Figure                          Value                           Source
 ==============================  ==============================  ===========================================
 Stream contexts (STREAM_COUNT)  32, the lowest value of its     rtl/spey_gw.sv
                                 range of 32 to 64
-Scan flops                      9,329 (7,751 core, 1,182 lane,  Release 2.1 run, scan chains
-                                396 slow)                       (runs/release_2_1.rst)
+Scan flops                      9,330 (7,751 core, 1,182 lane,  Release 2.2 run, scan chains
+                                397 slow)                       (runs/release_2_2.rst)
 Core flops of the stream CAM    1,600 (50 an entry)             Counted in rtl/spey_frer_cam.sv
 Macro pins tied to constants    1,298                           Counted in the port maps of
                                                                 rtl/spey_sram_*.sv and their instances
-Cells after synthesis           68,656                          Release 2.1 run, sign-off size check
-Cells as placed, fill left out  87,031 with the 8 macros        Release 2.1 run (runs/release_2_1.rst)
+Cells after synthesis           68,892                          Release 2.2 run, sign-off size check
+Cells as placed, fill left out  87,043 with the 8 macros        Release 2.2 run (runs/release_2_2.rst)
 ==============================  ==============================  ===========================================
 
 The register count sets the size. Every register except those of the clock
@@ -551,9 +551,10 @@ reset is asserted and rises one edge after the synchronized reset is released:
 - u_ctrl_up_ctrl, on ctrl_clk, samples the synchronized ctrl_rst_n, and the AXI
   slave's handshake flops are cleared from it.
 
-Each is timed as a register of its clock, and resolves within the time that its
-readers' paths leave of the clock period. In test mode every reset pin is driven
-from its reset port.
+Each is timed as a register of its clock, and the setup or recovery slack of its
+readers' paths is its time to settle: at least 3.6 ns in func at the slow corner
+(``make sampler_slack`` on release 2.2's sign-off views). In test mode every
+reset pin is driven from its reset port.
 
 The effect of each reset alone is given below.
 

@@ -536,6 +536,34 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 0
      - 3,616,680
+   * - release 2.2, first pass
+     - ``make signoff`` on a clean clone of 4bca7ef; runs/release_2_2.rst,
+       section 3
+     - clock sinks stage: one RMII leaf over the antenna ratio, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 3,616,680
+   * - release 2.2, second pass
+     - 80decd6 from the clock sinks stage on
+     - final views; sign-off clock pin slew 179.7 ps (limit 150), stopped
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 3,616,680
+   * - release 2.2
+     - cd87f09 from the clock sinks stage on; runs/release_2_2.rst, section 4
+     - sign-off: SIGNOFF PASS, 28 passed; own checks pass, core skew 0.434 ns
+     - +0.180
+     - 0
+     - +0.073
+     - 0
+     - 0
+     - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
@@ -548,7 +576,7 @@ in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, eco1.rst, eco2.rst, release_2_0.rst, release_2_1.rst, parasitics.rst, the mutation check
+clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, eco1.rst, eco2.rst, release_2_0.rst, release_2_1.rst, release_2_2.rst, parasitics.rst, the mutation check
 in mutants.rst, the placed utilization in utilization.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures
