@@ -15,18 +15,22 @@ its supply grid ends on TopMetal1, and TopMetal2 is left to the chip. The
 functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
-These notes describe release 2.1, and section 11 gives what it changes for
-the chip against the earlier releases. Release 2.1 is release 2.0's design
-with two reset repairs and a clock tree balanced again on the routed tree's
-extraction, laid out from synthesis with the same floorplan, pin and grid
-scripts. Except for those listed below, the figures of sections 1 to 10 were
-restated from release 2.1's release run (runs/release_2_1.rst), and each names
-its source: ``make integration_figures`` on its final database (die, pins,
-supply straps and rows), the scan chain report of its final netlist, the
-sign-off command's report of that run (build/signoff/spey_gw/report.json) and
-the outputs of its checks, the project's own checks that ``make signoff`` ran
-after it, and the views, built by ``make handoff`` and read back by ``make
-handoff_check``.
+These notes describe release 2.2, and section 11 gives what it changes for
+the chip against the earlier releases. Release 2.2 is release 2.1's design
+with two more reset repairs: the RMII transmitters and the RMII halves of
+their transmit FIFOs clear on the rmii_clk edge that samples the RMII reset,
+and the flops that sample reset levels are one-stage synchronizers. It was
+laid out from synthesis with release 2.1's floorplan, pin, grid and
+constraint scripts and its flow, in which only the clock sinks stage changed
+(a leaf's buffer moves only to far loads that lie together). Except for those
+listed below, the figures of sections 1 to 10 were restated from release
+2.2's release run (runs/release_2_2.rst), and each names its source: ``make
+integration_figures`` on its final database (die, pins, supply straps and
+rows), the scan chain report of its final netlist, the sign-off command's
+report of that run (build/signoff/spey_gw/report.json) and the outputs of its
+checks, the project's own checks that ``make signoff`` ran after it, and the
+views, built by ``make handoff`` from its final database and read back by
+``make handoff_check``.
 
 Two groups of figures were not restated: the analysis figures of section 9.3
 that explain the tolerance, which were traced on earlier views, and the scan
@@ -71,7 +75,7 @@ Every signal pin lies on the block edge, on Metal2 on the north and south edges
 table gives each interface with its side and the span of its pins along that
 edge, measured at the pin centres from the west end of a horizontal edge or
 the south end of a vertical one (``make integration_figures`` on the final
-database of release 2.1's release run, 210 signal ports).
+database of release 2.2's release run, 210 signal ports).
 
 ======================================  ======  =======  ===================
 Ports                                   Side    Layer    Span (um)
@@ -105,8 +109,8 @@ The ready outputs depend combinationally on the valid inputs within the same
 ctrl_clk cycle: s_axi_awready on s_axi_wvalid, s_axi_wready on s_axi_awvalid,
 and s_axi_arready on s_axi_awvalid and s_axi_arvalid. The models carry these
 arcs. Such a path takes the AXI budget of 6.7 ns at each end, and the flat run
-meets it with 2.11 ns to spare in func at the slow corner (s_axi_arvalid to
-s_axi_arready, the flat port figures of release 2.1's views,
+meets it with 2.03 ns to spare in func at the slow corner (s_axi_awvalid to
+s_axi_arready, the flat port figures of release 2.2's views,
 build/handoff/reference/ports_func_slow.txt).
 
 3 Supply
@@ -120,7 +124,7 @@ VDD and VSS are pins of the block on TopMetal1: upright straps 2.2 um wide,
 37.8 um apart, the first VSS strap at x = 28.98 um and the first VDD strap at
 x = 66.78 um, from y = 11.1 um to y = 1,679.0 um on VDD and from y = 10.7 um
 to y = 1,678.5 um on VSS (``make integration_figures`` on the final database
-of release 2.1's release run). The block has no TopMetal2. The chip must cover
+of release 2.2's release run). The block has no TopMetal2. The chip must cover
 the block with horizontal TopMetal2 straps, one of each net every 150 um, VDD
 and VSS 75 um apart, and join them to the block's straps where the same nets
 cross (TopVia2 arrays). The block's grid joins TopMetal1 to the Metal5 straps, which
@@ -133,10 +137,10 @@ The static IR drop of the block was analysed with the supply fed at the
 crossings of 3.1, at the TopMetal1 strap centre lines: 308 points on VDD at
 y = 48.84 + 150 k um and 319 points on VSS at y = 123.84 + 150 k um, for
 k = 0 to 10. signoff/spey_gw.sources.toml lists them, written by
-scripts/power_sources.tcl (``make power_sources``). In release 2.1's release
+scripts/power_sources.tcl (``make power_sources``). In release 2.2's release
 run the sign-off command's workload run (test=workload, func, typical corner)
-gave 60.1 mW, of which 45.4 mW in the clock network, and its static analysis
-gave a drop of 0.09% on VDD (1.13 mV) and 0.12% on VSS (1.41 mV), from the
+gave 60.5 mW, of which 45.9 mW in the clock network, and its static analysis
+gave a drop of 0.11% on VDD (1.33 mV) and 0.16% on VSS (1.94 mV), from the
 run's report (build/signoff/spey_gw/report.json).
 
 The specification's limit of 2.5% per rail is the block's share of the drop:
@@ -177,31 +181,31 @@ The insertion delays from the port to the register clock pins at the slow
 corner, in func, from the extracted routed database, are given below. The
 chip's tree must allow for them. The 18 clock pins of the clock controllers
 and their reset synchronizers are not counted (``make clock_report_final`` in
-release 2.1's release run, build/flow/reports/clock_final.rpt).
+release 2.2's release run, build/flow/reports/clock_final.rpt).
 
 ============  =======  ==========  ==========  ==========  ==========
 Clock         Sinks    Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
 ============  =======  ==========  ==========  ==========  ==========
-core_clk      7,758    2.264       2.515       2.778       0.515
-ctrl_clk      98       2.363       2.514       2.580       0.218
-lane_tx_clk   715      1.208       1.436       1.533       0.325
-lane_rx_clk   470      1.015       1.272       1.391       0.376
-rmii_clk      298      1.672       2.202       2.552       0.879
+core_clk      7,758    2.170       2.395       2.604       0.434
+ctrl_clk      98       2.236       2.390       2.460       0.224
+lane_tx_clk   715      1.173       1.393       1.501       0.328
+lane_rx_clk   470      1.128       1.388       1.492       0.364
+rmii_clk      299      1.542       1.687       1.917       0.375
 ============  =======  ==========  ==========  ==========  ==========
 
 The sign-off command's mean arrival at the registers of each clock in func,
 with the controllers' clock pins counted, is given below in ns (its timing
-checks in release 2.1's release run, the mean of the sink arrivals in
+checks in release 2.2's release run, the mean of the sink arrivals in
 build/signoff/spey_gw/timing/func).
 
 ============  ==========  ==========  ==========
 Clock         Slow        Typical     Fast
 ============  ==========  ==========  ==========
-core_clk      2.471       1.649       1.169
-ctrl_clk      2.439       1.523       1.023
-lane_tx_clk   1.393       0.876       0.581
-lane_rx_clk   1.251       0.782       0.515
-rmii_clk      2.221       1.414       0.944
+core_clk      2.348       1.535       1.069
+ctrl_clk      2.318       1.455       0.980
+lane_tx_clk   1.347       0.850       0.565
+lane_rx_clk   1.372       0.855       0.564
+rmii_clk      1.676       1.119       0.794
 ============  ==========  ==========  ==========
 
 4.2 ctrl_clk
@@ -210,12 +214,12 @@ rmii_clk      2.221       1.414       0.944
 The block times paths between core_clk and ctrl_clk as synchronous, with
 ctrl_clk a generated clock of core_clk divided by two, so every rising edge of
 ctrl_clk must meet a rising edge of core_clk at the block pins. Inside the
-block ctrl_clk is delayed to the core tree's mean insertion (2.514 against
-2.515 ns in the table of section 4.1).
+block ctrl_clk is delayed to the core tree's mean insertion (2.390 against
+2.395 ns in the table of section 4.1).
 
 The skew that the chip may allow between the two pins follows from the worst
 slack of the paths between the two clocks, given below for func mode from
-the flat sessions of ``make handoff`` on release 2.1's views
+the flat sessions of ``make handoff`` on release 2.2's views
 (build/handoff/reference/clock_pairs_func_*.txt).
 The slacks already hold the constraints' clock uncertainty (0.25 ns setup,
 0.05 ns hold).
@@ -223,19 +227,19 @@ The slacks already hold the constraints' clock uncertainty (0.25 ns setup,
 ==================  ==================  ==============  ==============  ==============
 Launch              Capture             Slow (ns)       Typical (ns)    Fast (ns)
 ==================  ==================  ==============  ==============  ==============
-core_clk            ctrl_clk, setup     6.243           6.828           7.202
-core_clk            ctrl_clk, hold      0.362           0.297           0.217
-ctrl_clk            core_clk, setup     5.513           6.598           7.182
-ctrl_clk            core_clk, hold      0.727           0.316           0.107
+core_clk            ctrl_clk, setup     6.010           6.751           7.192
+core_clk            ctrl_clk, hold      0.472           0.329           0.216
+ctrl_clk            core_clk, setup     5.308           6.439           7.051
+ctrl_clk            core_clk, hold      0.653           0.302           0.128
 ==================  ==================  ==============  ==============  ==============
 
 A ctrl_clk edge that reaches its pin s later than the matching core_clk edge
 adds s to the core-to-ctrl setup and ctrl-to-core hold slacks and takes s
 from the other two. The allowed window is therefore::
 
-    -min(6.243, 0.107) = -0.107 ns  <=  s  <=  min(0.217, 5.513) = +0.217 ns
+    -min(6.010, 0.128) = -0.128 ns  <=  s  <=  min(0.216, 5.308) = +0.216 ns
 
-The window is -0.107 ns to +0.217 ns, bounded by the two hold slacks at the
+The window is -0.128 ns to +0.216 ns, bounded by the two hold slacks at the
 fast corner. The edges must meet at the block pins within it at every
 corner.
 
@@ -272,10 +276,12 @@ synchronizer in every domain that each one resets. They can be asserted and
 released in any order, and each one alone has the effect given below. A
 release takes effect in a domain two edges of its clock later, since it
 passes a two-flop synchronizer, so a domain whose clock does not run stays in
-reset. The block's bound from each reset pin to its registers is 8 ns in func
+reset. The logic that the one-stage samplers of the specification, section 7.3,
+clear (the core halves of the lane and RMII crossings, the RMII transmitters and
+the AXI slave's handshake flops) leaves reset one edge after that. The block's bound from each reset pin to its registers is 8 ns in func
 and 20 ns in the test modes, and the flat figures meet it at every corner
-(worst +6.120 ns, core_rst_n in func at the slow corner, flat port figures of
-release 2.1's views), so the chip gives the reset pins no timing relation to
+(worst +6.070 ns, core_rst_n in func at the slow corner, flat port figures of
+release 2.2's views), so the chip gives the reset pins no timing relation to
 any clock.
 
 ===========  ================================================================================
@@ -289,14 +295,17 @@ core_rst_n   Core logic and the core halves of every crossing return to reset, a
 ctrl_rst_n   The AXI slave returns to reset. Its valid outputs go low at once and its ready
              outputs at the first or second ctrl_clk edge. No register changes. An access
              already passed to the core completes with its own address and data, and its
-             answer is discarded.
+             answer is discarded. With no access outstanding the ready outputs rise at
+             the fifth ctrl_clk edge after the release.
 lane_rst_n   The lane logic and the lane-bound queue return to reset and the link
              re-initializes. The lane packet being received is abandoned and its egress
              space freed; an Ethernet frame being written to the lane-bound buffer is lost.
-rmii_rst_n   Both MACs and the core halves of their FIFOs return to reset. A frame being
-             received is abandoned, the frame being sent on each port is cut, and frames
-             arriving during the reset are ignored. Every other frame stays queued and
-             leaves both ports after the reset.
+rmii_rst_n   Both MACs and the core halves of their FIFOs return to reset. The receivers
+             clear at once, and the transmitters at the first or second rmii_clk edge
+             after the reset is asserted, so rmii_clk must run for txd and tx_en to go
+             low. A frame being received is abandoned, the frame being sent on each port
+             is cut, and frames arriving during the reset are ignored. Every other frame
+             stays queued and leaves both ports after the reset.
 ===========  ================================================================================
 
 While a domain is in reset no port accepts a transfer into the logic behind it.
@@ -331,8 +340,8 @@ The block has 16 scan chains, chain i from scan_in[i] to scan_out[i], each
 within one test clock domain: core (core_clk), lane (lane_tx_clk and
 lane_rx_clk, both on lane_tx_clk in capture) and slow (ctrl_clk and rmii_clk,
 both on scan_clk in capture). The table gives the chains of the final
-netlist of release 2.1's release run (build/flow/reports/scan_chains.rpt),
-9,329 scan flops in all.
+netlist of release 2.2's release run (build/flow/reports/scan_chains.rpt),
+9,330 scan flops in all.
 
 =========  ======  ======================
 Chains     Domain  Flops per chain
@@ -340,10 +349,10 @@ Chains     Domain  Flops per chain
 0 to 11    core    597
 12         core    587
 13, 14     lane    591
-15         slow    396
+15         slow    397
 =========  ======  ======================
 
-In release 2.1's release run ``make scan_shift`` shifted 1,322 bits through
+In release 2.2's release run ``make scan_shift`` shifted 1,322 bits through
 every chain of the final netlist, and ``make check_floorplan_final`` found 16
 chains, the longest of 597 flops, none mixing domains or ending on a
 synchronizer's first stage.
@@ -390,7 +399,7 @@ the chip routes no signal across it. TopMetal2 over the block carries only the
 chip's supply straps of section 3.1. The block has no halo of its own beyond
 its outline. Its 487 core rows start 10.08 um inside the west and east
 edges, 11.34 um inside the south edge and 13.44 um inside the north edge
-(``make integration_figures`` on the final database of release 2.1's release
+(``make integration_figures`` on the final database of release 2.2's release
 run), and the pins reach the outline, so the chip must leave routing space
 outside the block at each pin group.
 
@@ -429,7 +438,7 @@ on-chip variation: a check arc at an input holds the nominal data delay and
 clock latency inside the block. The chip's derates act on the models' delay
 arcs, but an input's setup or hold figure read from a model stays optimistic
 by the derate on the path inside the block (5% of its data delay and clock
-latency, up to 0.23 ns on release 2.1's views, section 9.3).
+latency, up to 0.23 ns on release 2.2's views, section 9.3).
 
 Four further properties of the models follow from how write_timing_model
 works, and the chip's timing must allow for them.
@@ -492,21 +501,22 @@ where
   write_timing_model sets aside. S is the span of the flat path inside the
   block, its data delay from the pin and the capture clock's latency, both
   derated; S / (1 - d) bounds their nominal sum, and d times that is what the
-  model leaves out. On release 2.1's views S is up to 4.31 ns
-  (s_axi_wstrb[3] setup in func at the slow corner), so this term reaches
-  0.227 ns.
+  model leaves out. On release 2.2's views S is up to 4.34 ns
+  (scan_in[9] hold in shift at the slow corner), so this term reaches
+  0.229 ns.
 - C is the flat run's credit for a clock path that an output's launch and
   the forwarded clock share inside the block, taken as the difference
-  between the flat figures with and without that credit. On release 2.1's
-  views it is up to 0.068 ns, on the lane transmit outputs (lane_tx_data and
+  between the flat figures with and without that credit. On release 2.2's
+  views it is up to 0.066 ns, on the lane transmit outputs (lane_tx_data and
   lane_tx_k) in func at the slow corner.
 - A = 0.07 ns is the allowance for the port nets, which a model lumps into
   its pin capacitances. It was set from the residuals of this block on the
   views of the first full sign-off rather than bounded independently: after
   the two terms above, the largest remaining difference of any compared
-  figure was then 0.062 ns. On release 2.1's views it is 0.054 ns,
-  lane_tx_fwd_clk setup in shift at the slow corner, 16 ps inside A, with
-  the scan_out hold figures of the same model next (0.052 ns).
+  figure was then 0.062 ns. On release 2.2's views it is 0.058 ns,
+  lane_tx_fwd_clk setup in shift at the slow corner, 12 ps inside A, with
+  the scan_out hold figures of the same model as close (up to 0.058 ns, on
+  scan_out[2]).
   Two mechanisms can contribute and were not separated. At each end of a
   port net a driver sees the lumped capacitance where the flat run sees the
   routed net's effective capacitance (report_dcalc on the first full
@@ -524,23 +534,24 @@ optimistic and not failed, because the model keeps only the latest arrival at
 an output (section 9.1). Figures whose flat path ends in a path delay
 exception are listed as not carried.
 
-The check gave the results below on release 2.1's views (``make
-handoff_check`` in its release run), one row a model. The compared figures are
-setup and hold slacks of the 204 ports, and the closest figure is the one
-nearest its tolerance T, with its difference from the flat figure.
+The check gave the results below on release 2.2's views (``make
+handoff_check`` on the views of its release run's final database), one row a
+model. The compared figures are setup and hold slacks of the 204 ports, and
+the closest figure is the one nearest its tolerance T, with its difference
+from the flat figure.
 
 =======  ======  ========  ===========  ==========  ===========  ======================  =========  ======  ======
 Mode     Corner  Compared  Not carried  Optimistic  Credit (ns)  Closest figure          Diff (ns)  T (ns)  Result
 =======  ======  ========  ===========  ==========  ===========  ======================  =========  ======  ======
-func     slow    316       20           0           0.068        rmii_a_tx_en hold       +0.002     0.070   pass
-func     typ     316       20           0           0.041        rmii_b_txd[1] hold      +0.001     0.070   pass
-func     fast    316       20           0           0.025        rmii_a_tx_en hold       +0.001     0.070   pass
-shift    slow    198       4            3           0            lane_tx_fwd_clk setup   -0.054     0.070   pass
-shift    typ     198       4            3           0            rmii_b_tx_en setup      -0.044     0.070   pass
-shift    fast    198       4            3           0            rmii_a_tx_en setup      -0.031     0.070   pass
-capture  slow    250       70           3           0            rmii_a_tx_en setup      -0.050     0.070   pass
-capture  typ     250       70           3           0            rmii_a_txd[0] setup     -0.044     0.070   pass
-capture  fast    250       70           3           0            rmii_a_txd[0] setup     -0.031     0.070   pass
+func     slow    316       20           0           0.066        s_axi_arready hold      +0.007     0.070   pass
+func     typ     316       20           0           0.039        rmii_a_rxd[1] hold      +0.087     0.149   pass
+func     fast    316       20           0           0.024        rmii_a_rxd[1] hold      +0.062     0.125   pass
+shift    slow    198       4            3           0            lane_tx_fwd_clk setup   -0.058     0.070   pass
+shift    typ     198       4            3           0            rmii_a_txd[1] setup     -0.048     0.070   pass
+shift    fast    198       4            3           0            rmii_a_tx_en setup      -0.032     0.070   pass
+capture  slow    250       70           3           0            rmii_a_txd[0] setup     -0.056     0.070   pass
+capture  typ     250       70           3           0            rmii_a_txd[1] setup     -0.048     0.070   pass
+capture  fast    250       70           3           0            rmii_a_tx_en setup      -0.032     0.070   pass
 =======  ======  ========  ===========  ==========  ===========  ======================  =========  ======  ======
 
 The abstract check passed: 2,189.76 x 1,691.76 um, 210 signal pins with
@@ -549,7 +560,7 @@ on Metal1 to Metal5 and TopMetal1. The figures not carried are the four
 reset pins in every mode, scan_in in func (its bound on the scan data pins)
 and in capture the tester ports timed between scan_clk and the controllers'
 clocks. The optimistic output hold figures are those of the three AXI ready
-outputs in shift and capture at every corner, up to 0.44 ns (s_axi_awready
+outputs in shift and capture at every corner, up to 0.47 ns (s_axi_arready
 at the slow corner). In func every output hold figure lies within its
 tolerance.
 
@@ -557,15 +568,15 @@ tolerance.
 if each is rejected for its own reason: an abstract with core_clk moved
 100 um along the north edge (tests/cases/handoff_move_pin.tcl), the shift
 model checked as the functional one at the slow corner, and a missing model.
-On release 2.1's views it rejected all three: the moved pin as ``FAIL
+On release 2.2's views it rejected all three: the moved pin as ``FAIL
 core_clk`` with the placed and the abstract box, the shift model with 303
 failing figures, and the missing model as a missing file.
 
 10 Sign-off status
 ==================
 
-Release 2.1 is signed off. Its release run, ``make signoff`` on a clean clone
-(runs/release_2_1.rst), gave SIGNOFF PASS in func, shift and capture at every
+Release 2.2 is signed off. Its release run, ``make signoff`` on a clean clone
+(runs/release_2_2.rst), gave SIGNOFF PASS in func, shift and capture at every
 corner, and the project's own checks after it passed. The table gives the
 items of that run.
 
@@ -575,20 +586,22 @@ Item                                            Result  Figure or note
 DRC, kit deck and extra rules                   pass    0 violations; SRAM interiors and density not checked
 LVS                                             pass    13 of 13 items; SRAMs as the kit's black boxes
 Routing, antennas, power grid                   pass    routing 6 of 6, antennas 0, grid 7 of 7
-IR drop                                         pass    0.09% on VDD, 0.12% on VSS, against 2.5% (3.2)
-Power                                           pass    60.1 mW typical, workload (3.2)
+IR drop                                         pass    0.11% on VDD, 0.16% on VSS, against 2.5% (3.2)
+Power                                           pass    60.5 mW typical, workload (3.2)
 Equivalence, bench, gate simulation             pass    bench 20 of 20 items, gate simulation 24 of 24
 Crossings                                       pass    17 of 17 items
-Setup slack                                     pass    +0.163 ns at the slow corner, func and capture
-Hold slack                                      pass    +0.051 ns at the fast corner, every mode
+Setup slack                                     pass    +0.180 ns at the slow corner, func and capture
+Hold slack                                      pass    +0.073 ns in shift, +0.111 ns in func and capture,
+                                                        fast corner
 Slew, load and fanout                           pass    28 of 28 items
-Clocks                                          pass    24 of 24 items, clock pin slew at most 134.8 ps
-Constraints (sdc, constrained, exceptions)      pass    75,577 excepted endpoints of 82,729 timed
+Clocks                                          pass    24 of 24 items, clock pin slew at most 136.4 ps
+Constraints (sdc, constrained, exceptions)      pass    75,575 excepted endpoints of 82,767 timed
 Mutants                                         pass    27 of 30, 20 of 20 control; survivors 4, 14 and 24
 Scan shift, clock controllers, four-state       pass    project checks in make signoff
-Reset levels                                    pass    make reset_levels, six written exceptions
-Core insertion delay and skew from the port     pass    2.778 ns against 3.0 ns, skew 0.515 ns against 0.6 ns
-Placed utilization                              pass    61.7% against 50 to 62%
+Reset levels                                    pass    make reset_levels, seven written exceptions
+TX_FRAMES at an RMII reset in the gap           pass    make tx_done_reset, one count at each reset time
+Core insertion delay and skew from the port     pass    2.604 ns against 3.0 ns, skew 0.434 ns against 0.6 ns
+Placed utilization                              pass    61.9% against 50 to 62%
 Bench with the bound checks                     pass    12 of 12 runs (make bench), gate reset testbench
 Timing models against the flat block            pass    abstract and 9 of 9 models (section 9.3)
 ==============================================  ======  ==================================================
@@ -596,12 +609,14 @@ Timing models against the flat block            pass    abstract and 9 of 9 mode
 11 Changes from release 1.2 for the chip
 ========================================
 
-Release 2.1 is a new layout of the block, built from synthesis with the flow,
+Release 2.2 is a new layout of the block, built from synthesis with the
 outline, pin places, supply grid and constraints of release 1.0, so the chip
 takes it without a floorplan change once its views replace the earlier ones.
-It carries the RTL changes of release 2.0, which was not signed off, with
-two reset repairs. The changes that the chip and its software
-see against release 1.2 are listed below.
+It carries the RTL changes of release 2.0, which was not signed off, release
+2.1's two reset repairs and two more. The changes that the chip and its
+software see against release 1.2 are listed below. Against release 2.1 the
+RMII transmitters' reset, the clock insertion delays (section 4.1), the ctrl_clk
+window (section 4.2) and the views differ.
 
 ==========================  ==================================================================
 Item                        Change
@@ -615,14 +630,17 @@ Register answers            The response leaves at the second ctrl_clk edge afte
 Resets                      ctrl_rst_n changes no register, and an access that the core had
                             taken completes. After ctrl_rst_n falls the AXI valid outputs go
                             low at once and the ready outputs at the first or second ctrl_clk
-                            edge. The AXI ready outputs are low from the second ctrl_clk edge
+                            edge, and rise again at the fifth ctrl_clk edge after its release.
+                            The AXI ready outputs are low from the second ctrl_clk edge
                             after core_rst_n falls until the fourth after it rises. Logic
                             that another domain's reset leaves running sees that reset only
                             on edges of its own clock (section 5).
 RMII                        A frame ends only where crs_dv is low on both dibits of a nibble;
                             frames over 1,528 bytes count in RX_BAD; TX_FRAMES counts a frame
-                            when its last dibit has left, also when rmii_rst_n is asserted
-                            just after it; frames waiting at an rmii_rst_n leave after it.
+                            when its last dibit has left, once, also when rmii_rst_n is
+                            asserted just after it; the transmitters stop at the first or
+                            second rmii_clk edge after rmii_rst_n is asserted; frames
+                            waiting at an rmii_rst_n leave after it.
 Egress gates                A list read returns the entry addressed while a list runs; the
                             change search catches up bases far in the past and takes 3 to 59
                             core cycles; a frame that fits its window is never dropped.
@@ -631,7 +649,7 @@ Core clock tree             The tree is balanced again on the routed tree's extr
                             missed, and its insertion delays differ from release 1.2's
                             (section 4.1).
 Views                       Timing models, netlists and parasitics are rebuilt by
-                            ``make handoff`` from release 2.1's final database.
+                            ``make handoff`` from release 2.2's final database.
 ==========================  ==================================================================
 
 Releases 1.1 and 1.2 were ECOs on release 1.0's database. Their records are

@@ -202,3 +202,5 @@ u_regs.request_toggle is argued from the RTL, and no bench run asserts
 ctrl_rst_n at the edge where it applies. tx_done_reset models the netlist's
 reset delays by holding the state flops for 0.3 ns in a zero-delay
 simulation; no simulation with the netlist's own delays was run.
+``.ci/run`` passed with an empty HOME on a clean clone of commit 2242595, the
+first commit of these records, in 11 minutes 20 s.
