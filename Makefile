@@ -147,7 +147,7 @@ ci:
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) bench gate_reset occ xprop xprop_fails reset_levels reset_levels_fails tx_done_reset tx_done_reset_fails \
-	  adder_depth adder_depth_fails
+	  adder_depth adder_depth_fails antenna_strict_fails
 
 ci_layout:
 	$(MAKE) $(FLOW_BUILD)/5_1_global.odb
@@ -157,7 +157,7 @@ ci_layout:
 # The whole sign-off from the sources: the layout to GDS, the sign-off command
 # in every mode and corner and the project's own checks on the final views.
 # Every check runs to its end, and the target fails if any of them failed.
-OWN_CHECKS := scan_shift occ xprop reset_levels tx_done_reset clock_report_final check_floorplan_final bench gate_reset
+OWN_CHECKS := scan_shift occ xprop reset_levels tx_done_reset clock_report_final check_floorplan_final bench gate_reset antenna_strict
 
 signoff:
 	$(MAKE) gds netlist

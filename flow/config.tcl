@@ -216,6 +216,8 @@ set route_repair_rounds 1
 set antenna_diode      sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin     10
+# Diodes of the macro pins lie at most this far from them (um)
+set diode_max_distance 40
 set route_threads      14
 set route_end_iteration 64
 set filler_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] repair_procs.tcl]
 source [file join [file dirname [info script]] route_procs.tcl]
 
-read_db $build_dir/6_cts.odb
+read_db $build_dir/6_diodes.odb
 set_thread_count $thread_count
 
 # Neighbouring tie cells of one kind share one tie before any net is routed
