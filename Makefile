@@ -125,6 +125,32 @@ tx_done_reset_fails:
 	  || { echo "tx_done_reset_fails: release 2.1's MAC did not count the frame twice at 0.1 and 0.2 ns"; exit 1; }
 	@echo "tx_done_reset_fails: release 2.1's MAC counted the frame twice, as expected"
 
+# The credit run on a copy of rtl/ with the credit fault of
+# tests/cases/lane_tx_credit_fault.patch, taken without fuzz. It passes only
+# when that run fails and the far end reports a data frame without credit.
+CREDIT_FAULT_PATCH := tests/cases/lane_tx_credit_fault.patch
+CREDIT_FAULT_BUILD := $(BUILD)/credit_fault
+
+.PHONY: bench_credit_fails
+
+bench_credit_fails:
+	@rm -rf $(CREDIT_FAULT_BUILD) && mkdir -p $(CREDIT_FAULT_BUILD)
+	@cp -r rtl $(CREDIT_FAULT_BUILD)/rtl
+	@patch -p1 -F0 --forward --no-backup-if-mismatch -s -d $(CREDIT_FAULT_BUILD) < $(CREDIT_FAULT_PATCH) \
+	  || { echo "bench_credit_fails: $(CREDIT_FAULT_PATCH) does not apply"; exit 1; }
+	@verilator --binary --timing -j $(VERILATOR_JOBS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  --timescale 1ns/1ps -DFUNCTIONAL --top-module spey_gw_tb --Mdir $(CREDIT_FAULT_BUILD)/bench -o Vspey_gw_tb \
+	  $(SRAM_MODELS) $(KIT_CELL)/sg13g2_udp.v $(KIT_CELL)/sg13g2_stdcell.v $(addprefix $(CREDIT_FAULT_BUILD)/,$(DESIGN_FILES)) \
+	  $(BENCH_FILES) $(BENCH_CHECKS) > $(CREDIT_FAULT_BUILD)/build.log 2>&1 \
+	  || { grep -m5 "%Error" $(CREDIT_FAULT_BUILD)/build.log; echo "bench_credit_fails: build failed"; exit 1; }
+	@log=$(CREDIT_FAULT_BUILD)/credit.log; \
+	timeout 120 $(CREDIT_FAULT_BUILD)/bench/Vspey_gw_tb +test=credit +period_ns=8.333 > $$log 2>&1; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+	first=$$(grep -m1 -E "BENCH ERROR lane: data frame on VC [0-7] started at [0-9]+ without credit" $$log); \
+	case "$$last" in "BENCH FAIL"*) ;; *) first="" ;; esac; \
+	[ -n "$$first" ] || { echo "bench_credit_fails: the credit run on the faulty transmitter gave $${last:-no verdict} without a credit error"; exit 1; }; \
+	echo "bench_credit_fails: $$first"
+
 # ============================================================================
 # Protocol models (outside CI)
 # ============================================================================
@@ -147,7 +173,7 @@ ci:
 ci_function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants
 	$(MAKE) bench gate_reset occ xprop xprop_fails reset_levels reset_levels_fails tx_done_reset tx_done_reset_fails \
-	  adder_depth adder_depth_fails antenna_strict_fails
+	  bench_credit_fails adder_depth adder_depth_fails antenna_strict_fails
 
 ci_layout:
 	$(MAKE) $(FLOW_BUILD)/5_1_global.odb

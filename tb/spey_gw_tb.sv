@@ -853,6 +853,9 @@ module spey_gw_tb;
     int waiting;
 
     peer.credit_hold[1] = 1;
+
+    // VC3 gets one token at a time from link up, for the sparing credit case at the end
+    peer.credit_target[3] = 1;
     bring_up();
 
     // VC1 without credit while VC2 runs on both ports
@@ -902,6 +905,52 @@ module spey_gw_tb;
     Bench::wait_delivered(500us, "interleaved packets, one class");
     peer.interleave = 0;
     Bench::expect_counter(EGRESS_A + 16'h044, 0, 0, "DROPPED_OVERSIZE A");
+    sparing_credit();
+  endtask
+
+  // Six pages wait on VC3 without credit, then the far end grants one token at a
+  // time, so the transmitter stalls before every page but the first. The far end
+  // sends its ACK of each frame one to three words after the token, so that ACKs
+  // and tokens reach the gateway around the cycles in which it takes pages.
+  task automatic sparing_credit();
+    int last_token_before = peer.last_token_frames;
+    int last_token_frames;
+
+    // The far end's clock runs 0.5% slow, far beyond a real reference's
+    // tolerance, so the phase between its words and the gateway's sweeps through
+    // every value within a few pages. At equal clocks it stays fixed.
+    peer.period = 10.05;
+    peer.ack_delays = '{20, 40, 60};
+    for (int round = 0; round < 8; round++) begin
+      peer.credit_hold[3] = 1;
+      for (int n = 0; n < 6; n++)
+        Bench::send_stream(3, 16'(6 * round + n), 40 + 8 * n, n % 2 == 0, n % 2 == 1);
+      Bench::wait_phys_idle();
+
+      // release, with lane packets towards the gateway
+      void'(Bench::send_lane_packet(5, 40));
+      void'(Bench::send_lane_packet(6, 60));
+      peer.credit_hold[3] = 0;
+      begin
+        time released = $time;
+        while (Bench::e2l_outstanding() != 0 && $time - released < 100us)
+          #1000;
+      end
+    end
+
+    Bench::wait_delivered(300us, "sparing credit");
+    peer.period = 10.0;
+    peer.ack_delays.delete();
+    peer.credit_target[3] = 4;
+
+    last_token_frames = peer.last_token_frames - last_token_before;
+    $display("[%0t] sparing credit: %0d of 48 data frames on VC3 sent on a last token", $time,
+             last_token_frames);
+    if (last_token_frames < 40)
+      bench_error($sformatf("credit: %0d data frames on VC3 sent on a last token, expected at least 40",
+                            last_token_frames));
+    Bench::expect_counter(CONV_E2L_LOST, 0, 0, "E2L_LOST");
+    Bench::expect_counter(TXQ_LOST, 0, 0, "lane-bound LOST");
   endtask
 
   // ==========================================================================

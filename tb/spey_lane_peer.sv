@@ -55,6 +55,9 @@ module spey_lane_peer
   bit [31:0]   frame_words[$];
   bit [1:0]    frame_control[$];
   bit          ack_pending = 0;
+  time         ack_delays[$];
+  int          ack_turn = 0;
+  time         ack_due = 0;
   bit          nack_pending = 0;
   bit [7:0]    ack_value = 0;
 
@@ -62,14 +65,17 @@ module spey_lane_peer
   bit [7:0]    expected_sequence = 0;
   bit          nack_sent_for_gap = 0;
   int          granted [8];
+  realtime     token_time [8];
   int          credit_target [8];
   bit          credit_hold [8];
+  int          frame_credit = 0;
   bit [31:0]   assembly [8][$];
   bit          assembly_open [8];
   time         assembly_start [8];
 
   // statistics and injection
   int          frames_delivered = 0;
+  int          last_token_frames = 0;
   int          tokens_delivered = 0;
   int          gateway_replays_seen = 0;
   int          peer_replays = 0;
@@ -122,6 +128,7 @@ module spey_lane_peer
       far_end_offset[v] = 0;
       credit_from_gateway[v] = 0;
       granted[v] = 0;
+      token_time[v] = 0;
       credit_target[v] = 4;
       credit_hold[v] = 0;
       assembly_open[v] = 0;
@@ -133,14 +140,19 @@ module spey_lane_peer
   // Clock of the far end, which is the gateway's receive clock
   // ==========================================================================
 
+  // The period is taken at each rising edge, so a change never gives a short phase
+  realtime period = PERIOD;
+  realtime half_period;
+
   initial begin
     peer_clk = 0;
     #(PHASE);
     forever begin
+      half_period = period / 2.0;
       peer_clk = 1;
-      #(PERIOD / 2.0);
+      #(half_period);
       peer_clk = 0;
-      #(PERIOD / 2.0);
+      #(half_period);
     end
   end
 
@@ -294,7 +306,7 @@ module spey_lane_peer
       push_control(control_with_crc8(CODE_NACK, expected_sequence, 8'h00));
       return;
     end
-    if (ack_pending) begin
+    if (ack_pending && $time >= ack_due) begin
       ack_pending = 0;
       if (drop_outgoing_acks > 0) begin
         drop_outgoing_acks--;
@@ -327,6 +339,7 @@ module spey_lane_peer
         item.words.push_back(word);
         item.control.push_back(1);
         granted[t]++;
+        token_time[t] = $realtime;
         transmit_sequence++;
         retry_buffer.push_back(item);
         if (inject_token_error > 0) begin
@@ -514,6 +527,11 @@ module spey_lane_peer
         frame_data.delete();
         frame_has_marker = 0;
         frame_start = $time;
+        frame_credit = granted[frame_vc];
+
+        // A token queued less than a word ago has not yet reached the gateway
+        if (frame_credit > 0 && $realtime - token_time[frame_vc] < 2 * period)
+          frame_credit--;
       end
       CODE_EOP, CODE_EEP: begin
         if (!in_frame)
@@ -588,6 +606,11 @@ module spey_lane_peer
 
   function automatic void deliver_accepted(bit [7:0] n);
     ack_value = n;
+    if (!ack_pending) begin
+      ack_due = $time;
+      if (ack_delays.size() != 0)
+        ack_due += ack_delays[ack_turn++ % ack_delays.size()];
+    end
     ack_pending = 1;
     expected_sequence = n + 1;
     nack_sent_for_gap = 0;
@@ -619,9 +642,11 @@ module spey_lane_peer
     end
     deliver_accepted(edf[23:16]);
     frames_delivered++;
-    if (granted[frame_vc] <= 0)
-      bench_error($sformatf("lane: data frame on VC %0d without credit", frame_vc));
-    else
+    if (frame_credit <= 0)
+      bench_error($sformatf("lane: data frame on VC %0d started at %0t without credit", frame_vc, frame_start));
+    else if (frame_credit == 1)
+      last_token_frames++;
+    if (granted[frame_vc] > 0)
       granted[frame_vc]--;
     accept_frame_words();
     if (restart_after_vc == frame_vc) begin
