@@ -642,3 +642,54 @@ fourth ctrl_clk edge. With the slave's handshake flops released one ctrl_clk
 edge after the synchronized ctrl reset, the ready outputs rise at the fifth
 edge after a ctrl reset and at the fourth after a core reset. Interface 3.6 and
 specification 7.3 now give those figures; the design did not change.
+
+6 Layout and test gaps closed in release 2.3
+============================================
+
+Two faults passed every test in CI: antenna ratios over the limit at SRAM
+inputs, which neither the flow's check_antennas nor the kit's antenna deck
+counts as they arise in processing, and a one-line fault in the lane
+transmitter's credit count, which no bench run reached. The RTL did not
+change. The table gives each case, the change and the check that now fails
+on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D18
+     - An SRAM input gate (u_lane_txq.u_buffer.u_macro, A_ADDR[6] to [8])
+       whose net is joined to its driver only on a metal above Metal3 has a
+       cumulative ratio of 221 to 246 on Metal3 against the technology LEF's
+       200, counting the SRAM's own wire (up to 41% of the limit).
+       check_antennas does not see the metal and gates inside a macro, and
+       the kit's deck counts a driver on the net whatever layer joins it.
+     - Medium
+     - A diode beside every macro input and every gate that a macro output
+       drives (flow stage 6_diodes, specification section 8), so that each
+       is joined on the lowest layers whatever route the net takes. Clock
+       nets take none.
+     - ``make antenna_strict`` on the final GDS in ``make signoff``, and
+       ``make antenna_strict_fails`` (CI): four gates on long Metal2 wires, of
+       which it must fail the bare one and the one whose diode only Metal3
+       joins, which the kit's deck passes.
+   * - T1
+     - A lane transmitter that takes a page on a VC without spending its
+       credit, when any event is valid in that cycle or the idle event
+       fields name an FCT for that VC (event_valid ``|`` for ``&`` in the
+       decrement of spey_lane_tx), sends more than the far end granted.
+       The bench's credit check ran at each frame's end and no run stalled
+       on credit while events came.
+     - Medium
+     - None to the RTL. The bench's far end checks the credit of each new
+       data frame at its SDF, and the credit run ends with 48 pages on VC3
+       released one token at a time, ACKs delayed by 20 to 60 ns and the far
+       end's clock 0.5% slow.
+     - Bench run ``credit``; ``make bench_credit_fails`` (CI) runs it on a
+       copy of the RTL with the fault and expects the far end's report of a
+       data frame started without credit.

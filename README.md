@@ -171,6 +171,7 @@ that record it.
 | At-speed patterns | The two-cycle register read paths stay in capture, so the chip's pattern generation must mask the captures at the D pins of u_regs.answer_rdata; not checked here | runs/constraints.rst, section 5; doc/integration.rst, section 6.3 |
 | Density | Not checked at block level, so the chip's fill and density check must cover the block | doc/integration.rst, section 8 |
 | SRAM interiors | Black boxes to the sign-off command's DRC and LVS | doc/integration.rst, section 9.2 |
+| Antennas inside the SRAMs | The sign-off command's antenna item sees of a macro only what its LEF states. `make antenna_strict` stands in for the metal and gates inside the SRAMs, on the final GDS, with each diode or driver counted from the layer that joins it. Macro clock pins have no diode of their own | doc/specification.rst, section 8 |
 
 ## Test command
 
@@ -185,8 +186,12 @@ hold checks of the two-cycle configuration reads and the IRQ_STATUS clear
 (`make bench`), the egress gate reset testbench (`make gate_reset`), the clock
 controller simulations, the four-state simulation with its failing case, the
 reset-level check with its failing cases (`make reset_levels
-reset_levels_fails`), and the simulation of TX_FRAMES at an RMII reset in the
-gap with its failing case (`make tx_done_reset tx_done_reset_fails`).
+reset_levels_fails`), the simulation of TX_FRAMES at an RMII reset in the
+gap with its failing case (`make tx_done_reset tx_done_reset_fails`), the
+bench's credit run on a lane transmitter with a credit fault, which must fail
+(`make bench_credit_fails`), and the strict antenna check on a GDS of gates on
+long wires, which must fail the unprotected ones (`make
+antenna_strict_fails`).
 
 `make signoff` (outside CI, hours on this machine) builds the block from
 synthesis to GDS, with the timing ECO rounds on the routed database, runs
@@ -194,8 +199,9 @@ synthesis to GDS, with the timing ECO rounds on the routed database, runs
 the project's own checks on the final views: the scan shift simulation of the
 final netlist, the clock controller, four-state and reset-level checks, the
 TX_FRAMES reset simulation, the insertion delay and skew report on the extracted routed database, the
-floorplan and scan check, the bench and the egress gate reset testbench. It
-fails if any of them fails.
+floorplan and scan check, the bench, the egress gate reset testbench and the
+strict antenna check on the final GDS with the SRAM layouts (`make
+antenna_strict`, over half an hour). It fails if any of them fails.
 
 `make handoff` builds the views for chip assembly from the final database into
 build/handoff (GDS, LEF abstract, timing models per mode and corner, netlists,
