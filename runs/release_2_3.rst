@@ -92,3 +92,107 @@ The strict antenna check was also run on a GDS of the routed database
 (8_route.odb, before the clock and ECO stages), outside make, in 31 minutes at
 four threads: no gate failed, and two gates of one cell (_092725_,
 sg13g2_a22oi_1) stood at 201.0 on Metal4.
+
+4 Sign-off
+==========
+
+The final GDS and netlist were built by ``make signoff``, which then ran the
+sign-off command (``signoff run signoff/spey_gw.toml --record``). The
+project's own checks were run beside it, with the same make targets as
+``release_signoff`` and SCAN_DB set to the final database, to fit the
+session, and the make was stopped once the sign-off command had printed its
+verdict. When this record was written the command had passed 22 of its
+items (among them equiv, slack, electrical, corners, clocks, exceptions,
+crossings, routing, macros, lvs and power) and was still running DRC, gate
+simulation and the mutants. Its verdict is not recorded here.
+
+The project's own checks gave:
+
+=========================  ======  =================================================
+Check                      Result  Figure
+=========================  ======  =================================================
+scan_shift                 pass    16 chains of the final netlist, 1,322 bits each
+occ                        pass    two pulses per capture, both controllers
+xprop                      pass
+reset_levels               pass    38 flops of 7 registers, all by written exception
+tx_done_reset              pass    TX_FRAMES one higher at 0.1, 0.2 and 5 ns
+clock_report_final         pass    core_clk skew 0.449 ns (2.185 to 2.633 ns)
+check_floorplan_final      fail    62.3% placed against 50 to 62%; 16 chains,
+                                   longest 597, no cell in a macro halo
+bench                      pass    12 of 12 runs
+gate_reset                 pass    three power-up fills, on a rerun (below)
+antenna_strict             pass    no failing gate, four standing (below)
+=========================  ======  =================================================
+
+The placed utilization is 0.4 points above release 2.2's 61.9%, and the
+2,408 diodes at the macro pins take 13,107 um2, 0.36% of the core. It is a
+listed miss in signoff/pending. The final database holds 89,830 placed cells
+with the macros, fill left out (release 2.2: 87,043), of which 2,652 are
+antenna diodes, 2,408 of them the macro pins' own.
+
+In the release run all three fills of ``make gate_reset`` stopped at the
+simulation's 60 s time-out beside the sign-off command, with no verdict. It
+simulates the egress gate's RTL alone, so the layout does not enter it. ``make
+gate_reset`` on the same sources in another clone, after the sign-off
+command's heaviest items, passed all three fills (outputs equal 35,234 cycles
+after reset), each close to the 60 s time-out.
+
+``make antenna_strict`` took 50 minutes at six threads. No gate failed, and
+four stand at most 220 on metal (build/checks/antenna/places.log):
+
+=======  ==================  ===========  ======  ===============================
+Verdict  Place (um)          Rule         Ratio   Instance
+=======  ==================  ===========  ======  ===============================
+stands   216.315, 1352.090   Ant.b_Metal3 205.8   u_lane_txq.u_buffer.u_macro
+stands   216.315, 1353.903   Ant.b_Metal3 205.8   u_lane_txq.u_buffer.u_macro
+stands   717.210, 1352.200   Ant.b_Metal4 201.0   _092725_ (sg13g2_a22oi_1)
+stands   718.565, 1350.310   Ant.b_Metal4 201.0   _092725_ (sg13g2_a22oi_1)
+=======  ==================  ===========  ======  ===============================
+
+The two gates inside the lane-bound buffer's SRAM were not traced to a pin.
+
+``scripts/clock_report.tcl`` on the final views (own extraction, slow corner)
+beside release 2.2's:
+
+============  =======  ========  ========  ========  ========  ================
+Clock         Sinks    Min       Mean      Max       Skew      Release 2.2 skew
+============  =======  ========  ========  ========  ========  ================
+core_clk      7,758    2.185     2.388     2.633     0.449     0.434
+ctrl_clk      98       2.198     2.353     2.414     0.216     0.224
+lane_tx_clk   715      1.196     1.416     1.534     0.339     0.328
+lane_rx_clk   470      1.143     1.395     1.501     0.358     0.364
+rmii_clk      299      1.487     1.644     1.868     0.381     0.375
+============  =======  ========  ========  ========  ========  ================
+
+5 Hand-off views
+================
+
+``make handoff`` (two sessions at a time, one corner a session) built the
+views from a copy of the release run's final database and GDS (HANDOFF_DB and
+HANDOFF_GDS) beside the sign-off command, and ``make handoff_check`` read
+them back:
+
+::
+
+    check_abstract: 2189.76 x 1691.76 um, 210 signal pins, 57 supply shapes on TopMetal1, obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1, 0 failures: PASS
+    check_model func slow: 316 figures of 204 ports compared, 20 not carried by a model, 0 output hold figures optimistic, ..., worst against its tolerance s_axi_arready hold, +0.0067 ns against 0.0700 ns, 0 failures: PASS
+    check_model shift slow: 198 figures of 204 ports compared, 4 not carried by a model, 3 output hold figures optimistic, ..., worst against its tolerance lane_tx_fwd_clk setup, -0.0585 ns against 0.0700 ns, 0 failures: PASS
+    check_model capture slow: 250 figures of 204 ports compared, 70 not carried by a model, 3 output hold figures optimistic, ..., worst against its tolerance rmii_a_txd[1] setup, -0.0571 ns against 0.0700 ns, 0 failures: PASS
+    handoff_check: PASS
+
+All nine models passed. ``make handoff_check_fails`` was not run on these
+views.
+
+6 Open items and checks not made
+================================
+
+The placed utilization (62.3% against 50 to 62%) is a listed miss, and
+``make line_rate`` stays one (88.5%, 97.8% and 96.1% of line rate on
+bf385d9's sources, which release 2.3 shares). The sign-off command's antenna
+item sees of a macro only what its LEF states, so ``make antenna_strict``
+stands in for the SRAMs' own metal and gates. No ``signoff run
+signoff/spey_gw.toml --release`` was made on release 2.3's views, and lock
+is not applicable in the clone, which lies outside the project's folder; CI
+compares it. ``make sampler_slack`` was not run on release 2.3's views, so
+the settling slacks in the README are release 2.2's. The macro clock pins
+have no diode of their own.

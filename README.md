@@ -140,6 +140,15 @@ on the RTL before it and passes after it (doc/design_review.rst, sections 3 to
 5). `.ci/run` passed with an empty HOME on a clean clone of commit 2242595 in
 11 minutes.
 
+Release 2.3 (commit 8202140) adds an antenna diode beside every macro input
+and every gate that a macro output drives, since `make antenna_strict` on the
+GDS counts the SRAMs' own metal, which the sign-off command's antenna item
+does not see. Its release run (runs/release_2_3.rst) reached the final GDS,
+and its own checks passed but the placed utilization (62.3% against 50 to 62%,
+a listed miss in signoff/pending); `make antenna_strict` found no failing
+gate. Its sign-off command was still running when these records were written,
+so release 2.2 stays the release for chip assembly in this table.
+
 Release 2.1 (commit d8f8ddd) was signed off and stays buildable at its commit
 (runs/release_2_1.rst). Release 2.0 (commit e76fb5a) was not signed off: its core clock skew was
 0.791 ns against 0.6 ns (runs/release_2_0.rst). Releases 1.0 (commit 704bd65)
