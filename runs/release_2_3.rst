@@ -101,10 +101,12 @@ sign-off command (``signoff run signoff/spey_gw.toml --record``). The
 project's own checks were run beside it, with the same make targets as
 ``release_signoff`` and SCAN_DB set to the final database, to fit the
 session, and the make was stopped once the sign-off command had printed its
-verdict. When this record was written the command had passed 22 of its
-items (among them equiv, slack, electrical, corners, clocks, exceptions,
-crossings, routing, macros, lvs and power) and was still running DRC, gate
-simulation and the mutants. Its verdict is not recorded here.
+verdict. When this record was written the command had passed 25 items, and
+none had failed: design, size, placement, bench, structure, antenna,
+coverage, grid, equiv, parasitics, electrical, slack, corners, exceptions,
+clocks, constrained, sdc, crossings, routing, macros, lvs (13 of 13), power,
+ir (0.18% on VDD, 0.16% on VSS), rtl and mutants. It was still running DRC
+and gate simulation, so its verdict is not recorded here.
 
 The project's own checks gave:
 

@@ -146,8 +146,9 @@ GDS counts the SRAMs' own metal, which the sign-off command's antenna item
 does not see. Its release run (runs/release_2_3.rst) reached the final GDS,
 and its own checks passed but the placed utilization (62.3% against 50 to 62%,
 a listed miss in signoff/pending); `make antenna_strict` found no failing
-gate. Its sign-off command was still running when these records were written,
-so release 2.2 stays the release for chip assembly in this table.
+gate. Its sign-off command had passed 25 items, none failing, and was still
+running DRC and gate simulation when these records were written, so release
+2.2 stays the release for chip assembly.
 
 Release 2.1 (commit d8f8ddd) was signed off and stays buildable at its commit
 (runs/release_2_1.rst). Release 2.0 (commit e76fb5a) was not signed off: its core clock skew was
