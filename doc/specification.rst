@@ -621,15 +621,19 @@ from horizontal TopMetal2 straps, one of each net every 150 um, and the drop
 analysis feeds the grid at those crossings. The static drop must stay within
 2.5% on each rail.
 
-Every macro input and every gate that a macro output drives has an antenna
-diode of its own (sg13g2_antennanp) beside its pin, outside the 10 um halo at
-a macro. An SRAM's own wire takes up to 41% of an input's antenna ratio, and a
-diode or driver protects a gate only from the metal layer that joins it, so a
-diode at each pin is joined on the lowest layers whatever route the net
-takes. Clock nets take none. The antenna ratios are checked on the final GDS
-with the SRAM layouts, each diode or driver counted from the layer that joins
-it, against the technology LEF's 200. A metal ratio of up to 220 may stand and
-is listed.
+Every macro input, clock pins included, and every gate that a macro output
+drives has an antenna diode of its own (sg13g2_antennanp) on its net within
+40 um of its pin, outside the 10 um halo at a macro. An SRAM's own wire takes
+up to 41% of an input's antenna ratio, and a diode or driver protects a gate
+only from the metal layer that joins it, so a diode at each pin is joined on
+the lowest layers whatever route the net takes. The diodes go in before
+global routing; a macro clock pin, and a pin or gate that a later repair's
+buffer parts from its diode, takes its diode in the last stage, after the
+clock stages and every repair, and keeps its place. The floorplan check fails
+where a pin has no diode within 40 um. The antenna ratios are checked on the
+final GDS with the SRAM layouts, each diode or driver counted from the layer
+that joins it, against the technology LEF's 200. A metal ratio of up to 220
+may stand and is listed.
 
 The design has 16 scan chains of at most 600 flops, each within one test clock
 domain: core, lane (transmit and receive flops) and slow (ctrl and RMII). The sum

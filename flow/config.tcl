@@ -361,3 +361,22 @@ set eco_setup_iterations  10
 
 # Clock nets that the incremental route leaves open are routed again alone
 set eco_reroute_rounds    3
+
+# ----------------------------------------------------------------------------
+# Area ECO
+# ----------------------------------------------------------------------------
+
+# The last stage (flow/eco_area.tcl) gives each macro clock pin its diode and
+# wins back the area that the macro diodes take. Ties of macro inputs share
+# one tie within this distance (um, Manhattan, from the kept tie to the pin):
+# a tie net carries no edge, and each macro input on it keeps its own diode
+set area_tie_distance       40
+# Signal buffers of four or more drives then take the next smaller master,
+# where their output's setup slack over every scene is at least the floor
+# (ns), until the placed area, fill left out, reaches the target (percent of
+# the core; the floorplan check holds it to 50 to 62%). A buffer whose slack
+# falls by more than area_slack_kept (ns) or that breaks a limit on the same
+# parasitics takes its master back.
+set area_target_utilization 61.9
+set area_slack_floor        1.0
+set area_slack_kept         0.2

@@ -177,6 +177,60 @@ foreach inst [$block getInsts] {
 verdict macro_halo [expr {$intruders == 0}] "$intruders cells inside a $macro_halo um halo"
 
 # ----------------------------------------------------------------------------
+# Diodes at the macro pins
+# ----------------------------------------------------------------------------
+
+# After the diode stages (CHECK_DIODES=1) every macro input, clock pins
+# included, and every gate that a macro output drives has an antenna diode on
+# its net within diode_max_distance (um, Manhattan, between pin centres)
+proc pin_centre {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+}
+proc diode_beside {iterm} {
+  global antenna_diode diode_max_distance
+  lassign [pin_centre $iterm] x y
+  foreach other [[$iterm getNet] getITerms] {
+    if {[[[$other getInst] getMaster] getName] ne $antenna_diode} continue
+    lassign [pin_centre $other] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $diode_max_distance} {
+      return 1
+    }
+  }
+  return 0
+}
+if {[info exists ::env(CHECK_DIODES)] && $::env(CHECK_DIODES)} {
+  set inputs 0
+  set gates 0
+  set bare {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        incr inputs
+        if {![diode_beside $iterm]} {
+          lappend bare "[$macro getName]/[[$iterm getMTerm] getName]"
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock] || [[[$load getInst] getMaster] getName] eq $antenna_diode} continue
+          incr gates
+          if {![diode_beside $load]} {
+            lappend bare "[[$load getInst] getName]/[[$load getMTerm] getName]"
+          }
+        }
+      }
+    }
+  }
+  verdict macro_pin_diodes [expr {$inputs > 0 && [llength $bare] == 0}] \
+    "$inputs macro inputs and $gates gates on macro outputs, [llength $bare] without a diode within $diode_max_distance um [lrange $bare 0 9]"
+} else {
+  puts "---- macro_pin_diodes not checked: CHECK_DIODES is not set, as before the diode stage"
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 

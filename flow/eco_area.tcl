@@ -1,0 +1,455 @@
+# ============================================================================
+# eco_area.tcl  Diodes at the macro pins that lack one, and area recovery
+# ============================================================================
+#
+# The last change to the routed database. AREA_STEP=repair reads AREA_INPUT,
+# times it on AREA_PARASITICS (the last ECO round's extraction, placement
+# estimates for the nets changed since) and writes AREA_OUTPUT; the Makefile
+# then extracts the result and AREA_STEP=check times it in a fresh session.
+
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] wire_procs.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+set step   $::env(AREA_STEP)
+set output $::env(AREA_OUTPUT)
+set prefix $::env(AREA_PARASITICS)
+
+read_db [expr {$step eq "repair" ? $::env(AREA_INPUT) : $output}]
+set block [ord::get_db_block]
+set database [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_thread_count $eco_threads
+# The repair step times setup, at the slow corner; the check every mode at
+# every corner, a scene each, as in flow/eco.tcl
+set corners [expr {$step eq "repair" ? {slow} : [dict keys $eco_cap_factor]}]
+foreach corner $corners {
+  foreach lib [dict get $eco_corner_libs $corner] {
+    read_liberty $lib
+  }
+}
+
+set ::clock_tree_built 1
+foreach mode $eco_modes {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [dict get $eco_corner_libs $corner]
+  }
+}
+source $rc_script
+set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$step eq "repair"} {
+  foreach mode $eco_modes {
+    foreach corner $corners {
+      set_wire_rc -signal -corner ${mode}_$corner \
+        -resistance [dict get $eco_wire_rc resistance] \
+        -capacitance [expr {[dict get $eco_wire_rc capacitance] * [dict get $eco_cap_factor $corner] / [dict get $eco_cap_factor slow]}]
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach mode $eco_modes {
+  foreach corner $corners {
+    read_spef -corner ${mode}_$corner ${prefix}_$corner.spef
+  }
+}
+foreach mode $eco_modes {
+  sta::set_cmd_scene [sta::find_scene ${mode}_slow]
+  if {[info exists ::clock_arrival::referenced]} {
+    set ::clock_arrival::referenced {}
+  }
+  tee -variable sdc_log [list read_sdc -mode $mode $project_root/constraints/spey_gw_$mode.sdc]
+  if {[regexp {WARNING STA-(?!1062)} $sdc_log]} {
+    error "eco_area: the $mode constraints name objects that do not exist"
+  }
+}
+
+# Placed area, fill left out, against the core, as scripts/check_floorplan.tcl
+# counts it
+proc placed_utilization {} {
+  global block dbu
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill_* [$master getName]]} continue
+    set area [expr {$area + [$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}]
+  }
+  set core [$block getCoreArea]
+  expr {100.0 * $area / ([$core dx] / double($dbu) * [$core dy] / double($dbu))}
+}
+
+proc worst_slacks {} {
+  global eco_modes corners
+  set lines {}
+  foreach mode $eco_modes {
+    foreach corner $corners {
+      set scene [sta::find_scene ${mode}_$corner]
+      lappend lines [list $mode $corner [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+    }
+  }
+  return $lines
+}
+
+set summary $report_dir/eco_area.rpt
+
+# ----------------------------------------------------------------------------
+# Read-back check
+# ----------------------------------------------------------------------------
+
+# On the result's own extraction, no scene may miss setup or hold
+if {$step eq "check"} {
+  set channel [open $summary a]
+  set misses 0
+  foreach line [worst_slacks] {
+    lassign $line mode corner setup hold
+    puts $channel [format "%-10s %-8s %-6s %10.3f %10.3f" extracted $mode $corner $setup $hold]
+    if {$setup < 0 || $hold < 0} {
+      incr misses
+    }
+  }
+  puts $channel [format "%-24s %8.2f %%" utilization [placed_utilization]]
+  close $channel
+  puts [exec cat $summary]
+  if {$misses} {
+    error "eco_area: $misses scenes miss setup or hold on the extraction"
+  }
+  exit 0
+}
+
+set channel [open $summary w]
+foreach line [worst_slacks] {
+  puts $channel [format "%-10s %-8s %-6s %10.3f %10.3f" before {*}$line]
+}
+puts $channel [format "%-24s %8.2f %%" utilization_before [placed_utilization]]
+flush $channel
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] $net
+  }
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Diodes at the macro pins
+# ----------------------------------------------------------------------------
+
+# flow/diodes.tcl gives every macro input and every gate that a macro output
+# drives a diode before routing. The clock stages and the repairs after it
+# leave some without one: a macro clock pin takes none there, since the clock
+# stages move the loads of clock nets, and a buffer that a repair puts on a
+# macro's net parts the pin or the gate from its diode. Each of these takes a
+# diode here, after the last clock and repair stage, fixed where it is put: a
+# macro pin's outside the halo, straight out from the macro edge nearest the
+# pin, a gate's beside it. They are placed after the ties and buffers below
+# have made room.
+set diode_master [$database findMaster $antenna_diode]
+set diode_width  [expr {[$diode_master getWidth] / double($dbu)}]
+set row_height   [expr {[$diode_master getHeight] / double($dbu)}]
+proc diode_beside {iterm} {
+  global antenna_diode diode_max_distance
+  lassign [centre $iterm] x y
+  foreach other [[$iterm getNet] getITerms] {
+    if {[[[$other getInst] getMaster] getName] ne $antenna_diode} continue
+    lassign [centre $other] dx dy
+    if {abs($dx - $x) + abs($dy - $y) <= $diode_max_distance} {
+      return 1
+    }
+  }
+  return 0
+}
+proc macro_pin_spot {iterm} {
+  global dbu macro_halo diode_width row_height
+  set box [[$iterm getInst] getBBox]
+  lassign [centre $iterm] x y
+  set sides [list \
+    bottom [expr {$y - [$box yMin] / double($dbu)}] top [expr {[$box yMax] / double($dbu) - $y}] \
+    left [expr {$x - [$box xMin] / double($dbu)}] right [expr {[$box xMax] / double($dbu) - $x}]]
+  switch [lindex [lsort -real -stride 2 -index 1 $sides] 0] {
+    bottom { list $x [expr {[$box yMin] / double($dbu) - $macro_halo - $row_height}] }
+    top    { list $x [expr {[$box yMax] / double($dbu) + $macro_halo}] }
+    left   { list [expr {[$box xMin] / double($dbu) - $macro_halo - $diode_width}] $y }
+    right  { list [expr {[$box xMax] / double($dbu) + $macro_halo}] $y }
+  }
+}
+
+set targets {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      if {![diode_beside $iterm]} {
+        lappend targets [list $iterm [expr {[$net getSigType] eq "CLOCK" ? "clock_pin" : "macro_pin"}] {*}[macro_pin_spot $iterm]]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set master [[$load getInst] getMaster]
+        if {![$load isInputSignal] || [$master isBlock] || [$master getName] eq $antenna_diode} continue
+        if {![diode_beside $load]} {
+          lappend targets [list $load gate {*}[centre $load]]
+        }
+      }
+    }
+  }
+}
+# ----------------------------------------------------------------------------
+# Shared ties at the macro pins
+# ----------------------------------------------------------------------------
+
+# The global route stage shares ties among single loads (route_procs.tcl,
+# share_tie_cells), which leaves out the tie of each macro input: that net
+# holds the pin's diode as a second load. Here a tie that drives one macro
+# input and its diodes takes over the macro inputs of other such ties within
+# area_tie_distance of it, diodes with them, up to the kit's fanout limit
+# with the diodes counted, and the others are removed.
+set limit [expr {$area_tie_distance * $dbu}]
+set ties_removed 0
+foreach tie [list $tie_high $tie_low] {
+  lassign $tie master_name port_name
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm $port_name] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set gates [lmap iterm $loads { expr {[[[$iterm getInst] getMaster] getName] eq $antenna_diode ? [continue] : $iterm} }]
+    if {[llength $gates] != 1 || ![[[[lindex $gates 0] getInst] getMaster] isBlock]} continue
+    lassign [[lindex $gates 0] getAvgXY] found x y
+    if {!$found} continue
+    lappend ties [list $x $y $inst $net $loads]
+  }
+  set ties [lsort -integer -index 0 $ties]
+  set count [llength $ties]
+  set used [lrepeat $count 0]
+  for {set i 0} {$i < $count} {incr i} {
+    if {[lindex $used $i]} continue
+    lset used $i 1
+    lassign [lindex $ties $i] x y keeper keeper_net keeper_loads
+    lassign [$keeper getLocation] kx ky
+    set fanout [llength $keeper_loads]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $ties $j] lx ly inst net loads
+      if {$lx - $kx > $limit} break
+      if {[lindex $used $j] || abs($lx - $kx) + abs($ly - $ky) > $limit || $fanout + [llength $loads] > $tie_share_fanout} continue
+      lset used $j 1
+      incr fanout [llength $loads]
+      foreach load $loads {
+        $load disconnect
+        $load connect $keeper_net
+      }
+      dict unset touched [$net getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      touch $keeper_net
+      incr ties_removed
+    }
+  }
+}
+puts $channel [format "%-24s %8d" macro_ties_removed $ties_removed]
+puts $channel [format "%-24s %8.2f %%" utilization_after_ties [placed_utilization]]
+
+# ----------------------------------------------------------------------------
+# Buffer downsizing
+# ----------------------------------------------------------------------------
+
+# Until the placed area reaches area_target_utilization, a signal buffer of
+# four or more drives takes the next smaller master, largest saving first,
+# where its output's worst setup slack over every scene is at least
+# area_slack_floor. Where the smaller master then breaks a slew or
+# capacitance limit, or its output's slack falls under area_slack_floor less
+# the reach of the timing's own estimates (area_slack_kept), it takes its
+# master back.
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+proc smaller_buffer {master} {
+  if {![regexp {^sg13g2_buf_(\d+)$} $master -> drive] || $drive < 4} {
+    return ""
+  }
+  return sg13g2_buf_[expr {$drive / 2}]
+}
+proc master_area {name} {
+  global database dbu
+  set master [$database findMaster $name]
+  expr {[$master getWidth] / double($dbu) * [$master getHeight] / double($dbu)}
+}
+proc output_slack {inst} {
+  set pin [get_pins -quiet [$inst getName]/X]
+  if {$pin eq ""} {
+    return -1e30
+  }
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e30
+  }
+  return $slack
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ni {PLACED}} continue
+  set master [[$inst getMaster] getName]
+  set smaller [smaller_buffer $master]
+  if {$smaller eq ""} continue
+  set skip 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [dict exists $clock_nets [$net getName]])} {
+      set skip 1
+    }
+  }
+  if {$skip} continue
+  set slack [output_slack $inst]
+  if {$slack < $area_slack_floor} continue
+  lappend candidates [list $inst $smaller [expr {[master_area $master] - [master_area $smaller]}] $slack]
+}
+set candidates [lsort -real -decreasing -index 3 $candidates]
+set candidates [lsort -real -decreasing -index 2 $candidates]
+puts $channel [format "%-24s %8d" downsizing_candidates [llength $candidates]]
+
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
+set diode_area [expr {[$diode_master getWidth] / double($dbu) * [$diode_master getHeight] / double($dbu)}]
+set need [expr {([placed_utilization] - $area_target_utilization) * $core_area / 100.0 + [llength $targets] * $diode_area}]
+set resized {}
+foreach candidate $candidates {
+  if {$need <= 0} break
+  lassign $candidate inst smaller saving
+  lappend resized [list $inst [[$inst getMaster] getName]]
+  replace_cell [$inst getName] $smaller
+  set need [expr {$need - $saving}]
+}
+puts $channel [format "%-24s %8d" downsized [llength $resized]]
+
+# Limits and slack after the change, on the same parasitics
+tee -quiet -variable limit_log {report_check_types -max_slew -max_capacitance -violators}
+set over [dict create]
+foreach line [split $limit_log "\n"] {
+  if {[regexp {^(\S+)/(\S+)\s+.*\(VIOLATED\)} $line -> inst_name pin_name]} {
+    dict set over $inst_name 1
+  }
+}
+set reverted 0
+foreach entry $resized {
+  lassign $entry inst master
+  if {[dict exists $over [$inst getName]] || [output_slack $inst] < $area_slack_floor - $area_slack_kept} {
+    replace_cell [$inst getName] $master
+    incr reverted
+  }
+}
+puts $channel [format "%-24s %8d" downsizing_reverted $reverted]
+
+# ----------------------------------------------------------------------------
+# Placement of the diodes
+# ----------------------------------------------------------------------------
+
+set diodes {}
+set kinds [dict create clock_pin 0 macro_pin 0 gate 0]
+foreach target $targets {
+  lassign $target iterm kind x y
+  set diode [odb::dbInst_create $block $diode_master macro_diode_eco_[llength $diodes]]
+  # Clock nets are held (dont_touch) by the clock stages; the diode's pin is
+  # the one change made to them here
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
+  $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $diode setPlacementStatus PLACED
+  lappend diodes [list $diode $iterm]
+  dict incr kinds $kind
+  touch [$iterm getNet]
+}
+dict for {kind count} $kinds {
+  puts $channel [format "%-24s %8d" diodes_$kind $count]
+}
+if {[llength $diodes]} {
+  legalize_only [lmap entry $diodes { lindex $entry 0 }]
+}
+set worst 0.0
+foreach entry $diodes {
+  lassign $entry diode iterm
+  $diode setPlacementStatus FIRM
+  lassign [centre [$diode findITerm A]] dx dy
+  lassign [centre $iterm] px py
+  set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+  set worst [expr {max($worst, $distance)}]
+  puts $channel [format "diode %-22s %-50s %6.1f um" [$diode getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $distance]
+}
+if {$worst > $diode_max_distance} {
+  error "eco_area: a diode lies [format %.1f $worst] um from its pin, over $diode_max_distance um"
+}
+set bare [llength [lmap entry $diodes { expr {[diode_beside [lindex $entry 1]] ? [continue] : 1} }]]
+if {$bare} {
+  error "eco_area: $bare pins still without a diode within $diode_max_distance um"
+}
+
+# ----------------------------------------------------------------------------
+# Routing of the changes
+# ----------------------------------------------------------------------------
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+check_placement -verbose
+puts $channel [format "%-24s %8d" cells_changed $changed]
+puts $channel [format "%-24s %8d" nets_routed_again [dict size $touched]]
+# route_touched fails on any antenna net left after the route. The router
+# also rewires nets near the changes, and those that then break the ratio take
+# diodes here, as in flow/eco.tcl, and are routed again; any router violation,
+# unrouted net or antenna net left after that fails the stage.
+if {[catch {route_touched $touched eco_area} message]} {
+  if {$message ne "eco_area: the touched nets did not route clean"} {
+    error $message
+  }
+}
+set unrouted [llength [lmap net [dict values $touched] { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
+if {$unrouted || [drt::detailed_route_num_drvs]} {
+  error "eco_area: $unrouted nets unrouted and [drt::detailed_route_num_drvs] router violations"
+}
+tee -variable antenna_log [list check_antennas -report_file $report_dir/eco_area_antennas.rpt -report_violating_nets]
+if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+  error "eco_area: check_antennas printed no count"
+}
+puts $channel [format "%-24s %8d" antenna_nets_routed $antenna_nets]
+if {$antenna_nets > 0} {
+  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+  check_placement -verbose
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/eco_area_drc.rpt \
+    -verbose 1
+  global_connect
+  tee -variable antenna_log [list check_antennas -report_file $report_dir/eco_area_antennas.rpt -report_violating_nets]
+  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    error "eco_area: check_antennas printed no count"
+  }
+  set open_clocks [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" && [net_is_open $net] ? [$net getName] : [continue]} }]
+  puts $channel [format "%-24s %8d" antenna_nets_repaired $antenna_nets]
+  if {$antenna_nets || [drt::detailed_route_num_drvs] || [llength $open_clocks]} {
+    error "eco_area: after the diode repair $antenna_nets antenna nets, [drt::detailed_route_num_drvs] router violations, open clock nets: $open_clocks"
+  }
+}
+
+puts $channel [format "%-24s %8.2f %%" utilization [placed_utilization]]
+close $channel
+puts [exec cat $summary]
+
+write_db $output
