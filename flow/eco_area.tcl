@@ -153,12 +153,19 @@ global_route -start_incremental
 set diode_master [$database findMaster $antenna_diode]
 set diode_width  [expr {[$diode_master getWidth] / double($dbu)}]
 set row_height   [expr {[$diode_master getHeight] / double($dbu)}]
+# Distances run between pin centres, as scripts/check_floorplan.tcl measures
+# them
+proc pin_centre {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+}
 proc diode_beside {iterm} {
   global antenna_diode diode_max_distance
-  lassign [centre $iterm] x y
+  lassign [pin_centre $iterm] x y
   foreach other [[$iterm getNet] getITerms] {
     if {[[[$other getInst] getMaster] getName] ne $antenna_diode} continue
-    lassign [centre $other] dx dy
+    lassign [pin_centre $other] dx dy
     if {abs($dx - $x) + abs($dy - $y) <= $diode_max_distance} {
       return 1
     }
@@ -367,23 +374,74 @@ foreach target $targets {
   $net setDoNotTouch $held
   $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $diode setPlacementStatus PLACED
-  lappend diodes [list $diode $iterm]
+  lappend diodes [list $diode $iterm $x $y]
   dict incr kinds $kind
   touch [$iterm getNet]
 }
 dict for {kind count} $kinds {
   puts $channel [format "%-24s %8d" diodes_$kind $count]
 }
+proc diode_distance {entry} {
+  lassign $entry diode iterm
+  lassign [pin_centre [$diode findITerm A]] dx dy
+  lassign [pin_centre $iterm] px py
+  expr {abs($dx - $px) + abs($dy - $py)}
+}
 if {[llength $diodes]} {
   legalize_only [lmap entry $diodes { lindex $entry 0 }]
+}
+
+# A diode that legalization put farther than diode_max_distance goes back to
+# its spot, and the logic cells within area_room_distance of the spot may
+# move to make room: not the macros, the other diodes or any cell on a clock
+# net. Their nets are routed again.
+set far [lmap entry $diodes { expr {[diode_distance $entry] > $diode_max_distance ? $entry : [continue]} }]
+puts $channel [format "%-24s %8d" diodes_placed_again [llength $far]]
+if {[llength $far]} {
+  set spots {}
+  foreach entry $far {
+    lassign $entry diode iterm x y
+    $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    lappend spots [list $x $y]
+  }
+  set movable {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$master getName] eq $antenna_diode || [$inst isDoNotTouch]} continue
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock} continue
+    lassign [centre [lindex [$inst getITerms] 0]] cx cy
+    foreach spot $spots {
+      lassign $spot x y
+      if {abs($cx - $x) + abs($cy - $y) <= $area_room_distance} {
+        lappend movable [list $inst [$inst getLocation]]
+        break
+      }
+    }
+  }
+  legalize_only [concat [lmap entry $far { lindex $entry 0 }] [lmap entry $movable { lindex $entry 0 }]]
+  set moved 0
+  foreach entry $movable {
+    lassign $entry inst location
+    if {[$inst getLocation] ne $location} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  puts $channel [format "%-24s %8d" cells_moved_for_room $moved]
 }
 set worst 0.0
 foreach entry $diodes {
   lassign $entry diode iterm
   $diode setPlacementStatus FIRM
-  lassign [centre [$diode findITerm A]] dx dy
-  lassign [centre $iterm] px py
-  set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+  set distance [diode_distance $entry]
   set worst [expr {max($worst, $distance)}]
   puts $channel [format "diode %-22s %-50s %6.1f um" [$diode getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $distance]
 }
