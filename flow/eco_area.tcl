@@ -146,10 +146,11 @@ global_route -start_incremental
 # leave some without one: a macro clock pin takes none there, since the clock
 # stages move the loads of clock nets, and a buffer that a repair puts on a
 # macro's net parts the pin or the gate from its diode. Each of these takes a
-# diode here, after the last clock and repair stage, fixed where it is put: a
-# macro pin's outside the halo, straight out from the macro edge nearest the
-# pin, a gate's beside it. They are placed after the ties and buffers below
-# have made room.
+# diode here, after the last clock and repair stage, fixed where it is put:
+# its own diode from the driver's side of the buffer where that lies near
+# enough, or else a new one, placed after the ties and buffers below have made
+# room, a macro pin's outside the halo, straight out from the macro edge
+# nearest the pin, a gate's beside it.
 set diode_master [$database findMaster $antenna_diode]
 set diode_width  [expr {[$diode_master getWidth] / double($dbu)}]
 set row_height   [expr {[$diode_master getHeight] / double($dbu)}]
@@ -208,6 +209,62 @@ foreach macro [$block getInsts] {
     }
   }
 }
+# A repair's buffer leaves a pin's own diode on the driver's side of the net,
+# where it guards no macro input. Such a diode of 6_diodes (named
+# macro_diode_*) on a net without a macro pin moves to the nearest bare pin
+# within diode_max_distance of it; the rest of the bare pins take new diodes.
+set orphans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $antenna_diode || ![regexp {^macro_diode_\d+$} [$inst getName]]} continue
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} continue
+  set on_macro 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set on_macro 1
+    }
+  }
+  if {!$on_macro} {
+    lappend orphans $inst
+  }
+}
+set reconnected 0
+set remaining {}
+foreach target $targets {
+  set iterm [lindex $target 0]
+  lassign [pin_centre $iterm] x y
+  set best ""
+  set best_distance $diode_max_distance
+  foreach orphan $orphans {
+    lassign [pin_centre [$orphan findITerm A]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance <= $best_distance} {
+      set best $orphan
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    lappend remaining $target
+    continue
+  }
+  set pin [$best findITerm A]
+  touch [$pin getNet]
+  $pin disconnect
+  set net [$iterm getNet]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $pin connect $net
+  $net setDoNotTouch $held
+  touch $net
+  set orphans [lsearch -all -inline -not -exact $orphans $best]
+  incr reconnected
+  puts $channel [format "diode %-22s %-50s %6.1f um, moved from the driver's side" [$best getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $best_distance]
+}
+set targets $remaining
+puts $channel [format "%-24s %8d" diodes_orphaned [expr {[llength $orphans] + $reconnected}]]
+puts $channel [format "%-24s %8d" diodes_reconnected $reconnected]
+flush $channel
+
 # ----------------------------------------------------------------------------
 # Shared ties at the macro pins
 # ----------------------------------------------------------------------------
