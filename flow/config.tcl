@@ -371,10 +371,6 @@ set eco_reroute_rounds    3
 # one tie within this distance (um, Manhattan, from the kept tie to the pin):
 # a tie net carries no edge, and each macro input on it keeps its own diode
 set area_tie_distance       40
-# A diode that legalization puts farther than diode_max_distance from its pin
-# goes back to its spot, and logic cells within this distance (um) of it may
-# move to make room
-set area_room_distance      10
 # Signal buffers of four or more drives then take the next smaller master,
 # where their output's setup slack over every scene is at least the floor
 # (ns), until the placed area, fill left out, reaches the target (percent of

@@ -448,51 +448,48 @@ if {[llength $diodes]} {
   legalize_only [lmap entry $diodes { lindex $entry 0 }]
 }
 
-# A diode that legalization put farther than diode_max_distance goes back to
-# its spot, and the logic cells within area_room_distance of the spot may
-# move to make room: not the macros, the other diodes or any cell on a clock
-# net. Their nets are routed again.
+# A diode that legalization put farther than diode_max_distance takes the
+# place of the logic cell nearest its pin, and that cell moves to the nearest
+# free place; macros, diodes and cells on a clock net stay. The moved cell's
+# nets are routed again.
 set far [lmap entry $diodes { expr {[diode_distance $entry] > $diode_max_distance ? $entry : [continue]} }]
 puts $channel [format "%-24s %8d" diodes_placed_again [llength $far]]
-if {[llength $far]} {
-  set spots {}
-  foreach entry $far {
-    lassign $entry diode iterm x y
-    $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    lappend spots [list $x $y]
-  }
-  set movable {}
+foreach entry $far {
+  lassign $entry diode iterm
+  lassign [pin_centre $iterm] px py
+  set best ""
+  set best_distance 1e30
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$master getName] eq $antenna_diode || [$inst isDoNotTouch]} continue
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED" || [$master getName] eq $antenna_diode
+        || [$inst isDoNotTouch] || [$master getWidth] < [$diode_master getWidth]} continue
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$diode_master getWidth] / 2.0) / $dbu}]
+    set cy [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+    set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+    if {$distance >= $best_distance} continue
     set on_clock 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+    foreach other [$inst getITerms] {
+      if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
         set on_clock 1
       }
     }
-    if {$on_clock} continue
-    lassign [centre [lindex [$inst getITerms] 0]] cx cy
-    foreach spot $spots {
-      lassign $spot x y
-      if {abs($cx - $x) + abs($cy - $y) <= $area_room_distance} {
-        lappend movable [list $inst [$inst getLocation]]
-        break
-      }
+    if {!$on_clock} {
+      set best $inst
+      set best_distance $distance
     }
   }
-  legalize_only [concat [lmap entry $far { lindex $entry 0 }] [lmap entry $movable { lindex $entry 0 }]]
-  set moved 0
-  foreach entry $movable {
-    lassign $entry inst location
-    if {[$inst getLocation] ne $location} {
-      incr moved
-      foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
-      }
-    }
+  if {$best eq ""} {
+    error "eco_area: no logic cell near [[$iterm getInst] getName]/[[$iterm getMTerm] getName] to make room"
   }
-  puts $channel [format "%-24s %8d" cells_moved_for_room $moved]
+  $diode setOrient [$best getOrient]
+  $diode setLocation {*}[$best getLocation]
+  $diode setPlacementStatus FIRM
+  legalize_only [list $best]
+  foreach other [$best getITerms] {
+    touch [$other getNet]
+  }
+  puts $channel [format "room for %-22s %s moved" [$diode getName] [$best getName]]
 }
 set worst 0.0
 foreach entry $diodes {
