@@ -5,7 +5,9 @@
 # The last change to the routed database. AREA_STEP=repair reads AREA_INPUT,
 # times it on AREA_PARASITICS (the last ECO round's extraction, placement
 # estimates for the nets changed since) and writes AREA_OUTPUT; the Makefile
-# then extracts the result and AREA_STEP=check times it in a fresh session.
+# then extracts the result, AREA_STEP=electrical repairs its drivers over a
+# limit on that extraction, and after a second extraction AREA_STEP=check
+# times it in a fresh session.
 
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] wire_procs.tcl]
@@ -90,6 +92,70 @@ proc worst_slacks {} {
   return $lines
 }
 
+# route_touched fails on any antenna net left after the route. The router
+# also rewires nets near the changes, and those that then break the ratio take
+# diodes here, as in flow/eco.tcl, and are routed again; any router violation,
+# unrouted net or antenna net left after that fails the stage.
+proc route_changes {touched prefix} {
+  global block channel report_dir antenna_diode antenna_iterations antenna_margin route_end_iteration
+  if {[catch {route_touched $touched $prefix} message]} {
+    if {$message ne "$prefix: the touched nets did not route clean"} {
+      error $message
+    }
+  }
+  set unrouted [llength [lmap net [dict values $touched] { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
+  if {$unrouted || [drt::detailed_route_num_drvs]} {
+    error "eco_area: $unrouted nets unrouted and [drt::detailed_route_num_drvs] router violations"
+  }
+  tee -variable antenna_log [list check_antennas -report_file $report_dir/${prefix}_antennas.rpt -report_violating_nets]
+  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    error "eco_area: check_antennas printed no count"
+  }
+  puts $channel [format "%-24s %8d" antenna_nets_routed $antenna_nets]
+  if {$antenna_nets > 0} {
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
+    check_placement -verbose
+    detailed_route \
+      -droute_end_iter $route_end_iteration \
+      -output_drc $report_dir/${prefix}_drc.rpt \
+      -verbose 1
+    global_connect
+    tee -variable antenna_log [list check_antennas -report_file $report_dir/${prefix}_antennas.rpt -report_violating_nets]
+    if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+      error "eco_area: check_antennas printed no count"
+    }
+    set open_clocks [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" && [net_is_open $net] ? [$net getName] : [continue]} }]
+    puts $channel [format "%-24s %8d" antenna_nets_repaired $antenna_nets]
+    if {$antenna_nets || [drt::detailed_route_num_drvs] || [llength $open_clocks]} {
+      error "eco_area: after the diode repair $antenna_nets antenna nets, [drt::detailed_route_num_drvs] router violations, open clock nets: $open_clocks"
+    }
+  }
+}
+
+# Drivers over a slew, capacitance or fanout limit at any scene; a load pin
+# over its slew limit names its net's driver
+proc electrical_violators {} {
+  global block
+  tee -quiet -variable limit_log {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set drivers [dict create]
+  set kind ""
+  foreach line [split $limit_log "\n"] {
+    if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+    if {![regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> pin_name]} continue
+    set cut [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco_area: the limit report names $pin_name, which the block does not hold"
+    }
+    set iterm [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+    if {![$iterm isOutputSignal]} {
+      set iterm [lindex [lmap other [[$iterm getNet] getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+    }
+    dict set drivers [[$iterm getInst] getName] [list [$iterm getInst] "$kind: $line"]
+  }
+  return [dict values $drivers]
+}
+
 set summary $report_dir/eco_area.rpt
 
 # ----------------------------------------------------------------------------
@@ -107,12 +173,87 @@ if {$step eq "check"} {
       incr misses
     }
   }
+  set violators [electrical_violators]
+  foreach violator $violators {
+    puts $channel "over a limit: [lindex $violator 1]"
+  }
+  puts $channel [format "%-24s %8d" drivers_over_a_limit [llength $violators]]
   puts $channel [format "%-24s %8.2f %%" utilization [placed_utilization]]
   close $channel
   puts [exec cat $summary]
-  if {$misses} {
-    error "eco_area: $misses scenes miss setup or hold on the extraction"
+  if {$misses || [llength $violators]} {
+    error "eco_area: $misses scenes miss setup or hold and [llength $violators] drivers are over a limit on the extraction"
   }
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Electrical repair on the routed result's extraction
+# ----------------------------------------------------------------------------
+
+# A net that the stage routed again can take a longer way than before (on
+# its first full run, the 264 um net to u_egress_b's gate list A_ADDR[2] came
+# back at 421 um, and its buffer's slew at the pin read 0.84 ns against 0.60).
+# A driver over a slew or capacitance limit at any scene takes the next
+# stronger master of its function, and its nets are routed again.
+if {$step eq "electrical"} {
+  set channel [open $summary a]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  set touched [dict create]
+  set resized 0
+  foreach violator [electrical_violators] {
+    lassign $violator inst line
+    puts $channel "over a limit: $line"
+    if {[string match fanout:* $line]} {
+      error "eco_area: [$inst getName] is over the fanout limit after routing"
+    }
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || ![regexp {^(sg13g2_.+)_(\d+)$} $master -> stem drive]} {
+      error "eco_area: [$inst getName] ($master) is over a limit and may not be resized here"
+    }
+    set stronger ""
+    foreach other [lsort -integer [lmap cell [get_lib_cells -quiet */${stem}_*] { expr {[regexp "^${stem}_(\\d+)\$" [get_name $cell] -> d] && $d > $drive ? $d : [continue]} }]] {
+      set banned 0
+      foreach pattern $dont_use_cells {
+        if {[string match $pattern ${stem}_$other]} {
+          set banned 1
+        }
+      }
+      if {!$banned} {
+        set stronger ${stem}_$other
+        break
+      }
+    }
+    if {$stronger eq ""} {
+      error "eco_area: no stronger master for [$inst getName] ($master)"
+    }
+    replace_cell [$inst getName] $stronger
+    puts $channel [format "resized %-22s %s to %s" [$inst getName] $master $stronger]
+    incr resized
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    if {[dict get $before [$inst getName]] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  puts $channel [format "%-24s %8d" drivers_resized $resized]
+  if {[llength $changed]} {
+    legalize_only $changed
+    route_changes $touched eco_area_electrical
+  }
+  close $channel
+  write_db $output
   exit 0
 }
 
@@ -230,6 +371,7 @@ foreach inst [$block getInsts] {
 }
 set reconnected 0
 set remaining {}
+set gained {}
 foreach target $targets {
   set iterm [lindex $target 0]
   lassign [pin_centre $iterm] x y
@@ -256,6 +398,7 @@ foreach target $targets {
   $pin connect $net
   $net setDoNotTouch $held
   touch $net
+  lappend gained [$net getName]
   set orphans [lsearch -all -inline -not -exact $orphans $best]
   incr reconnected
   puts $channel [format "diode %-22s %-50s %6.1f um, moved from the driver's side" [$best getName] [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $best_distance]
@@ -432,6 +575,7 @@ foreach target $targets {
   $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $diode setPlacementStatus PLACED
   lappend diodes [list $diode $iterm $x $y]
+  lappend gained [$net getName]
   dict incr kinds $kind
   touch [$iterm getNet]
 }
@@ -502,6 +646,83 @@ foreach entry $diodes {
 if {$worst > $diode_max_distance} {
   error "eco_area: a diode lies [format %.1f $worst] um from its pin, over $diode_max_distance um"
 }
+# A diode counts as a load, so a net that the diodes take over the kit's
+# fanout limit is split: a copy of its driving buffer, fed from the same net,
+# takes the loads on one side of the net's median x, each macro pin with the
+# diodes beside it. A pin that the split parts from its diodes takes a new one
+# beside it.
+proc net_loads {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+set split 0
+foreach name [lsort -unique $gained] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set loads [net_loads $net]
+  if {[llength $loads] <= $fanout_limit} continue
+  set driver [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $driver] != 1 || ![regexp {^sg13g2_buf_\d+$} [[[lindex $driver 0] getInst] getMaster] getName]]} {
+    error "eco_area: [$net getName] has [llength $loads] loads with its diodes, and no buffer drives it"
+  }
+  set buffer [[lindex $driver 0] getInst]
+  set feed [[$buffer findITerm A] getNet]
+  if {[llength [net_loads $feed]] >= $fanout_limit} {
+    error "eco_area: [$net getName] has [llength $loads] loads, and its buffer's input net [$feed getName] has no room for a copy"
+  }
+  set sorted [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [pin_centre $iterm] 0] }]]
+  set moved [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $item 0 }]
+  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  [$copy findITerm A] connect $feed
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $moved {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {round($sum_x / [llength $moved] * $dbu)}] [expr {round($sum_y / [llength $moved] * $dbu)}]
+  $copy setPlacementStatus PLACED
+  legalize_only [list $copy]
+  touch $feed
+  touch $net
+  touch $copy_net
+  incr split
+  set fed_by_macro [llength [lmap iterm [$feed getITerms] { expr {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]} }]]
+  if {$fed_by_macro && ![diode_beside [$copy findITerm A]]} {
+    set diode [odb::dbInst_create $block $diode_master macro_diode_eco_[llength $diodes]]
+    [$diode findITerm A] connect $feed
+    $diode setLocation {*}[$copy getLocation]
+    $diode setPlacementStatus PLACED
+    legalize_only [list $diode]
+    $diode setPlacementStatus FIRM
+    lassign [centre [$copy findITerm A]] x y
+    lappend diodes [list $diode [$copy findITerm A] $x $y]
+  }
+  foreach side [list $net $copy_net] {
+    foreach iterm [net_loads $side] {
+      if {[[[$iterm getInst] getMaster] isBlock] && ![diode_beside $iterm]} {
+        set diode [odb::dbInst_create $block $diode_master macro_diode_eco_[llength $diodes]]
+        [$diode findITerm A] connect $side
+        lassign [macro_pin_spot $iterm] x y
+        $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $diode setPlacementStatus PLACED
+        legalize_only [list $diode]
+        $diode setPlacementStatus FIRM
+        lappend diodes [list $diode $iterm $x $y]
+      }
+    }
+    if {[llength [net_loads $side]] > $fanout_limit} {
+      error "eco_area: [$side getName] still has [llength [net_loads $side]] loads after the split"
+    }
+  }
+  puts $channel [format "split %-22s %d loads, %d to %s" [$net getName] [llength $loads] [llength $moved] [$copy getName]]
+}
+puts $channel [format "%-24s %8d" nets_split_for_fanout $split]
+
 set bare [llength [lmap entry $diodes { expr {[diode_beside [lindex $entry 1]] ? [continue] : 1} }]]
 if {$bare} {
   error "eco_area: $bare pins still without a diode within $diode_max_distance um"
@@ -523,44 +744,8 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts $channel [format "%-24s %8d" cells_changed $changed]
 puts $channel [format "%-24s %8d" nets_routed_again [dict size $touched]]
-# route_touched fails on any antenna net left after the route. The router
-# also rewires nets near the changes, and those that then break the ratio take
-# diodes here, as in flow/eco.tcl, and are routed again; any router violation,
-# unrouted net or antenna net left after that fails the stage.
-if {[catch {route_touched $touched eco_area} message]} {
-  if {$message ne "eco_area: the touched nets did not route clean"} {
-    error $message
-  }
-}
-set unrouted [llength [lmap net [dict values $touched] { expr {[$net getWire] eq "NULL" ? $net : [continue]} }]]
-if {$unrouted || [drt::detailed_route_num_drvs]} {
-  error "eco_area: $unrouted nets unrouted and [drt::detailed_route_num_drvs] router violations"
-}
-tee -variable antenna_log [list check_antennas -report_file $report_dir/eco_area_antennas.rpt -report_violating_nets]
-if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-  error "eco_area: check_antennas printed no count"
-}
-puts $channel [format "%-24s %8d" antenna_nets_routed $antenna_nets]
-if {$antenna_nets > 0} {
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
-  check_placement -verbose
-  detailed_route \
-    -droute_end_iter $route_end_iteration \
-    -output_drc $report_dir/eco_area_drc.rpt \
-    -verbose 1
-  global_connect
-  tee -variable antenna_log [list check_antennas -report_file $report_dir/eco_area_antennas.rpt -report_violating_nets]
-  if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
-    error "eco_area: check_antennas printed no count"
-  }
-  set open_clocks [lmap net [$block getNets] { expr {[$net getSigType] eq "CLOCK" && [net_is_open $net] ? [$net getName] : [continue]} }]
-  puts $channel [format "%-24s %8d" antenna_nets_repaired $antenna_nets]
-  if {$antenna_nets || [drt::detailed_route_num_drvs] || [llength $open_clocks]} {
-    error "eco_area: after the diode repair $antenna_nets antenna nets, [drt::detailed_route_num_drvs] router violations, open clock nets: $open_clocks"
-  }
-}
+route_changes $touched eco_area
 
-puts $channel [format "%-24s %8.2f %%" utilization [placed_utilization]]
 close $channel
 puts [exec cat $summary]
 
