@@ -661,7 +661,7 @@ foreach name [lsort -unique $gained] {
   set loads [net_loads $net]
   if {[llength $loads] <= $fanout_limit} continue
   set driver [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
-  if {[llength $driver] != 1 || ![regexp {^sg13g2_buf_\d+$} [[[lindex $driver 0] getInst] getMaster] getName]]} {
+  if {[llength $driver] != 1 || ![regexp {^sg13g2_buf_\d+$} [[[[lindex $driver 0] getInst] getMaster] getName]]} {
     error "eco_area: [$net getName] has [llength $loads] loads with its diodes, and no buffer drives it"
   }
   set buffer [[lindex $driver 0] getInst]
