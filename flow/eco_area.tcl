@@ -420,6 +420,12 @@ flush $channel
 # with the diodes counted, and the others are removed.
 set limit [expr {$area_tie_distance * $dbu}]
 set ties_removed 0
+# A macro input still without a diode takes a new one below, which counts
+# towards its tie's fanout here already
+set bare_pins [dict create]
+foreach target $targets {
+  dict set bare_pins [lindex $target 0] 1
+}
 foreach tie [list $tie_high $tie_low] {
   lassign $tie master_name port_name
   set ties {}
@@ -432,7 +438,8 @@ foreach tie [list $tie_high $tie_low] {
     if {[llength $gates] != 1 || ![[[[lindex $gates 0] getInst] getMaster] isBlock]} continue
     lassign [[lindex $gates 0] getAvgXY] found x y
     if {!$found} continue
-    lappend ties [list $x $y $inst $net $loads]
+    set fanout [expr {[llength $loads] + [llength [lmap iterm $loads { expr {[dict exists $bare_pins $iterm] ? 1 : [continue]} }]]}]
+    lappend ties [list $x $y $inst $net $loads $fanout]
   }
   set ties [lsort -integer -index 0 $ties]
   set count [llength $ties]
@@ -440,15 +447,14 @@ foreach tie [list $tie_high $tie_low] {
   for {set i 0} {$i < $count} {incr i} {
     if {[lindex $used $i]} continue
     lset used $i 1
-    lassign [lindex $ties $i] x y keeper keeper_net keeper_loads
+    lassign [lindex $ties $i] x y keeper keeper_net keeper_loads fanout
     lassign [$keeper getLocation] kx ky
-    set fanout [llength $keeper_loads]
     for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
-      lassign [lindex $ties $j] lx ly inst net loads
+      lassign [lindex $ties $j] lx ly inst net loads tie_fanout
       if {$lx - $kx > $limit} break
-      if {[lindex $used $j] || abs($lx - $kx) + abs($ly - $ky) > $limit || $fanout + [llength $loads] > $tie_share_fanout} continue
+      if {[lindex $used $j] || abs($lx - $kx) + abs($ly - $ky) > $limit || $fanout + $tie_fanout > $tie_share_fanout} continue
       lset used $j 1
-      incr fanout [llength $loads]
+      incr fanout $tie_fanout
       foreach load $loads {
         $load disconnect
         $load connect $keeper_net
@@ -647,10 +653,10 @@ if {$worst > $diode_max_distance} {
   error "eco_area: a diode lies [format %.1f $worst] um from its pin, over $diode_max_distance um"
 }
 # A diode counts as a load, so a net that the diodes take over the kit's
-# fanout limit is split: a copy of its driving buffer, fed from the same net,
-# takes the loads on one side of the net's median x, each macro pin with the
-# diodes beside it. A pin that the split parts from its diodes takes a new one
-# beside it.
+# fanout limit is split: the loads on one side of the net's median x go to a
+# second driver, a copy of a driving buffer fed from the buffer's input net, a
+# second tie of a tie, or else a buffer that the net feeds. A pin that the
+# split parts from its diodes takes a new one beside it.
 proc net_loads {net} {
   lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
 }
@@ -661,20 +667,42 @@ foreach name [lsort -unique $gained] {
   set loads [net_loads $net]
   if {[llength $loads] <= $fanout_limit} continue
   set driver [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
-  if {[llength $driver] != 1 || ![regexp {^sg13g2_buf_\d+$} [[[[lindex $driver 0] getInst] getMaster] getName]]} {
-    error "eco_area: [$net getName] has [llength $loads] loads with its diodes, and no buffer drives it"
+  if {[llength $driver] != 1} {
+    error "eco_area: [$net getName] has [llength $loads] loads with its diodes and [llength $driver] drivers"
   }
-  set buffer [[lindex $driver 0] getInst]
-  set feed [[$buffer findITerm A] getNet]
-  if {[llength [net_loads $feed]] >= $fanout_limit} {
-    error "eco_area: [$net getName] has [llength $loads] loads, and its buffer's input net [$feed getName] has no room for a copy"
-  }
+  set driver_inst [[lindex $driver 0] getInst]
+  set driver_master [[$driver_inst getMaster] getName]
   set sorted [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [pin_centre $iterm] 0] }]]
   set moved [lmap item [lrange $sorted [expr {[llength $sorted] / 2}] end] { lindex $item 0 }]
-  set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+  if {[regexp {^sg13g2_buf_\d+$} $driver_master]} {
+    # A copy of the buffer, fed from the buffer's own input net
+    set copy_master [$driver_inst getMaster]
+    set feed [[$driver_inst findITerm A] getNet]
+    set copy_output X
+    set room [expr {$fanout_limit - [llength [net_loads $feed]]}]
+  } elseif {$driver_master in [list [lindex $tie_high 0] [lindex $tie_low 0]]} {
+    # A second tie of the same kind
+    set copy_master [$driver_inst getMaster]
+    set feed ""
+    set copy_output [[lindex $driver 0] getMTerm]
+    set copy_output [$copy_output getName]
+    set room 1
+  } else {
+    # A buffer that the net itself feeds
+    set copy_master [$database findMaster $enable_buffer]
+    set feed $net
+    set copy_output X
+    set room [expr {$fanout_limit - ([llength $loads] - [llength $moved])}]
+  }
+  if {$room < 1} {
+    error "eco_area: [$net getName] has [llength $loads] loads with its diodes, and no room for a second driver"
+  }
+  set copy [odb::dbInst_create $block $copy_master [$driver_inst getName]_split]
   set copy_net [odb::dbNet_create $block [$net getName]_split]
-  [$copy findITerm A] connect $feed
-  [$copy findITerm X] connect $copy_net
+  if {$feed ne ""} {
+    [$copy findITerm A] connect $feed
+  }
+  [$copy findITerm $copy_output] connect $copy_net
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $moved {
@@ -687,11 +715,14 @@ foreach name [lsort -unique $gained] {
   $copy setLocation [expr {round($sum_x / [llength $moved] * $dbu)}] [expr {round($sum_y / [llength $moved] * $dbu)}]
   $copy setPlacementStatus PLACED
   legalize_only [list $copy]
-  touch $feed
   touch $net
   touch $copy_net
   incr split
-  set fed_by_macro [llength [lmap iterm [$feed getITerms] { expr {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]} }]]
+  set fed_by_macro 0
+  if {$feed ne ""} {
+    touch $feed
+    set fed_by_macro [llength [lmap iterm [$feed getITerms] { expr {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]} }]]
+  }
   if {$fed_by_macro && ![diode_beside [$copy findITerm A]]} {
     set diode [odb::dbInst_create $block $diode_master macro_diode_eco_[llength $diodes]]
     [$diode findITerm A] connect $feed
