@@ -649,9 +649,10 @@ specification 7.3 now give those figures; the design did not change.
 Two faults passed every test in CI: antenna ratios over the limit at SRAM
 inputs, which neither the flow's check_antennas nor the kit's antenna deck
 counts as they arise in processing, and a one-line fault in the lane
-transmitter's credit count, which no bench run reached. The RTL did not
-change. The table gives each case, the change and the check that now fails
-on it.
+transmitter's credit count, which no bench run reached. The diodes that
+repair the first left some macro pins bare and took the placed area over the
+floorplan's range. The RTL did not change. The table gives each case, the
+change and the check that now fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -670,14 +671,43 @@ on it.
        check_antennas does not see the metal and gates inside a macro, and
        the kit's deck counts a driver on the net whatever layer joins it.
      - Medium
-     - A diode beside every macro input and every gate that a macro output
-       drives (flow stage 6_diodes, specification section 8), so that each
-       is joined on the lowest layers whatever route the net takes. Clock
-       nets take none.
+     - A diode within 40 um of every macro input and every gate that a
+       macro output drives (flow stage 6_diodes, specification section 8), so
+       that each is joined on the lowest layers whatever route the net takes.
      - ``make antenna_strict`` on the final GDS in ``make signoff``, and
        ``make antenna_strict_fails`` (CI): four gates on long Metal2 wires, of
        which it must fail the bare one and the one whose diode only Metal3
        joins, which the kit's deck passes.
+   * - D19
+     - Macro pins without a diode on the final database: the ten macro clock
+       pins, which 6_diodes leaves out because the clock stages move the
+       loads of clock nets, and pins and gates that a repair's buffer, put on
+       a macro's net after 6_diodes, parts from their diode. Release 2.3's
+       first layout had 168 (10 clock pins, 82 macro inputs, 76 gates).
+     - Medium
+     - The last flow stage (8_area, after the clock stages and every repair)
+       gives each such pin or gate a diode within 40 um and fixes it there:
+       its own diode back from the buffer's driver side where that lies
+       near enough, or else a new one. A net that its diodes take over the
+       fanout limit of 8 is split by a second driver.
+     - ``make check_floorplan_final`` (item macro_pin_diodes) in ``make
+       signoff``, which fails on release 2.3's first layout; ``make
+       check_floorplan_fails`` (CI): a bare clock pin, a pin whose diode lies
+       190 um away and a bare gate on a macro output must be named, and the
+       pin with a diode beside it must not.
+   * - D20
+     - The macro diodes (2,408, 13,107 um2) took the placed area of release
+       2.3's first layout to 62.3% of the core, over the floorplan's 50 to
+       62%. Each macro input tied to a constant kept a tie of its own, since
+       the global-route stage shares only ties with one load and the diode
+       is a second.
+     - Low
+     - The 8_area stage lets ties of macro inputs share one within 40 um, up
+       to 8 loads with the diodes counted, and takes signal buffers of four
+       or more drives one size down where the setup slack over every mode is
+       at least 1.0 ns, to 61.9% placed.
+     - ``make check_floorplan_final`` (item utilization) in ``make
+       signoff``.
    * - T1
      - A lane transmitter that takes a page on a VC without spending its
        credit, when any event is valid in that cycle or the idle event

@@ -119,7 +119,7 @@ Core flops of the stream CAM    1,600 (50 an entry)             Counted in rtl/s
 Macro pins tied to constants    1,298                           Counted in the port maps of
                                                                 rtl/spey_sram_*.sv and their instances
 Cells after synthesis           68,892                          Release 2.2 run, sign-off size check
-Cells as placed, fill left out  87,043 with the 8 macros        Release 2.2 run (runs/release_2_2.rst)
+Cells as placed, fill left out  88,964 with the 8 macros        Release 2.3 run (runs/release_2_3.rst)
 ==============================  ==============================  ===========================================
 
 The register count sets the size. Every register except those of the clock
@@ -138,8 +138,10 @@ The SRAM wrappers add no logic beyond the enables of the single-port macros.
 Their port maps and the gate lists' instances tie 1,298 macro pins to
 constants (delay selects, BIST inputs, unused inputs of the two-port macros
 and the gate lists' write masks). Placement gives every tied pin a tie cell of
-its own, and the global-route stage merges ties of one kind within 20 um, up
-to 8 loads each.
+its own, and the global-route stage merges ties of one kind with one load
+each within 20 um, up to 8 loads. A tied macro input keeps its own tie there,
+since its diode is a second load, and the last flow stage merges those ties
+within 40 um, up to 8 loads with the diodes counted.
 
 Placement, the clock trees, the clock gate copies and the timing and hold
 repairs add the cells between synthesis and placement. The last count by kind,

@@ -1,5 +1,6 @@
 .. ============================================================================
-.. release_2_3.rst  Release 2.3 layout run: diodes at the macro pins
+.. release_2_3.rst  Release 2.3 layout run: diodes at the macro pins and the
+..                   area ECO stage on its routed database
 .. ============================================================================
 
 =============================
@@ -44,14 +45,14 @@ lane and 397 slow-domain flops, and 52.5% utilization at the floorplan.
 
 The diode stage (build/flow/reports/diodes.rpt) on the clock tree's database:
 
-=====================  ========
-Figure                 Value
-=====================  ========
-Macro inputs           2,046
-Gates driven by macros 362
-Median distance        17.4 um
-Worst distance         30.5 um
-=====================  ========
+======================  ========
+Figure                  Value
+======================  ========
+Macro inputs            2,046
+Gates driven by macros  362
+Median distance         17.4 um
+Worst distance          30.5 um
+======================  ========
 
 The distance is from the diode's pin to the pin it guards, after
 legalization. The macro halo is 10 um, so no diode can lie nearer than about
@@ -142,14 +143,14 @@ after reset), each close to the 60 s time-out.
 ``make antenna_strict`` took 50 minutes at six threads. No gate failed, and
 four stand at most 220 on metal (build/checks/antenna/places.log):
 
-=======  ==================  ===========  ======  ===============================
-Verdict  Place (um)          Rule         Ratio   Instance
-=======  ==================  ===========  ======  ===============================
-stands   216.315, 1352.090   Ant.b_Metal3 205.8   u_lane_txq.u_buffer.u_macro
-stands   216.315, 1353.903   Ant.b_Metal3 205.8   u_lane_txq.u_buffer.u_macro
-stands   717.210, 1352.200   Ant.b_Metal4 201.0   _092725_ (sg13g2_a22oi_1)
-stands   718.565, 1350.310   Ant.b_Metal4 201.0   _092725_ (sg13g2_a22oi_1)
-=======  ==================  ===========  ======  ===============================
+=======  ==================  ============  ======  ===============================
+Verdict  Place (um)          Rule          Ratio   Instance
+=======  ==================  ============  ======  ===============================
+stands   216.315, 1352.090   Ant.b_Metal3  205.8   u_lane_txq.u_buffer.u_macro
+stands   216.315, 1353.903   Ant.b_Metal3  205.8   u_lane_txq.u_buffer.u_macro
+stands   717.210, 1352.200   Ant.b_Metal4  201.0   _092725_ (sg13g2_a22oi_1)
+stands   718.565, 1350.310   Ant.b_Metal4  201.0   _092725_ (sg13g2_a22oi_1)
+=======  ==================  ============  ======  ===============================
 
 The two gates inside the lane-bound buffer's SRAM were not traced to a pin.
 
@@ -185,10 +186,12 @@ them back:
 All nine models passed. ``make handoff_check_fails`` was not run on these
 views.
 
-6 Open items and checks not made
+6 Open items of the first layout
 ================================
 
-The placed utilization (62.3% against 50 to 62%) is a listed miss, and
+Sections 1 to 5 record the first layout of release 2.3 (commit 8202140), which
+the area ECO stage of section 7 then changed. When they were written the
+placed utilization (62.3% against 50 to 62%) was a listed miss, and
 ``make line_rate`` stays one (88.5%, 97.8% and 96.1% of line rate on
 bf385d9's sources, which release 2.3 shares). The sign-off command's antenna
 item sees of a macro only what its LEF states, so ``make antenna_strict``
@@ -198,3 +201,75 @@ is not applicable in the clone, which lies outside the project's folder; CI
 compares it. ``make sampler_slack`` was not run on release 2.3's views, so
 the settling slacks in the README are release 2.2's. The macro clock pins
 have no diode of their own.
+
+7 Area ECO stage
+================
+
+The first layout left three faults (design review, section 6, D19 and D20).
+``make check_floorplan_final`` with its new diode item, run on that layout's
+final database, failed 168 pins and gates without a diode within 40 um (the
+ten macro clock pins, 82 macro inputs and 76 gates, mostly repair buffers on
+macro nets) and the utilization (62.3%). A last flow stage, flow/eco_area.tcl
+(8_area.odb, after 8_capacitance.odb), repairs them on the routed database.
+
+The release clone was a clean clone beside the project's own checkout, with
+an empty build folder under /var/cache, into which the first layout's build
+folder was copied up to 8_capacitance.odb with its extractions. Between
+commit 8202140 and the stage's commits the only change to those stages'
+inputs is a new section at the end of flow/config.tcl, which only the new
+stage reads, so make went on from 8_area.odb. The stage ran seven times there,
+each time from 8_capacitance.odb, and each stop led to a commit:
+
+=====  ========================================================  ==========
+Run    Stop                                                      Changed by
+=====  ========================================================  ==========
+1      stopped by hand: the stage measured diode distances       08a0178
+       from cell centres and the check from pin centres (one
+       macro input read 39.77 against 40.04 um)
+2, 3   a new diode 40.2 um from u_egress_a's gate list           5d03d19,
+       A_BIST_DIN[2], among its neighbours' diodes               d37c41c
+4      ran through; the sign-off command then failed its         9d393a3
+       electrical item: seven buffers at fanout 9 (a diode
+       counts as a load) and a slew of 0.84 ns against 0.60 at
+       u_egress_b's gate list A_ADDR[2], whose net came back
+       157 um longer; stopped after crossings
+5      a bracket in the split's test of the driving buffer       cbda46b
+6      a tie net at 12 loads, whose pins took new diodes after   fd1f4d1
+       the ties were shared
+7      ran through (below)
+=====  ========================================================  ==========
+
+The seventh run took 20 minutes to route at 12 threads, 3 minutes for the
+electrical step and 6 for the check, with an extraction before each
+(build/flow/reports/eco_area.rpt):
+
+==========================================  ====================================
+Figure                                      Value
+==========================================  ====================================
+Placed before the stage                     62.30% of the core
+Diodes moved back from a buffer's driver    44 of 114 left on nets without a
+side                                        macro pin (worst 36.2 um)
+Ties of macro inputs removed                1,003 (62.10% placed)
+Buffers one drive size down                 795 of 2,670 with 1.0 ns of setup
+                                            slack, none taken back
+New diodes                                  124: 9 clock pins, 56 macro inputs,
+                                            59 gates (median 15.3 um, worst
+                                            39.7 um)
+Diodes that took a logic cell's place       20, the cell moved to the nearest
+                                            free place
+Nets split at the fanout limit              7, by a copy of their buffer
+Cells changed, nets routed again            926, 1,985
+Antenna nets after the route                22, repaired with 26 diodes, then 0
+Router violations, unrouted nets            0, 0
+Drivers over a limit on the extraction      0 (no resize)
+Placed after the stage                      61.91% of the core
+==========================================  ====================================
+
+The tenth macro clock pin (u_frer.u_stream_table.u_macro A_CLK) took a diode
+moved back from the driver's side at 32.8 um. On the stage's own extraction
+(flow's rules, every mode and corner) the worst setup slack was +0.110 ns
+(func and capture, slow; +0.128 ns before) and the worst hold slack +0.049 ns
+(fast, every mode; +0.095 ns before), and no driver was over a slew,
+capacitance or fanout limit. The final database holds 88,984 placed cells
+with the macros, fill left out (first layout: 89,830), of which 2,532 are
+the macro pins' diodes, 270 other antenna diodes and 1,081 ties.
