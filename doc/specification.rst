@@ -113,12 +113,12 @@ Figure                          Value                           Source
 ==============================  ==============================  ===========================================
 Stream contexts (STREAM_COUNT)  32, the lowest value of its     rtl/spey_gw.sv
                                 range of 32 to 64
-Scan flops                      9,330 (7,751 core, 1,182 lane,  Release 2.2 run, scan chains
-                                397 slow)                       (runs/release_2_2.rst)
+Scan flops                      9,330 (7,751 core, 1,182 lane,  Release 2.3 run, scan chains
+                                397 slow)                       (runs/release_2_3.rst)
 Core flops of the stream CAM    1,600 (50 an entry)             Counted in rtl/spey_frer_cam.sv
 Macro pins tied to constants    1,298                           Counted in the port maps of
                                                                 rtl/spey_sram_*.sv and their instances
-Cells after synthesis           68,892                          Release 2.2 run, sign-off size check
+Cells after synthesis           68,892                          Release 2.3 run, sign-off size check
 Cells as placed, fill left out  88,964 with the 8 macros        Release 2.3 run (runs/release_2_3.rst)
 ==============================  ==============================  ===========================================
 
@@ -554,8 +554,8 @@ reset is asserted and rises one edge after the synchronized reset is released:
   slave's handshake flops are cleared from it.
 
 Each is timed as a register of its clock, and the setup or recovery slack of its
-readers' paths is its time to settle: at least 3.6 ns in func at the slow corner
-(``make sampler_slack`` on release 2.2's sign-off views). In test mode every
+readers' paths is its time to settle: at least 3.7 ns in func at the slow corner
+(``make sampler_slack`` on release 2.3's sign-off views). In test mode every
 reset pin is driven from its reset port.
 
 The effect of each reset alone is given below.

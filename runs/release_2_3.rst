@@ -273,3 +273,120 @@ moved back from the driver's side at 32.8 um. On the stage's own extraction
 capacitance or fanout limit. The final database holds 88,984 placed cells
 with the macros, fill left out (first layout: 89,830), of which 2,532 are
 the macro pins' diodes, 270 other antenna diodes and 1,081 ties.
+
+8 Sign-off of the final layout
+==============================
+
+``make signoff`` in the release clone built the final views from 8_area.odb
+and ran the sign-off command (``signoff run signoff/spey_gw.toml --record``,
+at its default thread count, 81 minutes) and then every own check of
+``release_signoff``, in sequence. The clone lies beside the project's own
+checkout, so the lock item compared the locked limits.
+
+The sign-off command gave SIGNOFF PASS, 29 passed in func, shift and capture
+at every corner (not applicable: frozen, rebuilt, levels, faults, record). Its
+figures (build/signoff/spey_gw/report.json, and runs/signoff.csv from its
+record):
+
+===================================  ===========================================
+Figure                               Value
+===================================  ===========================================
+Setup slack                          +0.110 ns (func and capture, slow)
+Hold slack                           +0.049 ns (shift, fast; func and capture
+                                     +0.049 ns)
+Electrical                           28 of 28 items, no slew, load or fanout
+                                     over its limit
+Clocks                               24 of 24 items, worst clock pin 139.4 ps
+Placed cells, utilization            88,976 logic cells, 61.91%
+DRC, LVS, antennas, routing          0 (3 of 3 items), 13 of 13, 0 nets, 6 of 6
+IR drop                              0.158% on VSS (1.90 mV), 0.111% on VDD
+                                     (1.33 mV)
+Power, workload run, typical         60.6 mW, of which 46.0 mW in the clock
+                                     network
+Bench, gate simulation, coverage     20 of 20 items, 24 of 24, 97.9% of lines
+                                     and 96.5% of branches
+Mutants                              27 of 30 (2 more equivalent), 20 of 20
+                                     control; survivors 4, 14 and 24
+Exceptions                           32, reaching 75,575 of 82,767 endpoints
+===================================  ===========================================
+
+The project's own checks after it gave:
+
+=========================  ======  =================================================
+Check                      Result  Figure
+=========================  ======  =================================================
+scan_shift                 pass    16 chains of the final netlist, 1,322 bits each
+occ                        pass    two pulses per capture, both controllers
+xprop                      pass
+reset_levels               pass    38 flops of 7 registers, all by written exception
+tx_done_reset              pass    TX_FRAMES one higher at 0.1, 0.2 and 5 ns
+clock_report_final         pass    core_clk skew 0.434 ns (2.183 to 2.616 ns)
+check_floorplan_final      pass    61.9% placed; 2,056 macro inputs and 362 gates
+                                   on macro outputs, none without a diode within
+                                   40 um; 16 chains, longest 597
+bench                      pass    12 of 12 runs
+gate_reset                 pass    three power-up fills, outputs equal 35,234 cycles
+                                   after reset
+antenna_strict             pass    no failing gate; two gates of _092725_
+                                   (sg13g2_a22oi_1) stand at 201.0 on Metal4
+=========================  ======  =================================================
+
+The clock report (scripts/clock_report.tcl on the final database, own
+extraction, slow corner), beside the first layout's:
+
+============  =======  ========  ========  ========  ========  ================
+Clock         Sinks    Min       Mean      Max       Skew      First layout
+============  =======  ========  ========  ========  ========  ================
+core_clk      7,758    2.183     2.382     2.616     0.434     0.449
+ctrl_clk      98       2.195     2.351     2.411     0.217     0.216
+lane_tx_clk   715      1.195     1.417     1.534     0.339     0.339
+lane_rx_clk   470      1.143     1.394     1.499     0.356     0.358
+rmii_clk      299      1.477     1.639     1.873     0.396     0.381
+============  =======  ========  ========  ========  ========  ================
+
+``make antenna_strict`` took 22 minutes at eight threads. The two gates
+inside the lane-bound buffer's SRAM that stood at 205.8 on Metal3 in the first
+layout no longer appear. While ``make gate_reset`` ran, the sign-off
+command's release run beside it (below) was held (SIGSTOP) for about two
+minutes, since the testbench's 60 s time-out had failed under load before.
+
+``make sampler_slack`` on the sign-off views (func, slow corner) gave the
+settling slack of the four one-stage synchronizers: 3.718 ns
+(u_lane_up_core), 4.403 ns (u_rmii_up_core), 14.546 ns (u_rmii_up_rmii) and
+14.718 ns (u_ctrl_up_ctrl).
+
+@@RELEASE@@
+
+9 Hand-off views
+================
+
+``make handoff`` (two sessions at a time) built the views from a copy of the
+final database and GDS (HANDOFF_DB and HANDOFF_GDS) beside the sign-off
+command, and ``make handoff_check`` read them back:
+
+::
+
+    check_abstract: 2189.76 x 1691.76 um, 210 signal pins, 57 supply shapes on TopMetal1, obstructions on Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1, 0 failures: PASS
+    check_model func slow: 316 figures of 204 ports compared, 20 not carried by a model, 0 output hold figures optimistic, ..., worst against its tolerance s_axi_arready hold, +0.0067 ns against 0.0700 ns, 0 failures: PASS
+    check_model shift slow: 198 figures of 204 ports compared, 4 not carried by a model, 3 output hold figures optimistic, ..., worst against its tolerance lane_tx_fwd_clk setup, -0.0578 ns against 0.0700 ns, 0 failures: PASS
+    check_model capture slow: 250 figures of 204 ports compared, 70 not carried by a model, 3 output hold figures optimistic, ..., worst against its tolerance rmii_a_tx_en setup, -0.0562 ns against 0.0700 ns, 0 failures: PASS
+    handoff_check: PASS
+
+All nine models passed. ``make handoff_check_fails`` on the same views saw
+the abstract check reject core_clk moved by 100 um, the model check reject
+the shift model in place of the functional one (303 failing figures) and a
+missing model.
+
+10 Open items and checks not made
+=================================
+
+``make line_rate`` stays a listed miss in signoff/pending (88.5%, 97.8% and
+96.1% of line rate on bf385d9's sources, which release 2.3 shares). The
+sign-off command's antenna item sees of a macro only what its LEF states, so
+``make antenna_strict`` stands in for the SRAMs' own metal and gates. The
+clock sinks stage treats any cell on a clock net as a load, and in the first
+layout it moved a repair diode (ANTENNA_227) between two leaves of the core
+trunk; the stage was not changed, since the macro clock pins take their
+diodes after it. The area ECO stage measures its diodes' distances between
+pin centres and the floorplan check does the same, with code of its own.
+Release 2.2's GDS was not repaired.

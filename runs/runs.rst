@@ -564,6 +564,15 @@ named. Area is the core area. A dash means the figure was not measured.
      - 0
      - 0
      - 3,616,680
+   * - release 2.3
+     - fd1f4d1 from the area ECO stage on; runs/release_2_3.rst, sections 7 and 8
+     - sign-off: SIGNOFF PASS, 29 passed; own checks pass, 61.9% placed, core skew 0.434 ns
+     - +0.110
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 3,616,680
 
 The routed rows give the sign-off command's figures (slow corner for setup,
 fast for hold) rather than the flow's own, except the ECO stage rows, which give
@@ -576,7 +585,7 @@ in control logic.
 
 Records of the runs that decided something: cts_trial_c.rst, first_synthesis.rst,
 placement_c.rst, placement_d.rst, placement_e.rst, placement_f.rst,
-clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, eco1.rst, eco2.rst, release_2_0.rst, release_2_1.rst, release_2_2.rst, parasitics.rst, the mutation check
+clock_tree.rst, routing.rst, signoff_first.rst, signoff_run_0.rst, signoff_run_b.rst, signoff_run_c.rst, signoff_run_e.rst, signoff.rst, constraints.rst, eco.rst, eco1.rst, eco2.rst, release_2_0.rst, release_2_1.rst, release_2_2.rst, release_2_3.rst, parasitics.rst, the mutation check
 in mutants.rst, the placed utilization in utilization.rst, the hand-off views in handoff.rst, and the protocol models in
 models.rst. The RTL changes made after the first full sign-off, with their
 checks, are in rtl_timing.rst. The hand-off row builds no layout; its figures

@@ -5,20 +5,20 @@ spey_gw,bench_lane_rx_mbps,1497
 spey_gw,bench_lane_tx_mbps,1512
 spey_gw,bench_rmii_a_tx_mbps,97
 spey_gw,bench_rmii_b_tx_mbps,97
-spey_gw,cell_area_um2,1.43585e+06
+spey_gw,cell_area_um2,1.43746e+06
 spey_gw,core_area_um2,3.61668e+06
 spey_gw,die_area_um2,3.70455e+06
 spey_gw,excepted_endpoints,75575
 spey_gw,exceptions,32
-spey_gw,hold_slack_ns,0.073374
+spey_gw,hold_slack_ns,0.049311
 spey_gw,max_delays_ns,76.333
 spey_gw,multicycles,3
 spey_gw,period_ns,8.333
-spey_gw,power_mw,60.5199
-spey_gw,setup_slack_ns,0.179903
+spey_gw,power_mw,60.5956
+spey_gw,setup_slack_ns,0.110407
 spey_gw,synth_cells,68892
 spey_gw,timed_endpoints,82767
-spey_gw,wire_length_um,6.75445e+06
+spey_gw,wire_length_um,6.77539e+06
 spey_gw-eco1,bench_cycles,180397
 spey_gw-eco1,bench_lane_rx_burst_frames,13
 spey_gw-eco1,bench_lane_rx_mbps,1497
