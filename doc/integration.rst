@@ -15,26 +15,30 @@ its supply grid ends on TopMetal1, and TopMetal2 is left to the chip. The
 functions, clocks and registers are specified in the specification and the
 interface description of this repository.
 
-These notes describe release 2.2, and section 11 gives what it changes for
-the chip against the earlier releases. Release 2.2 is release 2.1's design
-with two more reset repairs: the RMII transmitters and the RMII halves of
-their transmit FIFOs clear on the rmii_clk edge that samples the RMII reset,
-and the flops that sample reset levels are one-stage synchronizers. It was
-laid out from synthesis with release 2.1's floorplan, pin, grid and
-constraint scripts and its flow, in which only the clock sinks stage changed
-(a leaf's buffer moves only to far loads that lie together). Except for those
-listed below, the figures of sections 1 to 10 were restated from release
-2.2's release run (runs/release_2_2.rst), and each names its source: ``make
-integration_figures`` on its final database (die, pins, supply straps and
-rows), the scan chain report of its final netlist, the sign-off command's
-report of that run (build/signoff/spey_gw/report.json) and the outputs of its
-checks, the project's own checks that ``make signoff`` ran after it, and the
-views, built by ``make handoff`` from its final database and read back by
-``make handoff_check``.
+These notes describe release 2.3, and section 11 gives what it changes for
+the chip against the earlier releases. Release 2.3 has the RTL, constraints,
+floorplan, pin places and supply grid of release 2.2, whose GDS breaks the
+kit's antenna rule at three SRAM address inputs (section 11.1). It was laid
+out again from synthesis with two more flow stages, which protect the macro
+pins against antenna damage (specification, section 8). Between the clock
+tree and global routing, the diode stage places an antenna diode
+(sg13g2_antennanp) within 40 um of every macro input but the clock pins,
+outside the 10 um macro halo, and beside every gate that a macro output
+drives. The area stage, the last of the flow, gives a diode to each macro pin
+or driven gate that is still without one, lets tied macro inputs share tie
+cells, and takes signal buffers with setup slack to spare one drive size down
+(section 11.1). A check of the project, ``make antenna_strict``, measures the
+antenna ratios on the final GDS with the SRAM layouts.
 
-Two groups of figures were not restated: the analysis figures of section 9.3
-that explain the tolerance, which were traced on earlier views, and the scan
-flop counts of constraints evidence, which live in runs/constraints.rst.
+Except for those listed in section 11.1, the figures of sections 1 to 10 were
+restated from release 2.3's release run (run record "Release 2.3 layout
+run"), and each names its source: ``make integration_figures`` on its final
+database (die, pins, supply straps and rows), the scan chain report of its
+final netlist, the sign-off command's report of that run
+(build/signoff/spey_gw/report.json) and the outputs of its checks, the
+project's own checks that ``make signoff`` ran after it, and the views, built
+by ``make handoff`` from a copy of its final database and read back by
+``make handoff_check``.
 
 1.1 Views
 ---------
@@ -75,7 +79,7 @@ Every signal pin lies on the block edge, on Metal2 on the north and south edges
 table gives each interface with its side and the span of its pins along that
 edge, measured at the pin centres from the west end of a horizontal edge or
 the south end of a vertical one (``make integration_figures`` on the final
-database of release 2.2's release run, 210 signal ports).
+database of release 2.3's release run, 210 signal ports).
 
 ======================================  ======  =======  ===================
 Ports                                   Side    Layer    Span (um)
@@ -109,8 +113,8 @@ The ready outputs depend combinationally on the valid inputs within the same
 ctrl_clk cycle: s_axi_awready on s_axi_wvalid, s_axi_wready on s_axi_awvalid,
 and s_axi_arready on s_axi_awvalid and s_axi_arvalid. The models carry these
 arcs. Such a path takes the AXI budget of 6.7 ns at each end, and the flat run
-meets it with 2.03 ns to spare in func at the slow corner (s_axi_awvalid to
-s_axi_arready, the flat port figures of release 2.2's views,
+meets it with 2.00 ns to spare in func at the slow corner (s_axi_awvalid to
+s_axi_arready, the flat port figures of release 2.3's views,
 build/handoff/reference/ports_func_slow.txt).
 
 3 Supply
@@ -124,7 +128,7 @@ VDD and VSS are pins of the block on TopMetal1: upright straps 2.2 um wide,
 37.8 um apart, the first VSS strap at x = 28.98 um and the first VDD strap at
 x = 66.78 um, from y = 11.1 um to y = 1,679.0 um on VDD and from y = 10.7 um
 to y = 1,678.5 um on VSS (``make integration_figures`` on the final database
-of release 2.2's release run). The block has no TopMetal2. The chip must cover
+of release 2.3's release run). The block has no TopMetal2. The chip must cover
 the block with horizontal TopMetal2 straps, one of each net every 150 um, VDD
 and VSS 75 um apart, and join them to the block's straps where the same nets
 cross (TopVia2 arrays). The block's grid joins TopMetal1 to the Metal5 straps, which
@@ -137,10 +141,10 @@ The static IR drop of the block was analysed with the supply fed at the
 crossings of 3.1, at the TopMetal1 strap centre lines: 308 points on VDD at
 y = 48.84 + 150 k um and 319 points on VSS at y = 123.84 + 150 k um, for
 k = 0 to 10. signoff/spey_gw.sources.toml lists them, written by
-scripts/power_sources.tcl (``make power_sources``). In release 2.2's release
+scripts/power_sources.tcl (``make power_sources``). In release 2.3's release
 run the sign-off command's workload run (test=workload, func, typical corner)
-gave 60.5 mW, of which 45.9 mW in the clock network, and its static analysis
-gave a drop of 0.11% on VDD (1.33 mV) and 0.16% on VSS (1.94 mV), from the
+gave 60.6 mW, of which 46.0 mW in the clock network, and its static analysis
+gave a drop of 0.11% on VDD (1.33 mV) and 0.16% on VSS (1.90 mV), from the
 run's report (build/signoff/spey_gw/report.json).
 
 The specification's limit of 2.5% per rail is the block's share of the drop:
@@ -180,32 +184,33 @@ shift speed.
 The insertion delays from the port to the register clock pins at the slow
 corner, in func, from the extracted routed database, are given below. The
 chip's tree must allow for them. The 18 clock pins of the clock controllers
-and their reset synchronizers are not counted (``make clock_report_final`` in
-release 2.2's release run, build/flow/reports/clock_final.rpt).
+and their reset synchronizers are not counted (the script of ``make
+clock_report_final``, scripts/clock_report.tcl, on the final database of
+release 2.3's release run, with its own extraction of the routed wires).
 
 ============  =======  ==========  ==========  ==========  ==========
 Clock         Sinks    Min (ns)    Mean (ns)   Max (ns)    Skew (ns)
 ============  =======  ==========  ==========  ==========  ==========
-core_clk      7,758    2.170       2.395       2.604       0.434
-ctrl_clk      98       2.236       2.390       2.460       0.224
-lane_tx_clk   715      1.173       1.393       1.501       0.328
-lane_rx_clk   470      1.128       1.388       1.492       0.364
-rmii_clk      299      1.542       1.687       1.917       0.375
+core_clk      7,758    2.183       2.382       2.616       0.434
+ctrl_clk      98       2.195       2.351       2.411       0.217
+lane_tx_clk   715      1.195       1.417       1.534       0.339
+lane_rx_clk   470      1.143       1.394       1.499       0.356
+rmii_clk      299      1.477       1.639       1.873       0.396
 ============  =======  ==========  ==========  ==========  ==========
 
 The sign-off command's mean arrival at the registers of each clock in func,
 with the controllers' clock pins counted, is given below in ns (its timing
-checks in release 2.2's release run, the mean of the sink arrivals in
+checks in release 2.3's release run, the mean of the sink arrivals in
 build/signoff/spey_gw/timing/func).
 
 ============  ==========  ==========  ==========
 Clock         Slow        Typical     Fast
 ============  ==========  ==========  ==========
-core_clk      2.348       1.535       1.069
-ctrl_clk      2.318       1.455       0.980
-lane_tx_clk   1.347       0.850       0.565
-lane_rx_clk   1.372       0.855       0.564
-rmii_clk      1.676       1.119       0.794
+core_clk      2.332       1.531       1.067
+ctrl_clk      2.276       1.431       0.966
+lane_tx_clk   1.373       0.864       0.573
+lane_rx_clk   1.378       0.856       0.560
+rmii_clk      1.626       1.078       0.758
 ============  ==========  ==========  ==========
 
 4.2 ctrl_clk
@@ -214,12 +219,12 @@ rmii_clk      1.676       1.119       0.794
 The block times paths between core_clk and ctrl_clk as synchronous, with
 ctrl_clk a generated clock of core_clk divided by two, so every rising edge of
 ctrl_clk must meet a rising edge of core_clk at the block pins. Inside the
-block ctrl_clk is delayed to the core tree's mean insertion (2.390 against
-2.395 ns in the table of section 4.1).
+block ctrl_clk is delayed to about the core tree's mean insertion (2.351
+against 2.382 ns in the table of section 4.1).
 
 The skew that the chip may allow between the two pins follows from the worst
 slack of the paths between the two clocks, given below for func mode from
-the flat sessions of ``make handoff`` on release 2.2's views
+the flat sessions of ``make handoff`` on release 2.3's views
 (build/handoff/reference/clock_pairs_func_*.txt).
 The slacks already hold the constraints' clock uncertainty (0.25 ns setup,
 0.05 ns hold).
@@ -227,19 +232,19 @@ The slacks already hold the constraints' clock uncertainty (0.25 ns setup,
 ==================  ==================  ==============  ==============  ==============
 Launch              Capture             Slow (ns)       Typical (ns)    Fast (ns)
 ==================  ==================  ==============  ==============  ==============
-core_clk            ctrl_clk, setup     6.010           6.751           7.192
-core_clk            ctrl_clk, hold      0.472           0.329           0.216
-ctrl_clk            core_clk, setup     5.308           6.439           7.051
-ctrl_clk            core_clk, hold      0.653           0.302           0.128
+core_clk            ctrl_clk, setup     6.168           6.830           7.239
+core_clk            ctrl_clk, hold      0.498           0.354           0.235
+ctrl_clk            core_clk, setup     5.239           6.421           7.049
+ctrl_clk            core_clk, hold      0.588           0.257           0.099
 ==================  ==================  ==============  ==============  ==============
 
 A ctrl_clk edge that reaches its pin s later than the matching core_clk edge
 adds s to the core-to-ctrl setup and ctrl-to-core hold slacks and takes s
 from the other two. The allowed window is therefore::
 
-    -min(6.010, 0.128) = -0.128 ns  <=  s  <=  min(0.216, 5.308) = +0.216 ns
+    -min(6.168, 0.099) = -0.099 ns  <=  s  <=  min(0.235, 5.239) = +0.235 ns
 
-The window is -0.128 ns to +0.216 ns, bounded by the two hold slacks at the
+The window is -0.099 ns to +0.235 ns, bounded by the two hold slacks at the
 fast corner. The edges must meet at the block pins within it at every
 corner.
 
@@ -280,8 +285,8 @@ reset. The logic that the one-stage samplers of the specification, section 7.3,
 clear (the core halves of the lane and RMII crossings, the RMII transmitters and
 the AXI slave's handshake flops) leaves reset one edge after that. The block's bound from each reset pin to its registers is 8 ns in func
 and 20 ns in the test modes, and the flat figures meet it at every corner
-(worst +6.070 ns, core_rst_n in func at the slow corner, flat port figures of
-release 2.2's views), so the chip gives the reset pins no timing relation to
+(worst +6.091 ns, core_rst_n in func at the slow corner, flat port figures of
+release 2.3's views), so the chip gives the reset pins no timing relation to
 any clock.
 
 ===========  ================================================================================
@@ -340,7 +345,7 @@ The block has 16 scan chains, chain i from scan_in[i] to scan_out[i], each
 within one test clock domain: core (core_clk), lane (lane_tx_clk and
 lane_rx_clk, both on lane_tx_clk in capture) and slow (ctrl_clk and rmii_clk,
 both on scan_clk in capture). The table gives the chains of the final
-netlist of release 2.2's release run (build/flow/reports/scan_chains.rpt),
+netlist of release 2.3's release run (build/flow/reports/scan_chains.rpt),
 9,330 scan flops in all.
 
 =========  ======  ======================
@@ -352,7 +357,7 @@ Chains     Domain  Flops per chain
 15         slow    397
 =========  ======  ======================
 
-In release 2.2's release run ``make scan_shift`` shifted 1,322 bits through
+In release 2.3's release run ``make scan_shift`` shifted 1,322 bits through
 every chain of the final netlist, and ``make check_floorplan_final`` found 16
 chains, the longest of 597 flops, none mixing domains or ending on a
 synchronizer's first stage.
@@ -399,14 +404,20 @@ the chip routes no signal across it. TopMetal2 over the block carries only the
 chip's supply straps of section 3.1. The block has no halo of its own beyond
 its outline. Its 487 core rows start 10.08 um inside the west and east
 edges, 11.34 um inside the south edge and 13.44 um inside the north edge
-(``make integration_figures`` on the final database of release 2.2's release
+(``make integration_figures`` on the final database of release 2.3's release
 run), and the pins reach the outline, so the chip must leave routing space
 outside the block at each pin group.
 
+Inside the block, every macro input (the ten macro clock pins included) and
+every gate that a macro output drives has an antenna diode (sg13g2_antennanp)
+on its net within 40 um of its pin. The final database of release 2.3's
+release run holds 2,802 antenna diodes, placed as section 11.1 describes.
+They stand in spey_gw.pg.v and the GDS, and spey_gw.v leaves them out with
+the other physical cells. These diodes protect only the block's own nets.
 The abstract carries no antenna values (OpenROAD's write_abstract_lef writes
 none), so an antenna check at the chip does not see the gate area behind the
-block's inputs. The chip must protect each net that reaches a block input with
-its own diode, or check those nets against the block's netlist.
+block's inputs. The chip must protect each net that reaches a block input
+with its own diode, or check those nets against the block's netlist.
 
 8 Fill and density
 ==================
@@ -438,7 +449,7 @@ on-chip variation: a check arc at an input holds the nominal data delay and
 clock latency inside the block. The chip's derates act on the models' delay
 arcs, but an input's setup or hold figure read from a model stays optimistic
 by the derate on the path inside the block (5% of its data delay and clock
-latency, up to 0.23 ns on release 2.2's views, section 9.3).
+latency, up to 0.26 ns on release 2.3's views, section 9.3).
 
 Four further properties of the models follow from how write_timing_model
 works, and the chip's timing must allow for them.
@@ -473,7 +484,9 @@ Liberty view at the slow, typical and fast corners, so no timing figure rests
 on a typical-only view. Their layout enters as the kit's abstract and GDS: the
 sign-off DRC and LVS treat the macros as black boxes, and the drop analysis
 sees only their supply pins. The drop figure of section 3.2 is therefore an
-estimate for the macro interiors.
+estimate for the macro interiors. The antenna check of ``make antenna_strict``
+reads the SRAM layouts from the final GDS, so its ratios count the macros' own
+metal and gates.
 
 9.3 Check
 ---------
@@ -501,22 +514,22 @@ where
   write_timing_model sets aside. S is the span of the flat path inside the
   block, its data delay from the pin and the capture clock's latency, both
   derated; S / (1 - d) bounds their nominal sum, and d times that is what the
-  model leaves out. On release 2.2's views S is up to 4.34 ns
-  (scan_in[9] hold in shift at the slow corner), so this term reaches
-  0.229 ns.
+  model leaves out. On release 2.3's views S is up to 4.85 ns
+  (scan_in[9] setup in shift at the slow corner), so this term reaches
+  0.255 ns.
 - C is the flat run's credit for a clock path that an output's launch and
   the forwarded clock share inside the block, taken as the difference
-  between the flat figures with and without that credit. On release 2.2's
-  views it is up to 0.066 ns, on the lane transmit outputs (lane_tx_data and
+  between the flat figures with and without that credit. On release 2.3's
+  views it is up to 0.067 ns, on the lane transmit outputs (lane_tx_data and
   lane_tx_k) in func at the slow corner.
 - A = 0.07 ns is the allowance for the port nets, which a model lumps into
   its pin capacitances. It was set from the residuals of this block on the
   views of the first full sign-off rather than bounded independently: after
   the two terms above, the largest remaining difference of any compared
-  figure was then 0.062 ns. On release 2.2's views it is 0.058 ns,
+  figure was then 0.062 ns. On release 2.3's views it is 0.058 ns,
   lane_tx_fwd_clk setup in shift at the slow corner, 12 ps inside A, with
   the scan_out hold figures of the same model as close (up to 0.058 ns, on
-  scan_out[2]).
+  scan_out[3] and scan_out[8]).
   Two mechanisms can contribute and were not separated. At each end of a
   port net a driver sees the lumped capacitance where the flat run sees the
   routed net's effective capacitance (report_dcalc on the first full
@@ -526,31 +539,31 @@ where
   driver's waveform. A is therefore an estimate for other databases, and the
   check must be run again on each. On the views of closing run E the second
   mechanism exceeded A on the bare rmii_clk port net, 1,176 um long, by
-  0.03 ns, and the flow now buffers that port at its pin (runs/handoff.rst,
-  section 5).
+  0.03 ns, and the flow now buffers that port at its pin (run record
+  "Hand-off views and check", section 5).
 
 Output hold figures that come out optimistic by more than T are listed as
 optimistic and not failed, because the model keeps only the latest arrival at
 an output (section 9.1). Figures whose flat path ends in a path delay
 exception are listed as not carried.
 
-The check gave the results below on release 2.2's views (``make
-handoff_check`` on the views of its release run's final database), one row a
-model. The compared figures are setup and hold slacks of the 204 ports, and
-the closest figure is the one nearest its tolerance T, with its difference
-from the flat figure.
+The check gave the results below on release 2.3's views (``make
+handoff_check`` on the views built from a copy of its release run's final
+database), one row a model. The compared figures are setup and hold slacks of
+the 204 ports, and the closest figure is the one nearest its tolerance T,
+with its difference from the flat figure.
 
 =======  ======  ========  ===========  ==========  ===========  ======================  =========  ======  ======
 Mode     Corner  Compared  Not carried  Optimistic  Credit (ns)  Closest figure          Diff (ns)  T (ns)  Result
 =======  ======  ========  ===========  ==========  ===========  ======================  =========  ======  ======
-func     slow    316       20           0           0.066        s_axi_arready hold      +0.007     0.070   pass
-func     typ     316       20           0           0.039        rmii_a_rxd[1] hold      +0.087     0.149   pass
-func     fast    316       20           0           0.024        rmii_a_rxd[1] hold      +0.062     0.125   pass
+func     slow    316       20           0           0.067        s_axi_arready hold      +0.007     0.070   pass
+func     typ     316       20           0           0.040        rmii_a_rxd[1] hold      +0.087     0.150   pass
+func     fast    316       20           0           0.024        rmii_a_rxd[1] hold      +0.060     0.124   pass
 shift    slow    198       4            3           0            lane_tx_fwd_clk setup   -0.058     0.070   pass
-shift    typ     198       4            3           0            rmii_a_txd[1] setup     -0.048     0.070   pass
-shift    fast    198       4            3           0            rmii_a_tx_en setup      -0.032     0.070   pass
-capture  slow    250       70           3           0            rmii_a_txd[0] setup     -0.056     0.070   pass
-capture  typ     250       70           3           0            rmii_a_txd[1] setup     -0.048     0.070   pass
+shift    typ     198       4            3           0            rmii_b_txd[0] setup     -0.048     0.070   pass
+shift    fast    198       4            3           0            rmii_b_txd[0] setup     -0.032     0.070   pass
+capture  slow    250       70           3           0            rmii_a_tx_en setup      -0.056     0.070   pass
+capture  typ     250       70           3           0            rmii_a_tx_en setup      -0.048     0.070   pass
 capture  fast    250       70           3           0            rmii_a_tx_en setup      -0.032     0.070   pass
 =======  ======  ========  ===========  ==========  ===========  ======================  =========  ======  ======
 
@@ -560,7 +573,7 @@ on Metal1 to Metal5 and TopMetal1. The figures not carried are the four
 reset pins in every mode, scan_in in func (its bound on the scan data pins)
 and in capture the tester ports timed between scan_clk and the controllers'
 clocks. The optimistic output hold figures are those of the three AXI ready
-outputs in shift and capture at every corner, up to 0.47 ns (s_axi_arready
+outputs in shift and capture at every corner, up to 0.42 ns (s_axi_arready
 at the slow corner). In func every output hold figure lies within its
 tolerance.
 
@@ -568,17 +581,17 @@ tolerance.
 if each is rejected for its own reason: an abstract with core_clk moved
 100 um along the north edge (tests/cases/handoff_move_pin.tcl), the shift
 model checked as the functional one at the slow corner, and a missing model.
-On release 2.2's views it rejected all three: the moved pin as ``FAIL
+On release 2.3's views it rejected all three: the moved pin as ``FAIL
 core_clk`` with the placed and the abstract box, the shift model with 303
 failing figures, and the missing model as a missing file.
 
 10 Sign-off status
 ==================
 
-Release 2.2 is signed off. Its release run, ``make signoff`` on a clean clone
-(runs/release_2_2.rst), gave SIGNOFF PASS in func, shift and capture at every
-corner, and the project's own checks after it passed. The table gives the
-items of that run.
+Release 2.3 is signed off. Its release run, ``make signoff`` (run record
+"Release 2.3 layout run"), gave SIGNOFF PASS in func, shift and capture at
+every corner, with 29 items passed, and the project's own checks after it
+passed. The table gives the items of that run.
 
 ==============================================  ======  ==================================================
 Item                                            Result  Figure or note
@@ -587,36 +600,40 @@ DRC, kit deck and extra rules                   pass    0 violations; SRAM inter
 LVS                                             pass    13 of 13 items; SRAMs as the kit's black boxes
 Routing, antennas, power grid                   pass    routing 6 of 6, antennas 0, grid 7 of 7
 IR drop                                         pass    0.11% on VDD, 0.16% on VSS, against 2.5% (3.2)
-Power                                           pass    60.5 mW typical, workload (3.2)
+Power                                           pass    60.6 mW typical, workload (3.2)
 Equivalence, bench, gate simulation             pass    bench 20 of 20 items, gate simulation 24 of 24
 Crossings                                       pass    17 of 17 items
-Setup slack                                     pass    +0.180 ns at the slow corner, func and capture
-Hold slack                                      pass    +0.073 ns in shift, +0.111 ns in func and capture,
-                                                        fast corner
+Setup slack                                     pass    +0.110 ns at the slow corner, func and capture
+Hold slack                                      pass    +0.049 ns at the fast corner, every mode
 Slew, load and fanout                           pass    28 of 28 items
-Clocks                                          pass    24 of 24 items, clock pin slew at most 136.4 ps
+Clocks                                          pass    24 of 24 items, clock pin slew at most 139.4 ps
 Constraints (sdc, constrained, exceptions)      pass    75,575 excepted endpoints of 82,767 timed
 Mutants                                         pass    27 of 30, 20 of 20 control; survivors 4, 14 and 24
 Scan shift, clock controllers, four-state       pass    project checks in make signoff
 Reset levels                                    pass    make reset_levels, seven written exceptions
 TX_FRAMES at an RMII reset in the gap           pass    make tx_done_reset, one count at each reset time
-Core insertion delay and skew from the port     pass    2.604 ns against 3.0 ns, skew 0.434 ns against 0.6 ns
+Core insertion delay and skew from the port     pass    2.616 ns against 3.0 ns, skew 0.434 ns against 0.6 ns
 Placed utilization                              pass    61.9% against 50 to 62%
+Diodes at macro pins and driven gates           pass    2,056 macro inputs and 362 gates, each within 40 um
+Antenna ratios on the GDS with SRAM layouts     pass    make antenna_strict, 0 failing, 2 gates standing
 Bench with the bound checks                     pass    12 of 12 runs (make bench), gate reset testbench
 Timing models against the flat block            pass    abstract and 9 of 9 models (section 9.3)
 ==============================================  ======  ==================================================
 
+The two gates that the strict antenna check lists as standing belong to one
+cell (_092725_, sg13g2_a22oi_1) and reach a ratio of 201.0 on Metal4. The
+specification, section 8, lets a metal ratio of up to 220 stand.
+
 11 Changes from release 1.2 for the chip
 ========================================
 
-Release 2.2 is a new layout of the block, built from synthesis with the
+Release 2.3 is a new layout of the block, built from synthesis with the
 outline, pin places, supply grid and constraints of release 1.0, so the chip
 takes it without a floorplan change once its views replace the earlier ones.
-It carries the RTL changes of release 2.0, which was not signed off, release
-2.1's two reset repairs and two more. The changes that the chip and its
-software see against release 1.2 are listed below. Against release 2.1 the
-RMII transmitters' reset, the clock insertion delays (section 4.1), the ctrl_clk
-window (section 4.2) and the views differ.
+Its RTL is release 2.2's. It carries the RTL changes of release 2.0, which
+was not signed off, and the reset repairs of releases 2.1 and 2.2. The
+changes that the chip and its software see against release 1.2 are listed
+below, and section 11.1 gives those against release 2.2.
 
 ==========================  ==================================================================
 Item                        Change
@@ -648,9 +665,57 @@ Core clock tree             The tree is balanced again on the routed tree's extr
                             skew from the port meets the 0.6 ns target, which release 2.0
                             missed, and its insertion delays differ from release 1.2's
                             (section 4.1).
+Antenna diodes              Every macro input and every gate that a macro output drives has
+                            an antenna diode within 40 um of its pin (section 7).
 Views                       Timing models, netlists and parasitics are rebuilt by
-                            ``make handoff`` from release 2.2's final database.
+                            ``make handoff`` from release 2.3's final database.
 ==========================  ==================================================================
 
 Releases 1.1 and 1.2 were ECOs on release 1.0's database. Their records are
-runs/eco1.rst and runs/eco2.rst, and their scripts run at commit ab2d63b.
+the run records "ECO 1, IRQ_STATUS clear" and "ECO 2, gate list and register
+answers", and their scripts run at commit ab2d63b.
+
+11.1 Against release 2.2
+------------------------
+
+Release 2.2's GDS breaks the kit's antenna rule at three SRAM address inputs
+of the lane-bound buffer, u_lane_txq.u_buffer.u_macro A_ADDR[6], A_ADDR[7] and
+A_ADDR[8]. Measured on that GDS with the macros' own metal and gates, their
+ratios on Metal3 are 246, 242 and 221 against the technology LEF's 200.
+``make antenna_strict`` was not run on release 2.2's GDS.
+
+Release 2.3 differs from release 2.2 in its layout alone. The diode stage
+placed 2,408 diodes, at 2,046 macro inputs and 362 driven gates
+(build/flow/reports/diodes.rpt). The router's antenna repair added 270 more in
+the global and detailed route, the first ECO round and the area stage (the
+logs of those stages). The area stage also moved 44 diodes back from the
+driver's side of repair buffers to the pins that those buffers had parted them
+from, and placed 124 new ones, at 9 macro clock pins, 56 macro inputs and 59
+gates. It let tied macro inputs within 40 um of each other share one tie cell,
+which removed 1,003 tie cells, and took 795 signal buffers one drive size down
+where the setup slack was at least 1.0 ns. The placed utilization went from
+62.30% before the stage to 61.91% after it (build/flow/reports/eco_area.rpt),
+inside the floorplan check's range of 50 to 62%. The die, pins, supply straps
+and rows are those of release 2.2 (sections 2.1, 3.1 and 7).
+
+The figures below are those that the chip uses and that differ, each from
+the release run of its release.
+
+==========================================  ====================  ====================
+Figure                                      Release 2.2           Release 2.3
+==========================================  ====================  ====================
+core_clk insertion, max and skew            2.604 ns, 0.434 ns    2.616 ns, 0.434 ns
+lane_tx_clk insertion, max and skew         1.501 ns, 0.328 ns    1.534 ns, 0.339 ns
+lane_rx_clk insertion, max and skew         1.492 ns, 0.364 ns    1.499 ns, 0.356 ns
+rmii_clk insertion, max and skew            1.917 ns, 0.375 ns    1.873 ns, 0.396 ns
+ctrl_clk window at the pins                 -0.128 to +0.216 ns   -0.099 to +0.235 ns
+Worst setup slack, slow corner              +0.180 ns             +0.110 ns
+Worst hold slack, fast corner               +0.073 ns             +0.049 ns
+Power, workload run, typical                60.5 mW               60.6 mW
+==========================================  ====================  ====================
+
+Two groups of figures in these notes were not restated from release 2.3's
+release run. The analysis figures of section 9.3 that explain the tolerance
+A were traced on the views of the first full sign-off, and the scan flop
+counts of the constraints evidence stand in the run record "Reach of timing
+exceptions".
