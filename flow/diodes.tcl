@@ -25,7 +25,10 @@ set diode_width  [expr {[$diode_master getWidth] / double($dbu)}]
 # protects only from the metal layer that joins it. Every macro input and
 # every gate that a macro output drives gets a diode of its own beside the
 # pin, so that it joins on the lowest layers whatever route the net takes.
-# Clock nets take no diode: the clock stages move their loads.
+# Clock nets take none here, since the clock stages move their loads: the
+# macro clock pins take theirs in the area ECO stage (flow/eco_area.tcl),
+# after the clock stages, as do the pins that a later repair's buffer parts
+# from their diodes.
 proc outside_halo {iterm} {
   global dbu macro_halo row_height diode_width
   set macro [[$iterm getInst] getBBox]

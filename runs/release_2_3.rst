@@ -355,7 +355,15 @@ settling slack of the four one-stage synchronizers: 3.718 ns
 (u_lane_up_core), 4.403 ns (u_rmii_up_core), 14.546 ns (u_rmii_up_rmii) and
 14.718 ns (u_ctrl_up_ctrl).
 
-@@RELEASE@@
+``signoff run signoff/spey_gw.toml --release`` (six threads, own --out) was
+started on the same views after the sign-off command's verdict. It was held
+(SIGSTOP) for about two minutes while ``make gate_reset`` ran, and later for
+about 75 minutes while ``.ci/run`` ran beside it, and was then stopped
+unfinished with 21 items passed and none failed (lock, design, size,
+structure, placement, bench, antenna, coverage, grid, electrical,
+parasitics, slack, corners, crossings, equiv, lvs, exceptions, clocks,
+constrained, sdc and power), so it gave no verdict. With the transmit line rate open
+in signoff/pending it cannot pass the release bars.
 
 9 Hand-off views
 ================
@@ -382,6 +390,10 @@ missing model.
 
 ``make line_rate`` stays a listed miss in signoff/pending (88.5%, 97.8% and
 96.1% of line rate on bf385d9's sources, which release 2.3 shares). The
+sign-off command's release run was not finished (section 8). ``.ci/run``
+passed with an empty HOME on a clean clone of commit 1299fee, the flow and
+checks of this record; it was held for about 75 minutes by a stop meant for
+the release run, and its own work took about 12 minutes. The
 sign-off command's antenna item sees of a macro only what its LEF states, so
 ``make antenna_strict`` stands in for the SRAMs' own metal and gates. The
 clock sinks stage treats any cell on a clock net as a load, and in the first
